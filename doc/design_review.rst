@@ -1,0 +1,226 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst : plan review findings and their tests
+.. ----------------------------------------------------------------------------
+
+=========================
+Sankuru-DPD design review
+=========================
+
+1  Reviews
+==========
+
+The plan was reviewed twice before design work began, by reviewers who took
+no part in it and had only the requirements and the plan. Both reviews were
+made by reading the plan and the requirements and working concrete cases
+through them by hand, with cell and macro figures from the kit views. Nothing
+was run. The first review found the ten faults DR-1 to DR-10, and the second
+found the four faults SR-1 to SR-4. Each fault held for the plan, and the plan
+was fixed for each as described in Sankuru-DPD specification.
+
+2  Findings
+===========
+
+The findings are listed below with the test or run that covers each one. The
+state of every test and run is planned until its result is recorded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 27 24 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - DR-1
+     - After power-up the working coefficients, the FIR history and both banks
+       hold random values. Once the input streams, the lanes send an arbitrary
+       gain, phase and filter until the CPU has loaded a bank and a frame
+       strobe has passed, which can take a 10 ms frame, and dac_data is X in
+       four-state simulation. Samples with in_valid low also reach the FIR
+       history.
+     - high
+     - The active and staging coefficients reset synchronously to the
+       pass-through set, with their clock gate enabled in reset. dpd_input
+       passes zero while in_valid is low or the core reset is asserted. The
+       minimum core reset is longer than the pipeline.
+     - Reset, then stream without a swap and expect the input passed through
+       with no X on any output (four-state). A gap in in_valid mid-stream.
+     - planned
+   * - DR-2
+     - The ±30 ps DAC window less 20 ps of setup and 8 ps of hold uncertainty
+       leaves data minus clock in [-22, +10] ps, and 5% OCV acts on the
+       delay D that the data and clock paths do not have in common, about 108 ps at SS with LVT. A perfectly matched
+       clock path gives 1.05 x 108.9 - 0.95 x 108 = 11.8 ps, beyond +10 ps.
+       Only a clock path of 109.8 to 118.1 ps passes.
+     - high
+     - Short D, with fast cells, an identical output buffer on the ten pins of
+       a lane and equal wire. The clock path is aimed about 6 ps later than the
+       data at SS, at the centre of the derated window, and trimmed by hand
+       after the tree from the lane table at SS and FF. The credit for the path
+       common to the leaf is confirmed.
+     - The first constrained timing run reports a lane path at SS and FF with
+       the common-path credit shown. The lane table at SS and FF after every
+       routed run.
+     - planned
+   * - DR-3
+     - A stage that takes an 18 x 9 partial product to a binary result costs
+       about 670 ps at SS with LVT (72 ps operand buffer and AND, 330 ps for
+       four 3:2 levels, 270 ps for a 24-bit prefix add) against about 500 ps
+       available, and the sum stage about 550 ps. SLVT would close them only
+       by breaking the 32% cap, since the FIR taps are over half the cells.
+     - high
+     - Products stay in carry-save form across stage boundaries, and each
+       multiply-add has one carry-propagate add. The squarers and the FIR tree
+       follow the same rule. The stage budget includes 20 ps of skew.
+     - Placed timing at SS with scan flops, clock gates, OCV and uncertainty,
+       closing within about 5% of the period, with the SLVT share reported.
+     - planned
+   * - DR-4
+     - The plan added 15% for scan, trees and repair to an estimate that
+       already counted placed instances, which gave 96,000 cells at five taps.
+       At about 0.12 um² a cell, 84,000 cells need about 10,000 um² rather
+       than 8,400, so the first outline of 219 x 146 um would stand near 78%
+       utilization.
+     - medium
+     - The estimate is taken as placed, 37,500 cells and 9,300 a tap. The
+       first outline is about 227 x 152 um, and the outline is fixed at RTL
+       freeze from the measured area.
+     - The first synthesis and placement record cells, cell area and
+       utilization, and FIR_TAPS is then confirmed.
+     - planned
+   * - DR-5
+     - The SRAM has only a typical view (0.7 V, 25 C, 218 ps access, 50 ps
+       setup and hold), while the kit flops slow by 1.38 to 1.43 from TT to
+       SS. A capture readback path from the far macro to the AXI slave, timed
+       single-cycle into clk_cfg, passes by 41 ps on the typical view and
+       fails by 58 ps with the macro derated to SS.
+     - medium
+     - The slow-corner constraints derate the macro delay and checks by 1.45.
+       rd_out is registered on clk_core beside each group and the readback
+       select is pipelined, so the crossing starts beside the AXI slave.
+       Figures through a macro are marked as estimates.
+     - Timing report of the worst readback and reload paths at SS with the
+       derate.
+     - planned
+   * - DR-6
+     - Meeting the 50 ps macro hold by clocking the SRAMs early needs them
+       about 23 ps ahead of the flops at FF and about 40 ps at SS, which leaves
+       about 20 ps of the 60 ps skew window for 10,000 flops. A coefficient
+       bank written from clk_cfg flops would need about 70 ps.
+     - medium
+     - The SRAM clock pins are balanced with the flops, and hold is met on the
+       data side with one to three delay cells on each of about 1,300 macro
+       inputs, inside the cell estimate. Every macro input is driven from a
+       clk_core register beside it.
+     - Clock script reporting skew and insertion of clk_core with the SRAM
+       pins included, at SS and FF.
+     - planned
+   * - DR-7
+     - A one-cycle clk_core pulse launched on the edge between two clk_cfg
+       edges is never seen by clk_cfg, and a clk_cfg pulse is seen by two
+       clk_core edges. A swap completion is then lost, so pending never clears,
+       or a swap request is taken twice. Timing passes, because it checks only
+       the worst launch edge.
+     - medium
+     - Every event between the clocks is a level held until the other side
+       has taken it, carried by the four-phase handshake of SR-2.
+     - Each swap, cancel, capture stop and trigger with the frame strobe on
+       both clk_core phases relative to clk_cfg.
+     - planned
+   * - DR-8
+     - After a stop the output side goes on writing for the pipeline latency,
+       about 25 cycles. A read 2 to 3 clk_cfg cycles after the response to the
+       stop reaches a single-port macro that is still being written, and
+       either loses a capture word or returns the wrong word with OKAY. With
+       the output pair phase taken from a free-running toggle and an odd
+       latency, the two buffers pair samples one apart.
+     - medium
+     - The capture enable, the pair phase and the word address travel with
+       the sample. Capture counts as stopped only after the last output
+       write, and reads before then get SLVERR.
+     - A read in the first clk_cfg cycle after a stop, with the latency odd
+       and even (by a testbench parameter or the alignment check). Both
+       buffers compared with the model sample for sample.
+     - planned
+   * - DR-9
+     - A swap requested while no frames arrive never completes, and every
+       coefficient write then gets SLVERR with no way out. A second swap whose
+       strobe comes before the first marker has passed the FIR overwrites the
+       staging register, so some samples leave with the gain of one set and
+       the taps of the other.
+     - medium
+     - A swap stays pending, and strobes are ignored, until the marker has
+       passed the FIR. A cancel clears a pending swap until its strobe is
+       taken. The specification states what each reset alone does to a
+       pending swap and the bank pointer.
+     - A swap with no strobe, then a cancel. Two swaps with strobes closer
+       than the pipeline. A core reset alone and a cfg reset alone with a swap
+       pending.
+     - planned
+   * - DR-10
+     - I = Q = -32768 gives \|x\|² = 2^31, which wraps to 0 in an 18-bit field
+       of bits 30 to 13, so the largest sample gets the small-signal gain. The
+       legal set a3 = 2.0, a2 = 2.5, a1 = -4.0, a0 = 1.0 at u = 0.9 has an
+       intermediate of 4.3, outside an 18-bit Q2.15 chain, and gives a gain
+       2.8 dB low by saturation or 5.2 dB high by wrapping against 0.883. A
+       saturating phase chain turns 0.49 + 0.02 turn into 0.49 turn.
+     - medium
+     - u saturates to its top code. The gain chain carries four guard bits
+       and saturates only the final gain. The phase wraps modulo one turn,
+       after p0 has been added (SR-1).
+     - Testbench cases at I = Q = -32768 and with the set above, against the
+       model.
+     - planned
+   * - SR-1
+     - Wrapping the inner phase step to one turn before the outer step
+       multiplies the wrap error by u. With p0 = 0, p1 = p2 = 0.375 turn and
+       u = 0.5, the inner sum 0.5625 turn wraps to -0.4375, and the phase
+       comes out -0.21875 turn instead of 0.28125. The error can reach nearly
+       a full turn.
+     - high
+     - The inner sum is kept at full 22-bit range with guard bits, and the
+       wrap is taken only after p0 has been added.
+     - Testbench case with I = Q = 16384 (u = 0.5), p1 = p2 = 98304 and
+       p0 = 0, expecting phi = 73728 (0.28125 turn), and random sets over the
+       full coefficient range, against the model.
+     - planned
+   * - SR-2
+     - If events crossed as toggles, a reset of one clock domain alone would
+       clear its copy of a toggle while the other side kept its own. The other
+       side would read the difference as a new event, for example a
+       coefficient swap that nobody requested.
+     - high
+     - Every event is a level of a four-phase handshake. During either reset
+       the core end answers by following the request, so no reset alone can
+       create a request or an answer.
+     - A core reset alone and a cfg reset alone, in each cycle of a transfer
+       and with the swap idle and pending, expecting no swap in COEF_STATUS or
+       in the output.
+     - planned
+   * - SR-3
+     - A core reset during an accepted AXI access could drop the request in
+       clk_core, so no answer would come and the slave would wait with its
+       ready signals low, leaving the bus hung.
+     - high
+     - During a core reset the core end acknowledges every request with
+       SLVERR, and the slave accepts nothing while either domain is in reset.
+     - A core reset in each cycle of a read and of a write, expecting a
+       response within the bound, no acceptance during the reset, and a
+       correct access in the first cycle after it.
+     - planned
+   * - SR-4
+     - The paths between clk_core and clk_cfg are timed single-cycle in both
+       directions, but the skew between the two clock pins had no budget. Any
+       skew that the chip adds between the pins comes straight off the setup
+       and hold margins of those paths.
+     - medium
+     - The chip must hold the pin skew within 20 ps. The constraints add it to
+       the setup and hold uncertainty of every path between the clocks, in
+       both directions, and the integration notes hand it to the chip top as a
+       required check.
+     - Timing report of the paths between the clocks at SS and FF showing
+       40 ps of setup and 28 ps of hold uncertainty. The pin skew check at the
+       chip top.
+     - planned

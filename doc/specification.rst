@@ -1,0 +1,743 @@
+.. ----------------------------------------------------------------------------
+.. specification.rst : block specification, floorplan and clocking
+.. ----------------------------------------------------------------------------
+
+=========================
+Sankuru-DPD specification
+=========================
+
+1  Design
+=========
+
+Sankuru-DPD is the digital predistortion datapath of one transmit chain in a
+sixteen-transmitter 5G radio unit, which carries one copy per antenna path.
+It takes one complex sample (16-bit I and Q) in every cycle of clk_core at
+1474.56 MHz from the crest-factor-reduction block on the west edge, applies a
+Hammerstein model and drives four DAC lanes with forwarded clocks on the east
+edge. The model is a static nonlinearity, whose gain and phase are polynomials
+in \|x\|², followed by a complex FIR memory filter. The CPU computes the
+coefficients, writes them over an AXI4-Lite slave on the north edge and reads
+two capture buffers through the same slave. Adaptation is not part of the
+block.
+
+The block is built in the ASAP7 PDK as one level, dpd_top, of about 84,000
+placed standard cells and 18 SRAM macros. Because there is a single level, no
+budget is split between levels and flat timing is the block timing. One
+sample enters and one leaves in every cycle without stalls, which is
+1474.56 MS/s, three times the fronthaul rate of 491.52 MS/s.
+
+The ports, registers and bus behaviour are given in Sankuru-DPD interface.
+What the chip top must provide and check is given in Sankuru-DPD integration
+notes.
+
+2  Units
+========
+
+The units are listed below in data-flow order. The stage counts are register
+stages and make up the latency of section 5.
+
+==================  ===========================  ============================================  ======  ===========
+Unit                Module                       Function                                      Stages  Multipliers
+==================  ===========================  ============================================  ======  ===========
+Input register      dpd_input                    registers the west pins, gates with in_valid  1       0
+Magnitude squared   dpd_magsq                    I² + Q², saturated to 18 bits                 3       2 squarers
+Horner evaluator    dpd_horner, dpd_mac          gain (3 multiply-adds), phase (2)             9       5
+Sine and cosine     dpd_sincos, dpd_sine_rom     quarter-wave table, beside the Horner steps   3 of 9  0
+Phase rotator       dpd_rotator                  gain times sample, then rotation              6       6
+FIR                 dpd_fir                      FIR_TAPS complex taps, adder tree             6       4 x FIR_TAPS
+Output rounding     dpd_round                    rounding and saturation to 16 bits            1       0
+DAC lanes           dpd_dac_lane (4)             lane registers and forwarded clock            1       0
+Coefficient banks   dpd_coef                     two banks, swap and reload                            0
+Capture             dpd_capture                  input and output buffers                              0
+Register decode     dpd_ctrl                     clk_core end of the bus crossing                      0
+AXI slave           dpd_axi                      AXI4-Lite slave on clk_cfg                            0
+==================  ===========================  ============================================  ======  ===========
+
+SRAMs, clock gates and reset synchronisers stand behind the wrappers
+dpd_sram, dpd_clock_gate and dpd_reset_sync. dpd_top instantiates the units
+and two reset synchronisers.
+
+FIR_TAPS is the sizing parameter (2 to 6). Its value is 5, and it is not
+overridden at instantiation. The first estimate, as placed, is 37,500 cells
+for the fixed units and 9,300 for each tap, so five taps give 84,000 and two
+taps about a third less. Scan, the clock trees, hold buffers and repair are
+inside these figures. The value is confirmed from the first synthesis and
+placement, whose cell counts are to be measured.
+
+No stage holds a whole multiplier or more than one carry-propagate add.
+Products stay in carry-save form across stage boundaries. In a multiply-add
+the first stage reduces the partial products to carry-save pairs, the second
+compresses them with the addend and the rounding constant to two rows, and the
+third does the carry-propagate add and the output mode (full range, saturation
+or wrap). The squarers and the FIR adder tree follow the same rule.
+
+3  Clocks and modes
+===================
+
+The block has two modes, func and shift, and the clocks below. It has no
+clock mux and no functional clock that is asynchronous to another.
+
+==========  ==========================  ===========  =====  =================================================
+Clock       Source                      Period       Mode   Relation
+==========  ==========================  ===========  =====  =================================================
+clk_core    port clk_core               678.168 ps   func   main clock, 1474.56 MHz
+clk_cfg     port clk_cfg                1356.336 ps  func   same PLL, divided by 2, timed both ways
+fwd_clk_k   port fwd_clk[k], generated  678.168 ps   func   clk_core inverted, one per lane (k = 0 to 3)
+scan_clk    ports clk_core and clk_cfg  10 ns        shift  tester clock through the chip's clock controller
+==========  ==========================  ===========  =====  =================================================
+
+clk_cfg comes from a divider of the same PLL outside the block. Its rising
+edges align with every other rising edge of clk_core at the pins. Paths
+between the two clocks are timed in both directions as single-cycle paths of
+clk_core, and no synchroniser is used between them.
+
+The chip must hold the skew between the clk_core and clk_cfg pins within
+20 ps. The constraints add these 20 ps to the setup and hold uncertainty of
+every path between the two clocks, in both directions, so such paths are timed
+with 40 ps of setup and 28 ps of hold uncertainty against 20 ps and 8 ps
+within a clock. The pin skew is a required check of the chip top (Sankuru-DPD
+integration notes, section 2).
+
+The func constraints hold scan_en at 0. In shift mode the chip drives the
+tester clock onto both clock pins, and the shift constraints create scan_clk on
+both ports with scan_en held at 1.
+
+4  Number formats and arithmetic
+================================
+
+The datapath is bit exact, and the reference model implements the rules of
+this section. Each right shift ``>>`` is arithmetic (floor), and
+``sat_N(v)`` clamps v to [-2^(N-1), 2^(N-1) - 1].
+
+4.1  Formats
+------------
+
+The formats of the main signals are listed below.
+
+===================  ========  =====  ===========================  ====================================
+Signal               Format    Bits   Range                        Notes
+===================  ========  =====  ===========================  ====================================
+I, Q                 Q1.15     16     [-1, 1)                      signed
+u                    U1.17     18     [0, 2)                       unsigned, value u / 2^17
+a0 to a3             Q2.15     18     [-4, 4)                      gain coefficients
+t2, t1, g22          Q6.15     22     [-64, 64)                    Horner intermediates, never saturate
+g                    Q2.15     18     [-4, 4)                      gain after sat_18
+p0 to p2             turns     18     [-0.5, 0.5) turn             units of 2^-18 turn
+s1, phi22            turns     22     [-8, 8) turn                 full range, never wrapped
+phi                  turns     18     one turn                     phi22 mod 2^18
+n                    index     10     0 to 1023                    phase index, 1024 per turn
+cos, sin             Q1.16     18     [-1, 1]                      65536 is 1.0
+v, z                 Q2.15     18     [-4, 4)                      rotator output z
+hI_k, hQ_k           Q2.15     18     [-4, 4)                      FIR taps
+y_I, y_Q             Q9.30     39     exact                        full precision for six taps
+r_I, r_Q             Q1.15     16     [-1, 1)                      output sample
+===================  ========  =====  ===========================  ====================================
+
+4.2  Input gating
+-----------------
+
+The input stage passes ``x = (I, Q)`` when in_valid is 1 and ``x = (0, 0)``
+otherwise, and ``frame = in_frame & in_valid``. During core reset the stage
+outputs ``x = 0`` and ``frame = 0``. The later units see only the gated
+sample.
+
+4.3  Magnitude squared
+----------------------
+
+The magnitude squared and its 18-bit code are::
+
+   s = I*I + Q*Q                       (unsigned, at most 2^31)
+   u = min(s >> 13, 2^18 - 1)
+
+A full-scale sample (I = Q = -32768) gives s = 2^31, which saturates to the
+top code of u instead of wrapping to 0.
+
+4.4  Multiply-add
+-----------------
+
+All Horner steps use the same multiply-add, with a 22-bit signed
+multiplicand t and an 18-bit signed addend a::
+
+   MAC(t, a) = (u*t + (a << 17) + 2^16) >> 17
+
+The result is kept in 22 bits. dpd_mac has an output mode parameter (FULL,
+SAT18 or WRAP18) that selects full range, sat_18 or the low 18 bits.
+
+4.5  Gain
+---------
+
+The gain polynomial is evaluated from the highest term down::
+
+   t3  = a3                            (sign-extended to 22 bits)
+   t2  = MAC(t3, a2)
+   t1  = MAC(t2, a1)
+   g22 = MAC(t1, a0)
+   g   = sat_18(g22)                   (Q2.15)
+
+The chain carries four guard bits, so only the final gain saturates. The
+bounds follow from u < 2 and \|a\| <= 4 at each step, as listed below.
+
+=====  ==========================  ===========
+Value  Bound                       Inside
+=====  ==========================  ===========
+t3     \|t3\| < 4                  [-64, 64)
+t2     \|t2\| < 2 x 4 + 4 = 12     [-64, 64)
+t1     \|t1\| < 2 x 12 + 4 = 28    [-64, 64)
+g22    \|g22\| < 2 x 28 + 4 = 60   [-64, 64)
+=====  ==========================  ===========
+
+No 22-bit result overflows for any 18-bit coefficients and any u. The
+rounding adds at most half an LSB at each step, which the margin to 64 covers.
+
+4.6  Phase
+----------
+
+The phase polynomial uses the same multiply-add::
+
+   s1    = MAC(p2, p1)                 (p2 sign-extended, full 22 bits)
+   phi22 = MAC(s1, p0)
+   phi   = phi22 mod 2^18              (low 18 bits)
+
+The inner sum s1 is kept at full range and is never wrapped or saturated.
+Its bound is \|s1\| < 2 x 0.5 + 0.5 = 1.5 turn (393216 < 2^21), and
+\|phi22\| < 2 x 1.5 + 0.5 = 3.5 turn, so both fit 22 bits. The wrap to one turn
+is taken only after p0 has been added, because wrapping s1 would change the
+result by u turns (Sankuru-DPD design review, SR-1).
+
+4.7  Sine and cosine
+--------------------
+
+The phase is rounded to a 10-bit index, split into a quadrant q and an offset
+k::
+
+   n = ((phi + 2^7) >> 8) mod 1024
+   q = n[9:8],  k = n[7:0]
+
+The quarter-wave table holds ``T[k] = round(sin(2*pi*k/1024) * 2^16)`` for
+k = 0 to 255, where round() is half away from zero on the double value. Its
+entries are 0 to 65535 and fit 16 unsigned bits. ``T[256] = 65536`` (1.0) is
+produced by logic, not by the table. The quadrants map as below, and cos and
+sin are 18-bit signed Q1.16.
+
+===  ============  ============
+q    sin           cos
+===  ============  ============
+0    T[k]          T[256-k]
+1    T[256-k]      -T[k]
+2    -T[k]         -T[256-k]
+3    -T[256-k]     T[k]
+===  ============  ============
+
+The table is generated by scripts/gen_sine_table.py into rtl/dpd_sine_rom.sv,
+which is committed and says in its header that it is generated.
+
+4.8  Rotator
+------------
+
+The rotator scales the sample that produced u, delayed to meet the gain, and
+then rotates it::
+
+   v_I = sat_18((I * g + 2^14) >> 15)                      (Q2.15)
+   v_Q = sat_18((Q * g + 2^14) >> 15)
+   z_I = sat_18((v_I * cos - v_Q * sin + 2^15) >> 16)      (Q2.15)
+   z_Q = sat_18((v_I * sin + v_Q * cos + 2^15) >> 16)
+
+4.9  FIR
+--------
+
+The FIR has FIR_TAPS complex taps h_k = (hI_k, hQ_k) and sums at full
+precision::
+
+   y_I(n) = sum over k of (hI_k * z_I(n-k) - hQ_k * z_Q(n-k))
+   y_Q(n) = sum over k of (hI_k * z_Q(n-k) + hQ_k * z_I(n-k))
+
+The history z(n-k) holds whatever samples entered the FIR before, and zeros
+after a core reset of the minimum length (section 8). Each product fits 36
+bits, and the sum of twelve products for six taps fits 39 bits.
+
+4.10  Output rounding
+---------------------
+
+The output is rounded and saturated to 16 bits::
+
+   r_I = sat_16((y_I + 2^14) >> 15)
+   r_Q = sat_16((y_Q + 2^14) >> 15)
+   dac_data = {r_I, r_Q}
+
+The rounding constant may be folded into the FIR adder tree, provided that
+the result is identical.
+
+4.11  Pass-through set
+----------------------
+
+The pass-through set is a0 = 32768 (1.0), a1 = a2 = a3 = 0,
+p0 = p1 = p2 = 0, h0 = (32768, 0) and every other tap 0. With it the gain is
+1.0, the phase index is 0, cos is 65536 and sin is 0, so dac_data equals the
+gated input sample bit for bit.
+
+5  Latency and pipeline
+=======================
+
+The latency L is 27 cycles for every sample, against a limit of 34, because
+the radio's timing advance depends on it. A sample captured at the west pins
+by rising edge n of clk_core is launched at the east pins by edge n + 26, so
+27 register stages stand between the pins, the input and lane registers
+included. The testbench prints FIGURE latency_cycles, measured as the index of
+the edge after which the sample appears on dac_data, less the index of the
+edge that captured it at in_data, plus 1.
+
+The register stages are allocated as below.
+
+=====================  ======  ========  ================================================
+Unit                   Stages  Numbers   Notes
+=====================  ======  ========  ================================================
+Input register         1       1
+Magnitude squared      3       2 to 4
+Horner, gain           9       5 to 13   three multiply-adds of 3 stages
+Horner, phase          6       5 to 10   two multiply-adds of 3 stages
+Sine and cosine        2 + 1   11 to 13  table, then 1 stage to align with the gain
+Rotator, g times x     3       14 to 16
+Rotator, rotation      3       17 to 19
+FIR                    6       20 to 25
+Output rounding        1       26
+DAC lane               1       27
+=====================  ======  ========  ================================================
+
+The sample is delayed by 12 stages beside the magnitude squared and the
+Horner steps to meet the gain. The frame bit, the switch marker of section 6
+and the capture tags of section 7 travel with the sample, so the latency is the
+same for every sample. The 7 cycles between 27 and 34 are kept for later
+timing fixes.
+
+6  Coefficient sets and swap
+============================
+
+6.1  Set layout
+---------------
+
+A coefficient word is 64 bits and holds three 18-bit signed fields, slot 0 in
+bits 17:0, slot 1 in bits 35:18 and slot 2 in bits 53:36. Bits 63:54 are
+stored and ignored. A set is eight words, of which word 7 is spare and not
+read. The 19 fields, in the order a0, a1, a2, a3, p0, p1, p2, hI_0, hQ_0,
+hI_1, hQ_1 and so on to hQ_5, are placed so that field i is in word i / 3 at
+slot i mod 3. Taps at or above FIR_TAPS are ignored. The word table and the
+mapping of the two 32-bit halves are given in Sankuru-DPD interface,
+section 5.3.
+
+6.2  Banks
+----------
+
+Each of the two banks is one 256 x 64 SRAM and holds 32 sets, at memory
+address set x 8 + word. The bus writes only the idle bank and the reload reads
+only the active one, so the two never meet on one macro. After a core reset
+bank 0 is active and bank 1 idle, and the active coefficient registers in
+dpd_horner and dpd_fir hold the pass-through set. The contents of the banks
+are not reset.
+
+6.3  Swap, cancel and reload
+----------------------------
+
+All swap state is held in clk_core by dpd_coef. The states are IDLE, ARMED
+(a swap is requested and waits for a frame strobe) and RELOAD (the strobe has
+been taken).
+
+A swap request with set index s moves IDLE to ARMED. In ARMED the next frame
+strobe, a sample with frame = 1 at the input stage output, is taken. The idle
+bank becomes active, the active set index becomes s, the state becomes RELOAD,
+and the seven words of set s are read from the newly active bank into a
+staging register.
+
+The new coefficients take effect on the sample 16 samples after the strobe
+sample, so a strobe sample n0 gives n0 + 16 as the first new sample. The 16
+samples cover the reading of the set into the staging register. A switch
+marker is injected with sample n0 + 16 at the input stage output and travels
+with it. Each unit loads its active registers from the staging register when
+the marker reaches the stage that uses them, so every unit uses the old set
+for the samples before the marker sample and the new set from it on. At the
+FIR this means that output n0 + 16 is formed with the new taps over a history
+that was produced with the old gain and phase.
+
+The state returns to IDLE when the marker sample has passed the FIR, about 40
+cycles after the strobe (16 samples to the marker and 24 stages from the input
+stage output to the FIR output). Strobes that arrive in RELOAD are ignored for
+swapping and still travel as frame bits. A second swap therefore cannot
+overwrite the staging register while a set is being loaded.
+
+A cancel moves ARMED to IDLE with nothing changed. When a cancel is decided
+in the clk_core cycle in which a strobe is taken, the strobe wins and the swap
+goes on. Coefficient writes are refused in ARMED and RELOAD, so no write can
+reach the bank that is becoming active. The bus responses in each state and
+the outcome when requests meet are given in Sankuru-DPD interface, sections 6
+and 9.
+
+7  Capture
+==========
+
+7.1  Buffers
+------------
+
+The input buffer holds the DPD input (x after the input gate), and the output
+buffer holds the DPD output (r, the value sent on dac_data). Each holds 4096
+samples in eight 256 x 64 SRAMs, two samples a word. Ring position p (0 to
+4095) maps to macro p[11:9], word p[8:1] and half p[0], where half 0 is bits
+31:0 and half 1 is bits 63:32. A sample is stored as {I, Q}. The buffers are
+not cleared by reset or by a start.
+
+The macros have no write mask, so the even sample of a pair is held and the
+word is written with the odd one. A stop therefore always completes the
+current pair.
+
+7.2  Alignment
+--------------
+
+The capture enable, the position and the pair phase are tagged onto the
+sample at the input stage output and travel with it as a matched delay line.
+The output side writes the output value of a sample at the same position when
+that sample reaches the output rounding stage, about 25 cycles after its input
+was written. Both buffers thus hold the input and the output of the same
+samples at the same positions, paired alike, whatever the latency.
+
+7.3  States
+-----------
+
+The capture states are STOPPED, RUNNING and DRAINING. A start moves STOPPED
+to RUNNING with position 0. In RUNNING each sample at the input stage output
+is written at position p, which then advances modulo 4096. A stop, from the
+CPU or from the frame trigger after its post-trigger count, ends the input
+side at the end of the current pair and moves to DRAINING. Capture returns to STOPPED only
+after the output side has written the word of the last sample, and the buffers
+can be read only in STOPPED. The register-level rules are given in
+Sankuru-DPD interface, section 7.
+
+The readback goes through registers on clk_core beside each group of macros
+and a pipelined select, so the path that crosses to clk_cfg starts beside the
+AXI slave (Sankuru-DPD design review, DR-5).
+
+8  Resets
+=========
+
+core_rst_n and cfg_rst_n are asynchronous and active low at the pins. Each
+passes a two-stage synchroniser (dpd_reset_sync) in its own domain, whose
+output rst is a synchronous, active-high reset for that domain. Asynchronous
+assertion is not used, because ASAP7 has no scan flop with an asynchronous
+reset. Assertion therefore takes up to two cycles to reach the logic, and both
+clocks must run while either reset is low. Datapath registers have no reset.
+Control registers reset synchronously, and the coefficient registers reset to
+the pass-through set with their clock gate enabled during reset. The bus
+accepts no transfer while either domain is in reset.
+
+The minimum lengths and the effect of each reset alone are listed below.
+
+==========  ==========================  ==========================================================
+Reset       Minimum length              Effect of this reset alone
+==========  ==========================  ==========================================================
+core_rst_n  64 cycles of clk_core       The datapath is flushed with zeros. The active coefficients
+            (43.4 ns)                   are the pass-through set, bank 0 is active, the set index is
+                                        0 and the swap state is IDLE, so a pending swap is dropped.
+                                        Capture is STOPPED at position 0, not wrapped, not
+                                        triggered and disarmed. CAP_POST and the coefficient
+                                        holding register are 0. An open transfer is answered with
+                                        SLVERR, and no new transfer is accepted until the reset
+                                        ends. SRAM contents are kept.
+cfg_rst_n   16 cycles of clk_cfg        The AXI slave returns to idle. An open transfer is
+            (21.7 ns)                   abandoned without a response, and no transfer is accepted
+                                        while the reset lasts. Nothing in clk_core changes, so a
+                                        pending swap, the bank pointer and capture go on.
+==========  ==========================  ==========================================================
+
+The core reset covers the two synchroniser stages, the 27 pipeline stages and
+up to five samples of FIR history (2 + 27 + 5 = 34 cycles), and leaves the rest
+for closing a handshake. The cfg reset covers its two synchroniser stages and
+the closing of a handshake. Both resets may be asserted together, in any order
+and at any time. Assertion is asynchronous at the pin and release is
+synchronised. No crossing signal is a single-cycle event (section 12.4 and
+Sankuru-DPD interface, section 4.2), so a reset of one domain alone cannot
+create a request or an answer. The first access may be presented in the first
+clk_cfg cycle after the synchronised resets release.
+
+9  DAC lanes
+============
+
+9.1  Structure
+--------------
+
+Lane k carries dac_data[8k+7:8k] and dac_frame[k] and is timed against
+fwd_clk[k]. dac_data is {r_I, r_Q}, so lane 0 carries Q[7:0] and lane 3
+carries I[15:8]. dac_frame[k] is the frame bit of the output sample and is the
+same on all four lanes.
+
+The nine output registers of a lane and its forwarded-clock cell form a
+cluster beside the ten pins of the lane on the east edge, fed by one leaf of
+the clk_core tree. The forwarded clock is that leaf inverted through one kit
+inverter instance, which the flow keeps. Data switches with the falling edge
+of fwd_clk[k], and the DAC samples mid-eye on its rising edge. The registers,
+the clock cell and an identical output buffer on all ten pins are fast cells
+with equal wire, so that the delay D from the leaf to the pins, which the
+data and clock paths do not have in common, stays short.
+
+9.2  Timing window
+------------------
+
+At the pins each bit must switch within ±30 ps of the falling edge of its lane
+clock. The port check compares data and clock at the pins on one edge, with an
+output delay of -min 30 ps and -max -30 ps and a multicycle of 0 for setup and
+-1 for hold. Less 20 ps of setup and 8 ps of hold uncertainty, data minus
+clock at the pins must lie in [-22, +10] ps. The 5% OCV derate acts on the
+delay D of both paths after the leaf, and narrows the window by about 0.1 D
+on each side, as listed below.
+
+===============================  ============================  ============================
+Quantity                         SS                            FF
+===============================  ============================  ============================
+Window at the pins               [-22, +10] ps                 [-22, +10] ps
+Window after OCV                 [-22 + 0.1 D, +10 - 0.1 D]    [-22 + 0.1 D, +10 - 0.1 D]
+Delay D after the leaf           about 108 ps (LVT estimate)   to be measured
+Window with that D               [-11.2, -0.8] ps              wider than at SS
+Centre (data minus clock)        -6 ps                         -6 ps
+Largest D that leaves a window   160 ps                        160 ps
+===============================  ============================  ============================
+
+The clock path is aimed about 6 ps later than the data at SS, at the centre of
+the derated window, and trimmed by hand after the tree from the lane table at
+SS and FF. A perfectly matched clock path does not pass, because the +10 ps
+bound is exceeded by OCV alone (Sankuru-DPD design review, DR-2). The first
+constrained timing run must show that the path common to the leaf is credited
+(clock reconvergence pessimism removal through the generated clock).
+
+The lane registers must also stay within 5% of the period (33.9 ps) of the
+mean arrival of clk_core. Lanes may differ by up to 120 ps, which the DAC FIFO
+absorbs.
+
+10  Memories
+============
+
+Each SRAM is a fakeram_256x64 of the kit (16.72 x 42 um, pins on one long
+edge in M4) behind the wrapper dpd_sram, and all are clocked by clk_core. The
+18 instances are used as below.
+
+===================  =====  ===========  ==================================================
+Memories             Count  Unit         Use
+===================  =====  ===========  ==================================================
+Coefficient banks    2      dpd_coef     32 sets of 8 words, bus writes idle, reload reads active
+Input capture        8      dpd_capture  last 4096 input samples, two a word
+Output capture       8      dpd_capture  last 4096 output samples, two a word
+===================  =====  ===========  ==================================================
+
+Read data appears on rd_out after the clock edge of a cycle with ce_in = 1.
+With ce_in = 0 the kit model drives X, so rd_out is used only in the cycle
+after a read. Each SRAM input comes from a clk_core register in the caller of
+the wrapper, placed beside the macro, and rd_out is registered once beside its
+group. No clk_cfg register drives a macro pin.
+
+The kit has only a typical view of the macro (0.7 V, 25 C), with 218 ps of
+access time and 50 ps of setup and hold. The slow-corner constraints derate
+its delay and checks by 1.45, the typical-to-slow ratio of the kit flops
+(1.38 to 1.43) rounded up (Sankuru-DPD design review, DR-5). At SS this gives
+about 316 ps of access and 73 ps of setup and hold. Figures through a macro
+are estimates and are marked as such.
+
+11  Floorplan
+=============
+
+11.1  Area and outline
+----------------------
+
+The first outline comes from the estimate below, in which the cell average
+of about 0.12 um² includes about 10,000 scan flops at 0.36 um². The outline is
+fixed at RTL freeze from the measured cell area, at 66% utilization and an
+aspect of 3:2 (width to height).
+
+=========================================================  ================
+Item                                                       Area
+=========================================================  ================
+Standard cells, 84,000 at about 0.12 um² each              10,100 um²
+Macros, 18 x 702 um² (16.72 x 42 um)                       12,640 um²
+Cells and macros                                           22,740 um²
+Core at 66% utilization                                    about 34,500 um²
+Outline at 3:2                                             about 227 x 152 um
+=========================================================  ================
+
+The macros take 37% of the core and, with their halos, nearly half. The area
+left for standard cells is about 21,800 um², which the cells fill to about 46%.
+
+11.2  Placement
+---------------
+
+The macros stand in two rows of nine along the north and south edges. In each
+row the west four are input capture, the centre one is a coefficient bank, and
+the east four are output capture. Neighbouring capture macros are mirrored so
+that their pin edges face each other in pairs across a pin channel of about
+8 um, which opens onto the middle band. A row is then about 210 um wide
+(nine macros of 16.72 um, four channels and the gaps between pairs) and 42 um
+high.
+
+The middle band, about 64 um high, holds the datapath in data-flow order from
+west to east: input, magnitude squared, Horner, rotator, FIR, rounding and
+lanes. At 227 x 64 um it offers about 14,500 um², so all the cells in the band
+alone would fill it to about 70%, and the pin channels and row ends take the
+registers beside the macros and their hold cells. The coefficient registers
+and the reload sit at the centre between the two banks, and the AXI slave sits
+below the north-centre bank.
+
+11.3  Pins and layers
+---------------------
+
+The pins are placed by edge as below.
+
+=====  ==================================================  ===================
+Edge   Ports                                               Position
+=====  ==================================================  ===================
+West   in_data[31:0], in_valid, in_frame                   mid-height
+East   dac_data[31:0], dac_frame[3:0], fwd_clk[3:0]        mid-height, lane order
+North  s_axi_*, clk_core, clk_cfg, core_rst_n, cfg_rst_n   centre
+South  scan_en, scan_in[15:0], scan_out[15:0]              centre
+=====  ==================================================  ===================
+
+Signals use M1 to M7, and supply uses M8 and M9 with straps on M5 (section
+13). Signals from the north and south pins cross the macro rows on M5 to M7.
+
+12  Clock trees
+===============
+
+12.1  clk_core
+--------------
+
+clk_core has one tree from its pin. Its skew must be within 60 ps and its
+insertion delay at most 380 ps, at SS and at FF. The SRAM clock pins hang on
+the register tree, not on a separate macro tree, and are balanced with the
+flops. Their 50 ps hold requirement is met on the data side with delay cells,
+at one to three cells on each of about 1,300 macro inputs (18 macros of 74
+inputs each), which the cell estimate includes. The four lane leaves are part
+of this tree (section 9).
+
+12.2  clk_cfg
+-------------
+
+clk_cfg has its own tree, whose insertion delay is matched to that of
+clk_core within 30 ps, because paths between the two clocks are timed
+single-cycle in both directions.
+
+12.3  Clock gates and wires
+---------------------------
+
+The capture logic, the coefficient logic and the active coefficient
+registers in dpd_horner and dpd_fir sit behind clock gates. dpd_clock_gate
+wraps the kit ICG cell (pins CLK, ENA, SE, GCLK) with SE driven by scan_en, and
+each gate is enabled during reset. Clock wires use M5 to M7 with a non-default
+rule.
+
+12.4  Crossings
+---------------
+
+Each event between clk_cfg and clk_core is a level of the four-phase
+handshake of the bus crossing, or a status level. No single-cycle pulse
+crosses, because a one-cycle pulse of clk_core can fall between two edges of
+clk_cfg and a pulse of clk_cfg is seen by two edges of clk_core
+(Sankuru-DPD design review, DR-7).
+
+13  Power grid
+==============
+
+Power is estimated at 150 to 250 mW at TT, about 0.3 A at 0.7 V. The rails
+are M1 and M2. Vertical straps on M5 join the rails and cross the M4 supply
+bars of each macro. M8 carries horizontal and M9 vertical straps over the
+whole core, and the M9 straps are the supply pins of the block. The strap
+pitch is set from the drop analysis, with the M5 straps sparse enough to leave
+most of M5 for signals. No other signal layer carries supply.
+
+The static IR drop must stay within 3% of 0.7 V, which is 21 mV on each rail.
+In a hierarchy this limit would be split between the levels, since their
+drops add. Here there is one level, so the whole 21 mV belongs to dpd_top,
+measured from its M9 pins. The analysis takes 4 mW for each of the 18 SRAMs
+(the capture figure, against 2 mW for a coefficient bank), which is 72 mW in
+the macros.
+
+14  Scan
+========
+
+Every flop is a scan flop. There are 16 chains, stitched by placement after
+the first global placement. The clk_cfg flops form their own chain, so no
+chain crosses domains. No chain ends on the first stage of a synchroniser,
+which samples an asynchronous pin and must drive only its second stage nearby.
+scan_out is driven 0 in the RTL, and the flow drives each port with the end of
+its chain ANDed with scan_en, so it is constant in func mode. scan_in is not
+read in the RTL and is stitched by the flow. Shift runs at 100 MHz on
+scan_clk.
+
+With about 10,000 flops, the clk_core chains hold about 670 flops each, so one
+load takes about 6.7 us at 100 MHz. The chain lengths are to be measured after
+stitching.
+
+15  Sizes and margins
+=====================
+
+The main sizes and margins are derived below from the figures above.
+
+15.1  Stage budget
+------------------
+
+A register stage at SS has about 500 ps for logic with LVT flops, as listed
+below.
+
+============================================  ===========
+Item                                          Time
+============================================  ===========
+Period of clk_core                            678 ps
+Setup uncertainty                             -20 ps
+Local skew                                    -20 ps
+OCV on the clock path after the common point  about -12 ps
+Clock to output                               about -65 ps
+Setup                                         about -25 ps
+Left for logic                                536 ps
+Less 5% OCV on the data path                  about 510 ps
+============================================  ===========
+
+A multiply-add stage that took a partial product to a binary result would
+cost about 670 ps at SS (Sankuru-DPD design review, DR-3), which is why the
+products stay in carry-save form (section 2). Paths between clk_core and
+clk_cfg carry 20 ps more uncertainty and have about 490 ps. A path that leaves
+an SRAM also pays the derated access of about 316 ps, so rd_out is registered
+beside its group.
+
+15.2  Other margins
+-------------------
+
+The remaining sizes and margins are listed below.
+
+==========================  ==========================================  ==================================
+Item                        Derivation                                  Result
+==========================  ==========================================  ==================================
+Latency                     27 stages against a limit of 34             7 cycles spare
+Core area                   (10,100 + 12,640) um² / 0.66                about 34,500 um²
+Outline                     width / height = 3 / 2                      about 227 x 152 um
+IR drop                     3% of 0.7 V                                 21 mV a rail, all in dpd_top
+DAC window at SS            [-22 + 0.1 D, 10 - 0.1 D] with D = 108 ps   about 10 ps wide, centre -6 ps
+Lane spread                 registers within ±33.9 ps of the mean       at least 52 ps of 120 ps left
+                                                                        for lane-to-lane delay
+Cross-domain uncertainty    20 ps pin skew added to 20 and 8 ps         40 ps setup, 28 ps hold
+Core reset                  2 + 27 + 5 cycles before the handshake      64 cycles chosen
+SRAM hold cells             18 macros x 74 inputs                       about 1,300 inputs
+Scan load                   10,000 flops / 15 chains x 10 ns            about 6.7 us
+==========================  ==========================================  ==================================
+
+16  Targets
+===========
+
+The targets and the checks that measure them are listed below. The results
+are to be measured and are recorded with the runs.
+
+===============================  ==========================================================
+Check                            Targets
+===============================  ==========================================================
+Sign-off timing                  setup at SS, hold at SS and FF, 5% OCV, uncertainty,
+                                 port budgets, DAC window ±30 ps at SS and FF
+Lane table                       DAC window at SS and FF, lanes within 120 ps
+Clock script                     clk_core skew 60 ps, insertion 380 ps
+Cell script                      SLVT at most 32% of cells
+Floorplan script in CI           66% utilization, 3:2 outline, pin sides, macro
+                                 orientation, layers, scan chains
+Sign-off IR analysis             static IR drop 3%
+Testbench figures and goals      latency at most 34 cycles, one sample a cycle
+Scan simulation                  shift through every chain
+Four-state reset simulation      no control output unknown after reset
+===============================  ==========================================================
