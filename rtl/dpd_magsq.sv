@@ -1,0 +1,116 @@
+// ----------------------------------------------------------------------------
+// dpd_magsq.sv : magnitude squared, saturated to 18 bits
+// ----------------------------------------------------------------------------
+
+module dpd_magsq (
+  input  logic        clk,
+  input  logic [15:0] x_i,
+  input  logic [15:0] x_q,
+  input  logic        frame,
+  input  logic        marker,
+  output logic [17:0] u,
+  output logic [15:0] x_i_o,
+  output logic [15:0] x_q_o,
+  output logic        frame_o,
+  output logic        marker_o
+);
+
+  // Both squarers cancel -2 * (2^31 - 2^16), which is 2^17 modulo 2^32
+  localparam logic [31:0] CORRECTION = 32'h0002_0000;
+
+  // ---------------------------------------------------------------------------
+  // Stage 1: squares to carry-save pairs
+  // ---------------------------------------------------------------------------
+  logic [31:0] square_i_sum;
+  logic [31:0] square_i_carry;
+  logic [31:0] square_q_sum;
+  logic [31:0] square_q_carry;
+
+  dpd_squarer u_square_i (
+    .x     (x_i),
+    .sum   (square_i_sum),
+    .carry (square_i_carry)
+  );
+
+  dpd_squarer u_square_q (
+    .x     (x_q),
+    .sum   (square_q_sum),
+    .carry (square_q_carry)
+  );
+
+  // A square is 0 or 1 modulo 4, so bit 1 is zero and bit 0 never reaches
+  // bit 13. The carries' lowest columns are constant zero.
+  logic [31:2] square_i_sum_q;
+  logic [31:6] square_i_carry_q;
+  logic [31:2] square_q_sum_q;
+  logic [31:6] square_q_carry_q;
+
+  always_ff @(posedge clk) begin
+    square_i_sum_q <= square_i_sum[31:2];
+    square_i_carry_q <= square_i_carry[31:6];
+    square_q_sum_q <= square_q_sum[31:2];
+    square_q_carry_q <= square_q_carry[31:6];
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage 2: four rows and correction to two rows
+  // ---------------------------------------------------------------------------
+  logic [4:0][31:0] rows;
+  logic [1:0][31:0] reduced;
+
+  assign rows[0] = CORRECTION;
+  assign rows[1] = {square_i_sum_q, 2'b0};
+  assign rows[2] = {square_i_carry_q, 6'b0};
+  assign rows[3] = {square_q_sum_q, 2'b0};
+  assign rows[4] = {square_q_carry_q, 6'b0};
+
+  dpd_csa_tree #(
+    .WIDTH    (32),
+    .ROWS     (5),
+    .ROWS_OUT (2)
+  ) u_tree (
+    .rows_in  (rows),
+    .rows_out (reduced)
+  );
+
+  // The lowest four columns are settled and carry nothing into bit 13
+  logic [31:4] sum_q;
+  logic [31:4] carry_q;
+
+  always_ff @(posedge clk) begin
+    sum_q <= reduced[0][31:4];
+    carry_q <= reduced[1][31:4];
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage 3: carry-propagate add and saturation
+  // ---------------------------------------------------------------------------
+  logic [31:4] total;
+
+  assign total = sum_q + carry_q;
+
+  always_ff @(posedge clk) begin
+    u <= total[31] ? 18'h3ffff : total[30:13];
+  end
+
+  // ---------------------------------------------------------------------------
+  // Sample and side bits
+  // ---------------------------------------------------------------------------
+  logic [2:0][15:0] x_i_q;
+  logic [2:0][15:0] x_q_q;
+  logic [2:0]       frame_q;
+  logic [2:0]       marker_q;
+
+  always_ff @(posedge clk) begin
+    x_i_q <= {x_i_q[1:0], x_i};
+    x_q_q <= {x_q_q[1:0], x_q};
+    frame_q <= {frame_q[1:0], frame};
+    marker_q <= {marker_q[1:0], marker};
+  end
+
+  assign x_i_o = x_i_q[2];
+  assign x_q_o = x_q_q[2];
+  assign frame_o = frame_q[2];
+  assign marker_o = marker_q[2];
+
+endmodule

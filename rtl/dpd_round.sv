@@ -1,0 +1,33 @@
+// ----------------------------------------------------------------------------
+// dpd_round.sv : output saturation to 16 bits
+// ----------------------------------------------------------------------------
+
+module dpd_round (
+  input  logic        clk,
+  input  logic [23:0] y_i,
+  input  logic [23:0] y_q,
+  input  logic        frame,
+  input  logic        marker,
+  output logic [15:0] r_i,
+  output logic [15:0] r_q,
+  output logic        frame_o,
+  output logic        marker_o
+);
+
+  // The filter has already added the rounding constant and dropped 15 bits
+  always_ff @(posedge clk) begin
+    r_i <= saturate(y_i);
+    r_q <= saturate(y_q);
+    frame_o <= frame;
+    marker_o <= marker;
+  end
+
+  function automatic logic [15:0] saturate(input logic [23:0] value);
+    if (value[23:15] != {9{value[23]}}) begin
+      return {value[23], {15{~value[23]}}};
+    end else begin
+      return value[15:0];
+    end
+  endfunction
+
+endmodule
