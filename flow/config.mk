@@ -1,0 +1,141 @@
+# ----------------------------------------------------------------------------
+# config.mk : layout settings of dpd_top by stage
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Design and paths
+# ----------------------------------------------------------------------------
+DESIGN_NAME          = dpd_top
+DESIGN_JSON          = design.json
+BUILD_DIR            = build/$(DESIGN_NAME)
+FLOW_DIR             = flow
+PLATFORM_DIR         = $(FLOW_HOME)/platforms/asap7
+SDC_FILE             = constraints/dpd_top_func.sdc
+SDC_DIR              = /opt/signoff
+
+# ----------------------------------------------------------------------------
+# Kit views
+# ----------------------------------------------------------------------------
+# LVT comes first: it gives the flops, the clock cells and the ties. RVT and
+# SLVT are open to logic.
+VT_TAGS              = L R SL
+LIB_DIR              = $(PLATFORM_DIR)/lib/NLDM
+LIB_FAMILIES         = SEQ_%VT_SS_nldm_220123.lib \
+                       INVBUF_%VT_SS_nldm_220122.lib.gz \
+                       SIMPLE_%VT_SS_nldm_211120.lib.gz \
+                       AO_%VT_SS_nldm_211120.lib.gz \
+                       OA_%VT_SS_nldm_211120.lib.gz
+vt_name              = $(if $(filter SL,$(1)),SLVT,$(1)VT)
+CELL_LIB_FILES       = $(foreach vt,$(VT_TAGS),$(addprefix $(LIB_DIR)/asap7sc7p5t_,\
+                         $(subst %VT,$(call vt_name,$(vt)),$(LIB_FAMILIES))))
+MACRO_MASTER         = fakeram_256x64
+MACRO_LIB_FILES      = $(LIB_DIR)/$(MACRO_MASTER).lib
+LIB_FILES            = $(CELL_LIB_FILES) $(MACRO_LIB_FILES)
+
+TECH_LEF             = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+SC_LEFS              = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEFS           = $(PLATFORM_DIR)/lef/$(MACRO_MASTER).lef
+PLACE_SITE           = asap7sc7p5t
+
+# Cells kept out of every stage
+# Small cells crowd the pins of M1 and are left out as the platform does.
+# DFFHQx4 and the other flops without a scan twin would not survive the scan
+# swap, and flops and latches are LVT only.
+DONT_USE_CELLS       = *x1p*_ASAP7* *xp*_ASAP7* \
+                       DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL* \
+                       DFF*_R DFF*_SL SDF*_R SDF*_SL
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+# Scan flops come only from the scan swap after the floorplan.
+SYNTH_DONT_USE_CELLS = $(DONT_USE_CELLS) SDF*
+SYNTH_LIB_FILES      = $(LIB_FILES)
+SYNTH_KEEP_CELLS     = ICG* INV*
+SYNTH_FLOP_PATTERN   = DFF*
+SYNTH_RESET_PORTS    = core_rst_n cfg_rst_n
+SYNTH_UNTIMED_OUTPUTS = dac_data* dac_frame*
+SYNTH_EFFORT         = medium
+SYNTH_PARAMETERS     =
+SLVT_MAX_SHARE       = 0.32
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# The core is sized from the synthesized cell area, with every flop counted
+# at its scan twin, plus the macros. FLOOR_CELL_AREA replaces the measured
+# figure, and CORE_HEIGHT fixes the outline once the RTL is frozen.
+CORE_UTILIZATION     = 66
+CORE_ASPECT          = 1.5
+FLOOR_CELL_AREA      = measured
+CORE_HEIGHT          =
+CORE_GRID_Y          = 2.16
+CORE_MARGIN_Y        = 2.16
+
+# Macro rows
+MACRO_CAPTURE        = u_capture.*
+MACRO_COEF_BANK      = u_coef.*
+MACRO_CHANNEL        = 8.0
+MACRO_HALO_X         = 4.0
+MACRO_HALO_Y         = 2.0
+
+# Pins
+PIN_LAYER_H          = M4
+PIN_LAYER_V          = M5
+PIN_PITCH_WEST       = 0.48
+PIN_PITCH_EAST       = 0.48
+PIN_LANE_GAP         = 1.92
+PIN_PITCH_NORTH      = 0.24
+PIN_PITCH_SOUTH      = 0.48
+
+# Taps and layers
+TAP_CELL             = TAPCELL_ASAP7_75t_L
+TAP_DISTANCE         = 25
+SIGNAL_LAYERS        = M1-M7
+TRACKS_TCL           = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+# The M5 pair every 5.4 um takes about a tenth of the M5 tracks. With M8 at
+# the same pitch the placed design's drop read 2.1% at the slow corner,
+# against 9.4% with both at 10.8 um.
+PDN_RAIL_WIDTH       = 0.018
+PDN_RAIL_PITCH       = 0.54
+PDN_M5_WIDTH         = 0.216
+PDN_M5_SPACING       = 0.24
+PDN_M5_PITCH         = 5.4
+PDN_M5_OFFSET        = 2.7
+PDN_M8_WIDTH         = 1.0
+PDN_M8_SPACING       = 1.0
+PDN_M8_PITCH         = 5.4
+PDN_M8_OFFSET        = 2.7
+PDN_M9_WIDTH         = 1.6
+PDN_M9_SPACING       = 1.6
+PDN_M9_PITCH         = 10.8
+PDN_M9_OFFSET        = 5.4
+PDN_CUT_PITCH_M5_M8  = 0.078
+PDN_CUT_PITCH_M8_M9  = 0.114
+PDN_MACRO_HALO       = 1.0
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+# Each plain flop and its scan twin, which has the same D, CLK and QN.
+SCAN_SWAP_MAP        = DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L \
+                       DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L \
+                       DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+SCAN_ENABLE_PORT     = scan_en
+SCAN_IN_PORT         = scan_in
+SCAN_OUT_PORT        = scan_out
+SCAN_CHAINS          = 16
+SCAN_SLOW_CLOCK      = clk_cfg
+SCAN_RESET_PORTS     = core_rst_n cfg_rst_n
+SCAN_OUT_GATE        = AND2x2_ASAP7_75t_L
+SCAN_OUT_INVERTER    = INVx1_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+PLACE_DENSITY        = 0.62
+IR_SUPPLY_VOLTAGE    = 0.63
