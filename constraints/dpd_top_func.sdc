@@ -1,0 +1,169 @@
+# ----------------------------------------------------------------------------
+# dpd_top_func.sdc : dpd_top functional mode constraints
+# ----------------------------------------------------------------------------
+# Units: ps, fF
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+create_clock -name clk_core -period 678.168 [get_ports clk_core]
+
+# clk_cfg comes from the chip divider on the same PLL. Its rising edges
+# coincide with every other clk_core rising edge, so paths between the two
+# domains are timed as single-cycle paths of clk_core.
+create_clock -name clk_cfg -period 1356.336 -waveform {0 678.168} [get_ports clk_cfg]
+
+# Forwarded lane clocks
+# fwd_clk[k] is the lane's clk_core leaf through one inverter cell. Each is
+# generated on its output port from the clk_core source, so that lane data is
+# timed against the clock as it leaves the pin.
+foreach lane {0 1 2 3} {
+    create_generated_clock -name fwd_clk_$lane -source [get_ports clk_core] \
+        -divide_by 1 -invert [get_ports "fwd_clk\[$lane\]"]
+}
+
+set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+if {$tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Uncertainty
+set_clock_uncertainty -setup 20 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+# Domain crossing skew
+# The chip holds the skew between the clk_core and clk_cfg pins within 20 ps.
+# That skew is added to every path between the two domains, both ways.
+foreach {launch capture} {clk_core clk_cfg  clk_cfg clk_core} {
+    set_clock_uncertainty -setup 40 -from $launch -to $capture
+    set_clock_uncertainty -hold  28 -from $launch -to $capture
+}
+
+# ----------------------------------------------------------------------------
+# Test control
+# ----------------------------------------------------------------------------
+# The chip holds scan_en low in functional mode, so every scan flop captures
+# D and every clock gate follows its functional enable.
+set_case_analysis 0 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Drivers and loads
+# ----------------------------------------------------------------------------
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# ----------------------------------------------------------------------------
+# On-chip variation
+# ----------------------------------------------------------------------------
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late  1.05 -cell_delay -net_delay
+
+# Typical-only SRAM view
+# fakeram_256x64 has a typical view only. At the slow corner its delays and
+# its setup and hold checks are scaled by 1.45, the kit's typical-to-slow
+# ratio for flops, and at the other corners by 1.10. Its early delay is cut
+# by 10% everywhere. The flow runs without a corner role and repairs against
+# the slow-corner figures.
+if {[info exists ::SIGNOFF_ROLE]} {
+    set corner_role $::SIGNOFF_ROLE
+} elseif {[info exists ::env(SIGNOFF_ROLE)]} {
+    set corner_role $::env(SIGNOFF_ROLE)
+} else {
+    set corner_role slow
+}
+if {$corner_role eq "slow"} {
+    set sram_scale 1.45
+} else {
+    set sram_scale 1.10
+}
+set sram_cells [get_lib_cells */fakeram_256x64]
+set_timing_derate -early 0.90        -cell_delay $sram_cells
+set_timing_derate -late  $sram_scale -cell_delay $sram_cells
+set_timing_derate -early $sram_scale -cell_check $sram_cells
+set_timing_derate -late  $sram_scale -cell_check $sram_cells
+
+# ----------------------------------------------------------------------------
+# West edge samples
+# ----------------------------------------------------------------------------
+source /opt/signoff/sdc.tcl
+
+set core_reference [at_mean_arrival clk_core]
+set sample_inputs  [get_ports {in_data[*] in_valid in_frame}]
+set_input_delay {*}$core_reference -max 300 $sample_inputs
+set_input_delay {*}$core_reference -min 0   $sample_inputs
+
+# ----------------------------------------------------------------------------
+# North edge AXI4-Lite
+# ----------------------------------------------------------------------------
+set cfg_reference [at_mean_arrival clk_cfg]
+set axi_inputs  [get_ports {s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_wstrb[*]
+                            s_axi_wvalid s_axi_bready s_axi_araddr[*] s_axi_arvalid
+                            s_axi_rready}]
+set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bresp[*] s_axi_bvalid
+                            s_axi_arready s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid}]
+set_input_delay  {*}$cfg_reference -max 650 $axi_inputs
+set_input_delay  {*}$cfg_reference -min 0   $axi_inputs
+set_output_delay {*}$cfg_reference -max 650 $axi_outputs
+set_output_delay {*}$cfg_reference -min 0   $axi_outputs
+
+# ----------------------------------------------------------------------------
+# East edge DAC lanes
+# ----------------------------------------------------------------------------
+# Lane k is dac_data[8k+7:8k] and dac_frame[k]. Its data leaves on the
+# clk_core edge that is the falling edge of fwd_clk[k] and must switch within
+# 30 ps of that edge at the pins, so the output delays are taken against the
+# falling edge of the lane clock. The window compares two branches below one
+# leaf of the tree, so it is applied once the tree is built, and the lane
+# ports are left free before that.
+if {$tree_built} {
+    foreach lane {0 1 2 3} {
+        set lane_names [list "dac_frame\[$lane\]"]
+        for {set bit 0} {$bit < 8} {incr bit} {
+            lappend lane_names "dac_data\[[expr {8 * $lane + $bit}]\]"
+        }
+        set lane_ports [get_ports $lane_names]
+        set_output_delay -clock fwd_clk_$lane -clock_fall -max -30 $lane_ports
+        set_output_delay -clock fwd_clk_$lane -clock_fall -min 30  $lane_ports
+
+        # Same-edge setup check. Data and lane clock leave on one edge, so
+        # setup is checked against that edge instead of the next one.
+        set_multicycle_path 0 -setup -to $lane_ports
+
+        # Same-edge hold check. Hold is moved onto that edge as well, so the
+        # two checks bound data minus clock at the pin from both sides.
+        set_multicycle_path -1 -hold -to $lane_ports
+    }
+}
+
+# ----------------------------------------------------------------------------
+# South edge scan ports
+# ----------------------------------------------------------------------------
+# Unused scan inputs
+# scan_in only matters while scan_en is high, but the chain heads keep their
+# SI checks with it low. The pins carry no clock in this mode, so they are
+# bounded like an asynchronous input, to one clk_core period.
+set_max_delay -ignore_clock_latency 678.168 -from [get_ports {scan_in[*]}]
+
+# No hold check on scan_in, whose value the scan flops ignore in this mode.
+set_false_path -hold -from [get_ports {scan_in[*]}]
+
+# scan_out is gated by scan_en and is constant in this mode.
+
+# ----------------------------------------------------------------------------
+# Resets
+# ----------------------------------------------------------------------------
+# Asynchronous core reset pin. It reaches only the first stage of its
+# two-stage synchronizer, so the path is bounded to one clk_core period.
+set_max_delay -ignore_clock_latency 678.168 -from [get_ports core_rst_n]
+
+# No hold check on the asynchronous core reset pin, since the synchronizer
+# resolves a change in any cycle.
+set_false_path -hold -from [get_ports core_rst_n]
+
+# Asynchronous configuration reset pin. It reaches only the first stage of
+# its two-stage synchronizer, so the path is bounded to one clk_cfg period.
+set_max_delay -ignore_clock_latency 1356.336 -from [get_ports cfg_rst_n]
+
+# No hold check on the asynchronous configuration reset pin, since the
+# synchronizer resolves a change in any cycle.
+set_false_path -hold -from [get_ports cfg_rst_n]

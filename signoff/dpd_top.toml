@@ -1,0 +1,59 @@
+# ----------------------------------------------------------------------------
+# dpd_top.toml : sign-off configuration of dpd_top
+# ----------------------------------------------------------------------------
+include        = "signoff/dpd_top.limits.toml"
+design         = "design.json"
+related_clocks = [["clk_core", "clk_cfg"]]
+
+[files]
+synth = "build/dpd_top/synth/dpd_top.v"
+def   = "build/dpd_top/final.def"
+gds   = "build/dpd_top/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/dpd_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/dpd_top_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the flow swaps in scan flops after the floorplan and stitches 16 chains by placement; the RTL leaves scan_in unread and scan_out at 0"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "cfg_rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset pins, each sampled by a two-stage synchronizer in its own clock domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "cfg_rst_n"]
+modes  = ["shift"]
+reason = "in scan shift the tester drives the reset pins on scan_clk and the synchronizer flops shift through their scan muxes"
+
+# ----------------------------------------------------------------------------
+# Memories
+# ----------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/fakeram_256x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+[power]
+workload = "test=workload"
