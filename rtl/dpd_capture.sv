@@ -1,0 +1,408 @@
+// ----------------------------------------------------------------------------
+// dpd_capture.sv : input and output capture buffers with readback
+// ----------------------------------------------------------------------------
+module dpd_capture #(
+  parameter int OUTPUT_DELAY = 25
+) (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        scan_en,
+
+  input  logic [15:0] in_i,
+  input  logic [15:0] in_q,
+  input  logic        in_frame,
+  input  logic [15:0] out_i,
+  input  logic [15:0] out_q,
+
+  input  logic        control,
+  input  logic        post_write,
+  input  logic        read,
+  input  logic        read_buffer,
+  input  logic [11:0] read_position,
+  input  logic [31:0] data,
+  output logic        done,
+  output logic        error,
+  output logic [31:0] rdata,
+
+  output logic [1:0]  state,
+  output logic        armed,
+  output logic        triggered,
+  output logic        wrapped,
+  output logic [11:0] position,
+  output logic [11:0] post
+);
+
+  // ==========================================================================
+  // Capture state
+  // ==========================================================================
+
+  typedef enum logic [1:0] {
+    STOPPED  = 2'd0,
+    RUNNING  = 2'd1,
+    DRAINING = 2'd2
+  } capture_state_t;
+
+  localparam int MACROS = 16;
+
+  capture_state_t state_q;
+  logic           pair_fill_q;
+  logic           done_q;
+  logic           error_q;
+
+  logic [11:0]    position_q;
+  logic           wrapped_q;
+  logic           triggered_q;
+  logic           armed_q;
+  logic [11:0]    post_q;
+  logic [11:0]    post_count_q;
+  logic           post_last_q;
+
+  logic           start_bit;
+  logic           stop_bit;
+  logic           arm_bit;
+  logic           control_error;
+  logic           start_accept;
+  logic           arm_accept;
+  logic           running;
+  logic           capture_enable;
+  logic           trigger;
+  logic           stop_now;
+  logic           drain_busy;
+  logic           read_accept;
+  logic           read_valid_q;
+  logic           group_valid_q;
+  logic           select_valid_q;
+
+  assign start_bit     = data[0];
+  assign stop_bit      = data[1];
+  assign arm_bit       = data[2];
+  assign running       = (state_q == RUNNING);
+  assign control_error = (start_bit & stop_bit) | (start_bit & (state_q != STOPPED));
+  assign start_accept  = control & ~control_error & start_bit;
+  assign arm_accept    = control & ~control_error & arm_bit;
+  assign read_accept   = read & (state_q == STOPPED);
+
+  // Input side: the sample at the input stage output is written while
+  // running, and one more after a stop that lands on an even position.
+  assign capture_enable = running | pair_fill_q;
+
+  // Trigger, once a run
+  assign trigger = running & armed_q & ~triggered_q & in_frame;
+
+  // A stop takes effect on the current sample and is rounded up to the end
+  // of its word pair. post_last_q marks the last sample of the post count.
+  assign stop_now = running
+                  & ((control & ~control_error & stop_bit)
+                  | (trigger & (post_q == '0))
+                  | post_last_q);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state_q     <= STOPPED;
+      pair_fill_q <= 1'b0;
+      done_q      <= 1'b0;
+      error_q     <= 1'b0;
+    end else begin
+      done_q  <= control | post_write | (read & ~read_accept) | select_valid_q;
+      error_q <= (control & control_error) | (read & ~read_accept);
+
+      pair_fill_q <= stop_now & ~position_q[0];
+
+      case (state_q)
+        STOPPED: begin
+          if (start_accept) begin
+            state_q <= RUNNING;
+          end
+        end
+        RUNNING: begin
+          if (stop_now) begin
+            state_q <= DRAINING;
+          end
+        end
+        DRAINING: begin
+          if (~drain_busy) begin
+            state_q <= STOPPED;
+          end
+        end
+        default: begin
+          state_q <= STOPPED;
+        end
+      endcase
+    end
+  end
+
+  // ==========================================================================
+  // Gated registers
+  // ==========================================================================
+
+  logic gate_enable;
+  logic clk_gated;
+
+  assign gate_enable = rst | (state_q != STOPPED) | control | post_write | read
+                     | read_valid_q | group_valid_q | select_valid_q;
+
+  dpd_clock_gate u_gate (
+    .clk       (clk),
+    .enable    (gate_enable),
+    .scan_en   (scan_en),
+    .clk_gated (clk_gated)
+  );
+
+  // Position, trigger and post count
+  always_ff @(posedge clk_gated) begin
+    if (rst) begin
+      position_q      <= '0;
+      wrapped_q       <= 1'b0;
+      triggered_q     <= 1'b0;
+      armed_q         <= 1'b0;
+      post_q          <= '0;
+      post_count_q    <= '0;
+      post_last_q     <= 1'b0;
+    end else begin
+      if (start_accept) begin
+        position_q <= '0;
+        wrapped_q  <= 1'b0;
+      end else if (capture_enable) begin
+        position_q <= position_q + 12'd1;
+        if (position_q == 12'hFFF) begin
+          wrapped_q <= 1'b1;
+        end
+      end
+
+      if (start_accept) begin
+        triggered_q <= 1'b0;
+      end else if (trigger) begin
+        triggered_q <= 1'b1;
+      end
+
+      // An arm in the cycle of a trigger arms again for the next run.
+      if (arm_accept) begin
+        armed_q <= 1'b1;
+      end else if (trigger) begin
+        armed_q <= 1'b0;
+      end
+
+      if (post_write) begin
+        post_q <= data[11:0];
+      end
+
+      // samples still to come after the current one
+      if (start_accept | stop_now) begin
+        post_count_q <= '0;
+      end else if (trigger) begin
+        post_count_q <= post_q;
+      end else if (post_count_q != '0) begin
+        post_count_q <= post_count_q - 12'd1;
+      end
+
+      if (start_accept | stop_now) begin
+        post_last_q <= 1'b0;
+      end else if (trigger) begin
+        post_last_q <= (post_q == 12'd1);
+      end else begin
+        post_last_q <= (post_count_q == 12'd2);
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Sample pipeline to the macros
+  // ==========================================================================
+
+  // The position and enable of each input sample travel down a delay line
+  // matched to the datapath, so the output sample is written at the same
+  // position and pair phase as its input.
+  logic [31:0]                   in_sample_q;
+  logic [31:0]                   out_sample_q;
+  logic [OUTPUT_DELAY:0]         line_enable_q;
+  logic [OUTPUT_DELAY:0][11:0]   line_position_q;
+  logic [31:0]                   in_pair_q;
+  logic [31:0]                   out_pair_q;
+  logic                          in_enable;
+  logic [11:0]                   in_position;
+  logic                          out_enable;
+  logic [11:0]                   out_position;
+
+  assign in_enable    = line_enable_q[0];
+  assign in_position  = line_position_q[0];
+  assign out_enable   = line_enable_q[OUTPUT_DELAY];
+  assign out_position = line_position_q[OUTPUT_DELAY];
+
+  always_ff @(posedge clk_gated) begin
+    if (rst) begin
+      line_enable_q <= '0;
+    end else begin
+      line_enable_q <= {line_enable_q[OUTPUT_DELAY-1:0], capture_enable};
+    end
+  end
+
+  always_ff @(posedge clk_gated) begin
+    in_sample_q     <= {in_i, in_q};
+    out_sample_q    <= {out_i, out_q};
+    line_position_q <= {line_position_q[OUTPUT_DELAY-1:0], position_q};
+
+    if (in_enable & ~in_position[0]) begin
+      in_pair_q <= in_sample_q;
+    end
+    if (out_enable & ~out_position[0]) begin
+      out_pair_q <= out_sample_q;
+    end
+  end
+
+  // ==========================================================================
+  // Macros
+  // ==========================================================================
+
+  // Macro k holds buffer k / 8 (input, output) and ring block k % 8. Readback
+  // groups are four macros of one buffer, k / 4.
+  logic [MACROS-1:0]       macro_ce_q;
+  logic [MACROS-1:0]       macro_we_q;
+  logic [MACROS-1:0][7:0]  macro_address_q;
+  logic [MACROS-1:0][63:0] macro_wdata_q;
+  logic [MACROS-1:0][63:0] macro_rdata;
+  logic [MACROS-1:0]       write_select;
+  logic [MACROS-1:0]       read_select;
+
+  for (genvar macro = 0; macro < MACROS; macro++) begin : g_macro
+    localparam int BUFFER = macro / 8;
+    localparam int BLOCK  = macro % 8;
+
+    if (BUFFER == 0) begin : g_input
+      assign write_select[macro] = in_enable & in_position[0] & (in_position[11:9] == 3'(BLOCK));
+    end else begin : g_output
+      assign write_select[macro] = out_enable & out_position[0] & (out_position[11:9] == 3'(BLOCK));
+    end
+
+    assign read_select[macro] = read_accept & (read_buffer == 1'(BUFFER))
+                              & (read_position[11:9] == 3'(BLOCK));
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        macro_ce_q[macro] <= 1'b0;
+        macro_we_q[macro] <= 1'b0;
+      end else begin
+        macro_ce_q[macro] <= write_select[macro] | read_select[macro];
+        macro_we_q[macro] <= write_select[macro];
+      end
+    end
+
+    always_ff @(posedge clk_gated) begin
+      if (write_select[macro]) begin
+        if (BUFFER == 0) begin
+          macro_address_q[macro] <= in_position[8:1];
+          macro_wdata_q[macro]   <= {in_sample_q, in_pair_q};
+        end else begin
+          macro_address_q[macro] <= out_position[8:1];
+          macro_wdata_q[macro]   <= {out_sample_q, out_pair_q};
+        end
+      end else if (read_select[macro]) begin
+        macro_address_q[macro] <= read_position[8:1];
+      end
+    end
+
+    dpd_sram u_sram (
+      .clk          (clk),
+      .chip_enable  (macro_ce_q[macro]),
+      .write_enable (macro_we_q[macro]),
+      .address      (macro_address_q[macro]),
+      .write_data   (macro_wdata_q[macro]),
+      .read_data    (macro_rdata[macro])
+    );
+  end
+
+  // ==========================================================================
+  // Drain
+  // ==========================================================================
+
+  // Stopped only once no enabled sample is left on the line and the last
+  // macro write has been made, so a read never meets a write.
+  assign drain_busy = pair_fill_q | (|line_enable_q) | (|macro_ce_q);
+
+  // ==========================================================================
+  // Readback
+  // ==========================================================================
+
+  // rd_out is registered beside its group of four, then one group is chosen
+  // in a second stage beside the control logic. The selects are decoded one
+  // stage ahead into one-hot registers to keep both multiplexers two levels.
+  logic [1:0]       read_group_q;
+  logic [1:0]       read_block_q;
+  logic             read_half_q;
+  logic [3:0][7:0]  word_select_q;
+  logic [3:0]       group_select_q;
+  logic [3:0][31:0] group_data_q;
+  logic [31:0]      select_data_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_valid_q   <= 1'b0;
+      group_valid_q  <= 1'b0;
+      select_valid_q <= 1'b0;
+    end else begin
+      read_valid_q   <= read_accept;
+      group_valid_q  <= read_valid_q;
+      select_valid_q <= group_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk_gated) begin
+    if (read_accept) begin
+      read_group_q <= {read_buffer, read_position[11]};
+      read_block_q <= read_position[10:9];
+      read_half_q  <= read_position[0];
+    end
+
+    for (int group = 0; group < 4; group++) begin
+      for (int block = 0; block < 4; block++) begin
+        word_select_q[group][2 * block]     <= read_valid_q & (read_group_q == 2'(group))
+                                             & (read_block_q == 2'(block)) & ~read_half_q;
+        word_select_q[group][2 * block + 1] <= read_valid_q & (read_group_q == 2'(group))
+                                             & (read_block_q == 2'(block)) & read_half_q;
+      end
+    end
+  end
+
+  for (genvar group = 0; group < 4; group++) begin : g_group
+    logic [31:0] word;
+
+    always_comb begin
+      word = '0;
+      for (int block = 0; block < 4; block++) begin
+        word = word
+             | ({32{word_select_q[group][2 * block]}} & macro_rdata[4 * group + block][31:0])
+             | ({32{word_select_q[group][2 * block + 1]}} & macro_rdata[4 * group + block][63:32]);
+      end
+    end
+
+    always_ff @(posedge clk_gated) begin
+      if (|word_select_q[group]) begin
+        group_data_q[group] <= word;
+      end
+      group_select_q[group] <= |word_select_q[group];
+    end
+  end
+
+  always_ff @(posedge clk_gated) begin
+    if (select_valid_q) begin
+      select_data_q <= ({32{group_select_q[0]}} & group_data_q[0])
+                     | ({32{group_select_q[1]}} & group_data_q[1])
+                     | ({32{group_select_q[2]}} & group_data_q[2])
+                     | ({32{group_select_q[3]}} & group_data_q[3]);
+    end
+  end
+
+  // ==========================================================================
+  // Outputs
+  // ==========================================================================
+
+  assign done      = done_q;
+  assign error     = error_q;
+  assign rdata     = error_q ? '0 : select_data_q;
+  assign state     = state_q;
+  assign armed     = armed_q;
+  assign triggered = triggered_q;
+  assign wrapped   = wrapped_q;
+  assign position  = position_q;
+  assign post      = post_q;
+
+endmodule

@@ -1,0 +1,303 @@
+// ----------------------------------------------------------------------------
+// dpd_coef.sv : coefficient banks, swap control and staging set
+// ----------------------------------------------------------------------------
+module dpd_coef (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             scan_en,
+
+  input  logic             frame,
+  output logic             marker_out,
+  input  logic             marker_done,
+
+  input  logic             write,
+  input  logic             swap,
+  input  logic             cancel,
+  input  logic [10:2]      offset,
+  input  logic [31:0]      data,
+  output logic             done,
+  output logic             error,
+
+  output logic             active_bank,
+  output logic             pending,
+  output logic             reloading,
+  output logic [4:0]       active_set,
+
+  output logic [17:0]      a0,
+  output logic [17:0]      a1,
+  output logic [17:0]      a2,
+  output logic [17:0]      a3,
+  output logic [17:0]      p0,
+  output logic [17:0]      p1,
+  output logic [17:0]      p2,
+  output logic [5:0][17:0] h_i,
+  output logic [5:0][17:0] h_q
+);
+
+  // ==========================================================================
+  // Swap state machine
+  // ==========================================================================
+
+  typedef enum logic [1:0] {
+    IDLE,
+    ARMED,
+    RELOAD
+  } swap_state_t;
+
+  localparam int MARKER_DISTANCE = 16;
+
+  swap_state_t state_q;
+  logic        active_bank_q;
+  logic [4:0]  active_set_q;
+  logic [4:0]  swap_set_q;
+  logic        reading_q;
+  logic [2:0]  read_word_q;
+  logic [3:0]  sample_count_q;
+  logic        marker_sent_q;
+  logic        marker_q;
+  logic        done_q;
+  logic        error_q;
+
+  logic [4:0]  write_set;
+  logic [2:0]  write_word;
+  logic        write_half;
+  logic        strobe;
+  logic        write_accept;
+  logic        swap_accept;
+  logic        cancel_accept;
+  logic        upper_write;
+
+  assign write_set  = offset[10:6];
+  assign write_word = offset[5:3];
+  assign write_half = offset[2];
+
+  // A cancel decided in the cycle of the strobe loses to the strobe.
+  assign strobe        = (state_q == ARMED) & frame;
+  assign write_accept  = write & (state_q == IDLE);
+  assign swap_accept   = swap & (state_q == IDLE);
+  assign cancel_accept = cancel & (state_q == ARMED) & ~strobe;
+  assign upper_write   = write_accept & write_half;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state_q        <= IDLE;
+      active_bank_q  <= 1'b0;
+      active_set_q   <= '0;
+      swap_set_q     <= '0;
+      reading_q      <= 1'b0;
+      read_word_q    <= '0;
+      sample_count_q <= '0;
+      marker_sent_q  <= 1'b0;
+      marker_q       <= 1'b0;
+      done_q         <= 1'b0;
+      error_q        <= 1'b0;
+    end else begin
+      // request answer
+      done_q  <= write | swap | cancel;
+      error_q <= (write & ~write_accept) | (swap & ~swap_accept) | (cancel & ~cancel_accept);
+
+      // state
+      case (state_q)
+        IDLE: begin
+          if (swap_accept) begin
+            state_q    <= ARMED;
+            swap_set_q <= data[4:0];
+          end
+        end
+        ARMED: begin
+          if (strobe) begin
+            state_q        <= RELOAD;
+            active_bank_q  <= ~active_bank_q;
+            active_set_q   <= swap_set_q;
+            reading_q      <= 1'b1;
+            read_word_q    <= '0;
+            sample_count_q <= '0;
+            marker_sent_q  <= 1'b0;
+          end else if (cancel_accept) begin
+            state_q <= IDLE;
+          end
+        end
+        RELOAD: begin
+          if (marker_done) begin
+            state_q <= IDLE;
+          end
+        end
+        default: begin
+          state_q <= IDLE;
+        end
+      endcase
+
+      // reload reads, words 0 to 6 of the set
+      if (reading_q) begin
+        read_word_q <= read_word_q + 3'd1;
+        if (read_word_q == 3'd6) begin
+          reading_q <= 1'b0;
+        end
+      end
+
+      // The marker rides on the sample MARKER_DISTANCE cycles after the
+      // strobe sample, counted at the input stage output.
+      marker_q <= 1'b0;
+      if ((state_q == RELOAD) & ~marker_sent_q) begin
+        sample_count_q <= sample_count_q + 4'd1;
+        if (sample_count_q == 4'(MARKER_DISTANCE - 2)) begin
+          marker_q      <= 1'b1;
+          marker_sent_q <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Gated registers
+  // ==========================================================================
+
+  logic gate_enable;
+  logic clk_gated;
+
+  assign gate_enable = rst | (state_q == RELOAD) | write;
+
+  dpd_clock_gate u_gate (
+    .clk       (clk),
+    .enable    (gate_enable),
+    .scan_en   (scan_en),
+    .clk_gated (clk_gated)
+  );
+
+  // Holding register for the low half of a word
+  logic [31:0] hold_q;
+
+  always_ff @(posedge clk_gated) begin
+    if (rst) begin
+      hold_q <= '0;
+    end else if (write_accept & ~write_half) begin
+      hold_q <= data;
+    end
+  end
+
+  // ==========================================================================
+  // Banks
+  // ==========================================================================
+
+  logic [1:0]       bank_ce_q;
+  logic [1:0]       bank_we_q;
+  logic [1:0][7:0]  bank_address_q;
+  logic [1:0][63:0] bank_wdata_q;
+  logic [1:0][63:0] bank_rdata;
+  logic [1:0][63:0] bank_rdata_q;
+  logic [1:0]       bank_read_q;
+  logic [1:0]       bank_loaded_q;
+  logic [2:0]       issue_word_q;
+  logic [2:0]       out_word_q;
+  logic [2:0]       load_word_q;
+
+  // Enables and read tags run on the free clock so that they drop in the
+  // cycle after a single access. A bank's read tag is set in the cycle its
+  // rd_out is valid, and its loaded tag in the cycle after.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bank_ce_q     <= '0;
+      bank_we_q     <= '0;
+      bank_read_q   <= '0;
+      bank_loaded_q <= '0;
+    end else begin
+      for (int bank = 0; bank < 2; bank++) begin
+        bank_ce_q[bank] <= (upper_write & (bank != 32'(active_bank_q)))
+                         | (reading_q & (bank == 32'(active_bank_q)));
+        bank_we_q[bank] <= upper_write & (bank != 32'(active_bank_q));
+      end
+      bank_read_q   <= bank_ce_q & ~bank_we_q;
+      bank_loaded_q <= bank_read_q;
+    end
+  end
+
+  always_ff @(posedge clk_gated) begin
+    issue_word_q <= read_word_q;
+    out_word_q   <= issue_word_q;
+    load_word_q  <= out_word_q;
+  end
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+    logic idle_bank;
+
+    assign idle_bank = (bank != 32'(active_bank_q));
+
+    always_ff @(posedge clk_gated) begin
+      if (upper_write & idle_bank) begin
+        bank_address_q[bank] <= {write_set, write_word};
+        bank_wdata_q[bank]   <= {data, hold_q};
+      end else if (reading_q & ~idle_bank) begin
+        bank_address_q[bank] <= {active_set_q, read_word_q};
+      end
+
+      if (bank_read_q[bank]) begin
+        bank_rdata_q[bank] <= bank_rdata[bank];
+      end
+    end
+
+    dpd_sram u_sram (
+      .clk          (clk),
+      .chip_enable  (bank_ce_q[bank]),
+      .write_enable (bank_we_q[bank]),
+      .address      (bank_address_q[bank]),
+      .write_data   (bank_wdata_q[bank]),
+      .read_data    (bank_rdata[bank])
+    );
+  end
+
+  // ==========================================================================
+  // Staging set
+  // ==========================================================================
+
+  // Nineteen 18-bit fields in seven words, loaded in the order of the set
+  // layout, reset to the pass-through set.
+  localparam int FIELDS = 19;
+
+  logic [FIELDS-1:0][17:0] field_q;
+  logic [63:0]             load_data;
+  logic                    load_valid;
+
+  assign load_valid = |bank_loaded_q;
+  assign load_data  = ({64{bank_loaded_q[0]}} & bank_rdata_q[0])
+                    | ({64{bank_loaded_q[1]}} & bank_rdata_q[1]);
+
+  always_ff @(posedge clk_gated) begin
+    if (rst) begin
+      field_q    <= '0;
+      field_q[0] <= 18'd32768;
+      field_q[7] <= 18'd32768;
+    end else if (load_valid) begin
+      for (int slot = 0; slot < 3; slot++) begin
+        if (3 * 32'(load_word_q) + slot < FIELDS) begin
+          field_q[3 * 32'(load_word_q) + slot] <= load_data[18 * slot +: 18];
+        end
+      end
+    end
+  end
+
+  assign a0 = field_q[0];
+  assign a1 = field_q[1];
+  assign a2 = field_q[2];
+  assign a3 = field_q[3];
+  assign p0 = field_q[4];
+  assign p1 = field_q[5];
+  assign p2 = field_q[6];
+
+  for (genvar tap = 0; tap < 6; tap++) begin : g_tap
+    assign h_i[tap] = field_q[7 + 2 * tap];
+    assign h_q[tap] = field_q[8 + 2 * tap];
+  end
+
+  // ==========================================================================
+  // Outputs
+  // ==========================================================================
+
+  assign marker_out  = marker_q;
+  assign done        = done_q;
+  assign error       = error_q;
+  assign active_bank = active_bank_q;
+  assign pending     = (state_q != IDLE);
+  assign reloading   = (state_q == RELOAD);
+  assign active_set  = active_set_q;
+
+endmodule
