@@ -159,7 +159,13 @@ module dpd_axi (
         bvalid_q <= write_q;
         rvalid_q <= ~write_q;
         error_q  <= ack_error;
-        rdata_q  <= ack_rdata;
+        // A write answer carries no read data, and the capture unit's read
+        // register is unknown until its first read, so writes load zero.
+        if (write_q) begin
+          rdata_q <= '0;
+        end else begin
+          rdata_q <= ack_rdata;
+        end
       end else if (state_q == RESPOND) begin
         if (s_axi_bready) begin
           bvalid_q <= 1'b0;
