@@ -1,0 +1,140 @@
+# ----------------------------------------------------------------------------
+# checks.mk : the project's own clock, lane and cell checks
+# ----------------------------------------------------------------------------
+
+CHECK_DIR        = build/checks
+CHECK_THREADS   ?= 4
+CHECK_CORNERS    = ss ff
+OPENROAD        ?= openroad
+PYTHON          ?= python3
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+# The routed layout with its parasitics, one file a corner
+CHECK_DEF       ?= $(BUILD_DIR)/final.def
+CHECK_SPEF_ss   ?= $(BUILD_DIR)/final_ss.spef
+CHECK_SPEF_ff   ?= $(BUILD_DIR)/final_ff.spef
+CHECK_LIB_ss     = $(LIB_FILES)
+CHECK_LIB_ff     = $(FAST_LIB_FILES)
+
+# The layout whose netlist the scan and reset simulations take
+SCAN_DEF        ?= $(PLACED_DEF)
+LAYOUT_NETLIST   = $(CHECK_DIR)/netlist/$(DESIGN_NAME).v
+
+# Planted faults
+CLOCK_CASE_NET    ?= clknet_leaf_*
+CLOCK_CASE_FACTOR ?= 8
+LANE_CASE_NET     ?= fwd_clk[2]
+LANE_CASE_FACTOR  ?= 50
+
+# ----------------------------------------------------------------------------
+# Recipe parts
+# ----------------------------------------------------------------------------
+# $(1) corner
+corner_env = CHECK_THREADS=$(CHECK_THREADS) CHECK_CORNER=$(1) CHECK_DEF=$(CHECK_DEF) \
+             CHECK_SPEF=$(CHECK_SPEF_$(1)) CHECK_LIB_FILES="$(CHECK_LIB_$(1))" \
+             CHECK_OUT=$(CHECK_DIR)/lane_table
+
+# $(1) tag, $(2) log: the verdict lines, or the end of the log when there are none
+show_log = grep '^$(1):' $(2) || tail -20 $(2)
+
+# $(1) tag, $(2) log, $(3) the line that the fault must cause: a planted
+# fault passes when its check fails for that reason
+case_verdict = if [ $$result -eq 0 ]; then \
+                   echo "$(1)_case: FAIL (the check passed a bad input)"; exit 1; \
+               elif grep -q '$(3)' $(2); then \
+                   echo "$(1)_case: PASS (the check failed on the bad input)"; \
+               else \
+                   echo "$(1)_case: FAIL (the check failed for another reason)"; exit 1; \
+               fi
+
+.PHONY: clock-report lane-table cell-report layout-netlist clock-report-case \
+        lane-table-case cell-report-case check-cases
+
+# ----------------------------------------------------------------------------
+# Clock skew and insertion, both corners
+# ----------------------------------------------------------------------------
+clock-report:
+	@mkdir -p $(CHECK_DIR)
+	@status=0; \
+	$(foreach corner,$(CHECK_CORNERS), \
+	    $(call corner_env,$(corner)) $(OPENROAD) -no_init -exit scripts/clock_report.tcl \
+	        > $(CHECK_DIR)/clock_report_$(corner).log 2>&1 || status=1; \
+	    $(call show_log,clock_report,$(CHECK_DIR)/clock_report_$(corner).log);) \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Lane table, one corner a session
+# ----------------------------------------------------------------------------
+lane-table:
+	@mkdir -p $(CHECK_DIR)/lane_table
+	@status=0; \
+	$(foreach corner,$(CHECK_CORNERS), \
+	    $(call corner_env,$(corner)) $(OPENROAD) -no_init -exit scripts/lane_table.tcl \
+	        > $(CHECK_DIR)/lane_table_$(corner).log 2>&1 || status=1; \
+	    $(call show_log,lane_table,$(CHECK_DIR)/lane_table_$(corner).log);) \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Cells and threshold voltages
+# ----------------------------------------------------------------------------
+cell-report:
+	@mkdir -p $(CHECK_DIR)
+	@$(PYTHON) scripts/cell_report.py $(CHECK_DEF) $(SC_LEFS) $(MACRO_LEFS) \
+	    > $(CHECK_DIR)/cell_report.log 2>&1; result=$$?; \
+	cat $(CHECK_DIR)/cell_report.log; exit $$result
+
+# ----------------------------------------------------------------------------
+# Layout netlist
+# ----------------------------------------------------------------------------
+# Written again when the layout or the script differs from the last time.
+# The layout is not a prerequisite, so that a check never starts the layout
+# flow.
+layout-netlist:
+	@test -f $(SCAN_DEF) || { echo "netlist: FAIL ($(SCAN_DEF) is missing)"; exit 1; }
+	@mkdir -p $(dir $(LAYOUT_NETLIST))
+	@layout_stamp=$$(stat -c '%n %s %Y' $(SCAN_DEF) scripts/placed_netlist.tcl); \
+	if [ ! -f $(LAYOUT_NETLIST) ] || [ "$$layout_stamp" != "$$(cat $(LAYOUT_NETLIST).stamp 2>/dev/null)" ]; then \
+	    CHECK_DEF=$(SCAN_DEF) CHECK_NETLIST=$(LAYOUT_NETLIST).partial \
+	        $(OPENROAD) -no_init -exit scripts/placed_netlist.tcl \
+	        > $(dir $(LAYOUT_NETLIST))netlist.log 2>&1 \
+	        || { tail -5 $(dir $(LAYOUT_NETLIST))netlist.log; exit 1; }; \
+	    mv $(LAYOUT_NETLIST).partial $(LAYOUT_NETLIST); \
+	    echo "$$layout_stamp" > $(LAYOUT_NETLIST).stamp; \
+	    echo "netlist: $(LAYOUT_NETLIST) from $(SCAN_DEF)"; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Planted faults
+# ----------------------------------------------------------------------------
+clock-report-case:
+	@mkdir -p $(CHECK_DIR)/cases
+	@$(PYTHON) tests/cases/spef_scale.py $(CHECK_SPEF_ss) $(CHECK_DIR)/cases/heavy_leaf.spef \
+	    '$(CLOCK_CASE_NET)' $(CLOCK_CASE_FACTOR)
+	@$(call corner_env,ss) CHECK_SPEF=$(CHECK_DIR)/cases/heavy_leaf.spef \
+	    $(OPENROAD) -no_init -exit scripts/clock_report.tcl \
+	    > $(CHECK_DIR)/cases/clock_report.log 2>&1; result=$$?; \
+	$(call show_log,clock_report,$(CHECK_DIR)/cases/clock_report.log); \
+	$(call case_verdict,clock_report,$(CHECK_DIR)/cases/clock_report.log,clock_report: FAIL at ss .clk_core skew)
+
+lane-table-case:
+	@mkdir -p $(CHECK_DIR)/cases
+	@$(PYTHON) tests/cases/spef_scale.py $(CHECK_SPEF_ss) $(CHECK_DIR)/cases/heavy_lane_clock.spef \
+	    '$(LANE_CASE_NET)' $(LANE_CASE_FACTOR)
+	@$(call corner_env,ss) CHECK_SPEF=$(CHECK_DIR)/cases/heavy_lane_clock.spef \
+	    CHECK_OUT=$(CHECK_DIR)/cases/lane_table \
+	    $(OPENROAD) -no_init -exit scripts/lane_table.tcl \
+	    > $(CHECK_DIR)/cases/lane_table.log 2>&1; result=$$?; \
+	{ $(call show_log,lane_table,$(CHECK_DIR)/cases/lane_table.log); } | grep -v '^lane_table: [0-9]'; \
+	$(call case_verdict,lane_table,$(CHECK_DIR)/cases/lane_table.log,lane_table: FAIL at ss .*lane spread)
+
+cell-report-case:
+	@mkdir -p $(CHECK_DIR)/cases
+	@$(PYTHON) tests/cases/slvt_heavy_def.py $(CHECK_DEF) $(CHECK_DIR)/cases/slvt_heavy.def
+	@$(PYTHON) scripts/cell_report.py $(CHECK_DIR)/cases/slvt_heavy.def $(SC_LEFS) $(MACRO_LEFS) \
+	    > $(CHECK_DIR)/cases/cell_report.log 2>&1; result=$$?; \
+	$(call show_log,cell_report,$(CHECK_DIR)/cases/cell_report.log); \
+	$(call case_verdict,cell_report,$(CHECK_DIR)/cases/cell_report.log,slvt_share .* FAIL)
+
+check-cases: clock-report-case lane-table-case cell-report-case reset-x-case scan-sim-case

@@ -1,0 +1,237 @@
+# ----------------------------------------------------------------------------
+# clock_report.tcl : clock skew, insertion and lane register arrival
+# ----------------------------------------------------------------------------
+
+set check_tag clock_report
+source [file join [file dirname [info script]] load_layout.tcl]
+
+set skew_limit      60.0
+set insertion_limit 380.0
+set cfg_match_limit 30.0
+set lane_fraction   0.05
+
+proc arrival_of {pin} {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+        check_fail clock_report "no clock arrives at [get_full_name $pin]"
+    }
+    return $arrival
+}
+
+proc spread {values} {
+    set sorted [lsort -real $values]
+    set total 0.0
+    foreach value $sorted {
+        set total [expr {$total + $value}]
+    }
+    list [lindex $sorted 0] [expr {$total / [llength $sorted]}] [lindex $sorted end]
+}
+
+proc print_spread {label count values} {
+    lassign [spread $values] low mean high
+    puts [format "clock_report: %-22s %5d  arrival min %6.1f  mean %6.1f  max %6.1f ps" \
+              $label $count $low $mean $high]
+}
+
+proc verdict {value limit} {
+    expr {$value <= $limit ? "PASS" : "FAIL"}
+}
+
+# Tree drivers from the sinks up to the port
+# The walk passes buffers, inverters and clock gates by their clock pins.
+proc clock_drivers {sinks} {
+    set drivers  [dict create]
+    set frontier $sinks
+    while {[llength $frontier]} {
+        set next {}
+        foreach pin $frontier {
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net eq ""} {
+                check_fail clock_report "[get_full_name $pin] is not connected"
+            }
+            foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+                set name [plain_name $driver]
+                if {[dict exists $drivers $name]} {
+                    continue
+                }
+                dict set drivers $name 1
+                set cell [get_cells -of_objects $driver]
+                foreach input [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+                    if {[llength [get_property $input clocks]]} {
+                        lappend next $input
+                    }
+                }
+            }
+        }
+        set frontier $next
+    }
+    return $drivers
+}
+
+# ----------------------------------------------------------------------------
+# Measurement basis
+# ----------------------------------------------------------------------------
+# The tree is measured as built, so the OCV derates of the constraints, which
+# belong to the timing checks, are taken off here. Arrivals count from the
+# clock edge at the clk_core and clk_cfg pins and include the external driver.
+unset_timing_derate
+set period [get_property [get_clocks clk_core] period]
+if {abs($period - 678.168) > 0.5} {
+    check_fail clock_report "clk_core period reads $period, not 678.168 ps"
+}
+set lane_limit [expr {$lane_fraction * $period}]
+set failures {}
+
+# ----------------------------------------------------------------------------
+# clk_core sinks
+# ----------------------------------------------------------------------------
+set macro_master [check_setting clock_report MACRO_MASTER]
+set core_pins    [all_registers -clock clk_core -clock_pins]
+set flop_pins    {}
+set sram_pins    {}
+foreach pin $core_pins {
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq $macro_master} {
+        lappend sram_pins $pin
+    } else {
+        lappend flop_pins $pin
+    }
+}
+set sram_count [llength [get_cells -quiet -hierarchical -filter "ref_name == $macro_master"]]
+if {![llength $flop_pins]} {
+    check_fail clock_report "no register is clocked by clk_core"
+}
+if {[llength $sram_pins] != $sram_count} {
+    check_fail clock_report "[llength $sram_pins] of $sram_count SRAM clock pins are on clk_core"
+}
+
+# Parasitics on every tree net
+set clock_ports [get_ports {clk_core clk_cfg}]
+set cfg_pins    [all_registers -clock clk_cfg -clock_pins]
+set tree        [clock_drivers [concat $core_pins $cfg_pins]]
+foreach name [concat [dict keys $tree] [lmap port $clock_ports {plain_name $port}]] {
+    if {[dict exists $missing_parasitics $name]} {
+        check_fail clock_report "the parasitics leave out the clock net driven by $name"
+    }
+}
+puts [format "clock_report: %-22s %5d  drivers, all annotated" "clock tree" [dict size $tree]]
+
+# ----------------------------------------------------------------------------
+# clk_core skew and insertion
+# ----------------------------------------------------------------------------
+set arrivals [dict create]
+foreach pin $core_pins {
+    dict set arrivals [get_full_name $pin] [arrival_of $pin]
+}
+set flop_arrivals [lmap pin $flop_pins {dict get $arrivals [get_full_name $pin]}]
+set sram_arrivals [lmap pin $sram_pins {dict get $arrivals [get_full_name $pin]}]
+set core_arrivals [dict values $arrivals]
+
+print_spread "clk_core flops" [llength $flop_pins] $flop_arrivals
+if {[llength $sram_pins]} {
+    print_spread "clk_core SRAMs" [llength $sram_pins] $sram_arrivals
+}
+print_spread "clk_core all sinks" [llength $core_pins] $core_arrivals
+
+set ordered [lsort -real -stride 2 -index 1 $arrivals]
+puts "clock_report:   earliest [lindex $ordered 0] [format %.1f [lindex $ordered 1]] ps,\
+      latest [lindex $ordered end-1] [format %.1f [lindex $ordered end]] ps"
+
+lassign [spread $core_arrivals] core_low core_mean core_high
+lassign [spread $flop_arrivals] flop_low flop_mean flop_high
+set skew      [expr {$core_high - $core_low}]
+set flop_skew [expr {$flop_high - $flop_low}]
+puts [format "clock_report: %-22s        flops %5.1f ps" "clk_core skew" $flop_skew]
+if {[llength $sram_pins]} {
+    lassign [spread $sram_arrivals] sram_low sram_mean sram_high
+    puts [format "clock_report: %-22s        SRAMs from %+6.1f to %+6.1f ps of the flop mean" \
+              "" [expr {$sram_low - $flop_mean}] [expr {$sram_high - $flop_mean}]]
+}
+puts [format "clock_report: %-22s        all sinks %5.1f ps, limit %5.1f  %s" \
+          "" $skew $skew_limit [verdict $skew $skew_limit]]
+if {$skew > $skew_limit} {
+    lappend failures "clk_core skew"
+}
+
+puts [format "clock_report: %-22s        %5.1f ps, limit %5.1f  %s" \
+          "clk_core insertion" $core_high $insertion_limit [verdict $core_high $insertion_limit]]
+if {$core_high > $insertion_limit} {
+    lappend failures "clk_core insertion"
+}
+
+# ----------------------------------------------------------------------------
+# clk_cfg against clk_core
+# ----------------------------------------------------------------------------
+if {![llength $cfg_pins]} {
+    check_fail clock_report "no register is clocked by clk_cfg"
+}
+set cfg_arrivals [lmap pin $cfg_pins {arrival_of $pin}]
+print_spread "clk_cfg flops" [llength $cfg_pins] $cfg_arrivals
+lassign [spread $cfg_arrivals] cfg_low cfg_mean cfg_high
+set cfg_offset [expr {$cfg_mean - $core_mean}]
+puts [format "clock_report: %-22s        mean %+6.1f ps from clk_core, max %+6.1f, limit %4.1f  %s" \
+          "clk_cfg insertion" $cfg_offset [expr {$cfg_high - $core_high}] $cfg_match_limit \
+          [verdict [expr {abs($cfg_offset)}] $cfg_match_limit]]
+if {abs($cfg_offset) > $cfg_match_limit} {
+    lappend failures "clk_cfg insertion"
+}
+
+# ----------------------------------------------------------------------------
+# Lane registers
+# ----------------------------------------------------------------------------
+# The lane registers are the starts of the paths to the lane ports.
+set lane_registers [dict create]
+foreach lane {0 1 2 3} {
+    set names [list "dac_frame\[$lane\]"]
+    for {set bit 0} {$bit < 8} {incr bit} {
+        lappend names "dac_data\[[expr {8 * $lane + $bit}]\]"
+    }
+    foreach port [get_ports $names] {
+        set ends [find_timing_paths -to $port -path_delay max -unconstrained]
+        if {![llength $ends]} {
+            check_fail clock_report "no path reaches [get_full_name $port]"
+        }
+        set start ""
+        foreach pin [[[lindex $ends 0] path] pins] {
+            if {[dict exists $arrivals [get_full_name $pin]]} {
+                set start [get_full_name $pin]
+            }
+        }
+        if {$start eq ""} {
+            check_fail clock_report "[get_full_name $port] is not launched by a clk_core register"
+        }
+        dict set lane_registers $start $lane
+    }
+}
+if {[dict size $lane_registers] != 36} {
+    check_fail clock_report "[dict size $lane_registers] lane registers found, 36 expected"
+}
+
+set lane_worst 0.0
+foreach lane {0 1 2 3} {
+    set offsets {}
+    dict for {pin pin_lane} $lane_registers {
+        if {$pin_lane == $lane} {
+            lappend offsets [expr {[dict get $arrivals $pin] - $core_mean}]
+        }
+    }
+    set offsets [lsort -real $offsets]
+    puts [format "clock_report: %-22s %5d  from the clk_core mean %+6.1f to %+6.1f ps" \
+              "lane $lane registers" [llength $offsets] [lindex $offsets 0] [lindex $offsets end]]
+    foreach offset $offsets {
+        set lane_worst [expr {max($lane_worst, abs($offset))}]
+    }
+}
+puts [format "clock_report: %-22s        worst %5.1f ps, limit %4.1f (5%% of %.3f)  %s" \
+          "lane registers" $lane_worst $lane_limit $period [verdict $lane_worst $lane_limit]]
+if {$lane_worst > $lane_limit} {
+    lappend failures "lane registers"
+}
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+if {[llength $failures]} {
+    puts "clock_report: FAIL at $corner ([join $failures {, }])"
+    exit 1
+}
+puts "clock_report: PASS at $corner"
