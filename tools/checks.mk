@@ -1,0 +1,71 @@
+# ----------------------------------------------------------------------------
+# checks.mk : Poppy recipes of the reset and scan simulations
+# ----------------------------------------------------------------------------
+
+POPPY           ?= poppy
+SIM_SEED        ?= 1
+SIM_DIR          = $(CHECK_DIR)/sim
+CELL_MODELS      = $(SIM_DIR)/asap7_cells.v
+SRAM_MODEL       = tb/fakeram_256x64.sv
+SIM_OPTIONS      = -nospecify --seed $(SIM_SEED) --threads $(CHECK_THREADS)
+
+# The design in each view: RTL, synthesized netlist, layout netlist
+RESET_X_VIEWS        = rtl synth layout
+RESET_X_DESIGN_rtl   = $(if $(RTL_FILES),$(RTL_FILES),$(wildcard rtl/*.sv))
+RESET_X_DESIGN_synth = $(NETLIST)
+RESET_X_DESIGN_layout = $(LAYOUT_NETLIST)
+
+# A core reset shorter than the pipeline, for the planted fault
+RESET_X_CASE_ARGS = -f tests/cases/reset_x_short_reset.f
+
+.PHONY: reset-x scan-sim reset-x-case scan-sim-case
+
+# The kit's cell models, repeated for every threshold voltage
+$(CELL_MODELS): scripts/cell_models.py
+	@mkdir -p $(@D)
+	@$(PYTHON) scripts/cell_models.py $(PLATFORM_DIR)/verilog/stdcell $@
+
+# $(1) design files, $(2) log, $(3) more arguments
+reset_x_sim = $(POPPY) sim $(1) $(SRAM_MODEL) -v $(CELL_MODELS) tests/reset_x/reset_x_tb.sv \
+              --top reset_x_tb $(SIM_OPTIONS) $(3) > $(2) 2>&1
+
+# $(1) netlist, $(2) log
+scan_sim = $(POPPY) sim $(1) $(SRAM_MODEL) -v $(CELL_MODELS) tests/scan_shift/scan_shift_tb.sv \
+           --top scan_shift_tb $(SIM_OPTIONS) +chains=$(SCAN_CHAIN_FILE) > $(2) 2>&1
+
+# ----------------------------------------------------------------------------
+# Four-state reset simulation
+# ----------------------------------------------------------------------------
+reset-x: $(CELL_MODELS) layout-netlist
+	@test -f $(NETLIST) || { echo "reset_x: FAIL ($(NETLIST) is missing)"; exit 1; }
+	@status=0; \
+	$(foreach view,$(RESET_X_VIEWS), \
+	    echo "reset_x: $(view)"; \
+	    $(call reset_x_sim,$(RESET_X_DESIGN_$(view)),$(SIM_DIR)/reset_x_$(view).log) || status=1; \
+	    grep 'reset_x: ' $(SIM_DIR)/reset_x_$(view).log || tail -20 $(SIM_DIR)/reset_x_$(view).log;) \
+	exit $$status
+
+reset-x-case: $(CELL_MODELS)
+	@test -f $(NETLIST) || { echo "reset_x: FAIL ($(NETLIST) is missing)"; exit 1; }
+	@$(call reset_x_sim,$(NETLIST),$(SIM_DIR)/reset_x_case.log,$(RESET_X_CASE_ARGS)); \
+	result=$$?; \
+	grep 'reset_x: ' $(SIM_DIR)/reset_x_case.log || tail -20 $(SIM_DIR)/reset_x_case.log; \
+	$(call case_verdict,reset_x,$(SIM_DIR)/reset_x_case.log,reset_x: dac_data unknown)
+
+# ----------------------------------------------------------------------------
+# Scan shift simulation
+# ----------------------------------------------------------------------------
+scan-sim: $(CELL_MODELS) layout-netlist
+	@test -f $(SCAN_CHAIN_FILE) || { echo "scan_shift: FAIL ($(SCAN_CHAIN_FILE) is missing)"; exit 1; }
+	@$(call scan_sim,$(LAYOUT_NETLIST),$(SIM_DIR)/scan_shift.log); result=$$?; \
+	grep 'scan_shift: ' $(SIM_DIR)/scan_shift.log || tail -20 $(SIM_DIR)/scan_shift.log; \
+	exit $$result
+
+scan-sim-case: $(CELL_MODELS) layout-netlist
+	@mkdir -p $(CHECK_DIR)/cases
+	@$(PYTHON) tests/cases/break_scan_chain.py $(LAYOUT_NETLIST) $(SCAN_CHAIN_FILE) \
+	    $(CHECK_DIR)/cases/broken_chain.v
+	@$(call scan_sim,$(CHECK_DIR)/cases/broken_chain.v,$(SIM_DIR)/scan_shift_case.log); \
+	result=$$?; \
+	grep 'scan_shift: ' $(SIM_DIR)/scan_shift_case.log || tail -20 $(SIM_DIR)/scan_shift_case.log; \
+	$(call case_verdict,scan_shift,$(SIM_DIR)/scan_shift_case.log,scan_shift: FAIL .1 of)
