@@ -14,8 +14,9 @@ HOOK_DIR          = tools/hooks
 # Commands of laypnr's own, sourced from the flow scripts.
 CONSTRAINTS_HOOK  = $(HOOK_DIR)/constraints.tcl
 PLACE_REPORT_HOOK = $(HOOK_DIR)/place_report.tcl
+PLAIN_TIMING_HOOK = $(HOOK_DIR)/plain_timing.tcl
 REPAIR_DESIGN_ARGS = -case_ports
-export CONSTRAINTS_HOOK PLACE_REPORT_HOOK REPAIR_DESIGN_ARGS
+export CONSTRAINTS_HOOK PLACE_REPORT_HOOK PLAIN_TIMING_HOOK REPAIR_DESIGN_ARGS
 
 TIME_FORMAT       = elapsed %e s, peak %M kB
 
@@ -42,24 +43,34 @@ $(NETLIST): $(BUILD_DIR)/stamps/synth
 # ----------------------------------------------------------------------------
 # Layout steps
 # ----------------------------------------------------------------------------
-# $(1) step, $(2) script, $(3) database read, $(4) further inputs
+# $(call layout_session,script,log) runs one session on a flow script, with
+# its databases and settings in the environment.
+layout_session = $(LAYPNR) -no_init -threads $(THREADS) -exit $(FLOW_DIR)/$(1) \
+    > $(LOG_DIR)/$(2).log 2>&1 || { tail -20 $(LOG_DIR)/$(2).log; exit 1; }
+
+# $(1) step, $(2) script, $(3) database read, $(4) further inputs, $(5) the
+# name of a shell test that must pass for the step to run; where it fails
+# the database read passes on unchanged.
 # A step reruns when its stamp is older than an input. A database equal to
 # the one before keeps its time, so the later steps stay as they are.
 define layout_step
 $(BUILD_DIR)/stamps/$(1): $(3) $(FLOW_DIR)/$(2) $(FLOW_DIR)/setup.tcl $(CONSTRAINTS_HOOK) \
                           $(SDC_FILE) $(SETTINGS_DIR)/common.txt $(SETTINGS_DIR)/$(1).txt $(4)
 	@mkdir -p $(LOG_DIR) $(REPORT_DIR) $$(@D)
-	@echo "layout: $(1) with $(THREADS) threads, log $(LOG_DIR)/$(1).log"
-	@ODB_IN=$(3) ODB_OUT=$(BUILD_DIR)/$(1).odb.partial \
+	@if $(if $(5),! $$($(5)),false); then \
+	    echo "layout: $(1) not needed, $(notdir $(3)) passes on"; \
+	    cp $(3) $(BUILD_DIR)/$(1).odb.partial; \
+	else \
+	    echo "layout: $(1) with $(THREADS) threads, log $(LOG_DIR)/$(1).log"; \
+	    ODB_IN=$(3) ODB_OUT=$(BUILD_DIR)/$(1).odb.partial \
 	    /usr/bin/time -f "$(TIME_FORMAT)" -o $(LOG_DIR)/$(1).time \
-	    $(LAYPNR) -no_init -threads $(THREADS) -exit $(FLOW_DIR)/$(2) \
-	    > $(LOG_DIR)/$(1).log 2>&1 \
-	    || { tail -20 $(LOG_DIR)/$(1).log; exit 1; }
-	@cat $(LOG_DIR)/$(1).time >> $(LOG_DIR)/$(1).log
+	    $(call layout_session,$(2),$(1)); \
+	    cat $(LOG_DIR)/$(1).time >> $(LOG_DIR)/$(1).log; \
+	    grep -E '^[a-z_]+:' $(LOG_DIR)/$(1).log | head -60; cat $(LOG_DIR)/$(1).time; \
+	fi
 	@cd $(BUILD_DIR) && if cmp -s $(1).odb.partial $(1).odb; then rm $(1).odb.partial; \
 	    else mv $(1).odb.partial $(1).odb; fi
 	@touch $$@
-	@grep -E '^[a-z_]+:' $(LOG_DIR)/$(1).log | head -40; cat $(LOG_DIR)/$(1).time
 
 $(BUILD_DIR)/$(1).odb: $(BUILD_DIR)/stamps/$(1)
 	@test -f $$@
