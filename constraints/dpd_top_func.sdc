@@ -43,8 +43,13 @@ foreach {launch capture} {clk_core clk_cfg  clk_cfg clk_core} {
 # Test control
 # ----------------------------------------------------------------------------
 # The chip holds scan_en low in functional mode, so every scan flop captures
-# D and every clock gate follows its functional enable.
-set_case_analysis 0 [get_ports scan_en]
+# D and every clock gate follows its functional enable. The layout flow sets
+# scan_enable_free and leaves the pin open instead, so that the paths from
+# one scan flop to the next get hold repair along with the functional ones.
+set scan_enable_free [expr {[info exists ::scan_enable_free] && $::scan_enable_free}]
+if {!$scan_enable_free} {
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # ----------------------------------------------------------------------------
 # Drivers and loads
@@ -62,25 +67,28 @@ set_timing_derate -late  1.05 -cell_delay -net_delay
 # fakeram_256x64 has a typical view only. At the slow corner its delays and
 # its setup and hold checks are scaled by 1.45, the kit's typical-to-slow
 # ratio for flops, and at the other corners by 1.10. Its early delay is cut
-# by 10% everywhere. The flow runs without a corner role and repairs against
-# the slow-corner figures.
+# by 10% everywhere. The layout flow times the slow and the fast corner in
+# one session without a corner role. There the delays and setup checks take
+# the slow scale and the hold checks the fast one, because hold into the
+# macro binds at the fast corner.
 if {[info exists ::SIGNOFF_ROLE]} {
     set corner_role $::SIGNOFF_ROLE
 } elseif {[info exists ::env(SIGNOFF_ROLE)]} {
     set corner_role $::env(SIGNOFF_ROLE)
 } else {
-    set corner_role slow
+    set corner_role layout
 }
-if {$corner_role eq "slow"} {
+if {$corner_role in {slow layout}} {
     set sram_scale 1.45
 } else {
     set sram_scale 1.10
 }
+set sram_hold_scale [expr {$corner_role eq "layout" ? 1.10 : $sram_scale}]
 set sram_cells [get_lib_cells */fakeram_256x64]
-set_timing_derate -early 0.90        -cell_delay $sram_cells
-set_timing_derate -late  $sram_scale -cell_delay $sram_cells
-set_timing_derate -early $sram_scale -cell_check $sram_cells
-set_timing_derate -late  $sram_scale -cell_check $sram_cells
+set_timing_derate -early 0.90             -cell_delay $sram_cells
+set_timing_derate -late  $sram_scale      -cell_delay $sram_cells
+set_timing_derate -early $sram_hold_scale -cell_check $sram_cells
+set_timing_derate -late  $sram_scale      -cell_check $sram_cells
 
 # ----------------------------------------------------------------------------
 # West edge samples
@@ -113,9 +121,18 @@ set_output_delay {*}$cfg_reference -min 0   $axi_outputs
 # clk_core edge that is the falling edge of fwd_clk[k] and must switch within
 # 30 ps of that edge at the pins, so the output delays are taken against the
 # falling edge of the lane clock. The window compares two branches below one
-# leaf of the tree, so it is applied once the tree is built, and the lane
-# ports are left free before that.
-if {$tree_built} {
+# leaf of the tree, so it is applied once the tree is built, and timed one
+# corner at a time.
+set lane_ports [get_ports {dac_data[*] dac_frame[*]}]
+if {!$tree_built || $corner_role eq "layout"} {
+    # Lane ports before the tree and in the layout flow
+    # With ideal clocks the window means nothing, and a session of several
+    # corners mixes them in the latency of the lane clocks. The ports are
+    # then held to 130 ps from the mean clk_core arrival to the pin, which
+    # keeps the path from each lane register short.
+    set_output_delay {*}$core_reference -max 528.168 $lane_ports
+    set_output_delay {*}$core_reference -min 0       $lane_ports
+} else {
     foreach lane {0 1 2 3} {
         set lane_names [list "dac_frame\[$lane\]"]
         for {set bit 0} {$bit < 8} {incr bit} {
@@ -138,16 +155,29 @@ if {$tree_built} {
 # ----------------------------------------------------------------------------
 # South edge scan ports
 # ----------------------------------------------------------------------------
-# Unused scan inputs
-# scan_in only matters while scan_en is high, but the chain heads keep their
-# SI checks with it low. The pins carry no clock in this mode, so they are
-# bounded like an asynchronous input, to one clk_core period.
-set_max_delay -ignore_clock_latency 678.168 -from [get_ports {scan_in[*]}]
+if {!$scan_enable_free} {
+    # Unused scan inputs
+    # scan_in only matters while scan_en is high, but the chain heads keep
+    # their SI checks with it low. The pins carry no clock in this mode, so
+    # they are bounded like an asynchronous input, to one clk_core period.
+    set_max_delay -ignore_clock_latency 678.168 -from [get_ports {scan_in[*]}]
 
-# No hold check on scan_in, whose value the scan flops ignore in this mode.
-set_false_path -hold -from [get_ports {scan_in[*]}]
+    # No hold check on scan_in, whose value the scan flops ignore in this mode.
+    set_false_path -hold -from [get_ports {scan_in[*]}]
 
-# scan_out is gated by scan_en and is constant in this mode.
+    # scan_out is gated by scan_en and is constant in this mode.
+} else {
+    # Scan ports in the layout flow
+    # With scan_en open the scan ports carry the shift paths. They are timed
+    # against clk_core at its mean arrival, as the tester's are against
+    # scan_clk, so that the chain heads get hold repair.
+    set scan_inputs  [get_ports {scan_in[*] scan_en}]
+    set scan_outputs [get_ports {scan_out[*]}]
+    set_input_delay  {*}$core_reference -max 0 $scan_inputs
+    set_input_delay  {*}$core_reference -min 0 $scan_inputs
+    set_output_delay {*}$core_reference -max 0 $scan_outputs
+    set_output_delay {*}$core_reference -min 0 $scan_outputs
+}
 
 # ----------------------------------------------------------------------------
 # Resets
@@ -156,14 +186,25 @@ set_false_path -hold -from [get_ports {scan_in[*]}]
 # two-stage synchronizer, so the path is bounded to one clk_core period.
 set_max_delay -ignore_clock_latency 678.168 -from [get_ports core_rst_n]
 
-# No hold check on the asynchronous core reset pin, since the synchronizer
-# resolves a change in any cycle.
-set_false_path -hold -from [get_ports core_rst_n]
-
 # Asynchronous configuration reset pin. It reaches only the first stage of
 # its two-stage synchronizer, so the path is bounded to one clk_cfg period.
 set_max_delay -ignore_clock_latency 1356.336 -from [get_ports cfg_rst_n]
 
-# No hold check on the asynchronous configuration reset pin, since the
-# synchronizer resolves a change in any cycle.
-set_false_path -hold -from [get_ports cfg_rst_n]
+if {!$scan_enable_free} {
+    # No hold check on the asynchronous core reset pin, since the
+    # synchronizer resolves a change in any cycle.
+    set_false_path -hold -from [get_ports core_rst_n]
+
+    # No hold check on the asynchronous configuration reset pin, since the
+    # synchronizer resolves a change in any cycle.
+    set_false_path -hold -from [get_ports cfg_rst_n]
+} else {
+    # Reset pins in the layout flow
+    # In scan shift the tester drives the reset pins, and the synchronizer's
+    # first stage keeps its hold check. The flow times that check against
+    # the pin's own clock, so that it gets hold repair.
+    set_input_delay {*}$core_reference -max 0 [get_ports core_rst_n]
+    set_input_delay {*}$core_reference -min 0 [get_ports core_rst_n]
+    set_input_delay {*}$cfg_reference  -max 0 [get_ports cfg_rst_n]
+    set_input_delay {*}$cfg_reference  -min 0 [get_ports cfg_rst_n]
+}

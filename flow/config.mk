@@ -32,6 +32,13 @@ MACRO_MASTER         = fakeram_256x64
 MACRO_LIB_FILES      = $(LIB_DIR)/$(MACRO_MASTER).lib
 LIB_FILES            = $(CELL_LIB_FILES) $(MACRO_LIB_FILES)
 
+# Layout times the slow and the fast corner together. The SRAM has a typical
+# view only, which serves both. The typical views serve the hand-off Liberty.
+FAST_LIB_FILES       = $(subst _SS_,_FF_,$(CELL_LIB_FILES)) $(MACRO_LIB_FILES)
+TYPICAL_LIB_FILES    = $(subst _SS_,_TT_,$(CELL_LIB_FILES)) $(MACRO_LIB_FILES)
+
+KLAYOUT_TECH         = $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS_FILES       = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 TECH_LEF             = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 SC_LEFS              = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 MACRO_LEFS           = $(PLATFORM_DIR)/lef/$(MACRO_MASTER).lef
@@ -44,6 +51,14 @@ PLACE_SITE           = asap7sc7p5t
 DONT_USE_CELLS       = *x1p*_ASAP7* *xp*_ASAP7* \
                        DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL* \
                        DFF*_R DFF*_SL SDF*_R SDF*_SL
+
+# Threshold voltages that layout steps may not add
+LAYOUT_DONT_USE_CELLS = *_ASAP7_75t_SL
+
+# Delay cells for hold repair only
+HOLD_CELLS           = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L \
+                       HB4xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R \
+                       HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -76,6 +91,7 @@ CORE_MARGIN_Y        = 2.16
 MACRO_CAPTURE        = u_capture.*
 MACRO_COEF_BANK      = u_coef.*
 MACRO_CHANNEL        = 8.0
+MACRO_GAP            = 0.072
 MACRO_HALO_X         = 4.0
 MACRO_HALO_Y         = 2.0
 
@@ -89,9 +105,12 @@ PIN_PITCH_NORTH      = 0.24
 PIN_PITCH_SOUTH      = 0.48
 
 # Taps and layers
+# M1 holds the pins of the cells and carries no routes.
 TAP_CELL             = TAPCELL_ASAP7_75t_L
 TAP_DISTANCE         = 25
-SIGNAL_LAYERS        = M1-M7
+SIGNAL_LAYERS        = M2-M7
+CLOCK_LAYERS         = M5-M7
+CLOCK_WIRE_LAYER     = M5
 TRACKS_TCL           = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # ----------------------------------------------------------------------------
@@ -134,8 +153,59 @@ SCAN_RESET_PORTS     = core_rst_n cfg_rst_n
 SCAN_OUT_GATE        = AND2x2_ASAP7_75t_L
 SCAN_OUT_INVERTER    = INVx1_ASAP7_75t_L
 
+# The layout leaves scan_en open, so that the shift paths get hold repair.
+OPEN_SCAN_ENABLE     = 1
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 PLACE_DENSITY        = 0.62
 IR_SUPPLY_VOLTAGE    = 0.63
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+# Repair aims at sign-off timing, so setup takes no margin of its own. The
+# hold margin covers the step from estimated to extracted wires.
+SETUP_MARGIN         = 0
+HOLD_MARGIN          = 5
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+# The tree is built for 50 ps of skew against the 60 ps limit. Trunks keep
+# twice the spacing of their layers. Their width stays, since the width
+# tables of M2 to M7 allow no width between the least and five times it.
+CTS_MAX_SKEW         = 50
+CLOCK_NDR_WIDTH      = 1
+CLOCK_NDR_SPACING    = 2
+
+# Leaves added by hand for the SRAM clock pins and the DAC lanes take the
+# size from this list whose arrival lies nearest the mean of the registers.
+CLOCK_LEAF_SIZES     = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
+                       BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+CLOCK_CFG_DELAY_CELL = BUFx4f_ASAP7_75t_L
+
+# DAC lanes
+# The lane cells are SLVT, because derating takes 10% of their delay from
+# the window. Every lane pin is driven by the same output buffer. The data
+# inverters match the lane clock inverter, and the delay cells after that
+# inverter make up for the clock-to-output time of the lane registers.
+LANE_REGISTER        = SDFHx4_ASAP7_75t_SL
+LANE_INVERTER        = INVx2_ASAP7_75t_SL
+LANE_OUTPUT_BUFFER   = BUFx6f_ASAP7_75t_SL
+LANE_SPLIT_BUFFER    = BUFx2_ASAP7_75t_L
+LANE_CLOCK_DELAY     = HB1xp67_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# Global routing leaves this share of every signal layer for the detailed
+# router to reach pins and mend its own conflicts.
+ROUTE_LAYER_ADJUSTMENT = 0.25
+
+# Detailed routing starts only where the slow corner misses setup by less
+# than a tenth of the period on global routes, whose estimate is pessimistic.
+ROUTE_SETUP_LIMIT    = -68
+FILL_CELLS           = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R \
+                       FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL

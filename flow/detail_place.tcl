@@ -9,6 +9,8 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 # Repair and legalization
 # ----------------------------------------------------------------------------
+# Sign-off asks for a buffer at every port that switches.
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design {*}$::env(REPAIR_DESIGN_ARGS)
 

@@ -107,10 +107,11 @@ set sample       [lindex $macros 0]
 set macro_width  [microns [[$sample getMaster] getWidth]]
 set macro_height [microns [[$sample getMaster] getHeight]]
 
-# Positions are counted in whole sites from the nearer core edge, with the
-# macro's slot rounded up to a whole number of sites.
+# Positions are counted in whole sites from the nearer core edge. A macro's
+# slot holds its width and the least gap between two back-to-back macros,
+# whose obstructions count as wide metal, rounded up to whole sites.
 set site_width [microns [[[lindex [$block getRows] 0] getSite] getWidth]]
-set slot       [expr {ceil($macro_width / $site_width - 1e-6)}]
+set slot       [expr {ceil(($macro_width + $::env(MACRO_GAP)) / $site_width - 1e-6)}]
 set channel    [expr {round($::env(MACRO_CHANNEL) / $site_width)}]
 set core_sites [expr {round(($core_ux - $core_lx) / $site_width)}]
 
@@ -143,20 +144,49 @@ set rows [list \
           [concat [named [lrange $input_capture 4 7]] [named [lindex $coef_banks 1]] \
                   [named [lrange $output_capture 4 7]]]]
 
+# The address, control and clock pins sit at the top of the pin edge. The
+# north row is mirrored top to bottom, so that in both rows they face the
+# middle band and the read data pins face the die edge.
+set mirrored [dict create R0 MX MY R180]
+
+# Mirrored macros are lowered to the next M4 track below their pins.
+set m4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+set m4_y    [$m4_grid getGridY]
+proc track_offset {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+            set box    [$iterm getBBox]
+            set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+            set below  [lindex $::m4_y [lsearch -integer -sorted -bisect $::m4_y $centre]]
+            return [expr {$centre - $below}]
+        }
+    }
+    return 0
+}
+
 set placed {}
 foreach {row y names} $rows {
     foreach name $names entry $slots {
         lassign $entry sites orientation
+        if {$row eq "north"} {
+            set orientation [dict get $mirrored $orientation]
+        }
         set x [expr {$core_lx + $sites * $site_width}]
         place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+        set offset [microns [track_offset [$block findInst $name]]]
+        if {$offset > 0} {
+            set y_low [expr {$y - $offset}]
+            [$block findInst $name] setPlacementStatus PLACED
+            place_macro -macro_name $name -location [list $x $y_low] -orientation $orientation -exact
+        } else {
+            set y_low $y
+        }
         [$block findInst $name] setPlacementStatus LOCKED
-        lappend placed [list $row $name $orientation $x $y]
+        lappend placed [list $row $name $orientation $x $y_low]
     }
 }
 
 # Every macro pin must sit on an M4 track.
-set m4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
-set m4_y    [$m4_grid getGridY]
 foreach inst $macros {
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {

@@ -1,37 +1,44 @@
 # ----------------------------------------------------------------------------
-# image.py : picture of the placed layout
+# image.py : picture of the placed or routed layout
 # ----------------------------------------------------------------------------
 import os
 import re
 import klayout.db as db
 import klayout.lay as lay
 
+routes = os.environ.get("IMAGE_ROUTES", "") not in ("", "0")
+
 options = db.LoadLayoutOptions()
 config = options.lefdef_config
-config.lef_files = ([os.environ["TECH_LEF"]] + os.environ["SC_LEFS"].split()
-                    + os.environ["MACRO_LEFS"].split())
+views = ([os.environ["TECH_LEF"]] + os.environ["SC_LEFS"].split()
+         + os.environ["MACRO_LEFS"].split())
+config.lef_files = views
 config.produce_cell_outlines = True
 config.cell_outline_layer = "OUTLINE (235/0)"
 config.produce_special_routing = False
-config.produce_routing = False
+config.produce_routing = routes
+options.lefdef_config = config
 
-# Cell sizes from the LEF views, in database units of the DEF
+# Cell sizes from the LEF views, in database units of the DEF. Fill and tap
+# cells are left out of the picture.
 sizes = {}
-for lef in config.lef_files:
+for lef in views:
     with open(lef) as view_file:
         text = view_file.read()
-    for name, width, height in re.findall(r"^MACRO (\S+)\s*$.*?SIZE ([\d.]+) BY ([\d.]+)", text,
-                                         re.S | re.M):
-        sizes[name] = (float(width), float(height))
+    for name, kind, width, height in re.findall(
+            r"^MACRO (\S+)\s*$.*?CLASS ([A-Z ]+?)\s*;.*?SIZE ([\d.]+) BY ([\d.]+)", text, re.S | re.M):
+        if "SPACER" not in kind and "WELLTAP" not in kind:
+            sizes[name] = (float(width), float(height))
 
 placed = db.Layout()
 placed.read(os.environ["IMAGE_DEF"], options)
 top = placed.top_cell()
 
-# A flat drawing of the outlines: die, cells, macros and pins
+# A flat drawing of the outlines: die, cells, macros and pins, and with
+# routes the signal wires of M6 and M7, which cross the macro rows
 picture = db.Layout()
 picture.dbu = placed.dbu
-sheet = picture.create_cell("placed")
+sheet = picture.create_cell("layout")
 die, cells, macros, pins = (picture.layer(number, 0) for number in (1, 2, 3, 4))
 sheet.shapes(die).insert(top.bbox())
 for inst in top.each_inst():
@@ -41,6 +48,15 @@ for inst in top.each_inst():
     width, height = sizes[name]
     box = db.DBox(0, 0, width, height).to_itype(placed.dbu).transformed(inst.trans)
     sheet.shapes(macros if name == os.environ["MACRO_MASTER"] else cells).insert(box)
+
+wire_layers = {"M6": 5, "M7": 6}
+if routes:
+    for index in placed.layer_indexes():
+        info = placed.get_info(index)
+        if info.name in wire_layers:
+            target = picture.layer(wire_layers[info.name], 0)
+            sheet.shapes(target).insert(top.begin_shapes_rec(index))
+
 for info in (db.LayerInfo(18, 2), db.LayerInfo(20, 2)):
     index = placed.find_layer(info)
     if index is not None:
@@ -53,8 +69,12 @@ for name, value in [("background-color", "#ffffff"), ("grid-visible", "false"),
                     ("text-visible", "false")]:
     view.set_config(name, value)
 view.clear_layers()
-for layer, frame, fill, dither in [(1, 0x404040, 0xffffff, 1), (2, 0x7fa3dc, 0x7fa3dc, 0),
-                                   (3, 0x2e7d32, 0xa5d6a7, 0), (4, 0xc62828, 0xc62828, 0)]:
+# Wires are drawn thin over the cells, and the macros' outlines on top
+styles = [(1, 0x404040, 0xffffff, 1), (2, 0x7fa3dc, 0x7fa3dc, 0)]
+if routes:
+    styles += [(5, 0xe0a040, 0xe0a040, 1), (6, 0x9a6fb0, 0x9a6fb0, 1)]
+styles += [(3, 0x2e7d32, 0xa5d6a7, 2 if routes else 0), (4, 0xc62828, 0xc62828, 0)]
+for layer, frame, fill, dither in styles:
     node = lay.LayerPropertiesNode()
     node.source = f"{layer}/0@1"
     node.frame_color = frame

@@ -7,8 +7,23 @@ set_thread_count $::env(THREADS)
 # ----------------------------------------------------------------------------
 # Design
 # ----------------------------------------------------------------------------
-foreach library $::env(LIB_FILES) {
-    read_liberty $library
+# Corners
+# Layout times the slow and the fast corner together. A session of one
+# corner, as for the lane table or a timing view, names it in LAYOUT_CORNERS
+# and reads the constraints in that corner's role.
+set corner_libraries [dict create slow LIB_FILES fast FAST_LIB_FILES typical TYPICAL_LIB_FILES]
+set corners {slow fast}
+if {[info exists ::env(LAYOUT_CORNERS)] && $::env(LAYOUT_CORNERS) ne ""} {
+    set corners $::env(LAYOUT_CORNERS)
+}
+define_corners {*}$corners
+foreach corner $corners {
+    foreach library $::env([dict get $corner_libraries $corner]) {
+        read_liberty -corner $corner $library
+    }
+}
+if {[llength $corners] == 1} {
+    set ::SIGNOFF_ROLE $corners
 }
 
 if {$::env(ODB_IN) eq ""} {
@@ -20,14 +35,30 @@ if {$::env(ODB_IN) eq ""} {
     link_design $::env(DESIGN_NAME)
 } else {
     read_db $::env(ODB_IN)
-    set_routing_layers -signal $::env(SIGNAL_LAYERS)
+    set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 }
 
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Layout adds no SLVT cells of its own, which keeps the share that
+# synthesis left under the limit. The lane cells are set by name.
+set_dont_use $::env(LAYOUT_DONT_USE_CELLS)
+
+# The delay cells, barred with the other small cells above, serve hold
+# repair alone.
+unset_dont_use $::env(HOLD_CELLS)
+set_hold_only  $::env(HOLD_CELLS)
+
 # ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
+# A stage after the clock tree sets clock_tree_built before it sources this
+# file. The layout leaves scan_en open in the functional constraints, and
+# the hand-off views hold it as the chip does.
+if {![info exists ::clock_tree_built]} {
+    set ::clock_tree_built 0
+}
+set ::scan_enable_free $::env(OPEN_SCAN_ENABLE)
 read_sdc $::env(SDC_FILE)
 if {$::env(CONSTRAINTS_HOOK) ne ""} {
     source $::env(CONSTRAINTS_HOOK)
@@ -41,3 +72,7 @@ if {$::env(CONSTRAINTS_HOOK) ne ""} {
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+
+# The platform prices clock wires at 51 ohm/um. The tree's trunks run on
+# M5 to M7 and its leaves mostly on M5 and below, so M5 stands for them.
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)

@@ -1,0 +1,398 @@
+# ----------------------------------------------------------------------------
+# cts.tcl : clock trees, DAC lane clusters and SRAM clocks
+# ----------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/report.tcl
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc port_net {name} {
+    [$::block findBTerm $name] getNet
+}
+
+proc master {name} {
+    set found [$::db findMaster $name]
+    if {$found eq "NULL"} {
+        error "cts: no cell $name"
+    }
+    return $found
+}
+
+proc centre {box} {
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# The row that holds a height in database units
+proc row_at {y} {
+    foreach row [$::block getRows] {
+        set box [$row getBBox]
+        if {$y >= [$box yMin] && $y < [$box yMax]} {
+            return $row
+        }
+    }
+    error "cts: no row at [expr {$y / double($::dbu)}] um"
+}
+
+# Cells in a row from the east end of the core leftwards, locked in place
+proc place_from_east {insts row} {
+    set box  [$row getBBox]
+    set x    [expr {[$box xMax] - [[master $::env(TAP_CELL)] getWidth]}]
+    foreach inst $insts {
+        set x [expr {$x - [[$inst getMaster] getWidth]}]
+        $inst setOrient [$row getOrient]
+        $inst setLocation $x [$box yMin]
+        $inst setPlacementStatus LOCKED
+    }
+    return $x
+}
+
+proc sta_pin {iterm} {
+    get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# The buffer at a lane port, the one that placement put there or a new one,
+# as the lane's output buffer
+proc output_buffer {port name} {
+    set driver [[driver_of [port_net $port]] getInst]
+    if {[string match BUF* [[$driver getMaster] getName]]} {
+        $driver swapMaster [master $::env(LANE_OUTPUT_BUFFER)]
+        return $driver
+    }
+    insert_buffer -net [get_nets -of_objects [get_ports $port]] \
+        -buffer_cell $::env(LANE_OUTPUT_BUFFER) -buffer_name $name -net_name $name
+    [driver_of [port_net $port]] getInst
+}
+
+# ----------------------------------------------------------------------------
+# DAC lane clusters
+# ----------------------------------------------------------------------------
+# Each lane pin gets the same output buffer, placed at the east end of the
+# row of its pin, with its register and data inverter beside it. The lane
+# clock runs from its inverter through the delay cells to its own buffer.
+set lane_cells {}
+set lane_clock_pins [dict create]
+foreach lane {0 1 2 3} {
+    set bits {}
+    for {set bit 0} {$bit < 8} {incr bit} {
+        lappend bits "dac_data\[[expr {8 * $lane + $bit}]\]" "data$bit"
+    }
+    lappend bits "dac_frame\[$lane\]" frame
+
+    set sinks {}
+    foreach {port label} $bits {
+        set output   [output_buffer $port lane${lane}_${label}_output]
+        set inverter [[driver_of [[$output findITerm A] getNet]] getInst]
+        set register [[driver_of [[$inverter findITerm A] getNet]] getInst]
+        if {![string match INV* [[$inverter getMaster] getName]]
+            || ![[$register getMaster] isSequential]} {
+            error "cts: $port is not driven by a register and an inverter"
+        }
+        # Other loads of the register, as the output capture, go behind a
+        # buffer of their own beside it, so that every register sees the
+        # same load. Repair is free to work behind that buffer.
+        set others {}
+        foreach iterm [[[$inverter findITerm A] getNet] getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getInst] ne $inverter} {
+                lappend others [sta_pin $iterm]
+            }
+        }
+        set cluster {}
+        if {[llength $others]} {
+            set split [insert_buffer -load_pins $others -buffer_cell $::env(LANE_SPLIT_BUFFER) \
+                -buffer_name lane${lane}_${label}_split -net_name lane${lane}_${label}_split]
+            set split [$block findInst [get_full_name $split]]
+            $split setDoNotTouch 1
+            lappend cluster $split
+        }
+        $inverter swapMaster [master $::env(LANE_INVERTER)]
+        $register swapMaster [master $::env(LANE_REGISTER)]
+        lassign [centre [[[$block findBTerm $port] getBPins] getBBox]] x y
+        place_from_east [concat [list $output $inverter $register] $cluster] [row_at $y]
+        lappend sinks [$register findITerm CLK]
+        lappend lane_cells $register $inverter $output
+    }
+
+    set port "fwd_clk\[$lane\]"
+    set output   [output_buffer $port lane${lane}_clock_output]
+    set inverter [[driver_of [[$output findITerm A] getNet]] getInst]
+    if {![string match INV* [[$inverter getMaster] getName]]} {
+        error "cts: $port is not driven by the lane clock inverter"
+    }
+    $inverter swapMaster [master $::env(LANE_INVERTER)]
+    set chain [list $output]
+    set index 0
+    foreach cell $::env(LANE_CLOCK_DELAY) {
+        insert_buffer -load_pins [get_pins [$output getName]/A] -buffer_cell $cell \
+            -buffer_name lane${lane}_clock_delay$index -net_name lane${lane}_clock_delay$index
+        set chain [linsert $chain 1 [[driver_of [[$output findITerm A] getNet]] getInst]]
+        incr index
+    }
+    lappend chain $inverter
+    lassign [centre [[[$block findBTerm $port] getBPins] getBBox]] x y
+    place_from_east $chain [row_at $y]
+    lappend sinks [$inverter findITerm A]
+    lappend lane_cells {*}$chain
+    dict set lane_clock_pins $lane $sinks
+}
+detailed_placement
+puts "cts: [llength $lane_cells] lane cells placed beside their pins"
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins off the tree
+# ----------------------------------------------------------------------------
+# The tree builder would give the macros a tree of their own, clocked far
+# ahead of the flops. Their pins wait outside it and join its leaves after.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(MACRO_MASTER)} {
+        set pin [$inst findITerm clk]
+        if {[[$pin getNet] getName] ne [[port_net clk_core] getName]} {
+            error "cts: [$inst getName] is not clocked straight from clk_core"
+        }
+        $pin disconnect
+        lappend sram_clock_pins $pin
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Trees
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) -apply_ndr none
+estimate_parasitics -placement
+
+set ::clock_tree_built 1
+set means [dict create]
+foreach corner $corners {
+    foreach clock {clk_core clk_cfg} {
+        dict set means $corner $clock [mean_clock_arrival $clock $corner]
+    }
+}
+
+# Buffers and leaf nets of the tree below a port, up to the clock gates.
+# Cells left alone on purpose, as the lane chains, are not part of it.
+proc tree_below {port} {
+    set buffers {}
+    set leaves  {}
+    set queue   [list [port_net $port]]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        set registers 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set name [[$inst getMaster] getName]
+            if {[regexp {^(BUF|INV)} $name] && ![$inst isDoNotTouch]} {
+                lappend buffers $inst
+                lappend queue [[$inst findITerm Y] getNet]
+            } elseif {[[$inst getMaster] isSequential] && ![string match ICG* $name]} {
+                incr registers
+            }
+        }
+        if {$registers} {
+            lappend leaves $net
+        }
+    }
+    list $buffers $leaves
+}
+
+# The free-standing spot in the rows nearest to a point, for a cell of the
+# given width; the legalizer settles any overlap.
+proc row_spot {x y width} {
+    set best {}
+    foreach row [$::block getRows] {
+        set box [$row getBBox]
+        set spot_x [expr {min(max($x - $width / 2, [$box xMin]), [$box xMax] - $width)}]
+        set d [expr {abs($spot_x + $width / 2 - $x) + abs([$box yMin] - $y)}]
+        if {$best eq "" || $d < [lindex $best 0]} {
+            set best [list $d $spot_x [$box yMin]]
+        }
+    }
+    lrange $best 1 2
+}
+
+# A new leaf beside the nearest leaf buffer of clk_core, fed from the same
+# net or the one before it, and sized so that its sinks see the mean arrival
+# of the registers.
+proc add_leaf {name pins x y} {
+    lassign [tree_below clk_core] buffers leaves
+    set nearest  NULL
+    set distance {}
+    foreach net $leaves {
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        lassign [centre [[$driver getInst] getBBox]] bx by
+        set d [expr {abs($bx - $x) + abs($by - $y)}]
+        if {$distance eq "" || $d < $distance} {
+            set nearest  [$driver getInst]
+            set distance $d
+        }
+    }
+    set parent [[$nearest findITerm A] getNet]
+    set feeds  [list $parent]
+    set upper  [driver_of $parent]
+    if {$upper ne "NULL"} {
+        lappend feeds [[[$upper getInst] findITerm A] getNet]
+    }
+
+    set leaf [odb::dbInst_create $::block [$nearest getMaster] $name]
+    set net  [odb::dbNet_create $::block $name]
+    $net setSigType CLOCK
+    [$leaf findITerm Y] connect $net
+    foreach pin $pins {
+        if {[$pin getNet] ne "NULL"} {
+            $pin disconnect
+        }
+        $pin connect $net
+    }
+    lassign [row_spot $x $y [[$leaf getMaster] getWidth]] spot_x spot_y
+    $leaf setLocation $spot_x $spot_y
+    $leaf setPlacementStatus PLACED
+
+    set probe [sta_pin [lindex $pins 0]]
+    set best {}
+    foreach feed $feeds {
+        [$leaf findITerm A] connect $feed
+        foreach size $::env(CLOCK_LEAF_SIZES) {
+            $leaf swapMaster [master $size]
+            estimate_parasitics -placement
+            set miss 0.0
+            set offsets {}
+            foreach corner $::corners {
+                set offset [expr {[arrival $probe $corner clk_core]
+                                  - [dict get $::means $corner clk_core]}]
+                set miss [expr {max($miss, abs($offset))}]
+                lappend offsets [format %+.1f $offset]
+            }
+            if {$best eq "" || $miss < [lindex $best 2]} {
+                set best [list $feed $size $miss $offsets]
+            }
+        }
+        [$leaf findITerm A] disconnect
+    }
+    lassign $best feed size miss offsets
+    [$leaf findITerm A] connect $feed
+    $leaf swapMaster [master $size]
+    puts "cts: leaf $name from [$feed getName], $size, [join $offsets {, }] ps from the mean"
+    return $leaf
+}
+
+# ----------------------------------------------------------------------------
+# SRAM clocks on the register tree
+# ----------------------------------------------------------------------------
+foreach pin $sram_clock_pins {
+    set macro [$pin getInst]
+    lassign [centre [$pin getBBox]] x y
+    regsub -all {[^A-Za-z0-9]+} [$macro getName] _ label
+    set leaf [add_leaf clock_leaf_[string trim $label _] [list $pin] $x $y]
+}
+
+# ----------------------------------------------------------------------------
+# Lane leaves
+# ----------------------------------------------------------------------------
+# One leaf drives the nine registers and the clock inverter of a lane, so
+# that the path to the pins is common up to it.
+dict for {lane pins} $lane_clock_pins {
+    set xs [lmap pin $pins {lindex [centre [[$pin getInst] getBBox]] 0}]
+    set ys [lmap pin $pins {lindex [centre [[$pin getInst] getBBox]] 1}]
+    set x  [expr {[tcl::mathfunc::min {*}$xs] - 2 * $dbu}]
+    set y  [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    lappend lane_cells [add_leaf lane${lane}_clock_leaf $pins $x $y]
+}
+
+# Repair leaves the lanes as they are built.
+foreach inst $lane_cells {
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            [$iterm getNet] setDoNotTouch 1
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# clk_cfg insertion
+# ----------------------------------------------------------------------------
+# Paths between the two clocks are single-cycle both ways, so the clk_cfg
+# tree is delayed at its root until its mean arrival lies within half a
+# delay cell of clk_core's at the slow corner.
+proc mean_gap {corner} {
+    expr {[mean_clock_arrival clk_core $corner] - [mean_clock_arrival clk_cfg $corner]}
+}
+set root [[lindex [[port_net clk_cfg] getITerms] 0] getInst]
+lassign [centre [$root getBBox]] x y
+set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+set previous [mean_gap slow]
+for {set index 0} {$index < 24} {incr index} {
+    insert_buffer -net [get_nets -of_objects [get_ports clk_cfg]] \
+        -buffer_cell $::env(CLOCK_CFG_DELAY_CELL) -location $location \
+        -buffer_name clk_cfg_delay$index -net_name clk_cfg_delay$index
+    estimate_parasitics -placement
+    set gap [mean_gap slow]
+    if {$gap < ($previous - $gap) / 2} {
+        break
+    }
+    set previous $gap
+}
+puts "cts: [expr {$index + 1}] delay cells at the clk_cfg root"
+
+# ----------------------------------------------------------------------------
+# Trunk rule
+# ----------------------------------------------------------------------------
+# Nets of the trees that reach no register run on the clock layers with
+# double width and spacing.
+create_ndr -name clock_trunk \
+    -width   "*$::env(CLOCK_NDR_WIDTH)" \
+    -spacing "*$::env(CLOCK_NDR_SPACING)"
+set trunks 0
+foreach port {clk_core clk_cfg} {
+    lassign [tree_below $port] buffers leaves
+    foreach net [concat [list [port_net $port]] [lmap inst $buffers {[$inst findITerm Y] getNet}]] {
+        if {$net ni $leaves} {
+            assign_ndr -ndr clock_trunk -net [$net getName]
+            incr trunks
+        }
+    }
+}
+puts "cts: $trunks trunk nets on the clock rule"
+
+# ----------------------------------------------------------------------------
+# Legalization
+# ----------------------------------------------------------------------------
+detailed_placement
+check_placement -verbose
+global_connect
+
+# ----------------------------------------------------------------------------
+# Constraints after the tree
+# ----------------------------------------------------------------------------
+# Port budgets count from the mean arrival of the tree's registers, and the
+# lane window replaces the bound of the lane ports.
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+set stem $::env(REPORT_DIR)/3_1_cts
+clock_report  $stem cts
+timing_report $stem cts
+write_figures $stem
+
+write_db $::env(ODB_OUT)
