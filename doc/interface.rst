@@ -22,7 +22,7 @@ Sankuru-DPD specification, section 4, and the reference model follows it.
 
 The ports of dpd_top are listed below. Inputs are sampled and outputs
 launched on the rising edge of the clock named. dpd_top has one parameter,
-FIR_TAPS, whose value is 5.
+FIR_TAPS, whose value is 6.
 
 ================  ===  =====  ========  ========================================================
 Port              Dir  Width  Clock     Description
@@ -419,7 +419,10 @@ at any time, and both clocks must run while either reset is low.
 The ports behave as below while a reset is low and after it ends.
 
 - While either synchronised reset is high, AWREADY, WREADY and ARREADY are
-  low. During a cfg reset BVALID and RVALID are low as well.
+  low. During a cfg reset BVALID and RVALID are low as well. The core reset
+  reaches the slave two clk_core edges after core_rst_n falls and the
+  clk_core logic three edges later, so acceptance stops before the logic
+  behind it enters reset. Both release together.
 - During a core reset the input stage passes zeros, so dac_data and
   dac_frame are 0 within 34 clk_core cycles after core_rst_n falls. After a
   core reset of the minimum length no output is unknown, the data included.

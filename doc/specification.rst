@@ -57,12 +57,13 @@ SRAMs, clock gates and reset synchronisers stand behind the wrappers
 dpd_sram, dpd_clock_gate and dpd_reset_sync. dpd_top instantiates the units
 and two reset synchronisers.
 
-FIR_TAPS is the sizing parameter (2 to 6). Its value is 5, and it is not
-overridden at instantiation. The first estimate, as placed, is 37,500 cells
-for the fixed units and 9,300 for each tap, so five taps give 84,000 and two
-taps about a third less. Scan, the clock trees, hold buffers and repair are
-inside these figures. The value is confirmed from the first synthesis and
-placement, whose cell counts are to be measured.
+FIR_TAPS is the sizing parameter (2 to 6). Its value is 6, and it is not
+overridden at instantiation. The first estimate, as placed, was 37,500 cells
+for the fixed units and 9,300 for each tap, so five taps would give 84,000
+and two taps about a third less. The first synthesis gave 42,123 cells at
+five taps, and each tap adds about 3,400 synthesized cells, so no value in
+the range comes near 84,000 placed cells. Six taps come nearest, and the
+value was set to 6 for that reason.
 
 No stage holds a whole multiplier or more than one carry-propagate add.
 Products stay in carry-save form across stage boundaries. In a multiply-add
@@ -445,8 +446,13 @@ cfg_rst_n   16 cycles of clk_cfg        The AXI slave returns to idle. An open t
                                         pending swap, the bank pointer and capture go on.
 ==========  ==========================  ==========================================================
 
-The core reset covers the two synchroniser stages, the 27 pipeline stages and
-up to five samples of FIR history (2 + 27 + 5 = 34 cycles), and leaves the rest
+The core synchroniser gives two copies of the reset. The early copy, two
+clk_core edges after the pin falls, stops the AXI slave from accepting
+transfers. The clk_core logic enters reset on the late copy, three edges after
+the early one, so no transfer is accepted while the logic behind it is in
+reset. Both copies release together, two edges after the pin rises. The core
+reset covers the five edges to the late copy, the 27 pipeline stages and up
+to six samples of FIR history (5 + 27 + 6 = 38 cycles), and leaves the rest
 for closing a handshake. The cfg reset covers its two synchroniser stages and
 the closing of a handshake. Both resets may be asserted together, in any order
 and at any time. Assertion is asynchronous at the pin and release is

@@ -21,9 +21,9 @@ module dpd_reset_sync #(
   end
 
   // Late copy
-  // The logic of the domain resets on rst, LATE_STAGES edges after
+  // The logic of the domain enters reset on rst, LATE_STAGES edges after
   // rst_early, so that a port can stop accepting transfers before the logic
-  // behind it enters reset.
+  // behind it enters reset. Both copies release together.
   if (LATE_STAGES == 0) begin : g_no_delay
     assign rst = rst_early;
   end else begin : g_delay
@@ -33,7 +33,7 @@ module dpd_reset_sync #(
       late_q <= {late_q[LATE_STAGES-2:0], rst_early};
     end
 
-    assign rst = late_q[LATE_STAGES-1];
+    assign rst = rst_early & late_q[LATE_STAGES-1];
   end
 
 endmodule

@@ -2,7 +2,7 @@
 // dpd_top.sv : Sankuru-DPD block top
 // ----------------------------------------------------------------------------
 module dpd_top #(
-  parameter int FIR_TAPS = 5
+  parameter int FIR_TAPS = 6
 ) (
   input  logic        clk_core,
   input  logic        clk_cfg,
