@@ -1,18 +1,30 @@
 # ----------------------------------------------------------------------------
-# Makefile : dpd_top from RTL to placed layout
+# Makefile : dpd_top from RTL to GDS and hand-off views
 # ----------------------------------------------------------------------------
+
+.DEFAULT_GOAL := all
 
 include flow/config.mk
 
-SETTINGS_DIR   = $(BUILD_DIR)/settings
-LOG_DIR        = $(BUILD_DIR)/logs
-REPORT_DIR     = $(BUILD_DIR)/reports
-SYNTH_DIR      = $(BUILD_DIR)/synth
-NETLIST        = $(SYNTH_DIR)/$(DESIGN_NAME).v
-SYNTH_RTL_LIST = $(SYNTH_DIR)/rtl.f
-PLACED_DEF     = $(BUILD_DIR)/2_place.def
-PLACED_IMAGE   = $(BUILD_DIR)/2_place.png
+SETTINGS_DIR    = $(BUILD_DIR)/settings
+LOG_DIR         = $(BUILD_DIR)/logs
+REPORT_DIR      = $(BUILD_DIR)/reports
+SYNTH_DIR       = $(BUILD_DIR)/synth
+NETLIST         = $(SYNTH_DIR)/$(DESIGN_NAME).v
+SYNTH_RTL_LIST  = $(SYNTH_DIR)/rtl.f
+PLACED_DEF      = $(BUILD_DIR)/2_place.def
+PLACED_IMAGE    = $(BUILD_DIR)/2_place.png
 SCAN_CHAIN_FILE = $(BUILD_DIR)/scan_chains.tsv
+
+FINAL_DEF       = $(BUILD_DIR)/final.def
+FINAL_GDS       = $(BUILD_DIR)/final.gds
+FINAL_NETLIST   = $(BUILD_DIR)/final.v
+FINAL_SPEF_SS   = $(BUILD_DIR)/final_ss.spef
+FINAL_SPEF_FF   = $(BUILD_DIR)/final_ff.spef
+FINAL_SPEF_FILES = $(FINAL_SPEF_SS) $(FINAL_SPEF_FF)
+FINAL_IMAGE     = $(BUILD_DIR)/final.png
+VIEW_DIR        = $(BUILD_DIR)/views
+SIGNOFF_CONFIG  = signoff/$(DESIGN_NAME).toml
 
 # ----------------------------------------------------------------------------
 # Sources
@@ -24,13 +36,20 @@ SYNTH_INCLUDE_DIRS := $(if $(wildcard $(DESIGN_JSON)),$(call json_field,inc))
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place image clean FORCE
-all: place
+.PHONY: ci signoff all synth floorplan place cts global_route route eco final gds image views \
+        lanes signoff clean FORCE
+all: gds image
 
-synth:     $(NETLIST)
-floorplan: $(BUILD_DIR)/1_floorplan.odb
-place:     $(BUILD_DIR)/2_place.odb $(PLACED_DEF)
-image:     $(PLACED_IMAGE)
+synth:        $(NETLIST)
+floorplan:    $(BUILD_DIR)/1_floorplan.odb
+place:        $(BUILD_DIR)/2_place.odb $(PLACED_DEF)
+cts:          $(BUILD_DIR)/3_cts.odb
+global_route: $(BUILD_DIR)/4_1_global_route.odb
+route:        $(BUILD_DIR)/4_route.odb
+eco:          $(BUILD_DIR)/5_eco.odb
+final:        $(BUILD_DIR)/final.odb
+gds:          $(FINAL_GDS)
+image:        $(FINAL_IMAGE)
 
 # ----------------------------------------------------------------------------
 # RTL file list
@@ -46,22 +65,30 @@ $(SYNTH_RTL_LIST): FORCE
 # ----------------------------------------------------------------------------
 # Each stage reads its settings from the environment and depends on a file of
 # their values, which is rewritten only when a value changes.
-COMMON_SETTINGS      = DESIGN_NAME PLATFORM_DIR LIB_FILES TECH_LEF SC_LEFS MACRO_LEFS \
-                       DONT_USE_CELLS SDC_FILE SDC_DIR SIGNAL_LAYERS
-SYNTH_SETTINGS       = DESIGN_NAME SYNTH_LIB_FILES SYNTH_DONT_USE_CELLS SYNTH_KEEP_CELLS \
-                       SYNTH_FLOP_PATTERN SYNTH_EFFORT SYNTH_PARAMETERS SYNTH_INCLUDE_DIRS \
-                       SYNTH_RESET_PORTS SYNTH_UNTIMED_OUTPUTS SLVT_MAX_SHARE SDC_DIR
-OUTLINE_SETTINGS     = CORE_UTILIZATION CORE_ASPECT FLOOR_CELL_AREA CORE_HEIGHT CORE_GRID_Y \
-                       CORE_MARGIN_Y PLACE_SITE TRACKS_TCL MACRO_MASTER MACRO_CAPTURE \
-                       MACRO_COEF_BANK MACRO_CHANNEL MACRO_HALO_X \
-                       MACRO_HALO_Y PIN_LAYER_H PIN_LAYER_V PIN_PITCH_WEST PIN_PITCH_EAST \
-                       PIN_LANE_GAP PIN_PITCH_NORTH PIN_PITCH_SOUTH TAP_CELL TAP_DISTANCE \
-                       SCAN_SWAP_MAP
-PDN_SETTINGS         = $(filter PDN_%,$(.VARIABLES)) MACRO_MASTER
-SCAN_SWAP_SETTINGS   = SCAN_SWAP_MAP SCAN_ENABLE_PORT
+COMMON_SETTINGS       = DESIGN_NAME PLATFORM_DIR LIB_FILES FAST_LIB_FILES TECH_LEF SC_LEFS \
+                        MACRO_LEFS DONT_USE_CELLS LAYOUT_DONT_USE_CELLS HOLD_CELLS SDC_FILE SDC_DIR SIGNAL_LAYERS \
+                        CLOCK_LAYERS CLOCK_WIRE_LAYER OPEN_SCAN_ENABLE
+SYNTH_SETTINGS        = DESIGN_NAME SYNTH_LIB_FILES SYNTH_DONT_USE_CELLS SYNTH_KEEP_CELLS \
+                        SYNTH_FLOP_PATTERN SYNTH_EFFORT SYNTH_PARAMETERS SYNTH_INCLUDE_DIRS \
+                        SYNTH_RESET_PORTS SYNTH_UNTIMED_OUTPUTS SLVT_MAX_SHARE SDC_DIR
+OUTLINE_SETTINGS      = CORE_UTILIZATION CORE_ASPECT FLOOR_CELL_AREA CORE_HEIGHT CORE_GRID_Y \
+                        CORE_MARGIN_Y PLACE_SITE TRACKS_TCL MACRO_MASTER MACRO_CAPTURE \
+                        MACRO_COEF_BANK MACRO_CHANNEL MACRO_GAP MACRO_HALO_X \
+                        MACRO_HALO_Y PIN_LAYER_H PIN_LAYER_V PIN_PITCH_WEST PIN_PITCH_EAST \
+                        PIN_LANE_GAP PIN_PITCH_NORTH PIN_PITCH_SOUTH TAP_CELL TAP_DISTANCE \
+                        SCAN_SWAP_MAP
+PDN_SETTINGS          = $(filter PDN_%,$(.VARIABLES)) MACRO_MASTER
+SCAN_SWAP_SETTINGS    = SCAN_SWAP_MAP SCAN_ENABLE_PORT
 GLOBAL_PLACE_SETTINGS = PLACE_DENSITY
-SCAN_STITCH_SETTINGS = $(filter SCAN_%,$(.VARIABLES))
+SCAN_STITCH_SETTINGS  = $(filter SCAN_%,$(.VARIABLES))
 DETAIL_PLACE_SETTINGS = REPAIR_DESIGN_ARGS PLACE_REPORT_HOOK IR_SUPPLY_VOLTAGE
+CTS_SETTINGS          = CTS_MAX_SKEW $(filter CLOCK_%,$(.VARIABLES)) \
+                        $(filter LANE_%,$(.VARIABLES)) TAP_CELL MACRO_MASTER
+REPAIR_SETTINGS       = SETUP_MARGIN HOLD_MARGIN
+GLOBAL_ROUTE_SETTINGS = $(REPAIR_SETTINGS) ROUTE_LAYER_ADJUSTMENT ROUTE_SETUP_LIMIT
+ROUTE_SETTINGS        = FILL_CELLS
+ECO_SETTINGS          = $(REPAIR_SETTINGS) FILL_CELLS
+FINAL_SETTINGS        = FINAL_DEF FINAL_NETLIST FINAL_SPEF_FILES NETLIST_LEFT_OUT MACRO_MASTER
 
 define settings_file
 $(SETTINGS_DIR)/$(1).txt: FORCE
@@ -78,10 +105,18 @@ $(eval $(call settings_file,1_floorplan,$(SCAN_SWAP_SETTINGS)))
 $(eval $(call settings_file,2_1_global_place,$(GLOBAL_PLACE_SETTINGS)))
 $(eval $(call settings_file,2_2_scan_stitch,$(SCAN_STITCH_SETTINGS)))
 $(eval $(call settings_file,2_place,$(DETAIL_PLACE_SETTINGS)))
+$(eval $(call settings_file,3_1_cts,$(CTS_SETTINGS)))
+$(eval $(call settings_file,3_cts,$(REPAIR_SETTINGS)))
+$(eval $(call settings_file,4_1_global_route,$(GLOBAL_ROUTE_SETTINGS)))
+$(eval $(call settings_file,4_route,$(ROUTE_SETTINGS)))
+$(eval $(call settings_file,5_eco,$(ECO_SETTINGS)))
+$(eval $(call settings_file,final,$(FINAL_SETTINGS)))
 
 export $(sort $(COMMON_SETTINGS) $(SYNTH_SETTINGS) $(OUTLINE_SETTINGS) $(PDN_SETTINGS) \
               $(SCAN_SWAP_SETTINGS) $(GLOBAL_PLACE_SETTINGS) $(SCAN_STITCH_SETTINGS) \
-              $(DETAIL_PLACE_SETTINGS))
+              $(DETAIL_PLACE_SETTINGS) $(CTS_SETTINGS) $(GLOBAL_ROUTE_SETTINGS) \
+              $(ECO_SETTINGS) $(FINAL_SETTINGS))
+export TYPICAL_LIB_FILES
 export THREADS FLOW_DIR SYNTH_DIR SYNTH_RTL_LIST NETLIST REPORT_DIR PLACED_DEF SCAN_CHAIN_FILE
 
 # ----------------------------------------------------------------------------
@@ -98,8 +133,49 @@ $(PLACED_DEF): $(BUILD_DIR)/2_place.odb
 	@test -f $@ && touch $@
 
 # ----------------------------------------------------------------------------
-# Picture
+# Clock trees
 # ----------------------------------------------------------------------------
+$(eval $(call layout_step,3_1_cts,cts.tcl,$(BUILD_DIR)/2_place.odb,$(FLOW_DIR)/report.tcl))
+$(eval $(call layout_step,3_cts,cts_repair.tcl,$(BUILD_DIR)/3_1_cts.odb,$(FLOW_DIR)/report.tcl))
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+$(eval $(call layout_step,4_1_global_route,global_route.tcl,$(BUILD_DIR)/3_cts.odb,$(FLOW_DIR)/report.tcl))
+$(eval $(call layout_step,4_route,route.tcl,$(BUILD_DIR)/4_1_global_route.odb,$(FLOW_DIR)/report.tcl))
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+# The ECO runs on the routed layout only where it still misses setup or hold
+# at a corner, or a slew or load limit. Else the routed database goes on as
+# it is. The lane ports are left out here, because a session of two corners
+# mixes them in the lane clocks.
+route_misses = awk '($$1 ~ /^(setup|hold)_wns_/ && $$2 < 0) || \
+    ($$1 ~ /^max_(slew|capacitance|fanout)_violations$$/ && $$2 > 0) { found = 1 } \
+    END { exit !found }' $(REPORT_DIR)/4_route.rpt
+
+$(eval $(call layout_step,5_eco,eco.tcl,$(BUILD_DIR)/4_route.odb,$(FLOW_DIR)/report.tcl,route_misses))
+
+# ----------------------------------------------------------------------------
+# Final layout, GDS and picture
+# ----------------------------------------------------------------------------
+NETLIST_LEFT_OUT = FILLER* TAPCELL*
+
+$(eval $(call layout_step,final,final.tcl,$(BUILD_DIR)/5_eco.odb,$(FLOW_DIR)/report.tcl))
+
+$(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF_FILES): $(BUILD_DIR)/final.odb
+	@test -f $@ && touch $@
+
+$(FINAL_GDS): $(FINAL_DEF) $(FLOW_DIR)/gds.py
+	@mkdir -p $(LOG_DIR)
+	@GDS_DEF=$(FINAL_DEF) GDS_OUT=$@.partial KLAYOUT_TECH=$(KLAYOUT_TECH) \
+	    CELL_GDS_FILES="$(CELL_GDS_FILES)" \
+	    $(PYTHON_EXE) $(FLOW_DIR)/gds.py > $(LOG_DIR)/gds.log 2>&1 \
+	    || { tail -5 $(LOG_DIR)/gds.log; exit 1; }
+	@mv $@.partial $@
+	@grep '^gds:' $(LOG_DIR)/gds.log
+
 $(PLACED_IMAGE): $(PLACED_DEF) $(FLOW_DIR)/image.py
 	@mkdir -p $(LOG_DIR)
 	@IMAGE_DEF=$(PLACED_DEF) IMAGE_OUT=$@ IMAGE_WIDTH=900 \
@@ -107,7 +183,113 @@ $(PLACED_IMAGE): $(PLACED_DEF) $(FLOW_DIR)/image.py
 	    || { tail -5 $(LOG_DIR)/image.log; exit 1; }
 	@echo "image: $@"
 
+$(FINAL_IMAGE): $(FINAL_DEF) $(FLOW_DIR)/image.py
+	@mkdir -p $(LOG_DIR)
+	@IMAGE_DEF=$(FINAL_DEF) IMAGE_OUT=$@ IMAGE_WIDTH=800 IMAGE_ROUTES=1 \
+	    $(PYTHON_EXE) $(FLOW_DIR)/image.py > $(LOG_DIR)/final_image.log 2>&1 \
+	    || { tail -5 $(LOG_DIR)/final_image.log; exit 1; }
+	@echo "image: $@"
+
+# ----------------------------------------------------------------------------
+# Lane window
+# ----------------------------------------------------------------------------
+# The lane clocks are judged one corner a session. LANE_STAGE names the
+# database, LANE_PARASITICS placement, global_routing, extracted or a SPEF
+# file.
+LANE_STAGE      ?= final
+LANE_PARASITICS ?= $(FINAL_SPEF_SS)
+
+lanes: $(BUILD_DIR)/$(LANE_STAGE).odb
+	@for corner in slow fast; do \
+	    LAYOUT_CORNERS=$$corner ODB_IN=$< LANE_PARASITICS=$(LANE_PARASITICS) \
+	    LANE_REPORT=$(REPORT_DIR)/$(LANE_STAGE).lanes_$$corner.rpt \
+	    $(call layout_session,lane_check.tcl,$(LANE_STAGE).lanes_$$corner) \
+	    && grep '^lanes:' $(LOG_DIR)/$(LANE_STAGE).lanes_$$corner.log || exit 1; \
+	done
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# Each timing view is written in a session of its own corner, from a copy of
+# the constraints without the driving cells, which would otherwise count
+# into every arc. scan_en is held low there, as in the chip.
+VIEW_SDC_SOURCE = $(VIEW_DIR)/$(DESIGN_NAME)_views.sdc
+VIEW_CORNERS    = slow:ss typical:tt fast:ff
+VIEW_FILES      = $(VIEW_DIR)/$(DESIGN_NAME).gds $(VIEW_DIR)/$(DESIGN_NAME).v \
+                  $(VIEW_DIR)/$(DESIGN_NAME)_ss.spef $(VIEW_DIR)/$(DESIGN_NAME)_ff.spef
+
+views: $(VIEW_DIR)/stamp
+
+$(VIEW_DIR)/stamp: $(BUILD_DIR)/final.odb $(FINAL_GDS) $(FLOW_DIR)/views.tcl $(SDC_FILE)
+	@mkdir -p $(VIEW_DIR) $(LOG_DIR)
+	@sed '/^[[:space:]]*set_driving_cell/d' $(SDC_FILE) > $(VIEW_SDC_SOURCE)
+	@for entry in $(VIEW_CORNERS); do \
+	    corner=$${entry%%:*}; tag=$${entry##*:}; \
+	    first=$$(test $$corner = slow && echo 1); \
+	    LAYOUT_CORNERS=$$corner ODB_IN=$(BUILD_DIR)/final.odb SDC_FILE=$(VIEW_SDC_SOURCE) \
+	    OPEN_SCAN_ENABLE=0 VIEW_SPEF=$(FINAL_SPEF_SS) \
+	    VIEW_LIBERTY=$(VIEW_DIR)/$(DESIGN_NAME)_$$tag.lib \
+	    VIEW_LEF=$${first:+$(VIEW_DIR)/$(DESIGN_NAME).lef} \
+	    VIEW_SDC=$(VIEW_DIR)/$(DESIGN_NAME).sdc \
+	    $(call layout_session,views.tcl,views_$$tag) || exit 1; \
+	    echo "views: $(VIEW_DIR)/$(DESIGN_NAME)_$$tag.lib"; \
+	done
+	@rm $(VIEW_SDC_SOURCE)
+	@cp $(FINAL_GDS) $(VIEW_DIR)/$(DESIGN_NAME).gds
+	@cp $(FINAL_NETLIST) $(VIEW_DIR)/$(DESIGN_NAME).v
+	@cp $(FINAL_SPEF_SS) $(VIEW_DIR)/$(DESIGN_NAME)_ss.spef
+	@cp $(FINAL_SPEF_FF) $(VIEW_DIR)/$(DESIGN_NAME)_ff.spef
+	@echo "views: $(VIEW_FILES) $(VIEW_DIR)/$(DESIGN_NAME).lef $(VIEW_DIR)/$(DESIGN_NAME).sdc"
+	@touch $@
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# Everything is built again from synthesis, then judged whole, and the
+# project's own checks run on the same layout. A failing check does not stop
+# the others; the target fails at the end.
+OWN_CHECKS = clock-report lane-table cell-report reset-x scan-sim equivalence
+
+signoff:
+	rm -rf $(BUILD_DIR)/stamps $(VIEW_DIR)
+	$(MAKE) views image
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) $$check SCAN_DEF=$(BUILD_DIR)/final.def || status=1; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+# The testbench and its mutants, the flow at full size to the routed layout,
+# the constraints on the placed layout, equivalence of the routed netlist,
+# and the floorplan, scan and flow gates. Items that signoff/pending lists
+# leave a run open but not failed.
+CI_CHECKS     = lock,design,bench,mutants
+CI_LAYOUT     = placement,macros,grid,routing
+SIGNOFF_CORES ?= 6
+
+ci:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/ci_function
+	$(MAKE) final image
+	python3 scripts/flow_gate.py $(REPORT_DIR)/final.rpt signoff/pending
+	bash tests/cases/flow_gate_faults.sh $(REPORT_DIR)/final.rpt
+	python3 scripts/check_floorplan.py $(PLACED_DEF)
+	python3 tests/cases/floorplan_faults.py $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_CORES)
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_LAYOUT) -j $(SIGNOFF_CORES) --out build/signoff/ci_layout
+	$(MAKE) equivalence cell-report reset-x scan-sim
+
 clean:
 	rm -rf $(BUILD_DIR)
 
 FORCE:
+
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+include scripts/checks.mk
+include tools/checks.mk
+include tools/eqcheck.mk
