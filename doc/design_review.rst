@@ -21,7 +21,8 @@ was fixed for each as described in Sankuru-DPD specification.
 ===========
 
 The findings are listed below with the test or run that covers each one. The
-state of every test and run is planned until its result is recorded.
+state gives the latest result: bench results are from the runs of the
+self-checking testbench, and flow results from the run named, before sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -47,7 +48,7 @@ state of every test and run is planned until its result is recorded.
        minimum core reset is longer than the pipeline.
      - Reset, then stream without a swap and expect the input passed through
        with no X on any output (four-state). A gap in in_valid mid-stream.
-     - planned
+     - passed (bench)
    * - DR-2
      - The ±30 ps DAC window less 20 ps of setup and 8 ps of hold uncertainty
        leaves data minus clock in [-22, +10] ps, and 5% OCV acts on the
@@ -63,7 +64,7 @@ state of every test and run is planned until its result is recorded.
      - The first constrained timing run reports a lane path at SS and FF with
        the common-path credit shown. The lane table at SS and FF after every
        routed run.
-     - planned
+     - met in flow, run R7
    * - DR-3
      - A stage that takes an 18 x 9 partial product to a binary result costs
        about 670 ps at SS with LVT (72 ps operand buffer and AND, 330 ps for
@@ -76,7 +77,7 @@ state of every test and run is planned until its result is recorded.
        follow the same rule. The stage budget includes 20 ps of skew.
      - Placed timing at SS with scan flops, clock gates, OCV and uncertainty,
        closing within about 5% of the period, with the SLVT share reported.
-     - planned
+     - met in flow, run R7
    * - DR-4
      - The plan added 15% for scan, trees and repair to an estimate that
        already counted placed instances, which gave 96,000 cells at five taps.
@@ -89,7 +90,7 @@ state of every test and run is planned until its result is recorded.
        freeze from the measured area.
      - The first synthesis and placement record cells, cell area and
        utilization, and FIR_TAPS is then confirmed.
-     - planned
+     - done, runs R1 and R7
    * - DR-5
      - The SRAM has only a typical view (0.7 V, 25 C, 218 ps access, 50 ps
        setup and hold), while the kit flops slow by 1.38 to 1.43 from TT to
@@ -103,7 +104,7 @@ state of every test and run is planned until its result is recorded.
        Figures through a macro are marked as estimates.
      - Timing report of the worst readback and reload paths at SS with the
        derate.
-     - planned
+     - open
    * - DR-6
      - Meeting the 50 ps macro hold by clocking the SRAMs early needs them
        about 23 ps ahead of the flops at FF and about 40 ps at SS, which leaves
@@ -116,7 +117,7 @@ state of every test and run is planned until its result is recorded.
        clk_core register beside it.
      - Clock script reporting skew and insertion of clk_core with the SRAM
        pins included, at SS and FF.
-     - planned
+     - met in flow, run R7
    * - DR-7
      - A one-cycle clk_core pulse launched on the edge between two clk_cfg
        edges is never seen by clk_cfg, and a clk_cfg pulse is seen by two
@@ -128,7 +129,7 @@ state of every test and run is planned until its result is recorded.
        has taken it, carried by the four-phase handshake of SR-2.
      - Each swap, cancel, capture stop and trigger with the frame strobe on
        both clk_core phases relative to clk_cfg.
-     - planned
+     - passed (bench)
    * - DR-8
      - After a stop the output side goes on writing for the pipeline latency,
        about 25 cycles. A read 2 to 3 clk_cfg cycles after the response to the
@@ -143,7 +144,7 @@ state of every test and run is planned until its result is recorded.
      - A read in the first clk_cfg cycle after a stop, with the latency odd
        and even (by a testbench parameter or the alignment check). Both
        buffers compared with the model sample for sample.
-     - planned
+     - passed (bench)
    * - DR-9
      - A swap requested while no frames arrive never completes, and every
        coefficient write then gets SLVERR with no way out. A second swap whose
@@ -158,7 +159,7 @@ state of every test and run is planned until its result is recorded.
      - A swap with no strobe, then a cancel. Two swaps with strobes closer
        than the pipeline. A core reset alone and a cfg reset alone with a swap
        pending.
-     - planned
+     - passed (bench)
    * - DR-10
      - I = Q = -32768 gives \|x\|² = 2^31, which wraps to 0 in an 18-bit field
        of bits 30 to 13, so the largest sample gets the small-signal gain. The
@@ -172,7 +173,7 @@ state of every test and run is planned until its result is recorded.
        after p0 has been added (SR-1).
      - Testbench cases at I = Q = -32768 and with the set above, against the
        model.
-     - planned
+     - passed (bench)
    * - SR-1
      - Wrapping the inner phase step to one turn before the outer step
        multiplies the wrap error by u. With p0 = 0, p1 = p2 = 0.375 turn and
@@ -185,7 +186,7 @@ state of every test and run is planned until its result is recorded.
      - Testbench case with I = Q = 16384 (u = 0.5), p1 = p2 = 98304 and
        p0 = 0, expecting phi = 73728 (0.28125 turn), and random sets over the
        full coefficient range, against the model.
-     - planned
+     - passed (bench)
    * - SR-2
      - If events crossed as toggles, a reset of one clock domain alone would
        clear its copy of a toggle while the other side kept its own. The other
@@ -198,7 +199,7 @@ state of every test and run is planned until its result is recorded.
      - A core reset alone and a cfg reset alone, in each cycle of a transfer
        and with the swap idle and pending, expecting no swap in COEF_STATUS or
        in the output.
-     - planned
+     - passed (bench)
    * - SR-3
      - A core reset during an accepted AXI access could drop the request in
        clk_core, so no answer would come and the slave would wait with its
@@ -209,7 +210,7 @@ state of every test and run is planned until its result is recorded.
      - A core reset in each cycle of a read and of a write, expecting a
        response within the bound, no acceptance during the reset, and a
        correct access in the first cycle after it.
-     - planned
+     - passed (bench)
    * - SR-4
      - The paths between clk_core and clk_cfg are timed single-cycle in both
        directions, but the skew between the two clock pins had no budget. Any
@@ -223,4 +224,4 @@ state of every test and run is planned until its result is recorded.
      - Timing report of the paths between the clocks at SS and FF showing
        40 ps of setup and 28 ps of hold uncertainty. The pin skew check at the
        chip top.
-     - planned
+     - in constraints

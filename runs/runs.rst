@@ -1,0 +1,93 @@
+.. ----------------------------------------------------------------------------
+.. runs.rst : table of layout runs of dpd_top
+.. ----------------------------------------------------------------------------
+
+====
+Runs
+====
+
+Each row below is one run of the flow on dpd_top at full size. Timing is the
+flow's own, at SS with 5% OCV and the specification's uncertainty for setup
+and at FF for hold, with parasitics estimated at placement and global route
+and extracted after detailed routing. Runs R1 to R6 were made from the
+working tree while the design was brought up, before their scripts were
+committed, so they name no commit. R7 was made from the files of commit
+01e8265. A record of each run that decided
+something follows the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 14 10 10 10 10 10 14 16
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um²)
+     - Record
+   * - R1
+     - synthesis
+     - -110 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 6,381 cells
+     - R1-first-synthesis.rst
+   * - R2
+     - placement
+     - +33.5 (ideal clocks)
+     - 0
+     - n/a
+     - none
+     - n/a
+     - 7,289
+     - R2-first-placement.rst
+   * - R3
+     - placement, grid
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 7,289
+     - R3-power-grid.rst
+   * - R4
+     - clock tree
+     - -7.7
+     - -36.3
+     - +4.4 FF
+     - n/a
+     - n/a
+     - 7,852
+     - R6-first-route.rst
+   * - R5
+     - global route
+     - +7.1
+     - 0
+     - +5.3 FF
+     - 31 tracks, then 0
+     - n/a
+     - 8,023
+     - R6-first-route.rst
+   * - R6
+     - detailed route, GDS, views
+     - +19.3
+     - 0
+     - +4.4 FF
+     - 0
+     - 0
+     - 8,023
+     - R6-first-route.rst
+   * - R7
+     - detailed route, GDS, views
+     - +14.2
+     - 0
+     - +0.1 FF (TNS -6.8)
+     - 0
+     - 0
+     - 8,569
+     - R7-six-taps.rst
