@@ -54,6 +54,56 @@ corner a session as sign-off times it, reads:
 
 The miss stays listed in signoff/pending until sign-off timing judges it.
 
+Lane path at SS (DR-2). One lane bit timed against its forwarded clock in an
+OpenROAD session with the SS view, the func constraints and the extracted
+SS parasitics; the clock path common to the leaf (up to lane0_clock_leaf) is
+credited as clock reconvergence pessimism, 34.5 ps at SS and 18.6 ps at FF
+(setup slack +6.3 ps at SS, +6.4 ps at FF). The leaf net itself carries no
+parasitics in this SPEF (see clock_report in signoff/pending), so the figure
+is an estimate until sign-off timing.
+
+::
+
+  -------------------------------------------------------
+     0.0    0.0   clock clk_core (rise edge)
+     0.0    0.0   clock source latency
+    23.3   23.3 ^ clk_core (in)
+    31.4   54.7 ^ clkbuf_0_clk_core/Y (BUFx12f_ASAP7_75t_L)
+    43.5   98.1 ^ clkbuf_leaf_0_clk_core/Y (BUFx10_ASAP7_75t_L)
+    55.1  153.3 ^ clkbuf_3_7_0_clk_core/Y (BUFx8_ASAP7_75t_R)
+    41.1  194.4 ^ clkbuf_4_13__f_clk_core/Y (BUFx12f_ASAP7_75t_L)
+    39.4  233.8 ^ lane0_clock_leaf/Y (BUFx16f_ASAP7_75t_L)
+     0.0  233.8 ^ g_lane[0].u_lane.dac_data[0]$_DFF_P_/CLK (SDFHx4_ASAP7_75t_SL)
+    43.2  277.0 v g_lane[0].u_lane.dac_data[0]$_DFF_P_/QN (SDFHx4_ASAP7_75t_SL)
+     9.0  286.0 ^ _053708_/Y (INVx2_ASAP7_75t_SL)
+    21.6  307.6 ^ output11257/Y (BUFx6f_ASAP7_75t_SL)
+     1.6  309.1 ^ dac_data[0] (out)
+          309.1   data arrival time
+  
+     0.0    0.0   clock fwd_clk_0 (fall edge)
+     0.0    0.0   clock source latency
+    19.9   19.9 ^ clk_core (in)
+    27.7   47.6 ^ clkbuf_0_clk_core/Y (BUFx12f_ASAP7_75t_L)
+    37.7   85.4 ^ clkbuf_leaf_0_clk_core/Y (BUFx10_ASAP7_75t_L)
+    47.5  132.9 ^ clkbuf_3_7_0_clk_core/Y (BUFx8_ASAP7_75t_R)
+    33.9  166.7 ^ clkbuf_4_13__f_clk_core/Y (BUFx12f_ASAP7_75t_L)
+    32.6  199.3 ^ lane0_clock_leaf/Y (BUFx16f_ASAP7_75t_L)
+     3.9  203.2 v g_lane[0].u_lane.u_fwd_inverter/Y (INVx2_ASAP7_75t_SL)
+    15.3  218.5 v lane0_clock_delay011515/Y (HB1xp67_ASAP7_75t_SL)
+    15.5  234.0 v lane0_clock_delay111516/Y (BUFx2_ASAP7_75t_SL)
+    16.1  250.1 v lane0_clock_delay211517/Y (BUFx2_ASAP7_75t_SL)
+    19.5  269.6 v output11293/Y (BUFx6f_ASAP7_75t_SL)
+     1.4  271.0 v fwd_clk[0] (out)
+   -20.0  251.0   clock uncertainty
+    34.5  285.5   clock reconvergence pessimism
+    30.0  315.5   output external delay
+          315.5   data required time
+  -------------------------------------------------------
+          315.5   data required time
+         -309.1   data arrival time
+  -------------------------------------------------------
+            6.3   slack (MET)
+
 Checks on this layout. The equivalence check proved the routed netlist equal
 to the RTL with scan_en held at 0 (macros compared at their pins, scan ports
 left out). The four-state reset simulation found every output known after

@@ -813,16 +813,18 @@ module dpd_tb;
       if (cfg_sync_reset(edge_at) && (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0)) begin
         fail("BVALID or RVALID high during a cfg reset");
       end
+      // No channel may be accepted while a synchronised reset is high, also
+      // inside a cfg reset, where open transfers are otherwise forgotten.
+      if (handshake_forbidden(edge_at) &&
+          ((s_axi_awvalid && s_axi_awready) || (s_axi_wvalid && s_axi_wready) ||
+           (s_axi_arvalid && s_axi_arready))) begin
+        fail("AXI transfer accepted while a reset is asserted");
+      end
       if (cfg_reset_window(edge_at)) begin
         aw_taken = 1'b0;
         w_taken = 1'b0;
         ar_taken = 1'b0;
       end else begin
-        if (handshake_forbidden(edge_at) &&
-            ((s_axi_awvalid && s_axi_awready) || (s_axi_wvalid && s_axi_wready) ||
-             (s_axi_arvalid && s_axi_arready))) begin
-          fail("AXI transfer accepted while a reset is asserted");
-        end
         if (previous_bvalid && !previous_bready &&
             (s_axi_bvalid !== 1'b1 || s_axi_bresp !== previous_bresp)) begin
           fail("write response dropped or changed before bready");
