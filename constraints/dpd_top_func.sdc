@@ -129,9 +129,10 @@ if {!$tree_built || $corner_role eq "layout"} {
     # With ideal clocks the window means nothing, and a session of several
     # corners mixes them in the latency of the lane clocks. The ports are
     # then held to 130 ps from the mean clk_core arrival to the pin, which
-    # keeps the path from each lane register short.
+    # keeps the path from each lane register short. Hold at the pins belongs
+    # to the window, so the early side of the bound is left 100 ps open.
     set_output_delay {*}$core_reference -max 528.168 $lane_ports
-    set_output_delay {*}$core_reference -min 0       $lane_ports
+    set_output_delay {*}$core_reference -min 100     $lane_ports
 } else {
     foreach lane {0 1 2 3} {
         set lane_names [list "dac_frame\[$lane\]"]

@@ -25,10 +25,11 @@ sizes = {}
 for lef in views:
     with open(lef) as view_file:
         text = view_file.read()
-    for name, kind, width, height in re.findall(
-            r"^MACRO (\S+)\s*$.*?CLASS ([A-Z ]+?)\s*;.*?SIZE ([\d.]+) BY ([\d.]+)", text, re.S | re.M):
-        if "SPACER" not in kind and "WELLTAP" not in kind:
-            sizes[name] = (float(width), float(height))
+    for name, body in re.findall(r"^MACRO (\S+)\s*$(.*?)^END \1", text, re.S | re.M):
+        kind = re.search(r"CLASS ([A-Z ]+?)\s*;", body)
+        size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", body)
+        if size and not (kind and re.search("SPACER|WELLTAP", kind.group(1))):
+            sizes[name] = (float(size.group(1)), float(size.group(2)))
 
 placed = db.Layout()
 placed.read(os.environ["IMAGE_DEF"], options)
@@ -69,17 +70,20 @@ for name, value in [("background-color", "#ffffff"), ("grid-visible", "false"),
                     ("text-visible", "false")]:
     view.set_config(name, value)
 view.clear_layers()
-# Wires are drawn thin over the cells, and the macros' outlines on top
-styles = [(1, 0x404040, 0xffffff, 1), (2, 0x7fa3dc, 0x7fa3dc, 0)]
+# Later layers of the list are drawn on top: the wires over the cells, and
+# the macros' outlines and the pins over the wires.
+styles = [(2, 0x7fa3dc, 0x7fa3dc, 0, 1)]
 if routes:
-    styles += [(5, 0xe0a040, 0xe0a040, 1), (6, 0x9a6fb0, 0x9a6fb0, 1)]
-styles += [(3, 0x2e7d32, 0xa5d6a7, 2 if routes else 0), (4, 0xc62828, 0xc62828, 0)]
-for layer, frame, fill, dither in styles:
+    styles += [(5, 0xef9a3c, 0xef9a3c, 1, 1), (6, 0x7e57c2, 0x7e57c2, 1, 1)]
+styles += [(3, 0x1b5e20, 0xa5d6a7, 1 if routes else 0, 2), (4, 0xc62828, 0xc62828, 0, 1),
+           (1, 0x404040, 0xffffff, 1, 1)]
+for layer, frame, fill, dither, line in styles:
     node = lay.LayerPropertiesNode()
     node.source = f"{layer}/0@1"
     node.frame_color = frame
     node.fill_color = fill
     node.dither_pattern = dither
+    node.width = line
     view.insert_layer(view.end_layers(), node)
 view.max_hier()
 view.zoom_fit()
