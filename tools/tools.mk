@@ -59,6 +59,7 @@ $(BUILD_DIR)/stamps/$(1): $(3) $(FLOW_DIR)/$(2) $(FLOW_DIR)/setup.tcl $(CONSTRAI
 	@mkdir -p $(LOG_DIR) $(REPORT_DIR) $$(@D)
 	@if $(if $(5),! $$($(5)),false); then \
 	    echo "layout: $(1) not needed, $(notdir $(3)) passes on"; \
+	    rm -f $(REPORT_DIR)/$(1).rpt; \
 	    cp $(3) $(BUILD_DIR)/$(1).odb.partial; \
 	else \
 	    echo "layout: $(1) with $(THREADS) threads, log $(LOG_DIR)/$(1).log"; \
