@@ -251,8 +251,11 @@ proc add_leaf {name pins x y} {
         lappend feeds [[[$upper getInst] findITerm A] getNet]
     }
 
+    # The net must not share the name of the cell. A SPEF reader takes a node
+    # such as lane0_clock_leaf:3 for a pin of the cell of that name, and the
+    # net then loses its parasitics.
     set leaf [odb::dbInst_create $::block [$nearest getMaster] $name]
-    set net  [odb::dbNet_create $::block $name]
+    set net  [odb::dbNet_create $::block ${name}_net]
     $net setSigType CLOCK
     [$leaf findITerm Y] connect $net
     foreach pin $pins {

@@ -23,10 +23,12 @@ SCAN_DEF        ?= $(PLACED_DEF)
 LAYOUT_NETLIST   = $(CHECK_DIR)/netlist/$(DESIGN_NAME).v
 
 # Planted faults
+# The lane clock is made heavy enough to move its lane well past the spread
+# limit. At 50 times its wire, the six-tap layout read 112 ps, inside it.
 CLOCK_CASE_NET    ?= clknet_leaf_*
 CLOCK_CASE_FACTOR ?= 8
 LANE_CASE_NET     ?= fwd_clk[2]
-LANE_CASE_FACTOR  ?= 50
+LANE_CASE_FACTOR  ?= 100
 
 # ----------------------------------------------------------------------------
 # Recipe parts
