@@ -120,10 +120,12 @@ below apply.
 - AW and W are accepted in either order or together. AWREADY and WREADY are
   asserted independently, and the write is complete when both have been
   taken. While a write is half accepted, only its missing channel is accepted.
-- AWREADY, WREADY and ARREADY are low while either domain is in reset (the
-  synchronised reset of clk_cfg, or that of clk_core, which the slave reads
-  directly because the clocks are synchronous). They are also low while a
-  transfer is open, apart from the missing channel of a half-accepted write.
+- AWREADY, WREADY and ARREADY are low while the synchronised reset of
+  clk_cfg is high, and from the first clk_cfg edge after the synchronised
+  reset of clk_core reaches the slave until both resets release. The slave
+  reads the clk_core reset directly because the clocks are synchronous. They
+  are also low while a transfer is open, apart from the missing channel of a
+  half-accepted write.
 - When a complete write (AWVALID and WVALID) and a read (ARVALID) are
   presented in the same clk_cfg cycle, the write is accepted first. When only
   one channel of a write is presented together with a read, the order is free.
@@ -418,11 +420,14 @@ at any time, and both clocks must run while either reset is low.
 
 The ports behave as below while a reset is low and after it ends.
 
-- While either synchronised reset is high, AWREADY, WREADY and ARREADY are
-  low. During a cfg reset BVALID and RVALID are low as well. The core reset
-  reaches the slave two clk_core edges after core_rst_n falls and the
-  clk_core logic three edges later, so acceptance stops before the logic
-  behind it enters reset. Both release together.
+- The cfg reset reaches the slave two clk_cfg edges after cfg_rst_n falls
+  and leaves it two clk_cfg edges after the pin rises. While it is high,
+  AWREADY, WREADY, ARREADY, BVALID and RVALID are low.
+- The core reset reaches the slave two clk_core edges after core_rst_n falls
+  and the clk_core logic three edges later. AWREADY, WREADY and ARREADY are
+  low from the next clk_cfg edge on, so acceptance stops before the logic
+  behind it enters reset. A channel accepted at that edge is answered with
+  SLVERR or normally, as in section 8.3. Both copies release together.
 - During a core reset the input stage passes zeros, so dac_data and
   dac_frame are 0 within 34 clk_core cycles after core_rst_n falls. After a
   core reset of the minimum length no output is unknown, the data included.

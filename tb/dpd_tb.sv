@@ -813,12 +813,13 @@ module dpd_tb;
       if (cfg_sync_reset(edge_at) && (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0)) begin
         fail("BVALID or RVALID high during a cfg reset");
       end
-      // No channel may be accepted while a synchronised reset is high, also
-      // inside a cfg reset, where open transfers are otherwise forgotten.
+      // The ready outputs stay low in every cycle of a synchronised reset,
+      // with or without a valid, so no channel is accepted there, also inside
+      // a cfg reset, where open transfers are otherwise forgotten.
       if (handshake_forbidden(edge_at) &&
-          ((s_axi_awvalid && s_axi_awready) || (s_axi_wvalid && s_axi_wready) ||
-           (s_axi_arvalid && s_axi_arready))) begin
-        fail("AXI transfer accepted while a reset is asserted");
+          (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0)) begin
+        fail($sformatf("AWREADY %b WREADY %b ARREADY %b while a reset is asserted",
+                       s_axi_awready, s_axi_wready, s_axi_arready));
       end
       if (cfg_reset_window(edge_at)) begin
         aw_taken = 1'b0;
@@ -1645,12 +1646,15 @@ module dpd_tb;
   localparam int CALL_READ  = 0;
   localparam int CALL_WRITE = 1;
   localparam int CALL_PAIR  = 2;
+  localparam int CALL_HELD  = 3;
 
   int          call_kind;
   logic [15:0] call_addr;
   logic [31:0] call_data;
   logic [3:0]  call_strobe;
   logic [15:0] call_read_addr;
+  int          call_mode;
+  int          call_lead;
   longint      call_start = 0;
   bit          call_valid = 1'b0;
   bit          call_done = 1'b0;
@@ -1742,6 +1746,140 @@ module dpd_tb;
     call_p = read_p;
   endtask
 
+  // Accesses across a cfg reset
+  localparam int HELD_READ    = 0;
+  localparam int HELD_WRITE   = 1;
+  localparam int HALF_AW_ONLY = 2;
+  localparam int HALF_W_ONLY  = 3;
+
+  // The master here is outside the slave's reset and keeps its channels
+  // presented while cfg_rst_n is low. A held access is presented in the
+  // clk_cfg cycle lead + 1 after the pin falls and is taken only after the
+  // release. A half write has one channel taken before the reset and the
+  // other never sent, so it ends with no effect and no response.
+  task automatic held_raw(input int mode, input logic [15:0] addr, input logic [31:0] data,
+                          input int lead);
+    bit          aw_on;
+    bit          w_on;
+    bit          ar_on;
+    bit          answered;
+    longint      h;
+    longint      p;
+    longint      limit;
+    int          resp;
+    logic [31:0] rdata;
+    int          guard;
+
+    h = 0;
+    p = 0;
+    resp = RESP_LOST;
+    rdata = '0;
+    drive_point();
+
+    // half write, then the reset
+    if (mode == HALF_AW_ONLY || mode == HALF_W_ONLY) begin
+      aw_on = (mode == HALF_AW_ONLY);
+      w_on = (mode == HALF_W_ONLY);
+      s_axi_awaddr <= addr;
+      s_axi_awvalid <= aw_on;
+      s_axi_wdata <= data;
+      s_axi_wstrb <= 4'b1111;
+      s_axi_wvalid <= w_on;
+      guard = 0;
+      while (!((aw_on && seen_awready) || (w_on && seen_wready)) && guard < AXI_TIMEOUT) begin
+        next_cfg_edge();
+        guard++;
+      end
+      axi_drop();
+      if (guard == AXI_TIMEOUT) begin
+        fail($sformatf("half write to %04h never accepted", addr));
+        return;
+      end
+      repeat (between(0, 3)) begin
+        next_cfg_edge();
+      end
+      cfg_reset_pulse(16);
+      call_resp = RESP_LOST;
+      call_rdata = '0;
+      call_h = 0;
+      call_p = 0;
+      return;
+    end
+
+    // access held through the reset
+    fork
+      begin
+        cfg_reset_pulse(16);
+      end
+      begin
+        wait (cfg_rst_n == 1'b0);
+        next_cfg_edge();
+        repeat (lead) begin
+          next_cfg_edge();
+        end
+        ar_on = (mode == HELD_READ);
+        aw_on = (mode == HELD_WRITE);
+        w_on = (mode == HELD_WRITE);
+        s_axi_araddr <= addr;
+        s_axi_arvalid <= ar_on;
+        s_axi_awaddr <= addr;
+        s_axi_awvalid <= aw_on;
+        s_axi_wdata <= data;
+        s_axi_wstrb <= 4'b1111;
+        s_axi_wvalid <= w_on;
+        s_axi_bready <= 1'b1;
+        s_axi_rready <= 1'b1;
+        answered = 1'b0;
+        guard = 0;
+        while (!answered && guard < AXI_TIMEOUT) begin
+          next_cfg_edge();
+          guard++;
+          if (ar_on && seen_arready) begin
+            ar_on = 1'b0;
+            s_axi_arvalid <= 1'b0;
+            h = cycle;
+          end
+          if (aw_on && seen_awready) begin
+            aw_on = 1'b0;
+            s_axi_awvalid <= 1'b0;
+            h = cycle;
+          end
+          if (w_on && seen_wready) begin
+            w_on = 1'b0;
+            s_axi_wvalid <= 1'b0;
+            h = cycle;
+          end
+          if ((mode == HELD_READ && seen_rvalid) || (mode == HELD_WRITE && seen_bvalid)) begin
+            answered = 1'b1;
+            resp = mode == HELD_READ ? seen_rresp : seen_bresp;
+            rdata = seen_rdata;
+            p = cycle;
+          end
+        end
+        axi_drop();
+      end
+    join
+
+    if (!answered) begin
+      fail($sformatf("access to %04h held across a cfg reset never answered", addr));
+      return;
+    end
+    limit = cfg_high[cfg_high.size() - 1] + 8;
+    if (h > limit) begin
+      fail($sformatf("access to %04h held across a cfg reset accepted at %0d, limit %0d",
+                     addr, h, limit));
+    end
+    if (mode == HELD_READ) begin
+      judge_read(addr, rdata, resp, h, p);
+    end else begin
+      judge_write(addr, data, 4'b1111, resp, h, p);
+    end
+    call_resp = resp;
+    call_rdata = rdata;
+    call_h = h;
+    call_p = p;
+  endtask
+
   initial begin
     bit held;
     bit accepted;
@@ -1764,8 +1902,10 @@ module dpd_tb;
         if (call_resp != RESP_LOST) begin
           judge_read(call_addr, call_rdata, call_resp, call_h, call_p);
         end
-      end else begin
+      end else if (call_kind == CALL_PAIR) begin
         pair_raw(call_addr, call_data, call_read_addr);
+      end else begin
+        held_raw(call_mode, call_addr, call_data, call_lead);
       end
       if (trace) begin
         $display("access %0d %04h %08h strobe %b -> %0d %08h, %0d..%0d", call_kind, call_addr, call_data,
@@ -1831,6 +1971,16 @@ module dpd_tb;
                                  output longint h, output longint p);
     logic [31:0] rdata;
     axi_call(CALL_WRITE, addr, data, 4'b1111, 16'h0, resp, rdata, h, p);
+  endtask
+
+  task automatic held_access(int mode, logic [15:0] addr, logic [31:0] data, int lead);
+    int          resp;
+    logic [31:0] rdata;
+    longint      h;
+    longint      p;
+    call_mode = mode;
+    call_lead = lead;
+    axi_call(CALL_HELD, addr, data, 4'b1111, 16'h0, resp, rdata, h, p);
   endtask
 
   task automatic same_cycle(logic [15:0] write_addr, logic [31:0] write_data, logic [15:0] read_addr);
@@ -2589,6 +2739,18 @@ module dpd_tb;
       fail("no accepted transfer met a core reset");
     end
     reg_read(A_ID, value);
+
+    // accesses presented in each clk_cfg cycle of a cfg reset and held
+    for (int lead = 0; lead < 16; lead++) begin
+      held_access(HELD_READ, A_CAP_POST, 32'h0, lead);
+      held_access(HELD_WRITE, A_CAP_POST, 32'(between(0, 4095)), lead);
+    end
+
+    // a write with one channel taken when a cfg reset falls
+    held_access(HALF_AW_ONLY, A_CAP_POST, 32'(between(0, 4095)), 0);
+    first_access(A_CAP_POST, 1'b0, 0);
+    held_access(HALF_W_ONLY, A_CAP_POST, 32'(between(0, 4095)), 0);
+    first_access(A_CAP_POST, 1'b0, 0);
   endtask
 
   // ==========================================================================
