@@ -79,11 +79,13 @@ SLVT_MAX_SHARE       = 0.32
 # ----------------------------------------------------------------------------
 # The core is sized from the synthesized cell area, with every flop counted
 # at its scan twin, plus the macros. FLOOR_CELL_AREA replaces the measured
-# figure, and CORE_HEIGHT fixes the outline once the RTL is frozen.
+# figure, and CORE_HEIGHT fixes the outline. It is fixed from the frozen
+# netlist, whose 7,552 um2 of cells and 12,640 um2 of macros take 66.2% of a
+# 213.84 x 142.56 um core.
 CORE_UTILIZATION     = 66
 CORE_ASPECT          = 1.5
 FLOOR_CELL_AREA      = measured
-CORE_HEIGHT          =
+CORE_HEIGHT          = 142.56
 CORE_GRID_Y          = 2.16
 CORE_MARGIN_Y        = 2.16
 
@@ -118,17 +120,19 @@ TRACKS_TCL           = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 # ----------------------------------------------------------------------------
 # The M5 pair every 5.4 um takes about a tenth of the M5 tracks. With M8 at
 # the same pitch the placed design's drop read 2.1% at the slow corner,
-# against 9.4% with both at 10.8 um.
+# against 9.4% with both at 10.8 um. M5 joins M8 by a stacked via whose M6
+# pad is as tall as the M8 strap, and the deck allows M6 0.64 um at most, so
+# M8 is kept at 0.576 um and doubled in number.
 PDN_RAIL_WIDTH       = 0.018
 PDN_RAIL_PITCH       = 0.54
 PDN_M5_WIDTH         = 0.216
 PDN_M5_SPACING       = 0.24
 PDN_M5_PITCH         = 5.4
 PDN_M5_OFFSET        = 2.7
-PDN_M8_WIDTH         = 1.0
-PDN_M8_SPACING       = 1.0
-PDN_M8_PITCH         = 5.4
-PDN_M8_OFFSET        = 2.7
+PDN_M8_WIDTH         = 0.576
+PDN_M8_SPACING       = 0.774
+PDN_M8_PITCH         = 2.7
+PDN_M8_OFFSET        = 1.35
 PDN_M9_WIDTH         = 1.6
 PDN_M9_SPACING       = 1.6
 PDN_M9_PITCH         = 10.8
