@@ -254,7 +254,7 @@ signoff:
 	rm -rf $(BUILD_DIR)/stamps $(VIEW_DIR)
 	$(MAKE) views image
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) $$check SCAN_DEF=$(BUILD_DIR)/final.def || status=1; \
 	done; \
@@ -267,9 +267,10 @@ signoff:
 # the constraints on the placed layout, equivalence of the routed netlist,
 # and the floorplan, scan and flow gates. Items that signoff/pending lists
 # leave a run open but not failed.
-CI_CHECKS     = lock,design,bench,mutants
+CI_CHECKS     = lock,design,bench,mutants,coverage
 CI_LAYOUT     = placement,macros,grid,routing
 SIGNOFF_CORES ?= 6
+SIGNOFF_FLAGS ?=
 
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/ci_function
