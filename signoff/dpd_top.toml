@@ -31,6 +31,19 @@ stage  = "layout"
 reason = "the flow swaps in scan flops after the floorplan and stitches 16 chains by placement; the RTL leaves scan_in unread and scan_out at 0"
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY (00) and SLVERR (10), so the low bit of each response is always 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "every register is a 32-bit word, so the byte address bits are ignored"
+
+# ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
 [[crossing]]
@@ -38,12 +51,6 @@ scheme = "reset"
 from   = ["core_rst_n", "cfg_rst_n"]
 modes  = ["func"]
 reason = "asynchronous reset pins, each sampled by a two-stage synchronizer in its own clock domain"
-
-[[crossing]]
-scheme = "other"
-from   = ["core_rst_n", "cfg_rst_n"]
-modes  = ["shift"]
-reason = "in scan shift the tester drives the reset pins on scan_clk and the synchronizer flops shift through their scan muxes"
 
 # ----------------------------------------------------------------------------
 # Memories
