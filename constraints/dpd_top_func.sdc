@@ -144,7 +144,10 @@ if {!$tree_built || $corner_role eq "layout"} {
         set_output_delay -clock fwd_clk_$lane -clock_fall -min 30  $lane_ports
 
         # Same-edge setup check. Data and lane clock leave on one edge, so
-        # setup is checked against that edge instead of the next one.
+        # setup is checked against that edge instead of the next one. The
+        # lane table (scripts/lane_table.tcl) measures data minus clock at
+        # every lane pin from the arrivals alone, at SS and FF, and stands as
+        # the check of both exceptions.
         set_multicycle_path 0 -setup -to $lane_ports
 
         # Same-edge hold check. Hold is moved onto that edge as well, so the
