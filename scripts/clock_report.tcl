@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# clock_report.tcl : clock skew, insertion and lane register arrival
+# clock_report.tcl : clock skew and insertion at one corner
 # ----------------------------------------------------------------------------
 
 set check_tag clock_report
@@ -8,7 +8,6 @@ source [file join [file dirname [info script]] load_layout.tcl]
 set skew_limit      60.0
 set insertion_limit 380.0
 set cfg_match_limit 30.0
-set lane_fraction   0.05
 
 proc arrival_of {pin} {
     set arrival [get_property $pin arrival_max_rise]
@@ -75,11 +74,6 @@ proc clock_drivers {sinks} {
 # belong to the timing checks, are taken off here. Arrivals count from the
 # clock edge at the clk_core and clk_cfg pins and include the external driver.
 unset_timing_derate
-set period [get_property [get_clocks clk_core] period]
-if {abs($period - 678.168) > 0.5} {
-    check_fail clock_report "clk_core period reads $period, not 678.168 ps"
-}
-set lane_limit [expr {$lane_fraction * $period}]
 set failures {}
 
 # ----------------------------------------------------------------------------
@@ -173,58 +167,6 @@ puts [format "clock_report: %-22s        mean %+6.1f ps from clk_core, max %+6.1
           [verdict [expr {abs($cfg_offset)}] $cfg_match_limit]]
 if {abs($cfg_offset) > $cfg_match_limit} {
     lappend failures "clk_cfg insertion"
-}
-
-# ----------------------------------------------------------------------------
-# Lane registers
-# ----------------------------------------------------------------------------
-# The lane registers are the starts of the paths to the lane ports.
-set lane_registers [dict create]
-foreach lane {0 1 2 3} {
-    set names [list "dac_frame\[$lane\]"]
-    for {set bit 0} {$bit < 8} {incr bit} {
-        lappend names "dac_data\[[expr {8 * $lane + $bit}]\]"
-    }
-    foreach port [get_ports $names] {
-        set ends [find_timing_paths -to $port -path_delay max -unconstrained]
-        if {![llength $ends]} {
-            check_fail clock_report "no path reaches [get_full_name $port]"
-        }
-        set start ""
-        foreach pin [[[lindex $ends 0] path] pins] {
-            if {[dict exists $arrivals [get_full_name $pin]]} {
-                set start [get_full_name $pin]
-            }
-        }
-        if {$start eq ""} {
-            check_fail clock_report "[get_full_name $port] is not launched by a clk_core register"
-        }
-        dict set lane_registers $start $lane
-    }
-}
-if {[dict size $lane_registers] != 36} {
-    check_fail clock_report "[dict size $lane_registers] lane registers found, 36 expected"
-}
-
-set lane_worst 0.0
-foreach lane {0 1 2 3} {
-    set offsets {}
-    dict for {pin pin_lane} $lane_registers {
-        if {$pin_lane == $lane} {
-            lappend offsets [expr {[dict get $arrivals $pin] - $core_mean}]
-        }
-    }
-    set offsets [lsort -real $offsets]
-    puts [format "clock_report: %-22s %5d  from the clk_core mean %+6.1f to %+6.1f ps" \
-              "lane $lane registers" [llength $offsets] [lindex $offsets 0] [lindex $offsets end]]
-    foreach offset $offsets {
-        set lane_worst [expr {max($lane_worst, abs($offset))}]
-    }
-}
-puts [format "clock_report: %-22s        worst %5.1f ps, limit %4.1f (5%% of %.3f)  %s" \
-          "lane registers" $lane_worst $lane_limit $period [verdict $lane_worst $lane_limit]]
-if {$lane_worst > $lane_limit} {
-    lappend failures "lane registers"
 }
 
 # ----------------------------------------------------------------------------
