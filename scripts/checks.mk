@@ -140,3 +140,16 @@ cell-report-case:
 	$(call case_verdict,cell_report,$(CHECK_DIR)/cases/cell_report.log,slvt_share .* FAIL)
 
 check-cases: clock-report-case lane-table-case cell-report-case reset-x-case scan-sim-case
+
+# ----------------------------------------------------------------------------
+# Worst SRAM paths, both corners (a report, with no limit of its own)
+# ----------------------------------------------------------------------------
+.PHONY: macro-paths
+macro-paths:
+	@mkdir -p $(CHECK_DIR)
+	@status=0; \
+	$(foreach corner,$(CHECK_CORNERS), \
+	    $(call corner_env,$(corner)) $(OPENROAD) -no_init -exit scripts/macro_paths.tcl \
+	        > $(CHECK_DIR)/macro_paths_$(corner).log 2>&1 || status=1; \
+	    $(call show_log,macro_paths,$(CHECK_DIR)/macro_paths_$(corner).log);) \
+	exit $$status
