@@ -104,7 +104,9 @@ self-checking testbench, and flow results from the run named, before sign-off.
        Figures through a macro are marked as estimates.
      - Timing report of the worst readback and reload paths at SS with the
        derate.
-     - open
+     - done, run R10: with the derate, the worst SRAM output path has
+       +104.8 ps of setup slack at SS (make macro-paths), and sign-off's
+       worst register path, the readback crossing included, +77.8 ps
    * - DR-6
      - Meeting the 50 ps macro hold by clocking the SRAMs early needs them
        about 23 ps ahead of the flops at FF and about 40 ps at SS, which leaves

@@ -11,9 +11,10 @@ Sankuru-DPD integration notes
 
 dpd_top is the digital predistortion datapath of one transmit chain, and the
 chip carries sixteen copies, one per antenna path. It is a single hardened
-level in the ASAP7 PDK with about 84,000 standard cells and 18 SRAM macros.
-The first outline is about 227 x 152 um and is fixed at RTL freeze from the
-measured cell area. The pins are placed by edge as below.
+level in the ASAP7 PDK with 58,731 placed standard cells (six FIR taps) and
+18 SRAM macros. The outline was fixed at RTL freeze from the measured cell
+area. The die is 220.32 x 146.88 um (32,360.6 um²) with a core of
+213.84 x 142.56 um. The pins are placed by edge as below.
 
 =====  ==================================================  ======================
 Edge   Ports                                               Position
@@ -115,15 +116,18 @@ DAC FIFO absorbs. The window holds at the block pins only, so the routes from
 the ten pins of a lane to the DAC must be matched by the chip.
 
 The lane table gives the arrival of each east-edge bit against its lane
-clock at SS and at FF. Its summary by lane is below.
+clock at SS and at FF. Its summary by lane is below, from run R10, with the
+earliest data against the latest clock and the latest data against the
+earliest clock, and the mean clock arrival at the pin counted from the
+clk_core edge at its pin (SS / FF).
 
 ====  ==================  ==================  ====================
 Lane  SS, data - clock    FF, data - clock    Clock at the pins
 ====  ==================  ==================  ====================
-0     to be measured      to be measured      to be measured
-1     to be measured      to be measured      to be measured
-2     to be measured      to be measured      to be measured
-3     to be measured      to be measured      to be measured
+0     -16.1 to +5.7 ps    -8.2 to +4.6 ps     291.9 / 168.6 ps
+1     -15.9 to +5.9 ps    -8.2 to +4.7 ps     292.0 / 168.5 ps
+2     -16.4 to +4.5 ps    -8.4 to +4.0 ps     290.2 / 168.1 ps
+3     -16.4 to +4.5 ps    -8.5 to +4.1 ps     289.5 / 167.5 ps
 ====  ==================  ==================  ====================
 
 6  Supply and IR drop
@@ -133,13 +137,15 @@ The supply pins are the vertical M9 straps over the whole core, on the
 nets VDD and VSS. M8 carries horizontal straps below them. The chip grid must
 connect to every M9 strap of both nets.
 
-The block draws an estimated 150 to 250 mW at TT, about 0.3 A at 0.7 V. Its
+The block draws 189 mW at TT on the bench's workload (run R10), about 0.27 A
+at 0.7 V. Of this, 146 mW is in the SRAMs, as their timing views give it. Its
 static IR drop limit is 3% of 0.7 V, which is 21 mV on each rail. In a
 hierarchy the limit is split between the levels, since their drops add.
 dpd_top is analysed as one level and takes the whole 21 mV, measured from its
 M9 pins down to the cells. The drop in the chip grid up to those pins is not
 inside this figure, and the chip budget must hold it separately. The analysis
-takes 4 mW for each of the 18 SRAMs.
+takes 4 mW for each of the 18 SRAMs. Sign-off read 3.46 mV (0.49%) on VDD
+and 3.63 mV (0.52%) on VSS in run R10, with each rail fed at its M9 pins.
 
 7  Hand-off views
 =================
@@ -169,24 +175,25 @@ into every arc.
 The figures that the chip top needs are listed below against their targets.
 Figures that rest on the typical-only SRAM view are estimates.
 
-====================================  ==================  ==================
-Figure                                Target              Measured
-====================================  ==================  ==================
-Outline                               3:2, about 227 x    to be measured
-                                      152 um
-Utilization                           66%                 to be measured
-Standard cells                        about 84,000        to be measured
-clk_core insertion delay, SS and FF   at most 380 ps      to be measured
-clk_core skew, SS and FF              at most 60 ps       to be measured
-clk_cfg insertion against clk_core    within 30 ps        to be measured
-Latency, pin to pin                   at most 34 cycles   to be measured
-Throughput                            1474.56 MS/s        to be measured
-Power at TT                           150 to 250 mW       to be measured
-Static IR drop                        at most 21 mV       to be measured
-Setup slack at SS                     at least 0          to be measured
-Hold slack at SS and FF               at least 0          to be measured
-DAC window, SS and FF                 ±30 ps at the pins  to be measured
-Lane to lane                          at most 120 ps      to be measured
-====================================  ==================  ==================
+====================================  ==================  ========================
+Figure                                Target              Measured (run R10)
+====================================  ==================  ========================
+Outline                               3:2                 220.32 x 146.88 um die,
+                                                          213.84 x 142.56 um core
+Utilization                           66% at RTL freeze   66.2% at freeze, 70.4%
+                                                          placed
+Standard cells                        about 84,000        58,731 placed
+clk_core insertion delay, SS and FF   at most 380 ps      235.7 ps, 138.3 ps
+clk_core skew, SS and FF              at most 60 ps       25.4 ps, 19.5 ps
+clk_cfg insertion against clk_core    within 30 ps        +6.9 ps, +1.5 ps
+Latency, pin to pin                   at most 34 cycles   27 cycles
+Throughput                            1474.56 MS/s        1474.56 MS/s
+Power at TT                           150 to 250 mW       189.0 mW (workload)
+Static IR drop                        at most 21 mV       3.63 mV (VSS)
+Setup slack at SS                     at least 0          +4.3 ps
+Hold slack at SS and FF               at least 0          +5.5 ps
+DAC window, SS and FF                 ±30 ps at the pins  -16.4 to +5.9 ps
+Lane to lane                          at most 120 ps      3.4 ps
+====================================  ==================  ========================
 
 The latency is 27 cycles by design (Sankuru-DPD specification, section 5).

@@ -563,6 +563,11 @@ Core at 66% utilization                                    about 34,500 um²
 Outline at 3:2                                             about 227 x 152 um
 =========================================================  ================
 
+At RTL freeze the netlist held 7,552 um² of cells, with every flop counted
+at its scan twin, and 12,640 um² of macros. The outline was then fixed at a
+core of 213.84 x 142.56 um (66.2%) and a die of 220.32 x 146.88 um, which is
+32,360.6 um². The estimate above is kept as the plan made it.
+
 The macros take 37% of the core and, with their halos, nearly half. The area
 left for standard cells is about 21,800 um², which the cells fill to about 46%.
 

@@ -52,15 +52,15 @@ corner a session as sign-off times it, reads:
   lanes: fast lane 3, data minus clock -2.3 to -2.2 ps
   lanes: fast worst setup 6.0 ps, worst hold 13.6 ps
 
-The miss stays listed in signoff/pending until sign-off timing judges it.
+Sign-off timing, one corner at a time, later met it (R9, R10).
 
 Lane path at SS (DR-2). One lane bit timed against its forwarded clock in an
 OpenROAD session with the SS view, the func constraints and the extracted
 SS parasitics; the clock path common to the leaf (up to lane0_clock_leaf) is
 credited as clock reconvergence pessimism, 34.5 ps at SS and 18.6 ps at FF
 (setup slack +6.3 ps at SS, +6.4 ps at FF). The leaf net itself carries no
-parasitics in this SPEF (see clock_report in signoff/pending), so the figure
-is an estimate until sign-off timing.
+parasitics in this SPEF, because it shared its cell's name (named apart
+from R9 on), so the figure is an estimate.
 
 ::
 

@@ -12,8 +12,10 @@ and at FF for hold, with parasitics estimated at placement and global route
 and extracted after detailed routing. Runs R1 to R6 were made from the
 working tree while the design was brought up, before their scripts were
 committed, so they name no commit. R7 was made from the files of commit
-01e8265. A record of each run that decided
-something follows the table.
+01e8265, R8 from 87362b5, R9 from 98a6b64 and R10 from 09b2b3c. From R8 on,
+the timing columns are the sign-off command's (worst of register and lane
+paths, SS setup, hold at any corner), and the DRC column is its deck. A
+record of each run that decided something follows the table.
 
 .. list-table::
    :header-rows: 1
@@ -91,3 +93,30 @@ something follows the table.
      - 0
      - 8,569
      - R7-six-taps.rst
+   * - R8
+     - whole sign-off
+     - +5.4
+     - 0
+     - +5.6 SS
+     - 0
+     - 475 (M6.W.2)
+     - 8,710
+     - R8-first-signoff.rst
+   * - R9
+     - whole sign-off, frozen outline
+     - +4.3
+     - 0
+     - +5.5 SS
+     - 0
+     - 0
+     - 8,751
+     - R9-second-signoff.rst
+   * - R10
+     - whole sign-off, SIGNOFF PASS
+     - +4.3
+     - 0
+     - +5.5 SS
+     - 0
+     - 0
+     - 8,751
+     - R10-signed-off.rst
