@@ -1,7 +1,7 @@
 # Sankuru-DPD block: the specification's limits for the one level, dpd_top.
 kind = "block"
 kit = "asap7"
-cells = 168000                     # twice the planned 84,000 placed instances
+cells = 118000                     # twice the corrected estimate of 59,000 placed cells at six taps
 
 [limits]
 ir_drop_pct = 3.0                  # static drop on each rail
@@ -78,3 +78,8 @@ min = 1.0
 figure = "throughput_msps"
 value = "bench_samples_per_cycle * 1000 / period_clk_core_ns"
 min = 1474.56
+
+# Outline, fixed at RTL freeze from 66% utilization at 3:2
+[[goal]]
+figure = "die_area_um2"            # 220.32 x 146.88 um die, 213.84 x 142.56 um core
+max = 32360.61
