@@ -64,13 +64,15 @@ set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late  1.05 -cell_delay -net_delay
 
 # Typical-only SRAM view
-# fakeram_256x64 has a typical view only. At the slow corner its delays and
-# its setup and hold checks are scaled by 1.45, the kit's typical-to-slow
-# ratio for flops, and at the other corners by 1.10. Its early delay is cut
-# by 10% everywhere. The layout flow times the slow and the fast corner in
-# one session without a corner role. There the delays and setup checks take
-# the slow scale and the hold checks the fast one, because hold into the
-# macro binds at the fast corner.
+# fakeram_256x64 has a typical view only, so each corner scales it by the
+# kit's flop ratio to typical with 10% more on the pessimistic side. The
+# flops' ratio is 1.37 to 1.52 at SS and 0.70 to 0.77 at FF. At the slow
+# corner the late delay and the checks take 1.67 and the early delay 0.90.
+# At the fast corner the early delay takes 0.63, and the late delay and the
+# checks 1.10, as at typical. The layout flow times the slow and the fast
+# corner in one session without a corner role, so there the early delay
+# takes the fast scale, the late delay and the setup check the slow one, and
+# the hold check 1.10.
 if {[info exists ::SIGNOFF_ROLE]} {
     set corner_role $::SIGNOFF_ROLE
 } elseif {[info exists ::env(SIGNOFF_ROLE)]} {
@@ -78,17 +80,14 @@ if {[info exists ::SIGNOFF_ROLE]} {
 } else {
     set corner_role layout
 }
-if {$corner_role in {slow layout}} {
-    set sram_scale 1.45
-} else {
-    set sram_scale 1.10
-}
-set sram_hold_scale [expr {$corner_role eq "layout" ? 1.10 : $sram_scale}]
+set sram_late  [expr {$corner_role in {slow layout} ? 1.67 : 1.10}]
+set sram_early [expr {$corner_role in {fast layout} ? 0.63 : 0.90}]
+set sram_hold  [expr {$corner_role eq "slow" ? 1.67 : 1.10}]
 set sram_cells [get_lib_cells */fakeram_256x64]
-set_timing_derate -early 0.90             -cell_delay $sram_cells
-set_timing_derate -late  $sram_scale      -cell_delay $sram_cells
-set_timing_derate -early $sram_hold_scale -cell_check $sram_cells
-set_timing_derate -late  $sram_scale      -cell_check $sram_cells
+set_timing_derate -early $sram_early -cell_delay $sram_cells
+set_timing_derate -late  $sram_late  -cell_delay $sram_cells
+set_timing_derate -early $sram_hold  -cell_check $sram_cells
+set_timing_derate -late  $sram_late  -cell_check $sram_cells
 
 # ----------------------------------------------------------------------------
 # West edge samples

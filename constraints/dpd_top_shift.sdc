@@ -39,8 +39,10 @@ set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late  1.05 -cell_delay -net_delay
 
 # Typical-only SRAM view
-# fakeram_256x64 has a typical view only: 1.45 at the slow corner on its
-# delays and checks, as in the functional constraints, and 1.10 at the others.
+# fakeram_256x64 has a typical view only, scaled as in the functional
+# constraints: 1.67 at the slow corner on its late delay and checks, 0.63 on
+# its early delay at the fast corner, 0.90 on the early delay elsewhere, and
+# 1.10 on the other delays and checks.
 if {[info exists ::SIGNOFF_ROLE]} {
     set corner_role $::SIGNOFF_ROLE
 } elseif {[info exists ::env(SIGNOFF_ROLE)]} {
@@ -48,13 +50,10 @@ if {[info exists ::SIGNOFF_ROLE]} {
 } else {
     set corner_role slow
 }
-if {$corner_role eq "slow"} {
-    set sram_scale 1.45
-} else {
-    set sram_scale 1.10
-}
+set sram_scale [expr {$corner_role eq "slow" ? 1.67 : 1.10}]
+set sram_early [expr {$corner_role eq "fast" ? 0.63 : 0.90}]
 set sram_cells [get_lib_cells */fakeram_256x64]
-set_timing_derate -early 0.90        -cell_delay $sram_cells
+set_timing_derate -early $sram_early -cell_delay $sram_cells
 set_timing_derate -late  $sram_scale -cell_delay $sram_cells
 set_timing_derate -early $sram_scale -cell_check $sram_cells
 set_timing_derate -late  $sram_scale -cell_check $sram_cells
