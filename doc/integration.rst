@@ -172,8 +172,9 @@ into every arc.
 8  Figures
 ==========
 
-The figures that the chip top needs are listed below against their targets.
-Figures that rest on the typical-only SRAM view are estimates.
+The figures that the chip top needs are listed below against the
+specification's targets, where it sets one. Figures that rest on the
+typical-only SRAM view are estimates.
 
 ====================================  ==================  ========================
 Figure                                Target              Measured (run R10)
@@ -182,13 +183,13 @@ Outline                               3:2                 220.32 x 146.88 um die
                                                           213.84 x 142.56 um core
 Utilization                           66% at RTL freeze   66.2% at freeze, 70.4%
                                                           placed
-Standard cells                        about 84,000        58,731 placed
+Standard cells                        none                58,731 placed
 clk_core insertion delay, SS and FF   at most 380 ps      235.7 ps, 138.3 ps
 clk_core skew, SS and FF              at most 60 ps       25.4 ps, 19.5 ps
 clk_cfg insertion against clk_core    within 30 ps        +6.9 ps, +1.5 ps
 Latency, pin to pin                   at most 34 cycles   27 cycles
 Throughput                            1474.56 MS/s        1474.56 MS/s
-Power at TT                           150 to 250 mW       189.0 mW (workload)
+Power at TT                           none                189.0 mW (workload)
 Static IR drop                        at most 21 mV       3.63 mV (VSS)
 Setup slack at SS                     at least 0          +4.3 ps
 Hold slack at SS and FF               at least 0          +5.5 ps

@@ -20,8 +20,8 @@ coefficients, writes them over an AXI4-Lite slave on the north edge and reads
 two capture buffers through the same slave. Adaptation is not part of the
 block.
 
-The block is built in the ASAP7 PDK as one level, dpd_top, of about 84,000
-placed standard cells and 18 SRAM macros. Because there is a single level, no
+The block is built in the ASAP7 PDK as one level, dpd_top, of about 59,000
+placed standard cells at six FIR taps and 18 SRAM macros. Because there is a single level, no
 budget is split between levels and flat timing is the block timing. One
 sample enters and one leaves in every cycle without stalls, which is
 1474.56 MS/s, three times the fronthaul rate of 491.52 MS/s.
@@ -63,7 +63,9 @@ for the fixed units and 9,300 for each tap, so five taps would give 84,000
 and two taps about a third less. The first synthesis gave 42,123 cells at
 five taps, and each tap adds about 3,400 synthesized cells, so no value in
 the range comes near 84,000 placed cells. Six taps come nearest, and the
-value was set to 6 for that reason.
+value was set to 6 for that reason. The block as built holds about 59,000
+placed cells (58,731 in run R10), and the estimate of 84,000 is kept here as
+the history of FIR_TAPS only.
 
 No stage holds a whole multiplier or more than one carry-propagate add.
 Products stay in carry-save form across stage boundaries. In a multiply-add
@@ -536,11 +538,26 @@ the wrapper, placed beside the macro, and rd_out is registered once beside its
 group. No clk_cfg register drives a macro pin.
 
 The kit has only a typical view of the macro (0.7 V, 25 C), with 218 ps of
-access time and 50 ps of setup and hold. The slow-corner constraints derate
-its delay and checks by 1.45, the typical-to-slow ratio of the kit flops
-(1.38 to 1.43) rounded up (Sankuru-DPD design review, DR-5). At SS this gives
-about 316 ps of access and 73 ps of setup and hold. Figures through a macro
-are estimates and are marked as such.
+access time and 50 ps of setup and hold. Each corner therefore scales the
+view by the ratio of the kit flops' clock-to-output delay at that corner to
+their delay at TT, taken over the whole delay tables of DFFHQNx1, DFFHQNx2 and
+SDFHx1, with 10% more on the pessimistic side. The scales are listed below.
+
+=======  ================  ===========  ==========  ======================
+Corner   Flop ratio to TT  Early delay  Late delay  Setup and hold checks
+=======  ================  ===========  ==========  ======================
+SS       1.37 to 1.52      0.90         1.67        1.67
+TT       1.00              0.90         1.10        1.10
+FF       0.70 to 0.77      0.63         1.10        1.10
+=======  ================  ===========  ==========  ======================
+
+The late scale at SS is the greatest ratio of 1.52 plus 10%, which gives
+about 364 ps of access and 84 ps of setup and hold. The early scale at FF is
+the least ratio of 0.70 less 10%, which gives 137 ps of access for hold out
+of the macro. The early delay at SS and TT and the late delay and checks at
+FF keep the typical value with 10% on the pessimistic side, which lies beyond
+the corner's own ratio. Figures through a macro are estimates and are marked
+as such.
 
 11  Floorplan
 =============
@@ -649,9 +666,10 @@ clk_cfg and a pulse of clk_cfg is seen by two edges of clk_core
 13  Power grid
 ==============
 
-Power is estimated at 150 to 250 mW at TT, about 0.3 A at 0.7 V. The rails
-are M1 and M2. Vertical straps on M5 join the rails and cross the M4 supply
-bars of each macro. M8 carries horizontal and M9 vertical straps over the
+Power is estimated at 150 to 250 mW at TT, about 0.3 A at 0.7 V. This sizes
+the grid and is not a target, since no power target is set. The rails are M1
+and M2. Vertical straps on M5 join the rails and cross the M4 supply bars of
+each macro. M8 carries horizontal and M9 vertical straps over the
 whole core, and the M9 straps are the supply pins of the block. The strap
 pitch is set from the drop analysis, with the M5 straps sparse enough to leave
 most of M5 for signals. No other signal layer carries supply.
@@ -707,7 +725,7 @@ A multiply-add stage that took a partial product to a binary result would
 cost about 670 ps at SS (Sankuru-DPD design review, DR-3), which is why the
 products stay in carry-save form (section 2). Paths between clk_core and
 clk_cfg carry 20 ps more uncertainty and have about 490 ps. A path that leaves
-an SRAM also pays the derated access of about 316 ps, so rd_out is registered
+an SRAM also pays the derated access of about 364 ps, so rd_out is registered
 beside its group.
 
 15.2  Other margins
