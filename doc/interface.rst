@@ -157,7 +157,8 @@ Phase  Side        Action
 strobe_ok is 1 when s_axi_wstrb is 4'b1111. The slave starts a new transfer
 only when req and ack are both low. A request is decided in the clk_core cycle
 in which dpd_ctrl takes it. It is judged by the state held in that cycle, and
-its effect shows from the next cycle. The one exception is a frame strobe
+its effect shows from the next cycle. Capture requests are decided one cycle
+later, as section 7.3 gives to the edge. The one exception is a frame strobe
 taken in the same cycle as a cancel, which is applied first (section 6).
 
 During a core reset the clk_core side answers by following the request in
@@ -375,17 +376,17 @@ the position advances modulo 4096. wrapped is set when it passes 4095. The
 output of the same sample is written at the same position of the output
 buffer when the sample reaches the output rounding stage. A start and an arm
 in one write start the capture and then arm the trigger, so the first sample
-captured can trigger. The cycle in which a start is decided is not visible at
-the pins, so a testbench finds the first captured sample by its content.
+captured can trigger. Section 7.3 gives the sample that a start writes at
+position 0.
 
 7.2  Stop and trigger
 ---------------------
 
 A stop decided while the sample at position p is being written ends the input
 side with the sample at the odd position of that pair, p OR 1. Capture is then
-DRAINING until the output side has written that sample, about 25 clk_core
-cycles later, and STOPPED after it. The position then reads (p OR 1) + 1
-modulo 4096, which is even.
+DRAINING until the output side has written that sample, and STOPPED from the
+next clk_core edge, at the cycles given in section 7.3. The position then
+reads (p OR 1) + 1 modulo 4096, which is even.
 
 ARM sets armed in any state. While capture is RUNNING and armed, the first
 sample with frame = 1 at the input stage output is the trigger. It sets
@@ -400,6 +401,62 @@ A trigger is taken only once in a run and not after a stop has been decided.
 A stop decided during the post-trigger count ends the run at the end of the
 current pair, as above. An arm written after the trigger sets armed, which
 then stays set for the next run.
+
+7.3  Timing
+-----------
+
+The capture requests and the drain take fixed numbers of clk_core cycles, so
+the state that the bus sees can be predicted to the cycle. Times are given
+below as rising edges of clk_core. Edge a is the edge at which a transfer is
+accepted, which is the AR handshake of a read and the later of the AW and W
+handshakes of a write. Edge a is a clk_cfg edge, so a + 2, a + 4 and so on
+are clk_cfg edges too, and a + 1, a + 3 and so on fall between them. Sample n
+is the sample captured at in_data by edge n (section 3.3).
+
+The capture requests are served at the edges listed below.
+
+======================  ===============================================================
+Request accepted at a   Service
+======================  ===============================================================
+CAP_STATUS read         returns the fields held after edge a + 1
+CAP_IN or CAP_OUT read  OKAY if the state held after edge a + 2 is STOPPED, else SLVERR
+CAP_CTRL write          judged by the state held after edge a + 2, effect at edge a + 3
+======================  ===============================================================
+
+A start accepted at edge a writes sample a + 3 at position 0, and the position
+held after edge t is then t - (a + 3) modulo 4096 while capture is RUNNING.
+Edge a + 3 falls between two clk_cfg edges, so a sample captured between two
+clk_cfg edges is written at an even position and a sample captured at a
+clk_cfg edge at an odd one.
+
+A stop is decided on sample s, the sample that is written in the cycle of the
+decision, and capture is DRAINING from edge s + 1. The last input sample m is
+s when s is captured at a clk_cfg edge, and s + 1 otherwise, so edge m is
+always a clk_cfg edge. The output buffer takes the word of sample m at edge
+m + 28, and capture is STOPPED from edge m + 29. The two sources of a stop
+give s and m as below, where N is the value of CAP_POST taken at the trigger.
+
+============================  ========  ===================================================
+Stop                          s         m
+============================  ========  ===================================================
+CAP_CTRL stop accepted at a   a + 2     a + 2
+Trigger on sample n           n + N     n + N if edge n + N is a clk_cfg edge, else n + N + 1
+============================  ========  ===================================================
+
+At the bus these times give the rules below. Every transfer is accepted at a
+clk_cfg edge, and m + 26 and m + 28 are consecutive clk_cfg edges, so no
+access falls between the two cases of the first rule.
+
+- A CAP_STATUS read, a CAP_IN or CAP_OUT read or a CAP_CTRL start accepted at
+  edge m + 28 or later sees STOPPED. One accepted at edge s or later and at
+  edge m + 26 or earlier sees DRAINING, so the reads of the capture windows
+  and the start get SLVERR.
+- After a CAP_CTRL stop accepted at edge a, the first access that sees
+  STOPPED is one accepted at edge a + 30, 15 clk_cfg cycles after the stop.
+  Every access accepted 14 clk_cfg cycles after the stop or earlier sees
+  DRAINING.
+- After a trigger on sample n, a CAP_STATUS read accepted before edge n + N
+  sees RUNNING.
 
 8  Resets
 =========
@@ -465,9 +522,11 @@ Requests that can meet on one address or resource have the outcomes below.
 Requests from the bus are served one at a time, so two of them never meet in
 one cycle, and their order is the order of acceptance. A request from the bus
 can meet an event of the datapath (a frame strobe, the marker leaving the FIR,
-a trigger or the end of the drain) in one clk_core cycle. The cycle in which a
-request is decided is not visible at the pins, so a testbench checks that the
-response and the effect agree, using the status registers or the data.
+a trigger or the end of the drain) in one clk_core cycle. Outside the capture
+unit, the cycle in which a request is decided is not visible at the pins, so a
+testbench checks that the response and the effect agree, using the status
+registers or the data. For capture requests section 7.3 gives that cycle
+exactly.
 
 .. list-table::
    :header-rows: 1

@@ -396,8 +396,8 @@ current pair.
 The capture enable, the position and the pair phase are tagged onto the
 sample at the input stage output and travel with it as a matched delay line.
 The output side writes the output value of a sample at the same position when
-that sample reaches the output rounding stage, about 25 cycles after its input
-was written. Both buffers thus hold the input and the output of the same
+that sample reaches the output rounding stage, at the 28th clk_core edge
+after the sample was taken at in_data (Sankuru-DPD interface, section 7.3). Both buffers thus hold the input and the output of the same
 samples at the same positions, paired alike, whatever the latency.
 
 7.3  States

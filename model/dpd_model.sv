@@ -21,6 +21,27 @@ package dpd_model;
   localparam real PI          = 3.14159265358979323846;
 
   // --------------------------------------------------------------------------
+  // Capture timing
+  // --------------------------------------------------------------------------
+  // clk_core edges after the clk_cfg edge that accepts a transfer
+  localparam int CAPTURE_STATUS_EDGE = 1;
+  localparam int CAPTURE_JUDGE_EDGE  = 2;
+  localparam int CAPTURE_EFFECT_EDGE = 3;
+
+  // clk_core edges from the capture of the last input sample to STOPPED
+  localparam int CAPTURE_DRAIN_EDGES = 29;
+
+  // The last sample of a run is the one captured at a clk_cfg edge, which
+  // takes the odd position of its pair.
+  function automatic longint capture_last_sample(longint stop_sample, bit at_cfg_edge);
+    return at_cfg_edge ? stop_sample : stop_sample + 1;
+  endfunction
+
+  function automatic longint capture_stopped_edge(longint stop_sample, bit at_cfg_edge);
+    return capture_last_sample(stop_sample, at_cfg_edge) + CAPTURE_DRAIN_EDGES;
+  endfunction
+
+  // --------------------------------------------------------------------------
   // Coefficient set
   // --------------------------------------------------------------------------
   // Field i is a0, a1, a2, a3, p0, p1, p2, hI_0, hQ_0, ..., hI_5, hQ_5.

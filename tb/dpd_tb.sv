@@ -1133,6 +1133,8 @@ module dpd_tb;
   longint      first_hi = 0;
   longint      last_lo = NEVER;
   longint      last_hi = NEVER;
+  longint      stop_sample = NEVER;
+  longint      trigger_sample = NEVER;
   bit          position_zero = 1'b1;
   bit          trigger_armed = 1'b0;
   longint      trigger_from = NEVER;
@@ -1203,6 +1205,16 @@ module dpd_tb;
     return possible(TRACK_STATE, h, p);
   endfunction
 
+  // State held after clk_core edge t
+  function automatic int cap_state_after(longint t);
+    return possible(TRACK_STATE, t + 1, t);
+  endfunction
+
+  // clk_cfg rises at the odd clk_core edges of this bench.
+  function automatic bit cfg_edge(longint t);
+    return t[0];
+  endfunction
+
   function automatic void forget_buffers();
     for (int k = 0; k < 4096; k++) begin
       in_known[k] = 1'b0;
@@ -1227,27 +1239,45 @@ module dpd_tb;
   endfunction
 
   function automatic void capture_started(longint h, longint p);
+    longint effect;
     if (!episode_checked) begin
       forget_buffers();
     end
-    add_change(TRACK_STATE, h + 1, p, CAP_RUNNING);
+    effect = h + CAPTURE_EFFECT_EDGE;
+    add_change(TRACK_STATE, effect, effect, CAP_RUNNING);
     add_change(TRACK_TRIG, h + 1, p, 0);
     episode_open = 1'b1;
     episode_stopping = 1'b0;
     episode_checked = 1'b0;
     position_zero = 1'b0;
-    first_lo = h;
-    first_hi = p;
+    first_lo = effect;
+    first_hi = effect;
     last_lo = NEVER;
     last_hi = NEVER;
+    stop_sample = NEVER;
+    trigger_sample = NEVER;
   endfunction
 
-  function automatic void capture_ends(longint lo, longint hi);
-    last_lo = lo;
-    last_hi = hi;
+  // Stop decided on sample s. An earlier stop replaces the drain of a later
+  // one, whose two state changes are the last in the track.
+  function automatic void capture_ends(longint s);
+    longint last;
+    longint stopped;
+    if (episode_stopping) begin
+      void'(state_track.pop_back());
+      void'(state_track.pop_back());
+    end
+    last = capture_last_sample(s, cfg_edge(s));
+    stopped = capture_stopped_edge(s, cfg_edge(s));
+    stop_sample = s;
+    last_lo = last;
+    last_hi = last;
     episode_stopping = 1'b1;
-    add_change(TRACK_STATE, lo, hi + 3, CAP_DRAINING);
-    add_change(TRACK_STATE, lo + 22, hi + 40, CAP_STOPPED);
+    add_change(TRACK_STATE, s + 1, s + 1, CAP_DRAINING);
+    add_change(TRACK_STATE, stopped, stopped, CAP_STOPPED);
+    if (trace) begin
+      $display("capture stop on sample %0d, last sample %0d, stopped from edge %0d", s, last, stopped);
+    end
   endfunction
 
   function automatic void capture_watch_trigger(longint c);
@@ -1266,7 +1296,8 @@ module dpd_tb;
     trigger_armed = 1'b0;
     add_change(TRACK_ARMED, c, c + 2, 0);
     add_change(TRACK_TRIG, c, c + 2, 1);
-    capture_ends(c + cap_post, c + cap_post + 1);
+    capture_ends(c + cap_post);
+    trigger_sample = c;
   endfunction
 
   // A read that saw the state narrows the last change.
@@ -1300,6 +1331,8 @@ module dpd_tb;
     int state;
     int position;
     bit wrapped;
+    longint seen_at;
+    longint count;
 
     if ($isunknown(value)) begin
       fail($sformatf("CAP_STATUS %08h has unknown bits", value));
@@ -1308,14 +1341,16 @@ module dpd_tb;
     state = value[1:0];
     position = value[27:16];
     wrapped = value[4];
-    state_mask = cap_state_mask(h, p);
+    seen_at = h + CAPTURE_STATUS_EDGE;
+    state_mask = cap_state_after(seen_at);
     armed_mask = possible(TRACK_ARMED, h, p);
     trig_mask = possible(TRACK_TRIG, h, p);
     if (value[31:28] != 0 || value[15:5] != 0) begin
       fail($sformatf("CAP_STATUS %08h has reserved bits set", value));
     end
     if (!((state_mask >> state) & 1)) begin
-      fail($sformatf("CAP_STATUS state %0d, expected mask %b (window %0d..%0d)", state, state_mask, h, p));
+      fail($sformatf("CAP_STATUS state %0d after edge %0d, expected mask %b (read %0d..%0d)",
+                     state, seen_at, state_mask, h, p));
       for (int k = 0; k < state_track.size(); k++) begin
         $display("  state change to %0d at %0d..%0d", state_track[k].value,
                  state_track[k].lo, state_track[k].hi);
@@ -1331,17 +1366,22 @@ module dpd_tb;
     if (state_mask != (1 << state)) begin
       return;
     end
-    capture_state_seen(state, h, p);
+    capture_state_seen(state, seen_at + 1, seen_at);
+    // Samples written by edge t: one a cycle from the first, up to the last.
+    count = seen_at;
+    if (episode_stopping && count > last_hi + 1) begin
+      count = last_hi + 1;
+    end
+    count = count - first_lo;
     if (state == CAP_RUNNING && episode_open) begin
-      if (!count_fits(h - first_hi - 2, p - first_lo + 2, position, wrapped, 1'b0)) begin
-        fail($sformatf("CAP_STATUS position %0d wrapped %0d while running (start %0d..%0d, read %0d..%0d)",
-                       position, wrapped, first_lo, first_hi, h, p));
+      if (!count_fits(count, count, position, wrapped, 1'b0)) begin
+        fail($sformatf("CAP_STATUS position %0d wrapped %0d after edge %0d while running, expected %0d (start %0d)",
+                       position, wrapped, seen_at, count & 4095, first_lo));
       end
     end else if (state != CAP_RUNNING && episode_open && episode_stopping) begin
-      if (!count_fits(last_lo + 1 - first_hi - 1, last_hi + 1 - first_lo + 1, position, wrapped,
-                      state == CAP_STOPPED)) begin
-        fail($sformatf("CAP_STATUS position %0d wrapped %0d after the stop (start %0d..%0d, last %0d..%0d)",
-                       position, wrapped, first_lo, first_hi, last_lo, last_hi));
+      if (!count_fits(count, count, position, wrapped, state == CAP_STOPPED)) begin
+        fail($sformatf("CAP_STATUS position %0d wrapped %0d after edge %0d, expected %0d (start %0d, last %0d)",
+                       position, wrapped, seen_at, count & 4095, first_lo, last_hi));
       end
     end else if (state == CAP_STOPPED && position_zero) begin
       if (position != 0 || wrapped) begin
@@ -1474,7 +1514,7 @@ module dpd_tb;
         if (data[0] && data[1]) begin
           expect_resp(what, resp, RESP_SLVERR);
         end else if (data[0]) begin
-          mask = cap_state_mask(h, p);
+          mask = cap_state_after(h + CAPTURE_JUDGE_EDGE);
           if (mask == (1 << CAP_STOPPED)) begin
             expect_resp({what, " (start while stopped)"}, resp, RESP_OKAY);
           end else if (!mask[CAP_STOPPED]) begin
@@ -1491,15 +1531,22 @@ module dpd_tb;
         end else begin
           expect_resp(what, resp, RESP_OKAY);
           if (data[1]) begin
-            mask = cap_state_mask(h, p);
+            mask = cap_state_after(h + CAPTURE_JUDGE_EDGE);
             if (mask == (1 << CAP_RUNNING) && !episode_stopping) begin
-              capture_ends(h - 1, p + 1);
+              capture_ends(h + CAPTURE_JUDGE_EDGE);
             end else if (mask[CAP_RUNNING] && !episode_stopping) begin
               fail("bench: stop issued while the capture state is uncertain");
-            end else if (episode_stopping && mask[CAP_RUNNING]) begin
-              if (h - 1 < last_lo) begin
-                last_lo = h - 1;
+            end else if (episode_stopping && mask == (1 << CAP_RUNNING)) begin
+              // The end of a trigger is already tracked. A stop decided before
+              // it replaces it, and a trigger sample after the stop was never
+              // taken, which the track cannot undo.
+              if (trigger_sample > h + CAPTURE_JUDGE_EDGE) begin
+                fail("bench: frame strobe after a stop was decided but before it was answered");
+              end else if (h + CAPTURE_JUDGE_EDGE < stop_sample) begin
+                capture_ends(h + CAPTURE_JUDGE_EDGE);
               end
+            end else if (mask[CAP_RUNNING]) begin
+              fail("bench: stop issued while the capture state is uncertain");
             end
           end
           if (data[2]) begin
@@ -1583,7 +1630,7 @@ module dpd_tb;
         end
       end
       R_CAP_IN, R_CAP_OUT: begin
-        mask = cap_state_mask(h, p);
+        mask = cap_state_after(h + CAPTURE_JUDGE_EDGE);
         if (mask == (1 << CAP_STOPPED)) begin
           expect_resp({what, " (capture stopped)"}, resp, RESP_OKAY);
         end else if (!mask[CAP_STOPPED]) begin
@@ -2906,6 +2953,133 @@ module dpd_tb;
   // ==========================================================================
   // Capture readback against the drain
   // ==========================================================================
+  localparam int PROBE_STATUS = 0;
+  localparam int PROBE_WINDOW = 1;
+  localparam int PROBE_START  = 2;
+
+  // Capture state seen by an access accepted at edge a, for a stop decided
+  // on sample s with last sample m
+  function automatic int drain_state(longint a, longint s, longint m);
+    if (a >= m + 28) begin
+      return CAP_STOPPED;
+    end
+    if (a >= s && a <= m + 26) begin
+      return CAP_DRAINING;
+    end
+    if (a < s) begin
+      return CAP_RUNNING;
+    end
+    fail($sformatf("bench: edge %0d is between the two drain rules (last sample %0d)", a, m));
+    return CAP_DRAINING;
+  endfunction
+
+  // An access presented at a clk_cfg edge is accepted by the idle slave four
+  // clk_core edges later, so the probe is presented at target - 4.
+  task automatic drain_probe(int kind, longint target, longint s, longint m);
+    logic [31:0] value;
+    int          resp;
+    longint      h;
+    longint      p;
+    int          expected;
+    int          saved_order;
+    string       what;
+
+    while (cycle < target - 4) begin
+      @(posedge clk_cfg);
+    end
+    if (cycle != target - 4) begin
+      fail($sformatf("bench: drain probe for edge %0d presented late, at %0d", target, cycle));
+      return;
+    end
+    saved_order = axi_order;
+    axi_order = 0;
+    case (kind)
+      PROBE_STATUS: begin
+        reg_read_timed(A_CAP_STATUS, value, resp, h, p);
+        what = "CAP_STATUS read";
+      end
+      PROBE_WINDOW: begin
+        reg_read_timed(A_CAP_IN + 16'(between(0, 4095) * 4), value, resp, h, p);
+        what = "capture window read";
+      end
+      default: begin
+        reg_write_timed(A_CAP_CTRL, 32'h1, resp, h, p);
+        what = "capture start";
+      end
+    endcase
+    axi_order = saved_order;
+    if (h != target) begin
+      fail($sformatf("bench: drain probe aimed at edge %0d, accepted at %0d", target, h));
+      return;
+    end
+
+    expected = drain_state(h, s, m);
+    if (kind == PROBE_STATUS) begin
+      if (resp != RESP_OKAY || value[1:0] != expected) begin
+        fail($sformatf("%s accepted at edge %0d, stop sample %0d, last sample %0d: state %0d, expected %0d",
+                       what, h, s, m, value[1:0], expected));
+      end
+    end else if (resp != (expected == CAP_STOPPED ? RESP_OKAY : RESP_SLVERR)) begin
+      fail($sformatf("%s accepted at edge %0d, stop sample %0d, last sample %0d: response %0d, expected state %0d",
+                     what, h, s, m, resp, expected));
+    end
+  endtask
+
+  // Accesses on both sides of the end of the drain, after a CPU stop and
+  // after triggers on both clk_core phases
+  task automatic drain_edges();
+    int          resp;
+    longint      h;
+    longint      p;
+    longint      n;
+    longint      stop;
+    longint      last;
+    longint      edge_after;
+    logic [31:0] value;
+
+    // CPU stop, decided on sample h + 2, which is captured at a clk_cfg edge
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int side = 0; side < 2; side++) begin
+        wait_capture_stopped(value);
+        reg_write(A_CAP_CTRL, 32'h1);
+        repeat (between(20, 60)) @(posedge clk_core);
+        reg_write_timed(A_CAP_CTRL, 32'h2, resp, h, p);
+        stop = h + 2;
+        last = h + 2;
+        drain_probe(kind, last + 26 + 2 * side, stop, last);
+        if (kind == PROBE_START && side == 1) begin
+          reg_write(A_CAP_CTRL, 32'h2);
+        end
+      end
+    end
+
+    // trigger sample and stop sample on either phase
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int post = 0; post < 2; post++) begin
+        for (int kind = 0; kind < 2; kind++) begin
+          for (int side = 0; side < 2; side++) begin
+            wait_capture_stopped(value);
+            reg_write(A_CAP_POST, 32'(post));
+            reg_write(A_CAP_CTRL, 32'h5);
+            n = cycle + between(12, 30);
+            if (n[0] != phase[0]) begin
+              n++;
+            end
+            request_strobe(n);
+            stop = n + post;
+            last = cfg_edge(stop) ? stop : stop + 1;
+
+            // the clk_cfg edges on both sides of the stop, then of the end
+            edge_after = cfg_edge(stop) ? stop : stop + 1;
+            drain_probe(PROBE_STATUS, side ? edge_after : edge_after - 2, stop, last);
+            drain_probe(kind, last + 26 + 2 * side, stop, last);
+          end
+        end
+      end
+    end
+    wait_capture_stopped(value);
+  endtask
+
   task automatic test_capture();
     logic [31:0] value;
     int          resp;
@@ -2951,6 +3125,8 @@ module dpd_tb;
     reg_write(A_CAP_CTRL, 32'h2);
     reg_read(A_CAP_OUT + 16'd12, value);
     capture_verify(1'b0);
+
+    drain_edges();
   endtask
 
   // ==========================================================================
