@@ -81,12 +81,13 @@ PDN_SETTINGS          = $(filter PDN_%,$(.VARIABLES)) MACRO_MASTER
 SCAN_SWAP_SETTINGS    = SCAN_SWAP_MAP SCAN_ENABLE_PORT
 GLOBAL_PLACE_SETTINGS = PLACE_DENSITY
 SCAN_STITCH_SETTINGS  = $(filter SCAN_%,$(.VARIABLES))
+SPARE_SETTINGS        = $(filter SPARE_%,$(.VARIABLES)) MACRO_HALO_Y
 DETAIL_PLACE_SETTINGS = REPAIR_DESIGN_ARGS PLACE_REPORT_HOOK IR_SUPPLY_VOLTAGE
 CTS_SETTINGS          = CTS_MAX_SKEW $(filter CLOCK_%,$(.VARIABLES)) \
                         $(filter LANE_%,$(.VARIABLES)) TAP_CELL MACRO_MASTER
 REPAIR_SETTINGS       = SETUP_MARGIN HOLD_MARGIN
 GLOBAL_ROUTE_SETTINGS = $(REPAIR_SETTINGS) ROUTE_LAYER_ADJUSTMENT ROUTE_SETUP_LIMIT
-ROUTE_SETTINGS        = FILL_CELLS
+ROUTE_SETTINGS        = FILL_CELLS $(filter DECAP_%,$(.VARIABLES)) MACRO_MASTER
 ECO_SETTINGS          = $(REPAIR_SETTINGS) FILL_CELLS
 FINAL_SETTINGS        = FINAL_DEF FINAL_NETLIST FINAL_SPEF_FILES NETLIST_LEFT_OUT MACRO_MASTER
 
@@ -104,6 +105,7 @@ $(eval $(call settings_file,1_2_pdn,$(PDN_SETTINGS)))
 $(eval $(call settings_file,1_floorplan,$(SCAN_SWAP_SETTINGS)))
 $(eval $(call settings_file,2_1_global_place,$(GLOBAL_PLACE_SETTINGS)))
 $(eval $(call settings_file,2_2_scan_stitch,$(SCAN_STITCH_SETTINGS)))
+$(eval $(call settings_file,2_3_spares,$(SPARE_SETTINGS)))
 $(eval $(call settings_file,2_place,$(DETAIL_PLACE_SETTINGS)))
 $(eval $(call settings_file,3_1_cts,$(CTS_SETTINGS)))
 $(eval $(call settings_file,3_cts,$(REPAIR_SETTINGS)))
@@ -113,9 +115,9 @@ $(eval $(call settings_file,5_eco,$(ECO_SETTINGS)))
 $(eval $(call settings_file,final,$(FINAL_SETTINGS)))
 
 export $(sort $(COMMON_SETTINGS) $(SYNTH_SETTINGS) $(OUTLINE_SETTINGS) $(PDN_SETTINGS) \
-              $(SCAN_SWAP_SETTINGS) $(GLOBAL_PLACE_SETTINGS) $(SCAN_STITCH_SETTINGS) \
+              $(SCAN_SWAP_SETTINGS) $(GLOBAL_PLACE_SETTINGS) $(SCAN_STITCH_SETTINGS) $(SPARE_SETTINGS) \
               $(DETAIL_PLACE_SETTINGS) $(CTS_SETTINGS) $(GLOBAL_ROUTE_SETTINGS) \
-              $(ECO_SETTINGS) $(FINAL_SETTINGS))
+              $(ROUTE_SETTINGS) $(ECO_SETTINGS) $(FINAL_SETTINGS))
 export TYPICAL_LIB_FILES
 export THREADS FLOW_DIR SYNTH_DIR SYNTH_RTL_LIST NETLIST REPORT_DIR PLACED_DEF SCAN_CHAIN_FILE
 
@@ -127,7 +129,8 @@ $(eval $(call layout_step,1_2_pdn,pdn.tcl,$(BUILD_DIR)/1_1_outline.odb))
 $(eval $(call layout_step,1_floorplan,scan_swap.tcl,$(BUILD_DIR)/1_2_pdn.odb))
 $(eval $(call layout_step,2_1_global_place,global_place.tcl,$(BUILD_DIR)/1_floorplan.odb))
 $(eval $(call layout_step,2_2_scan_stitch,scan_stitch.tcl,$(BUILD_DIR)/2_1_global_place.odb))
-$(eval $(call layout_step,2_place,detail_place.tcl,$(BUILD_DIR)/2_2_scan_stitch.odb,$(PLACE_REPORT_HOOK)))
+$(eval $(call layout_step,2_3_spares,spares.tcl,$(BUILD_DIR)/2_2_scan_stitch.odb))
+$(eval $(call layout_step,2_place,detail_place.tcl,$(BUILD_DIR)/2_3_spares.odb,$(PLACE_REPORT_HOOK)))
 
 $(PLACED_DEF): $(BUILD_DIR)/2_place.odb
 	@test -f $@ && touch $@
@@ -142,7 +145,8 @@ $(eval $(call layout_step,3_cts,cts_repair.tcl,$(BUILD_DIR)/3_1_cts.odb,$(FLOW_D
 # Routing
 # ----------------------------------------------------------------------------
 $(eval $(call layout_step,4_1_global_route,global_route.tcl,$(BUILD_DIR)/3_cts.odb,$(FLOW_DIR)/report.tcl))
-$(eval $(call layout_step,4_route,route.tcl,$(BUILD_DIR)/4_1_global_route.odb,$(FLOW_DIR)/report.tcl))
+$(eval $(call layout_step,4_route,route.tcl,$(BUILD_DIR)/4_1_global_route.odb,\
+    $(FLOW_DIR)/report.tcl $(FLOW_DIR)/decap.tcl $(DECAP_TABLE)))
 
 # ----------------------------------------------------------------------------
 # ECO
@@ -160,7 +164,7 @@ $(eval $(call layout_step,5_eco,eco.tcl,$(BUILD_DIR)/4_route.odb,$(FLOW_DIR)/rep
 # ----------------------------------------------------------------------------
 # Final layout, GDS and picture
 # ----------------------------------------------------------------------------
-NETLIST_LEFT_OUT = FILLER* TAPCELL*
+NETLIST_LEFT_OUT = FILLER* TAPCELL* DECAP*
 
 $(eval $(call layout_step,final,final.tcl,$(BUILD_DIR)/5_eco.odb,$(FLOW_DIR)/report.tcl))
 

@@ -167,6 +167,28 @@ PLACE_DENSITY        = 0.62
 IR_SUPPLY_VOLTAGE    = 0.63
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Each cluster holds one of each cell below and a tie cell that holds all
+# their inputs low. The kit has no 2:1 mux, so AO22 with a spare inverter on
+# the select stands in for one.
+SPARE_CELLS          = INVx1_ASAP7_75t_L INVx2_ASAP7_75t_L INVx4_ASAP7_75t_L \
+                       BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_L \
+                       NAND2x1_ASAP7_75t_L NAND2x2_ASAP7_75t_L \
+                       NOR2x1_ASAP7_75t_L NOR2x2_ASAP7_75t_L \
+                       AOI21x1_ASAP7_75t_L AOI22x1_ASAP7_75t_L AO22x1_ASAP7_75t_L
+SPARE_TIE_CELL       = TIELOx1_ASAP7_75t_L
+
+# A grid of clusters over the band between the macro rows, and more on the
+# units, about one for every SPARE_UNIT_CELLS named cells of a unit. Units
+# are regular expressions on the instance path.
+SPARE_GRID_COLUMNS   = 8
+SPARE_GRID_ROWS      = 3
+SPARE_UNITS          = u_magsq u_horner u_rotator u_fir u_round g_lane\[[0-9]+\]\.u_lane u_axi
+SPARE_UNIT_CELLS     = 400
+SPARE_MARGIN         = 5.0
+
+# ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
 # Repair aims at sign-off timing, so setup takes no margin of its own. The
@@ -211,5 +233,20 @@ ROUTE_LAYER_ADJUSTMENT = 0.25
 # Detailed routing starts only where the slow corner misses setup by less
 # than a tenth of the period on global routes, whose estimate is pessimistic.
 ROUTE_SETUP_LIMIT    = -68
+
+# Decap
+# Decap fills the free sites within these distances of the clock drivers
+# and the lane cells, and around the SRAMs, before detailed routing. The
+# SRAM strip reaches 3 um past the 2 um halo of rows into the band.
+# Elsewhere each gap keeps 1.08 um free, room for two hold buffers of the
+# ECO.
+DECAP_CELLS          = DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R \
+                       DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R
+DECAP_TABLE          = flow/decap_cells.txt
+DECAP_CLOCK_MARGIN   = 2.0
+DECAP_LANE_MARGIN    = 2.0
+DECAP_LANE_CELLS     = g_lane* lane*_*
+DECAP_SRAM_STRIP     = 5.0
+DECAP_KEEP_FREE      = 1.08
 FILL_CELLS           = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R \
                        FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL

@@ -21,6 +21,15 @@ if {$antennas > 0} {
 figure route antennas_global $antennas
 
 # ----------------------------------------------------------------------------
+# Decap
+# ----------------------------------------------------------------------------
+source $::env(FLOW_DIR)/decap.tcl
+check_placement -verbose
+figure route decap_cells     $placed
+figure route decap_area_um2  [format %.1f $placed_area]
+figure route decap_pf        [format %.3f [expr {$placed_farads / 1000.0}]]
+
+# ----------------------------------------------------------------------------
 # Detailed routes
 # ----------------------------------------------------------------------------
 detailed_route -output_drc $stem.drc.rpt -verbose 1
@@ -32,8 +41,8 @@ figure route antennas $antennas
 # ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
-# Fill cells come after the routes. Decap cells are left out, since their
-# M1 can break spacing to the wires already there.
+# Fill cells come after the routes. Decap cells added now could break
+# spacing to the wires already there, so they come before the routes.
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

@@ -19,6 +19,21 @@ CHANNEL_TOLERANCE_UM = 0.5
 EDGE_TOLERANCE_UM = 1.0
 ROW_SIZE = 9
 
+# Spare cells: names, share of the placed cells, and the units that need a
+# cluster near them, with the number of each
+SPARE_NAME = re.compile(r"spare_c(\d+)_\w+$")
+SPARE_MIN_SHARE = 0.008
+SPARE_UNIT_DISTANCE_UM = 8.0
+SPARE_UNITS = [
+    (r"u_magsq", 1),
+    (r"u_horner", 1),
+    (r"u_rotator", 1),
+    (r"u_fir", 1),
+    (r"u_round", 1),
+    (r"g_lane\[\d+\]\.u_lane", 4),
+    (r"u_axi", 1),
+]
+
 PIN_SIDES = [
     ("in_*", "west"),
     ("dac_*", "east"),
@@ -499,6 +514,127 @@ def check_layers(settings, layout):
         text += ": " + ", ".join(faults[:5]) + (" and more" if len(faults) > 5 else "")
     return not faults, text
 
+def median(values):
+    ordered = sorted(values)
+    return ordered[len(ordered) // 2]
+
+def check_spares(settings, layout, masters, sites):
+    dbu = layout["dbu"]
+    components = layout["components"]
+    core = core_box(layout, sites)
+    if core is None:
+        return False, "the DEF has no rows"
+
+    # band between the macro rows, less their halos
+    halo_y = float(settings["MACRO_HALO_Y"])
+    middle = (core[1] + core[3]) / 2
+    south = []
+    north = []
+    centres = {}
+    placed_cells = 0
+    for name, component in components.items():
+        master = masters.get(component["master"])
+        if master is None or component["place"] is None:
+            continue
+        box = placed_box(layout, masters, component)
+        if master["class"].startswith("BLOCK"):
+            (south if (box[1] + box[3]) / 2 < middle else north).append(box)
+            continue
+        if "SPACER" in master["class"] or "WELLTAP" in master["class"]:
+            continue
+        placed_cells += 1
+        centres[name.replace("\\", "")] = ((box[0] + box[2]) / 2 / dbu, (box[1] + box[3]) / 2 / dbu)
+    if not south or not north:
+        return False, "no macro rows to north and south, so no band between them"
+    band = (core[0] / dbu, max(b[3] for b in south) / dbu + halo_y,
+            core[2] / dbu, min(b[1] for b in north) / dbu - halo_y)
+
+    # driver of every net and the net on every instance pin
+    driver = {}
+    net_of = {}
+    for net, connections in layout["nets"].items():
+        for instance, pin in connections:
+            if instance == "PIN":
+                continue
+            net_of[(instance, pin)] = net
+            master = masters.get(components.get(instance, {}).get("master"))
+            if master and master["pins"].get(pin, {}).get("direction") == "OUTPUT":
+                driver[net] = instance
+
+    faults = []
+    clusters = {}
+    ties = 0
+    logic = 0
+    for instance, component in components.items():
+        plain = instance.replace("\\", "")
+        match = SPARE_NAME.match(plain)
+        if not match:
+            continue
+        cluster = int(match.group(1))
+        master = masters[component["master"]]
+        if plain in centres:
+            clusters.setdefault(cluster, []).append(centres[plain])
+        if component["master"].startswith("TIELO"):
+            ties += 1
+            continue
+        logic += 1
+        for pin, info in sorted(master["pins"].items()):
+            if info["use"] != "SIGNAL":
+                continue
+            net = net_of.get((instance, pin))
+            if info["direction"] == "OUTPUT" and net is not None:
+                faults.append("%s/%s drives %s" % (instance, pin, net))
+            elif info["direction"] == "INPUT":
+                source = driver.get(net)
+                source_match = SPARE_NAME.match(source.replace("\\", "")) if source else None
+                if (source is None or not components[source]["master"].startswith("TIELO")
+                        or not source_match or int(source_match.group(1)) != cluster):
+                    faults.append("%s/%s is not held by the cluster's TIELO" % (instance, pin))
+
+    minimum = SPARE_MIN_SHARE * placed_cells
+    if logic < minimum:
+        faults.append("%d spares, fewer than %.0f" % (logic, minimum))
+
+    middles = {}
+    for cluster, places in sorted(clusters.items()):
+        x = sum(p[0] for p in places) / len(places)
+        y = sum(p[1] for p in places) / len(places)
+        middles[cluster] = (x, y)
+        if not (band[0] <= x <= band[2] and band[1] <= y <= band[3]):
+            faults.append("cluster %02d at %.1f %.1f um is outside the band" % (cluster, x, y))
+
+    # a unit whose cells lie beside the band is measured from the nearest
+    # point of the band, where its clusters can go
+    units = {}
+    for name, place in centres.items():
+        for pattern, _ in SPARE_UNITS:
+            match = re.match(r"(%s)\." % pattern, name)
+            if match:
+                units.setdefault((pattern, match.group(1)), []).append(place)
+                break
+    farthest = (0.0, "")
+    for pattern, count in SPARE_UNITS:
+        found = sorted(unit for key, unit in units if key == pattern)
+        if len(found) != count:
+            faults.append("%d units match %s, wanted %d" % (len(found), pattern, count))
+        for unit in found:
+            places = units[(pattern, unit)]
+            x = min(max(median(p[0] for p in places), band[0]), band[2])
+            y = min(max(median(p[1] for p in places), band[1]), band[3])
+            distance = min((((cx - x) ** 2 + (cy - y) ** 2) ** 0.5 for cx, cy in middles.values()),
+                           default=float("inf"))
+            if distance > SPARE_UNIT_DISTANCE_UM:
+                faults.append("%s has no cluster within %.0f um" % (unit, SPARE_UNIT_DISTANCE_UM))
+            farthest = max(farthest, (distance, unit))
+
+    text = ("%d spares and %d ties in %d clusters, %.2f%% of %d placed cells (at least %.1f%%), "
+            "band %.1f to %.1f um, nearest cluster to each unit within %.1f um (%s, at most %.0f)"
+            % (logic, ties, len(clusters), 100.0 * logic / max(placed_cells, 1), placed_cells,
+               100 * SPARE_MIN_SHARE, band[1], band[3], farthest[0], farthest[1], SPARE_UNIT_DISTANCE_UM))
+    if faults:
+        text += ": " + ", ".join(faults[:5]) + (" and more" if len(faults) > 5 else "")
+    return not faults, text
+
 # ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
@@ -527,6 +663,7 @@ def main():
         ("macro_rows", check_macro_rows(settings, layout, masters)),
         ("scan_chains", check_chains(settings, layout, masters)),
         ("layers", check_layers(settings, layout)),
+        ("spares", check_spares(settings, layout, masters, sites)),
     ]
     failed = 0
     for name, (ok, text) in checks:

@@ -61,6 +61,17 @@ def wire_on_m8(text, layout, masters, settings):
     statement = re.compile(r"(\n\s*- %s \([^;]*?)( ;)" % re.escape(net))
     return statement.sub(r"\g<1> + ROUTED M8 ( 1000 1000 ) ( 2000 1000 )\g<2>", text, count=1)
 
+def spare_untied(text, layout, masters, settings):
+    # the first spare input on a tie net is cut off it and left floating
+    for net, connections in layout["nets"].items():
+        if not floorplan.SPARE_NAME.match(net):
+            continue
+        for instance, pin in connections:
+            if not layout["components"][instance]["master"].startswith("TIE"):
+                load = re.compile(r"\(\s*%s\s+%s\s*\)" % (re.escape(instance), re.escape(pin)))
+                return load.sub("", text, count=1)
+    return text
+
 FAULTS = [
     ("outline", stretch_outline),
     ("keepouts", cell_in_halo),
@@ -68,6 +79,7 @@ FAULTS = [
     ("macro_rows", macro_turned),
     ("scan_chains", chain_cut),
     ("layers", wire_on_m8),
+    ("spares", spare_untied),
 ]
 
 # ----------------------------------------------------------------------------
