@@ -604,8 +604,9 @@ west to east: input, magnitude squared, Horner, rotator, FIR, rounding and
 lanes. At 227 x 64 um it offers about 14,500 um², so all the cells in the band
 alone would fill it to about 70%, and the pin channels and row ends take the
 registers beside the macros and their hold cells. The coefficient registers
-and the reload sit at the centre between the two banks, and the AXI slave sits
-below the north-centre bank.
+and the reload sit at the centre between the two banks. The placer puts the
+AXI slave's registers in the gaps on either side of the north coefficient
+bank, next to the north pins.
 
 11.3  Pins and layers
 ---------------------
