@@ -214,36 +214,78 @@ lanes: $(BUILD_DIR)/$(LANE_STAGE).odb
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-# Each timing view is written in a session of its own corner, from a copy of
-# the constraints without the driving cells, which would otherwise count
-# into every arc. scan_en is held low there, as in the chip.
-VIEW_SDC_SOURCE = $(VIEW_DIR)/$(DESIGN_NAME)_views.sdc
-VIEW_CORNERS    = slow:ss typical:tt fast:ff
-VIEW_FILES      = $(VIEW_DIR)/$(DESIGN_NAME).gds $(VIEW_DIR)/$(DESIGN_NAME).v \
-                  $(VIEW_DIR)/$(DESIGN_NAME)_ss.spef $(VIEW_DIR)/$(DESIGN_NAME)_ff.spef
+# Each Liberty model and SDC is written in a session of one mode at one
+# corner, from a copy of the mode's constraints without the driving cells,
+# which the model writer would count into every arc. The SDC view gets them
+# back. The kit has one set of extraction rules, so the typical views take
+# the slow file, which holds the same extraction as the fast one.
+VIEW_MODES         = func shift
+VIEW_CORNERS       = ss tt ff
+VIEW_SOURCE_func   = $(SDC_FILE)
+VIEW_SOURCE_shift  = constraints/$(DESIGN_NAME)_shift.sdc
+VIEW_SOURCE_DIR    = $(BUILD_DIR)/view_constraints
+VIEW_ROLE_ss       = slow
+VIEW_ROLE_tt       = typical
+VIEW_ROLE_ff       = fast
+VIEW_SPEF_ss       = $(FINAL_SPEF_SS)
+VIEW_SPEF_tt       = $(FINAL_SPEF_SS)
+VIEW_SPEF_ff       = $(FINAL_SPEF_FF)
+
+VIEW_NAMES         = $(foreach mode,$(VIEW_MODES),$(addprefix $(mode)_,$(VIEW_CORNERS)))
+VIEW_LIBERTY_FILES = $(VIEW_NAMES:%=$(VIEW_DIR)/$(DESIGN_NAME)_%.lib)
+VIEW_SDC_FILES     = $(VIEW_NAMES:%=$(VIEW_DIR)/$(DESIGN_NAME)_%.sdc)
+VIEW_LEF           = $(VIEW_DIR)/$(DESIGN_NAME).lef
+VIEW_COPIES        = $(VIEW_DIR)/$(DESIGN_NAME).gds $(VIEW_DIR)/$(DESIGN_NAME).v \
+                     $(VIEW_DIR)/$(DESIGN_NAME)_ss.spef $(VIEW_DIR)/$(DESIGN_NAME)_ff.spef
 
 views: $(VIEW_DIR)/stamp
 
-$(VIEW_DIR)/stamp: $(BUILD_DIR)/final.odb $(FINAL_GDS) $(FLOW_DIR)/views.tcl $(SDC_FILE)
+# $(1) mode
+define view_sources
+$(VIEW_SOURCE_DIR)/$(1).sdc: $(VIEW_SOURCE_$(1))
+	@mkdir -p $$(@D)
+	@sed '/^[[:space:]]*set_driving_cell/d' $$< > $$@
+
+$(VIEW_SOURCE_DIR)/$(1)_drivers.sdc: $(VIEW_SOURCE_$(1))
+	@mkdir -p $$(@D)
+	@grep '^[[:space:]]*set_driving_cell' $$< > $$@ || true
+endef
+
+# $(1) mode, $(2) corner. The session of the functional mode at SS also
+# writes the abstract, which is the same at every corner.
+define view_session
+$(VIEW_DIR)/$(DESIGN_NAME)_$(1)_$(2).lib: $(BUILD_DIR)/final.odb $(VIEW_SPEF_$(2)) \
+        $(FLOW_DIR)/views.tcl $(VIEW_SOURCE_DIR)/$(1).sdc $(VIEW_SOURCE_DIR)/$(1)_drivers.sdc
 	@mkdir -p $(VIEW_DIR) $(LOG_DIR)
-	@sed '/^[[:space:]]*set_driving_cell/d' $(SDC_FILE) > $(VIEW_SDC_SOURCE)
-	@for entry in $(VIEW_CORNERS); do \
-	    corner=$${entry%%:*}; tag=$${entry##*:}; \
-	    first=$$(test $$corner = slow && echo 1); \
-	    LAYOUT_CORNERS=$$corner ODB_IN=$(BUILD_DIR)/final.odb SDC_FILE=$(VIEW_SDC_SOURCE) \
-	    OPEN_SCAN_ENABLE=0 VIEW_SPEF=$(FINAL_SPEF_SS) \
-	    VIEW_LIBERTY=$(VIEW_DIR)/$(DESIGN_NAME)_$$tag.lib \
-	    VIEW_LEF=$${first:+$(VIEW_DIR)/$(DESIGN_NAME).lef} \
-	    VIEW_SDC=$(VIEW_DIR)/$(DESIGN_NAME).sdc \
-	    $(call layout_session,views.tcl,views_$$tag) || exit 1; \
-	    echo "views: $(VIEW_DIR)/$(DESIGN_NAME)_$$tag.lib"; \
-	done
-	@rm $(VIEW_SDC_SOURCE)
+	@LAYOUT_CORNERS=$(VIEW_ROLE_$(2)) ODB_IN=$(BUILD_DIR)/final.odb \
+	    SDC_FILE=$(VIEW_SOURCE_DIR)/$(1).sdc OPEN_SCAN_ENABLE=0 VIEW_MODE=$(1) \
+	    VIEW_SPEF=$(VIEW_SPEF_$(2)) VIEW_LIBRARY=$(DESIGN_NAME)_$(1)_$(2) \
+	    VIEW_LIBERTY=$$@.partial VIEW_SDC=$(VIEW_DIR)/$(DESIGN_NAME)_$(1)_$(2).sdc \
+	    VIEW_LEF=$(if $(filter func_ss,$(1)_$(2)),$(VIEW_LEF)) \
+	    $(call layout_session,views.tcl,views_$(1)_$(2))
+	@{ echo; echo "# Drivers"; cat $(VIEW_SOURCE_DIR)/$(1)_drivers.sdc; } \
+	    >> $(VIEW_DIR)/$(DESIGN_NAME)_$(1)_$(2).sdc
+	@mv $$@.partial $$@
+	@echo "views: $$@, $(VIEW_DIR)/$(DESIGN_NAME)_$(1)_$(2).sdc"
+
+$(VIEW_DIR)/$(DESIGN_NAME)_$(1)_$(2).sdc: $(VIEW_DIR)/$(DESIGN_NAME)_$(1)_$(2).lib
+	@test -f $$@
+endef
+
+$(foreach mode,$(VIEW_MODES),$(eval $(call view_sources,$(mode))))
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
+    $(eval $(call view_session,$(mode),$(corner)))))
+
+$(VIEW_LEF): $(VIEW_DIR)/$(DESIGN_NAME)_func_ss.lib
+	@test -f $@
+
+$(VIEW_DIR)/stamp: $(VIEW_LIBERTY_FILES) $(VIEW_SDC_FILES) $(VIEW_LEF) $(FINAL_GDS) \
+                   $(FINAL_NETLIST) $(FINAL_SPEF_FILES)
 	@cp $(FINAL_GDS) $(VIEW_DIR)/$(DESIGN_NAME).gds
 	@cp $(FINAL_NETLIST) $(VIEW_DIR)/$(DESIGN_NAME).v
 	@cp $(FINAL_SPEF_SS) $(VIEW_DIR)/$(DESIGN_NAME)_ss.spef
 	@cp $(FINAL_SPEF_FF) $(VIEW_DIR)/$(DESIGN_NAME)_ff.spef
-	@echo "views: $(VIEW_FILES) $(VIEW_DIR)/$(DESIGN_NAME).lef $(VIEW_DIR)/$(DESIGN_NAME).sdc"
+	@echo "views: $(VIEW_COPIES) $(VIEW_LEF)"
 	@touch $@
 
 # ----------------------------------------------------------------------------
@@ -252,7 +294,7 @@ $(VIEW_DIR)/stamp: $(BUILD_DIR)/final.odb $(FINAL_GDS) $(FLOW_DIR)/views.tcl $(S
 # Everything is built again from synthesis, then judged whole, and the
 # project's own checks run on the same layout. A failing check does not stop
 # the others; the target fails at the end.
-OWN_CHECKS = clock-report lane-table cell-report reset-x scan-sim equivalence
+OWN_CHECKS = clock-report lane-table cell-report reset-x scan-sim equivalence abstract-check
 
 signoff:
 	rm -rf $(BUILD_DIR)/stamps $(VIEW_DIR)

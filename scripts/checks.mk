@@ -139,7 +139,7 @@ cell-report-case:
 	$(call show_log,cell_report,$(CHECK_DIR)/cases/cell_report.log); \
 	$(call case_verdict,cell_report,$(CHECK_DIR)/cases/cell_report.log,slvt_share .* FAIL)
 
-check-cases: clock-report-case lane-table-case cell-report-case reset-x-case scan-sim-case
+check-cases: clock-report-case lane-table-case cell-report-case reset-x-case scan-sim-case abstract-check-case
 
 # ----------------------------------------------------------------------------
 # Worst SRAM paths, both corners (a report, with no limit of its own)
@@ -153,3 +153,52 @@ macro-paths:
 	        > $(CHECK_DIR)/macro_paths_$(corner).log 2>&1 || status=1; \
 	    $(call show_log,macro_paths,$(CHECK_DIR)/macro_paths_$(corner).log);) \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Timing model against the flat block, both corners
+# ----------------------------------------------------------------------------
+# The flat session writes the port figures, the model session times a
+# wrapper of the LEF and the functional Liberty model and compares, and the
+# verdict covers both corners. The lane tables come from lane-table.
+ABSTRACT_DIR         = $(CHECK_DIR)/abstract_check
+ABSTRACT_LIBERTY_ss  = $(VIEW_DIR)/$(DESIGN_NAME)_func_ss.lib
+ABSTRACT_LIBERTY_ff  = $(VIEW_DIR)/$(DESIGN_NAME)_func_ff.lib
+LANE_TABLE_DIR      ?= $(CHECK_DIR)/lane_table
+
+# Planted fault: one clock-to-output arc of the slow model moved by 10 ps
+ABSTRACT_CASE_PIN   ?= dac_data[0]
+ABSTRACT_CASE_SHIFT ?= 10
+ABSTRACT_CASE_DIR    = $(CHECK_DIR)/cases/abstract_check
+
+# $(1) corner, $(2) Liberty model, $(3) folder, $(4) side
+abstract_session = $(call corner_env,$(1)) CHECK_OUT=$(3) CHECK_CORNERS="$(1)" \
+                   ABSTRACT_SIDE=$(4) ABSTRACT_LIBERTY=$(2) ABSTRACT_LEF=$(VIEW_LEF) \
+                   LANE_TABLE=$(LANE_TABLE_DIR)/lane_table_$(1).rst \
+                   $(OPENROAD) -no_init -exit scripts/abstract_check.tcl > $(3)/$(4)_$(1).log 2>&1; \
+                   $(call show_log,abstract_check,$(3)/$(4)_$(1).log)
+
+# $(1) folder, $(2) corners
+abstract_verdict = CHECK_OUT=$(1) CHECK_CORNERS="$(2)" ABSTRACT_SIDE=verdict \
+                   tclsh scripts/abstract_check.tcl
+
+.PHONY: abstract-check abstract-check-case
+
+abstract-check:
+	@mkdir -p $(ABSTRACT_DIR)
+	@rm -f $(ABSTRACT_DIR)/result_*.txt
+	@$(foreach corner,$(CHECK_CORNERS), \
+	    $(call abstract_session,$(corner),$(ABSTRACT_LIBERTY_$(corner)),$(ABSTRACT_DIR),flat); \
+	    $(call abstract_session,$(corner),$(ABSTRACT_LIBERTY_$(corner)),$(ABSTRACT_DIR),model);) \
+	$(call abstract_verdict,$(ABSTRACT_DIR),$(CHECK_CORNERS))
+
+abstract-check-case:
+	@mkdir -p $(ABSTRACT_CASE_DIR)
+	@rm -f $(ABSTRACT_CASE_DIR)/result_*.txt
+	@$(PYTHON) tests/cases/liberty_arc_shift.py $(ABSTRACT_LIBERTY_ss) $(ABSTRACT_CASE_DIR)/shifted.lib \
+	    '$(ABSTRACT_CASE_PIN)' clk_core $(ABSTRACT_CASE_SHIFT)
+	@$(call abstract_session,ss,$(ABSTRACT_CASE_DIR)/shifted.lib,$(ABSTRACT_CASE_DIR),flat); \
+	{ $(call abstract_session,ss,$(ABSTRACT_CASE_DIR)/shifted.lib,$(ABSTRACT_CASE_DIR),model); } \
+	    | grep -v '^abstract_check: ss [a-z_]*\(\[\*\]\)\? '; \
+	$(call abstract_verdict,$(ABSTRACT_CASE_DIR),ss) > $(ABSTRACT_CASE_DIR)/verdict.log 2>&1; result=$$?; \
+	cat $(ABSTRACT_CASE_DIR)/verdict.log; \
+	$(call case_verdict,abstract_check,$(ABSTRACT_CASE_DIR)/verdict.log,abstract_check: FAIL .ss: $(subst [,.,$(subst ],.,$(ABSTRACT_CASE_PIN)))  *data_max off)
