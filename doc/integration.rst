@@ -11,8 +11,9 @@ Sankuru-DPD integration notes
 
 dpd_top is the digital predistortion datapath of one transmit chain, and the
 chip carries sixteen copies, one per antenna path. It is a single hardened
-level in the ASAP7 PDK with 58,731 placed standard cells (six FIR taps) and
-18 SRAM macros. The outline was fixed at RTL freeze from the measured cell
+level in the ASAP7 PDK with 59,502 placed standard cells at six FIR taps
+(run R11), 572 of them spare cells (section 8), and 18 SRAM macros. About
+13,700 decap cells and the filler cells come on top of that count. The outline was fixed at RTL freeze from the measured cell
 area. The die is 220.32 x 146.88 um (32,360.6 um²) with a core of
 213.84 x 142.56 um. The pins are placed by edge as below.
 
@@ -54,7 +55,7 @@ The forwarded clocks fwd_clk[3:0] are clk_core inverted inside the block. The
 lanes switch on the rising edge of clk_core and the DAC samples on the rising
 edge of fwd_clk, so the DAC sampling point sits half a clk_core period after
 the data edge only while clk_core has a 50% duty cycle at the pin. The
-insertion delays of the block trees are listed in section 8.
+insertion delays of the block trees are listed in section 11.
 
 3  Resets
 =========
@@ -116,7 +117,7 @@ DAC FIFO absorbs. The window holds at the block pins only, so the routes from
 the ten pins of a lane to the DAC must be matched by the chip.
 
 The lane table gives the arrival of each east-edge bit against its lane
-clock at SS and at FF. Its summary by lane is below, from run R10, with the
+clock at SS and at FF. Its summary by lane is below, from run R11, with the
 earliest data against the latest clock and the latest data against the
 earliest clock, and the mean clock arrival at the pin counted from the
 clk_core edge at its pin (SS / FF).
@@ -124,10 +125,10 @@ clk_core edge at its pin (SS / FF).
 ====  ==================  ==================  ====================
 Lane  SS, data - clock    FF, data - clock    Clock at the pins
 ====  ==================  ==================  ====================
-0     -16.1 to +5.7 ps    -8.2 to +4.6 ps     291.9 / 168.6 ps
-1     -15.9 to +5.9 ps    -8.2 to +4.7 ps     292.0 / 168.5 ps
-2     -16.4 to +4.5 ps    -8.4 to +4.0 ps     290.2 / 168.1 ps
-3     -16.4 to +4.5 ps    -8.5 to +4.1 ps     289.5 / 167.5 ps
+0     -16.3 to +4.9 ps    -8.4 to +4.2 ps     280.9 / 161.9 ps
+1     -16.5 to +5.0 ps    -8.6 to +4.2 ps     280.4 / 161.5 ps
+2     -16.5 to +3.9 ps    -8.5 to +3.9 ps     280.4 / 162.8 ps
+3     -16.5 to +4.2 ps    -8.4 to +4.1 ps     277.9 / 160.9 ps
 ====  ==================  ==================  ====================
 
 6  Supply and IR drop
@@ -137,64 +138,225 @@ The supply pins are the vertical M9 straps over the whole core, on the
 nets VDD and VSS. M8 carries horizontal straps below them. The chip grid must
 connect to every M9 strap of both nets.
 
-The block draws 189 mW at TT on the bench's workload (run R10), about 0.27 A
-at 0.7 V. Of this, 146 mW is in the SRAMs, as their timing views give it. Its
+The block draws 189.7 mW at TT on the bench's workload (run R11), about
+0.27 A at 0.7 V. Of this, 145.9 mW is in the SRAMs, as their timing views give
+it. Its
 static IR drop limit is 3% of 0.7 V, which is 21 mV on each rail. In a
 hierarchy the limit is split between the levels, since their drops add.
 dpd_top is analysed as one level and takes the whole 21 mV, measured from its
 M9 pins down to the cells. The drop in the chip grid up to those pins is not
 inside this figure, and the chip budget must hold it separately. The analysis
-takes 4 mW for each of the 18 SRAMs. Sign-off read 3.46 mV (0.49%) on VDD
-and 3.63 mV (0.52%) on VSS in run R10, with each rail fed at its M9 pins.
+takes 4 mW for each of the 18 SRAMs. Sign-off read at most 4.0 mV (0.57%)
+on either rail in run R11, with each rail fed at its M9 pins.
+
+The block holds 13,655 decap cells (2,086.5 um²) placed before detailed
+routing near the clock buffers, the lane leaves and the SRAM pin edges. They
+add 31.5 pF between VDD and VSS at TT and 0.7 V, from an ngspice
+characterisation of each decap cell of the kit (DECAPx10 gives 5.36 fF). The
+static drop analysis does not count them.
 
 7  Hand-off views
 =================
 
-The Makefile builds the views below from the routed block.
+make views builds the views below from the routed block under
+build/dpd_top/views. The chip takes dpd_top as a hard macro from the LEF,
+the Liberty models and the GDS. The netlist, SPEF and SDC serve flat timing
+of the block inside the chip and a rerun of the block timing.
 
-====================  ============  ============================================================
-View                  Corner, mode  Content
-====================  ============  ============================================================
-GDS                                 merged layout of dpd_top with the SRAM macros
-LEF                                 outline, pins on their edges, obstructions on M1 to M9
-Liberty               SS, TT, FF    timing abstract of the block for the chip timing, one per corner
-Netlist                             routed netlist with scan chains, the macros as instances
-SPEF                                extracted parasitics of the routed block
-SDC                   func, shift   constraints of the block by mode
-====================  ============  ============================================================
+=====================  =====================  ==============================================
+View                   Files                  Use at the chip top
+=====================  =====================  ==============================================
+GDS                    dpd_top.gds            merged into the chip GDS, SRAM layouts included
+LEF                    dpd_top.lef            placement and routing, pins on their edges,
+                                              M1 to M9 obstructed over the core
+Liberty, func          dpd_top_func_ss.lib,   chip timing in func mode, one model a corner
+                       _tt.lib, _ff.lib
+Liberty, shift         dpd_top_shift_ss.lib,  chip timing in shift mode, one model a corner
+                       _tt.lib, _ff.lib
+Netlist                dpd_top.v              routed netlist with the scan chains, SRAMs as
+                                              instances, for flat timing and equivalence
+SPEF                   dpd_top_ss.spef,       extracted parasitics of the routed block
+                       dpd_top_ff.spef
+SDC                    dpd_top_func_ss.sdc    block constraints of each mode as resolved at
+                       and so on, six files   each corner, with the SRAM scales
+=====================  =====================  ==============================================
 
-The Liberty models are written one corner at a time from constraints without
-a driving cell on the clock port. Both keep the chip top from reading hold
-better than it is. With several corners loaded, the fast model would take the
-slow clock-to-output, and a driving cell on the clock port would be counted
-into every arc.
+Each Liberty model is written in a session of one mode at one corner, from
+constraints without a driving cell on the clock ports. With several corners
+loaded, the fast model would take the slow clock-to-output, and a driving
+cell on a clock port would be counted into every arc. Both would let the chip
+read hold better than it is. The SDC views have the driving cells back.
 
-8  Figures
-==========
+The kit has one set of extraction rules, so the SS and FF parasitics are the
+same extraction, and the TT model is written from the SS file. The SS and FF
+SPEF files of run R11 are equal byte for byte.
+
+The functional models time the inputs and the AXI ports against clk_core and
+clk_cfg, and give the arrival of dac_data, dac_frame and fwd_clk from the
+rising edge of clk_core at its pin. The shift models leave scan_en free, so
+that its arcs into the scan flops and clock gates and through the scan_out
+gates appear, and split the tester clock into one clock a pin (clk_core and
+clk_cfg), so that each pin keeps its own arcs. The chip must drive both clock
+pins from scan_clk in shift mode.
+
+7.1  Check of the model
+-----------------------
+
+make abstract-check times a wrapper that holds dpd_top as its LEF and
+functional Liberty model only, with the block's own port constraints, and
+compares it with the flat routed block at SS and at FF, port by port. It
+compares setup and hold slack at in_* and the AXI inputs and outputs, the
+arrival of every dac_data, dac_frame and fwd_clk bit, and each lane bit's
+data minus clock against the lane table. It fails on any figure outside the
+tolerance below and on any port that is missing from the model or the flat
+timing. make abstract-check-case moves one arc of the model by 10 ps and must
+see the check fail.
+
+The tolerance is 5 ps either way. The model sees the clock pins as lumped
+loads and interpolates its tables, which put the signed-off layout's figures
+within about 2 ps of the flat timing. A slack may read up to 20 ps worse in
+the model than flat, because the model takes a longer delay than the flat
+timing on some state-dependent arcs of complex cells (s_axi_awaddr hold read
+15 ps worse at SS on an earlier layout). A worse slack hides no miss at the
+chip top. In run R11 the check passed at SS and FF with 1,016 figures
+compared and a largest difference of 12.5 ps.
+
+7.2  What the model cannot carry
+--------------------------------
+
+Three kinds of timing in the block cannot be carried by a Liberty model. The
+chip must take them as below.
+
+=================================  ==============================================================
+Item                               What the chip must do instead
+=================================  ==============================================================
+Lane window                        The lane bits and their fwd_clk leave the model by separate
+                                   arcs, so the chip would lose the common clock path that the
+                                   block credits (32.0 to 32.4 ps at SS, 17.5 to 17.7 ps at FF).
+                                   The window is held at the block pins by the lane table, and
+                                   the chip checks only that the ten routes of each lane from
+                                   the pins to the DAC are matched.
+core_rst_n, cfg_rst_n, scan_in     The block bounds these pins to their first flops by
+in func mode                       set_max_delay without clock latency (one clk_core period,
+                                   two for cfg_rst_n). A model folds the latency into its arcs,
+                                   so these bounds are timed flat only. The chip bounds its own
+                                   path up to each pin.
+scan_en in func mode               held at 0 by case analysis, so the functional models have no
+                                   arc from it. The chip holds it constant in func mode.
+=================================  ==============================================================
+
+8  Spare cells
+==============
+
+The block carries 572 spare cells for metal-only changes, about 1% of the
+placed cells, in 44 clusters of 13. Each cluster holds one of each cell below,
+all LVT, and a TIELOx1_ASAP7_75t_L that holds every input of the cluster low.
+The outputs are left unconnected. The kit has no 2:1 multiplexer, so an AO22
+with a spare inverter on the select serves as one.
+
+===========================  =========================================
+Function                     Cells (ASAP7_75t_L)
+===========================  =========================================
+Inverters                    INVx1, INVx2, INVx4
+Buffers                      BUFx2, BUFx4f
+NAND and NOR                 NAND2x1, NAND2x2, NOR2x1, NOR2x2
+AND-OR-invert and AND-OR     AOI21x1, AOI22x1, AO22x1
+Tie                          TIELOx1, one a cluster
+===========================  =========================================
+
+The cells are named spare_cNN_<cell>_<copy> (for example
+spare_c07_nand2x1_0), the tie cell spare_cNN_tielo and its net spare_cNN_tie,
+so the pattern spare_c* finds them in the netlist and the DEF. Twenty-four
+clusters stand on an 8 x 3 grid over the band between the macro rows, and
+twenty more are placed at the units by the median of each unit's cells after
+global placement: seven at the FIR, three each at the Horner evaluator and the
+rotator, one each at the magnitude-squared unit and the output rounding, one
+at each of the four DAC lanes, and one at the band's north edge below the AXI
+slave. The layout report 2_3_spares.rpt gives each cluster's centre and its
+nearest unit. To use a spare, its inputs are taken off the tie net and joined
+to the new logic, and its output is routed. The cells are marked dont_touch
+in the layout database, so no repair step removes or resizes them.
+
+The floorplan check in CI counts them (at least 0.8% of the placed cells),
+checks that every input is on its cluster's tie net and no output is
+connected, and that each datapath unit, each lane and the AXI slave has a
+cluster within 8 um.
+
+9  Checks of the chip top
+==========================
+
+The block timing and drop figures hold only while the chip top meets the
+conditions below, which it must check in its own flow.
+
+====================================  ======================================================
+Item                                  Requirement at the chip top
+====================================  ======================================================
+clk_core to clk_cfg pin skew          within 20 ps on aligned rising edges, either way,
+                                      at SS and FF (section 2)
+clk_core duty cycle                   50% at the pin, since the DAC samples on the rising
+                                      edge of fwd_clk, which is clk_core inverted
+                                      (section 2)
+DAC routes                            the ten routes of each lane from the block pins to
+                                      the DAC matched, so the ±30 ps window holds at the
+                                      DAC; lanes may differ by up to 120 ps (section 5)
+Resets                                core_rst_n at least 64 clk_core cycles and cfg_rst_n
+                                      at least 16 clk_cfg cycles, with both clocks running
+                                      (section 3)
+scan_en                               0 in func mode
+Shift mode                            scan_clk of 100 MHz on both clk_core and clk_cfg,
+                                      scan_en at 1, timed with the shift views (section 7)
+Supply                                every M9 strap of VDD and VSS joined to the chip grid
+Drop above the block pins             held within the chip's own share, since the block's
+                                      21 mV are measured from its M9 pins (section 6)
+Port timing                           the block's Liberty model of each corner and mode,
+                                      with the port budgets of section 4
+====================================  ======================================================
+
+10  Known limits
+================
+
+The following limits of the hand-off are known.
+
+- The SRAMs have typical timing views only. Paths through a macro are timed
+  with the scales of Sankuru-DPD specification, section 10, and are estimates.
+- The 18 SRAM clock pins toggle in every clk_core cycle, whether or not a
+  macro is read or written, so the SRAMs draw most of the block's power
+  (section 11). Gating the macro clocks by their chip enables would remove
+  most of it, and the block leaves it as it is.
+- ASAP7 has no LVS deck and no antenna rules. Sign-off traces the GDS's
+  metal and vias to the cells' pins and extracts no device.
+- The kit has one set of extraction rules, so the SS and FF parasitics are
+  the same extraction (section 7).
+- The DRC deck is run on sampled windows of the die. The windows judged for
+  the release are listed in the release run record.
+
+11  Figures
+===========
 
 The figures that the chip top needs are listed below against the
 specification's targets, where it sets one. Figures that rest on the
 typical-only SRAM view are estimates.
 
-====================================  ==================  ========================
-Figure                                Target              Measured (run R10)
-====================================  ==================  ========================
+====================================  ==================  ==========================
+Figure                                Target              Measured (run R11)
+====================================  ==================  ==========================
 Outline                               3:2                 220.32 x 146.88 um die,
                                                           213.84 x 142.56 um core
-Utilization                           66% at RTL freeze   66.2% at freeze, 70.4%
-                                                          placed
-Standard cells                        none                58,731 placed
-clk_core insertion delay, SS and FF   at most 380 ps      235.7 ps, 138.3 ps
-clk_core skew, SS and FF              at most 60 ps       25.4 ps, 19.5 ps
-clk_cfg insertion against clk_core    within 30 ps        +6.9 ps, +1.5 ps
+Utilization                           66% at RTL freeze   66.2% at freeze, 70.6%
+                                                          placed, decap excluded
+Standard cells                        none                59,502 placed, 572 spare
+clk_core insertion delay, SS and FF   at most 380 ps      221.1 ps, 132.2 ps
+clk_core skew, SS and FF              at most 60 ps       20.6 ps, 18.5 ps
+clk_cfg insertion against clk_core    within 30 ps        +11.8 ps, +2.0 ps
 Latency, pin to pin                   at most 34 cycles   27 cycles
 Throughput                            1474.56 MS/s        1474.56 MS/s
-Power at TT                           none                189.0 mW (workload)
-Static IR drop                        at most 21 mV       3.63 mV (VSS)
-Setup slack at SS                     at least 0          +4.3 ps
-Hold slack at SS and FF               at least 0          +5.5 ps
-DAC window, SS and FF                 ±30 ps at the pins  -16.4 to +5.9 ps
-Lane to lane                          at most 120 ps      3.4 ps
-====================================  ==================  ========================
+Power at TT                           none                189.7 mW (workload)
+Static IR drop                        at most 21 mV       4.0 mV (0.57%)
+Setup slack at SS                     at least 0          +5.1 ps
+Hold slack at SS and FF               at least 0          +5.4 ps SS, +9.1 ps FF
+DAC window, SS                        ±30 ps at the pins  -16.5 to +5.0 ps
+DAC window, FF                        ±30 ps at the pins  -8.6 to +4.2 ps
+Lane to lane, SS and FF               at most 120 ps      3.4 ps, 1.7 ps
+====================================  ==================  ==========================
 
 The latency is 27 cycles by design (Sankuru-DPD specification, section 5).

@@ -625,6 +625,22 @@ South  scan_en, scan_in[15:0], scan_out[15:0]              centre
 Signals use M1 to M7, and supply uses M8 and M9 with straps on M5 (section
 13). Signals from the north and south pins cross the macro rows on M5 to M7.
 
+11.4  Spare and decap cells
+---------------------------
+
+About 1% of the placed cells are spare gates for metal-only changes, in
+clusters of thirteen with their inputs tied low. Clusters stand on a grid over
+the middle band and beside each datapath unit, each lane and the AXI slave.
+They are placed after the first global placement and are kept from every
+repair step. Their kinds and names are listed in Sankuru-DPD integration
+notes, section 8.
+
+Decap cells are placed after the clock tree and timing repair, before
+detailed routing, so that the router sees their M1. They take free sites near
+the clock buffers, the lane leaves and the SRAM pin edges only, and the rest
+is left free for an ECO and for the filler cells placed after routing. Decap
+and filler cells are not counted as placed cells.
+
 12  Clock trees
 ===============
 
