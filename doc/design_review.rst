@@ -98,15 +98,19 @@ self-checking testbench, and flow results from the run named, before sign-off.
        single-cycle into clk_cfg, passes by 41 ps on the typical view and
        fails by 58 ps with the macro derated to SS.
      - medium
-     - The slow-corner constraints derate the macro delay and checks by 1.45.
-       rd_out is registered on clk_core beside each group and the readback
-       select is pipelined, so the crossing starts beside the AXI slave.
-       Figures through a macro are marked as estimates.
-     - Timing report of the worst readback and reload paths at SS with the
-       derate.
-     - done, run R10: with the derate, the worst SRAM output path has
-       +104.8 ps of setup slack at SS (make macro-paths), and sign-off's
-       worst register path, the readback crossing included, +77.8 ps
+     - The constraints scale the macro's delays and checks by corner from the
+       kit flops' own ratio to TT with 10% margin (late 1.67 and early 0.90 at
+       SS, early 0.63 and late 1.10 at FF; Sankuru-DPD specification,
+       section 10). rd_out is registered on clk_core beside each group and the
+       readback select is pipelined, so the crossing starts beside the AXI
+       slave. Figures through a macro are marked as estimates.
+     - Timing report of the worst paths out of and into the SRAMs, setup and
+       hold, at SS and at FF with the scales (make macro-paths).
+     - done, run R11: at SS the worst path out of the SRAMs has +83.5 ps of
+       setup and +200.6 ps of hold slack, into them +145.2 ps and +113.3 ps;
+       at FF out of them +297.7 ps and +127.2 ps, into them +392.5 ps and
+       +37.0 ps. Sign-off's worst register path, the readback crossing
+       included, has +68.6 ps
    * - DR-6
      - Meeting the 50 ps macro hold by clocking the SRAMs early needs them
        about 23 ps ahead of the flops at FF and about 40 ps at SS, which leaves
