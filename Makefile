@@ -36,7 +36,7 @@ SYNTH_INCLUDE_DIRS := $(if $(wildcard $(DESIGN_JSON)),$(call json_field,inc))
 
 include tools/tools.mk
 
-.PHONY: ci signoff all synth floorplan place cts global_route route eco final gds image views \
+.PHONY: ci signoff drc-draws all synth floorplan place cts global_route route eco final gds image views \
         lanes signoff clean FORCE
 all: gds image
 
@@ -304,6 +304,21 @@ signoff:
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) $$check SCAN_DEF=$(BUILD_DIR)/final.def || status=1; \
 	done; \
+	exit $$status
+
+# Further DRC draws
+# Each draw judges another fifth of the die's windows on the GDS of the last
+# whole run, and the map shows the windows that the run and the draws judged.
+DRC_SEEDS ?= 1 2 3 4
+DRC_DRAWS  = build/signoff/$(DESIGN_NAME)/drc $(DRC_SEEDS:%=build/signoff/drc_seed%/drc)
+
+drc-draws:
+	@status=0; \
+	for seed in $(DRC_SEEDS); do \
+	    signoff run $(SIGNOFF_CONFIG) --only drc --seed $$seed --out build/signoff/drc_seed$$seed \
+	        -j $(SIGNOFF_CORES) || status=1; \
+	done; \
+	$(PYTHON_EXE) scripts/drc_windows.py $(DRC_DRAWS) || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
