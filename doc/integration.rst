@@ -146,8 +146,9 @@ hierarchy the limit is split between the levels, since their drops add.
 dpd_top is analysed as one level and takes the whole 21 mV, measured from its
 M9 pins down to the cells. The drop in the chip grid up to those pins is not
 inside this figure, and the chip budget must hold it separately. The analysis
-takes 4 mW for each of the 18 SRAMs. Sign-off read at most 4.0 mV (0.57%)
-on either rail in run R11, with each rail fed at its M9 pins.
+takes 4 mW for each of the 18 SRAMs. Sign-off read 4.0 mV (0.57%) on VDD and
+3.7 mV (0.53%) on VSS in the release run R12, with each rail fed at its M9
+pins.
 
 The block holds 13,655 decap cells (2,086.5 um²) placed before detailed
 routing near the clock buffers, the lane leaves and the SRAM pin edges. They
@@ -327,15 +328,20 @@ The following limits of the hand-off are known.
   metal and vias to the cells' pins and extracts no device.
 - The kit has one set of extraction rules, so the SS and FF parasitics are
   the same extraction (section 7).
-- The DRC deck is run on sampled windows of the die. The windows judged for
-  the release are listed in the release run record.
+- The DRC deck is run on sampled windows of the die. For the release, seven
+  draws judged 199 of the 345 windows of about 10 um, all of the
+  standard-cell band but two windows and the pin channels, and found no
+  marker. The other 146 windows, nearly all over the SRAMs, which are black
+  boxes to the deck, were not judged. The map is in the record of the
+  release run R12.
 
 11  Figures
 ===========
 
 The figures that the chip top needs are listed below against the
-specification's targets, where it sets one. Figures that rest on the
-typical-only SRAM view are estimates.
+specification's targets, where it sets one. They are those of run R11, which
+the release run R12 rebuilt from the release commit to the same layout.
+Figures that rest on the typical-only SRAM view are estimates.
 
 ====================================  ==================  ==========================
 Figure                                Target              Measured (run R11)

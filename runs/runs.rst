@@ -12,10 +12,11 @@ and at FF for hold, with parasitics estimated at placement and global route
 and extracted after detailed routing. Runs R1 to R6 were made from the
 working tree while the design was brought up, before their scripts were
 committed, so they name no commit. R7 was made from the files of commit
-01e8265, R8 from 87362b5, R9 from 98a6b64, R10 from 09b2b3c and R11 from
-151e7aa. From R8 on, the timing columns are the sign-off command's (worst of
-register and lane paths, SS setup, hold at any corner), and the DRC column is
-its deck. A record of each run that decided something follows the table.
+01e8265, R8 from 87362b5, R9 from 98a6b64, R10 from 09b2b3c, R11 from
+151e7aa and the release run R12 from a fresh clone of b6a5e50. From R8 on,
+the timing columns are the sign-off command's (worst of register and lane
+paths, SS setup, hold at any corner), and the DRC column is its deck. A
+record of each run that decided something follows the table.
 
 .. list-table::
    :header-rows: 1
@@ -129,3 +130,12 @@ its deck. A record of each run that decided something follows the table.
      - 0
      - 8,806
      - R11-closure.rst
+   * - R12
+     - release 1.0, SIGNOFF PASS
+     - +5.1
+     - 0
+     - +5.4 SS
+     - 0
+     - 0
+     - 8,806
+     - R12-release-1.0.rst
