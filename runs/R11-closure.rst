@@ -110,10 +110,13 @@ with hold out of the SRAMs at FF as well:
 With the early scale of 0.63 the SRAM access at FF is 137 ps, and hold out of
 the SRAMs keeps 127 ps, so nothing failed and no fix was needed.
 
-The flow's own final report, which loads both corners in one session, takes
-the SRAM access about 40 ps longer at SS and reads the worst SRAM read path
-at +5.3 ps where the one-corner sessions read +83.5 ps. It lies on the safe
-side and was left as it is.
+The flow's own final report, which loads both corners in one session, reads
+the worst SRAM read path at +5.3 ps (g_macro[5] to group_data_q[36]). A
+one-corner session on the same files reads that path at +91.7 ps, with the
+same clock arrivals and slews but shorter delays in every stage: 364 ps of
+SRAM access against 406 ps, and 164 ps through the three gates after it
+against 202 ps. The layout timer is the more pessimistic one, which is the
+safe side for the flow gate, and it was left as it is.
 
 Own checks
 ==========
