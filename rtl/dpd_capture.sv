@@ -302,6 +302,7 @@ module dpd_capture #(
 
     dpd_sram u_sram (
       .clk          (clk),
+      .scan_en      (scan_en),
       .chip_enable  (macro_ce_q[macro]),
       .write_enable (macro_we_q[macro]),
       .address      (macro_address_q[macro]),

@@ -237,6 +237,7 @@ module dpd_coef (
 
     dpd_sram u_sram (
       .clk          (clk),
+      .scan_en      (scan_en),
       .chip_enable  (bank_ce_q[bank]),
       .write_enable (bank_we_q[bank]),
       .address      (bank_address_q[bank]),

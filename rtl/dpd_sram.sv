@@ -1,8 +1,13 @@
 // ----------------------------------------------------------------------------
-// dpd_sram.sv : single-port 256 x 64 SRAM macro
+// dpd_sram.sv : single-port 256 x 64 SRAM macro behind its own clock gate
 // ----------------------------------------------------------------------------
-module dpd_sram (
+module dpd_sram #(
+  // Drive of the gate in front of the macro clock pin: the pin's 25 fF needs
+  // ICGx4 or larger to stay inside the macro's maximum transition
+  parameter int GATE_DRIVE = 4
+) (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        chip_enable,
   input  logic        write_enable,
   input  logic [7:0]  address,
@@ -12,9 +17,25 @@ module dpd_sram (
 
   // Every input comes straight from a register of the caller placed beside
   // the macro. read_data is valid only in the cycle after a read with
-  // chip_enable high, and is unknown in every other cycle.
+  // chip_enable high, and the caller uses it in no other cycle.
+
+  // Macro clock gate
+  // The macro is clocked only in its access cycles, which saves the clock
+  // power of the idle macros. The gate's latch is open while clk is low, so
+  // the macro sees exactly the rising edges with chip_enable high.
+  logic clk_macro;
+
+  dpd_clock_gate #(
+    .DRIVE (GATE_DRIVE)
+  ) u_gate (
+    .clk       (clk),
+    .enable    (chip_enable),
+    .scan_en   (scan_en),
+    .clk_gated (clk_macro)
+  );
+
   fakeram_256x64 u_macro (
-    .clk     (clk),
+    .clk     (clk_macro),
     .ce_in   (chip_enable),
     .we_in   (write_enable),
     .addr_in (address),
