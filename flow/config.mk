@@ -206,10 +206,17 @@ CTS_MAX_SKEW         = 50
 CLOCK_NDR_WIDTH      = 1
 CLOCK_NDR_SPACING    = 2
 
-# Leaves added by hand for the SRAM clock pins and the DAC lanes take the
-# size from this list whose arrival lies nearest the mean of the registers.
+# Leaves added by hand for the DAC lanes take the size from this list whose
+# arrival lies nearest the mean of the registers.
 CLOCK_LEAF_SIZES     = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
                        BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+
+# SRAM gates
+# Each gate is tried on the nearest nets of every depth of the tree, then in
+# each size on the two best. ICGx4 is the smallest that keeps the macro pin
+# inside its 227 ps transition at SS.
+CLOCK_SRAM_GATE_SIZES = ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
+CLOCK_SRAM_GATE_FEEDS = 2
 CLOCK_CFG_DELAY_CELL = BUFx4f_ASAP7_75t_L
 
 # DAC lanes

@@ -150,21 +150,33 @@ detailed_placement
 puts "cts: [llength $lane_cells] lane cells placed beside their pins"
 
 # ----------------------------------------------------------------------------
-# SRAM clock pins off the tree
+# SRAM gates off the tree
 # ----------------------------------------------------------------------------
-# The tree builder would give the macros a tree of their own, clocked far
-# ahead of the flops. Their pins wait outside it and join its leaves after.
-set sram_clock_pins {}
+# Each macro is clocked through its own gate. The tree builder would balance
+# the gate's clock pin as a register, and the macro would then arrive late by
+# the gate's delay, so the gates wait outside the tree and join it after.
+set sram_gates {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $::env(MACRO_MASTER)} {
-        set pin [$inst findITerm clk]
-        if {[[$pin getNet] getName] ne [[port_net clk_core] getName]} {
-            error "cts: [$inst getName] is not clocked straight from clk_core"
-        }
-        $pin disconnect
-        lappend sram_clock_pins $pin
+    if {[[$inst getMaster] getName] ne $::env(MACRO_MASTER)} {
+        continue
     }
+    set pin    [$inst findITerm clk]
+    set driver [driver_of [$pin getNet]]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        error "cts: [$inst getName] is not clocked through its own gate"
+    }
+    set gate [$driver getInst]
+    if {[llength [[$pin getNet] getITerms]] != 2} {
+        error "cts: the gate of [$inst getName] drives more than the macro"
+    }
+    set gate_clock [$gate findITerm CLK]
+    if {[[$gate_clock getNet] getName] ne [[port_net clk_core] getName]} {
+        error "cts: the gate of [$inst getName] is not clocked straight from clk_core"
+    }
+    $gate_clock disconnect
+    lappend sram_gates $gate $pin
 }
+puts "cts: [expr {[llength $sram_gates] / 2}] SRAM gates off the tree"
 
 # ----------------------------------------------------------------------------
 # Trees
@@ -297,14 +309,112 @@ proc add_leaf {name pins x y} {
 }
 
 # ----------------------------------------------------------------------------
-# SRAM clocks on the register tree
+# SRAM gates on the register tree
 # ----------------------------------------------------------------------------
-foreach pin $sram_clock_pins {
-    set macro [$pin getInst]
-    lassign [centre [$pin getBBox]] x y
-    regsub -all {[^A-Za-z0-9]+} [$macro getName] _ label
-    set leaf [add_leaf clock_leaf_[string trim $label _] [list $pin] $x $y]
+# Each gate is placed beside its macro's clock pin and fed from the net of
+# the register tree, at any depth, at which the macro pin arrives nearest the
+# mean register arrival at both corners. The gate's delay is made up by
+# joining it higher in the tree than a leaf.
+
+# Nets of the tree with their depth below the port
+# The lane chains, whose clock is inverted, are no part of it.
+proc tree_depths {port} {
+    set depths [dict create [port_net $port] 0]
+    set queue  [list [port_net $port]]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]
+                && ![$inst isDoNotTouch] && $inst ni $::lane_cells} {
+                set below [[$inst findITerm Y] getNet]
+                dict set depths $below [expr {[dict get $depths $net] + 1}]
+                lappend queue $below
+            }
+        }
+    }
+    return $depths
 }
+
+# Distance from a point to the nearest cell on a net
+proc net_distance {net x y} {
+    set distance {}
+    foreach iterm [$net getITerms] {
+        lassign [centre [[$iterm getInst] getBBox]] cx cy
+        set d [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {$distance eq "" || $d < $distance} {
+            set distance $d
+        }
+    }
+    return $distance
+}
+
+# Largest miss of the macro pin from the mean, and the offsets by corner
+proc gate_offsets {pin} {
+    estimate_parasitics -placement
+    set probe [sta_pin $pin]
+    set miss 0.0
+    set offsets {}
+    foreach corner $::corners {
+        set offset [expr {[arrival $probe $corner clk_core]
+                          - [dict get $::means $corner clk_core]}]
+        set miss [expr {max($miss, abs($offset))}]
+        lappend offsets [format %+.1f $offset]
+    }
+    list $miss $offsets
+}
+
+proc join_gate {gate pin} {
+    lassign [centre [$pin getBBox]] x y
+    set width [[$gate getMaster] getWidth]
+    lassign [row_spot $x $y $width] spot_x spot_y
+    $gate setLocation $spot_x $spot_y
+    $gate setPlacementStatus PLACED
+    lassign [centre [$gate getBBox]] x y
+
+    # The nets nearest the gate at each depth
+    set nearest [dict create]
+    dict for {net depth} [tree_depths clk_core] {
+        dict lappend nearest $depth [list [net_distance $net $x $y] $net]
+    }
+    set feeds {}
+    dict for {depth nets} $nearest {
+        foreach entry [lrange [lsort -real -index 0 $nets] 0 $::env(CLOCK_SRAM_GATE_FEEDS)-1] {
+            lappend feeds [lindex $entry 1]
+        }
+    }
+
+    # Feeds with the first size, then every size on the two best feeds
+    set clock [$gate findITerm CLK]
+    set sizes $::env(CLOCK_SRAM_GATE_SIZES)
+    $gate swapMaster [master [lindex $sizes 0]]
+    set trials {}
+    foreach feed $feeds {
+        $clock connect $feed
+        lappend trials [concat [list $feed [lindex $sizes 0]] [gate_offsets $pin]]
+        $clock disconnect
+    }
+    set trials [lsort -real -index 2 $trials]
+    foreach trial [lrange $trials 0 1] {
+        set feed [lindex $trial 0]
+        $clock connect $feed
+        foreach size [lrange $sizes 1 end] {
+            $gate swapMaster [master $size]
+            lappend trials [concat [list $feed $size] [gate_offsets $pin]]
+        }
+        $clock disconnect
+    }
+    lassign [lindex [lsort -real -index 2 $trials] 0] feed size miss offsets
+    $clock connect $feed
+    $gate swapMaster [master $size]
+    puts "cts: gate [$gate getName] from [$feed getName], $size,\
+          [join $offsets {, }] ps from the mean"
+}
+
+foreach {gate pin} $sram_gates {
+    join_gate $gate $pin
+}
+estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # Lane leaves
