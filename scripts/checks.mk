@@ -29,6 +29,8 @@ CLOCK_CASE_NET    ?= clknet_leaf_*
 CLOCK_CASE_FACTOR ?= 8
 LANE_CASE_NET     ?= fwd_clk[2]
 LANE_CASE_FACTOR  ?= 100
+SRAM_CASE_NET     ?= $(shell awk '/^ *- .*u_macro clk / {print $$2; exit}' $(CHECK_DEF) 2>/dev/null)
+SRAM_CASE_FACTOR  ?= 30
 
 # ----------------------------------------------------------------------------
 # Recipe parts
@@ -51,7 +53,7 @@ case_verdict = if [ $$result -eq 0 ]; then \
                    echo "$(1)_case: FAIL (the check failed for another reason)"; exit 1; \
                fi
 
-.PHONY: clock-report lane-table cell-report layout-netlist clock-report-case \
+.PHONY: clock-report lane-table cell-report layout-netlist clock-report-case clock-report-sram-case \
         lane-table-case cell-report-case check-cases
 
 # ----------------------------------------------------------------------------
@@ -120,6 +122,18 @@ clock-report-case:
 	$(call show_log,clock_report,$(CHECK_DIR)/cases/clock_report.log); \
 	$(call case_verdict,clock_report,$(CHECK_DIR)/cases/clock_report.log,clock_report: FAIL at ss .clk_core skew)
 
+# One SRAM gate's net made heavy, so that its macro pin's transition breaks
+# the limit. Synthesis names that net, so it is taken from the layout.
+clock-report-sram-case:
+	@mkdir -p $(CHECK_DIR)/cases
+	@$(PYTHON) tests/cases/spef_scale.py $(CHECK_SPEF_ss) $(CHECK_DIR)/cases/heavy_sram_clock.spef \
+	    '$(SRAM_CASE_NET)' $(SRAM_CASE_FACTOR)
+	@$(call corner_env,ss) CHECK_SPEF=$(CHECK_DIR)/cases/heavy_sram_clock.spef \
+	    $(OPENROAD) -no_init -exit scripts/clock_report.tcl \
+	    > $(CHECK_DIR)/cases/clock_report_sram.log 2>&1; result=$$?; \
+	$(call show_log,clock_report,$(CHECK_DIR)/cases/clock_report_sram.log); \
+	$(call case_verdict,clock_report,$(CHECK_DIR)/cases/clock_report_sram.log,clock_report: FAIL at ss .*SRAM clock transition)
+
 lane-table-case:
 	@mkdir -p $(CHECK_DIR)/cases
 	@$(PYTHON) tests/cases/spef_scale.py $(CHECK_SPEF_ss) $(CHECK_DIR)/cases/heavy_lane_clock.spef \
@@ -139,7 +153,7 @@ cell-report-case:
 	$(call show_log,cell_report,$(CHECK_DIR)/cases/cell_report.log); \
 	$(call case_verdict,cell_report,$(CHECK_DIR)/cases/cell_report.log,slvt_share .* FAIL)
 
-check-cases: clock-report-case lane-table-case cell-report-case reset-x-case scan-sim-case abstract-check-case
+check-cases: clock-report-case clock-report-sram-case lane-table-case cell-report-case reset-x-case scan-sim-case abstract-check-case
 
 # ----------------------------------------------------------------------------
 # Worst SRAM paths, both corners (a report, with no limit of its own)

@@ -8,6 +8,7 @@ source [file join [file dirname [info script]] load_layout.tcl]
 set skew_limit      60.0
 set insertion_limit 380.0
 set cfg_match_limit 30.0
+set macro_slew_limit 227.0
 
 proc arrival_of {pin} {
     set arrival [get_property $pin arrival_max_rise]
@@ -150,6 +151,27 @@ puts [format "clock_report: %-22s        %5.1f ps, limit %5.1f  %s" \
           "clk_core insertion" $core_high $insertion_limit [verdict $core_high $insertion_limit]]
 if {$core_high > $insertion_limit} {
     lappend failures "clk_core insertion"
+}
+
+# ----------------------------------------------------------------------------
+# SRAM clock pin transition
+# ----------------------------------------------------------------------------
+# Each macro pin is driven by its own gate, and the view's tables end at the
+# pin's maximum transition.
+set sram_slews {}
+foreach pin $sram_pins {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew]} {
+        check_fail clock_report "no transition at [get_full_name $pin]"
+    }
+    lappend sram_slews [list [get_full_name $pin] $slew]
+}
+set worst_slew [lindex [lsort -real -index 1 $sram_slews] end]
+puts [format "clock_report: %-22s %5d  max %5.1f ps at %s, limit %5.1f  %s" \
+          "SRAM clock transition" [llength $sram_slews] [lindex $worst_slew 1] \
+          [lindex $worst_slew 0] $macro_slew_limit [verdict [lindex $worst_slew 1] $macro_slew_limit]]
+if {[lindex $worst_slew 1] > $macro_slew_limit} {
+    lappend failures "SRAM clock transition"
 }
 
 # ----------------------------------------------------------------------------

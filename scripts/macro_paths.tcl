@@ -26,4 +26,32 @@ foreach {label kind pins} [list "from the SRAMs" from $outputs "into the SRAMs" 
                   [get_full_name [get_property $path endpoint]]]
     }
 }
+# Enable paths into the gate of each macro, from the chip-enable registers
+set gates {}
+foreach macro $macros {
+    set clock_pin [get_pins -of_objects $macro -filter "name == clk"]
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]
+    set gate [get_cells -quiet -of_objects $driver]
+    if {$gate eq "" || ![string match ICG* [get_property $gate ref_name]]} {
+        check_fail macro_paths "[get_full_name $macro] is not clocked through a gate"
+    }
+    lappend gates $gate
+}
+set enables [get_pins -of_objects $gates -filter "name == ENA"]
+if {[llength $enables] != 18} {
+    check_fail macro_paths "[llength $enables] gate enables found, 18 expected"
+}
+foreach delay {max min} {
+    set paths [find_timing_paths -to $enables -path_delay $delay -group_path_count 1]
+    if {![llength $paths]} {
+        check_fail macro_paths "no $delay path into the SRAM gate enables"
+    }
+    set path [lindex $paths 0]
+    puts [format "macro_paths: %-15s %s slack %+7.1f ps, %s to %s" "gate enables" \
+              [expr {$delay eq "max" ? "setup" : "hold "}] [get_property $path slack] \
+              [get_full_name [get_property $path startpoint]] \
+              [get_full_name [get_property $path endpoint]]]
+}
+
 report_checks -from $outputs -path_delay max -format full_clock_expanded -digits 1
+report_checks -to $enables -path_delay max -format full_clock_expanded -digits 1
