@@ -88,7 +88,7 @@ CTS_SETTINGS          = CTS_MAX_SKEW $(filter CLOCK_%,$(.VARIABLES)) \
 REPAIR_SETTINGS       = SETUP_MARGIN HOLD_MARGIN
 GLOBAL_ROUTE_SETTINGS = $(REPAIR_SETTINGS) ROUTE_LAYER_ADJUSTMENT ROUTE_SETUP_LIMIT
 ROUTE_SETTINGS        = FILL_CELLS $(filter DECAP_%,$(.VARIABLES)) MACRO_MASTER
-ECO_SETTINGS          = $(REPAIR_SETTINGS) FILL_CELLS
+ECO_SETTINGS          = $(REPAIR_SETTINGS) ECO_SETUP_MARGIN FILL_CELLS
 FINAL_SETTINGS        = FINAL_DEF FINAL_NETLIST FINAL_SPEF_FILES NETLIST_LEFT_OUT MACRO_MASTER
 
 define settings_file
@@ -294,7 +294,7 @@ $(VIEW_DIR)/stamp: $(VIEW_LIBERTY_FILES) $(VIEW_SDC_FILES) $(VIEW_LEF) $(FINAL_G
 # Everything is built again from synthesis, then judged whole, and the
 # project's own checks run on the same layout. A failing check does not stop
 # the others; the target fails at the end.
-OWN_CHECKS = clock-report lane-table cell-report reset-x scan-sim equivalence abstract-check
+OWN_CHECKS = clock-report macro-paths lane-table cell-report reset-x scan-sim equivalence abstract-check
 
 signoff:
 	rm -rf $(BUILD_DIR)/stamps $(VIEW_DIR)

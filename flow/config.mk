@@ -196,6 +196,10 @@ SPARE_MARGIN         = 5.0
 SETUP_MARGIN         = 0
 HOLD_MARGIN          = 5
 
+# The ECO on the routed layout times its own extraction, which read its last
+# path 0.2 ps better than the final report, so it aims a little beyond 0.
+ECO_SETUP_MARGIN     = 5
+
 # ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
@@ -212,9 +216,10 @@ CLOCK_LEAF_SIZES     = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
                        BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 
 # SRAM gates
-# Each gate is tried on the nearest nets of every depth of the tree, then in
-# each size on the two best. ICGx4 is the smallest that keeps the macro pin
-# inside its 227 ps transition at SS.
+# The feed of each quarter's gates is tried on the two nearest nets of every
+# depth of the tree in the first leaf size, then in every leaf size on the
+# two best. ICGx4 is the smallest gate that keeps the macro pin inside its
+# 227 ps transition at SS.
 CLOCK_SRAM_GATE_SIZES = ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
 CLOCK_SRAM_GATE_FEEDS = 2
 CLOCK_CFG_DELAY_CELL = BUFx4f_ASAP7_75t_L

@@ -311,13 +311,16 @@ proc add_leaf {name pins x y} {
 # ----------------------------------------------------------------------------
 # SRAM gates on the register tree
 # ----------------------------------------------------------------------------
-# Each gate is placed beside its macro's clock pin and fed from the net of
-# the register tree, at any depth, at which the macro pin arrives nearest the
+# Each gate stands beside its macro's clock pin. The gates of a quarter of
+# the core share a feed buffer at their centre, fed from the net of the
+# register tree, at any depth, at which their macro pins arrive nearest the
 # mean register arrival at both corners. The gate's delay is made up by
-# joining it higher in the tree than a leaf.
+# joining it higher in the tree than a leaf. Wired straight to those nets,
+# the 18 gates slowed the registers below them by up to 23 ps.
 
 # Nets of the tree with their depth below the port
-# The lane chains, whose clock is inverted, are no part of it.
+# The lane chains, whose clock is inverted, and the feeds are no part of it.
+set sram_feeds {}
 proc tree_depths {port} {
     set depths [dict create [port_net $port] 0]
     set queue  [list [port_net $port]]
@@ -326,7 +329,7 @@ proc tree_depths {port} {
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
             if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]
-                && ![$inst isDoNotTouch] && $inst ni $::lane_cells} {
+                && ![$inst isDoNotTouch] && $inst ni $::lane_cells && $inst ni $::sram_feeds} {
                 set below [[$inst findITerm Y] getNet]
                 dict set depths $below [expr {[dict get $depths $net] + 1}]
                 lappend queue $below
@@ -349,72 +352,125 @@ proc net_distance {net x y} {
     return $distance
 }
 
-# Largest miss of the macro pin from the mean, and the offsets by corner
-proc gate_offsets {pin} {
+# Largest miss of the macro pins from the mean, and the offsets of the
+# worst pin by corner
+proc pin_offsets {pins} {
     estimate_parasitics -placement
-    set probe [sta_pin $pin]
-    set miss 0.0
-    set offsets {}
-    foreach corner $::corners {
-        set offset [expr {[arrival $probe $corner clk_core]
-                          - [dict get $::means $corner clk_core]}]
-        set miss [expr {max($miss, abs($offset))}]
-        lappend offsets [format %+.1f $offset]
+    set worst {0.0 {}}
+    foreach pin $pins {
+        set probe [sta_pin $pin]
+        set miss 0.0
+        set offsets {}
+        foreach corner $::corners {
+            set offset [expr {[arrival $probe $corner clk_core]
+                              - [dict get $::means $corner clk_core]}]
+            set miss [expr {max($miss, abs($offset))}]
+            lappend offsets [format %+.1f $offset]
+        }
+        if {$miss >= [lindex $worst 0]} {
+            set worst [list $miss $offsets]
+        }
     }
-    list $miss $offsets
+    return $worst
 }
 
-proc join_gate {gate pin} {
-    lassign [centre [$pin getBBox]] x y
-    set width [[$gate getMaster] getWidth]
-    lassign [row_spot $x $y $width] spot_x spot_y
-    $gate setLocation $spot_x $spot_y
-    $gate setPlacementStatus PLACED
-    lassign [centre [$gate getBBox]] x y
+proc join_group {name members} {
+    set gates [dict keys $members]
+    set pins  [dict values $members]
+    set xs [lmap gate $gates {lindex [centre [$gate getBBox]] 0}]
+    set ys [lmap gate $gates {lindex [centre [$gate getBBox]] 1}]
+    set x  [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y  [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
 
-    # The nets nearest the gate at each depth
+    set sizes [split $::env(CLOCK_LEAF_SIZES)]
+    set feed_cell [odb::dbInst_create $::block [master [lindex $sizes 0]] sram_feed_$name]
+    set feed_net  [odb::dbNet_create $::block sram_feed_${name}_net]
+    $feed_net setSigType CLOCK
+    [$feed_cell findITerm Y] connect $feed_net
+    foreach gate $gates {
+        [$gate findITerm CLK] connect $feed_net
+    }
+    lassign [row_spot $x $y [[$feed_cell getMaster] getWidth]] spot_x spot_y
+    $feed_cell setLocation $spot_x $spot_y
+    $feed_cell setPlacementStatus PLACED
+    lappend ::sram_feeds $feed_cell
+
+    # The nets nearest the feed at each depth below the root buffer. A load
+    # on the port net would delay every register with the macros.
     set nearest [dict create]
     dict for {net depth} [tree_depths clk_core] {
-        dict lappend nearest $depth [list [net_distance $net $x $y] $net]
+        if {$depth > 0} {
+            dict lappend nearest $depth [list [net_distance $net $x $y] $net]
+        }
     }
-    set feeds {}
+    set taps {}
     dict for {depth nets} $nearest {
         foreach entry [lrange [lsort -real -index 0 $nets] 0 $::env(CLOCK_SRAM_GATE_FEEDS)-1] {
-            lappend feeds [lindex $entry 1]
+            lappend taps [lindex $entry 1]
         }
     }
 
-    # Feeds with the first size, then every size on the two best feeds
-    set clock [$gate findITerm CLK]
-    set sizes $::env(CLOCK_SRAM_GATE_SIZES)
-    $gate swapMaster [master [lindex $sizes 0]]
+    # Taps with the first size, then every size on the two best taps
+    set input [$feed_cell findITerm A]
     set trials {}
-    foreach feed $feeds {
-        $clock connect $feed
-        lappend trials [concat [list $feed [lindex $sizes 0]] [gate_offsets $pin]]
-        $clock disconnect
+    foreach tap $taps {
+        $input connect $tap
+        lappend trials [concat [list $tap [lindex $sizes 0]] [pin_offsets $pins]]
+        $input disconnect
     }
     set trials [lsort -real -index 2 $trials]
     foreach trial [lrange $trials 0 1] {
-        set feed [lindex $trial 0]
-        $clock connect $feed
+        set tap [lindex $trial 0]
+        $input connect $tap
         foreach size [lrange $sizes 1 end] {
-            $gate swapMaster [master $size]
-            lappend trials [concat [list $feed $size] [gate_offsets $pin]]
+            $feed_cell swapMaster [master $size]
+            lappend trials [concat [list $tap $size] [pin_offsets $pins]]
         }
-        $clock disconnect
+        $input disconnect
     }
-    lassign [lindex [lsort -real -index 2 $trials] 0] feed size miss offsets
-    $clock connect $feed
-    $gate swapMaster [master $size]
-    puts "cts: gate [$gate getName] from [$feed getName], $size,\
-          [join $offsets {, }] ps from the mean"
+    lassign [lindex [lsort -real -index 2 $trials] 0] tap size miss offsets
+    $input connect $tap
+    $feed_cell swapMaster [master $size]
+    puts "cts: feed sram_feed_$name of [llength $gates] gates from [$tap getName], $size,\
+          worst macro [join $offsets {, }] ps from the mean"
+
+    # Each gate in the size whose macro pin lies nearest the mean
+    foreach gate $gates {
+        set pin [dict get $members $gate]
+        set best {}
+        foreach gate_size $::env(CLOCK_SRAM_GATE_SIZES) {
+            $gate swapMaster [master $gate_size]
+            set trial [concat [list $gate_size] [pin_offsets [list $pin]]]
+            if {$best eq "" || [lindex $trial 1] < [lindex $best 1]} {
+                set best $trial
+            }
+        }
+        lassign $best gate_size miss offsets
+        $gate swapMaster [master $gate_size]
+        puts "cts: gate [$gate getName], $gate_size, [join $offsets {, }] ps from the mean"
+    }
 }
 
+# Gates beside their pins, grouped by quarter of the core
+set core_box [$block getCoreArea]
+lassign [centre $core_box] core_x core_y
+set groups [dict create]
 foreach {gate pin} $sram_gates {
-    join_gate $gate $pin
+    lassign [centre [$pin getBBox]] x y
+    lassign [row_spot $x $y [[$gate getMaster] getWidth]] spot_x spot_y
+    $gate setLocation $spot_x $spot_y
+    $gate setPlacementStatus PLACED
+    set quarter [expr {$y > $core_y ? "north" : "south"}]_[expr {$x < $core_x ? "west" : "east"}]
+    dict set groups $quarter $gate $pin
+}
+dict for {quarter members} $groups {
+    join_group $quarter $members
 }
 estimate_parasitics -placement
+foreach corner $corners {
+    puts [format "cts: register mean at %s %.1f ps before the SRAM gates, %.1f after" $corner \
+              [dict get $means $corner clk_core] [mean_clock_arrival clk_core $corner]]
+}
 
 # ----------------------------------------------------------------------------
 # Lane leaves
