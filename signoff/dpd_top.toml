@@ -64,3 +64,12 @@ model = ["tb/fakeram_256x64.sv"]
 # ----------------------------------------------------------------------------
 [power]
 workload = "test=workload"
+
+# ----------------------------------------------------------------------------
+# Goals
+# ----------------------------------------------------------------------------
+# Each SRAM is clocked only in its access cycles. The estimate in the
+# specification's power section is about 123 mW at TT on the workload.
+[[goal]]
+figure = "power_mw"
+max    = 135
