@@ -17,12 +17,22 @@ was run. The first review found the ten faults DR-1 to DR-10, and the second
 found the four faults SR-1 to SR-4. Each fault held for the plan, and the plan
 was fixed for each as described in Sankuru-DPD specification.
 
+The SRAM clock gating of release 1.1 changes the architecture and was
+reviewed in the same way, from the requirements, the plan of the change and
+the block as built in release 1.0. The functional side held. Every capture
+write, capture read, coefficient write and reload read keeps its clock edge
+in the same cycle, and resets, the drain, the swap and scan shift behave as
+in release 1.0. The three faults DR-11 to DR-13 were found, all in the clock
+path to the SRAMs.
+
 2  Findings
 ===========
 
 The findings are listed below with the test or run that covers each one. The
 state gives the latest result: bench results are from the runs of the
-self-checking testbench, and flow results from the run named, before sign-off.
+self-checking testbench, and flow results from the run named, before sign-off
+for DR-1 to DR-10 and from the sign-off run R14 of release 1.1 for DR-11 to
+DR-13.
 
 .. list-table::
    :header-rows: 1
@@ -101,7 +111,7 @@ self-checking testbench, and flow results from the run named, before sign-off.
      - The constraints scale the macro's delays and checks by corner from the
        kit flops' own ratio to TT with 10% margin (late 1.67 and early 0.90 at
        SS, early 0.63 and late 1.10 at FF; Sankuru-DPD specification,
-       section 10). rd_out is registered on clk_core beside each group and the
+       section 10.2). rd_out is registered on clk_core beside each group and the
        readback select is pipelined, so the crossing starts beside the AXI
        slave. Figures through a macro are marked as estimates.
      - Timing report of the worst paths out of and into the SRAMs, setup and
@@ -231,3 +241,72 @@ self-checking testbench, and flow results from the run named, before sign-off.
        40 ps of setup and 28 ps of hold uncertainty. The pin skew check at the
        chip top.
      - in constraints
+   * - DR-11
+     - The gate wrapper held ICGx1. Driving the 25 fF macro clock pin alone,
+       it gives 149 ps and a 302 ps rise transition at SS (69 ps and 139 ps
+       at FF), beyond the macro's 227 ps maximum transition and the end of
+       its tables. The repair steps do not resize a clock gate that drives a
+       single sink.
+     - high
+     - dpd_clock_gate takes its drive as the parameter DRIVE, and the SRAM
+       gates use ICGx4 or larger, about 60 ps and 81 ps at SS (Sankuru-DPD
+       specification, section 12.3).
+     - Maximum transition at the 18 macro clock pins at SS and FF, in
+       sign-off and in the clock report.
+     - closed, run R14: worst transition at the macro clock pins 65.0 ps at
+       SS and 32.4 ps at FF, against 227 ps
+   * - DR-12
+     - The clock tree script takes the macro clock pins off the tree and
+       joins them to register leaves after the build, and stops when a pin
+       is not on clk_core. With a gate in each macro's clock path, either
+       the script stops, or the gate's clock pin is balanced as a register
+       and the macro pin arrives late by the gate delay. That gives about
+       170 ps of skew at SS with ICGx1 (80 ps with ICGx4) against 60 ps, hold
+       into the coefficient bank address pins near -35 ps at FF, and setup
+       out of the SRAMs near -73 ps at SS.
+     - high
+     - The gate is the hand-placed leaf of its macro, beside the macro's
+       clock pin. Its clock pin is taken off the tree before the build. After
+       it, the gates of each quarter of the core share a feed buffer, joined
+       at the point of the register tree at which their macro pins arrive
+       at the mean register arrival at SS and FF (Sankuru-DPD
+       specification, section 12.1). The feeds keep the long wires to the
+       macro rows off the tree nets, which in a first layout moved the
+       latest register by 23 ps. The common clock path lost costs about
+       6 ps. Before the gates moved it, the layout flow's reading of the
+       worst SRAM read path (+5.3 ps in release 1.0, against +91.7 ps in a
+       plain one-corner session) was traced to its cause, which is not the
+       number of corners. The layout flow's timer adds crosstalk, as sign-off
+       estimates it, and by default a factor of 1.15 on late data in a design
+       with clock gates or latches, and the plain session has neither. On the
+       R12 layout the worst SRAM read path read +5.3 ps with the flow's
+       setting, +23.1 ps with a factor of 1.01, +71.3 ps with 1.01 and no
+       crosstalk, and +83.5 ps with both off. The factor is a margin, not a
+       fault of the flow's set-up, and stays. Set to 1.01, it led timing
+       repair into a chain of 25 buffers that missed by 90.5 ps (run R13).
+     - Clock report with the macro pins at SS and FF. make macro-paths,
+       setup and hold into and out of the SRAMs at both corners (release
+       1.0, run R11: +83.5 ps setup out of them at SS, +37.0 ps hold into
+       them at FF). The layout flow's own SRAM read path.
+     - closed, run R14: macro pins -12.8 to -0.8 ps from the register mean
+       at SS and -9.5 to -3.9 ps at FF, clk_core skew 26.7 ps at SS and
+       18.9 ps at FF. make macro-paths: out of the SRAMs +76.8 ps setup at
+       SS, into them +33.7 ps hold at FF, gate enables +260.4 ps setup at SS
+       and +77.4 ps hold at FF. The flow's final setup +5.4 ps at SS
+   * - DR-13
+     - A gate enable stuck at one, or a test enable stuck at one, gives the
+       behaviour of release 1.0, and every testbench check passes, because
+       rd_out is used only in the cycle after an access. Only the power
+       changes.
+     - low
+     - None in the testbench, which is locked. Sign-off replaces a
+       power-saving mutant whose proof shows no output change, and one that
+       survives is listed with that reason. The power on the workload
+       against the goal of at most 135 mW is the measure of the gating.
+     - Mutants. Power at TT on the workload against the goal (release 1.0,
+       run R11: 189.7 mW).
+     - passed, run R14: mutants 30/30 and 20/20 control. The draw held no
+       mutant of an SRAM gate's enable. Its mutants in the gate wrapper
+       (scan_en inverted at a dpd_horner gate) and in dpd_sram (an address
+       bit stuck at 0) were caught. Power 120.4 mW against the goal of
+       135 mW

@@ -11,11 +11,12 @@ Sankuru-DPD integration notes
 
 dpd_top is the digital predistortion datapath of one transmit chain, and the
 chip carries sixteen copies, one per antenna path. It is a single hardened
-level in the ASAP7 PDK with 59,502 placed standard cells at six FIR taps
-(run R11), 572 of them spare cells (section 8), and 18 SRAM macros. About
-13,700 decap cells and the filler cells come on top of that count. The outline was fixed at RTL freeze from the measured cell
-area. The die is 220.32 x 146.88 um (32,360.6 um²) with a core of
-213.84 x 142.56 um. The pins are placed by edge as below.
+level in the ASAP7 PDK with 61,253 placed standard cells at six FIR taps
+(run R14), 572 of them spare cells (section 8), and 18 SRAM macros. The decap
+cells (section 6) and the filler cells come on top of that count. The outline
+was fixed at RTL freeze from the measured cell area. The die is
+220.32 x 146.88 um (32,360.6 um²) with a core of 213.84 x 142.56 um. The pins
+are placed by edge as below.
 
 =====  ==================================================  ======================
 Edge   Ports                                               Position
@@ -56,6 +57,14 @@ lanes switch on the rising edge of clk_core and the DAC samples on the rising
 edge of fwd_clk, so the DAC sampling point sits half a clk_core period after
 the data edge only while clk_core has a 50% duty cycle at the pin. The
 insertion delays of the block trees are listed in section 11.
+
+Each SRAM macro is clocked through its own clock gate, which passes clk_core
+only in the cycles in which the macro is read or written (Sankuru-DPD
+specification, section 10.1). The chip sees this only as lower power
+(section 6) and in the block's clock tree, whose macro clock pins arrive with
+the registers, at -12.8 to -0.8 ps from the mean flop arrival at SS
+(run R14). Nothing changes at the ports or in the constraints that the chip
+must meet.
 
 3  Resets
 =========
@@ -117,7 +126,7 @@ DAC FIFO absorbs. The window holds at the block pins only, so the routes from
 the ten pins of a lane to the DAC must be matched by the chip.
 
 The lane table gives the arrival of each east-edge bit against its lane
-clock at SS and at FF. Its summary by lane is below, from run R11, with the
+clock at SS and at FF. Its summary by lane is below, from run R14, with the
 earliest data against the latest clock and the latest data against the
 earliest clock, and the mean clock arrival at the pin counted from the
 clk_core edge at its pin (SS / FF).
@@ -125,10 +134,10 @@ clk_core edge at its pin (SS / FF).
 ====  ==================  ==================  ====================
 Lane  SS, data - clock    FF, data - clock    Clock at the pins
 ====  ==================  ==================  ====================
-0     -16.3 to +4.9 ps    -8.4 to +4.2 ps     280.9 / 161.9 ps
-1     -16.5 to +5.0 ps    -8.6 to +4.2 ps     280.4 / 161.5 ps
-2     -16.5 to +3.9 ps    -8.5 to +3.9 ps     280.4 / 162.8 ps
-3     -16.5 to +4.2 ps    -8.4 to +4.1 ps     277.9 / 160.9 ps
+0     -16.7 to +4.3 ps    -8.7 to +4.1 ps     292.9 / 170.5 ps
+1     -16.4 to +4.4 ps    -8.4 to +4.2 ps     292.1 / 169.6 ps
+2     -16.5 to +4.4 ps    -8.5 to +4.2 ps     292.4 / 169.9 ps
+3     -16.5 to +4.5 ps    -8.5 to +4.3 ps     293.2 / 170.7 ps
 ====  ==================  ==================  ====================
 
 6  Supply and IR drop
@@ -138,23 +147,24 @@ The supply pins are the vertical M9 straps over the whole core, on the
 nets VDD and VSS. M8 carries horizontal straps below them. The chip grid must
 connect to every M9 strap of both nets.
 
-The block draws 189.7 mW at TT on the bench's workload (run R11), about
-0.27 A at 0.7 V. Of this, 145.9 mW is in the SRAMs, as their timing views give
-it. Its
-static IR drop limit is 3% of 0.7 V, which is 21 mV on each rail. In a
-hierarchy the limit is split between the levels, since their drops add.
-dpd_top is analysed as one level and takes the whole 21 mV, measured from its
-M9 pins down to the cells. The drop in the chip grid up to those pins is not
-inside this figure, and the chip budget must hold it separately. The analysis
-takes 4 mW for each of the 18 SRAMs. Sign-off read 4.0 mV (0.57%) on VDD and
-3.7 mV (0.53%) on VSS in the release run R12, with each rail fed at its M9
-pins.
+The block draws 120.4 mW at TT on the bench's workload (run R14), about
+0.17 A at 0.7 V. Of this, 76.7 mW is in the SRAMs, as their timing views give
+it, and 72 mW of that is the fixed 4 mW a macro of the specification's
+limits. The block's static IR drop limit is 3% of 0.7 V, which is 21 mV on
+each rail. In a hierarchy the limit is split between the levels, since their
+drops add. dpd_top is analysed as one level and takes the whole 21 mV,
+measured from its M9 pins down to the cells. The drop in the chip grid up to
+those pins is not inside this figure, and the chip budget must hold it
+separately. The analysis takes 4 mW for each of the 18 SRAMs. Sign-off read
+3.44 mV (0.49%) on VDD and 3.04 mV (0.44%) on VSS in run R14, with each rail
+fed at its M9 pins.
 
-The block holds 13,655 decap cells (2,086.5 um²) placed before detailed
-routing near the clock buffers, the lane leaves and the SRAM pin edges. They
-add 31.5 pF between VDD and VSS at TT and 0.7 V, from an ngspice
-characterisation of each decap cell of the kit (DECAPx10 gives 5.36 fF). The
-static drop analysis does not count them.
+The block holds 12,960 decap cells (2,012.3 um², run R14) placed before
+detailed routing near the clock buffers, the lane leaves and the SRAM pin
+edges. They add 30.5 pF between VDD and VSS at TT and 0.7 V, from an ngspice
+characterisation of each decap cell of the kit (DECAPx10 gives 5.36 fF). In
+release 1.0 they were 13,655 cells and 31.5 pF (run R11). The static drop
+analysis does not count them.
 
 7  Hand-off views
 =================
@@ -190,7 +200,9 @@ read hold better than it is. The SDC views have the driving cells back.
 
 The kit has one set of extraction rules, so the SS and FF parasitics are the
 same extraction, and the TT model is written from the SS file. The SS and FF
-SPEF files of run R11 are equal byte for byte.
+SPEF files of run R14 are equal byte for byte. The views of release 1.1 were
+written by run R14, and the release run R15 rebuilds them from the release
+commit.
 
 The functional models time the inputs and the AXI ports against clk_core and
 clk_cfg, and give the arrival of dac_data, dac_frame and fwd_clk from the
@@ -219,8 +231,8 @@ within about 2 ps of the flat timing. A slack may read up to 20 ps worse in
 the model than flat, because the model takes a longer delay than the flat
 timing on some state-dependent arcs of complex cells (s_axi_awaddr hold read
 15 ps worse at SS on an earlier layout). A worse slack hides no miss at the
-chip top. In run R11 the check passed at SS and FF with 1,016 figures
-compared and a largest difference of 12.5 ps.
+chip top. In run R14 the check passed at SS and FF with 1,016 figures
+compared and a largest difference of 15.3 ps.
 
 7.2  What the model cannot carry
 --------------------------------
@@ -233,7 +245,7 @@ Item                               What the chip must do instead
 =================================  ==============================================================
 Lane window                        The lane bits and their fwd_clk leave the model by separate
                                    arcs, so the chip would lose the common clock path that the
-                                   block credits (32.0 to 32.4 ps at SS, 17.5 to 17.7 ps at FF).
+                                   block credits (36.4 to 36.7 ps at SS, 20.0 to 20.2 ps at FF).
                                    The window is held at the block pins by the lane table, and
                                    the chip checks only that the ten routes of each lane from
                                    the pins to the DAC are matched.
@@ -319,50 +331,49 @@ Port timing                           the block's Liberty model of each corner a
 The following limits of the hand-off are known.
 
 - The SRAMs have typical timing views only. Paths through a macro are timed
-  with the scales of Sankuru-DPD specification, section 10, and are estimates.
-- The 18 SRAM clock pins toggle in every clk_core cycle, whether or not a
-  macro is read or written, so the SRAMs draw most of the block's power
-  (section 11). Gating the macro clocks by their chip enables would remove
-  most of it, and the block leaves it as it is.
+  with the scales of Sankuru-DPD specification, section 10.2, and are
+  estimates.
 - ASAP7 has no LVS deck and no antenna rules. Sign-off traces the GDS's
   metal and vias to the cells' pins and extracts no device.
 - The kit has one set of extraction rules, so the SS and FF parasitics are
   the same extraction (section 7).
-- The DRC deck is run on sampled windows of the die. For the release, seven
+- The DRC deck is run on sampled windows of the die. For release 1.0, seven
   draws judged 199 of the 345 windows of about 10 um, all of the
   standard-cell band but two windows and the pin channels, and found no
   marker. The other 146 windows, nearly all over the SRAMs, which are black
   boxes to the deck, were not judged. The map is in the record of the
-  release run R12.
+  release run R12. The draws of release 1.1 are mapped in the record of
+  its release run.
 
 11  Figures
 ===========
 
 The figures that the chip top needs are listed below against the
-specification's targets, where it sets one. They are those of run R11, which
-the release run R12 rebuilt from the release commit to the same layout.
-Figures that rest on the typical-only SRAM view are estimates.
+specification's targets, where it sets one. They are those of the sign-off
+run R14 of release 1.1, rebuilt by the release run R15 from the release
+commit. Figures that rest on the typical-only SRAM view are estimates.
 
 ====================================  ==================  ==========================
-Figure                                Target              Measured (run R11)
+Figure                                Target              Measured (run R14)
 ====================================  ==================  ==========================
 Outline                               3:2                 220.32 x 146.88 um die,
                                                           213.84 x 142.56 um core
-Utilization                           66% at RTL freeze   66.2% at freeze, 70.6%
+Utilization                           66% at RTL freeze   66.2% at freeze, 70.8%
                                                           placed, decap excluded
-Standard cells                        none                59,502 placed, 572 spare
-clk_core insertion delay, SS and FF   at most 380 ps      221.1 ps, 132.2 ps
-clk_core skew, SS and FF              at most 60 ps       20.6 ps, 18.5 ps
-clk_cfg insertion against clk_core    within 30 ps        +11.8 ps, +2.0 ps
+Standard cells                        none                61,253 placed, 572 spare
+clk_core insertion delay, SS and FF   at most 380 ps      230.9 ps, 134.3 ps
+clk_core skew, SS and FF              at most 60 ps       26.7 ps, 18.9 ps
+clk_cfg insertion against clk_core    within 30 ps        +3.9 ps, -1.5 ps
 Latency, pin to pin                   at most 34 cycles   27 cycles
 Throughput                            1474.56 MS/s        1474.56 MS/s
-Power at TT                           none                189.7 mW (workload)
-Static IR drop                        at most 21 mV       4.0 mV (0.57%)
-Setup slack at SS                     at least 0          +5.1 ps
-Hold slack at SS and FF               at least 0          +5.4 ps SS, +9.1 ps FF
-DAC window, SS                        ±30 ps at the pins  -16.5 to +5.0 ps
-DAC window, FF                        ±30 ps at the pins  -8.6 to +4.2 ps
-Lane to lane, SS and FF               at most 120 ps      3.4 ps, 1.7 ps
+Power at TT                           at most 135 mW      120.4 mW (workload)
+                                      (project's goal)
+Static IR drop                        at most 21 mV       3.44 mV (0.49%)
+Setup slack at SS                     at least 0          +5.6 ps
+Hold slack at SS and FF               at least 0          +5.3 ps SS, +10.8 ps FF
+DAC window, SS                        ±30 ps at the pins  -16.7 to +4.5 ps
+DAC window, FF                        ±30 ps at the pins  -8.7 to +4.3 ps
+Lane to lane, SS and FF               at most 120 ps      1.0 ps, 1.1 ps
 ====================================  ==================  ==========================
 
 The latency is 27 cycles by design (Sankuru-DPD specification, section 5).

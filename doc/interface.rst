@@ -591,3 +591,31 @@ exactly.
 Both clk_core phases relative to clk_cfg must be covered for each request that
 meets a datapath event, because a request can be decided on either of the two
 clk_core edges in a clk_cfg cycle.
+
+10  SRAM clocks
+===============
+
+Each SRAM macro is clocked through its own clock gate, enabled by the
+macro's registered chip enable (Sankuru-DPD specification, section 10.1).
+With scan_en at 0, a macro receives a rising edge of clk_core only for the
+accesses below, and its ce_in is 1 at each of these edges.
+
+==================================  ======================  ==================================
+Access                              Macro                   Clock edges
+==================================  ======================  ==================================
+Capture write, while recording      capture macro of the    one for each pair of samples,
+                                    pair's position         at the pair's odd position
+CAP_IN or CAP_OUT read, STOPPED     capture macro of p      one for each read
+COEF upper-half write, IDLE         idle bank               one for each write
+Reload after a strobe is taken      newly active bank       seven, for words 0 to 6
+==================================  ======================  ==================================
+
+Apart from the core reset case of section 8.3, a transfer answered with
+SLVERR reaches no macro and clocks none. Between accesses the rd_out of a
+macro holds the word of its last access and is not evaluated again, where in
+release 1.0 every edge with ce_in at 0 made the macro model drive it
+unknown. rd_out is taken only in the cycle after a read, so nothing seen at
+the ports differs from release 1.0. Capture reads return the stored samples
+with the timing of section 7.3, a swap takes effect on the sample given in
+section 6, and coefficient writes are answered as in section 6. With scan_en
+at 1 every macro is clocked in every cycle.

@@ -20,11 +20,11 @@ coefficients, writes them over an AXI4-Lite slave on the north edge and reads
 two capture buffers through the same slave. Adaptation is not part of the
 block.
 
-The block is built in the ASAP7 PDK as one level, dpd_top, of about 59,000
-placed standard cells at six FIR taps and 18 SRAM macros. Because there is a single level, no
-budget is split between levels and flat timing is the block timing. One
-sample enters and one leaves in every cycle without stalls, which is
-1474.56 MS/s, three times the fronthaul rate of 491.52 MS/s.
+The block is built in the ASAP7 PDK as one level, dpd_top, of about 61,000
+placed standard cells at six FIR taps and 18 SRAM macros. Because there is a
+single level, no budget is split between levels and flat timing is the block
+timing. One sample enters and one leaves in every cycle without stalls, which
+is 1474.56 MS/s, three times the fronthaul rate of 491.52 MS/s.
 
 The ports, registers and bus behaviour are given in Sankuru-DPD interface.
 What the chip top must provide and check is given in Sankuru-DPD integration
@@ -63,9 +63,9 @@ for the fixed units and 9,300 for each tap, so five taps would give 84,000
 and two taps about a third less. The first synthesis gave 42,123 cells at
 five taps, and each tap adds about 3,400 synthesized cells, so no value in
 the range comes near 84,000 placed cells. Six taps come nearest, and the
-value was set to 6 for that reason. The block as built holds about 59,000
-placed cells (58,731 in run R10), and the estimate of 84,000 is kept here as
-the history of FIR_TAPS only.
+value was set to 6 for that reason. The estimate of 84,000 is kept here as
+the history of FIR_TAPS only, and the cells as built are given in
+section 11.1.
 
 No stage holds a whole multiplier or more than one carry-propagate add.
 Products stay in carry-save form across stage boundaries. In a multiply-add
@@ -101,9 +101,17 @@ with 40 ps of setup and 28 ps of hold uncertainty against 20 ps and 8 ps
 within a clock. The pin skew is a required check of the chip top (Sankuru-DPD
 integration notes, section 2).
 
+Each SRAM macro takes clk_core through its own clock gate, which is enabled
+by the macro's registered chip enable (section 12.3). In func mode a macro's
+clock pin therefore toggles only in the cycles in which the macro is read or
+written. The gated clock is clk_core itself, propagated through the gate, and
+the constraints create no clock for it.
+
 The func constraints hold scan_en at 0. In shift mode the chip drives the
 tester clock onto both clock pins, and the shift constraints create scan_clk on
-both ports with scan_en held at 1.
+both ports with scan_en held at 1. scan_en opens every clock gate, the SRAM
+gates included, so in shift every flop and every macro is clocked in every
+cycle.
 
 4  Number formats and arithmetic
 ================================
@@ -520,8 +528,8 @@ absorbs.
 ============
 
 Each SRAM is a fakeram_256x64 of the kit (16.72 x 42 um, pins on one long
-edge in M4) behind the wrapper dpd_sram, and all are clocked by clk_core. The
-18 instances are used as below.
+edge in M4) behind the wrapper dpd_sram, which also holds the macro's clock
+gate. The 18 instances are used as below.
 
 ===================  =====  ===========  ==================================================
 Memories             Count  Unit         Use
@@ -531,11 +539,29 @@ Input capture        8      dpd_capture  last 4096 input samples, two a word
 Output capture       8      dpd_capture  last 4096 output samples, two a word
 ===================  =====  ===========  ==================================================
 
-Read data appears on rd_out after the clock edge of a cycle with ce_in = 1.
-With ce_in = 0 the kit model drives X, so rd_out is used only in the cycle
-after a read. Each SRAM input comes from a clk_core register in the caller of
-the wrapper, placed beside the macro, and rd_out is registered once beside its
-group. No clk_cfg register drives a macro pin.
+10.1  Access and clock
+----------------------
+
+Each SRAM input comes from a clk_core register in the caller of the wrapper,
+placed beside the macro, and rd_out is registered once beside its group. No
+clk_cfg register drives a macro pin.
+
+The macro's clk pin is driven by the gate u_gate in dpd_sram, whose enable is
+the registered chip enable that also drives ce_in (section 12.3). With scan_en
+at 0 the macro receives exactly those rising edges of clk_core at which ce_in
+is 1, which are the edges of its reads and writes, and no other edge. Read
+data appears on rd_out after that edge. Between accesses rd_out holds the word
+of the last access and is not evaluated again, whereas an ungated clock with
+ce_in = 0 would make the kit model drive X. rd_out is used only in the cycle
+after a read, so the reload and the readback see the same data in the same
+cycles as with an ungated clock. ce_in stays connected, and a macro is never
+clocked with ce_in at 0 in func mode.
+
+The chip enables are reset to 0, so the macros are not clocked while the
+core is in reset and keep their contents.
+
+10.2  Timing views
+------------------
 
 The kit has only a typical view of the macro (0.7 V, 25 C), with 218 ps of
 access time and 50 ps of setup and hold. Each corner therefore scales the
@@ -559,34 +585,113 @@ FF keep the typical value with 10% on the pessimistic side, which lies beyond
 the corner's own ratio. Figures through a macro are estimates and are marked
 as such.
 
+10.3  Clock power
+-----------------
+
+The macro's view charges internal energy on its clk pin of 1.345 pJ for each
+rising and each falling edge, at any input transition (the view's energy unit
+is its capacitance unit, pF, times the square of its voltage unit, V, which is
+pJ). It adds 128.9 uW of leakage (2.3 mW for the 18) and a small energy on
+rd_out. A macro whose clock runs in every cycle therefore draws
+2 x 1.345 pJ x 1474.56 MHz = 3.97 mW, accessed or not, which is 71.4 mW for
+the 18. Sign-off adds to this the fixed 4 mW a macro instance of the locked
+limits (macro_mw), 72 mW in all.
+
+Release 1.0 clocked every macro in every cycle. With the gates a macro is
+clocked only for the accesses listed below.
+
+=====================  ========================================================  ====================
+Macros                 Accesses                                                  Clocked cycles
+=====================  ========================================================  ====================
+Input capture (8)      one 64-bit word (two samples) every other cycle while     half of the cycles,
+                       the buffer records, and one read for each capture         one macro at a time
+                       window read
+Output capture (8)     the same, 28 cycles later                                 half of the cycles,
+                                                                                 one macro at a time
+Coefficient banks (2)  seven reload reads after each frame strobe taken, and     a few in each swap
+                       one write for each upper-half write from the bus
+=====================  ========================================================  ====================
+
+With both buffers recording, about one macro is clocked in each cycle, which
+is 3.97 mW, about 4 mW. The power at TT on the workload is estimated below
+from the release 1.0 figures (run R11, sign-off's power on the bench's
+workload), with both buffers taken as recording throughout.
+
+======================================  =================  =====================
+Item                                    Release 1.0 (R11)  Release 1.1, estimate
+======================================  =================  =====================
+Macro clock pins                        71.4 mW            about 4.0 mW
+Fixed figure of the limits              72.0 mW            72.0 mW
+Leakage and other pins, by difference   2.5 mW             2.5 mW
+SRAMs                                   145.9 mW           about 78.5 mW
+Rest of the block                       43.8 mW            43.8 mW
+Block                                   189.7 mW           about 122.3 mW
+======================================  =================  =====================
+
+The workload records in episodes only, so its clock pin share lies below
+4 mW, and the block is expected at about 123 mW or less. The gates' own power
+is small and is left out. The project's sign-off configuration carries a goal
+of at most 135 mW on power_mw.
+
+Sign-off's power at TT on the workload measured the figures below in run
+R14. Like every SRAM figure, they rest on the macro's view and the fixed
+figure of the limits and are estimates.
+
+======================================  ======================  =================
+Figure                                  Release 1.0 (R11, R12)  Release 1.1 (R14)
+======================================  ======================  =================
+Block (power_mw)                        189.7 mW                120.4 mW
+SRAMs (macro_power_mw)                  145.9 mW                76.7 mW
+Clock tree (clock_power_mw)             5.70 mW                 5.63 mW
+Internal                                97.7 mW                 28.6 mW
+Switching                               17.7 mW                 17.4 mW
+Leakage                                 2.38 mW                 2.38 mW
+Energy over the workload (24,991 ns)    4,742 nJ                3,009 nJ
+======================================  ======================  =================
+
+The block meets the goal and lies below the estimate of about 123 mW. Of
+the 76.7 mW in the SRAMs, 72 mW is the fixed figure of the limits, which
+comes on top of the internal, switching and leakage power. With the 18 gates
+and their feeds added, the clock tree draws no more than in release 1.0.
+
 11  Floorplan
 =============
 
 11.1  Area and outline
 ----------------------
 
-The first outline comes from the estimate below, in which the cell average
-of about 0.12 um² includes about 10,000 scan flops at 0.36 um². The outline is
-fixed at RTL freeze from the measured cell area, at 66% utilization and an
-aspect of 3:2 (width to height).
+The outline is fixed at RTL freeze from the measured cell area, at 66%
+utilization and an aspect of 3:2 (width to height). At RTL freeze the netlist
+held 7,552 um² of cells, with every flop counted at its scan twin, and
+12,640 um² of macros. The core was then fixed at 213.84 x 142.56 um (66.2%)
+and the die at 220.32 x 146.88 um.
 
-=========================================================  ================
-Item                                                       Area
-=========================================================  ================
-Standard cells, 84,000 at about 0.12 um² each              10,100 um²
-Macros, 18 x 702 um² (16.72 x 42 um)                       12,640 um²
-Cells and macros                                           22,740 um²
-Core at 66% utilization                                    about 34,500 um²
-Outline at 3:2                                             about 227 x 152 um
-=========================================================  ================
+The block as built is listed below. Cells are counted in the final layout
+without decap and filler, and the utilization counts cells, taps and macros
+against the core.
 
-At RTL freeze the netlist held 7,552 um² of cells, with every flop counted
-at its scan twin, and 12,640 um² of macros. The outline was then fixed at a
-core of 213.84 x 142.56 um (66.2%) and a die of 220.32 x 146.88 um, which is
-32,360.6 um². The estimate above is kept as the plan made it.
+==========================  ================================  ==========================
+Item                        Release 1.0 (runs R11, R12)       Release 1.1 (run R14)
+==========================  ================================  ==========================
+Standard cells              59,502, of which 572 spare        61,253, of which 572 spare
+Standard-cell area          8,806.3 um²                       8,868.0 um²
+Mean area of a cell         0.148 um²                         0.145 um²
+Macros, 18 x 16.72 x 42 um  12,640 um²                        unchanged
+Core                        213.84 x 142.56 um, 30,485 um²    unchanged
+Utilization                 70.6%                             70.8%
+Die                         220.32 x 146.88 um, 32,360.6 um²  unchanged
+==========================  ================================  ==========================
 
-The macros take 37% of the core and, with their halos, nearly half. The area
-left for standard cells is about 21,800 um², which the cells fill to about 46%.
+The first outline was sized from an estimate of 84,000 standard cells at
+about 0.12 um² each (about 10,100 um², the average including about 10,000
+scan flops at 0.36 um²). With the macros this gave a core of about
+34,500 um² at 66% and an outline of about 227 x 152 um. The block holds
+fewer cells than that estimate (section 2), so the outline fixed at RTL
+freeze is smaller.
+
+The macros take 41% of the core. The 17,845 um² left for standard cells are
+filled to about 49% by the cells of release 1.0 and to about 50% by those of
+release 1.1.
 
 11.2  Placement
 ---------------
@@ -648,12 +753,63 @@ and filler cells are not counted as placed cells.
 --------------
 
 clk_core has one tree from its pin. Its skew must be within 60 ps and its
-insertion delay at most 380 ps, at SS and at FF. The SRAM clock pins hang on
-the register tree, not on a separate macro tree, and are balanced with the
-flops. Their 50 ps hold requirement is met on the data side with delay cells,
-at one to three cells on each of about 1,300 macro inputs (18 macros of 74
-inputs each), which the cell estimate includes. The four lane leaves are part
-of this tree (section 9).
+insertion delay at most 380 ps, at SS and at FF, with the SRAM clock pins
+included. The SRAM clock pins are balanced with the flops, not given a tree
+of their own, which the tree builder would clock far ahead of the flops.
+Their 50 ps hold requirement is met on the data side with delay cells, at one
+to three cells on each of about 1,300 macro inputs (18 macros of 74 inputs
+each), which the cell estimate includes. The four lane leaves are part of
+this tree (section 9).
+
+Each SRAM gate (section 12.3) is the hand-placed leaf of its macro. The clock
+tree script takes the clock pin of every SRAM gate off clk_core before the
+tree is built and places the gate beside its macro's clock pin. After the
+build, the gates of each quarter of the core (north or south macro row, west
+or east half) share a feed buffer at their centre. Each feed is joined to
+the net of the register tree, at any depth below the root buffer, at which
+its macro pins, through the gates, arrive nearest the mean register arrival
+at SS and at FF, and the feed and each gate (ICGx4 or ICGx5) are sized to
+that end. Without this step every macro pin would arrive late by the gate's
+delay, which breaks the skew limit, hold into the macros at FF and setup out
+of them at SS (Sankuru-DPD design review, DR-12).
+
+The feeds keep the long wires from the central band to the macro rows off
+the register tree. Joined straight to the tree, the 18 gates hung up to six
+such wires on each second-level net, which moved the latest register by
+23 ps at SS and widened the spread to 35.5 ps (run R13). A tree net now
+carries one buffer pin for each quarter, and the register mean moves about
+8 ps.
+
+Joining a feed higher in the tree makes up the gate's delay, but the clock
+path that the macro shares with the registers around it then ends earlier.
+The 5% OCV acts on the part no longer shared, late on one side of each SRAM
+path and early on the other, which costs about 0.05 x 2 x the gate delay,
+about 6 ps with ICGx4.
+
+The figures that the gates move are listed below with those of release 1.0.
+The release 1.0 arrivals are from the flow's final clock report of run R12,
+and its SRAM paths from make macro-paths in run R11. The release 1.1 figures
+are from the clock report and make macro-paths of run R14. Paths through a
+macro are estimates.
+
+======================================  ================================  ================================
+Figure                                  Release 1.0                       Release 1.1
+======================================  ================================  ================================
+SRAM clock pins, arrival at SS          198.3 to 210.4 ps, register       205.6 to 217.6 ps, register
+                                        mean 203.9 ps                     mean 218.4 ps
+SRAM clock pins, arrival at FF          112.0 to 122.9 ps, register       118.0 to 123.5 ps, register
+                                        mean 120.1 ps                     mean 127.4 ps
+SRAM clock pins, transition at SS, FF   no violation (R12)                65.0 ps, 32.4 ps (limit 227 ps)
+Setup out of the SRAMs at SS            +83.5 ps                          +76.8 ps
+Hold into the SRAMs at FF               +37.0 ps                          +33.7 ps
+Enable paths into the SRAM gates, SS    no such path                      setup +260.4 ps, hold +150.8 ps
+======================================  ================================  ================================
+
+The macro pins arrive 0.8 to 12.8 ps ahead of the register mean at SS and
+3.9 to 9.5 ps ahead at FF. The feeds are joined at the register mean of the
+tree without them, and their load then moves that mean, as the clock tree
+step reads it, from 211.1 to 219.3 ps at SS and from 123.6 to 127.6 ps at FF
+(run R14).
 
 12.2  clk_cfg
 -------------
@@ -666,10 +822,38 @@ single-cycle in both directions.
 ---------------------------
 
 The capture logic, the coefficient logic and the active coefficient
-registers in dpd_horner and dpd_fir sit behind clock gates. dpd_clock_gate
-wraps the kit ICG cell (pins CLK, ENA, SE, GCLK) with SE driven by scan_en, and
-each gate is enabled during reset. Clock wires use M5 to M7 with a non-default
-rule.
+registers in dpd_horner and dpd_fir sit behind clock gates, and each SRAM
+macro has a gate of its own in front of its clock pin. dpd_clock_gate wraps
+the kit ICG cell (pins CLK, ENA, SE, GCLK) with SE driven by scan_en, so
+every gate passes the clock in shift. Its parameter DRIVE (1 to 5) selects
+ICGx1 to ICGx5. The register gates use ICGx1 and are enabled during reset.
+Clock wires use M5 to M7 with a non-default rule.
+
+The SRAM gate u_gate in dpd_sram uses DRIVE = 4 (ICGx4_ASAP7_75t_L), because
+it drives the 25 fF macro clock pin alone and the repair steps do not resize
+a clock gate that drives one sink. The clock tree step may raise it to ICGx5
+(section 12.1). The delay and rise transition into that
+pin at SS are listed below against the macro's maximum transition of 227 ps,
+which is also the end of its tables (Sankuru-DPD design review, DR-11).
+
+======  ==============  ===================
+Gate    Delay at SS     Transition at SS
+======  ==============  ===================
+ICGx1   149 ps          302 ps, too slow
+ICGx4   about 60 ps     about 81 ps
+======  ==============  ===================
+
+The enable of an SRAM gate is the macro's registered chip enable, the same
+signal that drives ce_in. Its register stands beside the macro and is set by
+the clk_core edge one cycle before the access. The gate's latch is
+transparent while clk_core is low, so it takes the enable in the second half
+of that cycle and passes the next rising edge, at which the macro samples
+ce_in = 1 (section 10.1). The enable path is a full cycle from a register
+beside the gate. It shares its net with ce_in, whose 50 ps hold requirement
+at the macro may put delay cells on it, so its slack lies below the 490 ps
+that the register alone would leave (+260.4 ps at SS in run R14).
+Unlike the register gates, the SRAM gates stay closed during reset
+(section 10.1).
 
 12.4  Crossings
 ---------------
@@ -683,8 +867,10 @@ clk_cfg and a pulse of clk_cfg is seen by two edges of clk_core
 13  Power grid
 ==============
 
-Power is estimated at 150 to 250 mW at TT, about 0.3 A at 0.7 V. This sizes
-the grid and is not a target, since no power target is set. The rails are M1
+The grid is sized for 150 to 250 mW at TT, about 0.3 A at 0.7 V. This range
+is not a target. Release 1.0 drew 189.7 mW on the workload (run R11), and
+release 1.1 draws 120.4 mW (run R14), within the project's own goal of
+section 10.3. The specification's limits set no power target. The rails are M1
 and M2. Vertical straps on M5 join the rails and cross the M4 supply bars of
 each macro. M8 carries horizontal and M9 vertical straps over the
 whole core, and the M9 straps are the supply pins of the block. The strap
@@ -696,7 +882,7 @@ In a hierarchy this limit would be split between the levels, since their
 drops add. Here there is one level, so the whole 21 mV belongs to dpd_top,
 measured from its M9 pins. The analysis takes 4 mW for each of the 18 SRAMs
 (the capture figure, against 2 mW for a coefficient bank), which is 72 mW in
-the macros.
+the macros whether or not their clocks are gated.
 
 14  Scan
 ========
@@ -754,8 +940,8 @@ The remaining sizes and margins are listed below.
 Item                        Derivation                                  Result
 ==========================  ==========================================  ==================================
 Latency                     27 stages against a limit of 34             7 cycles spare
-Core area                   (10,100 + 12,640) um² / 0.66                about 34,500 um²
-Outline                     width / height = 3 / 2                      about 227 x 152 um
+Core area                   (7,552 + 12,640) um² at RTL freeze / 0.66   213.84 x 142.56 um, 66.2%
+Outline                     width / height = 3 / 2                      220.32 x 146.88 um die
 IR drop                     3% of 0.7 V                                 21 mV a rail, all in dpd_top
 DAC window at SS            [-22 + 0.1 D, 10 - 0.1 D] with D = 108 ps   about 10 ps wide, centre -6 ps
 Lane spread                 registers within ±33.9 ps of the mean       at least 52 ps of 120 ps left
@@ -778,11 +964,15 @@ Check                            Targets
 Sign-off timing                  setup at SS, hold at SS and FF, 5% OCV, uncertainty,
                                  port budgets, DAC window ±30 ps at SS and FF
 Lane table                       DAC window at SS and FF, lanes within 120 ps
-Clock script                     clk_core skew 60 ps, insertion 380 ps
+Clock script                     clk_core skew 60 ps, insertion 380 ps, SRAM clock pins
+                                 included, their transition at most 227 ps
+Sign-off slew check              transition at the 18 macro clock pins at most 227 ps
+                                 at SS and FF
 Cell script                      SLVT at most 32% of cells
 Floorplan script in CI           66% utilization, 3:2 outline, pin sides, macro
                                  orientation, layers, scan chains
 Sign-off IR analysis             static IR drop 3%
+Sign-off power                   at most 135 mW at TT on the workload (project's goal)
 Testbench figures and goals      latency at most 34 cycles, one sample a cycle
 Scan simulation                  shift through every chain
 Four-state reset simulation      no control output unknown after reset
