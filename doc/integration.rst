@@ -201,8 +201,8 @@ read hold better than it is. The SDC views have the driving cells back.
 The kit has one set of extraction rules, so the SS and FF parasitics are the
 same extraction, and the TT model is written from the SS file. The SS and FF
 SPEF files of run R14 are equal byte for byte. The views of release 1.1 were
-written by run R14, and the release run R15 rebuilds them from the release
-commit.
+written by run R14, and the release run R15 rebuilt them from the release
+commit 222b08d, equal to R14's but for the date records of the GDS.
 
 The functional models time the inputs and the AXI ports against clk_core and
 clk_cfg, and give the arrival of dac_data, dac_frame and fwd_clk from the
@@ -350,8 +350,8 @@ The following limits of the hand-off are known.
 
 The figures that the chip top needs are listed below against the
 specification's targets, where it sets one. They are those of the sign-off
-run R14 of release 1.1, rebuilt by the release run R15 from the release
-commit. Figures that rest on the typical-only SRAM view are estimates.
+run R14 of release 1.1, which the release run R15 rebuilt from the release
+commit 222b08d to the same layout. Figures that rest on the typical-only SRAM view are estimates.
 
 ====================================  ==================  ==========================
 Figure                                Target              Measured (run R14)
