@@ -896,9 +896,11 @@ its chain ANDed with scan_en, so it is constant in func mode. scan_in is not
 read in the RTL and is stitched by the flow. Shift runs at 100 MHz on
 scan_clk.
 
-With about 10,000 flops, the clk_core chains hold about 670 flops each, so one
-load takes about 6.7 us at 100 MHz. The chain lengths are to be measured after
-stitching.
+The plan's estimate of about 10,000 flops gave about 670 flops a clk_core
+chain and about 6.7 us a load at 100 MHz. As built, the 8,392 flops form 15
+clk_core chains of 552 or 554 flops and one clk_cfg chain of 94, and the
+scan shift simulation loads them in 810 cycles, 8.1 us at 100 MHz (runs R14
+and R15).
 
 15  Sizes and margins
 =====================
@@ -949,7 +951,7 @@ Lane spread                 registers within ±33.9 ps of the mean       at leas
 Cross-domain uncertainty    20 ps pin skew added to 20 and 8 ps         40 ps setup, 28 ps hold
 Core reset                  2 + 27 + 5 cycles before the handshake      64 cycles chosen
 SRAM hold cells             18 macros x 74 inputs                       about 1,300 inputs
-Scan load                   10,000 flops / 15 chains x 10 ns            about 6.7 us
+Scan load                   8,392 flops, 810 shift cycles x 10 ns       8.1 us (R14)
 ==========================  ==========================================  ==================================
 
 16  Targets
