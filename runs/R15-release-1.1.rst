@@ -158,3 +158,13 @@ X for judged:
 The standard-cell band (rows 4 to 9) is judged but for six windows at its
 ends. The other 150 windows, nearly all over the SRAMs, which are black
 boxes to the deck, are not judged.
+
+CI
+==
+
+.ci/run, from a fresh clone of commit 5b92ce1 (this record's commit) with an
+empty HOME and an empty build folder, passed in 23 minutes 5 seconds: the
+lock, design, bench, mutants and coverage checks of sign-off, the flow to the
+routed layout, the flow gate and its planted faults, the floorplan check and
+its faults, early sign-off of the placed layout, sign-off's layout checks,
+equivalence, the SLVT share and the reset and scan simulations.
