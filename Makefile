@@ -34,7 +34,7 @@ json_field = $(shell python3 -c 'import json, sys; \
 RTL_FILES          := $(if $(wildcard $(DESIGN_JSON)),$(call json_field,files))
 SYNTH_INCLUDE_DIRS := $(if $(wildcard $(DESIGN_JSON)),$(call json_field,inc))
 
-include tools/tools.mk
+include tools/synthesis_layout.mk
 
 .PHONY: ci signoff drc-draws all synth floorplan place cts global_route route eco final gds image views \
         lanes signoff clean FORCE
@@ -353,5 +353,5 @@ FORCE:
 # Own checks
 # ----------------------------------------------------------------------------
 include scripts/checks.mk
-include tools/checks.mk
-include tools/eqcheck.mk
+include tools/simulation.mk
+include tools/equivalence.mk

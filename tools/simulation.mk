@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# checks.mk : Poppy recipes of the reset and scan simulations
+# simulation.mk : Poppy recipes of the reset and scan simulations
 # ----------------------------------------------------------------------------
 
 POPPY           ?= poppy

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# tools.mk : synthesis and layout recipes for gatesyn and laypnr
+# synthesis_layout.mk : synthesis and layout recipes for gatesyn and laypnr
 # ----------------------------------------------------------------------------
 
 THREADS          ?= 8
@@ -44,8 +44,10 @@ $(NETLIST): $(BUILD_DIR)/stamps/synth
 # Layout steps
 # ----------------------------------------------------------------------------
 # $(call layout_session,script,log) runs one session on a flow script, with
-# its databases and settings in the environment.
-layout_session = $(LAYPNR) -no_init -threads $(THREADS) -exit $(FLOW_DIR)/$(1) \
+# its databases and settings in the environment, and $(call layout_command,
+# script) is the bare command.
+layout_command = $(LAYPNR) -no_init -threads $(THREADS) -exit $(FLOW_DIR)/$(1)
+layout_session = $(call layout_command,$(1)) \
     > $(LOG_DIR)/$(2).log 2>&1 || { tail -20 $(LOG_DIR)/$(2).log; exit 1; }
 
 # $(1) step, $(2) script, $(3) database read, $(4) further inputs, $(5) the

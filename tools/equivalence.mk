@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# eqcheck.mk : equivalence of the routed netlist to the RTL
+# equivalence.mk : eqcheck recipe, routed netlist against the RTL
 # ----------------------------------------------------------------------------
 
 EQCHECK              ?= eqcheck
@@ -7,7 +7,7 @@ EQCHECK_THREADS      ?= 6
 EQCHECK_WALL         ?= 1800
 EQCHECK_NETLIST      ?= $(FINAL_NETLIST)
 EQCHECK_RTL          ?= $(if $(RTL_FILES),$(RTL_FILES),$(wildcard rtl/*.sv))
-EQCHECK_JOB           = tools/eqcheck_job.yaml
+EQCHECK_JOB           = tools/equivalence_job.yaml
 EQCHECK_CLOCKS        = clk_core clk_cfg
 EQCHECK_BOXES         = $(MACRO_MASTER)
 
@@ -74,7 +74,12 @@ eqcheck: $(EQCHECK_JOB)
 	    /usr/bin/time -f "$(TIME_FORMAT)" -o run.time \
 	    $(EQCHECK) --config job.yaml > run.log 2>&1; result=$$?; \
 	    grep -E 'Verdict|Found difference' run.log | sed 's/^\[[^]]*\] \[[^]]*\] \[[^]]*\] //'; \
-	    cat run.time; echo "eqcheck: exit $$result"; exit $$result
+	    cat run.time; echo "eqcheck: exit $$result"; \
+	    if [ $$result -eq 0 ]; then \
+	        echo "equivalence: PASS $(notdir $(EQCHECK_NETLIST)) equal to the RTL, $(SCAN_ENABLE_PORT) at 0"; \
+	    else \
+	        echo "equivalence: FAIL $(notdir $(EQCHECK_NETLIST)) not proved equal to the RTL"; \
+	    fi; exit $$result
 
 # Name that the Makefile uses for this check
 .PHONY: equivalence
