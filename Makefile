@@ -166,7 +166,11 @@ $(eval $(call layout_step,5_eco,eco.tcl,$(BUILD_DIR)/4_route.odb,$(FLOW_DIR)/rep
 # ----------------------------------------------------------------------------
 NETLIST_LEFT_OUT = FILLER* TAPCELL* DECAP*
 
-$(eval $(call layout_step,final,final.tcl,$(BUILD_DIR)/5_eco.odb,$(FLOW_DIR)/report.tcl))
+# A build of the metal-only change takes its final layout from the change's
+# own steps, at the end of this file.
+FINAL_INPUT = $(if $(filter 1,$(ECO_METAL)),$(BUILD_DIR)/5_metal.odb,$(BUILD_DIR)/5_eco.odb)
+
+$(eval $(call layout_step,final,final.tcl,$(FINAL_INPUT),$(FLOW_DIR)/report.tcl))
 
 $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF_FILES): $(BUILD_DIR)/final.odb
 	@test -f $@ && touch $@
@@ -296,9 +300,11 @@ $(VIEW_DIR)/stamp: $(VIEW_LIBERTY_FILES) $(VIEW_SDC_FILES) $(VIEW_LEF) $(FINAL_G
 # the others; the target fails at the end.
 OWN_CHECKS = clock-report macro-paths lane-table cell-report reset-x scan-sim equivalence abstract-check
 
+SIGNOFF_BUILD = views image $(if $(filter 1,$(ECO_METAL)),synth)
+
 signoff:
 	rm -rf $(BUILD_DIR)/stamps $(VIEW_DIR)
-	$(MAKE) views image
+	$(MAKE) $(SIGNOFF_BUILD)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
@@ -309,13 +315,15 @@ signoff:
 # Further DRC draws
 # Each draw judges another fifth of the die's windows on the GDS of the last
 # whole run, and the map shows the windows that the run and the draws judged.
-DRC_SEEDS ?= 1 2 3 4
-DRC_DRAWS  = build/signoff/$(DESIGN_NAME)/drc $(DRC_SEEDS:%=build/signoff/drc_seed%/drc)
+DRC_SEEDS    ?= 1 2 3 4
+SIGNOFF_NAME  = $(basename $(notdir $(SIGNOFF_CONFIG)))
+DRC_OUT       = build/signoff/$(subst $(DESIGN_NAME),drc,$(SIGNOFF_NAME))_seed
+DRC_DRAWS     = build/signoff/$(SIGNOFF_NAME)/drc $(DRC_SEEDS:%=$(DRC_OUT)%/drc)
 
 drc-draws:
 	@status=0; \
 	for seed in $(DRC_SEEDS); do \
-	    signoff run $(SIGNOFF_CONFIG) --only drc --seed $$seed --out build/signoff/drc_seed$$seed \
+	    signoff run $(SIGNOFF_CONFIG) --only drc --seed $$seed --out $(DRC_OUT)$$seed \
 	        -j $(SIGNOFF_CORES) || status=1; \
 	done; \
 	$(PYTHON_EXE) scripts/drc_windows.py $(DRC_DRAWS) || status=1; \
@@ -355,3 +363,121 @@ FORCE:
 include scripts/checks.mk
 include tools/simulation.mk
 include tools/equivalence.mk
+
+# ----------------------------------------------------------------------------
+# Release 1.2: symmetric clip as a metal-only ECO on the release 1.1 layout
+# ----------------------------------------------------------------------------
+# The patch of eco/ is applied to a copy of the RTL, model and bench. Files
+# whose content is unchanged keep their dates, so that a new checkout does
+# not start synthesis again.
+ECO_NAME        = $(DESIGN_NAME)_eco
+ECO_BUILD_DIR   = build/$(ECO_NAME)
+ECO_SOURCE_DIR  = $(ECO_BUILD_DIR)/src
+ECO_PATCH       = eco/release-1.2.patch
+ECO_DESIGN_JSON = eco/design.json
+
+.PHONY: eco-source
+eco-source:
+	@rm -rf $(ECO_SOURCE_DIR).new && mkdir -p $(ECO_SOURCE_DIR).new $(ECO_SOURCE_DIR)
+	@cp -r rtl model tb $(ECO_SOURCE_DIR).new/
+	@cd $(ECO_SOURCE_DIR).new && patch -p1 --quiet --no-backup-if-mismatch < $(CURDIR)/$(ECO_PATCH) \
+	    || { echo "eco: FAIL ($(ECO_PATCH) does not apply)"; exit 1; }
+	@rsync -rc --delete $(ECO_SOURCE_DIR).new/ $(ECO_SOURCE_DIR)/
+	@rm -rf $(ECO_SOURCE_DIR).new
+	@echo "eco: $(ECO_SOURCE_DIR) from $(ECO_PATCH)"
+
+# The change's build folder holds the synthesis of the patched RTL, the
+# reference for equivalence, and the layout steps below, which start from
+# the routed release 1.1 database and touch only metal.
+RELEASE_BUILD_DIR  = build/$(DESIGN_NAME)
+ECO_SPARE_MAP      = eco/spare_map.tsv
+ECO_ROUTE_LAYERS   = M2-M4
+ECO_SETTINGS_NAMES = ECO_SPARE_MAP ECO_ROUTE_LAYERS
+
+export ECO_SPARE_MAP ECO_ROUTE_LAYERS
+
+ifeq ($(ECO_METAL),1)
+$(eval $(call settings_file,5_metal,$(ECO_SETTINGS_NAMES)))
+
+# The chains are those of release 1.1, since no flop is added.
+$(SCAN_CHAIN_FILE): $(RELEASE_BUILD_DIR)/scan_chains.tsv
+	@mkdir -p $(@D)
+	@cmp -s $< $@ || cp $< $@
+
+# Spares connected and loads moved, on the release database
+$(BUILD_DIR)/5_1_patch.def: $(RELEASE_BUILD_DIR)/final.odb $(ECO_SPARE_MAP) $(SCAN_CHAIN_FILE) \
+        $(FLOW_DIR)/eco_spares.tcl $(FLOW_DIR)/scan_links.tcl $(FLOW_DIR)/setup.tcl \
+        $(SETTINGS_DIR)/common.txt $(SETTINGS_DIR)/5_metal.txt
+	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	@echo "layout: 5_1_patch with $(THREADS) threads, log $(LOG_DIR)/5_1_patch.log"
+	@ODB_IN=$< ECO_REPORT=$(REPORT_DIR)/5_1_patch.rpt ECO_PATCH_DEF=$@.partial \
+	    ECO_CHANGED_NETS=$(BUILD_DIR)/5_1_changed_nets.txt \
+	    $(call layout_session,eco_spares.tcl,5_1_patch)
+	@grep -E '^(eco|scan_links):' $(LOG_DIR)/5_1_patch.log | grep -v ' to eco_' 
+	@mv $@.partial $@
+
+# Changed nets routed in a scratch session that holds every other net
+$(BUILD_DIR)/5_2_scratch.def: $(BUILD_DIR)/5_1_patch.def $(FLOW_DIR)/eco_route.tcl \
+        $(SETTINGS_DIR)/common.txt $(SETTINGS_DIR)/5_metal.txt
+	@echo "layout: 5_2_scratch with $(THREADS) threads, log $(LOG_DIR)/5_2_scratch.log"
+	@ECO_PATCH_DEF=$< ECO_CHANGED_NETS=$(BUILD_DIR)/5_1_changed_nets.txt ECO_SCRATCH_DEF=$@.partial \
+	    ECO_DRC_REPORT=$(REPORT_DIR)/5_2_scratch.drc.rpt \
+	    /usr/bin/time -f "$(TIME_FORMAT)" -o $(LOG_DIR)/5_2_scratch.time \
+	    $(call layout_session,eco_route.tcl,5_2_scratch)
+	@grep -E '^eco:' $(LOG_DIR)/5_2_scratch.log; cat $(LOG_DIR)/5_2_scratch.time
+	@mv $@.partial $@
+
+# Their wiring spliced into the patched layout
+$(BUILD_DIR)/5_3_metal.def: $(BUILD_DIR)/5_1_patch.def $(BUILD_DIR)/5_2_scratch.def $(FLOW_DIR)/eco_splice.py
+	@python3 $(FLOW_DIR)/eco_splice.py $(BUILD_DIR)/5_1_patch.def $(BUILD_DIR)/5_2_scratch.def \
+	    $(BUILD_DIR)/5_1_changed_nets.txt $@.partial
+	@mv $@.partial $@
+
+$(BUILD_DIR)/5_metal.odb: $(BUILD_DIR)/5_3_metal.def $(FLOW_DIR)/eco_load.tcl
+	@echo "layout: 5_metal, log $(LOG_DIR)/5_metal.log"
+	@ECO_METAL_DEF=$< ODB_OUT=$@.partial $(call layout_session,eco_load.tcl,5_metal)
+	@mv $@.partial $@
+endif
+
+# The change's build, sign-off and checks run this Makefile again on the
+# change's build folder, design file and configuration.
+ECO_MAKE = $(MAKE) --no-print-directory ECO_METAL=1 BUILD_DIR=$(ECO_BUILD_DIR) \
+           DESIGN_JSON=$(ECO_DESIGN_JSON) CHECK_DIR=build/checks_eco \
+           SIGNOFF_CONFIG=signoff/$(ECO_NAME).toml
+
+.PHONY: eco eco-views signoff-eco eco-checks eco-drc-draws
+
+eco: final
+	@$(MAKE) --no-print-directory eco-source
+	@$(ECO_MAKE) synth gds image
+
+eco-views: eco
+	@$(ECO_MAKE) views
+
+# Release 1.1 from synthesis, the change on its routed layout, and the
+# change's whole sign-off with the project's own checks on the ECO layout.
+signoff-eco:
+	rm -rf $(BUILD_DIR)/stamps $(ECO_BUILD_DIR)/5_* $(ECO_BUILD_DIR)/final*
+	$(MAKE) final
+	$(MAKE) eco-source
+	$(ECO_MAKE) signoff
+
+eco-checks:
+	@$(ECO_MAKE) $(ECO_CHECK)
+
+eco-drc-draws:
+	@$(ECO_MAKE) drc-draws
+
+# The planted fault of the scan link check: one SI moved two flops back
+ECO_SCAN_FAULT_AT ?= 3:40
+
+.PHONY: eco-scan-case
+eco-scan-case:
+	@mkdir -p $(CHECK_DIR)/cases
+	@$(MAKE) --no-print-directory ECO_METAL=1 BUILD_DIR=$(ECO_BUILD_DIR) $(ECO_BUILD_DIR)/scan_chains.tsv
+	@ODB_IN=$(RELEASE_BUILD_DIR)/final.odb ECO_REPORT=$(CHECK_DIR)/cases/eco_patch.rpt \
+	    ECO_PATCH_DEF=$(CHECK_DIR)/cases/eco_patch.def ECO_CHANGED_NETS=$(CHECK_DIR)/cases/eco_changed.txt \
+	    ECO_SCAN_FAULT=$(ECO_SCAN_FAULT_AT) SCAN_CHAIN_FILE=$(ECO_BUILD_DIR)/scan_chains.tsv \
+	    $(call layout_command,eco_spares.tcl) > $(CHECK_DIR)/cases/eco_scan_case.log 2>&1; \
+	    result=$$?; grep '^scan_links:' $(CHECK_DIR)/cases/eco_scan_case.log | head -5; \
+	    $(call case_verdict,scan_links,$(CHECK_DIR)/cases/eco_scan_case.log,scan_links: FAIL chain)
