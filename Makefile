@@ -399,6 +399,10 @@ export ECO_SPARE_MAP ECO_ROUTE_LAYERS
 ifeq ($(ECO_METAL),1)
 $(eval $(call settings_file,5_metal,$(ECO_SETTINGS_NAMES)))
 
+# The scan shift holds the round registers at 0x8000 once, where a clip
+# term in a scan link would change the chain.
+SCAN_SIM_ARGS = +held=tests/cases/scan_held_round_8000.txt
+
 # The chains are those of release 1.1, since no flop is added.
 $(SCAN_CHAIN_FILE): $(RELEASE_BUILD_DIR)/scan_chains.tsv
 	@mkdir -p $(@D)

@@ -73,6 +73,8 @@ module scan_shift_tb;
   // ==========================================================================
   int chain_length [CHAINS];
   int longest;
+  int chain_of    [string];
+  int position_of [string];
 
   task automatic read_chains(string path);
     int    file;
@@ -91,6 +93,8 @@ module scan_shift_tb;
         $fatal(1, "scan_shift: FAIL (%s: chain %0d position %0d out of order)", path, chain,
                position);
       end
+      chain_of[flop_name]    = chain;
+      position_of[flop_name] = position;
       chain_length[chain]++;
     end
     $fclose(file);
@@ -99,6 +103,38 @@ module scan_shift_tb;
         $fatal(1, "scan_shift: FAIL (%s lists no flop on chain %0d)", path, index);
       end
       longest = chain_length[index] > longest ? chain_length[index] : longest;
+    end
+  endtask
+
+  // ==========================================================================
+  // Held state
+  // ==========================================================================
+  // A file of flop names and values sets the pattern bits so that, after
+  // the edge at which every chain is first full, each named flop holds its
+  // value. Flop p holds the bit that entered p + 1 edges before, inverted
+  // once for each flop ahead of it.
+  bit forced      [CHAINS][int];
+  int held_flops;
+
+  task automatic read_held(string path);
+    int    file;
+    int    value;
+    string flop_name;
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      $fatal(1, "scan_shift: FAIL (cannot open %s)", path);
+    end
+    while ($fscanf(file, "%s %d", flop_name, value) == 2) begin
+      if (!chain_of.exists(flop_name)) begin
+        $fatal(1, "scan_shift: FAIL (%s is on no chain)", flop_name);
+      end
+      forced[chain_of[flop_name]][longest - 1 - position_of[flop_name]] =
+          value[0] ^ position_of[flop_name][0];
+      held_flops++;
+    end
+    $fclose(file);
+    if (held_flops == 0) begin
+      $fatal(1, "scan_shift: FAIL (%s names no flop)", path);
     end
   endtask
 
@@ -120,6 +156,10 @@ module scan_shift_tb;
       $fatal(1, "scan_shift: FAIL (no +chains=FILE)");
     end
     read_chains(path);
+    if ($value$plusargs("held=%s", path)) begin
+      read_held(path);
+      $display("scan_shift: %0d flops held after edge %0d", held_flops, longest);
+    end
     cycles = longest + PATTERN_BITS;
 
     for (int cycle = 0; cycle < cycles; cycle++) begin
@@ -133,7 +173,11 @@ module scan_shift_tb;
             mismatches[index]++;
           end
         end
-        pattern[index].push_back($urandom_range(0, 1));
+        if (forced[index].exists(cycle)) begin
+          pattern[index].push_back(forced[index][cycle]);
+        end else begin
+          pattern[index].push_back($urandom_range(0, 1));
+        end
         scan_in[index] = pattern[index][cycle];
       end
     end
