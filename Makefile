@@ -332,18 +332,23 @@ drc-draws:
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-# The testbench and its mutants, the flow at full size to the routed layout,
+# The testbench and its mutants, the release 1.2 patch and its testbench,
+# the flow at full size to the routed layout,
 # the constraints on the placed layout, equivalence of the routed netlist,
 # and the floorplan, scan and flow gates. Items that signoff/pending lists
 # leave a run open but not failed.
 CI_CHECKS     = lock,design,bench,mutants,coverage
+CI_ECO_CHECKS = lock,design,bench
 CI_LAYOUT     = placement,macros,grid,routing
 SIGNOFF_CORES ?= 6
 SIGNOFF_FLAGS ?=
 
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/ci_function
+	$(MAKE) eco-source
+	signoff run signoff/$(ECO_NAME).toml --only $(CI_ECO_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/ci_eco_function
 	$(MAKE) final image
+	$(MAKE) eco
 	python3 scripts/flow_gate.py $(REPORT_DIR)/final.rpt signoff/pending
 	bash tests/cases/flow_gate_faults.sh $(REPORT_DIR)/final.rpt
 	python3 scripts/check_floorplan.py $(PLACED_DEF)

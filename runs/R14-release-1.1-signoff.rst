@@ -169,7 +169,11 @@ Each own check passed on this layout:
   cell_report: PASS             slvt_share 0.0045 of standard cells, limit 0.32
   reset_x: PASS                 rtl, synth and layout netlists, every output known after release
   scan_shift: PASS              16 chains, 810 cycles at scan_clk
-  eqcheck: exit 0               EQUIVALENT, scan_en=0, 18 boxes compared at their pins
+  equivalence: PASS             routed netlist equal to the RTL, scan_en at 0
   abstract_check: PASS          ss, ff: 1016 figures within tolerance, largest difference 15.3 ps
+
+The equivalence line is the result of make equivalence, which exited 0. At
+this run the recipe printed only the tool's exit code; it now ends with the
+verdict line shown.
 
 The lane tables of runs/lane_table are this run's.
