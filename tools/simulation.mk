@@ -27,7 +27,7 @@ $(CELL_MODELS): scripts/cell_models.py
 
 # $(1) design files, $(2) log, $(3) more arguments
 reset_x_sim = $(POPPY) sim $(1) $(SRAM_MODEL) -v $(CELL_MODELS) tests/reset_x/reset_x_tb.sv \
-              --top reset_x_tb $(SIM_OPTIONS) $(3) > $(2) 2>&1
+              --top reset_x_tb $(SIM_OPTIONS) $(RESET_X_ARGS) $(3) > $(2) 2>&1
 
 # $(1) netlist, $(2) log
 scan_sim = $(POPPY) sim $(1) $(SRAM_MODEL) -v $(CELL_MODELS) tests/scan_shift/scan_shift_tb.sv \
