@@ -408,6 +408,9 @@ $(eval $(call settings_file,5_metal,$(ECO_SETTINGS_NAMES)))
 # term in a scan link would change the chain.
 SCAN_SIM_ARGS = +held=tests/cases/scan_held_round_8000.txt
 
+# ID reads version 2 in the reset simulation
+RESET_X_ARGS  = +id_version=2
+
 # The chains are those of release 1.1, since no flop is added.
 $(SCAN_CHAIN_FILE): $(RELEASE_BUILD_DIR)/scan_chains.tsv
 	@mkdir -p $(@D)

@@ -10,7 +10,7 @@ module reset_x_tb;
   localparam int          AXI_TIMEOUT    = 200;
   localparam logic [15:0] ADDRESS_ID     = 16'h0000;
   localparam logic [15:0] ADDRESS_POST   = 16'h0014;
-  localparam logic [27:0] ID_WITHOUT_TAPS = 28'h4450441;
+  localparam logic [23:0] ID_CODE        = 24'h445044;
 
   // ==========================================================================
   // Design
@@ -283,8 +283,11 @@ module reset_x_tb;
 
   logic [31:0] id_value;
   logic [31:0] post_value;
+  int          id_version = 1;
 
+  // Release 1.2 reads ID version 2 (+id_version=2)
   initial begin
+    void'($value$plusargs("id_version=%d", id_version));
     wait (core_released && cfg_released);
     @(negedge clk_cfg);
     axi_read(ADDRESS_ID, id_value);
@@ -299,7 +302,7 @@ module reset_x_tb;
              core_reset_cycles, cfg_reset_cycles);
     $display("reset_x: %0d output samples after release, ID %h, CAP_POST %h", checks, id_value,
              post_value);
-    if (id_value[31:4] !== ID_WITHOUT_TAPS || post_value !== 32'h0000_0123) begin
+    if (id_value[31:4] !== {ID_CODE, 4'(id_version)} || post_value !== 32'h0000_0123) begin
       $display("reset_x: register reads do not match (ID %h, CAP_POST %h)", id_value, post_value);
       axi_errors++;
     end
