@@ -457,7 +457,7 @@ ECO_MAKE = $(MAKE) --no-print-directory ECO_METAL=1 BUILD_DIR=$(ECO_BUILD_DIR) \
            DESIGN_JSON=$(ECO_DESIGN_JSON) CHECK_DIR=build/checks_eco \
            SIGNOFF_CONFIG=signoff/$(ECO_NAME).toml
 
-.PHONY: eco eco-views signoff-eco eco-checks eco-drc-draws
+.PHONY: eco eco-views signoff-eco eco-checks eco-drc-draws eco-masks
 
 eco: final
 	@$(MAKE) --no-print-directory eco-source
@@ -479,6 +479,20 @@ eco-checks:
 
 eco-drc-draws:
 	@$(ECO_MAKE) drc-draws
+
+# The layers that the change touches: the frozen-layout check with every
+# metal and via layer named. Each layer that fails is a mask of the change.
+ECO_MASK_LAYERS = "M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", \
+                  "M6", "V6", "M7", "V7", "M8", "V8", "M9"
+
+eco-masks:
+	@mkdir -p $(ECO_BUILD_DIR)
+	@sed 's/^layers = .*/layers = [$(ECO_MASK_LAYERS)]/; s/^name = .*//' signoff/$(ECO_NAME).toml \
+	    > $(ECO_BUILD_DIR)/masks.toml
+	@signoff run $(ECO_BUILD_DIR)/masks.toml --only frozen -j 2 --out build/signoff/eco_masks \
+	    > $(ECO_BUILD_DIR)/masks.log 2>&1; \
+	grep -oE '(fail|pass) +layer/[A-Z0-9]+(: [0-9]+ changes)?' $(ECO_BUILD_DIR)/masks.log; \
+	grep -q 'layer/' $(ECO_BUILD_DIR)/masks.log || { tail -5 $(ECO_BUILD_DIR)/masks.log; exit 1; }
 
 # The planted fault of the scan link check: one SI moved two flops back
 ECO_SCAN_FAULT_AT ?= 3:40

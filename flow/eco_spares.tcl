@@ -159,13 +159,34 @@ foreach gate $gates {
     }
 }
 
+# A load with ~ is taken at the input of the inverter that drives its
+# source net, which then carries the new value to every load of that net
+# on its own wiring. Loads that lead to the same pin move once.
 set moves {}
+set moved_pins [dict create]
 foreach load $loads {
     lassign $load spec target
     if {$target ni $new_nets} {
         error "eco: load $spec joins $target, which no gate drives"
     }
-    set moved [source_pin [find_iterm $spec]]
+    set through_inverter [expr {[string index $spec end] eq "~"}]
+    set pin_spec [string trimright $spec ~]
+    set moved [source_pin [find_iterm $pin_spec]]
+    if {$through_inverter} {
+        set driver [driver_of [$moved getNet]]
+        if {$driver eq "NULL" || ![string match INV* [[[$driver getInst] getMaster] getName]]} {
+            error "eco: $pin_spec is not driven through an inverter"
+        }
+        set moved [[$driver getInst] findITerm A]
+    }
+    set key "[[$moved getInst] getName]/[[$moved getMTerm] getName]"
+    if {[dict exists $moved_pins $key]} {
+        if {[dict get $moved_pins $key] ne $target} {
+            error "eco: $key would join two new nets"
+        }
+        continue
+    }
+    dict set moved_pins $key $target
     lappend moves [list $moved $target $spec]
     dict set changed [[$moved getNet] getName] 1
 }
@@ -288,7 +309,7 @@ close $report
 # The worst path to each moved load, in full
 set endpoints {}
 foreach entry $moves {
-    lappend endpoints [lindex $entry 2]
+    lappend endpoints [string trimright [lindex $entry 2] ~]
 }
 foreach endpoint [lsort -unique $endpoints] {
     report_checks -to $endpoint -corner slow -path_delay max -format full -fields {cap slew} \

@@ -13,13 +13,14 @@ gds   = "build/dpd_top_eco/final.gds"
 # ----------------------------------------------------------------------------
 # Frozen layout
 # ----------------------------------------------------------------------------
-# The change is metal only, on the routed release 1.1 layout. Its rerouted
-# nets lose wires on M5 to M7 and gain wires on M1 to M4, so the held layers
-# are the power layers M8 and M9 and the vias above M7.
+# The change is metal only, on the routed release 1.1 layout. Its 81
+# rerouted nets gain wires on M1 to M4, and three of them lose old wires on
+# M5 and M6 with their vias, so the held layers are V6 and M7, and the power
+# layers M8 and M9 with the vias below them.
 [frozen]
 start  = "build/dpd_top/final.def"
 keep   = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["V7", "M8", "V8", "M9"]
+layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "release 1.2 is a metal-only change of release 1.1 on its spare cells"
 
 # ----------------------------------------------------------------------------
