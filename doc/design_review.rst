@@ -25,6 +25,13 @@ in the same cycle, and resets, the drain, the swap and scan shift behave as
 in release 1.0. The three faults DR-11 to DR-13 were found, all in the clock
 path to the SRAMs.
 
+The symmetric output clip and ID version 2 of release 1.2, made as a
+metal-only change on the routed release 1.1 layout, were reviewed in the same
+way, from the requirements, the plan of the change and the release 1.1
+project (RTL, flow, constraints, testbench, sign-off configuration and run
+records). The five faults DR-14 to DR-18 were found, and the plan was changed
+for each.
+
 2  Findings
 ===========
 
@@ -32,7 +39,7 @@ The findings are listed below with the test or run that covers each one. The
 state gives the latest result: bench results are from the runs of the
 self-checking testbench, and flow results from the run named, before sign-off
 for DR-1 to DR-10 and from the sign-off run R14 of release 1.1 for DR-11 to
-DR-13.
+DR-13. DR-14 to DR-18 are open until the release 1.2 run.
 
 .. list-table::
    :header-rows: 1
@@ -310,3 +317,86 @@ DR-13.
        (scan_en inverted at a dpd_horner gate) and in dpd_sram (an address
        bit stuck at 0) were caught. Power 120.4 mW against the goal of
        135 mW
+   * - DR-14
+     - The scan flops have QN only, and the scan stitch joins the next flop's
+       SI, or the chain's scan_out gate, to the net already on a flop's QN.
+       Placed in front of every load of r_I[0] or r_Q[0], the clip term would
+       feed the chain too, and a shift would move in a 1 wherever the
+       rounding registers hold 0x8000. Equivalence holds scan_en at 0 and
+       cannot see it, and the scan shift simulation meets that 16-bit state
+       about once in 65,000 shifts, so it would pass.
+     - high
+     - Only the functional loads move to the new net: the bit-0 registers of
+       lanes 0 and 2 and the output capture data registers, or the buffer
+       ahead of them. SI, the scan_out gates and the shift hold buffers stay
+       on the flop's own net. The ECO script checks every link of the scan
+       chain table after the edit.
+     - The ECO script's scan link check, seen to fail once on a link moved on
+       purpose. The scan shift simulation on the ECO netlist with the
+       rounding registers' chain loaded with 0x8000.
+     - open until the release 1.2 run
+   * - DR-15
+     - An incremental route also moves neighbouring wires and the clock
+       trunks on M5 to M7, whatever their wire type, so it could not be
+       claimed that every other net keeps its wiring, that the held layers
+       are unchanged or that the lane table still holds. The lane bits have
+       about 5.5 ps left at SS, and a metal-only change leaves no cell to
+       trim a lane. The steps of the timing ECO script (fill removal, repair
+       with SLVT, detailed placement) would change the base layers.
+     - medium
+     - The changed nets are routed in a scratch session from the DEF with
+       every other net held as special wiring, and their wiring is spliced
+       into the patched DEF. Only the layers that this keeps are listed as
+       held. The ECO script is new and runs none of the timing ECO's steps.
+     - The frozen-layout check of the release 1.2 sign-off configuration,
+       with the base layers and the held layers. The count of rerouted nets
+       (nets_rerouted) equal to the changed nets. The lane table at SS and
+       FF on the ECO layout.
+     - open until the release 1.2 run
+   * - DR-16
+     - A spare cluster holds one cell of each of twelve kinds, seven of them
+       gates with two or more inputs. The clip needs 30 two-input functions
+       for both components (an AND of 15 literals and an OR each), and the ID
+       gates and buffers come on top, so three or four clusters cannot hold
+       it. AOI21, AOI22 and AO22 serve as NOR2 and OR2 only with inputs tied
+       high through a spare inverter.
+     - medium
+     - The cells are counted by kind, the clusters are named from the spare
+       report (the output rounding, the four lanes, the nearest grid
+       clusters, and the cluster below the AXI slave for ID), and the
+       function is mapped onto them, with wire length and timing estimated
+       from that mapping, before the script is written. That takes five
+       clusters or more.
+     - The spare usage table of the ECO (cell, cluster, function, net).
+       Setup at SS and hold at SS and FF on the changed paths.
+     - open until the release 1.2 run
+   * - DR-17
+     - Every testbench run compares ID with version 1. The pass-through run
+       compares the output with the input bit for bit and drives 0x80008000,
+       the overflow run expects -32768, and the random stream sends -32768
+       in about 3% of samples. On the release 1.2 RTL the testbench, the
+       gate-level simulation and the mutants would all fail. The testbench
+       already has the twelve runs allowed.
+     - medium
+     - The testbench patch changes the ID value, the pass-through
+       comparison, the overflow targets and the reference for -32768. The
+       directed samples (each component at the negative clip, at an exact
+       -32768, at -32767 and at the positive clip) go into the existing
+       pass-through and overflow runs, and every run stays under 40 s. The
+       specification's pass-through section changes with them (Sankuru-DPD
+       specification, section 4.11).
+     - The patched testbench on the patched RTL, which must pass, and on the
+       release 1.1 RTL, which must fail. Mutants drawn on the patched RTL.
+     - open until the release 1.2 run
+   * - DR-18
+     - Bits 5 and 4 of the local read data also carry capture_post[5:4] for
+       CAP_POST, and bit 4 carries wrapped for CAP_STATUS. Bit 5 driven by
+       the bare ID decode makes CAP_POST read wrong. The interface table gave
+       taps 5 and ID 0x44504415, which is wrong at FIR_TAPS = 6.
+     - low
+     - Bit 5 becomes (ID decode) OR (CAP_POST decode AND capture_post[5]),
+       and bit 4 loses only its ID term. The interface gives version 2, taps
+       6 and 0x44504426 (Sankuru-DPD interface, section 5.2).
+     - Equivalence of the local read data. The testbench's ID and CAP_POST
+       reads.
+     - open until the release 1.2 run

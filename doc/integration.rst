@@ -170,9 +170,10 @@ analysis does not count them.
 =================
 
 make views builds the views below from the routed block under
-build/dpd_top/views. The chip takes dpd_top as a hard macro from the LEF,
-the Liberty models and the GDS. The netlist, SPEF and SDC serve flat timing
-of the block inside the chip and a rerun of the block timing.
+build/dpd_top/views. These are the views of release 1.1, and those of
+release 1.2 are given in section 12. The chip takes dpd_top as a hard macro
+from the LEF, the Liberty models and the GDS. The netlist, SPEF and SDC serve
+flat timing of the block inside the chip and a rerun of the block timing.
 
 =====================  =====================  ==============================================
 View                   Files                  Use at the chip top
@@ -377,3 +378,63 @@ Lane to lane, SS and FF               at most 120 ps      1.0 ps, 1.1 ps
 ====================================  ==================  ==========================
 
 The latency is 27 cycles by design (Sankuru-DPD specification, section 5).
+
+12  Release 1.2
+===============
+
+12.1  Changes
+-------------
+
+Release 1.2 clips each output component symmetrically and raises the version
+field of ID from 1 to 2. It is made on the routed release 1.1 layout with
+spare cells and metal only, so the ports, pins, outline, clocks, resets, port
+budgets, latency (27 cycles) and supply pins are unchanged. The items that the
+chip sees change are listed below.
+
+=====================================  ======================  ======================
+Item                                   Release 1.1             Release 1.2
+=====================================  ======================  ======================
+ID at 0x0000                           0x44504416              0x44504426
+Output codes of I and Q on dac_data    -32768 to +32767        -32767 to +32767
+and in the output capture buffer
+Input component of -32768 with the     leaves as -32768        leaves as -32767
+pass-through set
+Hand-off views                         build/dpd_top/views     build/dpd_top_eco/views
+=====================================  ======================  ======================
+
+The figures of sections 5, 6 and 11 are those of release 1.1. The lane table
+and the timing of release 1.2 are measured on its own layout and recorded
+with its run.
+
+12.2  Views
+-----------
+
+Each view belongs to the release of the layout that it was built from. make
+views builds those of release 1.1 from the layout that make builds from the
+release 1.1 RTL. Views built from the ECO layout are release 1.2. make
+eco-views builds them with the files of section 7 under
+build/dpd_top_eco/views. The chip must take every view of the block from one
+release.
+
+The 32 spare cells that the change takes are connected and no longer free.
+They stand in nine clusters (c07, c15, c19, c20, c23, c24, c26, c27 and c43),
+which keep 76 free cells between them, and the other 35 clusters are whole.
+The spare usage table is in the run record of release 1.2.
+
+12.3  Masks
+-----------
+
+Every cell of release 1.1, fill and decap included, keeps its master and its
+place, and only metal and via layers change. The layers are listed below, as
+sign-off's frozen-layout check found them with every layer named (make
+eco-masks). A chip built with release 1.1 renews the eleven masks of the
+changed layers.
+
+======================  ======================================================
+Layers                  Release 1.2 against release 1.1
+======================  ======================================================
+M1 to M4, V1 to V3      new wires and vias of the 81 rerouted nets
+M5, M6, V4, V5          old wires and vias of three rerouted nets removed
+V6, M7, V7, M8, V8, M9  unchanged (held in the sign-off configuration)
+Base layers             unchanged: no cell added, removed, resized or moved
+======================  ======================================================

@@ -17,6 +17,10 @@ from the same PLL, with the rising edges of clk_cfg aligned with every other
 rising edge of clk_core. The arithmetic of the datapath is given in
 Sankuru-DPD specification, section 4, and the reference model follows it.
 
+This document describes release 1.2. Release 1.1 differs from it only in the
+code -32768, which it sent on dac_data and stored in the output capture
+buffer (section 3.2), and in the value of ID (section 5.2).
+
 2  Ports
 ========
 
@@ -77,7 +81,11 @@ carries one sample, and sample indices in this document count cycles.
 ---------------------
 
 dac_data carries {r_I, r_Q}, the rounded output of the sample, and dac_frame
-carries its frame bit on all four lanes. The lanes are split as below.
+carries its frame bit on all four lanes. Each of r_I and r_Q is a signed code
+from -32767 to +32767, clipped symmetrically. Where the arithmetic gives
+-32768 (0x8000), by saturation or exactly, -32767 (0x8001) is sent, for I and
+Q independently. Release 1.1 sent -32768 in these cases and had a range of
+-32768 to +32767. The lanes are split as below.
 
 ====  ================  ==========  ============
 Lane  dac_data bits     Carries     Clock
@@ -103,8 +111,10 @@ edge after which the sample appears on dac_data, less the index of the edge
 that captured it, plus 1.
 
 After a core reset the active coefficients are the pass-through set, with
-which dac_data equals the gated input sample bit for bit. Until the first swap
-the output is therefore the input delayed by 27 cycles.
+which dac_data equals the gated input sample, except that an input component
+of -32768 leaves as -32767. Until the first swap the output is therefore the
+input delayed by 27 cycles, with that one exception. In release 1.1 the
+output equalled the input bit for bit.
 
 4  Bus interface
 ================
@@ -242,8 +252,8 @@ core reset, and a cfg reset alone changes none of them.
 Register      Bits    Field       Reset      Description
 ============  ======  ==========  =========  ================================================
 ID            31:8    code        0x445044   constant, ASCII "DPD"
-ID            7:4     version     1          constant
-ID            3:0     taps        5          FIR_TAPS, so ID reads 0x44504415
+ID            7:4     version     2          release, 1 in releases 1.0 and 1.1
+ID            3:0     taps        6          FIR_TAPS
 COEF_STATUS   0       bank        0          active bank
 COEF_STATUS   1       pending     0          swap state ARMED or RELOAD
 COEF_STATUS   2       reloading   0          swap state RELOAD
@@ -260,6 +270,15 @@ CAP_STATUS    3       triggered   0          a trigger was taken in this run
 CAP_STATUS    4       wrapped     0          the position has passed 4095 in this run
 CAP_STATUS    27:16   position    0          next position p to write
 ============  ======  ==========  =========  ================================================
+
+ID reads as below in each release. The block is built with FIR_TAPS = 6.
+
+===========  =======  ====  ==========
+Release      Version  Taps  ID
+===========  =======  ====  ==========
+1.0 and 1.1  1        6     0x44504416
+1.2          2        6     0x44504426
+===========  =======  ====  ==========
 
 COEF_STATUS and CAP_STATUS return the state held in the cycle in which the
 read is decided. A write to CAP_CTRL with none of bits 2:0 set is answered
@@ -314,9 +333,11 @@ unknown.
 
 A read of 0x4000 + 4p returns the input sample at ring position p, and a read
 of 0x8000 + 4p the output sample at the same position, both as {I, Q} with I
-in bits 31:16. p runs from 0 to 4095. With P the position field of
-CAP_STATUS, the positions 0 to P - 1 hold the last run when wrapped is 0. When
-wrapped is 1 all 4096 positions hold it, and the oldest sample is at P.
+in bits 31:16. The output sample is the value sent on dac_data, so neither of
+its components is ever -32768 (section 3.2). p runs from 0 to 4095. With P
+the position field of CAP_STATUS, the positions 0 to P - 1 hold the last run
+when wrapped is 0. When wrapped is 1 all 4096 positions hold it, and the
+oldest sample is at P.
 
 6  Coefficient swap
 ===================

@@ -28,7 +28,8 @@ is 1474.56 MS/s, three times the fronthaul rate of 491.52 MS/s.
 
 The ports, registers and bus behaviour are given in Sankuru-DPD interface.
 What the chip top must provide and check is given in Sankuru-DPD integration
-notes.
+notes. This document describes release 1.2, and section 17 lists what each
+release changed.
 
 2  Units
 ========
@@ -45,7 +46,7 @@ Horner evaluator    dpd_horner, dpd_mac          gain (3 multiply-adds), phase (
 Sine and cosine     dpd_sincos, dpd_sine_rom     quarter-wave table, beside the Horner steps   3 of 9  0
 Phase rotator       dpd_rotator                  gain times sample, then rotation              6       6
 FIR                 dpd_fir                      FIR_TAPS complex taps, adder tree             6       4 x FIR_TAPS
-Output rounding     dpd_round                    rounding and saturation to 16 bits            1       0
+Output rounding     dpd_round                    rounding, saturation and symmetric clip       1       0
 DAC lanes           dpd_dac_lane (4)             lane registers and forwarded clock            1       0
 Coefficient banks   dpd_coef                     two banks, swap and reload                            0
 Capture             dpd_capture                  input and output buffers                              0
@@ -117,8 +118,9 @@ cycle.
 ================================
 
 The datapath is bit exact, and the reference model implements the rules of
-this section. Each right shift ``>>`` is arithmetic (floor), and
-``sat_N(v)`` clamps v to [-2^(N-1), 2^(N-1) - 1].
+this section. Each right shift ``>>`` is arithmetic (floor),
+``sat_N(v)`` clamps v to [-2^(N-1), 2^(N-1) - 1], and ``clip_N(v)`` clamps
+it to [-(2^(N-1) - 1), 2^(N-1) - 1].
 
 4.1  Formats
 ------------
@@ -141,7 +143,7 @@ cos, sin             Q1.16     18     [-1, 1]                      65536 is 1.0
 v, z                 Q2.15     18     [-4, 4)                      rotator output z
 hI_k, hQ_k           Q2.15     18     [-4, 4)                      FIR taps
 y_I, y_Q             Q9.30     39     exact                        full precision for six taps
-r_I, r_Q             Q1.15     16     [-1, 1)                      output sample
+r_I, r_Q             Q1.15     16     (-1, 1)                      output sample, never -32768
 ===================  ========  =====  ===========================  ====================================
 
 4.2  Input gating
@@ -266,17 +268,37 @@ The history z(n-k) holds whatever samples entered the FIR before, and zeros
 after a core reset of the minimum length (section 8). Each product fits 36
 bits, and the sum of twelve products for six taps fits 39 bits.
 
-4.10  Output rounding
----------------------
+4.10  Output rounding and clipping
+----------------------------------
 
-The output is rounded and saturated to 16 bits::
+The output is rounded and clipped symmetrically to 16 bits, I and Q
+independently::
 
-   r_I = sat_16((y_I + 2^14) >> 15)
-   r_Q = sat_16((y_Q + 2^14) >> 15)
+   r_I = clip_16((y_I + 2^14) >> 15)
+   r_Q = clip_16((y_Q + 2^14) >> 15)
    dac_data = {r_I, r_Q}
 
-The rounding constant may be folded into the FIR adder tree, provided that
-the result is identical.
+The positive and negative clip are then the same size, and the code -32768
+(0x8000) never leaves the block. The output capture buffer holds the same
+value as dac_data. The rounding constant may be folded into the FIR adder
+tree, provided that the result is identical.
+
+Releases 1.0 and 1.1 used sat_16 here, which gives -32768 where clip_16 gives
+-32767 (0x8001), both for a saturated value and for an exact result of
+-32768. Every other code is the same in all releases.
+
+The rounding registers in dpd_round still hold sat_16 of the sum, as in
+release 1.1. With s the register output, the clip changes bit 0 only::
+
+   r[15:1] = s[15:1]
+   r[0]    = s[0] | (s[15] & ~(s[14] | s[13] | ... | s[1]))
+
+The new bit 0 drives only the functional loads, which are the bit-0 registers
+of lane 2 (r_I[0]) and lane 0 (r_Q[0]) and the output capture sample register
+(out_sample_q in dpd_capture). The scan chain keeps the rounding registers'
+own outputs. A clip in front of the scan links would shift a 1 into the chain
+wherever the registers hold 0x8000, which equivalence, run with scan_en at 0,
+cannot see (Sankuru-DPD design review, DR-14).
 
 4.11  Pass-through set
 ----------------------
@@ -284,7 +306,9 @@ the result is identical.
 The pass-through set is a0 = 32768 (1.0), a1 = a2 = a3 = 0,
 p0 = p1 = p2 = 0, h0 = (32768, 0) and every other tap 0. With it the gain is
 1.0, the phase index is 0, cos is 65536 and sin is 0, so dac_data equals the
-gated input sample bit for bit.
+gated input sample, except that an input component of -32768 leaves as
+-32767 (section 4.10). In releases 1.0 and 1.1 the output equalled the input
+bit for bit.
 
 5  Latency and pipeline
 =======================
@@ -902,6 +926,10 @@ clk_core chains of 552 or 554 flops and one clk_cfg chain of 94, and the
 scan shift simulation loads them in 810 cycles, 8.1 us at 100 MHz (runs R14
 and R15).
 
+Release 1.2 adds no flop, so its chains are those of release 1.1. The links
+of the output rounding registers stay on the registers' own outputs, ahead of
+the symmetric clip (section 4.10).
+
 15  Sizes and margins
 =====================
 
@@ -979,3 +1007,87 @@ Testbench figures and goals      latency at most 34 cycles, one sample a cycle
 Scan simulation                  shift through every chain
 Four-state reset simulation      no control output unknown after reset
 ===============================  ==========================================================
+
+17  Revisions
+=============
+
+17.1  Releases
+--------------
+
+The releases of the block are listed below. Every release keeps the ports,
+the pipeline, the latency of 27 cycles, the frame bit and the outline of
+release 1.0. ID is read at FIR_TAPS = 6.
+
+=======  ==========  ==============================================================
+Release  ID          Change
+=======  ==========  ==============================================================
+1.0      0x44504416  first signed-off release of the block
+1.1      0x44504416  each SRAM's clock gated by its own access (section 12.3),
+                     which lowers the SRAM power, with nothing functional changed
+1.2      0x44504426  symmetric output clip (section 4.10) and ID version 2, made
+                     as a metal-only change on the routed layout of release 1.1
+=======  ==========  ==============================================================
+
+17.2  Identification
+--------------------
+
+The version field of ID (bits 7:4) is 2 in release 1.2 and 1 in the earlier
+releases, so software can tell them apart. The word is given in Sankuru-DPD
+interface, section 5.2. The read data of the local registers carries
+capture_post[5:4] of CAP_POST in bits 5 and 4 and the wrapped flag of
+CAP_STATUS in bit 4, so the version is changed in those two bits of the read
+multiplexer in dpd_ctrl as below (Sankuru-DPD design review, DR-18).
+
+=====  ==============================================  ==================================
+Bit    Release 1.2                                     Change from release 1.1
+=====  ==============================================  ==================================
+5      (ID decode) OR (CAP_POST decode AND             ID term added
+       capture_post[5])
+4      (CAP_POST decode AND capture_post[4]) OR        ID term removed
+       (CAP_STATUS decode AND wrapped)
+=====  ==============================================  ==================================
+
+17.3  Metal-only change
+-----------------------
+
+Release 1.2 is made on the routed release 1.1 layout with spare cells and
+metal only. Every cell of release 1.1, fill and decap included, keeps its
+master and its place, and no flop is added, so the scan chains, the clock
+trees and the power grid are those of release 1.1.
+
+The clip of each component takes 14 spare gates in a tree of four levels on
+the registers' QN outputs (QN = NOT r): seven NAND2 on pairs of QN1 to QN14,
+four NOR2, two NAND2 that each give the complement of the AND of half the
+15 literals, and an AO22 that gives QN0 AND (either NAND2 output), which is
+the complement of the new bit. AOI21 and AOI22 cells with their other inputs left
+on the tie net serve as NAND2. The AO22 drives the input of the inverter that
+already drove the lane and capture registers, so that inverter and its
+wiring carry the new bit to them, and the scan link stays on QN0. The gates
+stand in the cluster beside the output rounding (c43), three lane clusters
+(c24, c26, c27) and three grid clusters (c07, c15, c23).
+
+The read data bits of ID are rebuilt beside their old gates from those
+gates' inputs. Bit 4 is an AOI22 and an INVx4 on the four inputs of the old
+AO221 without its C input, the ID term. Bit 5 is an AOI22 and an INVx4 on
+the two inputs of the old AND2 and on the ID term. The late reset term then
+passes one AOI22 and one strong inverter. The cells stand in the grid
+clusters c20 and c19 below the read data registers. The cluster below the
+AXI slave (c38) was tried first: an AO22 driving the 53 um to bit 5 missed
+setup at SS by 49 ps in the estimate, and its AOI22 could not be reached by
+the router without a short. The spare cells used are listed in the run
+record of release 1.2.
+
+The changed nets are routed in a separate session in which every other net is
+held, and their wiring is then spliced into the layout. The router would
+otherwise move neighbouring wires and the clock trunks on M5 to M7, and the
+lane bits, with about 5.5 ps left in their window at SS, have no cell left to
+trim them (Sankuru-DPD design review, DR-15). The lane table is therefore
+judged again at SS and FF on the release 1.2 layout.
+
+make builds release 1.1 from rtl/. eco/ holds the change as a patch of the
+RTL, the reference model and the testbench, which make applies to a copy in
+the build folder, and the ECO script edits the routed release 1.1 database.
+Release 1.2 has its own sign-off configuration with the same locked limits
+and a frozen-layout check against release 1.1 (base layers, ports, pins, pin
+order, outline, clock tree and the held layers). The locked testbench of
+release 1.1 stays as it is and judges release 1.1 only.
