@@ -411,6 +411,10 @@ SCAN_SIM_ARGS = +held=tests/cases/scan_held_round_8000.txt
 # ID reads version 2 in the reset simulation
 RESET_X_ARGS  = +id_version=2
 
+# The change's own checks add the masks and the two planted faults of the
+# scan links: a link moved in the edit, and the clip term in a link.
+OWN_CHECKS   += eco-masks eco-scan-case scan-sim-round-case
+
 # The chains are those of release 1.1, since no flop is added.
 $(SCAN_CHAIN_FILE): $(RELEASE_BUILD_DIR)/scan_chains.tsv
 	@mkdir -p $(@D)
