@@ -320,13 +320,20 @@ SIGNOFF_NAME  = $(basename $(notdir $(SIGNOFF_CONFIG)))
 DRC_OUT       = build/signoff/$(subst $(DESIGN_NAME),drc,$(SIGNOFF_NAME))_seed
 DRC_DRAWS     = build/signoff/$(SIGNOFF_NAME)/drc $(DRC_SEEDS:%=$(DRC_OUT)%/drc)
 
+# The draws run side by side, DRC_CORES each.
+DRC_CORES ?= 2
+
 drc-draws:
-	@status=0; \
+	@status=0; pids=""; \
 	for seed in $(DRC_SEEDS); do \
 	    signoff run $(SIGNOFF_CONFIG) --only drc --seed $$seed --out $(DRC_OUT)$$seed \
-	        -j $(SIGNOFF_CORES) || status=1; \
+	        -j $(DRC_CORES) > $(DRC_OUT)$$seed.log 2>&1 & pids="$$pids $$!"; \
 	done; \
-	$(PYTHON_EXE) scripts/drc_windows.py $(DRC_DRAWS) || status=1; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for seed in $(DRC_SEEDS); do \
+	    echo "seed $$seed: $$(grep -E '^(PASS|FAIL|ERROR) +drc' $(DRC_OUT)$$seed.log)"; \
+	done; \
+	$(PYTHON_EXE) scripts/drc_windows.py $(DRC_CHANGED) $(DRC_DRAWS) || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -411,9 +418,24 @@ SCAN_SIM_ARGS = +held=tests/cases/scan_held_round_8000.txt
 # ID reads version 2 in the reset simulation
 RESET_X_ARGS  = +id_version=2
 
+# The DRC draws of the change must judge every window that holds a wire
+# that the change added or removed.
+DRC_CHANGED_FILE = $(BUILD_DIR)/changed_points.txt
+DRC_CHANGED      = --changed $(DRC_CHANGED_FILE)
+
+drc-draws: $(DRC_CHANGED_FILE)
+
+# With the whole run's own draw, these seeds take every window that holds
+# a changed wire of the release 1.1 layout or the change.
+DRC_SEEDS = 1 3 4 5 6 10
+
+$(DRC_CHANGED_FILE): $(RELEASE_BUILD_DIR)/final.def $(BUILD_DIR)/final.def scripts/eco_windows.py
+	@cd scripts && $(PYTHON_EXE) eco_windows.py $(CURDIR)/$(RELEASE_BUILD_DIR)/final.def \
+	    $(CURDIR)/$(BUILD_DIR)/final.def $(CURDIR)/$(BUILD_DIR)/5_1_changed_nets.txt $(CURDIR)/$@
+
 # The change's own checks add the masks and the two planted faults of the
 # scan links: a link moved in the edit, and the clip term in a link.
-OWN_CHECKS   += eco-masks eco-scan-case scan-sim-round-case
+OWN_CHECKS   += eco-paths eco-masks eco-scan-case scan-sim-round-case
 
 # The chains are those of release 1.1, since no flop is added.
 $(SCAN_CHAIN_FILE): $(RELEASE_BUILD_DIR)/scan_chains.tsv
@@ -461,7 +483,7 @@ ECO_MAKE = $(MAKE) --no-print-directory ECO_METAL=1 BUILD_DIR=$(ECO_BUILD_DIR) \
            DESIGN_JSON=$(ECO_DESIGN_JSON) CHECK_DIR=build/checks_eco \
            SIGNOFF_CONFIG=signoff/$(ECO_NAME).toml
 
-.PHONY: eco eco-views signoff-eco eco-checks eco-drc-draws eco-masks
+.PHONY: eco eco-views signoff-eco eco-checks eco-drc-draws eco-masks eco-images
 
 eco: final
 	@$(MAKE) --no-print-directory eco-source
@@ -497,6 +519,35 @@ eco-masks:
 	    > $(ECO_BUILD_DIR)/masks.log 2>&1; \
 	grep -oE '(fail|pass) +layer/[A-Z0-9]+(: [0-9]+ changes)?' $(ECO_BUILD_DIR)/masks.log; \
 	grep -q 'layer/' $(ECO_BUILD_DIR)/masks.log || { tail -5 $(ECO_BUILD_DIR)/masks.log; exit 1; }
+
+# Setup and hold through every new net of the change, at SS and FF
+.PHONY: eco-paths
+eco-paths:
+	@mkdir -p $(CHECK_DIR)
+	@status=0; \
+	$(foreach corner,$(CHECK_CORNERS), \
+	    $(call corner_env,$(corner)) ECO_SPARE_MAP=$(ECO_SPARE_MAP) \
+	        $(OPENROAD) -no_init -exit scripts/eco_paths.tcl \
+	        > $(CHECK_DIR)/eco_paths_$(corner).log 2>&1 || status=1; \
+	    grep -E '^eco_paths: (corner|PASS|FAIL)' $(CHECK_DIR)/eco_paths_$(corner).log \
+	        || tail -20 $(CHECK_DIR)/eco_paths_$(corner).log;) \
+	exit $$status
+
+# Close views of the two patched regions: the clip beside the output
+# rounding and the lanes, and the ID bits below the read data registers
+ECO_IMAGE_WINDOW_clip = 180 50 218 96
+ECO_IMAGE_WINDOW_id   = 88 86 130 126
+
+eco-images:
+	@for region in clip id; do \
+	    window="$(ECO_IMAGE_WINDOW_clip)"; [ $$region = id ] && window="$(ECO_IMAGE_WINDOW_id)"; \
+	    IMAGE_DEF=$(ECO_BUILD_DIR)/final.def IMAGE_CHANGED_NETS=$(ECO_BUILD_DIR)/5_1_changed_nets.txt \
+	    IMAGE_SPARE_MAP=$(ECO_SPARE_MAP) IMAGE_WINDOW="$$window" IMAGE_WIDTH=700 \
+	    IMAGE_OUT=$(ECO_BUILD_DIR)/eco_$$region.png $(PYTHON_EXE) $(FLOW_DIR)/eco_image.py \
+	        > $(ECO_BUILD_DIR)/logs/eco_image_$$region.log 2>&1 \
+	        || { tail -5 $(ECO_BUILD_DIR)/logs/eco_image_$$region.log; exit 1; }; \
+	    grep '^eco_image:' $(ECO_BUILD_DIR)/logs/eco_image_$$region.log; \
+	done
 
 # The planted fault of the scan link check: one SI moved two flops back
 ECO_SCAN_FAULT_AT ?= 3:40

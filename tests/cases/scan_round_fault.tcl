@@ -2,10 +2,10 @@
 # scan_round_fault.tcl : netlist with the clip term in a scan link
 # ----------------------------------------------------------------------------
 
-# The scan link after u_round.r_i[0] is fed from the clipped bit, inverted
-# to the QN polarity of the link, as if the change had moved every load of
-# the register. The chain then differs from the register only while the
-# round registers hold 0x8000.
+# The scan link after u_round.r_i[0] is fed from the complement of the
+# clipped bit (eco_i_r0n, the QN polarity of the link), as if the change had
+# moved every load of the register. The chain then differs from the
+# register only while the round registers hold 0x8000.
 foreach name {TECH_LEF SC_LEFS MACRO_LEFS CHECK_DEF CHECK_NETLIST} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         puts "scan_round_fault: FAIL ($name is not set)"
@@ -20,7 +20,7 @@ read_def $::env(CHECK_DEF)
 set block [ord::get_db_block]
 
 set flop [$block findInst {u_round.r_i\[0\]$_DFF_P_}]
-set clip [$block findNet eco_i_r0]
+set clip [$block findNet eco_i_r0n]
 if {$flop eq "NULL" || $clip eq "NULL"} {
     puts "scan_round_fault: FAIL (no round register or no clip net in $::env(CHECK_DEF))"
     exit 1
@@ -60,12 +60,8 @@ if {$link eq ""} {
     exit 1
 }
 
-set inverter [odb::dbInst_create $block [[ord::get_db] findMaster INVx1_ASAP7_75t_L] scan_round_fault]
-set net [odb::dbNet_create $block scan_round_fault_net]
-[$inverter findITerm A] connect $clip
-[$inverter findITerm Y] connect $net
 $link disconnect
-$link connect $net
-puts "scan_round_fault: [[$link getInst] getName]/[[$link getMTerm] getName] fed from NOT eco_i_r0"
+$link connect $clip
+puts "scan_round_fault: [[$link getInst] getName]/[[$link getMTerm] getName] fed from eco_i_r0n"
 
 write_verilog $::env(CHECK_NETLIST)

@@ -1,0 +1,96 @@
+# ----------------------------------------------------------------------------
+# eco_windows.py : die windows that hold a changed wire of an ECO
+# ----------------------------------------------------------------------------
+"""Usage: eco_windows.py START_DEF ECO_DEF CHANGED_NETS OUT
+
+Writes points along every wire and via of a changed net, in the start
+layout (wires removed) and in the ECO layout (wires added), each with the
+column and row of its DRC window on the grid of scripts/drc_windows.py.
+"""
+
+import re
+import sys
+
+from drc_windows import COLUMNS, ROWS
+
+
+def die_and_nets(path, names):
+    text = open(path).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [int(value) for value in re.search(
+        r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+    body = text.split("\nNETS ", 1)[1].split("\nEND NETS", 1)[0]
+    nets = {}
+    for entry in re.split(r"\n\s*- ", body)[1:]:
+        name = entry.split()[0]
+        if name in names:
+            nets[name] = entry
+    return units, die, nets
+
+
+def segments(entry):
+    """Straight pieces of a net's routing, as pairs of points in DEF units."""
+    if "+ ROUTED" not in entry:
+        return []
+    routing = entry.split("+ ROUTED", 1)[1]
+    pieces = []
+    for statement in re.split(r"\bNEW\b", routing):
+        points = []
+        previous = None
+        for x, y in re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", statement):
+            if previous is None and (x == "*" or y == "*"):
+                continue
+            try:
+                point = (int(x) if x != "*" else previous[0], int(y) if y != "*" else previous[1])
+            except ValueError:
+                continue
+            points.append(point)
+            previous = point
+        if len(points) == 1:
+            pieces.append((points[0], points[0]))
+        pieces.extend(zip(points, points[1:]))
+    return pieces
+
+
+def points_of(piece, die):
+    """Points along a piece, at least four to a window, with their windows."""
+    (x1, y1), (x2, y2) = piece
+    width = (die[2] - die[0]) / COLUMNS
+    height = (die[3] - die[1]) / ROWS
+    found = set()
+    steps = max(1, int(max(abs(x2 - x1) / width, abs(y2 - y1) / height) * 4))
+    for step in range(steps + 1):
+        x = x1 + (x2 - x1) * step / steps
+        y = y1 + (y2 - y1) * step / steps
+        column = min(COLUMNS - 1, max(0, int((x - die[0]) / width)))
+        row = min(ROWS - 1, max(0, int((y - die[1]) / height)))
+        found.add((column, row, round(x), round(y)))
+    return found
+
+
+def windows_of(piece, die):
+    return {(column, row) for column, row, _, _ in points_of(piece, die)}
+
+
+def main():
+    if len(sys.argv) != 5:
+        raise SystemExit(__doc__)
+    names = {line.strip() for line in open(sys.argv[3]) if line.strip()}
+    points = set()
+    for path in sys.argv[1:3]:
+        units, die, nets = die_and_nets(path, names)
+        for entry in nets.values():
+            for piece in segments(entry):
+                points |= points_of(piece, die)
+    if not points:
+        raise SystemExit("eco_windows: no changed wire found")
+    # One line a point: window column and row, and the point in um
+    with open(sys.argv[4], "w") as handle:
+        for column, row, x, y in sorted(points):
+            handle.write(f"{column} {row} {x / units:.3f} {y / units:.3f}\n")
+    windows = {(column, row) for column, row, _, _ in points}
+    print(f"eco_windows: {len(windows)} windows hold changed wires, {sys.argv[4]}")
+
+
+if __name__ == "__main__":
+    main()
