@@ -39,7 +39,7 @@ The findings are listed below with the test or run that covers each one. The
 state gives the latest result: bench results are from the runs of the
 self-checking testbench, and flow results from the run named, before sign-off
 for DR-1 to DR-10 and from the sign-off run R14 of release 1.1 for DR-11 to
-DR-13. DR-14 to DR-18 are open until the release 1.2 run.
+DR-13, and from the recorded run R16 of release 1.2 for DR-14 to DR-18.
 
 .. list-table::
    :header-rows: 1
@@ -334,7 +334,11 @@ DR-13. DR-14 to DR-18 are open until the release 1.2 run.
      - The ECO script's scan link check, seen to fail once on a link moved on
        purpose. The scan shift simulation on the ECO netlist with the
        rounding registers' chain loaded with 0x8000.
-     - open until the release 1.2 run
+     - closed by R16: the scan link check passed 8,408 links after the edit and
+       failed on a link moved on purpose; the scan shift with both round
+       registers held at 0x8000 passed on the ECO netlist, and failed with
+       the clip term put into the link after u_round.r_i[0], which the random
+       shift alone passed
    * - DR-15
      - An incremental route also moves neighbouring wires and the clock
        trunks on M5 to M7, whatever their wire type, so it could not be
@@ -352,7 +356,10 @@ DR-13. DR-14 to DR-18 are open until the release 1.2 run.
        with the base layers and the held layers. The count of rerouted nets
        (nets_rerouted) equal to the changed nets. The lane table at SS and
        FF on the ECO layout.
-     - open until the release 1.2 run
+     - closed by R16: [frozen] 12 of 12 (base layers, V6 to M9 held), no cell
+       added, removed, resized or moved, 81 nets rerouted, equal to the
+       changed nets; every other net's wiring the same in the DEF; the lane
+       margins unchanged at every pin at SS and FF
    * - DR-16
      - A spare cluster holds one cell of each of twelve kinds, seven of them
        gates with two or more inputs. The clip needs 30 two-input functions
@@ -369,7 +376,9 @@ DR-13. DR-14 to DR-18 are open until the release 1.2 run.
        clusters or more.
      - The spare usage table of the ECO (cell, cluster, function, net).
        Setup at SS and hold at SS and FF on the changed paths.
-     - open until the release 1.2 run
+     - closed by R16: 32 cells of nine clusters, mapped before the script
+       (runs/R16-release-1.2-eco.rst); patched paths +141.7 ps setup at SS,
+       +109.7 ps and +49.6 ps hold at SS and FF at worst
    * - DR-17
      - Every testbench run compares ID with version 1. The pass-through run
        compares the output with the input bit for bit and drives 0x80008000,
@@ -387,7 +396,10 @@ DR-13. DR-14 to DR-18 are open until the release 1.2 run.
        specification, section 4.11).
      - The patched testbench on the patched RTL, which must pass, and on the
        release 1.1 RTL, which must fail. Mutants drawn on the patched RTL.
-     - open until the release 1.2 run
+     - closed by R16: bench 16 of 16 and gatesim 24 of 24 on the patched RTL
+       and the ECO netlist, every run under 40 s; the patched bench failed
+       (BENCH FAIL) on the release 1.1 RTL; mutants 30 of 30 and 20 of 20 on
+       the patched RTL, one in the new term, caught
    * - DR-18
      - Bits 5 and 4 of the local read data also carry capture_post[5:4] for
        CAP_POST, and bit 4 carries wrapped for CAP_STATUS. Bit 5 driven by
@@ -399,4 +411,6 @@ DR-13. DR-14 to DR-18 are open until the release 1.2 run.
        6 and 0x44504426 (Sankuru-DPD interface, section 5.2).
      - Equivalence of the local read data. The testbench's ID and CAP_POST
        reads.
-     - open until the release 1.2 run
+     - closed by R16: equivalence by sign-off and by the project's recipe on
+       the ECO netlist; ID 0x44504426 and CAP_POST read back in the bench and
+       the reset simulation

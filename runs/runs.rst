@@ -15,7 +15,9 @@ committed, so they name no commit. R7 was made from the files of commit
 01e8265, R8 from 87362b5, R9 from 98a6b64, R10 from 09b2b3c, R11 from
 151e7aa and the release run R12 from a fresh clone of b6a5e50. R13 was a set
 of layouts of release 1.1 from the working tree on commit 8c066c2, R14 was
-made from 8aaf39d and the release run R15 from a fresh clone of 222b08d. From R8 on, the timing columns are the sign-off
+made from 8aaf39d and the release run R15 from a fresh clone of 222b08d.
+R16, the recorded run of release 1.2 (a metal-only ECO on R14's layout), was
+made from d992123. From R8 on, the timing columns are the sign-off
 command's (worst of register and lane paths, SS setup, hold at any corner),
 but for R13, which the flow alone judged, and the DRC column is its deck. A
 record of each run that decided something follows the table.
@@ -168,3 +170,12 @@ record of each run that decided something follows the table.
      - 0
      - 8,868
      - R15-release-1.1.rst
+   * - R16
+     - release 1.2 ECO, SIGNOFF PASS
+     - +5.6
+     - 0
+     - +5.3 SS
+     - 0
+     - 0
+     - 8,868
+     - R16-release-1.2-eco.rst
