@@ -17,7 +17,8 @@ committed, so they name no commit. R7 was made from the files of commit
 of layouts of release 1.1 from the working tree on commit 8c066c2, R14 was
 made from 8aaf39d and the release run R15 from a fresh clone of 222b08d.
 R16, the recorded run of release 1.2 (a metal-only ECO on R14's layout), was
-made from d992123. From R8 on, the timing columns are the sign-off
+made from d992123, and the release run R17 from a fresh clone of fb0d21e,
+which also judged release 1.1 again. From R8 on, the timing columns are the sign-off
 command's (worst of register and lane paths, SS setup, hold at any corner),
 but for R13, which the flow alone judged, and the DRC column is its deck. A
 record of each run that decided something follows the table.
@@ -179,3 +180,12 @@ record of each run that decided something follows the table.
      - 0
      - 8,868
      - R16-release-1.2-eco.rst
+   * - R17
+     - release 1.2, SIGNOFF PASS; release 1.1 again, SIGNOFF PASS
+     - +5.6
+     - 0
+     - +5.3 SS
+     - 0
+     - 0
+     - 8,868
+     - R17-release-1.2.rst
