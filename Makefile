@@ -166,11 +166,7 @@ $(eval $(call layout_step,5_eco,eco.tcl,$(BUILD_DIR)/4_route.odb,$(FLOW_DIR)/rep
 # ----------------------------------------------------------------------------
 NETLIST_LEFT_OUT = FILLER* TAPCELL* DECAP*
 
-# A build of the metal-only change takes its final layout from the change's
-# own steps, at the end of this file.
-FINAL_INPUT = $(if $(filter 1,$(ECO_METAL)),$(BUILD_DIR)/5_metal.odb,$(BUILD_DIR)/5_eco.odb)
-
-$(eval $(call layout_step,final,final.tcl,$(FINAL_INPUT),$(FLOW_DIR)/report.tcl))
+$(eval $(call layout_step,final,final.tcl,$(BUILD_DIR)/5_eco.odb,$(FLOW_DIR)/report.tcl))
 
 $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF_FILES): $(BUILD_DIR)/final.odb
 	@test -f $@ && touch $@
@@ -300,7 +296,7 @@ $(VIEW_DIR)/stamp: $(VIEW_LIBERTY_FILES) $(VIEW_SDC_FILES) $(VIEW_LEF) $(FINAL_G
 # the others; the target fails at the end.
 OWN_CHECKS = clock-report macro-paths lane-table cell-report reset-x scan-sim equivalence abstract-check
 
-SIGNOFF_BUILD = views image $(if $(filter 1,$(ECO_METAL)),synth)
+SIGNOFF_BUILD = views image
 
 signoff:
 	rm -rf $(BUILD_DIR)/stamps $(VIEW_DIR)
@@ -339,23 +335,18 @@ drc-draws:
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-# The testbench and its mutants, the release 1.2 patch and its testbench,
-# the flow at full size to the routed layout,
+# The testbench and its mutants, the flow at full size to the routed layout,
 # the constraints on the placed layout, equivalence of the routed netlist,
 # and the floorplan, scan and flow gates. Items that signoff/pending lists
 # leave a run open but not failed.
 CI_CHECKS     = lock,design,bench,mutants,coverage
-CI_ECO_CHECKS = lock,design,bench
 CI_LAYOUT     = placement,macros,grid,routing
 SIGNOFF_CORES ?= 6
 SIGNOFF_FLAGS ?=
 
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/ci_function
-	$(MAKE) eco-source
-	signoff run signoff/$(ECO_NAME).toml --only $(CI_ECO_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/ci_eco_function
 	$(MAKE) final image
-	$(MAKE) eco
 	python3 scripts/flow_gate.py $(REPORT_DIR)/final.rpt signoff/pending
 	bash tests/cases/flow_gate_faults.sh $(REPORT_DIR)/final.rpt
 	python3 scripts/check_floorplan.py $(PLACED_DEF)
@@ -375,190 +366,3 @@ FORCE:
 include scripts/checks.mk
 include tools/simulation.mk
 include tools/equivalence.mk
-
-# ----------------------------------------------------------------------------
-# Release 1.2: symmetric clip as a metal-only ECO on the release 1.1 layout
-# ----------------------------------------------------------------------------
-# The patch of eco/ is applied to a copy of the RTL, model and bench. Files
-# whose content is unchanged keep their dates, so that a new checkout does
-# not start synthesis again.
-ECO_NAME        = $(DESIGN_NAME)_eco
-ECO_BUILD_DIR   = build/$(ECO_NAME)
-ECO_SOURCE_DIR  = $(ECO_BUILD_DIR)/src
-ECO_PATCH       = eco/release-1.2.patch
-ECO_DESIGN_JSON = eco/design.json
-
-.PHONY: eco-source
-eco-source:
-	@rm -rf $(ECO_SOURCE_DIR).new && mkdir -p $(ECO_SOURCE_DIR).new $(ECO_SOURCE_DIR)
-	@cp -r rtl model tb $(ECO_SOURCE_DIR).new/
-	@cd $(ECO_SOURCE_DIR).new && patch -p1 --quiet --no-backup-if-mismatch < $(CURDIR)/$(ECO_PATCH) \
-	    || { echo "eco: FAIL ($(ECO_PATCH) does not apply)"; exit 1; }
-	@rsync -rc --delete $(ECO_SOURCE_DIR).new/ $(ECO_SOURCE_DIR)/
-	@rm -rf $(ECO_SOURCE_DIR).new
-	@echo "eco: $(ECO_SOURCE_DIR) from $(ECO_PATCH)"
-
-# The change's build folder holds the synthesis of the patched RTL, the
-# reference for equivalence, and the layout steps below, which start from
-# the routed release 1.1 database and touch only metal.
-RELEASE_BUILD_DIR  = build/$(DESIGN_NAME)
-ECO_SPARE_MAP      = eco/spare_map.tsv
-ECO_ROUTE_LAYERS   = M2-M4
-ECO_SETTINGS_NAMES = ECO_SPARE_MAP ECO_ROUTE_LAYERS
-
-export ECO_SPARE_MAP ECO_ROUTE_LAYERS
-
-ifeq ($(ECO_METAL),1)
-$(eval $(call settings_file,5_metal,$(ECO_SETTINGS_NAMES)))
-
-# The scan shift holds the round registers at 0x8000 once, where a clip
-# term in a scan link would change the chain.
-SCAN_SIM_ARGS = +held=tests/cases/scan_held_round_8000.txt
-
-# ID reads version 2 in the reset simulation
-RESET_X_ARGS  = +id_version=2
-
-# The DRC draws of the change must judge every window that holds a wire
-# that the change added or removed.
-DRC_CHANGED_FILE = $(BUILD_DIR)/changed_points.txt
-DRC_CHANGED      = --changed $(DRC_CHANGED_FILE)
-
-drc-draws: $(DRC_CHANGED_FILE)
-
-# With the whole run's own draw, these seeds take every window that holds
-# a changed wire of the release 1.1 layout or the change.
-DRC_SEEDS = 1 3 4 5 6 10
-
-$(DRC_CHANGED_FILE): $(RELEASE_BUILD_DIR)/final.def $(BUILD_DIR)/final.def scripts/eco_windows.py
-	@cd scripts && $(PYTHON_EXE) eco_windows.py $(CURDIR)/$(RELEASE_BUILD_DIR)/final.def \
-	    $(CURDIR)/$(BUILD_DIR)/final.def $(CURDIR)/$(BUILD_DIR)/5_1_changed_nets.txt $(CURDIR)/$@
-
-# The change's own checks add the masks and the two planted faults of the
-# scan links: a link moved in the edit, and the clip term in a link.
-OWN_CHECKS   += eco-paths eco-masks eco-scan-case scan-sim-round-case
-
-# The chains are those of release 1.1, since no flop is added.
-$(SCAN_CHAIN_FILE): $(RELEASE_BUILD_DIR)/scan_chains.tsv
-	@mkdir -p $(@D)
-	@cmp -s $< $@ || cp $< $@
-
-# Spares connected and loads moved, on the release database
-$(BUILD_DIR)/5_1_patch.def: $(RELEASE_BUILD_DIR)/final.odb $(ECO_SPARE_MAP) $(SCAN_CHAIN_FILE) \
-        $(FLOW_DIR)/eco_spares.tcl $(FLOW_DIR)/scan_links.tcl $(FLOW_DIR)/setup.tcl \
-        $(SETTINGS_DIR)/common.txt $(SETTINGS_DIR)/5_metal.txt
-	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
-	@echo "layout: 5_1_patch with $(THREADS) threads, log $(LOG_DIR)/5_1_patch.log"
-	@ODB_IN=$< ECO_REPORT=$(REPORT_DIR)/5_1_patch.rpt ECO_PATCH_DEF=$@.partial \
-	    ECO_CHANGED_NETS=$(BUILD_DIR)/5_1_changed_nets.txt \
-	    $(call layout_session,eco_spares.tcl,5_1_patch)
-	@grep -E '^(eco|scan_links):' $(LOG_DIR)/5_1_patch.log | grep -v ' to eco_' 
-	@mv $@.partial $@
-
-# Changed nets routed in a scratch session that holds every other net
-$(BUILD_DIR)/5_2_scratch.def: $(BUILD_DIR)/5_1_patch.def $(FLOW_DIR)/eco_route.tcl \
-        $(SETTINGS_DIR)/common.txt $(SETTINGS_DIR)/5_metal.txt
-	@echo "layout: 5_2_scratch with $(THREADS) threads, log $(LOG_DIR)/5_2_scratch.log"
-	@ECO_PATCH_DEF=$< ECO_CHANGED_NETS=$(BUILD_DIR)/5_1_changed_nets.txt ECO_SCRATCH_DEF=$@.partial \
-	    ECO_DRC_REPORT=$(REPORT_DIR)/5_2_scratch.drc.rpt \
-	    /usr/bin/time -f "$(TIME_FORMAT)" -o $(LOG_DIR)/5_2_scratch.time \
-	    $(call layout_session,eco_route.tcl,5_2_scratch)
-	@grep -E '^eco:' $(LOG_DIR)/5_2_scratch.log; cat $(LOG_DIR)/5_2_scratch.time
-	@mv $@.partial $@
-
-# Their wiring spliced into the patched layout
-$(BUILD_DIR)/5_3_metal.def: $(BUILD_DIR)/5_1_patch.def $(BUILD_DIR)/5_2_scratch.def $(FLOW_DIR)/eco_splice.py
-	@python3 $(FLOW_DIR)/eco_splice.py $(BUILD_DIR)/5_1_patch.def $(BUILD_DIR)/5_2_scratch.def \
-	    $(BUILD_DIR)/5_1_changed_nets.txt $@.partial
-	@mv $@.partial $@
-
-$(BUILD_DIR)/5_metal.odb: $(BUILD_DIR)/5_3_metal.def $(FLOW_DIR)/eco_load.tcl
-	@echo "layout: 5_metal, log $(LOG_DIR)/5_metal.log"
-	@ECO_METAL_DEF=$< ODB_OUT=$@.partial $(call layout_session,eco_load.tcl,5_metal)
-	@mv $@.partial $@
-endif
-
-# The change's build, sign-off and checks run this Makefile again on the
-# change's build folder, design file and configuration.
-ECO_MAKE = $(MAKE) --no-print-directory ECO_METAL=1 BUILD_DIR=$(ECO_BUILD_DIR) \
-           DESIGN_JSON=$(ECO_DESIGN_JSON) CHECK_DIR=build/checks_eco \
-           SIGNOFF_CONFIG=signoff/$(ECO_NAME).toml
-
-.PHONY: eco eco-views signoff-eco eco-checks eco-drc-draws eco-masks eco-images
-
-eco: final
-	@$(MAKE) --no-print-directory eco-source
-	@$(ECO_MAKE) synth gds image
-
-eco-views: eco
-	@$(ECO_MAKE) views
-
-# Release 1.1 from synthesis, the change on its routed layout, and the
-# change's whole sign-off with the project's own checks on the ECO layout.
-signoff-eco:
-	rm -rf $(BUILD_DIR)/stamps $(ECO_BUILD_DIR)/5_* $(ECO_BUILD_DIR)/final*
-	$(MAKE) final
-	$(MAKE) eco-source
-	$(ECO_MAKE) signoff
-
-eco-checks:
-	@$(ECO_MAKE) $(ECO_CHECK)
-
-eco-drc-draws:
-	@$(ECO_MAKE) drc-draws
-
-# The layers that the change touches: the frozen-layout check with every
-# metal and via layer named. Each layer that fails is a mask of the change.
-ECO_MASK_LAYERS = "M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", \
-                  "M6", "V6", "M7", "V7", "M8", "V8", "M9"
-
-eco-masks:
-	@mkdir -p $(ECO_BUILD_DIR)
-	@sed 's/^layers = .*/layers = [$(ECO_MASK_LAYERS)]/; s/^name = .*//' signoff/$(ECO_NAME).toml \
-	    > $(ECO_BUILD_DIR)/masks.toml
-	@signoff run $(ECO_BUILD_DIR)/masks.toml --only frozen -j 2 --out build/signoff/eco_masks \
-	    > $(ECO_BUILD_DIR)/masks.log 2>&1; \
-	grep -oE '(fail|pass) +layer/[A-Z0-9]+(: [0-9]+ changes)?' $(ECO_BUILD_DIR)/masks.log; \
-	grep -q 'layer/' $(ECO_BUILD_DIR)/masks.log || { tail -5 $(ECO_BUILD_DIR)/masks.log; exit 1; }
-
-# Setup and hold through every new net of the change, at SS and FF
-.PHONY: eco-paths
-eco-paths:
-	@mkdir -p $(CHECK_DIR)
-	@status=0; \
-	$(foreach corner,$(CHECK_CORNERS), \
-	    $(call corner_env,$(corner)) ECO_SPARE_MAP=$(ECO_SPARE_MAP) \
-	        $(OPENROAD) -no_init -exit scripts/eco_paths.tcl \
-	        > $(CHECK_DIR)/eco_paths_$(corner).log 2>&1 || status=1; \
-	    grep -E '^eco_paths: (corner|PASS|FAIL)' $(CHECK_DIR)/eco_paths_$(corner).log \
-	        || tail -20 $(CHECK_DIR)/eco_paths_$(corner).log;) \
-	exit $$status
-
-# Close views of the two patched regions: the clip beside the output
-# rounding and the lanes, and the ID bits below the read data registers
-ECO_IMAGE_WINDOW_clip = 180 50 218 96
-ECO_IMAGE_WINDOW_id   = 88 86 130 126
-
-eco-images:
-	@for region in clip id; do \
-	    window="$(ECO_IMAGE_WINDOW_clip)"; [ $$region = id ] && window="$(ECO_IMAGE_WINDOW_id)"; \
-	    IMAGE_DEF=$(ECO_BUILD_DIR)/final.def IMAGE_CHANGED_NETS=$(ECO_BUILD_DIR)/5_1_changed_nets.txt \
-	    IMAGE_SPARE_MAP=$(ECO_SPARE_MAP) IMAGE_WINDOW="$$window" IMAGE_WIDTH=700 \
-	    IMAGE_OUT=$(ECO_BUILD_DIR)/eco_$$region.png $(PYTHON_EXE) $(FLOW_DIR)/eco_image.py \
-	        > $(ECO_BUILD_DIR)/logs/eco_image_$$region.log 2>&1 \
-	        || { tail -5 $(ECO_BUILD_DIR)/logs/eco_image_$$region.log; exit 1; }; \
-	    grep '^eco_image:' $(ECO_BUILD_DIR)/logs/eco_image_$$region.log; \
-	done
-
-# The planted fault of the scan link check: one SI moved two flops back
-ECO_SCAN_FAULT_AT ?= 3:40
-
-.PHONY: eco-scan-case
-eco-scan-case:
-	@mkdir -p $(CHECK_DIR)/cases
-	@$(MAKE) --no-print-directory ECO_METAL=1 BUILD_DIR=$(ECO_BUILD_DIR) $(ECO_BUILD_DIR)/scan_chains.tsv
-	@ODB_IN=$(RELEASE_BUILD_DIR)/final.odb ECO_REPORT=$(CHECK_DIR)/cases/eco_patch.rpt \
-	    ECO_PATCH_DEF=$(CHECK_DIR)/cases/eco_patch.def ECO_CHANGED_NETS=$(CHECK_DIR)/cases/eco_changed.txt \
-	    ECO_SCAN_FAULT=$(ECO_SCAN_FAULT_AT) SCAN_CHAIN_FILE=$(ECO_BUILD_DIR)/scan_chains.tsv \
-	    $(call layout_command,eco_spares.tcl) > $(CHECK_DIR)/cases/eco_scan_case.log 2>&1; \
-	    result=$$?; grep '^scan_links:' $(CHECK_DIR)/cases/eco_scan_case.log | head -5; \
-	    $(call case_verdict,scan_links,$(CHECK_DIR)/cases/eco_scan_case.log,scan_links: FAIL chain)

@@ -253,8 +253,15 @@ package dpd_model;
     zq = int'(saturate((vi * sine + vq * cosine + 32768) >>> 16, 18));
   endfunction
 
+  // The negative clip is -32767, so that every output code has a positive
+  // counterpart.
   function automatic int round_output(longint y);
-    return int'(saturate((y + 16384) >>> 15, 16));
+    longint value;
+    value = saturate((y + 16384) >>> 15, 16);
+    if (value == -32768) begin
+      value = -32767;
+    end
+    return int'(value);
   endfunction
 
   // --------------------------------------------------------------------------

@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// dpd_round.sv : output saturation to 16 bits
+// dpd_round.sv : symmetric output saturation to 16 bits
 // ----------------------------------------------------------------------------
 
 module dpd_round (
@@ -8,11 +8,14 @@ module dpd_round (
   input  logic [23:0] y_q,
   input  logic        frame,
   input  logic        marker,
-  output logic [15:0] r_i,
-  output logic [15:0] r_q,
+  output logic [15:0] out_i,
+  output logic [15:0] out_q,
   output logic        frame_o,
   output logic        marker_o
 );
+
+  logic [15:0] r_i;
+  logic [15:0] r_q;
 
   // The filter has already added the rounding constant and dropped 15 bits
   always_ff @(posedge clk) begin
@@ -29,5 +32,11 @@ module dpd_round (
       return value[15:0];
     end
   endfunction
+
+  // -32768 leaves as -32767. The clip follows the registers and feeds only the
+  // lanes and the output capture, because the change is made in metal on the
+  // routed layout, where the scan chain keeps the register outputs.
+  assign out_i = {r_i[15:1], r_i[0] | (r_i[15] & ~|r_i[14:1])};
+  assign out_q = {r_q[15:1], r_q[0] | (r_q[15] & ~|r_q[14:1])};
 
 endmodule

@@ -337,8 +337,8 @@ module dpd_top #(
     .y_q      (fir_q),
     .frame    (fir_frame),
     .marker   (fir_marker),
-    .r_i      (round_i),
-    .r_q      (round_q),
+    .out_i    (round_i),
+    .out_q    (round_q),
     .frame_o  (round_frame),
     .marker_o (round_marker)
   );

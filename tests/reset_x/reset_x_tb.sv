@@ -283,9 +283,9 @@ module reset_x_tb;
 
   logic [31:0] id_value;
   logic [31:0] post_value;
-  int          id_version = 1;
+  int          id_version = 2;
 
-  // Release 1.2 reads ID version 2 (+id_version=2)
+  // ID version read back (+id_version=N)
   initial begin
     void'($value$plusargs("id_version=%d", id_version));
     wait (core_released && cfg_released);
