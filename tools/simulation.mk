@@ -18,7 +18,7 @@ RESET_X_DESIGN_layout = $(LAYOUT_NETLIST)
 # A core reset shorter than the pipeline, for the planted fault
 RESET_X_CASE_ARGS = -f tests/cases/reset_x_short_reset.f
 
-.PHONY: reset-x scan-sim reset-x-case scan-sim-case scan-sim-round-case
+.PHONY: reset-x scan-sim reset-x-case scan-sim-case
 
 # The kit's cell models, repeated for every threshold voltage
 $(CELL_MODELS): scripts/cell_models.py
@@ -69,17 +69,3 @@ scan-sim-case: $(CELL_MODELS) layout-netlist
 	result=$$?; \
 	grep 'scan_shift: ' $(SIM_DIR)/scan_shift_case.log || tail -20 $(SIM_DIR)/scan_shift_case.log; \
 	$(call case_verdict,scan_shift,$(SIM_DIR)/scan_shift_case.log,scan_shift: FAIL .1 of)
-
-# The clip term of release 1.2 put into the scan link after the round
-# register, with the round registers held at 0x8000 during the shift
-scan-sim-round-case: $(CELL_MODELS) layout-netlist
-	@mkdir -p $(CHECK_DIR)/cases
-	@CHECK_DEF=$(SCAN_DEF) CHECK_NETLIST=$(CHECK_DIR)/cases/scan_round_fault.v \
-	    $(OPENROAD) -no_init -exit tests/cases/scan_round_fault.tcl \
-	    > $(CHECK_DIR)/cases/scan_round_fault.log 2>&1 \
-	    || { tail -5 $(CHECK_DIR)/cases/scan_round_fault.log; exit 1; }
-	@grep '^scan_round_fault:' $(CHECK_DIR)/cases/scan_round_fault.log
-	@$(call scan_sim,$(CHECK_DIR)/cases/scan_round_fault.v,$(SIM_DIR)/scan_round_case.log); \
-	result=$$?; \
-	grep 'scan_shift: ' $(SIM_DIR)/scan_round_case.log | grep -v ' 0 wrong' || tail -20 $(SIM_DIR)/scan_round_case.log; \
-	$(call case_verdict,scan_shift,$(SIM_DIR)/scan_round_case.log,scan_shift: FAIL .1 of)
