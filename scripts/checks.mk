@@ -216,3 +216,15 @@ abstract-check-case:
 	$(call abstract_verdict,$(ABSTRACT_CASE_DIR),ss) > $(ABSTRACT_CASE_DIR)/verdict.log 2>&1; result=$$?; \
 	cat $(ABSTRACT_CASE_DIR)/verdict.log; \
 	$(call case_verdict,abstract_check,$(ABSTRACT_CASE_DIR)/verdict.log,abstract_check: FAIL .ss: $(subst [,.,$(subst ],.,$(ABSTRACT_CASE_PIN)))  *data_max off)
+
+# ----------------------------------------------------------------------------
+# Area by unit and kind
+# ----------------------------------------------------------------------------
+# The synthesized cell area as the floorplan counts it at freeze, flops at
+# their scan twin, by unit and by kind of cell. A report, with no limit.
+AREA_REPORT = $(SYNTH_DIR)/area.rpt
+
+.PHONY: area-report
+area-report: $(NETLIST) scripts/area_report.py
+	@$(PYTHON) scripts/area_report.py $(NETLIST) "$(SCAN_SWAP_MAP)" $(AREA_REPORT) $(SC_LEFS) $(MACRO_LEFS)
+	@cat $(AREA_REPORT)
