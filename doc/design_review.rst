@@ -32,6 +32,16 @@ project (RTL, flow, constraints, testbench, sign-off configuration and run
 records). The five faults DR-14 to DR-18 were found, and the plan was changed
 for each.
 
+The area recovery of release 2.0, an all-layer revision with a new outline,
+the scan chains stitched after the clock tree and spare flops, was reviewed
+in the same way, from the requirements, the plan of the revision and the
+release 1.2 project. The four faults DR-19 to DR-22 were found, and the plan
+was changed for each. The review did not check stage delays beyond the
+figures of DR-3, the hold times of the scan inputs in the kit's views, the
+hold-buffer count that stitching in leaf order reaches, or whether both
+equivalence checks accept spare flops that the RTL lacks. The plan asks for
+a trial layout for the last one.
+
 2  Findings
 ===========
 
@@ -39,7 +49,8 @@ The findings are listed below with the test or run that covers each one. The
 state gives the latest result: bench results are from the runs of the
 self-checking testbench, and flow results from the run named, before sign-off
 for DR-1 to DR-10 and from the sign-off run R14 of release 1.1 for DR-11 to
-DR-13, and from the recorded run R16 of release 1.2 for DR-14 to DR-18.
+DR-13, from the recorded run R16 of release 1.2 for DR-14 to DR-18, and
+from the runs of release 2.0 named for DR-19 to DR-22.
 
 .. list-table::
    :header-rows: 1
@@ -414,3 +425,67 @@ DR-13, and from the recorded run R16 of release 1.2 for DR-14 to DR-18.
      - closed by R16: equivalence by sign-off and by the project's recipe on
        the ECO netlist; ID 0x44504426 and CAP_POST read back in the bench and
        the reset simulation
+   * - DR-19
+     - Folding the release 1.2 patch changes tb/dpd_tb.sv, so a fold landed
+       alone fails CI's lock check against the locked release 1.1 bench, and
+       make ci would still apply the patch to the already patched RTL and
+       stop. With the locked bench renewed, a rebuild of an older release
+       fails sign-off's lock item.
+     - high
+     - The locked bench becomes release 1.2's bench before the revision
+       starts. The first landing folds the patch and takes the patch and the
+       release 1.1 ECO build out of make ci in the same commit. The locked
+       outline ceiling stays, and the die goal goes into the project's own
+       configuration. The README says that older releases rebuild from their
+       commits with the lock item failing on the bench alone.
+     - CI of the folding commit (lock, bench, mutants, coverage); the bench
+       on the folded RTL
+     - bench on the folded RTL: lock 3 of 3, design 14 of 14, bench 16 of
+       16, latency 27 (commit 63a4c8e); CI of that landing open
+   * - DR-20
+     - The floorplan rounds the core height to whole 2.16 um steps. A die
+       goal of 31,000 um² needs 6,600 um² at freeze, which rounds to 65 steps
+       (a die of 31,416 um²) and misses the goal although every lever worked.
+       Any freeze count from 6,576 to 7,177 um² gives the same outline.
+     - medium
+     - The goal is the 64-step outline, a die of at most 30,485 um² (core
+       207.36 x 138.24 um), with a budget of 6,576 um² at freeze. Every lever
+       is counted against that budget, and the 65-step outline is the
+       fallback after three attempts (Sankuru-DPD specification, section
+       18.1).
+     - The freeze count and the floorplan report; die_area_um2 against the
+       project's goal in sign-off
+     - open
+   * - DR-21
+     - A cut moved behind the carry-propagate adder puts reduction and add
+       in one stage, about 670 ps at SS against about 510 ps (DR-3), and a
+       merged compress and sum stage takes about 550 ps. Closing either needs
+       SLVT beyond the cap. One FIR stage fewer gives 26 cycles, the locked
+       bench fails on latency, and the radio's timing advance moves.
+     - medium
+     - Every unit keeps its stage count and its carry-save stage boundaries.
+       The area comes from registers on no stage boundary (per-macro write
+       data and its muxes, coefficient fields registered twice) and from the
+       number of multipliers (three per complex product).
+     - The bench's latency figure (27); placed setup at SS after each lever;
+       the SLVT share
+     - open
+   * - DR-22
+     - CI runs the floorplan script's chain check and the scan simulation on
+       the placed layout with the table written at placement. After a
+       re-stitch behind the clock tree one of them fails, the shipped chains
+       are never checked in CI, and the next metal-only change's link check
+       reads a stale table. Spare flops made after the placement stitch fail
+       "scan flops on no chain". A link taken straight from a lane
+       register's QN bypasses the split buffer that keeps the lane loads
+       equal, on nets with 5.3 ps of hold and 5.5 ps of setup left at SS.
+     - medium
+     - The stitch after the clock tree is the only stitch of record. It
+       writes the chain table, includes the spare flops and keeps each lane
+       link behind its split buffer. CI's chain check and scan simulation
+       read the routed layout, and the lane table is judged after the
+       stitch.
+     - Scan shift simulation and chain check on the routed layout in CI and
+       in make signoff; the scan link check on the final chain table; the
+       lane table at SS and FF
+     - open

@@ -1015,8 +1015,8 @@ Four-state reset simulation      no control output unknown after reset
 --------------
 
 The releases of the block are listed below. Every release keeps the ports,
-the pipeline, the latency of 27 cycles, the frame bit and the outline of
-release 1.0. ID is read at FIR_TAPS = 6.
+the pipeline, the latency of 27 cycles and the frame bit of release 1.0, and
+releases 1.1 and 1.2 keep its outline. ID is read at FIR_TAPS = 6.
 
 =======  ==========  ==============================================================
 Release  ID          Change
@@ -1084,10 +1084,76 @@ lane bits, with about 5.5 ps left in their window at SS, have no cell left to
 trim them (Sankuru-DPD design review, DR-15). The lane table is therefore
 judged again at SS and FF on the release 1.2 layout.
 
-make builds release 1.1 from rtl/. eco/ holds the change as a patch of the
-RTL, the reference model and the testbench, which make applies to a copy in
-the build folder, and the ECO script edits the routed release 1.1 database.
-Release 1.2 has its own sign-off configuration with the same locked limits
-and a frozen-layout check against release 1.1 (base layers, ports, pins, pin
-order, outline, clock tree and the held layers). The locked testbench of
-release 1.1 stays as it is and judges release 1.1 only.
+Release 1.2 was built at its own commit, where make built release 1.1 from
+rtl/ and the change was a patch of the RTL, the reference model and the
+testbench, applied to a copy in the build folder before the ECO script
+edited the routed release 1.1 database. Release 1.2 had its own sign-off
+configuration with the same locked limits and a frozen-layout check against
+release 1.1 (base layers, ports, pins, pin order, outline, clock tree and
+the held layers). The change has since been folded into rtl/, model/ and
+tb/, and the testbench of release 1.2 is the locked one.
+
+18  Release 2.0
+===============
+
+Release 2.0 is the next all-layer revision of the block. It carries the
+function of release 1.2 in the source, recovers standard-cell area, is
+frozen again and takes a new outline by the rule of section 11.1. Ports,
+pin sides and pin order, clocks, modes, constraints, the latency of 27
+cycles, the register map, ID (0x44504426) and every output code stay those
+of release 1.2. Only the outline and the pin positions along each edge
+change.
+
+18.1  Area budget
+-----------------
+
+The core height is a whole number of 2.16 um row steps, rounded from the
+height that 66% utilization and an aspect of 3:2 give. The 18 macros take
+12,640 um², so the cell area at freeze, with every flop counted at its scan
+twin, selects the outline as below.
+
+=====  =====================  =====================  ==========  =======================
+Steps  Core (um)              Die (um)               Die (um²)   Cell area at freeze
+=====  =====================  =====================  ==========  =======================
+66     213.84 x 142.56        220.32 x 146.88        32,360.6    7,176 to 7,786 um²
+65     210.60 x 140.40        217.08 x 144.72        31,415.8    6,576 to 7,176 um²
+64     207.36 x 138.24        213.84 x 142.56        30,485.0    5,985 to 6,576 um²
+=====  =====================  =====================  ==========  =======================
+
+Release 1.1 was frozen at 7,552 um² (66 steps). The goal of release 2.0 is
+the 64-step outline, a die of at most 30,485 um², so the budget at freeze is
+6,576 um², 12.9% below release 1.1. Every lever is counted against that
+budget. The 65-step outline is the fallback if the freeze count stays above
+6,576 um².
+
+18.2  Where the area is
+-----------------------
+
+The synthesized area of the folded source (release 1.2's function) is given
+below by unit, as make area-report counts it. Gates without a unit's name are
+given to the units whose registers or ports they feed, shared evenly.
+
+==========  ==========  ==========  ==========  ==========
+Unit        Flops       Area        Flop area   Adder cells
+==========  ==========  ==========  ==========  ==========
+u_fir       2,827       3,496.6     1,032.1     1,573.5
+u_horner    1,422       1,170.7     518.7       342.2
+u_capture   1,916       1,061.8     697.4       0
+u_rotator   832         910.4       303.6       355.3
+u_coef      671         359.4       244.4       0.2
+others      748         555.0       272.8       53.3
+total       8,416       7,553.9     3,069.0     2,324.5
+==========  ==========  ==========  ==========  ==========
+
+Areas are in um². The flops include 24 clock gates. The netlist holds 7,848
+inverters (356.9 um²), 4,362 of them directly behind a flop, since every
+flop of the kit has only a QN output and each register keeps its polarity.
+
+Every unit keeps its number of stages and its carry-save stage boundaries
+(section 15.1), because a reduction and a carry-propagate add in one stage
+take about 670 ps at SS, and one stage fewer changes the latency. The area
+is taken instead from registers on no stage boundary and from the number of
+multipliers. Each lever is estimated before it is written and judged by the
+locked testbench, equivalence and mutants, since only bit-exact changes are
+allowed.
+
