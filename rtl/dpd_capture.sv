@@ -250,27 +250,60 @@ module dpd_capture #(
   end
 
   // ==========================================================================
+  // Write buses
+  // ==========================================================================
+
+  // Half h holds the macros 4h to 4h + 3, one buffer's half in one macro row,
+  // and is also the readback group. Only one macro of a half is written at a
+  // time, so the half has one write data register, fanned out to its four
+  // macros.
+  localparam int HALVES = 4;
+
+  logic [HALVES-1:0]       half_write;
+  logic [HALVES-1:0][63:0] half_wdata_q;
+
+  for (genvar half = 0; half < HALVES; half++) begin : g_half
+    localparam int BUFFER = half / 2;
+    localparam int ROW    = half % 2;
+
+    if (BUFFER == 0) begin : g_input
+      assign half_write[half] = in_enable & in_position[0] & (in_position[11] == 1'(ROW));
+    end else begin : g_output
+      assign half_write[half] = out_enable & out_position[0] & (out_position[11] == 1'(ROW));
+    end
+
+    always_ff @(posedge clk_gated) begin
+      if (half_write[half]) begin
+        if (BUFFER == 0) begin
+          half_wdata_q[half] <= {in_sample_q, in_pair_q};
+        end else begin
+          half_wdata_q[half] <= {out_sample_q, out_pair_q};
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
   // Macros
   // ==========================================================================
 
-  // Macro k holds buffer k / 8 (input, output) and ring block k % 8. Readback
-  // groups are four macros of one buffer, k / 4.
+  // Macro k holds buffer k / 8 (input, output) and ring block k % 8.
   logic [MACROS-1:0]       macro_ce_q;
   logic [MACROS-1:0]       macro_we_q;
   logic [MACROS-1:0][7:0]  macro_address_q;
-  logic [MACROS-1:0][63:0] macro_wdata_q;
   logic [MACROS-1:0][63:0] macro_rdata;
   logic [MACROS-1:0]       write_select;
   logic [MACROS-1:0]       read_select;
 
   for (genvar macro = 0; macro < MACROS; macro++) begin : g_macro
     localparam int BUFFER = macro / 8;
+    localparam int HALF   = macro / 4;
     localparam int BLOCK  = macro % 8;
 
     if (BUFFER == 0) begin : g_input
-      assign write_select[macro] = in_enable & in_position[0] & (in_position[11:9] == 3'(BLOCK));
+      assign write_select[macro] = half_write[HALF] & (in_position[10:9] == 2'(BLOCK % 4));
     end else begin : g_output
-      assign write_select[macro] = out_enable & out_position[0] & (out_position[11:9] == 3'(BLOCK));
+      assign write_select[macro] = half_write[HALF] & (out_position[10:9] == 2'(BLOCK % 4));
     end
 
     assign read_select[macro] = read_accept & (read_buffer == 1'(BUFFER))
@@ -290,23 +323,24 @@ module dpd_capture #(
       if (write_select[macro]) begin
         if (BUFFER == 0) begin
           macro_address_q[macro] <= in_position[8:1];
-          macro_wdata_q[macro]   <= {in_sample_q, in_pair_q};
         end else begin
           macro_address_q[macro] <= out_position[8:1];
-          macro_wdata_q[macro]   <= {out_sample_q, out_pair_q};
         end
       end else if (read_select[macro]) begin
         macro_address_q[macro] <= read_position[8:1];
       end
     end
 
+    // The macro takes the write data of its half only in cycles with its own
+    // chip enable, in which the bus holds its word. The bus value in other
+    // cycles belongs to another macro of the half and is not sampled.
     dpd_sram u_sram (
       .clk          (clk),
       .scan_en      (scan_en),
       .chip_enable  (macro_ce_q[macro]),
       .write_enable (macro_we_q[macro]),
       .address      (macro_address_q[macro]),
-      .write_data   (macro_wdata_q[macro]),
+      .write_data   (half_wdata_q[HALF]),
       .read_data    (macro_rdata[macro])
     );
   end
