@@ -254,12 +254,15 @@ module dpd_capture #(
   // ==========================================================================
 
   // Half h holds the macros 4h to 4h + 3, one buffer's half in one macro row,
-  // and is also the readback group. Only one macro of a half is written at a
-  // time, so the half has one write data register, fanned out to its four
-  // macros.
+  // and is also the readback group. Only one macro of a half is accessed at a
+  // time, so the half has one register each for the address, write enable
+  // and write data, fanned out to its four macros.
   localparam int HALVES = 4;
 
   logic [HALVES-1:0]       half_write;
+  logic [HALVES-1:0]       half_read;
+  logic [HALVES-1:0]       half_we_q;
+  logic [HALVES-1:0][7:0]  half_address_q;
   logic [HALVES-1:0][63:0] half_wdata_q;
 
   for (genvar half = 0; half < HALVES; half++) begin : g_half
@@ -272,13 +275,30 @@ module dpd_capture #(
       assign half_write[half] = out_enable & out_position[0] & (out_position[11] == 1'(ROW));
     end
 
+    assign half_read[half] = read_accept & (read_buffer == 1'(BUFFER))
+                           & (read_position[11] == 1'(ROW));
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        half_we_q[half] <= 1'b0;
+      end else begin
+        half_we_q[half] <= half_write[half];
+      end
+    end
+
+    // A read is taken only while capture is STOPPED with no write left on the
+    // line, so a read and a write never meet in one half.
     always_ff @(posedge clk_gated) begin
       if (half_write[half]) begin
         if (BUFFER == 0) begin
-          half_wdata_q[half] <= {in_sample_q, in_pair_q};
+          half_address_q[half] <= in_position[8:1];
+          half_wdata_q[half]   <= {in_sample_q, in_pair_q};
         end else begin
-          half_wdata_q[half] <= {out_sample_q, out_pair_q};
+          half_address_q[half] <= out_position[8:1];
+          half_wdata_q[half]   <= {out_sample_q, out_pair_q};
         end
+      end else if (half_read[half]) begin
+        half_address_q[half] <= read_position[8:1];
       end
     end
   end
@@ -289,8 +309,6 @@ module dpd_capture #(
 
   // Macro k holds buffer k / 8 (input, output) and ring block k % 8.
   logic [MACROS-1:0]       macro_ce_q;
-  logic [MACROS-1:0]       macro_we_q;
-  logic [MACROS-1:0][7:0]  macro_address_q;
   logic [MACROS-1:0][63:0] macro_rdata;
   logic [MACROS-1:0]       write_select;
   logic [MACROS-1:0]       read_select;
@@ -306,40 +324,25 @@ module dpd_capture #(
       assign write_select[macro] = half_write[HALF] & (out_position[10:9] == 2'(BLOCK % 4));
     end
 
-    assign read_select[macro] = read_accept & (read_buffer == 1'(BUFFER))
-                              & (read_position[11:9] == 3'(BLOCK));
+    assign read_select[macro] = half_read[HALF] & (read_position[10:9] == 2'(BLOCK % 4));
 
     always_ff @(posedge clk) begin
       if (rst) begin
         macro_ce_q[macro] <= 1'b0;
-        macro_we_q[macro] <= 1'b0;
       end else begin
         macro_ce_q[macro] <= write_select[macro] | read_select[macro];
-        macro_we_q[macro] <= write_select[macro];
       end
     end
 
-    always_ff @(posedge clk_gated) begin
-      if (write_select[macro]) begin
-        if (BUFFER == 0) begin
-          macro_address_q[macro] <= in_position[8:1];
-        end else begin
-          macro_address_q[macro] <= out_position[8:1];
-        end
-      end else if (read_select[macro]) begin
-        macro_address_q[macro] <= read_position[8:1];
-      end
-    end
-
-    // The macro takes the write data of its half only in cycles with its own
-    // chip enable, in which the bus holds its word. The bus value in other
+    // The macro takes the bus of its half only in cycles with its own chip
+    // enable, in which the bus holds its access. The bus value in other
     // cycles belongs to another macro of the half and is not sampled.
     dpd_sram u_sram (
       .clk          (clk),
       .scan_en      (scan_en),
       .chip_enable  (macro_ce_q[macro]),
-      .write_enable (macro_we_q[macro]),
-      .address      (macro_address_q[macro]),
+      .write_enable (half_we_q[HALF]),
+      .address      (half_address_q[HALF]),
       .write_data   (half_wdata_q[HALF]),
       .read_data    (macro_rdata[macro])
     );
