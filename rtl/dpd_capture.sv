@@ -209,42 +209,49 @@ module dpd_capture #(
   // Sample pipeline to the macros
   // ==========================================================================
 
-  // The position and enable of each input sample travel down a delay line
-  // matched to the datapath, so the output sample is written at the same
-  // position and pair phase as its input.
-  logic [31:0]                   in_sample_q;
-  logic [31:0]                   out_sample_q;
-  logic [OUTPUT_DELAY:0]         line_enable_q;
-  logic [OUTPUT_DELAY:0][11:0]   line_position_q;
-  logic [31:0]                   in_pair_q;
-  logic [31:0]                   out_pair_q;
-  logic                          in_enable;
-  logic [11:0]                   in_position;
-  logic                          out_enable;
-  logic [11:0]                   out_position;
+  // The enable of each input sample travels down a delay line matched to the
+  // datapath, so the output sample is written with the same pair phase as its
+  // input. The output side counts its own positions instead of delaying them.
+  // A start is accepted only with the line empty, and the output side then
+  // sees the same run of enabled samples as the input side, so its count is
+  // the position at which each sample was written on the input side.
+  logic [31:0]           in_sample_q;
+  logic [31:0]           out_sample_q;
+  logic [OUTPUT_DELAY:0] line_enable_q;
+  logic [11:0]           in_position_q;
+  logic [11:0]           out_position_q;
+  logic [31:0]           in_pair_q;
+  logic [31:0]           out_pair_q;
+  logic                  in_enable;
+  logic                  out_enable;
 
-  assign in_enable    = line_enable_q[0];
-  assign in_position  = line_position_q[0];
-  assign out_enable   = line_enable_q[OUTPUT_DELAY];
-  assign out_position = line_position_q[OUTPUT_DELAY];
+  assign in_enable  = line_enable_q[0];
+  assign out_enable = line_enable_q[OUTPUT_DELAY];
 
   always_ff @(posedge clk_gated) begin
     if (rst) begin
-      line_enable_q <= '0;
+      line_enable_q  <= '0;
+      out_position_q <= '0;
     end else begin
       line_enable_q <= {line_enable_q[OUTPUT_DELAY-1:0], capture_enable};
+
+      if (start_accept) begin
+        out_position_q <= '0;
+      end else if (out_enable) begin
+        out_position_q <= out_position_q + 12'd1;
+      end
     end
   end
 
   always_ff @(posedge clk_gated) begin
-    in_sample_q     <= {in_i, in_q};
-    out_sample_q    <= {out_i, out_q};
-    line_position_q <= {line_position_q[OUTPUT_DELAY-1:0], position_q};
+    in_sample_q   <= {in_i, in_q};
+    out_sample_q  <= {out_i, out_q};
+    in_position_q <= position_q;
 
-    if (in_enable & ~in_position[0]) begin
+    if (in_enable & ~in_position_q[0]) begin
       in_pair_q <= in_sample_q;
     end
-    if (out_enable & ~out_position[0]) begin
+    if (out_enable & ~out_position_q[0]) begin
       out_pair_q <= out_sample_q;
     end
   end
@@ -270,9 +277,9 @@ module dpd_capture #(
     localparam int ROW    = half % 2;
 
     if (BUFFER == 0) begin : g_input
-      assign half_write[half] = in_enable & in_position[0] & (in_position[11] == 1'(ROW));
+      assign half_write[half] = in_enable & in_position_q[0] & (in_position_q[11] == 1'(ROW));
     end else begin : g_output
-      assign half_write[half] = out_enable & out_position[0] & (out_position[11] == 1'(ROW));
+      assign half_write[half] = out_enable & out_position_q[0] & (out_position_q[11] == 1'(ROW));
     end
 
     assign half_read[half] = read_accept & (read_buffer == 1'(BUFFER))
@@ -291,10 +298,10 @@ module dpd_capture #(
     always_ff @(posedge clk_gated) begin
       if (half_write[half]) begin
         if (BUFFER == 0) begin
-          half_address_q[half] <= in_position[8:1];
+          half_address_q[half] <= in_position_q[8:1];
           half_wdata_q[half]   <= {in_sample_q, in_pair_q};
         end else begin
-          half_address_q[half] <= out_position[8:1];
+          half_address_q[half] <= out_position_q[8:1];
           half_wdata_q[half]   <= {out_sample_q, out_pair_q};
         end
       end else if (half_read[half]) begin
@@ -319,9 +326,9 @@ module dpd_capture #(
     localparam int BLOCK  = macro % 8;
 
     if (BUFFER == 0) begin : g_input
-      assign write_select[macro] = half_write[HALF] & (in_position[10:9] == 2'(BLOCK % 4));
+      assign write_select[macro] = half_write[HALF] & (in_position_q[10:9] == 2'(BLOCK % 4));
     end else begin : g_output
-      assign write_select[macro] = half_write[HALF] & (out_position[10:9] == 2'(BLOCK % 4));
+      assign write_select[macro] = half_write[HALF] & (out_position_q[10:9] == 2'(BLOCK % 4));
     end
 
     assign read_select[macro] = half_read[HALF] & (read_position[10:9] == 2'(BLOCK % 4));
