@@ -220,8 +220,6 @@ module dpd_capture #(
   logic [OUTPUT_DELAY:0] line_enable_q;
   logic [11:0]           in_position_q;
   logic [11:0]           out_position_q;
-  logic [31:0]           in_pair_q;
-  logic [31:0]           out_pair_q;
   logic                  in_enable;
   logic                  out_enable;
 
@@ -247,13 +245,6 @@ module dpd_capture #(
     in_sample_q   <= {in_i, in_q};
     out_sample_q  <= {out_i, out_q};
     in_position_q <= position_q;
-
-    if (in_enable & ~in_position_q[0]) begin
-      in_pair_q <= in_sample_q;
-    end
-    if (out_enable & ~out_position_q[0]) begin
-      out_pair_q <= out_sample_q;
-    end
   end
 
   // ==========================================================================
@@ -266,6 +257,7 @@ module dpd_capture #(
   // and write data, fanned out to its four macros.
   localparam int HALVES = 4;
 
+  logic [HALVES-1:0]       half_hold;
   logic [HALVES-1:0]       half_write;
   logic [HALVES-1:0]       half_read;
   logic [HALVES-1:0]       half_we_q;
@@ -277,8 +269,10 @@ module dpd_capture #(
     localparam int ROW    = half % 2;
 
     if (BUFFER == 0) begin : g_input
+      assign half_hold[half]  = in_enable & ~in_position_q[0] & (in_position_q[11] == 1'(ROW));
       assign half_write[half] = in_enable & in_position_q[0] & (in_position_q[11] == 1'(ROW));
     end else begin : g_output
+      assign half_hold[half]  = out_enable & ~out_position_q[0] & (out_position_q[11] == 1'(ROW));
       assign half_write[half] = out_enable & out_position_q[0] & (out_position_q[11] == 1'(ROW));
     end
 
@@ -293,17 +287,24 @@ module dpd_capture #(
       end
     end
 
+    // The even sample of a pair is held in the low half of the bus, and the
+    // odd one completes the word. The low half takes the next even sample at
+    // the edge at which the macro writes, as the chip and write enables also
+    // change there, so it relies on the macro's hold check like them.
+    always_ff @(posedge clk_gated) begin
+      if (half_hold[half]) begin
+        half_wdata_q[half][31:0] <= (BUFFER == 0) ? in_sample_q : out_sample_q;
+      end
+      if (half_write[half]) begin
+        half_wdata_q[half][63:32] <= (BUFFER == 0) ? in_sample_q : out_sample_q;
+      end
+    end
+
     // A read is taken only while capture is STOPPED with no write left on the
     // line, so a read and a write never meet in one half.
     always_ff @(posedge clk_gated) begin
       if (half_write[half]) begin
-        if (BUFFER == 0) begin
-          half_address_q[half] <= in_position_q[8:1];
-          half_wdata_q[half]   <= {in_sample_q, in_pair_q};
-        end else begin
-          half_address_q[half] <= out_position_q[8:1];
-          half_wdata_q[half]   <= {out_sample_q, out_pair_q};
-        end
+        half_address_q[half] <= (BUFFER == 0) ? in_position_q[8:1] : out_position_q[8:1];
       end else if (half_read[half]) begin
         half_address_q[half] <= read_position[8:1];
       end
