@@ -425,10 +425,12 @@ current pair.
 7.2  Alignment
 --------------
 
-The capture enable, the position and the pair phase are tagged onto the
-sample at the input stage output and travel with it as a matched delay line.
-The output side writes the output value of a sample at the same position when
-that sample reaches the output rounding stage, at the 28th clk_core edge
+The capture enable is tagged onto the sample at the input stage output and
+travels with it as a matched delay line. The output side counts the enabled
+samples that reach it from the start, and because a start is accepted only
+with the line empty, the count is the position of the sample on the input
+side. The output side thus writes the output value of a sample at the same
+position when that sample reaches the output rounding stage, at the 28th clk_core edge
 after the sample was taken at in_data (Sankuru-DPD interface, section 7.3). Both buffers thus hold the input and the output of the same
 samples at the same positions, paired alike, whatever the latency.
 
@@ -567,8 +569,12 @@ Output capture       8      dpd_capture  last 4096 output samples, two a word
 ----------------------
 
 Each SRAM input comes from a clk_core register in the caller of the wrapper,
-placed beside the macro, and rd_out is registered once beside its group. No
-clk_cfg register drives a macro pin.
+and rd_out is registered once beside its group. The chip enable, which also
+enables the macro's clock gate, has a register of its own beside each macro.
+Only one macro of a capture group (four macros of one buffer in one row) is
+accessed at a time, so each group has one register each for the address,
+write enable and write data, fanned out to its four macros. A macro samples
+them only in its own access cycles. No clk_cfg register drives a macro pin.
 
 The macro's clk pin is driven by the gate u_gate in dpd_sram, whose enable is
 the registered chip enable that also drives ce_in (section 12.3). With scan_en
