@@ -253,40 +253,65 @@ module dpd_coef (
   // Nineteen 18-bit fields in seven words, loaded in the order of the set
   // layout, reset to the pass-through set.
   localparam int FIELDS = 19;
+  localparam int WORDS  = 7;
 
-  logic [FIELDS-1:0][17:0] field_q;
-  logic [63:0]             load_data;
+  // a0 and hI_0 are one (bit 15) in the pass-through set
+  localparam logic [FIELDS-1:0] UNITY_FIELDS = FIELDS'(1) | (FIELDS'(1) << 7);
+
+  logic [FIELDS-1:0][17:0] field;
   logic                    load_valid;
+  logic [1:0]              load_select;
+  logic [63:0]             load_data;
 
-  assign load_valid = |bank_loaded_q;
-  assign load_data  = ({64{bank_loaded_q[0]}} & bank_rdata_q[0])
-                    | ({64{bank_loaded_q[1]}} & bank_rdata_q[1]);
+  // Bank data is masked during reset, so the reset loads zeros through the
+  // load path and only the two unity bits need a term of their own.
+  assign load_valid  = |bank_loaded_q;
+  assign load_select = bank_loaded_q & {2{~rst}};
+  assign load_data   = ({64{load_select[0]}} & bank_rdata_q[0])
+                     | ({64{load_select[1]}} & bank_rdata_q[1]);
 
-  always_ff @(posedge clk_gated) begin
-    if (rst) begin
-      field_q    <= '0;
-      field_q[0] <= 18'd32768;
-      field_q[7] <= 18'd32768;
-    end else if (load_valid) begin
-      for (int slot = 0; slot < 3; slot++) begin
-        if (3 * 32'(load_word_q) + slot < FIELDS) begin
-          field_q[3 * 32'(load_word_q) + slot] <= load_data[18 * slot +: 18];
+  // Each word has its own clock gate, open in its load cycle and in reset,
+  // so the fields need no hold path.
+  for (genvar word = 0; word < WORDS; word++) begin : g_word
+    localparam int FIRST = 3 * word;
+    localparam int SLOTS = (FIELDS - FIRST < 3) ? FIELDS - FIRST : 3;
+
+    logic                   word_enable;
+    logic                   clk_word;
+    logic [SLOTS-1:0][17:0] field_q;
+
+    assign word_enable = rst | (load_valid & (load_word_q == 3'(word)));
+
+    dpd_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (word_enable),
+      .scan_en   (scan_en),
+      .clk_gated (clk_word)
+    );
+
+    always_ff @(posedge clk_word) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        field_q[slot] <= load_data[18 * slot +: 18];
+        if (UNITY_FIELDS[FIRST + slot]) begin
+          field_q[slot][15] <= load_data[18 * slot + 15] | rst;
         end
       end
     end
+
+    assign field[FIRST +: SLOTS] = field_q;
   end
 
-  assign a0 = field_q[0];
-  assign a1 = field_q[1];
-  assign a2 = field_q[2];
-  assign a3 = field_q[3];
-  assign p0 = field_q[4];
-  assign p1 = field_q[5];
-  assign p2 = field_q[6];
+  assign a0 = field[0];
+  assign a1 = field[1];
+  assign a2 = field[2];
+  assign a3 = field[3];
+  assign p0 = field[4];
+  assign p1 = field[5];
+  assign p2 = field[6];
 
   for (genvar tap = 0; tap < 6; tap++) begin : g_tap
-    assign h_i[tap] = field_q[7 + 2 * tap];
-    assign h_q[tap] = field_q[8 + 2 * tap];
+    assign h_i[tap] = field[7 + 2 * tap];
+    assign h_q[tap] = field[8 + 2 * tap];
   end
 
   // ==========================================================================
