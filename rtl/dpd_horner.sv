@@ -35,16 +35,19 @@ module dpd_horner (
   logic [8:0]       marker_q;
   logic [5:0][17:0] u_q;
 
+  // Every stage of the sample and u lines holds the complement of the one
+  // before, so that it loads the inverted flop output without an inverter.
+  // Even stages hold the complement of the input.
   always_ff @(posedge clk) begin
-    x_i_q <= {x_i_q[7:0], x_i};
-    x_q_q <= {x_q_q[7:0], x_q};
+    x_i_q <= ~{x_i_q[7:0], x_i};
+    x_q_q <= ~{x_q_q[7:0], x_q};
     frame_q <= {frame_q[7:0], frame};
     marker_q <= {marker_q[7:0], marker};
-    u_q <= {u_q[4:0], u};
+    u_q <= ~{u_q[4:0], u};
   end
 
-  assign x_i_o = x_i_q[8];
-  assign x_q_o = x_q_q[8];
+  assign x_i_o = ~x_i_q[8];
+  assign x_q_o = ~x_q_q[8];
   assign frame_o = frame_q[8];
   assign marker_o = marker_q[8];
 
@@ -139,7 +142,7 @@ module dpd_horner (
     .SATURATE     (1'b0)
   ) u_gain_2 (
     .clk    (clk),
-    .u      (u_q[2]),
+    .u      (~u_q[2]),
     .t      (t2),
     .addend (a1_q),
     .result (t1)
@@ -182,7 +185,7 @@ module dpd_horner (
     .SATURATE     (1'b0)
   ) u_phase_1 (
     .clk    (clk),
-    .u      (u_q[2]),
+    .u      (~u_q[2]),
     .t      (s1),
     .addend (p0_q),
     .result (phase)

@@ -101,15 +101,17 @@ module dpd_magsq (
   logic [2:0]       frame_q;
   logic [2:0]       marker_q;
 
+  // Every stage of the sample line holds the complement of the one before,
+  // so that it loads the inverted flop output without an inverter.
   always_ff @(posedge clk) begin
-    x_i_q <= {x_i_q[1:0], x_i};
-    x_q_q <= {x_q_q[1:0], x_q};
+    x_i_q <= ~{x_i_q[1:0], x_i};
+    x_q_q <= ~{x_q_q[1:0], x_q};
     frame_q <= {frame_q[1:0], frame};
     marker_q <= {marker_q[1:0], marker};
   end
 
-  assign x_i_o = x_i_q[2];
-  assign x_q_o = x_q_q[2];
+  assign x_i_o = ~x_i_q[2];
+  assign x_q_o = ~x_q_q[2];
   assign frame_o = frame_q[2];
   assign marker_o = marker_q[2];
 
