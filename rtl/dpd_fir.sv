@@ -20,14 +20,16 @@ module dpd_fir #(
   output logic             marker_o
 );
 
-  localparam int PAIR_WIDTH = 36;
-  localparam int SUM_WIDTH  = 39;
-  localparam int ROWS       = 4 * FIR_TAPS + 1;
-  localparam int ROWS_MID   = rows_after(ROWS, 4);
+  localparam int PRODUCT_WIDTH = 37;
+  localparam int SUM_WIDTH     = 39;
+  localparam int ROWS          = 5 * FIR_TAPS + 1;
+  localparam int ROWS_MID      = rows_after(ROWS, 4);
 
-  // Booth sign corrections of all products with rounding at bit 14
-  localparam longint unsigned CORRECTION_FULL = (64'd1 << 14)
-                                              - ((64'd2 * FIR_TAPS * 64'd87381) << 18);
+  // Booth sign corrections of all products with rounding at bit 14. Each
+  // output takes one 10-digit product of an 18-bit sample and one 9-digit
+  // product of a 19-bit sample sum or difference per tap.
+  localparam longint unsigned SIGNS_PER_TAP   = (64'd349525 << 18) + (64'd87381 << 19);
+  localparam longint unsigned CORRECTION_FULL = (64'd1 << 14) - 64'(FIR_TAPS) * SIGNS_PER_TAP;
   localparam logic [SUM_WIDTH-1:0] CORRECTION = CORRECTION_FULL[SUM_WIDTH-1:0];
 
   // ---------------------------------------------------------------------------
@@ -50,22 +52,35 @@ module dpd_fir #(
   logic [FIR_TAPS-1:0][8:0] tap_q_negative_q;
   logic [FIR_TAPS-1:0][8:0] tap_q_one_q;
   logic [FIR_TAPS-1:0][8:0] tap_q_two_q;
+  logic [FIR_TAPS-1:0][9:0] tap_sum_negative_q;
+  logic [FIR_TAPS-1:0][9:0] tap_sum_one_q;
+  logic [FIR_TAPS-1:0][8:0] tap_sum_two_q;
 
   for (genvar k = 0; k < FIR_TAPS; k++) begin : g_tap
     localparam logic [17:0] PASS_I = (k == 0) ? 18'd32768 : 18'd0;
 
     logic [17:0] load_i;
     logic [17:0] load_q;
+    logic [18:0] coefficient_sum;
+    logic [18:0] load_sum;
     logic [8:0]  load_i_negative;
     logic [8:0]  load_i_one;
     logic [8:0]  load_i_two;
     logic [8:0]  load_q_negative;
     logic [8:0]  load_q_one;
     logic [8:0]  load_q_two;
+    logic [9:0]  load_sum_negative;
+    logic [9:0]  load_sum_one;
+    logic [9:0]  load_sum_two;
 
     // Pass-through set after reset
     assign load_i = rst ? PASS_I : h_i[k];
     assign load_q = rst ? 18'd0 : h_q[k];
+
+    // The sum is taken before the reset select, so that the reset does not
+    // pass through the adder.
+    assign coefficient_sum = {h_i[k][17], h_i[k]} + {h_q[k][17], h_q[k]};
+    assign load_sum = rst ? 19'(PASS_I) : coefficient_sum;
 
     dpd_booth_encode #(
       .WIDTH (18)
@@ -85,145 +100,170 @@ module dpd_fir #(
       .two      (load_q_two)
     );
 
+    dpd_booth_encode #(
+      .WIDTH (20)
+    ) u_encode_sum (
+      .value    ({load_sum[18], load_sum}),
+      .negative (load_sum_negative),
+      .one      (load_sum_one),
+      .two      (load_sum_two)
+    );
+
+    // hQ enters only y_i, with a minus, so its digits are held negated. The
+    // top digit of a sign-extended sum is -1, 0 or +1, so its two flag is
+    // always low and is not registered.
     always_ff @(posedge clk_taps) begin
       tap_i_negative_q[k] <= load_i_negative;
       tap_i_one_q[k] <= load_i_one;
       tap_i_two_q[k] <= load_i_two;
-      tap_q_negative_q[k] <= load_q_negative;
+      tap_q_negative_q[k] <= ~load_q_negative;
       tap_q_one_q[k] <= load_q_one;
       tap_q_two_q[k] <= load_q_two;
+      tap_sum_negative_q[k] <= load_sum_negative;
+      tap_sum_one_q[k] <= load_sum_one;
+      tap_sum_two_q[k] <= load_sum_two[8:0];
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Stage 1: delay line
+  // Stage 1: delay line of the sample, its sum and its difference
   // ---------------------------------------------------------------------------
+  logic [18:0] z_sum;
+  logic [18:0] z_difference;
+
+  assign z_sum = {z_i[17], z_i} + {z_q[17], z_q};
+  assign z_difference = {z_q[17], z_q} - {z_i[17], z_i};
+
   logic [FIR_TAPS-1:0][17:0] z_i_q;
-  logic [FIR_TAPS-1:0][17:0] z_q_q;
+  logic [FIR_TAPS-1:0][18:0] z_sum_q;
+  logic [FIR_TAPS-1:0][18:0] z_difference_q;
 
   always_ff @(posedge clk) begin
     z_i_q[0] <= z_i;
-    z_q_q[0] <= z_q;
+    z_sum_q[0] <= z_sum;
+    z_difference_q[0] <= z_difference;
     for (int k = 1; k < FIR_TAPS; k++) begin
       z_i_q[k] <= z_i_q[k-1];
-      z_q_q[k] <= z_q_q[k-1];
+      z_sum_q[k] <= z_sum_q[k-1];
+      z_difference_q[k] <= z_difference_q[k-1];
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Stage 2: all products, two per output and tap, to four rows
+  // Stage 2: three products per tap, reduced to seven rows
   // ---------------------------------------------------------------------------
-  // y_i takes hI*zI - hQ*zQ, the minus by inverting the negative flags of the
-  // hQ digits. The two top-digit +1 terms of a pair add to a row at bit 16.
-  // No reduced row of a pair reaches bit 36. The rows' lowest columns and
-  // the top bit of the first row are constant zero and are not registered.
-  logic [FIR_TAPS-1:0][34:0] pair_i_row0_q;
-  logic [FIR_TAPS-1:0][35:1] pair_i_row1_q;
-  logic [FIR_TAPS-1:0][35:3] pair_i_row2_q;
-  logic [FIR_TAPS-1:0][35:8] pair_i_row3_q;
-  logic [FIR_TAPS-1:0][34:0] pair_q_row0_q;
-  logic [FIR_TAPS-1:0][35:1] pair_q_row1_q;
-  logic [FIR_TAPS-1:0][35:3] pair_q_row2_q;
-  logic [FIR_TAPS-1:0][35:8] pair_q_row3_q;
+  // The complex product takes three real products:
+  //   shared = zI * (hI + hQ)
+  //   term_i = -hQ * (zI + zQ)
+  //   term_q = hI * (zQ - zI)
+  // with y_i = shared + term_i and y_q = shared + term_q. The shared product
+  // goes to three rows, with its top-digit +1 as an eleventh row at bit 18,
+  // and each term to two rows. The top-digit +1 of a term has no free place
+  // in its own rows, so it is registered beside them and added in stage 3.
+  // The rows' lowest columns are constant zero and are not registered, and no
+  // reduced row reaches bit 37.
+  logic [FIR_TAPS-1:0][36:0]  shared_row0_q;
+  logic [FIR_TAPS-1:0][35:4]  shared_row1_q;
+  logic [FIR_TAPS-1:0][35:17] shared_row2_q;
+  logic [FIR_TAPS-1:0][35:0]  term_i_row0_q;
+  logic [FIR_TAPS-1:0][36:4]  term_i_row1_q;
+  logic [FIR_TAPS-1:0]        term_i_top_q;
+  logic [FIR_TAPS-1:0][35:0]  term_q_row0_q;
+  logic [FIR_TAPS-1:0][36:4]  term_q_row1_q;
+  logic [FIR_TAPS-1:0]        term_q_top_q;
 
   for (genvar k = 0; k < FIR_TAPS; k++) begin : g_product
-    logic [8:0][PAIR_WIDTH-1:0]  i_by_i_rows;
-    logic [8:0][PAIR_WIDTH-1:0]  q_by_q_rows;
-    logic [8:0][PAIR_WIDTH-1:0]  i_by_q_rows;
-    logic [8:0][PAIR_WIDTH-1:0]  q_by_i_rows;
-    logic [1:0]                  top_i;
-    logic [1:0]                  top_q;
-    logic [18:0][PAIR_WIDTH-1:0] rows_i;
-    logic [18:0][PAIR_WIDTH-1:0] rows_q;
-    logic [3:0][PAIR_WIDTH-1:0]  reduced_i;
-    logic [3:0][PAIR_WIDTH-1:0]  reduced_q;
+    logic [9:0][PRODUCT_WIDTH-1:0]  shared_digit_rows;
+    logic [10:0][PRODUCT_WIDTH-1:0] shared_rows;
+    logic [8:0][PRODUCT_WIDTH-1:0]  term_i_rows;
+    logic [8:0][PRODUCT_WIDTH-1:0]  term_q_rows;
+    logic [2:0][PRODUCT_WIDTH-1:0]  shared_reduced;
+    logic [1:0][PRODUCT_WIDTH-1:0]  term_i_reduced;
+    logic [1:0][PRODUCT_WIDTH-1:0]  term_q_reduced;
 
     dpd_booth_rows #(
       .M_WIDTH (18),
-      .DIGITS  (9),
-      .WIDTH   (PAIR_WIDTH)
-    ) u_rows_i_by_i (
+      .DIGITS  (10),
+      .WIDTH   (PRODUCT_WIDTH)
+    ) u_rows_shared (
       .multiplicand (z_i_q[k]),
-      .negative     (tap_i_negative_q[k]),
-      .one          (tap_i_one_q[k]),
-      .two          (tap_i_two_q[k]),
-      .rows         (i_by_i_rows)
+      .negative     (tap_sum_negative_q[k]),
+      .one          (tap_sum_one_q[k]),
+      .two          ({1'b0, tap_sum_two_q[k]}),
+      .rows         (shared_digit_rows)
     );
 
     dpd_booth_rows #(
-      .M_WIDTH (18),
+      .M_WIDTH (19),
       .DIGITS  (9),
-      .WIDTH   (PAIR_WIDTH)
-    ) u_rows_q_by_q (
-      .multiplicand (z_q_q[k]),
-      .negative     (~tap_q_negative_q[k]),
-      .one          (tap_q_one_q[k]),
-      .two          (tap_q_two_q[k]),
-      .rows         (q_by_q_rows)
-    );
-
-    dpd_booth_rows #(
-      .M_WIDTH (18),
-      .DIGITS  (9),
-      .WIDTH   (PAIR_WIDTH)
-    ) u_rows_i_by_q (
-      .multiplicand (z_q_q[k]),
-      .negative     (tap_i_negative_q[k]),
-      .one          (tap_i_one_q[k]),
-      .two          (tap_i_two_q[k]),
-      .rows         (i_by_q_rows)
-    );
-
-    dpd_booth_rows #(
-      .M_WIDTH (18),
-      .DIGITS  (9),
-      .WIDTH   (PAIR_WIDTH)
-    ) u_rows_q_by_i (
-      .multiplicand (z_i_q[k]),
+      .WIDTH   (PRODUCT_WIDTH)
+    ) u_rows_term_i (
+      .multiplicand (z_sum_q[k]),
       .negative     (tap_q_negative_q[k]),
       .one          (tap_q_one_q[k]),
       .two          (tap_q_two_q[k]),
-      .rows         (q_by_i_rows)
+      .rows         (term_i_rows)
     );
 
-    assign top_i = {1'b0, tap_i_negative_q[k][8]} + {1'b0, ~tap_q_negative_q[k][8]};
-    assign top_q = {1'b0, tap_i_negative_q[k][8]} + {1'b0, tap_q_negative_q[k][8]};
-    assign rows_i = {PAIR_WIDTH'(top_i) << 16, q_by_q_rows, i_by_i_rows};
-    assign rows_q = {PAIR_WIDTH'(top_q) << 16, q_by_i_rows, i_by_q_rows};
+    dpd_booth_rows #(
+      .M_WIDTH (19),
+      .DIGITS  (9),
+      .WIDTH   (PRODUCT_WIDTH)
+    ) u_rows_term_q (
+      .multiplicand (z_difference_q[k]),
+      .negative     (tap_i_negative_q[k]),
+      .one          (tap_i_one_q[k]),
+      .two          (tap_i_two_q[k]),
+      .rows         (term_q_rows)
+    );
+
+    assign shared_rows = {PRODUCT_WIDTH'(tap_sum_negative_q[k][9]) << 18, shared_digit_rows};
 
     dpd_csa_tree #(
-      .WIDTH    (PAIR_WIDTH),
-      .ROWS     (19),
-      .ROWS_OUT (4)
-    ) u_tree_i (
-      .rows_in  (rows_i),
-      .rows_out (reduced_i)
+      .WIDTH    (PRODUCT_WIDTH),
+      .ROWS     (11),
+      .ROWS_OUT (3)
+    ) u_tree_shared (
+      .rows_in  (shared_rows),
+      .rows_out (shared_reduced)
     );
 
     dpd_csa_tree #(
-      .WIDTH    (PAIR_WIDTH),
-      .ROWS     (19),
-      .ROWS_OUT (4)
-    ) u_tree_q (
-      .rows_in  (rows_q),
-      .rows_out (reduced_q)
+      .WIDTH    (PRODUCT_WIDTH),
+      .ROWS     (9),
+      .ROWS_OUT (2)
+    ) u_tree_term_i (
+      .rows_in  (term_i_rows),
+      .rows_out (term_i_reduced)
+    );
+
+    dpd_csa_tree #(
+      .WIDTH    (PRODUCT_WIDTH),
+      .ROWS     (9),
+      .ROWS_OUT (2)
+    ) u_tree_term_q (
+      .rows_in  (term_q_rows),
+      .rows_out (term_q_reduced)
     );
 
     always_ff @(posedge clk) begin
-      pair_i_row0_q[k] <= reduced_i[0][34:0];
-      pair_i_row1_q[k] <= reduced_i[1][35:1];
-      pair_i_row2_q[k] <= reduced_i[2][35:3];
-      pair_i_row3_q[k] <= reduced_i[3][35:8];
-      pair_q_row0_q[k] <= reduced_q[0][34:0];
-      pair_q_row1_q[k] <= reduced_q[1][35:1];
-      pair_q_row2_q[k] <= reduced_q[2][35:3];
-      pair_q_row3_q[k] <= reduced_q[3][35:8];
+      shared_row0_q[k] <= shared_reduced[0][36:0];
+      shared_row1_q[k] <= shared_reduced[1][35:4];
+      shared_row2_q[k] <= shared_reduced[2][35:17];
+      term_i_row0_q[k] <= term_i_reduced[0][35:0];
+      term_i_row1_q[k] <= term_i_reduced[1][36:4];
+      term_i_top_q[k] <= tap_q_negative_q[k][8];
+      term_q_row0_q[k] <= term_q_reduced[0][35:0];
+      term_q_row1_q[k] <= term_q_reduced[1][36:4];
+      term_q_top_q[k] <= tap_i_negative_q[k][8];
     end
   end
 
   // ---------------------------------------------------------------------------
   // Stage 3: first four levels of the adder tree
   // ---------------------------------------------------------------------------
+  // A term's top-digit +1 sits at bit 16, below the lowest column of the
+  // third shared row.
   logic [ROWS-1:0][SUM_WIDTH-1:0]     tree_i_rows;
   logic [ROWS-1:0][SUM_WIDTH-1:0]     tree_q_rows;
   logic [ROWS_MID-1:0][SUM_WIDTH-1:0] tree_i_mid;
@@ -233,14 +273,16 @@ module dpd_fir #(
     tree_i_rows[0] = CORRECTION;
     tree_q_rows[0] = CORRECTION;
     for (int k = 0; k < FIR_TAPS; k++) begin
-      tree_i_rows[4*k+1] = SUM_WIDTH'(pair_i_row0_q[k]);
-      tree_i_rows[4*k+2] = SUM_WIDTH'(pair_i_row1_q[k]) << 1;
-      tree_i_rows[4*k+3] = SUM_WIDTH'(pair_i_row2_q[k]) << 3;
-      tree_i_rows[4*k+4] = SUM_WIDTH'(pair_i_row3_q[k]) << 8;
-      tree_q_rows[4*k+1] = SUM_WIDTH'(pair_q_row0_q[k]);
-      tree_q_rows[4*k+2] = SUM_WIDTH'(pair_q_row1_q[k]) << 1;
-      tree_q_rows[4*k+3] = SUM_WIDTH'(pair_q_row2_q[k]) << 3;
-      tree_q_rows[4*k+4] = SUM_WIDTH'(pair_q_row3_q[k]) << 8;
+      tree_i_rows[5*k+1] = SUM_WIDTH'(shared_row0_q[k]);
+      tree_i_rows[5*k+2] = SUM_WIDTH'(shared_row1_q[k]) << 4;
+      tree_i_rows[5*k+3] = SUM_WIDTH'({shared_row2_q[k], term_i_top_q[k]}) << 16;
+      tree_i_rows[5*k+4] = SUM_WIDTH'(term_i_row0_q[k]);
+      tree_i_rows[5*k+5] = SUM_WIDTH'(term_i_row1_q[k]) << 4;
+      tree_q_rows[5*k+1] = SUM_WIDTH'(shared_row0_q[k]);
+      tree_q_rows[5*k+2] = SUM_WIDTH'(shared_row1_q[k]) << 4;
+      tree_q_rows[5*k+3] = SUM_WIDTH'({shared_row2_q[k], term_q_top_q[k]}) << 16;
+      tree_q_rows[5*k+4] = SUM_WIDTH'(term_q_row0_q[k]);
+      tree_q_rows[5*k+5] = SUM_WIDTH'(term_q_row1_q[k]) << 4;
     end
   end
 
