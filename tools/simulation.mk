@@ -69,3 +69,28 @@ scan-sim-case: $(CELL_MODELS) layout-netlist
 	result=$$?; \
 	grep 'scan_shift: ' $(SIM_DIR)/scan_shift_case.log || tail -20 $(SIM_DIR)/scan_shift_case.log; \
 	$(call case_verdict,scan_shift,$(SIM_DIR)/scan_shift_case.log,scan_shift: FAIL .1 of)
+
+# ----------------------------------------------------------------------------
+# FIR products against the four-product sum
+# ----------------------------------------------------------------------------
+FIR_PRODUCT_PARTS = rtl/dpd_clock_gate.sv rtl/dpd_booth_encode.sv rtl/dpd_booth_rows.sv \
+                    rtl/dpd_csa.sv rtl/dpd_csa_tree.sv
+
+# $(1) FIR source, $(2) log
+fir_product_sim = $(POPPY) sim $(1) $(FIR_PRODUCT_PARTS) -v $(CELL_MODELS) \
+                  tests/fir_product/fir_product_tb.sv --top fir_product_tb $(SIM_OPTIONS) > $(2) 2>&1
+
+.PHONY: fir-product fir-product-case
+
+fir-product: $(CELL_MODELS)
+	@$(call fir_product_sim,rtl/dpd_fir.sv,$(SIM_DIR)/fir_product.log); result=$$?; \
+	grep 'fir_product: ' $(SIM_DIR)/fir_product.log || tail -20 $(SIM_DIR)/fir_product.log; \
+	exit $$result
+
+fir-product-case: $(CELL_MODELS)
+	@mkdir -p $(CHECK_DIR)/cases
+	@$(PYTHON) tests/cases/fir_wrong_sign.py rtl/dpd_fir.sv $(CHECK_DIR)/cases/dpd_fir_wrong_sign.sv
+	@$(call fir_product_sim,$(CHECK_DIR)/cases/dpd_fir_wrong_sign.sv,$(SIM_DIR)/fir_product_case.log); \
+	result=$$?; \
+	grep 'fir_product: FAIL' $(SIM_DIR)/fir_product_case.log || tail -20 $(SIM_DIR)/fir_product_case.log; \
+	$(call case_verdict,fir_product,$(SIM_DIR)/fir_product_case.log,fir_product: FAIL)
