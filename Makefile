@@ -335,10 +335,10 @@ drc-draws:
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-# The testbench and its mutants, the flow at full size to the routed layout,
-# the constraints on the placed layout, equivalence of the routed netlist,
-# and the floorplan, scan and flow gates. Items that signoff/pending lists
-# leave a run open but not failed.
+# The testbench and its mutants, the FIR product test and its planted fault,
+# the flow at full size to the routed layout, the constraints on the placed
+# layout, equivalence of the routed netlist, and the floorplan, scan and flow
+# gates. Items that signoff/pending lists leave a run open but not failed.
 CI_CHECKS     = lock,design,bench,mutants,coverage
 CI_LAYOUT     = placement,macros,grid,routing
 SIGNOFF_CORES ?= 6
@@ -346,6 +346,7 @@ SIGNOFF_FLAGS ?=
 
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/ci_function
+	$(MAKE) fir-product fir-product-case
 	$(MAKE) final image
 	python3 scripts/flow_gate.py $(REPORT_DIR)/final.rpt signoff/pending
 	bash tests/cases/flow_gate_faults.sh $(REPORT_DIR)/final.rpt

@@ -153,7 +153,8 @@ cell-report-case:
 	$(call show_log,cell_report,$(CHECK_DIR)/cases/cell_report.log); \
 	$(call case_verdict,cell_report,$(CHECK_DIR)/cases/cell_report.log,slvt_share .* FAIL)
 
-check-cases: clock-report-case clock-report-sram-case lane-table-case cell-report-case reset-x-case scan-sim-case abstract-check-case
+check-cases: clock-report-case clock-report-sram-case lane-table-case cell-report-case reset-x-case scan-sim-case abstract-check-case \
+             fir-product-case
 
 # ----------------------------------------------------------------------------
 # Worst SRAM paths, both corners (a report, with no limit of its own)
