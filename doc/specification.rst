@@ -45,7 +45,7 @@ Magnitude squared   dpd_magsq                    I² + Q², saturated to 18 bits
 Horner evaluator    dpd_horner, dpd_mac          gain (3 multiply-adds), phase (2)             9       5
 Sine and cosine     dpd_sincos, dpd_sine_rom     quarter-wave table, beside the Horner steps   3 of 9  0
 Phase rotator       dpd_rotator                  gain times sample, then rotation              6       6
-FIR                 dpd_fir                      FIR_TAPS complex taps, adder tree             6       4 x FIR_TAPS
+FIR                 dpd_fir                      FIR_TAPS complex taps, adder tree             6       3 x FIR_TAPS
 Output rounding     dpd_round                    rounding, saturation and symmetric clip       1       0
 DAC lanes           dpd_dac_lane (4)             lane registers and forwarded clock            1       0
 Coefficient banks   dpd_coef                     two banks, swap and reload                            0
@@ -267,6 +267,16 @@ precision::
 The history z(n-k) holds whatever samples entered the FIR before, and zeros
 after a core reset of the minimum length (section 8). Each product fits 36
 bits, and the sum of twelve products for six taps fits 39 bits.
+
+Each complex product is built from three real products, which give the same
+integers as the four above::
+
+   y_I(n) = sum over k of (zI * (hI_k + hQ_k) - hQ_k * (zI + zQ))
+   y_Q(n) = sum over k of (zI * (hI_k + hQ_k) + hI_k * (zQ - zI))
+
+with z = z(n-k). The sample sum and difference (19 bits) are formed once, as
+the sample enters the FIR, and travel down the delay line. The tap sum
+hI_k + hQ_k (19 bits) is formed when the taps are loaded.
 
 4.10  Output rounding and clipping
 ----------------------------------
