@@ -31,7 +31,8 @@ module dpd_coef (
   output logic [17:0]      p1,
   output logic [17:0]      p2,
   output logic [5:0][17:0] h_i,
-  output logic [5:0][17:0] h_q
+  output logic [5:0][17:0] h_q,
+  output logic [5:0][18:0] h_sum
 );
 
   // ==========================================================================
@@ -312,6 +313,24 @@ module dpd_coef (
   for (genvar tap = 0; tap < 6; tap++) begin : g_tap
     assign h_i[tap] = field[7 + 2 * tap];
     assign h_q[tap] = field[8 + 2 * tap];
+  end
+
+  // Tap sums hI + hQ for the FIR
+  // Each sum follows its fields one cycle later, off the reload path. The
+  // gate stays open for the rest of the reload, so the sums are complete long
+  // before the marker loads the taps.
+  logic [5:0][18:0] tap_sum_q;
+
+  for (genvar tap = 0; tap < 6; tap++) begin : g_sum
+    always_ff @(posedge clk_gated) begin
+      if (rst) begin
+        tap_sum_q[tap] <= (tap == 0) ? 19'd32768 : 19'd0;
+      end else begin
+        tap_sum_q[tap] <= {h_i[tap][17], h_i[tap]} + {h_q[tap][17], h_q[tap]};
+      end
+    end
+
+    assign h_sum[tap] = tap_sum_q[tap];
   end
 
   // ==========================================================================
