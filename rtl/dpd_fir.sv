@@ -14,6 +14,7 @@ module dpd_fir #(
   input  logic             marker,
   input  logic [5:0][17:0] h_i,
   input  logic [5:0][17:0] h_q,
+  input  logic [5:0][18:0] h_sum,
   output logic [23:0]      y_i,
   output logic [23:0]      y_q,
   output logic             frame_o,
@@ -61,7 +62,6 @@ module dpd_fir #(
 
     logic [17:0] load_i;
     logic [17:0] load_q;
-    logic [18:0] coefficient_sum;
     logic [18:0] load_sum;
     logic [8:0]  load_i_negative;
     logic [8:0]  load_i_one;
@@ -77,10 +77,7 @@ module dpd_fir #(
     assign load_i = rst ? PASS_I : h_i[k];
     assign load_q = rst ? 18'd0 : h_q[k];
 
-    // The sum is taken before the reset select, so that the reset does not
-    // pass through the adder.
-    assign coefficient_sum = {h_i[k][17], h_i[k]} + {h_q[k][17], h_q[k]};
-    assign load_sum = rst ? 19'(PASS_I) : coefficient_sum;
+    assign load_sum = rst ? 19'(PASS_I) : h_sum[k];
 
     dpd_booth_encode #(
       .WIDTH (18)

@@ -238,6 +238,7 @@ module dpd_top #(
   logic [17:0]      stage_p2;
   logic [5:0][17:0] stage_h_i;
   logic [5:0][17:0] stage_h_q;
+  logic [5:0][18:0] stage_h_sum;
   logic [17:0]      horner_gain;
   logic [17:0]      horner_phase;
   logic [15:0]      horner_i;
@@ -319,6 +320,7 @@ module dpd_top #(
     .marker   (rotator_marker),
     .h_i      (stage_h_i),
     .h_q      (stage_h_q),
+    .h_sum    (stage_h_sum),
     .y_i      (fir_i),
     .y_q      (fir_q),
     .frame_o  (fir_frame),
@@ -389,7 +391,8 @@ module dpd_top #(
     .p1          (stage_p1),
     .p2          (stage_p2),
     .h_i         (stage_h_i),
-    .h_q         (stage_h_q)
+    .h_q         (stage_h_q),
+    .h_sum       (stage_h_sum)
   );
 
   // ==========================================================================

@@ -28,6 +28,7 @@ module fir_product_tb;
   logic                 marker;
   logic [5:0][17:0]     h_i;
   logic [5:0][17:0]     h_q;
+  logic [5:0][18:0]     h_sum;
   logic signed [23:0]   y_i;
   logic signed [23:0]   y_q;
   logic                 frame_o;
@@ -45,6 +46,7 @@ module fir_product_tb;
     .marker   (marker),
     .h_i      (h_i),
     .h_q      (h_q),
+    .h_sum    (h_sum),
     .y_i      (y_i),
     .y_q      (y_q),
     .frame_o  (frame_o),
@@ -104,6 +106,7 @@ module fir_product_tb;
     for (int k = 0; k < TAPS; k++) begin
       h_i[k] <= 18'(tap_i[k]);
       h_q[k] <= 18'(tap_q[k]);
+      h_sum[k] <= 19'(tap_i[k] + tap_q[k]);
       active_i[k] = tap_i[k];
       active_q[k] = tap_q[k];
     end
@@ -159,6 +162,7 @@ module fir_product_tb;
     z_q = '0;
     h_i = '0;
     h_q = '0;
+    h_sum = '0;
     for (int k = 0; k < TAPS; k++) begin
       history_i[k] = 0;
       history_q[k] = 0;
