@@ -276,7 +276,8 @@ integers as the four above::
 
 with z = z(n-k). The sample sum and difference (19 bits) are formed once, as
 the sample enters the FIR, and travel down the delay line. The tap sum
-hI_k + hQ_k (19 bits) is formed when the taps are loaded.
+hI_k + hQ_k (19 bits) is registered in the staging set of the coefficient
+path one cycle after its fields, and loads into the FIR with the taps.
 
 4.10  Output rounding and clipping
 ----------------------------------
