@@ -72,6 +72,19 @@ puts "synth: [llength $placed_cells] instantiated kit cells kept"
 # ----------------------------------------------------------------------------
 read_sdc -read_dir $::env(SDC_DIR) $::env(SDC_FILE)
 
+# Bound for synthesis alone on the registers behind carry-propagate adders
+# whose form it picks from its own delay estimate (SYNTH_TIGHT_REGISTERS).
+if {[llength $::env(SYNTH_TIGHT_REGISTERS)]} {
+    set filter [join [lmap pattern $::env(SYNTH_TIGHT_REGISTERS) {string cat "name =~ " $pattern}] " || "]
+    set tight_cells [get_cells -hierarchical -quiet -filter $filter]
+    if {![llength $tight_cells]} {
+        puts "synth: no register matches SYNTH_TIGHT_REGISTERS"
+        exit 1
+    }
+    set_max_delay $::env(SYNTH_TIGHT_DELAY) -to $tight_cells
+    puts "synth: [llength $tight_cells] registers bounded at $::env(SYNTH_TIGHT_DELAY) ps"
+}
+
 # The lane outputs are timed against their own forwarded clock, whose
 # inverter and tree are built in layout. With ideal clocks here they read as
 # missed by the whole clock-to-output delay, which would relax all of
