@@ -74,6 +74,15 @@ SYNTH_EFFORT         = medium
 SYNTH_PARAMETERS     =
 SLVT_MAX_SHARE       = 0.32
 
+# Synthesis picks the form of each carry-propagate adder from its own delay
+# estimate, which read a ripple chain of 17 bits about 150 ps faster than
+# placed timing at SS did, and repair can't rebuild an adder. The registers
+# behind those adders get a tighter bound in synthesis alone, so that it
+# builds a carry network there. Layout and sign-off time them at the clock.
+SYNTH_TIGHT_REGISTERS = *z_sum_q* *z_difference_q* *tap_sum_q* *u_fir*sum_i_q* \
+                        *u_fir*sum_q_q* *quotient_q*
+SYNTH_TIGHT_DELAY    = 460
+
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
