@@ -584,8 +584,14 @@ and rd_out is registered once beside its group. The chip enable, which also
 enables the macro's clock gate, has a register of its own beside each macro.
 Only one macro of a capture group (four macros of one buffer in one row) is
 accessed at a time, so each group has one register each for the address,
-write enable and write data, fanned out to its four macros. A macro samples
-them only in its own access cycles. No clk_cfg register drives a macro pin.
+write enable and write data, fanned out to its four macros. The bus writes
+only the idle coefficient bank, so the two banks share one write data
+register pair, placed between them at the centre of the block. The pair
+replaces a register per bank beside its macro and saves about 48 um² at
+freeze, and the write data path into the banks had 93.8 ps of setup at SS and
+33.7 ps of hold at FF in release 1.1, which covers the longer wire. A macro
+samples these registers only in its own access cycles. No clk_cfg register
+drives a macro pin.
 
 The macro's clk pin is driven by the gate u_gate in dpd_sram, whose enable is
 the registered chip enable that also drives ce_in (section 12.3). With scan_en

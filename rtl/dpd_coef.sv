@@ -165,14 +165,23 @@ module dpd_coef (
     .clk_gated (clk_gated)
   );
 
-  // Holding register for the low half of a word
-  logic [31:0] hold_q;
+  // Write data, shared by both banks
+  // Only the idle bank is written, so one register pair drives the data pins
+  // of both macros. The low half is taken at its own write and completes the
+  // word when the upper half arrives.
+  logic [63:0] wdata_q;
 
   always_ff @(posedge clk_gated) begin
     if (rst) begin
-      hold_q <= '0;
+      wdata_q[31:0] <= '0;
     end else if (write_accept & ~write_half) begin
-      hold_q <= data;
+      wdata_q[31:0] <= data;
+    end
+  end
+
+  always_ff @(posedge clk_gated) begin
+    if (upper_write) begin
+      wdata_q[63:32] <= data;
     end
   end
 
@@ -183,7 +192,6 @@ module dpd_coef (
   logic [1:0]       bank_ce_q;
   logic [1:0]       bank_we_q;
   logic [1:0][7:0]  bank_address_q;
-  logic [1:0][63:0] bank_wdata_q;
   logic [1:0][63:0] bank_rdata;
   logic [1:0][63:0] bank_rdata_q;
   logic [1:0]       bank_read_q;
@@ -226,7 +234,6 @@ module dpd_coef (
     always_ff @(posedge clk_gated) begin
       if (upper_write & idle_bank) begin
         bank_address_q[bank] <= {write_set, write_word};
-        bank_wdata_q[bank]   <= {data, hold_q};
       end else if (reading_q & ~idle_bank) begin
         bank_address_q[bank] <= {active_set_q, read_word_q};
       end
@@ -242,7 +249,7 @@ module dpd_coef (
       .chip_enable  (bank_ce_q[bank]),
       .write_enable (bank_we_q[bank]),
       .address      (bank_address_q[bank]),
-      .write_data   (bank_wdata_q[bank]),
+      .write_data   (wdata_q),
       .read_data    (bank_rdata[bank])
     );
   end
