@@ -193,7 +193,7 @@ module dpd_coef (
   logic [1:0]       bank_we_q;
   logic [1:0][7:0]  bank_address_q;
   logic [1:0][63:0] bank_rdata;
-  logic [1:0][63:0] bank_rdata_q;
+  logic [1:0][53:0] bank_rdata_q;
   logic [1:0]       bank_read_q;
   logic [1:0]       bank_loaded_q;
   logic [2:0]       issue_word_q;
@@ -238,8 +238,9 @@ module dpd_coef (
         bank_address_q[bank] <= {active_set_q, read_word_q};
       end
 
+      // Bits 63:54 of a word are stored but never loaded.
       if (bank_read_q[bank]) begin
-        bank_rdata_q[bank] <= bank_rdata[bank];
+        bank_rdata_q[bank] <= bank_rdata[bank][53:0];
       end
     end
 
@@ -269,14 +270,14 @@ module dpd_coef (
   logic [FIELDS-1:0][17:0] field;
   logic                    load_valid;
   logic [1:0]              load_select;
-  logic [63:0]             load_data;
+  logic [53:0]             load_data;
 
   // Bank data is masked during reset, so the reset loads zeros through the
   // load path and only the two unity bits need a term of their own.
   assign load_valid  = |bank_loaded_q;
   assign load_select = bank_loaded_q & {2{~rst}};
-  assign load_data   = ({64{load_select[0]}} & bank_rdata_q[0])
-                     | ({64{load_select[1]}} & bank_rdata_q[1]);
+  assign load_data   = ({54{load_select[0]}} & bank_rdata_q[0])
+                     | ({54{load_select[1]}} & bank_rdata_q[1]);
 
   // Each word has its own clock gate, open in its load cycle and in reset,
   // so the fields need no hold path.
