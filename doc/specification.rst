@@ -874,6 +874,10 @@ macro has a gate of its own in front of its clock pin. dpd_clock_gate wraps
 the kit ICG cell (pins CLK, ENA, SE, GCLK) with SE driven by scan_en, so
 every gate passes the clock in shift. Its parameter DRIVE (1 to 5) selects
 ICGx1 to ICGx5. The register gates use ICGx1 and are enabled during reset.
+Each 32-bit half of a capture write bus has its own gate, enabled by the
+registered pair phase, in place of a hold multiplexer on every bit. These
+eight gates take clk_core directly, because a sample is on the line only
+while capture is not stopped, when the capture gate is open as well.
 Clock wires use M5 to M7 with a non-default rule.
 
 The SRAM gate u_gate in dpd_sram uses DRIVE = 4 (ICGx4_ASAP7_75t_L), because

@@ -291,13 +291,32 @@ module dpd_capture #(
     // odd one completes the word. The low half takes the next even sample at
     // the edge at which the macro writes, as the chip and write enables also
     // change there, so it relies on the macro's hold check like them.
-    always_ff @(posedge clk_gated) begin
-      if (half_hold[half]) begin
-        half_wdata_q[half][31:0] <= (BUFFER == 0) ? in_sample_q : out_sample_q;
-      end
-      if (half_write[half]) begin
-        half_wdata_q[half][63:32] <= (BUFFER == 0) ? in_sample_q : out_sample_q;
-      end
+    // Each half of the bus has its own gate in place of a hold multiplexer.
+    // The gates run from clk, because a sample is on the line only while
+    // capture is not stopped, when u_gate is open as well.
+    logic clk_low;
+    logic clk_high;
+
+    dpd_clock_gate u_gate_low (
+      .clk       (clk),
+      .enable    (half_hold[half]),
+      .scan_en   (scan_en),
+      .clk_gated (clk_low)
+    );
+
+    dpd_clock_gate u_gate_high (
+      .clk       (clk),
+      .enable    (half_write[half]),
+      .scan_en   (scan_en),
+      .clk_gated (clk_high)
+    );
+
+    always_ff @(posedge clk_low) begin
+      half_wdata_q[half][31:0] <= (BUFFER == 0) ? in_sample_q : out_sample_q;
+    end
+
+    always_ff @(posedge clk_high) begin
+      half_wdata_q[half][63:32] <= (BUFFER == 0) ? in_sample_q : out_sample_q;
     end
 
     // A read is taken only while capture is STOPPED with no write left on the
