@@ -439,10 +439,10 @@ module dpd_capture #(
       end
     end
 
+    // The group word is read by the select stage in the next cycle only, so
+    // it loads in every cycle and needs no hold path.
     always_ff @(posedge clk_gated) begin
-      if (|word_select_q[group]) begin
-        group_data_q[group] <= word;
-      end
+      group_data_q[group]   <= word;
       group_select_q[group] <= |word_select_q[group];
     end
   end
