@@ -877,7 +877,9 @@ ICGx1 to ICGx5. The register gates use ICGx1 and are enabled during reset.
 Each 32-bit half of a capture write bus has its own gate, enabled by the
 registered pair phase, in place of a hold multiplexer on every bit. These
 eight gates take clk_core directly, because a sample is on the line only
-while capture is not stopped, when the capture gate is open as well.
+while capture is not stopped, when the capture gate is open as well. For the
+same reason each coefficient bank's read register has a gate on clk_core,
+enabled by the registered read tag, since reads are issued only in a reload.
 Clock wires use M5 to M7 with a non-default rule.
 
 The SRAM gate u_gate in dpd_sram uses DRIVE = 4 (ICGx4_ASAP7_75t_L), because

@@ -237,11 +237,22 @@ module dpd_coef (
       end else if (reading_q & ~idle_bank) begin
         bank_address_q[bank] <= {active_set_q, read_word_q};
       end
+    end
 
-      // Bits 63:54 of a word are stored but never loaded.
-      if (bank_read_q[bank]) begin
-        bank_rdata_q[bank] <= bank_rdata[bank][53:0];
-      end
+    // Read data
+    // Bits 63:54 of a word are stored but never loaded. The gate runs from
+    // clk, because reads are issued only in RELOAD, when u_gate is open.
+    logic clk_read;
+
+    dpd_clock_gate u_gate_read (
+      .clk       (clk),
+      .enable    (bank_read_q[bank]),
+      .scan_en   (scan_en),
+      .clk_gated (clk_read)
+    );
+
+    always_ff @(posedge clk_read) begin
+      bank_rdata_q[bank] <= bank_rdata[bank][53:0];
     end
 
     dpd_sram u_sram (
