@@ -131,13 +131,15 @@ module dpd_fir #(
   assign z_sum = {z_i[17], z_i} + {z_q[17], z_q};
   assign z_difference = {z_q[17], z_q} - {z_i[17], z_i};
 
+  // The sum and the difference have the same lowest bit, which is stored
+  // once with the difference.
   logic [FIR_TAPS-1:0][17:0] z_i_q;
-  logic [FIR_TAPS-1:0][18:0] z_sum_q;
+  logic [FIR_TAPS-1:0][18:1] z_sum_q;
   logic [FIR_TAPS-1:0][18:0] z_difference_q;
 
   always_ff @(posedge clk) begin
     z_i_q[0] <= z_i;
-    z_sum_q[0] <= z_sum;
+    z_sum_q[0] <= z_sum[18:1];
     z_difference_q[0] <= z_difference;
     for (int k = 1; k < FIR_TAPS; k++) begin
       z_i_q[k] <= z_i_q[k-1];
@@ -158,15 +160,21 @@ module dpd_fir #(
   // and each term to two rows. The top-digit +1 of a term has no free place
   // in its own rows, so it is registered beside them and added in stage 3.
   // The rows' lowest columns are constant zero and are not registered, and no
-  // reduced row reaches bit 37.
-  logic [FIR_TAPS-1:0][36:0]  shared_row0_q;
-  logic [FIR_TAPS-1:0][35:4]  shared_row1_q;
-  logic [FIR_TAPS-1:0][35:17] shared_row2_q;
+  // reduced row reaches bit 37. Bit 36 of the first shared row is the
+  // complement of bit 35. The carry rows are zero one column above their
+  // lowest, so their lowest bit is held apart and the zero is not registered.
+  logic [FIR_TAPS-1:0][35:0]  shared_row0_q;
+  logic [FIR_TAPS-1:0][35:6]  shared_row1_q;
+  logic [FIR_TAPS-1:0]        shared_row1_bit4_q;
+  logic [FIR_TAPS-1:0][35:19] shared_row2_q;
+  logic [FIR_TAPS-1:0]        shared_row2_bit17_q;
   logic [FIR_TAPS-1:0][35:0]  term_i_row0_q;
-  logic [FIR_TAPS-1:0][36:4]  term_i_row1_q;
+  logic [FIR_TAPS-1:0][36:6]  term_i_row1_q;
+  logic [FIR_TAPS-1:0]        term_i_row1_bit4_q;
   logic [FIR_TAPS-1:0]        term_i_top_q;
   logic [FIR_TAPS-1:0][35:0]  term_q_row0_q;
-  logic [FIR_TAPS-1:0][36:4]  term_q_row1_q;
+  logic [FIR_TAPS-1:0][36:6]  term_q_row1_q;
+  logic [FIR_TAPS-1:0]        term_q_row1_bit4_q;
   logic [FIR_TAPS-1:0]        term_q_top_q;
 
   for (genvar k = 0; k < FIR_TAPS; k++) begin : g_product
@@ -195,7 +203,7 @@ module dpd_fir #(
       .DIGITS  (9),
       .WIDTH   (PRODUCT_WIDTH)
     ) u_rows_term_i (
-      .multiplicand (z_sum_q[k]),
+      .multiplicand ({z_sum_q[k], z_difference_q[k][0]}),
       .negative     (tap_q_negative_q[k]),
       .one          (tap_q_one_q[k]),
       .two          (tap_q_two_q[k]),
@@ -244,14 +252,18 @@ module dpd_fir #(
     );
 
     always_ff @(posedge clk) begin
-      shared_row0_q[k] <= shared_reduced[0][36:0];
-      shared_row1_q[k] <= shared_reduced[1][35:4];
-      shared_row2_q[k] <= shared_reduced[2][35:17];
+      shared_row0_q[k] <= shared_reduced[0][35:0];
+      shared_row1_q[k] <= shared_reduced[1][35:6];
+      shared_row1_bit4_q[k] <= shared_reduced[1][4];
+      shared_row2_q[k] <= shared_reduced[2][35:19];
+      shared_row2_bit17_q[k] <= shared_reduced[2][17];
       term_i_row0_q[k] <= term_i_reduced[0][35:0];
-      term_i_row1_q[k] <= term_i_reduced[1][36:4];
+      term_i_row1_q[k] <= term_i_reduced[1][36:6];
+      term_i_row1_bit4_q[k] <= term_i_reduced[1][4];
       term_i_top_q[k] <= tap_q_negative_q[k][8];
       term_q_row0_q[k] <= term_q_reduced[0][35:0];
-      term_q_row1_q[k] <= term_q_reduced[1][36:4];
+      term_q_row1_q[k] <= term_q_reduced[1][36:6];
+      term_q_row1_bit4_q[k] <= term_q_reduced[1][4];
       term_q_top_q[k] <= tap_i_negative_q[k][8];
     end
   end
@@ -265,21 +277,27 @@ module dpd_fir #(
   logic [ROWS-1:0][SUM_WIDTH-1:0]     tree_q_rows;
   logic [ROWS_MID-1:0][SUM_WIDTH-1:0] tree_i_mid;
   logic [ROWS_MID-1:0][SUM_WIDTH-1:0] tree_q_mid;
+  logic [36:0]                        shared_row0;
+  logic [35:4]                        shared_row1;
+  logic [35:17]                       shared_row2;
 
   always_comb begin
     tree_i_rows[0] = CORRECTION;
     tree_q_rows[0] = CORRECTION;
     for (int k = 0; k < FIR_TAPS; k++) begin
-      tree_i_rows[5*k+1] = SUM_WIDTH'(shared_row0_q[k]);
-      tree_i_rows[5*k+2] = SUM_WIDTH'(shared_row1_q[k]) << 4;
-      tree_i_rows[5*k+3] = SUM_WIDTH'({shared_row2_q[k], term_i_top_q[k]}) << 16;
+      shared_row0 = {~shared_row0_q[k][35], shared_row0_q[k]};
+      shared_row1 = {shared_row1_q[k], 1'b0, shared_row1_bit4_q[k]};
+      shared_row2 = {shared_row2_q[k], 1'b0, shared_row2_bit17_q[k]};
+      tree_i_rows[5*k+1] = SUM_WIDTH'(shared_row0);
+      tree_i_rows[5*k+2] = SUM_WIDTH'(shared_row1) << 4;
+      tree_i_rows[5*k+3] = SUM_WIDTH'({shared_row2, term_i_top_q[k]}) << 16;
       tree_i_rows[5*k+4] = SUM_WIDTH'(term_i_row0_q[k]);
-      tree_i_rows[5*k+5] = SUM_WIDTH'(term_i_row1_q[k]) << 4;
-      tree_q_rows[5*k+1] = SUM_WIDTH'(shared_row0_q[k]);
-      tree_q_rows[5*k+2] = SUM_WIDTH'(shared_row1_q[k]) << 4;
-      tree_q_rows[5*k+3] = SUM_WIDTH'({shared_row2_q[k], term_q_top_q[k]}) << 16;
+      tree_i_rows[5*k+5] = SUM_WIDTH'({term_i_row1_q[k], 1'b0, term_i_row1_bit4_q[k]}) << 4;
+      tree_q_rows[5*k+1] = SUM_WIDTH'(shared_row0);
+      tree_q_rows[5*k+2] = SUM_WIDTH'(shared_row1) << 4;
+      tree_q_rows[5*k+3] = SUM_WIDTH'({shared_row2, term_q_top_q[k]}) << 16;
       tree_q_rows[5*k+4] = SUM_WIDTH'(term_q_row0_q[k]);
-      tree_q_rows[5*k+5] = SUM_WIDTH'(term_q_row1_q[k]) << 4;
+      tree_q_rows[5*k+5] = SUM_WIDTH'({term_q_row1_q[k], 1'b0, term_q_row1_bit4_q[k]}) << 4;
     end
   end
 
