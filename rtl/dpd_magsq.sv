@@ -39,17 +39,21 @@ module dpd_magsq (
   );
 
   // A square is 0 or 1 modulo 4, so bit 1 is zero and bit 0 never reaches
-  // bit 13. The carries' lowest columns are constant zero.
+  // bit 13. The carries' lowest columns and their bit 7 are constant zero.
   logic [31:2] square_i_sum_q;
-  logic [31:6] square_i_carry_q;
+  logic [31:8] square_i_carry_q;
+  logic        square_i_carry_bit6_q;
   logic [31:2] square_q_sum_q;
-  logic [31:6] square_q_carry_q;
+  logic [31:8] square_q_carry_q;
+  logic        square_q_carry_bit6_q;
 
   always_ff @(posedge clk) begin
     square_i_sum_q <= square_i_sum[31:2];
-    square_i_carry_q <= square_i_carry[31:6];
+    square_i_carry_q <= square_i_carry[31:8];
+    square_i_carry_bit6_q <= square_i_carry[6];
     square_q_sum_q <= square_q_sum[31:2];
-    square_q_carry_q <= square_q_carry[31:6];
+    square_q_carry_q <= square_q_carry[31:8];
+    square_q_carry_bit6_q <= square_q_carry[6];
   end
 
   // ---------------------------------------------------------------------------
@@ -60,9 +64,9 @@ module dpd_magsq (
 
   assign rows[0] = CORRECTION;
   assign rows[1] = {square_i_sum_q, 2'b0};
-  assign rows[2] = {square_i_carry_q, 6'b0};
+  assign rows[2] = {square_i_carry_q, 1'b0, square_i_carry_bit6_q, 6'b0};
   assign rows[3] = {square_q_sum_q, 2'b0};
-  assign rows[4] = {square_q_carry_q, 6'b0};
+  assign rows[4] = {square_q_carry_q, 1'b0, square_q_carry_bit6_q, 6'b0};
 
   dpd_csa_tree #(
     .WIDTH    (32),

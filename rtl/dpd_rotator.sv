@@ -100,20 +100,25 @@ module dpd_rotator (
   );
 
   // Bit 33 of both rows and the lowest columns are constant zero or carry
-  // nothing into bit 15, and are not registered.
+  // nothing into bit 15, and are not registered. Bit 5 of the carry row is
+  // zero too, so its bit 4 is held apart.
   logic [32:4] scale_i_sum_q;
-  logic [32:4] scale_i_carry_q;
+  logic [32:6] scale_i_carry_q;
+  logic        scale_i_carry_bit4_q;
   logic        scale_i_negative_q;
   logic [32:4] scale_q_sum_q;
-  logic [32:4] scale_q_carry_q;
+  logic [32:6] scale_q_carry_q;
+  logic        scale_q_carry_bit4_q;
   logic        scale_q_negative_q;
 
   always_ff @(posedge clk) begin
     scale_i_sum_q <= scale_i_pair[0][32:4];
-    scale_i_carry_q <= scale_i_pair[1][32:4];
+    scale_i_carry_q <= scale_i_pair[1][32:6];
+    scale_i_carry_bit4_q <= scale_i_pair[1][4];
     scale_i_negative_q <= x_i_negative[7];
     scale_q_sum_q <= scale_q_pair[0][32:4];
-    scale_q_carry_q <= scale_q_pair[1][32:4];
+    scale_q_carry_q <= scale_q_pair[1][32:6];
+    scale_q_carry_bit4_q <= scale_q_pair[1][4];
     scale_q_negative_q <= x_q_negative[7];
   end
 
@@ -129,10 +134,10 @@ module dpd_rotator (
 
   assign scale_i_rows_2[0] = SCALE_CORRECTION | (34'({scale_i_negative_q, ~scale_i_negative_q}) << 14);
   assign scale_i_rows_2[1] = 34'(scale_i_sum_q) << 4;
-  assign scale_i_rows_2[2] = 34'(scale_i_carry_q) << 4;
+  assign scale_i_rows_2[2] = 34'({scale_i_carry_q, 1'b0, scale_i_carry_bit4_q}) << 4;
   assign scale_q_rows_2[0] = SCALE_CORRECTION | (34'({scale_q_negative_q, ~scale_q_negative_q}) << 14);
   assign scale_q_rows_2[1] = 34'(scale_q_sum_q) << 4;
-  assign scale_q_rows_2[2] = 34'(scale_q_carry_q) << 4;
+  assign scale_q_rows_2[2] = 34'({scale_q_carry_q, 1'b0, scale_q_carry_bit4_q}) << 4;
 
   dpd_csa_tree #(
     .WIDTH    (34),
@@ -152,16 +157,22 @@ module dpd_rotator (
     .rows_out (scale_q_reduced)
   );
 
-  logic [33:5] scale_i_sum_2_q;
-  logic [33:5] scale_i_carry_2_q;
-  logic [33:5] scale_q_sum_2_q;
-  logic [33:5] scale_q_carry_2_q;
+  // Bit 33 of the sum row is always set and bit 6 of the carry row always
+  // clear, so neither is registered.
+  logic [32:5] scale_i_sum_2_q;
+  logic [33:7] scale_i_carry_2_q;
+  logic        scale_i_carry_2_bit5_q;
+  logic [32:5] scale_q_sum_2_q;
+  logic [33:7] scale_q_carry_2_q;
+  logic        scale_q_carry_2_bit5_q;
 
   always_ff @(posedge clk) begin
-    scale_i_sum_2_q <= scale_i_reduced[0][33:5];
-    scale_i_carry_2_q <= scale_i_reduced[1][33:5];
-    scale_q_sum_2_q <= scale_q_reduced[0][33:5];
-    scale_q_carry_2_q <= scale_q_reduced[1][33:5];
+    scale_i_sum_2_q <= scale_i_reduced[0][32:5];
+    scale_i_carry_2_q <= scale_i_reduced[1][33:7];
+    scale_i_carry_2_bit5_q <= scale_i_reduced[1][5];
+    scale_q_sum_2_q <= scale_q_reduced[0][32:5];
+    scale_q_carry_2_q <= scale_q_reduced[1][33:7];
+    scale_q_carry_2_bit5_q <= scale_q_reduced[1][5];
   end
 
   // ---------------------------------------------------------------------------
@@ -172,8 +183,8 @@ module dpd_rotator (
   logic [17:0] v_i_q;
   logic [17:0] v_q_q;
 
-  assign scale_i_total = scale_i_sum_2_q + scale_i_carry_2_q;
-  assign scale_q_total = scale_q_sum_2_q + scale_q_carry_2_q;
+  assign scale_i_total = {1'b1, scale_i_sum_2_q} + {scale_i_carry_2_q, 1'b0, scale_i_carry_2_bit5_q};
+  assign scale_q_total = {1'b1, scale_q_sum_2_q} + {scale_q_carry_2_q, 1'b0, scale_q_carry_2_bit5_q};
 
   always_ff @(posedge clk) begin
     v_i_q <= saturate_19(scale_i_total[33:15]);
@@ -322,25 +333,35 @@ module dpd_rotator (
   );
 
   // The rows' lowest columns and the top bit of the first row are constant
-  // zero or carry nothing into bit 16, and are not registered.
+  // zero or carry nothing into bit 16, and are not registered. The third and
+  // fourth rows are zero one column above their lowest, so their lowest bit
+  // is held apart, and bit 1 of the second row is the same for I and Q.
   logic [34:1] rotate_i_row0_q;
   logic [35:1] rotate_i_row1_q;
-  logic [35:3] rotate_i_row2_q;
-  logic [35:8] rotate_i_row3_q;
+  logic [35:5] rotate_i_row2_q;
+  logic        rotate_i_row2_bit3_q;
+  logic [35:10] rotate_i_row3_q;
+  logic        rotate_i_row3_bit8_q;
   logic [34:1] rotate_q_row0_q;
-  logic [35:1] rotate_q_row1_q;
-  logic [35:3] rotate_q_row2_q;
-  logic [35:8] rotate_q_row3_q;
+  logic [35:2] rotate_q_row1_q;
+  logic [35:5] rotate_q_row2_q;
+  logic        rotate_q_row2_bit3_q;
+  logic [35:10] rotate_q_row3_q;
+  logic        rotate_q_row3_bit8_q;
 
   always_ff @(posedge clk) begin
     rotate_i_row0_q <= rotate_i_reduced[0][34:1];
     rotate_i_row1_q <= rotate_i_reduced[1][35:1];
-    rotate_i_row2_q <= rotate_i_reduced[2][35:3];
-    rotate_i_row3_q <= rotate_i_reduced[3][35:8];
+    rotate_i_row2_q <= rotate_i_reduced[2][35:5];
+    rotate_i_row2_bit3_q <= rotate_i_reduced[2][3];
+    rotate_i_row3_q <= rotate_i_reduced[3][35:10];
+    rotate_i_row3_bit8_q <= rotate_i_reduced[3][8];
     rotate_q_row0_q <= rotate_q_reduced[0][34:1];
-    rotate_q_row1_q <= rotate_q_reduced[1][35:1];
-    rotate_q_row2_q <= rotate_q_reduced[2][35:3];
-    rotate_q_row3_q <= rotate_q_reduced[3][35:8];
+    rotate_q_row1_q <= rotate_q_reduced[1][35:2];
+    rotate_q_row2_q <= rotate_q_reduced[2][35:5];
+    rotate_q_row2_bit3_q <= rotate_q_reduced[2][3];
+    rotate_q_row3_q <= rotate_q_reduced[3][35:10];
+    rotate_q_row3_bit8_q <= rotate_q_reduced[3][8];
   end
 
   // ---------------------------------------------------------------------------
@@ -354,13 +375,13 @@ module dpd_rotator (
   assign rotate_i_rows_5[0] = ROTATE_CORRECTION;
   assign rotate_i_rows_5[1] = 36'(rotate_i_row0_q) << 1;
   assign rotate_i_rows_5[2] = 36'(rotate_i_row1_q) << 1;
-  assign rotate_i_rows_5[3] = 36'(rotate_i_row2_q) << 3;
-  assign rotate_i_rows_5[4] = 36'(rotate_i_row3_q) << 8;
+  assign rotate_i_rows_5[3] = 36'({rotate_i_row2_q, 1'b0, rotate_i_row2_bit3_q}) << 3;
+  assign rotate_i_rows_5[4] = 36'({rotate_i_row3_q, 1'b0, rotate_i_row3_bit8_q}) << 8;
   assign rotate_q_rows_5[0] = ROTATE_CORRECTION;
   assign rotate_q_rows_5[1] = 36'(rotate_q_row0_q) << 1;
-  assign rotate_q_rows_5[2] = 36'(rotate_q_row1_q) << 1;
-  assign rotate_q_rows_5[3] = 36'(rotate_q_row2_q) << 3;
-  assign rotate_q_rows_5[4] = 36'(rotate_q_row3_q) << 8;
+  assign rotate_q_rows_5[2] = 36'({rotate_q_row1_q, rotate_i_row1_q[1]}) << 1;
+  assign rotate_q_rows_5[3] = 36'({rotate_q_row2_q, 1'b0, rotate_q_row2_bit3_q}) << 3;
+  assign rotate_q_rows_5[4] = 36'({rotate_q_row3_q, 1'b0, rotate_q_row3_bit8_q}) << 8;
 
   dpd_csa_tree #(
     .WIDTH    (36),
