@@ -1186,3 +1186,61 @@ multipliers. Each lever is estimated before it is written and judged by the
 locked testbench, equivalence and mutants, since only bit-exact changes are
 allowed.
 
+18.3  Levers
+------------
+
+Each lever was estimated before it was written and measured by make
+area-report after it. The table gives the change of the unit that the lever
+touches, in um² at freeze. Block totals move by up to about 35 um² between
+syntheses of different RTL even in units that a change does not touch, so
+the unit figures are the ones compared.
+
+====  ===============================================  ==========  ==========  ===========
+No.   Lever                                            Unit        Estimate    Measured
+====  ===============================================  ==========  ==========  ===========
+1     One write data register per capture buffer       u_capture   -403        -407.1
+      half (256 flops for 1,024), fanned out to its
+      four macros
+2     Capture address and write enable per half        u_capture   -60         -63.3
+3     Output capture positions counted, not delayed    u_capture   -115        -114.0
+      (line_position_q, 312 to 24 flops)
+4     Even capture sample held in the write bus        u_capture   -34         -33.8
+5     Staging words clocked by word, no hold mux       u_coef      -37         -47.8
+6     Sample and u delay lines of u_magsq and          u_horner,   -20         -20.5
+      u_horner stored in alternating polarity          u_magsq
+7     Three real products per complex FIR tap, with    u_fir       -240        -272.1
+      the sample sum and difference formed once
+7a    Tap sums hI + hQ registered at reload            u_coef      +42         +86.8
+8     Both coefficient banks share one write data      u_coef      -46         -48.0
+      register pair
+9     Capture write buses clock gated, no hold mux     u_capture   -13         -40.7
+10    Capture group registers load every cycle         u_capture   none        -20.5
+11    Coefficient read registers clock gated by bank   u_coef      -6          -17.4
+12    Constant and repeated bits of the FIR stage-2    u_fir       -13         -10.9
+      rows and sample line left out
+13    Constant bits of the rotator and \|x\|² rows     u_rotator,  -5          -16.4
+      left out                                         u_magsq
+14    Synthesis bound of 460 ps on the registers       block       none        +45.7
+      behind carry-propagate adders
+====  ===============================================  ==========  ==========  ===========
+
+The frozen netlist holds 6,560.9 um² of cells at freeze (39,326 cells, 7,303
+flops), 993.0 um² (13.1%) below the folded source, and takes the 64-step
+outline. Every unit keeps its stages, the bench reads a latency of 27, and
+the locked bench, mutants and coverage pass after the last lever.
+
+Lever 7 takes the shared product zI(hI + hQ) into both outputs, so that
+yI = zI(hI + hQ) - hQ(zI + zQ) and yQ = zI(hI + hQ) + hI(zQ - zI). The
+results equal the four-product sums bit for bit, and a test of the products
+against those sums (make fir-product) checks 11,695 outputs at every corner
+code. Its saving is smaller than a quarter of the multipliers, since each
+output still adds two products' rows, and part of it returns in wider tap
+digits and sample lines and in the tap sums of lever 7a.
+
+Synthesis picks the form of each carry-propagate adder from its own delay
+estimate. The first layout of the reduced RTL at 64 steps stopped at global
+route with setup missed by 88.5 ps on the new sample sum, the FIR output
+sums, the tap sums and the Horner quotient, built as ripple chains of up to
+18 levels that repair cannot rebuild. Lever 14 bounds those registers for
+synthesis alone, which gives carry networks of 9 to 13 levels, and the next
+layout read -24.0 ps at global route.
