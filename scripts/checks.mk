@@ -229,3 +229,17 @@ AREA_REPORT = $(SYNTH_DIR)/area.rpt
 area-report: $(NETLIST) scripts/area_report.py
 	@$(PYTHON) scripts/area_report.py $(NETLIST) "$(SCAN_SWAP_MAP)" $(AREA_REPORT) $(SC_LEFS) $(MACRO_LEFS)
 	@cat $(AREA_REPORT)
+
+# ----------------------------------------------------------------------------
+# Repair buffers by the pin they end at
+# ----------------------------------------------------------------------------
+# Hold cells and setup rebuffering cells of a layout, each counted by the
+# kind of pin that its chain ends at. A report, with no limit.
+HOLD_DEF    ?= $(CHECK_DEF)
+HOLD_REPORT  = $(CHECK_DIR)/hold_report.rpt
+
+.PHONY: hold-report
+hold-report: scripts/hold_report.py
+	@test -f $(HOLD_DEF) || { echo "hold_report: FAIL ($(HOLD_DEF) is missing)"; exit 1; }
+	@mkdir -p $(CHECK_DIR)
+	@$(PYTHON) scripts/hold_report.py $(HOLD_DEF) $(HOLD_REPORT) $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)

@@ -1,0 +1,186 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# hold_report.py : repair buffers by the pin they end at
+# ----------------------------------------------------------------------------
+"""Usage: hold_report.py DEF OUT LEF...
+
+Counts the cells that hold repair and setup rebuffering put into a layout,
+each by the kind of pin that its chain of buffers ends at.
+"""
+
+import os
+import re
+import sys
+from collections import Counter, defaultdict
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from check_floorplan import read_def, read_lefs  # noqa: E402
+
+# Cells by origin
+# Hold repair names its cells hold<N>. It also resizes cells of other
+# repairs to a delay cell, so any HB cell counts with them, except the
+# delay cells of the lane clocks, which are placed by name.
+HOLD_NAME = re.compile(r"^hold\d+$")
+REBUFFER_NAME = re.compile(r"^rebuffer\d+$")
+DELAY_MASTER = re.compile(r"^HB\d")
+PLACED_BY_NAME = re.compile(r"^lane\d+_")
+
+# A chain runs on through buffers, delay cells and inverters of any origin
+# and through the gate and inverter that drive each scan_out port.
+PASS_MASTER = re.compile(r"^(BUF|HB|INV)")
+PASS_NAME = re.compile(r"^scan_out_(gate|inverter)_\d+$")
+
+KINDS = ["scan SI", "flop D", "macro pin", "output port", "other", "several kinds"]
+
+
+def group_of(name, master):
+    if HOLD_NAME.match(name):
+        return "hold"
+    if DELAY_MASTER.match(master) and not PLACED_BY_NAME.match(name):
+        return "hold"
+    if REBUFFER_NAME.match(name):
+        return "rebuffer"
+    return None
+
+
+def main():
+    if len(sys.argv) < 4:
+        sys.exit(__doc__.strip())
+    def_path, out_path, lefs = sys.argv[1], sys.argv[2], sys.argv[3:]
+    masters, _ = read_lefs(lefs)
+    layout = read_def(def_path)
+    components = layout["components"]
+
+    missing = sorted({c["master"] for c in components.values()} - set(masters))
+    if missing:
+        sys.exit("hold_report: no LEF for %s" % ", ".join(missing[:5]))
+
+    # Loads and outputs by net
+    loads = defaultdict(list)
+    output_net = {}
+    for net, connections in layout["nets"].items():
+        for instance, pin in connections:
+            if instance == "PIN":
+                port = pin.replace("\\", "")
+                if layout["pins"].get(pin, {}).get("direction") == "OUTPUT":
+                    loads[net].append(("PIN", port))
+                continue
+            info = masters[components[instance]["master"]]["pins"].get(pin, {})
+            if info.get("use", "SIGNAL") != "SIGNAL":
+                continue
+            if info.get("direction") == "OUTPUT":
+                output_net[instance] = net
+            elif info.get("direction") == "INPUT":
+                loads[net].append((instance, pin))
+
+    def passes(instance):
+        master = components[instance]["master"]
+        return PASS_MASTER.match(master) or PASS_NAME.match(instance)
+
+    # Pins of the kind other are told apart in a line of their own
+    def kind_of(instance, pin):
+        if instance == "PIN":
+            return "output port"
+        master_name = components[instance]["master"]
+        master = masters[master_name]
+        if master["class"].startswith("BLOCK"):
+            return "macro pin"
+        if {"CLK", "D"} <= set(master["pins"]):
+            return {"SI": "scan SI", "D": "flop D"}.get(pin, "other:flop " + pin)
+        if master_name.startswith("ICG"):
+            return "other:clock gate " + pin
+        return "other:logic"
+
+    # End pins of each cell, found once a cell and shared along a chain
+    ends = {}
+
+    def end_pins(instance):
+        if instance in ends:
+            return ends[instance]
+        ends[instance] = set()
+        found = set()
+        for load, pin in loads.get(output_net.get(instance), []):
+            if load != "PIN" and passes(load):
+                found |= end_pins(load)
+            else:
+                found.add(kind_of(load, pin))
+        ends[instance] = found
+        return found
+
+    def kind_name(found):
+        if not found:
+            return "other"
+        names = {detail.split(":")[0] for detail in found}
+        return names.pop() if len(names) == 1 else "several kinds"
+
+    sys.setrecursionlimit(100000)
+    others = {"hold": Counter(), "rebuffer": Counter()}
+    mixes = {"hold": Counter(), "rebuffer": Counter()}
+    counts = {"hold": Counter(), "rebuffer": Counter()}
+    chains = {"hold": Counter(), "rebuffer": Counter()}
+    areas = {"hold": Counter(), "rebuffer": Counter()}
+    masters_used = {"hold": Counter(), "rebuffer": Counter()}
+    for instance, component in components.items():
+        group = group_of(instance, component["master"])
+        if group is None:
+            continue
+        found = end_pins(instance)
+        kind = kind_name(found)
+        for detail in found:
+            if detail.startswith("other:"):
+                others[group][detail[6:]] += 1
+        if len(found) > 1:
+            mixes[group]["+".join(sorted(kind_name({detail}) for detail in found))] += 1
+        width, height = masters[component["master"]]["size"]
+        counts[group][kind] += 1
+        areas[group][kind] += width * height
+        masters_used[group][re.sub(r"_ASAP7.*$", "", component["master"])] += 1
+
+    # Chain heads
+    driver = {}
+    for instance, net in output_net.items():
+        driver[net] = instance
+    input_net = {}
+    for net, connections in loads.items():
+        for instance, pin in connections:
+            if instance != "PIN" and pin == "A":
+                input_net[instance] = net
+    for instance, component in components.items():
+        group = group_of(instance, component["master"])
+        if group is None:
+            continue
+        upstream = driver.get(input_net.get(instance))
+        if upstream is not None and group_of(upstream, components[upstream]["master"]) == group:
+            continue
+        kind = kind_name(ends[instance])
+        chains[group][kind] += 1
+
+    titles = {
+        "hold": "Hold cells (hold<N>, and other cells resized to a delay cell)",
+        "rebuffer": "Setup rebuffering cells (rebuffer<N>)",
+    }
+    lines = ["hold_report: %s" % def_path, ""]
+    for group in ("hold", "rebuffer"):
+        lines.append(titles[group])
+        lines.append("%-14s %7s %7s %10s" % ("end pin", "cells", "chains", "area_um2"))
+        for kind in KINDS:
+            lines.append("%-14s %7d %7d %10.1f"
+                         % (kind, counts[group][kind], chains[group][kind], areas[group][kind]))
+        lines.append("%-14s %7d %7d %10.1f"
+                     % ("total", sum(counts[group].values()), sum(chains[group].values()),
+                        sum(areas[group].values())))
+        lines.append("other ends: " + ", ".join("%s %d" % item for item in others[group].most_common()))
+        lines.append("several kinds: " + ", ".join("%s %d" % item for item in mixes[group].most_common(8)))
+        lines.append("masters: " + ", ".join("%s %d" % item for item in masters_used[group].most_common()))
+        lines.append("")
+    for group in ("hold", "rebuffer"):
+        for kind in KINDS:
+            lines.append("%s_%s %d" % (group, kind.replace(" ", "_"), counts[group][kind]))
+    text = "\n".join(lines) + "\n"
+    with open(out_path, "w") as handle:
+        handle.write(text)
+    sys.stdout.write(text)
+
+
+if __name__ == "__main__":
+    main()
