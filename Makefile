@@ -81,11 +81,11 @@ OUTLINE_SETTINGS      = CORE_UTILIZATION CORE_ASPECT FLOOR_CELL_AREA CORE_HEIGHT
 PDN_SETTINGS          = $(filter PDN_%,$(.VARIABLES)) MACRO_MASTER
 SCAN_SWAP_SETTINGS    = SCAN_SWAP_MAP SCAN_ENABLE_PORT
 GLOBAL_PLACE_SETTINGS = PLACE_DENSITY
-SCAN_STITCH_SETTINGS  = $(filter SCAN_%,$(.VARIABLES))
-SPARE_SETTINGS        = $(filter SPARE_%,$(.VARIABLES)) MACRO_HALO_Y
+SPARE_SETTINGS        = $(filter SPARE_%,$(.VARIABLES)) MACRO_HALO_Y SCAN_ENABLE_PORT
 DETAIL_PLACE_SETTINGS = REPAIR_DESIGN_ARGS PLACE_REPORT_HOOK IR_SUPPLY_VOLTAGE
 CTS_SETTINGS          = CTS_MAX_SKEW $(filter CLOCK_%,$(.VARIABLES)) \
                         $(filter LANE_%,$(.VARIABLES)) TAP_CELL MACRO_MASTER
+SCAN_STITCH_SETTINGS  = $(filter SCAN_%,$(.VARIABLES)) LANE_REGISTER LANE_SPLIT_BUFFER
 REPAIR_SETTINGS       = SETUP_MARGIN HOLD_MARGIN
 GLOBAL_ROUTE_SETTINGS = $(REPAIR_SETTINGS) ROUTE_LAYER_ADJUSTMENT ROUTE_SETUP_LIMIT
 ROUTE_SETTINGS        = FILL_CELLS $(filter DECAP_%,$(.VARIABLES)) MACRO_MASTER
@@ -105,10 +105,10 @@ $(eval $(call settings_file,1_1_outline,$(OUTLINE_SETTINGS)))
 $(eval $(call settings_file,1_2_pdn,$(PDN_SETTINGS)))
 $(eval $(call settings_file,1_floorplan,$(SCAN_SWAP_SETTINGS)))
 $(eval $(call settings_file,2_1_global_place,$(GLOBAL_PLACE_SETTINGS)))
-$(eval $(call settings_file,2_2_scan_stitch,$(SCAN_STITCH_SETTINGS)))
-$(eval $(call settings_file,2_3_spares,$(SPARE_SETTINGS)))
+$(eval $(call settings_file,2_2_spares,$(SPARE_SETTINGS)))
 $(eval $(call settings_file,2_place,$(DETAIL_PLACE_SETTINGS)))
 $(eval $(call settings_file,3_1_cts,$(CTS_SETTINGS)))
+$(eval $(call settings_file,3_2_scan_stitch,$(SCAN_STITCH_SETTINGS)))
 $(eval $(call settings_file,3_cts,$(REPAIR_SETTINGS)))
 $(eval $(call settings_file,4_1_global_route,$(GLOBAL_ROUTE_SETTINGS)))
 $(eval $(call settings_file,4_route,$(ROUTE_SETTINGS)))
@@ -129,18 +129,24 @@ $(eval $(call layout_step,1_1_outline,floorplan.tcl,,$(NETLIST)))
 $(eval $(call layout_step,1_2_pdn,pdn.tcl,$(BUILD_DIR)/1_1_outline.odb))
 $(eval $(call layout_step,1_floorplan,scan_swap.tcl,$(BUILD_DIR)/1_2_pdn.odb))
 $(eval $(call layout_step,2_1_global_place,global_place.tcl,$(BUILD_DIR)/1_floorplan.odb))
-$(eval $(call layout_step,2_2_scan_stitch,scan_stitch.tcl,$(BUILD_DIR)/2_1_global_place.odb))
-$(eval $(call layout_step,2_3_spares,spares.tcl,$(BUILD_DIR)/2_2_scan_stitch.odb))
-$(eval $(call layout_step,2_place,detail_place.tcl,$(BUILD_DIR)/2_3_spares.odb,$(PLACE_REPORT_HOOK)))
+$(eval $(call layout_step,2_2_spares,spares.tcl,$(BUILD_DIR)/2_1_global_place.odb))
+$(eval $(call layout_step,2_place,detail_place.tcl,$(BUILD_DIR)/2_2_spares.odb,$(PLACE_REPORT_HOOK)))
 
 $(PLACED_DEF): $(BUILD_DIR)/2_place.odb
 	@test -f $@ && touch $@
 
 # ----------------------------------------------------------------------------
-# Clock trees
+# Clock trees and scan chains
 # ----------------------------------------------------------------------------
+# The chains are stitched once the tree is built, so that neighbours on a
+# chain share a leaf, and before timing repair, so that hold repair sees
+# the links. The stitch writes the chain table.
 $(eval $(call layout_step,3_1_cts,cts.tcl,$(BUILD_DIR)/2_place.odb,$(FLOW_DIR)/report.tcl))
-$(eval $(call layout_step,3_cts,cts_repair.tcl,$(BUILD_DIR)/3_1_cts.odb,$(FLOW_DIR)/report.tcl))
+$(eval $(call layout_step,3_2_scan_stitch,scan_stitch.tcl,$(BUILD_DIR)/3_1_cts.odb))
+$(eval $(call layout_step,3_cts,cts_repair.tcl,$(BUILD_DIR)/3_2_scan_stitch.odb,$(FLOW_DIR)/report.tcl))
+
+$(SCAN_CHAIN_FILE): $(BUILD_DIR)/3_2_scan_stitch.odb
+	@test -f $@
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -339,7 +345,9 @@ drc-draws:
 # The testbench and its mutants, the FIR product test and its planted fault,
 # the flow at full size to the routed layout, the constraints on the placed
 # layout, equivalence of the routed netlist, and the floorplan, scan and flow
-# gates. Items that signoff/pending lists leave a run open but not failed.
+# gates. The chains are stitched after the clock tree, so their checks read
+# the routed layout. Items that signoff/pending lists leave a run open but
+# not failed.
 CI_CHECKS     = lock,design,bench,mutants,coverage
 CI_LAYOUT     = placement,macros,grid,routing
 SIGNOFF_CORES ?= 6
@@ -351,8 +359,8 @@ ci:
 	$(MAKE) final image
 	python3 scripts/flow_gate.py $(REPORT_DIR)/final.rpt signoff/pending
 	bash tests/cases/flow_gate_faults.sh $(REPORT_DIR)/final.rpt
-	python3 scripts/check_floorplan.py $(PLACED_DEF)
-	python3 tests/cases/floorplan_faults.py $(PLACED_DEF)
+	python3 scripts/check_floorplan.py $(PLACED_DEF) --chains $(FINAL_DEF)
+	python3 tests/cases/floorplan_faults.py $(PLACED_DEF) --chains $(FINAL_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_CORES)
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_LAYOUT) -j $(SIGNOFF_CORES) --out build/signoff/ci_layout
 	$(MAKE) equivalence cell-report reset-x scan-sim

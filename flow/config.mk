@@ -166,6 +166,10 @@ SCAN_RESET_PORTS     = core_rst_n cfg_rst_n
 SCAN_OUT_GATE        = AND2x2_ASAP7_75t_L
 SCAN_OUT_INVERTER    = INVx1_ASAP7_75t_L
 
+# The chains are stitched after the clock tree, once the port buffers are
+# in, so the stitch buffers its own ports.
+SCAN_PORT_BUFFER     = BUFx2_ASAP7_75t_L
+
 # The layout leaves scan_en open, so that the shift paths get hold repair.
 OPEN_SCAN_ENABLE     = 1
 
@@ -178,15 +182,25 @@ IR_SUPPLY_VOLTAGE    = 0.63
 # ----------------------------------------------------------------------------
 # Spare cells
 # ----------------------------------------------------------------------------
-# Each cluster holds one of each cell below and a tie cell that holds all
-# their inputs low. The kit has no 2:1 mux, so AO22 with a spare inverter on
-# the select stands in for one.
+# Each cluster holds the cells below and a tie cell that holds all their
+# inputs low. The kit has no 2:1 mux, so AO22 with a spare inverter on the
+# select stands in for one. Release 1.2's change took four NAND2 functions
+# and two NOR2 in each of its busiest clusters, two of the NAND2 through
+# AOI21 and AOI22, and no more than one of any other kind.
 SPARE_CELLS          = INVx1_ASAP7_75t_L INVx2_ASAP7_75t_L INVx4_ASAP7_75t_L \
                        BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_L \
-                       NAND2x1_ASAP7_75t_L NAND2x2_ASAP7_75t_L \
+                       NAND2x1_ASAP7_75t_L NAND2x1_ASAP7_75t_L \
+                       NAND2x2_ASAP7_75t_L NAND2x2_ASAP7_75t_L \
                        NOR2x1_ASAP7_75t_L NOR2x2_ASAP7_75t_L \
                        AOI21x1_ASAP7_75t_L AOI22x1_ASAP7_75t_L AO22x1_ASAP7_75t_L
 SPARE_TIE_CELL       = TIELOx1_ASAP7_75t_L
+
+# Spare flops
+# Scan flops with D on the tie net, clocked from clk_core as ordinary sinks
+# of the tree and stitched into the chains after it, so a change that takes
+# one rewires only its D and QN.
+SPARE_FLOP_CELL      = SDFHx1_ASAP7_75t_L
+SPARE_FLOPS          = 2
 
 # A grid of clusters over the band between the macro rows, and more on the
 # units, about one for every SPARE_UNIT_CELLS named cells of a unit. Units

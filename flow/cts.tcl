@@ -99,23 +99,27 @@ foreach lane {0 1 2 3} {
             || ![[$register getMaster] isSequential]} {
             error "cts: $port is not driven by a register and an inverter"
         }
-        # Other loads of the register, as the output capture, go behind a
-        # buffer of their own beside it, so that every register sees the
-        # same load. Repair is free to work behind that buffer.
+        # Other loads of the register, as the output capture and the scan
+        # link that the stitch adds after the tree, go behind a buffer of
+        # their own beside it, so that every register sees the same load.
+        # Repair is free to work behind that buffer.
         set others {}
         foreach iterm [[[$inverter findITerm A] getNet] getITerms] {
             if {[$iterm isInputSignal] && [$iterm getInst] ne $inverter} {
                 lappend others [sta_pin $iterm]
             }
         }
-        set cluster {}
         if {[llength $others]} {
             set split [insert_buffer -load_pins $others -buffer_cell $::env(LANE_SPLIT_BUFFER) \
                 -buffer_name lane${lane}_${label}_split -net_name lane${lane}_${label}_split]
             set split [$block findInst [get_full_name $split]]
-            $split setDoNotTouch 1
-            lappend cluster $split
+        } else {
+            set split [odb::dbInst_create $block [master $::env(LANE_SPLIT_BUFFER)] lane${lane}_${label}_split]
+            [$split findITerm A] connect [[$inverter findITerm A] getNet]
+            [$split findITerm Y] connect [odb::dbNet_create $block lane${lane}_${label}_link]
         }
+        $split setDoNotTouch 1
+        set cluster [list $split]
         $inverter swapMaster [master $::env(LANE_INVERTER)]
         $register swapMaster [master $::env(LANE_REGISTER)]
         lassign [centre [[[$block findBTerm $port] getBPins] getBBox]] x y
@@ -181,6 +185,14 @@ puts "cts: [expr {[llength $sram_gates] / 2}] SRAM gates off the tree"
 # ----------------------------------------------------------------------------
 # Trees
 # ----------------------------------------------------------------------------
+# The spare flops are sinks like any other, and the tree builder stops at a
+# dont_touch sink.
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+        $inst setDoNotTouch 0
+    }
+}
+
 estimate_parasitics -placement
 clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) -apply_ndr none
 estimate_parasitics -placement

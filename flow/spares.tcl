@@ -30,7 +30,7 @@ proc master_area {master} {
 # ----------------------------------------------------------------------------
 set barred [concat $::env(DONT_USE_CELLS) $::env(LAYOUT_DONT_USE_CELLS)]
 set masters {}
-foreach name [concat $::env(SPARE_CELLS) [list $::env(SPARE_TIE_CELL)]] {
+foreach name [concat $::env(SPARE_CELLS) [list $::env(SPARE_TIE_CELL) $::env(SPARE_FLOP_CELL)]] {
     set master [$db findMaster $name]
     if {$master eq "NULL"} {
         error "spares: no cell $name"
@@ -172,6 +172,12 @@ proc place_at {inst x y} {
 }
 
 set tie_name $::env(SPARE_TIE_CELL)
+set flop_name $::env(SPARE_FLOP_CELL)
+set clock_net  [[$block findBTerm clk_core] getNet]
+set enable_net [[$block findBTerm $::env(SCAN_ENABLE_PORT)] getNet]
+if {$clock_net eq "NULL" || $enable_net eq "NULL"} {
+    error "spares: clk_core or $::env(SCAN_ENABLE_PORT) has no net"
+}
 set kinds    [dict create]
 set area     0.0
 set index    0
@@ -205,6 +211,22 @@ foreach cluster $clusters {
         dict incr kinds $name
         set area [expr {$area + [master_area $master]}]
     }
+    # Spare flops
+    # Each joins the clk_core port net as a sink of the tree to come, with
+    # SI and QN left open for the stitch after the tree.
+    set flop_master [dict get $masters $flop_name]
+    for {set copy 0} {$copy < $::env(SPARE_FLOPS)} {incr copy} {
+        set flop [odb::dbInst_create $block $flop_master spare_${label}_flop_$copy]
+        [$flop findITerm D] connect $net
+        [$flop findITerm CLK] connect $clock_net
+        [$flop findITerm SE] connect $enable_net
+        place_at $flop $x $y
+        dict incr kinds $flop_name
+        set area [expr {$area + [master_area $flop_master]}]
+    }
+
+    # The flops are dont_touch only until the tree, which refuses such a
+    # sink, since placement repair could remove a flop that drives nothing.
     $net setDoNotTouch 1
     foreach iterm [$net getITerms] {
         [$iterm getInst] setDoNotTouch 1
@@ -224,7 +246,7 @@ foreach cluster $clusters {
             }
         }
     }
-    lappend report_rows [list spare_$label $x $y [expr {[llength $::env(SPARE_CELLS)] + 1}] \
+    lappend report_rows [list spare_$label $x $y [expr {[llength $::env(SPARE_CELLS)] + 1 + $::env(SPARE_FLOPS)}] \
                              $source $nearest $distance]
     incr index
 }
@@ -241,7 +263,7 @@ dict for {name count} $kinds {
 }
 set unit_clusters [llength [lsearch -all -not -exact -index 4 $report_rows grid]]
 puts "spares: $total cells, [format %.1f $area] um2, in $index clusters of\
-      [expr {[llength $::env(SPARE_CELLS)] + 1}]: [expr {$index - $unit_clusters}] on a\
+      [expr {[llength $::env(SPARE_CELLS)] + 1 + $::env(SPARE_FLOPS)}]: [expr {$index - $unit_clusters}] on a\
       ${columns} x ${rows} grid and $unit_clusters on units"
 dict for {unit centre} $unit_centres {
     set count [llength [lsearch -all -exact -index 4 $report_rows $unit]]
@@ -249,7 +271,7 @@ dict for {unit centre} $unit_centres {
         $unit [llength [dict get $units $unit]] {*}$centre $count]
 }
 
-set report [open $::env(REPORT_DIR)/2_3_spares.rpt w]
+set report [open $::env(REPORT_DIR)/2_2_spares.rpt w]
 puts $report [format "%-14s %9s %9s %6s  %-18s %-18s %9s" \
     cluster x_um y_um cells placed_for nearest_unit unit_um]
 foreach entry $report_rows {

@@ -565,6 +565,7 @@ def check_spares(settings, layout, masters, sites):
     clusters = {}
     ties = 0
     logic = 0
+    flops = 0
     for instance, component in components.items():
         plain = instance.replace("\\", "")
         match = SPARE_NAME.match(plain)
@@ -577,8 +578,14 @@ def check_spares(settings, layout, masters, sites):
         if component["master"].startswith("TIELO"):
             ties += 1
             continue
-        logic += 1
-        for pin, info in sorted(master["pins"].items()):
+        # a spare flop is clocked, scan-enabled and chained, so only its D is held
+        held_pins = master["pins"]
+        if {"CLK", "D"} <= set(master["pins"]):
+            flops += 1
+            held_pins = {"D": master["pins"]["D"]}
+        else:
+            logic += 1
+        for pin, info in sorted(held_pins.items()):
             if info["use"] != "SIGNAL":
                 continue
             net = net_of.get((instance, pin))
@@ -627,9 +634,9 @@ def check_spares(settings, layout, masters, sites):
                 faults.append("%s has no cluster within %.0f um" % (unit, SPARE_UNIT_DISTANCE_UM))
             farthest = max(farthest, (distance, unit))
 
-    text = ("%d spares and %d ties in %d clusters, %.2f%% of %d placed cells (at least %.1f%%), "
+    text = ("%d spares, %d spare flops and %d ties in %d clusters, %.2f%% of %d placed cells (at least %.1f%%), "
             "band %.1f to %.1f um, nearest cluster to each unit within %.1f um (%s, at most %.0f)"
-            % (logic, ties, len(clusters), 100.0 * logic / max(placed_cells, 1), placed_cells,
+            % (logic, flops, ties, len(clusters), 100.0 * logic / max(placed_cells, 1), placed_cells,
                100 * SPARE_MIN_SHARE, band[1], band[3], farthest[0], farthest[1], SPARE_UNIT_DISTANCE_UM))
     if faults:
         text += ": " + ", ".join(faults[:5]) + (" and more" if len(faults) > 5 else "")
@@ -642,6 +649,9 @@ def main():
     parser = argparse.ArgumentParser(description="Hold a placed DEF to the floorplan and scan targets.")
     parser.add_argument("def_file", help="placed or routed DEF")
     parser.add_argument("--config", default="flow/config.mk", help="layout settings (make syntax)")
+    parser.add_argument("--chains", metavar="DEF",
+                        help="the DEF whose scan chains are checked, the routed one where the "
+                             "chains are stitched after the clock tree; default the first DEF")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.config)
@@ -651,7 +661,9 @@ def main():
     lefs = [settings["TECH_LEF"]] + settings["SC_LEFS"].split() + settings["MACRO_LEFS"].split()
     masters, sites = read_lefs(lefs)
     layout = read_def(arguments.def_file)
-    missing = sorted({c["master"] for c in layout["components"].values()} - set(masters))
+    chained_layout = read_def(arguments.chains) if arguments.chains else layout
+    missing = sorted({c["master"] for part in (layout, chained_layout)
+                      for c in part["components"].values()} - set(masters))
     if missing:
         sys.exit("check_floorplan: no LEF for %s" % ", ".join(missing[:5]))
 
@@ -661,7 +673,7 @@ def main():
         ("keepouts", check_keepouts(settings, layout, masters)),
         ("pin_sides", check_pin_sides(layout)),
         ("macro_rows", check_macro_rows(settings, layout, masters)),
-        ("scan_chains", check_chains(settings, layout, masters)),
+        ("scan_chains", check_chains(settings, chained_layout, masters)),
         ("layers", check_layers(settings, layout)),
         ("spares", check_spares(settings, layout, masters, sites)),
     ]

@@ -18,8 +18,9 @@ CHECK_SPEF_ff   ?= $(BUILD_DIR)/final_ff.spef
 CHECK_LIB_ss     = $(LIB_FILES)
 CHECK_LIB_ff     = $(FAST_LIB_FILES)
 
-# The layout whose netlist the scan and reset simulations take
-SCAN_DEF        ?= $(PLACED_DEF)
+# The layout whose netlist the scan and reset simulations take. The chains
+# are stitched after the clock tree, so it is the routed one.
+SCAN_DEF        ?= $(CHECK_DEF)
 LAYOUT_NETLIST   = $(CHECK_DIR)/netlist/$(DESIGN_NAME).v
 
 # Planted faults

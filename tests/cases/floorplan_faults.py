@@ -91,6 +91,9 @@ def main():
     parser.add_argument("def_file", help="a placed DEF that passes check_floorplan.py")
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--out", default="build/sdc/faults")
+    parser.add_argument("--chains", metavar="DEF",
+                        help="a DEF whose scan chains pass, where the chains are stitched after the "
+                             "clock tree; the chain fault is planted there")
     arguments = parser.parse_args()
 
     settings = floorplan.read_settings(arguments.config)
@@ -101,24 +104,39 @@ def main():
         text = handle.read()
     os.makedirs(arguments.out, exist_ok=True)
 
-    cases = [(name, fault(text, layout, masters, settings), arguments.config) for name, fault in FAULTS]
+    # Each case: name, placed DEF, settings, chain DEF, and whether the fault took
+    cases = []
+    for name, fault in FAULTS:
+        if name == "scan_chains" and arguments.chains:
+            continue
+        bad = fault(text, layout, masters, settings)
+        cases.append((name, bad, arguments.config, arguments.chains, bad != text))
+    if arguments.chains:
+        with open(arguments.chains) as handle:
+            chained = handle.read()
+        cut = chain_cut(chained, None, masters, settings)
+        path = os.path.join(arguments.out, "scan_chains_routed.def")
+        with open(path, "w") as handle:
+            handle.write(cut)
+        cases.append(("scan_chains", text, arguments.config, path, cut != chained))
 
     # the start utilization is a setting, so its fault is a copy of the settings
     config = os.path.join(arguments.out, "utilization.mk")
     with open(config, "w") as handle:
         handle.write("include %s\nCORE_UTILIZATION = 72\n" % arguments.config)
-    cases.append(("utilization", text, config))
+    cases.append(("utilization", text, config, arguments.chains, True))
 
     caught = 0
-    for name, bad, config in cases:
+    for name, bad, config, chains, planted in cases:
         path = os.path.join(arguments.out, "%s.def" % name)
         with open(path, "w") as handle:
             handle.write(bad)
-        result = subprocess.run([sys.executable, CHECKER, path, "--config", config],
-                                capture_output=True, text=True)
+        command = [sys.executable, CHECKER, path, "--config", config]
+        if chains:
+            command += ["--chains", chains]
+        result = subprocess.run(command, capture_output=True, text=True)
         line = next((l for l in result.stdout.splitlines() if l.split()[1:2] == [name]), "")
-        hit = bad != text or name == "utilization"
-        hit = hit and result.returncode != 0 and line.startswith("FAIL")
+        hit = planted and result.returncode != 0 and line.startswith("FAIL")
         caught += hit
         seen = line.split(None, 2)[2] if line.count(" ") >= 2 else result.stderr.strip()
         print("%-7s %-12s %s" % ("caught" if hit else "MISSED", name, seen))
