@@ -301,7 +301,8 @@ $(VIEW_DIR)/stamp: $(VIEW_LIBERTY_FILES) $(VIEW_SDC_FILES) $(VIEW_LEF) $(FINAL_G
 # Everything is built again from synthesis, then judged whole, and the
 # project's own checks run on the same layout. A failing check does not stop
 # the others; the target fails at the end.
-OWN_CHECKS = clock-report macro-paths lane-table cell-report reset-x scan-sim equivalence abstract-check
+OWN_CHECKS = clock-report macro-paths lane-table cell-report reset-x scan-sim scan-links equivalence \
+             abstract-check
 
 SIGNOFF_BUILD = views image
 
@@ -363,7 +364,7 @@ ci:
 	python3 tests/cases/floorplan_faults.py $(PLACED_DEF) --chains $(FINAL_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_CORES)
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_LAYOUT) -j $(SIGNOFF_CORES) --out build/signoff/ci_layout
-	$(MAKE) equivalence cell-report reset-x scan-sim
+	$(MAKE) equivalence cell-report reset-x scan-sim scan-links scan-links-case
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -3,16 +3,17 @@
 # ----------------------------------------------------------------------------
 
 # The driver pin of a net, through buffers, delay cells and inverter pairs
-# that repair put in, with the inversions counted.
+# that repair put in, with the inversions counted and the cells passed.
 proc scan_link_source {net} {
     set inversions 0
+    set passed {}
     for {set depth 0} {$depth < 32} {incr depth} {
         if {$net eq "NULL"} {
-            return [list "" $inversions]
+            return [list "" $inversions $passed]
         }
         foreach bterm [$net getBTerms] {
             if {[$bterm getIoType] eq "INPUT"} {
-                return [list "port:[$bterm getName]" $inversions]
+                return [list "port:[$bterm getName]" $inversions $passed]
             }
         }
         set driver ""
@@ -22,7 +23,7 @@ proc scan_link_source {net} {
             }
         }
         if {$driver eq ""} {
-            return [list "" $inversions]
+            return [list "" $inversions $passed]
         }
         set inst   [$driver getInst]
         set master [[$inst getMaster] getName]
@@ -32,10 +33,32 @@ proc scan_link_source {net} {
             set net [[$inst findITerm A] getNet]
             incr inversions
         } else {
-            return [list "[$inst getName]/[[$driver getMTerm] getName]" $inversions]
+            return [list "[$inst getName]/[[$driver getMTerm] getName]" $inversions $passed]
+        }
+        lappend passed [$inst getName]
+    }
+    return [list "" $inversions $passed]
+}
+
+# A lane register's link must pass its split buffer, which keeps its load
+# equal to that of the other lane registers. A lane register is known by
+# the split buffer on its QN net, since repair may resize other flops to the
+# lane register's cell.
+proc scan_link_bypasses_split {block source passed} {
+    if {![regexp {^(.*)/QN$} $source -> name]} {
+        return 0
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst findITerm QN] getNet] eq "NULL"} {
+        return 0
+    }
+    set split 0
+    foreach iterm [[[$inst findITerm QN] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [string match lane*_split* [[$iterm getInst] getName]]} {
+            set split 1
         }
     }
-    return [list "" $inversions]
+    expr {$split && [lsearch -glob $passed lane*_split*] < 0}
 }
 
 proc scan_link_table {file} {
@@ -67,10 +90,14 @@ proc scan_link_check {block file} {
                 set expected ""
                 continue
             }
-            lassign [scan_link_source [[$inst findITerm SI] getNet]] source inversions
+            lassign [scan_link_source [[$inst findITerm SI] getNet]] source inversions passed
             if {$source ne $expected || $inversions % 2} {
                 puts "scan_links: FAIL chain $chain, $name/SI comes from '$source'\
                       ($inversions inversions), expected '$expected'"
+                incr faults
+            } elseif {[scan_link_bypasses_split $block $source $passed]} {
+                puts "scan_links: FAIL chain $chain, $name/SI comes from lane register '$source'\
+                      without its split buffer"
                 incr faults
             }
             set expected "$name/QN"
@@ -99,9 +126,13 @@ proc scan_link_check {block file} {
             }
             set net [[$flip findITerm A] getNet]
         }
-        lassign [scan_link_source $net] source inversions
+        lassign [scan_link_source $net] source inversions passed
         if {$source ne $expected || $inversions % 2} {
             puts "scan_links: FAIL chain $chain, chain end comes from '$source', expected '$expected'"
+            incr faults
+        } elseif {[scan_link_bypasses_split $block $source $passed]} {
+            puts "scan_links: FAIL chain $chain, chain end comes from lane register '$source'\
+                  without its split buffer"
             incr faults
         }
         incr links

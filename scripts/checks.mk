@@ -154,8 +154,8 @@ cell-report-case:
 	$(call show_log,cell_report,$(CHECK_DIR)/cases/cell_report.log); \
 	$(call case_verdict,cell_report,$(CHECK_DIR)/cases/cell_report.log,slvt_share .* FAIL)
 
-check-cases: clock-report-case clock-report-sram-case lane-table-case cell-report-case reset-x-case scan-sim-case abstract-check-case \
-             fir-product-case
+check-cases: clock-report-case clock-report-sram-case lane-table-case cell-report-case reset-x-case scan-sim-case \
+             scan-links-case abstract-check-case fir-product-case
 
 # ----------------------------------------------------------------------------
 # Worst SRAM paths, both corners (a report, with no limit of its own)
@@ -244,3 +244,34 @@ hold-report: scripts/hold_report.py
 	@test -f $(HOLD_DEF) || { echo "hold_report: FAIL ($(HOLD_DEF) is missing)"; exit 1; }
 	@mkdir -p $(CHECK_DIR)
 	@$(PYTHON) scripts/hold_report.py $(HOLD_DEF) $(HOLD_REPORT) $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)
+
+# ----------------------------------------------------------------------------
+# Scan links against the chain table
+# ----------------------------------------------------------------------------
+# Every SI of the routed layout must come from the flop before it in the
+# chain table, through buffers and inverter pairs only, and a lane
+# register's link from its split buffer.
+SCAN_LINK_DIR = $(CHECK_DIR)/scan_links
+
+# Planted faults: one SI moved two flops back, and the link after a lane
+# register taken around its split buffer
+SCAN_LINK_FAULT_AT ?= 3:40
+
+# $(1) log, $(2) fault
+scan_link_session = CHECK_DEF=$(CHECK_DEF) SCAN_LINK_FAULT=$(2) \
+                    $(OPENROAD) -no_init -exit scripts/scan_link_check.tcl > $(1) 2>&1
+
+.PHONY: scan-links scan-links-case
+scan-links:
+	@mkdir -p $(SCAN_LINK_DIR)
+	@$(call scan_link_session,$(SCAN_LINK_DIR)/scan_links.log,); result=$$?; \
+	grep '^scan_links:' $(SCAN_LINK_DIR)/scan_links.log | tail -5; exit $$result
+
+scan-links-case:
+	@mkdir -p $(SCAN_LINK_DIR)
+	@$(call scan_link_session,$(SCAN_LINK_DIR)/scan_links_case.log,$(SCAN_LINK_FAULT_AT)); result=$$?; \
+	grep '^scan_links:' $(SCAN_LINK_DIR)/scan_links_case.log | head -3; \
+	$(call case_verdict,scan_links,$(SCAN_LINK_DIR)/scan_links_case.log,scan_links: FAIL chain .*expected)
+	@$(call scan_link_session,$(SCAN_LINK_DIR)/scan_links_lane_case.log,lane); result=$$?; \
+	grep '^scan_links:' $(SCAN_LINK_DIR)/scan_links_lane_case.log | head -3; \
+	$(call case_verdict,scan_links,$(SCAN_LINK_DIR)/scan_links_lane_case.log,scan_links: FAIL chain .*without its split buffer)
