@@ -262,39 +262,48 @@ scan_en in func mode               held at 0 by case analysis, so the functional
 8  Spare cells
 ==============
 
-The block carries 572 spare cells for metal-only changes, about 1% of the
-placed cells, in 44 clusters of 13. Each cluster holds one of each cell below,
-all LVT, and a TIELOx1_ASAP7_75t_L that holds every input of the cluster low.
-The outputs are left unconnected. The kit has no 2:1 multiplexer, so an AO22
-with a spare inverter on the select serves as one.
+The block carries 748 spare cells for metal-only changes, about 1% of the
+placed cells, in 44 clusters of 17. Each cluster holds the cells below, all
+LVT, and a TIELOx1_ASAP7_75t_L that holds every gate input of the cluster
+low. The gate outputs are left unconnected. The kit has no 2:1 multiplexer,
+so an AO22 with a spare inverter on the select serves as one.
 
 ===========================  =========================================
 Function                     Cells (ASAP7_75t_L)
 ===========================  =========================================
 Inverters                    INVx1, INVx2, INVx4
 Buffers                      BUFx2, BUFx4f
-NAND and NOR                 NAND2x1, NAND2x2, NOR2x1, NOR2x2
+NAND and NOR                 two NAND2x1, two NAND2x2, NOR2x1, NOR2x2
 AND-OR-invert and AND-OR     AOI21x1, AOI22x1, AO22x1
+Scan flops                   two SDFHx1
 Tie                          TIELOx1, one a cluster
 ===========================  =========================================
 
 The cells are named spare_cNN_<cell>_<copy> (for example
 spare_c07_nand2x1_0), the tie cell spare_cNN_tielo and its net spare_cNN_tie,
-so the pattern spare_c* finds them in the netlist and the DEF. Twenty-four
+so the pattern spare_c* finds them in the netlist and the DEF. The spare
+flops are named spare_cNN_flop_<copy>. Twenty-four
 clusters stand on an 8 x 3 grid over the band between the macro rows, and
 twenty more are placed at the units by the median of each unit's cells after
 global placement: seven at the FIR, three each at the Horner evaluator and the
 rotator, one each at the magnitude-squared unit and the output rounding, one
 at each of the four DAC lanes, and one at the band's north edge below the AXI
-slave. The layout report 2_3_spares.rpt gives each cluster's centre and its
+slave. The layout report 2_2_spares.rpt gives each cluster's centre and its
 nearest unit. To use a spare, its inputs are taken off the tie net and joined
-to the new logic, and its output is routed. The cells are marked dont_touch
+to the new logic, and its output is routed. The gates are marked dont_touch
 in the layout database, so no repair step removes or resizes them.
 
+A spare flop has D on the tie net, SE on scan_en, and its clock from a leaf
+of the clk_core tree, and it is stitched into a scan chain like any other
+flop, so it holds 0 in func mode. A change that takes one moves its D to the
+new logic and adds its functional loads to the QN net, which keeps its scan
+link. The flops are not dont_touch, because the tree builder refuses such a
+sink, so repair may resize them.
+
 The floorplan check in CI counts them (at least 0.8% of the placed cells),
-checks that every input is on its cluster's tie net and no output is
-connected, and that each datapath unit, each lane and the AXI slave has a
-cluster within 8 um.
+checks that every gate input and every spare flop's D is on its cluster's
+tie net and no gate output is connected, and that each datapath unit, each
+lane and the AXI slave has a cluster within 8 um.
 
 9  Checks of the chip top
 ==========================

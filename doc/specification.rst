@@ -526,7 +526,9 @@ inverter instance, which the flow keeps. Data switches with the falling edge
 of fwd_clk[k], and the DAC samples mid-eye on its rising edge. The registers,
 the clock cell and an identical output buffer on all ten pins are fast cells
 with equal wire, so that the delay D from the leaf to the pins, which the
-data and clock paths do not have in common, stays short.
+data and clock paths do not have in common, stays short. Each register drives
+its data inverter and a split buffer beside it, which carries the register's
+other loads and its scan link, so all the lane registers see the same load.
 
 9.2  Timing window
 ------------------
@@ -780,12 +782,22 @@ Signals use M1 to M7, and supply uses M8 and M9 with straps on M5 (section
 11.4  Spare and decap cells
 ---------------------------
 
-About 1% of the placed cells are spare gates for metal-only changes, in
-clusters of thirteen with their inputs tied low. Clusters stand on a grid over
-the middle band and beside each datapath unit, each lane and the AXI slave.
-They are placed after the first global placement and are kept from every
-repair step. Their kinds and names are listed in Sankuru-DPD integration
-notes, section 8.
+About 1% of the placed cells are spare gates for metal-only changes, in 44
+clusters of fourteen gates and a tie cell that holds their inputs low.
+Clusters stand on a grid over the middle band and beside each datapath unit,
+each lane and the AXI slave. They are placed after the first global placement
+and are kept from every repair step. Each cluster holds four NAND2, because
+the release 1.2 change needed four NAND2 functions in each of its busiest
+clusters and took two of them from AOI21 and AOI22 cells, and one of each
+other kind. Their kinds and names are listed in Sankuru-DPD integration notes,
+section 8.
+
+Each cluster also holds two spare scan flops (SDFHx1), 88 in all, with D on
+the cluster's tie net and SE on scan_en. They are clocked from clk_core as
+ordinary sinks of the tree and are stitched into the chains (section 14), so
+a later change that takes one rewires only its D and QN, and the flop is
+already clocked and scanned. Their clock pins add 40.7 fF at SS to clk_core,
+about 1% of its sinks.
 
 Decap cells are placed after the clock tree and timing repair, before
 detailed routing, so that the router sees their M1. They take free sites near
@@ -940,14 +952,28 @@ the macros whether or not their clocks are gated.
 14  Scan
 ========
 
-Every flop is a scan flop. There are 16 chains, stitched by placement after
-the first global placement. The clk_cfg flops form their own chain, so no
-chain crosses domains. No chain ends on the first stage of a synchroniser,
-which samples an asynchronous pin and must drive only its second stage nearby.
-scan_out is driven 0 in the RTL, and the flow drives each port with the end of
-its chain ANDed with scan_en, so it is constant in func mode. scan_in is not
-read in the RTL and is stitched by the flow. Shift runs at 100 MHz on
-scan_clk.
+Every flop is a scan flop, the spare flops included. There are 16 chains,
+stitched after the clock tree is built and before timing repair, so that hold
+repair sees the final links. Placement sees SI open. The flops of each clock
+are taken leaf by leaf (a leaf being the net on the flop's clock pin), with
+the leaves sorted from west to east by their centres, and cut into chains of
+equal, even length, so only the leaves at a cut are shared by two chains. A
+chain visits the leaves of the west half of its strip northwards and those of
+the east half back south, so it starts and ends near the scan pins, and
+within a leaf each next flop is the nearest. Neighbours on a chain therefore
+share a leaf, and the shift paths see no skew of the tree. The clk_cfg flops
+form their own chain, so no chain crosses domains. No chain ends on the first
+stage of a synchroniser, which samples an asynchronous pin and must drive
+only its second stage nearby.
+
+The scan link of each DAC lane register leaves from the lane's split buffer,
+not from the register's QN, so every lane register drives the same two
+loads, its data inverter and the split (section 9.1). scan_out is driven 0
+in the RTL, and the flow drives each port with the end of its chain ANDed
+with scan_en, so it is constant in func mode. scan_in is not read in the RTL
+and is stitched by the flow. The stitch writes the chain table, which the
+scan simulation and the scan link check read with the routed layout. Shift
+runs at 100 MHz on scan_clk.
 
 The plan's estimate of about 10,000 flops gave about 670 flops a clk_core
 chain and about 6.7 us a load at 100 MHz. As built, the 8,392 flops form 15
@@ -958,6 +984,16 @@ and R15).
 Release 1.2 adds no flop, so its chains are those of release 1.1. The links
 of the output rounding registers stay on the registers' own outputs, ahead of
 the symmetric clip (section 4.10).
+
+Release 2.0 stitches after the tree. On the trial layout of the release 2.0
+RTL the 8,480 flops (88 of them spares) form 15 clk_core chains of 558 or 560
+flops and one clk_cfg chain of 94, and 205 of the 8,464 links join two leaves,
+against 3,625 with the placement stitch. The hold cells on links ending at SI
+fell from 4,236 to 294 and all hold cells from 8,545 (589 um²) to 4,555
+(357 um²), as counted by make hold-report. The spare flops, which the RTL
+lacks, hold 0 and feed only SI pins while scan_en is 0, and the trial layout
+passed sign-off's equivalence and RTL comparison and the project's
+equivalence recipe with them.
 
 15  Sizes and margins
 =====================
@@ -1029,11 +1065,14 @@ Sign-off slew check              transition at the 18 macro clock pins at most 2
                                  at SS and FF
 Cell script                      SLVT at most 32% of cells
 Floorplan script in CI           66% utilization, 3:2 outline, pin sides, macro
-                                 orientation, layers, scan chains
+                                 orientation, layers, on the placed layout; scan
+                                 chains on the routed layout
 Sign-off IR analysis             static IR drop 3%
 Sign-off power                   at most 135 mW at TT on the workload (project's goal)
 Testbench figures and goals      latency at most 34 cycles, one sample a cycle
-Scan simulation                  shift through every chain
+Scan simulation                  shift through every chain of the routed layout
+Scan link check                  every SI from the flop before it in the chain table,
+                                 lane links through their split buffers
 Four-state reset simulation      no control output unknown after reset
 ===============================  ==========================================================
 

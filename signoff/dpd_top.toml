@@ -28,7 +28,7 @@ sdc  = ["constraints/dpd_top_shift.sdc"]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "the flow swaps in scan flops after the floorplan and stitches 16 chains by placement; the RTL leaves scan_in unread and scan_out at 0"
+reason = "the flow swaps in scan flops after the floorplan and stitches 16 chains, spare flops included, after the clock tree; the RTL leaves scan_in unread and scan_out at 0"
 
 # ----------------------------------------------------------------------------
 # Structure
