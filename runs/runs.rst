@@ -18,7 +18,8 @@ of layouts of release 1.1 from the working tree on commit 8c066c2, R14 was
 made from 8aaf39d and the release run R15 from a fresh clone of 222b08d.
 R16, the recorded run of release 1.2 (a metal-only ECO on R14's layout), was
 made from d992123, and the release run R17 from a fresh clone of fb0d21e,
-which also judged release 1.1 again. From R8 on, the timing columns are the sign-off
+which also judged release 1.1 again. R18, a trial of the scan stitch after
+the clock tree on the release 2.0 RTL, was made from 26db466. From R8 on, the timing columns are the sign-off
 command's (worst of register and lane paths, SS setup, hold at any corner),
 but for R13, which the flow alone judged, and the DRC column is its deck. A
 record of each run that decided something follows the table.
@@ -189,3 +190,12 @@ record of each run that decided something follows the table.
      - 0
      - 8,868
      - R17-release-1.2.rst
+   * - R18
+     - release 2.0 RTL, scan stitch after the tree, trial to final
+     - +5.7
+     - 0
+     - +5.1 SS
+     - 0
+     - 0 (router)
+     - 8,663
+     - R18-scan-stitch-after-tree.rst
