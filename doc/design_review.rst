@@ -440,8 +440,10 @@ from the runs of release 2.0 named for DR-19 to DR-22.
        commits with the lock item failing on the bench alone.
      - CI of the folding commit (lock, bench, mutants, coverage); the bench
        on the folded RTL
-     - bench on the folded RTL: lock 3 of 3, design 14 of 14, bench 16 of
-       16, latency 27 (commit 63a4c8e); CI of that landing open
+     - closed: the bench on the folded RTL passed (lock 3 of 3, design 14
+       of 14, bench 16 of 16, latency 27), and CI (.ci/run from a fresh
+       clone of 50ce1ce, the landing that holds the fold, with an empty
+       HOME) passed in 27 min 40 s with bench, coverage and mutants
    * - DR-20
      - The floorplan rounds the core height to whole 2.16 um steps. A die
        goal of 31,000 um² needs 6,600 um² at freeze, which rounds to 65 steps
