@@ -18,10 +18,13 @@ of layouts of release 1.1 from the working tree on commit 8c066c2, R14 was
 made from 8aaf39d and the release run R15 from a fresh clone of 222b08d.
 R16, the recorded run of release 1.2 (a metal-only ECO on R14's layout), was
 made from d992123, and the release run R17 from a fresh clone of fb0d21e,
-which also judged release 1.1 again. R18, a trial of the scan stitch after
-the clock tree on the release 2.0 RTL, was made from 26db466. From R8 on, the timing columns are the sign-off
+which also judged release 1.1 again. R18 was a trial of the scan stitch
+after the clock tree from the files of commit 26db466, R19 a set of trials
+of the 64-step outline to global route from the commits named in its
+record, and R20, the recorded sign-off of release 2.0, was made from
+9858192. From R8 on, the timing columns are the sign-off
 command's (worst of register and lane paths, SS setup, hold at any corner),
-but for R13, which the flow alone judged, and the DRC column is its deck. A
+but for R13 and R19, which the flow alone judged, and the DRC column is its deck. A
 record of each run that decided something follows the table.
 
 .. list-table::
@@ -199,3 +202,21 @@ record of each run that decided something follows the table.
      - 0 (router)
      - 8,663
      - R18-scan-stitch-after-tree.rst
+   * - R19
+     - 64-step outline, four trials to global route
+     - -24.0 (best)
+     - -1,061
+     - +6.0 FF
+     - 24 edges
+     - not run
+     - 7,671
+     - R19-outline-trials.rst
+   * - R20
+     - release 2.0, SIGNOFF PASS (recorded)
+     - +5.5
+     - 0
+     - +5.4 SS
+     - 0
+     - 0
+     - 7,406
+     - R20-release-2.0-signoff.rst

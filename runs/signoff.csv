@@ -1,21 +1,21 @@
 name,figure,value
 dpd_top,bench_latency_cycles,27
 dpd_top,bench_samples_per_cycle,1
-dpd_top,cell_area_um2,8868.01
-dpd_top,core_area_um2,30485
-dpd_top,die_area_um2,32360.6
+dpd_top,cell_area_um2,7406
+dpd_top,core_area_um2,28665.4
+dpd_top,die_area_um2,30485
 dpd_top,excepted_endpoints,108
 dpd_top,exceptions,10
-dpd_top,hold_slack_ns,0.005287
+dpd_top,hold_slack_ns,0.005365
 dpd_top,max_delays_ns,2.0345
 dpd_top,multicycles,-1
 dpd_top,period_ns,0.678168
-dpd_top,power_mw,120.401
-dpd_top,setup_slack_ns,0.005631
-dpd_top,synth_cells,46038
+dpd_top,power_mw,115.553
+dpd_top,setup_slack_ns,0.005545
+dpd_top,synth_cells,39326
 dpd_top,throughput_msps,1474.56
-dpd_top,timed_endpoints,36320
-dpd_top,wire_length_um,412651
+dpd_top,timed_endpoints,32258
+dpd_top,wire_length_um,342320
 dpd_top_eco,bench_latency_cycles,27
 dpd_top_eco,bench_samples_per_cycle,1
 dpd_top_eco,cell_area_um2,8868.01
