@@ -457,7 +457,8 @@ from the runs of release 2.0 named for DR-19 to DR-22.
        18.1).
      - The freeze count and the floorplan report; die_area_um2 against the
        project's goal in sign-off
-     - open
+     - closed by R20: 6,560.9 um² at freeze gives 64 steps (64.48 before
+       rounding), and sign-off read die_area_um2 30,485.0 within the goal
    * - DR-21
      - A cut moved behind the carry-propagate adder puts reduction and add
        in one stage, about 670 ps at SS against about 510 ps (DR-3), and a
@@ -471,7 +472,10 @@ from the runs of release 2.0 named for DR-19 to DR-22.
        number of multipliers (three per complex product).
      - The bench's latency figure (27); placed setup at SS after each lever;
        the SLVT share
-     - open
+     - closed by R20: latency 27, every stage boundary kept, setup +70.8 ps
+       on register paths at SS and SLVT 0.34%; the adders that synthesis
+       built as ripple chains were found at global route (R19) and bounded
+       in synthesis
    * - DR-22
      - CI runs the floorplan script's chain check and the scan simulation on
        the placed layout with the table written at placement. After a
@@ -490,4 +494,8 @@ from the runs of release 2.0 named for DR-19 to DR-22.
      - Scan shift simulation and chain check on the routed layout in CI and
        in make signoff; the scan link check on the final chain table; the
        lane table at SS and FF
-     - open
+     - closed by R20 and the CI run of 9858192: scan shift through 16
+       chains with the 88 spare flops, chain check and scan link check on
+       the routed layout in both, both planted link faults caught, lane
+       links behind their split buffers, lane table within the window at
+       SS and FF

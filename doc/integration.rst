@@ -11,12 +11,13 @@ Sankuru-DPD integration notes
 
 dpd_top is the digital predistortion datapath of one transmit chain, and the
 chip carries sixteen copies, one per antenna path. It is a single hardened
-level in the ASAP7 PDK with 61,253 placed standard cells at six FIR taps
-(run R14), 572 of them spare cells (section 8), and 18 SRAM macros. The decap
-cells (section 6) and the filler cells come on top of that count. The outline
-was fixed at RTL freeze from the measured cell area. The die is
-220.32 x 146.88 um (32,360.6 um²) with a core of 213.84 x 142.56 um. The pins
-are placed by edge as below.
+level in the ASAP7 PDK with 48,157 placed standard cells at six FIR taps
+(release 2.0, run R20), 748 of them spare cells (section 8), and 18 SRAM
+macros. The decap cells (section 6) and the filler cells come on top of
+that count. The outline was fixed at RTL freeze from the measured cell
+area. The die is 213.84 x 142.56 um (30,485.0 um²) with a core of
+207.36 x 138.24 um. The pins are placed by edge as below, and section 13.1
+gives their positions.
 
 =====  ==================================================  ======================
 Edge   Ports                                               Position
@@ -62,8 +63,8 @@ Each SRAM macro is clocked through its own clock gate, which passes clk_core
 only in the cycles in which the macro is read or written (Sankuru-DPD
 specification, section 10.1). The chip sees this only as lower power
 (section 6) and in the block's clock tree, whose macro clock pins arrive with
-the registers, at -12.8 to -0.8 ps from the mean flop arrival at SS
-(run R14). Nothing changes at the ports or in the constraints that the chip
+the registers, at -8.2 to +1.4 ps from the mean flop arrival at SS
+(run R20). Nothing changes at the ports or in the constraints that the chip
 must meet.
 
 3  Resets
@@ -126,18 +127,18 @@ DAC FIFO absorbs. The window holds at the block pins only, so the routes from
 the ten pins of a lane to the DAC must be matched by the chip.
 
 The lane table gives the arrival of each east-edge bit against its lane
-clock at SS and at FF. Its summary by lane is below, from run R14, with the
+clock at SS and at FF. Its summary by lane is below, from run R20, with the
 earliest data against the latest clock and the latest data against the
-earliest clock, and the mean clock arrival at the pin counted from the
-clk_core edge at its pin (SS / FF).
+earliest clock, and the clock at the pins as the mean of its early and late
+arrival, counted from the clk_core edge at its pin (SS / FF).
 
 ====  ==================  ==================  ====================
 Lane  SS, data - clock    FF, data - clock    Clock at the pins
 ====  ==================  ==================  ====================
-0     -16.7 to +4.3 ps    -8.7 to +4.1 ps     292.9 / 170.5 ps
-1     -16.4 to +4.4 ps    -8.4 to +4.2 ps     292.1 / 169.6 ps
-2     -16.5 to +4.4 ps    -8.5 to +4.2 ps     292.4 / 169.9 ps
-3     -16.5 to +4.5 ps    -8.5 to +4.3 ps     293.2 / 170.7 ps
+0     -16.6 to +4.1 ps    -8.6 to +3.9 ps     275.2 / 162.0 ps
+1     -16.6 to +4.1 ps    -8.6 to +3.9 ps     274.8 / 161.5 ps
+2     -16.7 to +4.0 ps    -8.6 to +3.9 ps     274.8 / 161.7 ps
+3     -16.6 to +4.5 ps    -8.5 to +4.2 ps     267.1 / 155.8 ps
 ====  ==================  ==================  ====================
 
 6  Supply and IR drop
@@ -147,8 +148,8 @@ The supply pins are the vertical M9 straps over the whole core, on the
 nets VDD and VSS. M8 carries horizontal straps below them. The chip grid must
 connect to every M9 strap of both nets.
 
-The block draws 120.4 mW at TT on the bench's workload (run R14), about
-0.17 A at 0.7 V. Of this, 76.7 mW is in the SRAMs, as their timing views give
+The block draws 115.6 mW at TT on the bench's workload (run R20), about
+0.17 A at 0.7 V. Of this, 76.8 mW is in the SRAMs, as their timing views give
 it, and 72 mW of that is the fixed 4 mW a macro of the specification's
 limits. The block's static IR drop limit is 3% of 0.7 V, which is 21 mV on
 each rail. In a hierarchy the limit is split between the levels, since their
@@ -156,14 +157,15 @@ drops add. dpd_top is analysed as one level and takes the whole 21 mV,
 measured from its M9 pins down to the cells. The drop in the chip grid up to
 those pins is not inside this figure, and the chip budget must hold it
 separately. The analysis takes 4 mW for each of the 18 SRAMs. Sign-off read
-3.44 mV (0.49%) on VDD and 3.04 mV (0.44%) on VSS in run R14, with each rail
+4.11 mV (0.59%) on VDD and 4.32 mV (0.62%) on VSS in run R20, with each rail
 fed at its M9 pins.
 
-The block holds 12,960 decap cells (2,012.3 um², run R14) placed before
-detailed routing near the clock buffers, the lane leaves and the SRAM pin
-edges. They add 30.5 pF between VDD and VSS at TT and 0.7 V, from an ngspice
-characterisation of each decap cell of the kit (DECAPx10 gives 5.36 fF). In
-release 1.0 they were 13,655 cells and 31.5 pF (run R11). The static drop
+The block holds 13,040 decap cells (run R20) placed before detailed routing
+near the clock buffers, the lane leaves and the SRAM pin edges. The 12,960
+of release 1.1 added 30.5 pF between VDD and VSS at TT and 0.7 V, from an
+ngspice characterisation of each decap cell of the kit (DECAPx10 gives
+5.36 fF), and those of release 2.0 were not counted again. In release 1.0
+they were 13,655 cells and 31.5 pF (run R11). The static drop
 analysis does not count them.
 
 7  Hand-off views
@@ -201,9 +203,9 @@ read hold better than it is. The SDC views have the driving cells back.
 
 The kit has one set of extraction rules, so the SS and FF parasitics are the
 same extraction, and the TT model is written from the SS file. The SS and FF
-SPEF files of run R14 are equal byte for byte. The views of release 1.1 were
-written by run R14, and the release run R15 rebuilt them from the release
-commit 222b08d, equal to R14's but for the date records of the GDS.
+SPEF files of run R20 are equal byte for byte. The views of release 2.0 were
+written by run R20 from commit 9858192. Those of release 1.1 were written by
+run R14 and rebuilt by its release run R15 from 222b08d.
 
 The functional models time the inputs and the AXI ports against clk_core and
 clk_cfg, and give the arrival of dac_data, dac_frame and fwd_clk from the
@@ -232,8 +234,8 @@ within about 2 ps of the flat timing. A slack may read up to 20 ps worse in
 the model than flat, because the model takes a longer delay than the flat
 timing on some state-dependent arcs of complex cells (s_axi_awaddr hold read
 15 ps worse at SS on an earlier layout). A worse slack hides no miss at the
-chip top. In run R14 the check passed at SS and FF with 1,016 figures
-compared and a largest difference of 15.3 ps.
+chip top. In run R20 the check passed at SS and FF with 1,016 figures
+compared and a largest difference of 12.2 ps (15.3 ps in run R14).
 
 7.2  What the model cannot carry
 --------------------------------
@@ -360,30 +362,30 @@ The following limits of the hand-off are known.
 
 The figures that the chip top needs are listed below against the
 specification's targets, where it sets one. They are those of the sign-off
-run R14 of release 1.1, which the release run R15 rebuilt from the release
-commit 222b08d to the same layout. Figures that rest on the typical-only SRAM view are estimates.
+run R20 of release 2.0. Figures that rest on the typical-only SRAM view are
+estimates.
 
 ====================================  ==================  ==========================
-Figure                                Target              Measured (run R14)
+Figure                                Target              Measured (run R20)
 ====================================  ==================  ==========================
-Outline                               3:2                 220.32 x 146.88 um die,
-                                                          213.84 x 142.56 um core
-Utilization                           66% at RTL freeze   66.2% at freeze, 70.8%
+Outline                               3:2                 213.84 x 142.56 um die,
+                                                          207.36 x 138.24 um core
+Utilization                           66% at RTL freeze   67.0% at freeze, 70.2%
                                                           placed, decap excluded
-Standard cells                        none                61,253 placed, 572 spare
-clk_core insertion delay, SS and FF   at most 380 ps      230.9 ps, 134.3 ps
-clk_core skew, SS and FF              at most 60 ps       26.7 ps, 18.9 ps
-clk_cfg insertion against clk_core    within 30 ps        +3.9 ps, -1.5 ps
+Standard cells                        none                48,157 placed, 748 spare
+clk_core insertion delay, SS and FF   at most 380 ps      214.6 ps, 127.9 ps
+clk_core skew, SS and FF              at most 60 ps       25.3 ps, 22.9 ps
+clk_cfg insertion against clk_core    within 30 ps        -5.2 ps, -7.6 ps
 Latency, pin to pin                   at most 34 cycles   27 cycles
 Throughput                            1474.56 MS/s        1474.56 MS/s
-Power at TT                           at most 135 mW      120.4 mW (workload)
+Power at TT                           at most 135 mW      115.6 mW (workload)
                                       (project's goal)
-Static IR drop                        at most 21 mV       3.44 mV (0.49%)
-Setup slack at SS                     at least 0          +5.6 ps
-Hold slack at SS and FF               at least 0          +5.3 ps SS, +10.8 ps FF
+Static IR drop                        at most 21 mV       4.32 mV (0.62%)
+Setup slack at SS                     at least 0          +5.5 ps
+Hold slack at SS and FF               at least 0          +5.4 ps SS, +9.7 ps FF
 DAC window, SS                        ±30 ps at the pins  -16.7 to +4.5 ps
-DAC window, FF                        ±30 ps at the pins  -8.7 to +4.3 ps
-Lane to lane, SS and FF               at most 120 ps      1.0 ps, 1.1 ps
+DAC window, FF                        ±30 ps at the pins  -8.6 to +4.2 ps
+Lane to lane, SS and FF               at most 120 ps      7.9 ps, 6.1 ps
 ====================================  ==================  ==========================
 
 The latency is 27 cycles by design (Sankuru-DPD specification, section 5).
@@ -418,12 +420,11 @@ with its run.
 12.2  Views
 -----------
 
-Each view belongs to the release of the layout that it was built from. make
-views builds those of release 1.1 from the layout that make builds from the
-release 1.1 RTL. Views built from the ECO layout are release 1.2. make
-eco-views builds them with the files of section 7 under
-build/dpd_top_eco/views. The chip must take every view of the block from one
-release.
+Each view belongs to the release of the layout that it was built from. At
+commit fb0d21e, make views built those of release 1.1 from the layout that
+make built from the release 1.1 RTL, and make eco-views built those of
+release 1.2 from the ECO layout under build/dpd_top_eco/views. The chip must
+take every view of the block from one release.
 
 The 32 spare cells that the change takes are connected and no longer free.
 They stand in nine clusters (c07, c15, c19, c20, c23, c24, c26, c27 and c43),
@@ -447,3 +448,65 @@ M5, M6, V4, V5          old wires and vias of three rerouted nets removed
 V6, M7, V7, M8, V8, M9  unchanged (held in the sign-off configuration)
 Base layers             unchanged: no cell added, removed, resized or moved
 ======================  ======================================================
+
+13  Release 2.0
+===============
+
+13.1  Outline and pins
+----------------------
+
+Release 2.0 has release 1.2's function on a smaller outline. Its RTL was
+frozen at 6,560.9 um² of cells (Sankuru-DPD specification, section 18), so
+the core is 207.36 x 138.24 um and the die 213.84 x 142.56 um
+(30,485.03 um²), against 220.32 x 146.88 um (32,360.6 um²) before. The
+macro rows, pin channels and middle band keep their arrangement, narrowed
+by 6.48 um and lowered by 4.32 um. Every port keeps its edge, its layer,
+its order and its pitch along the edge, and each edge's group stays centred
+on the edge, so every pin moves by half the change of its edge, as below.
+
+=====  ======  =====================================  =========================
+Edge   Layer   Ports, first to last                   Centre line, release 2.0
+=====  ======  =====================================  =========================
+West   M4      in_data[0] at y 63.372 to in_frame     y 71.28 (73.44 before)
+               at y 79.212, pitch 0.48 um
+East   M4      dac_data[0] at y 59.052 to             y 71.28 (73.44 before)
+               dac_frame[3] at y 83.532, lanes 0 to
+               3 upward, fwd_clk[0:3] at y 60.972,
+               67.692, 74.412, 81.132
+North  M5      s_axi_awaddr[15] at x 92.892 to        x 106.92 (110.16 before)
+               s_axi_araddr[15] at x 120.972, pitch
+               0.24 um
+South  M5      scan_in[15] at x 99.228 to             x 106.92 (110.16 before)
+               scan_out[15] at x 114.588, pitch
+               0.48 um
+=====  ======  =====================================  =========================
+
+The positions are the pin centres in um from the die's lower left corner,
+read from the release 2.0 DEF. The LEF of make views gives every pin shape.
+
+13.2  What the chip changes against release 1.2
+-----------------------------------------------
+
+The ports, clocks, modes, constraints, the port budgets, the latency of 27
+cycles, the register map, ID (0x44504426) and every output code are those of
+release 1.2, so the radio's timing advance and the software stay as they
+are. The chip top changes as below.
+
+=====================================  ======================  ======================
+Item                                   Release 1.2             Release 2.0
+=====================================  ======================  ======================
+Die                                    220.32 x 146.88 um      213.84 x 142.56 um
+Pin positions                          centred on the edges    centred on the smaller
+                                       of 1.2's die            die (section 13.1)
+Scan chains                            15 x 552/554, 94        15 x 558/560, 94
+                                       flops                   flops, with 88 spare
+                                                               flops
+Spare cells                            572 in 44 clusters      748 in 44 clusters,
+                                                               two scan flops each
+Hand-off views                         from commit fb0d21e     from the release 2.0
+                                                               commit
+=====================================  ======================  ======================
+
+Scan test patterns must be generated again, since the chains are stitched
+after the clock tree in leaf order and hold the spare flops. The figures
+that the chip needs are those of section 11.

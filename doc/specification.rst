@@ -710,26 +710,34 @@ and their feeds added, the clock tree draws no more than in release 1.0.
 ----------------------
 
 The outline is fixed at RTL freeze from the measured cell area, at 66%
-utilization and an aspect of 3:2 (width to height). At RTL freeze the netlist
-held 7,552 um² of cells, with every flop counted at its scan twin, and
-12,640 um² of macros. The core was then fixed at 213.84 x 142.56 um (66.2%)
-and the die at 220.32 x 146.88 um.
+utilization and an aspect of 3:2 (width to height), with the core height
+rounded to whole row steps of 2.16 um. At the freeze of release 1.0 the
+netlist held 7,552 um² of cells, with every flop counted at its scan twin,
+and 12,640 um² of macros, which fixed the core at 213.84 x 142.56 um (66.2%)
+and the die at 220.32 x 146.88 um. Release 2.0 was frozen again at
+6,560.9 um² of cells (section 18), which fixed the core at
+207.36 x 138.24 um (67.0%) and the die at 213.84 x 142.56 um.
 
 The block as built is listed below. Cells are counted in the final layout
 without decap and filler, and the utilization counts cells, taps and macros
 against the core.
 
-==========================  ================================  ==========================
-Item                        Release 1.0 (runs R11, R12)       Release 1.1 (run R14)
-==========================  ================================  ==========================
-Standard cells              59,502, of which 572 spare        61,253, of which 572 spare
-Standard-cell area          8,806.3 um²                       8,868.0 um²
-Mean area of a cell         0.148 um²                         0.145 um²
-Macros, 18 x 16.72 x 42 um  12,640 um²                        unchanged
-Core                        213.84 x 142.56 um, 30,485 um²    unchanged
-Utilization                 70.6%                             70.8%
-Die                         220.32 x 146.88 um, 32,360.6 um²  unchanged
-==========================  ================================  ==========================
+==========================  ==========================  ==========================
+Item                        Release 1.1 (run R14)       Release 2.0 (run R20)
+==========================  ==========================  ==========================
+Standard cells              61,253, of which 572 spare  48,157, of which 748 spare
+Standard-cell area          8,868.0 um²                 7,406.0 um²
+Mean area of a cell         0.145 um²                   0.154 um²
+Macros, 18 x 16.72 x 42 um  12,640 um²                  unchanged
+Core                        213.84 x 142.56 um,         207.36 x 138.24 um,
+                            30,485 um²                  28,665 um²
+Utilization                 70.8%                       70.2%
+Die                         220.32 x 146.88 um,         213.84 x 142.56 um,
+                            32,360.6 um²                30,485.0 um²
+==========================  ==========================  ==========================
+
+Release 1.0 held 59,502 cells of 8,806.3 um² on the outline of release 1.1,
+at 70.6%, and release 1.2 holds the cells of release 1.1.
 
 The first outline was sized from an estimate of 84,000 standard cells at
 about 0.12 um² each (about 10,100 um², the average including about 10,000
@@ -738,9 +746,9 @@ scan flops at 0.36 um²). With the macros this gave a core of about
 fewer cells than that estimate (section 2), so the outline fixed at RTL
 freeze is smaller.
 
-The macros take 41% of the core. The 17,845 um² left for standard cells are
-filled to about 49% by the cells of release 1.0 and to about 50% by those of
-release 1.1.
+The macros take 41% of the core of release 1.1 and 44% of that of release
+2.0. The 17,845 um² left for standard cells in release 1.1 are filled to
+about 50% by its cells, and the 16,025 um² of release 2.0 to about 46%.
 
 11.2  Placement
 ---------------
@@ -753,11 +761,11 @@ that their pin edges face each other in pairs across a pin channel of about
 (nine macros of 16.72 um, four channels and the gaps between pairs) and 42 um
 high.
 
-The middle band, about 64 um high, holds the datapath in data-flow order from
-west to east: input, magnitude squared, Horner, rotator, FIR, rounding and
-lanes. At 227 x 64 um it offers about 14,500 um², so all the cells in the band
-alone would fill it to about 70%, and the pin channels and row ends take the
-registers beside the macros and their hold cells. The coefficient registers
+The middle band holds the datapath in data-flow order from west to east:
+input, magnitude squared, Horner, rotator, FIR, rounding and lanes. In
+release 2.0 it is 207 x 54 um (about 11,200 um², against 213 x 58.6 um
+before), and the pin channels and row ends take the registers beside the
+macros and their hold cells. The coefficient registers
 and the reload sit at the centre between the two banks. The placer puts the
 AXI slave's registers in the gaps on either side of the north coefficient
 bank, next to the north pins.
@@ -1035,8 +1043,9 @@ The remaining sizes and margins are listed below.
 Item                        Derivation                                  Result
 ==========================  ==========================================  ==================================
 Latency                     27 stages against a limit of 34             7 cycles spare
-Core area                   (7,552 + 12,640) um² at RTL freeze / 0.66   213.84 x 142.56 um, 66.2%
-Outline                     width / height = 3 / 2                      220.32 x 146.88 um die
+Core area                   (6,560.9 + 12,640.3) um² at the freeze of   207.36 x 138.24 um (64 row
+                            release 2.0 / 0.66, in whole row steps      steps), 67.0%
+Outline                     width / height = 3 / 2                      213.84 x 142.56 um die
 IR drop                     3% of 0.7 V                                 21 mV a rail, all in dpd_top
 DAC window at SS            [-22 + 0.1 D, 10 - 0.1 D] with D = 108 ps   about 10 ps wide, centre -6 ps
 Lane spread                 registers within ±33.9 ps of the mean       at least 52 ps of 120 ps left
@@ -1094,6 +1103,9 @@ Release  ID          Change
                      which lowers the SRAM power, with nothing functional changed
 1.2      0x44504426  symmetric output clip (section 4.10) and ID version 2, made
                      as a metal-only change on the routed layout of release 1.1
+2.0      0x44504426  release 1.2's function on the 64-step outline, with the
+                     area recovered (section 18), the scan chains stitched after
+                     the clock tree and spare flops
 =======  ==========  ==============================================================
 
 17.2  Identification
