@@ -1003,6 +1003,12 @@ lacks, hold 0 and feed only SI pins while scan_en is 0, and the trial layout
 passed sign-off's equivalence and RTL comparison and the project's
 equivalence recipe with them.
 
+On the release 2.0 layout of the frozen RTL (run R20) the 7,391 flops (88 of
+them spares) form 15 clk_core chains of up to 488 flops and one clk_cfg chain
+of 94, which the scan shift simulation loads in 744 cycles, 7.4 us at
+100 MHz. 274 hold cells stand on links that end at SI, of 3,135 hold cells
+in all.
+
 15  Sizes and margins
 =====================
 
@@ -1295,3 +1301,17 @@ sums, the tap sums and the Horner quotient, built as ripple chains of up to
 18 levels that repair cannot rebuild. Lever 14 bounds those registers for
 synthesis alone, which gives carry networks of 9 to 13 levels, and the next
 layout read -24.0 ps at global route.
+
+18.4  Scan and spares
+---------------------
+
+The scan chains of release 2.0 are stitched after the clock tree in leaf
+order (section 14), which is the only stitch of record. It writes the chain
+table, takes the spare flops in, and keeps each lane register's link behind
+its split buffer, and CI checks the chains, the links and the shift on the
+routed layout. The spare clusters are sized from the use that release 1.2
+made of them (18 NAND2 functions, 8 NOR2, 2 AO22, 2 AOI22 and 2 INVx4 in
+nine clusters). Each of the 44 clusters holds four NAND2, two NOR2, the
+other gates of release 1.1 and two spare scan flops, 748 cells in all
+(section 11.4). The 88 flops add 40.7 fF of clock pin load at SS, about 1%
+of the sinks, and stand in the chains like any other flop.
