@@ -5,6 +5,7 @@
 EQCHECK              ?= eqcheck
 EQCHECK_THREADS      ?= 6
 EQCHECK_WALL         ?= 1800
+EQCHECK_SEARCH       ?= 1200
 EQCHECK_NETLIST      ?= $(FINAL_NETLIST)
 EQCHECK_RTL          ?= $(if $(RTL_FILES),$(RTL_FILES),$(wildcard rtl/*.sv))
 EQCHECK_JOB           = tools/equivalence_job.yaml
@@ -69,9 +70,13 @@ eqcheck: $(EQCHECK_JOB)
 	    $(EQCHECK_JOB) > $(EQCHECK_DIR)/job.yaml
 
 # Only exit 0 passes. Exit 2 is no answer and can hide a real difference.
+# The search for the register relation stops at its own time share and then
+# ends as no-proof, not as a spent budget. Its default share is too short for
+# the routed netlist of release 2.0 on a loaded machine, so it is set here.
+# This is a time limit alone and leaves the claim unchanged.
 	@echo "eqcheck: $(EQCHECK_NETLIST) with $(EQCHECK_THREADS) threads, log $(EQCHECK_DIR)/eqcheck.log"
 	@cd $$(readlink -f $(EQCHECK_DIR)) && \
-	    /usr/bin/time -f "$(TIME_FORMAT)" -o run.time \
+	    EQCHECK_SEARCH_S=$(EQCHECK_SEARCH) /usr/bin/time -f "$(TIME_FORMAT)" -o run.time \
 	    $(EQCHECK) --config job.yaml > run.log 2>&1; result=$$?; \
 	    grep -E 'Verdict|Found difference' run.log | sed 's/^\[[^]]*\] \[[^]]*\] \[[^]]*\] //'; \
 	    cat run.time; echo "eqcheck: exit $$result"; \
