@@ -20,8 +20,8 @@ coefficients, writes them over an AXI4-Lite slave on the north edge and reads
 two capture buffers through the same slave. Adaptation is not part of the
 block.
 
-The block is built in the ASAP7 PDK as one level, dpd_top, of about 61,000
-placed standard cells at six FIR taps and 18 SRAM macros. Because there is a
+The block is built in the ASAP7 PDK as one level, dpd_top, of about 48,000
+placed standard cells at six FIR taps (release 2.0) and 18 SRAM macros. Because there is a
 single level, no budget is split between levels and flat timing is the block
 timing. One sample enters and one leaves in every cycle without stalls, which
 is 1474.56 MS/s, three times the fronthaul rate of 491.52 MS/s.
