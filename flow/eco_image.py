@@ -13,7 +13,7 @@ spares = set()
 with open(os.environ["IMAGE_SPARE_MAP"]) as table:
     for line in table:
         fields = line.split()
-        if fields[:1] == ["gate"]:
+        if fields[:1] in (["gate"], ["flop"]):
             spares.add(fields[1])
 
 options = db.LoadLayoutOptions()

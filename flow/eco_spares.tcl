@@ -90,6 +90,7 @@ proc net_of_source {spec} {
 # Table
 # ----------------------------------------------------------------------------
 set gates {}
+set flops {}
 set loads {}
 set file [open $::env(ECO_SPARE_MAP)]
 while {[gets $file line] >= 0} {
@@ -102,6 +103,9 @@ while {[gets $file line] >= 0} {
         gate {
             lappend gates [lrange $fields 1 end]
         }
+        flop {
+            lappend flops [lrange $fields 1 end]
+        }
         load {
             lappend loads [lrange $fields 1 end]
         }
@@ -111,7 +115,16 @@ while {[gets $file line] >= 0} {
     }
 }
 close $file
-puts "eco: [llength $gates] spare gates and [llength $loads] moved loads in $::env(ECO_SPARE_MAP)"
+puts "eco: [llength $gates] spare gates, [llength $flops] spare flops and [llength $loads] moved loads\
+    in $::env(ECO_SPARE_MAP)"
+
+set taken [dict create]
+foreach row [concat $gates $flops] {
+    if {[dict exists $taken [lindex $row 0]]} {
+        error "eco: [lindex $row 0] is named twice"
+    }
+    dict set taken [lindex $row 0] 1
+}
 
 # ----------------------------------------------------------------------------
 # Sources, resolved on the release layout before any edit
@@ -159,6 +172,35 @@ foreach gate $gates {
     }
 }
 
+# A spare flop keeps its clock, scan input, scan enable and the scan link
+# on its QN net, which gains the new loads. Only D leaves the tie net.
+foreach flop $flops {
+    set cell [find_inst [lindex $flop 0]]
+    set connections [lrange $flop 1 end]
+    if {[llength $connections] != 1 || ![regexp {^D=(.+)$} [lindex $connections 0] -> source]} {
+        error "eco: flop row [lindex $flop 0] must name D alone"
+    }
+    foreach pin {CLK SI SE QN} {
+        set iterm [$cell findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            error "eco: [$cell getName] is no stitched spare flop, $pin is open"
+        }
+    }
+    set tie_net [[$cell findITerm D] getNet]
+    if {$tie_net eq "NULL" || ![string match spare_*_tie [$tie_net getName]]} {
+        error "eco: [$cell getName] is in use, D is not on a spare tie net"
+    }
+    dict set changed [$tie_net getName] 1
+    dict set changed [[[$cell findITerm QN] getNet] getName] 1
+    if {$source in $new_nets} {
+        lappend wiring [list $cell D $source]
+    } else {
+        set net [net_of_source $source]
+        lappend wiring [list $cell D $net]
+        dict set changed [$net getName] 1
+    }
+}
+
 # A load with ~ is taken at the input of the inverter that drives its
 # source net, which then carries the new value to every load of that net
 # on its own wiring. Loads that lead to the same pin move once.
@@ -170,8 +212,13 @@ foreach load $loads {
         error "eco: load $spec joins $target, which no gate drives"
     }
     set through_inverter [expr {[string index $spec end] eq "~"}]
-    set pin_spec [string trimright $spec ~]
-    set moved [source_pin [find_iterm $pin_spec]]
+    set at_pin [expr {[string index $spec end] eq "!"}]
+    set pin_spec [string trimright $spec ~!]
+    if {$at_pin} {
+        set moved [find_iterm $pin_spec]
+    } else {
+        set moved [source_pin [find_iterm $pin_spec]]
+    }
     if {$through_inverter} {
         set driver [driver_of [$moved getNet]]
         if {$driver eq "NULL" || ![string match INV* [[[$driver getInst] getMaster] getName]]} {
@@ -198,8 +245,8 @@ foreach load $loads {
 # no repair step takes them. Each cell and net of the edit is freed for it
 # and marked again after it as it was.
 set touched {}
-foreach gate $gates {
-    lappend touched [find_inst [lindex $gate 0]]
+foreach row [concat $gates $flops] {
+    lappend touched [find_inst [lindex $row 0]]
 }
 foreach entry $moves {
     lappend touched [[lindex $entry 0] getInst]
@@ -290,10 +337,24 @@ foreach gate $gates {
     regexp {^spare_(c[0-9]+)_} $cell_name -> cluster
     puts $report [format "%-22s %-12s %-14s %8.1f  %s" $cell_name $cluster $net_name $hpwl $inputs]
 }
+foreach flop $flops {
+    set cell [find_inst [lindex $flop 0]]
+    set net  [[$cell findITerm QN] getNet]
+    set box  [$net getTermBBox]
+    set hpwl [microns [expr {[$box dx] + [$box dy]}]]
+    regexp {^spare_(c[0-9]+)_} [$cell getName] -> cluster
+    puts $report [format "%-22s %-12s %-14s %8.1f  %s" [$cell getName] $cluster [$net getName] $hpwl \
+        "D=[[[$cell findITerm D] getNet] getName]"]
+}
 puts $report ""
+set reported_nets $new_nets
+foreach flop $flops {
+    set cell [find_inst [lindex $flop 0]]
+    lappend reported_nets [[[$cell findITerm D] getNet] getName] [[[$cell findITerm QN] getNet] getName]
+}
 foreach corner $corners {
     foreach delay {max min} {
-        foreach name $new_nets {
+        foreach name [lsort -unique $reported_nets] {
             set paths [find_timing_paths -through [get_nets $name] -path_delay $delay \
                 -corner $corner -group_path_count 1]
             foreach path $paths {
@@ -309,7 +370,7 @@ close $report
 # The worst path to each moved load, in full
 set endpoints {}
 foreach entry $moves {
-    lappend endpoints [string trimright [lindex $entry 2] ~]
+    lappend endpoints [string trimright [lindex $entry 2] ~!]
 }
 foreach endpoint [lsort -unique $endpoints] {
     report_checks -to $endpoint -corner slow -path_delay max -format full -fields {cap slew} \

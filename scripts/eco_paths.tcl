@@ -5,14 +5,19 @@
 set check_tag eco_paths
 source [file join [file dirname [info script]] load_layout.tcl]
 
-# Every new net of the spare table, and the worst setup and hold path
-# through each, at this corner
+# Every new net of the spare table and the D pin of every spare flop that
+# it takes, and the worst setup and hold path through each, at this corner
 set names {}
 set table [open [check_file eco_paths [check_setting eco_paths ECO_SPARE_MAP]]]
 while {[gets $table line] >= 0} {
     set fields [regexp -all -inline {\S+} $line]
-    if {[lindex $fields 0] eq "gate"} {
-        lappend names [lindex $fields 2]
+    switch -- [lindex $fields 0] {
+        gate {
+            lappend names [lindex $fields 2]
+        }
+        flop {
+            lappend names "[lindex $fields 1]/D"
+        }
     }
 }
 close $table
@@ -22,12 +27,16 @@ if {![llength $names]} {
 
 set worst [dict create max {} min {}]
 foreach name $names {
-    set net [get_nets -quiet $name]
-    if {$net eq ""} {
-        check_fail eco_paths "no net $name in the layout"
+    if {[string match */D $name]} {
+        set through [get_pins -quiet $name]
+    } else {
+        set through [get_nets -quiet $name]
+    }
+    if {$through eq ""} {
+        check_fail eco_paths "no net or pin $name in the layout"
     }
     foreach delay {max min} {
-        set paths [find_timing_paths -through $net -path_delay $delay -group_path_count 1]
+        set paths [find_timing_paths -through $through -path_delay $delay -group_path_count 1]
         if {![llength $paths]} {
             check_fail eco_paths "no $delay path through $name"
         }
@@ -51,7 +60,8 @@ foreach delay {max min} {
     if {$slack < 0} {
         set failed 1
     }
-    report_checks -through [get_nets $name] -path_delay $delay -format full_clock_expanded \
+    set through [expr {[string match */D $name] ? [get_pins $name] : [get_nets $name]}]
+    report_checks -through $through -path_delay $delay -format full_clock_expanded \
         -fields {cap slew} -digits 1
 }
 if {$failed} {
