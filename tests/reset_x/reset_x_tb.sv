@@ -10,6 +10,7 @@ module reset_x_tb;
   localparam int          AXI_TIMEOUT    = 200;
   localparam logic [15:0] ADDRESS_ID     = 16'h0000;
   localparam logic [15:0] ADDRESS_POST   = 16'h0014;
+  localparam logic [15:0] ADDRESS_STATUS = 16'h0018;
   localparam logic [23:0] ID_CODE        = 24'h445044;
 
   // ==========================================================================
@@ -283,6 +284,7 @@ module reset_x_tb;
 
   logic [31:0] id_value;
   logic [31:0] post_value;
+  logic [31:0] status_value;
   int          id_version = 2;
 
   // ID version read back (+id_version=N)
@@ -291,6 +293,7 @@ module reset_x_tb;
     wait (core_released && cfg_released);
     @(negedge clk_cfg);
     axi_read(ADDRESS_ID, id_value);
+    axi_read(ADDRESS_STATUS, status_value);
     axi_write(ADDRESS_POST, 32'h0000_0123);
     axi_read(ADDRESS_POST, post_value);
     repeat (STREAM_CYCLES) @(negedge clk_core);
@@ -300,10 +303,14 @@ module reset_x_tb;
     // ------------------------------------------------------------------------
     $display("reset_x: core reset %0d clk_core cycles, cfg reset %0d clk_cfg cycles",
              core_reset_cycles, cfg_reset_cycles);
-    $display("reset_x: %0d output samples after release, ID %h, CAP_POST %h", checks, id_value,
-             post_value);
-    if (id_value[31:4] !== {ID_CODE, 4'(id_version)} || post_value !== 32'h0000_0123) begin
-      $display("reset_x: register reads do not match (ID %h, CAP_POST %h)", id_value, post_value);
+    $display("reset_x: %0d output samples after release, ID %h, CAP_POST %h, CAP_STATUS %h", checks,
+             id_value, post_value, status_value);
+    // Capture is STOPPED at position 0 with every flag clear after a core
+    // reset, clip flags included.
+    if (id_value[31:4] !== {ID_CODE, 4'(id_version)} || post_value !== 32'h0000_0123
+        || status_value !== 32'h0000_0000) begin
+      $display("reset_x: register reads do not match (ID %h, CAP_POST %h, CAP_STATUS %h)", id_value,
+               post_value, status_value);
       axi_errors++;
     end
     foreach (unknown_count[name]) begin
