@@ -1315,3 +1315,236 @@ nine clusters). Each of the 44 clusters holds four NAND2, two NOR2, the
 other gates of release 1.1 and two spare scan flops, 748 cells in all
 (section 11.4). The 88 flops add 40.7 fF of clock pin load at SS, about 1%
 of the sinks, and stand in the chains like any other flop.
+
+19  Release 2.1
+===============
+
+Release 2.1 adds two clip flags to CAP_STATUS and is made as a metal-only
+change on the routed layout of release 2.0, with the spare cells and spare
+flops of that release. The CPU computes the coefficients from the two capture
+buffers, and a run in which the output clipped does not describe the
+amplifier's input. Release 2.0 gives software no way to know this short of
+reading all 4,096 output samples, and a stored -32767 does not tell a clip
+from a computed value. ID reads 0x44504436 (version 3, FIR_TAPS = 6). Every
+other code, the latency of 27 cycles, the rest of the register map, the ports
+and the constraints stay those of release 2.0.
+
+19.1  Clip flags
+----------------
+
+A component of an output sample is clipped when the clip of section 4.10
+changes its arithmetic result, which is when the rounded value
+(y + 2^14) >> 15 lies outside [-32767, +32767]. This covers a value above
++32767 or below -32768, which saturates, and a value of exactly -32768. An
+output of +32767 or -32767 that was not saturated is not a clip.
+
+clip_i (CAP_STATUS bit 5) is set when an output sample that the current run
+writes to the output capture buffer is clipped in I, and clip_q (bit 6) when
+one is clipped in Q. The samples that count are exactly those that the output
+side writes in the run, which are the outputs of the input samples that the
+input side writes (section 7.3). The sample written after a stop decided at an
+even position, which completes the pair, counts like any other. The sample
+just before the first written sample and the one just after the last do not
+count, although both pass the rounding stage next to written samples.
+
+The flags cover every sample written in the run, not only the 4,096 that the
+buffer still holds. A run that waits for its frame trigger can last up to a
+frame and wrap thousands of times, so the clipped sample may since have been
+overwritten. A flag of 0 therefore means that no stored sample clipped, and a
+flag of 1 is a clip alarm for the run. When wrapped is 0 every written sample
+is still stored, and a 1 then means that a stored sample clipped. A flag that
+follows the stored samples needs a count of writes since the last clip, about
+13 flops and 40 to 80 gates for each component, and is left to a later
+base-layer revision (Sankuru-DPD design review, DR-23).
+
+The flags change at the clk_core edges listed below. Sample n is the sample
+captured at in_data by edge n, and m is the last input sample of the run
+(Sankuru-DPD interface, section 7.3).
+
+==================================  ============================================
+Event                               clip_i and clip_q
+==================================  ============================================
+Output capture takes sample n       set at edge n + 26 if sample n is written
+                                    in the run and clipped, the edge at which
+                                    out_sample_q and the lane registers take
+                                    the sample
+Capture start accepted              cleared at the edge at which the start
+                                    takes effect, with wrapped and triggered
+Core reset                          0
+cfg reset alone                     unchanged
+STOPPED                             held until the next start or core reset
+Set and clear at one edge           0, since the clear wins
+==================================  ============================================
+
+A set and a clear cannot meet at one edge, because a start is accepted only
+with the capture line empty, so no written sample is then at the rounding
+stage.
+The last setting edge of a run is m + 26 and capture is STOPPED from edge
+m + 29, so a read that sees STOPPED sees the final flags. CAP_STATUS returns
+the state held in the cycle in which the read is decided, so a read decided
+in the cycle that ends at a setting edge returns the old value, and the next
+read returns the new one. A read during RUNNING or DRAINING returns the flags
+of the samples written so far.
+
+19.2  Registers and logic
+-------------------------
+
+The change adds the four registers below. Each stands on a spare flop of
+release 2.0 and is clocked by the ungated clk_core.
+
+=====================  ==========================================================
+Register               Next state
+=====================  ==========================================================
+u_round.saturated_i_q  y_i[23:15] not all equal, in step with r_i
+u_round.saturated_q_q  y_q[23:15] not all equal, in step with r_q
+u_capture.clip_i_q     NOT rst AND NOT start_accept AND
+                       (clip_i_q OR (clip_i AND line_enable_q[24]))
+u_capture.clip_q_q     NOT rst AND NOT start_accept AND
+                       (clip_q_q OR (clip_q AND line_enable_q[24]))
+=====================  ==========================================================
+
+y_i and y_q are the rounded 24-bit sums at the input of dpd_round, and their
+bits 23:15 are not all equal when the value saturates. The rounding registers
+r_i and r_q hold sat_16 of the sum (section 4.10), so the clip of the sample
+at the rounding stage is::
+
+   clip_i = saturated_i_q | (r_i == 16'h8000)
+   clip_q = saturated_q_q | (r_q == 16'h8000)
+
+Saturation is known one stage before the -32768 term, so it is carried one
+stage in a register in step with the rounding registers. line_enable_q[24] is
+the capture enable that travels with the sample down the output capture's
+line, at the stage in step with the rounding registers. At the next edge the
+sample enters out_sample_q and its enable enters line_enable_q[25], and the
+flag is set at that edge. The macro write enables cannot serve as the set
+term, because the output capture writes a word of two samples with the odd
+sample of each pair, and a term built on them would miss every clip at an
+even position (Sankuru-DPD design review, DR-24). rst is the synchronised core
+reset and start_accept the accepted capture start of dpd_capture.
+
+The read multiplexer of dpd_ctrl adds (CAP_STATUS decode AND clip_i_q) to bit
+5 and (CAP_STATUS decode AND clip_q_q) to bit 6 of the local read data, and
+the ID term to bit 4 (section 17.2). The RTL patch of release 2.1 holds the
+same registers with the same next-state functions, because equivalence is
+proved register by register.
+
+19.3  Clock and scan
+--------------------
+
+The four flops are spare scan flops (SDFHx1) of release 2.0, clocked as
+ordinary sinks of the ungated clk_core tree. A metal-only change cannot move
+a clock pin behind a clock gate, so they are clocked in every cycle, whereas
+the rest of the capture logic sits behind the capture gate (section 12.3).
+Release 2.0 already clocked them as spares, so the clock power of the block
+does not change.
+
+Their clock power is estimated below beside that of the clock gates. The
+specification gives no figure for a flop or gate clock pin, so the figures
+come from the kit's Liberty view of the LVT cells at TT (0.7 V, 25 C), at an
+input transition of 20 ps. The internal energy is that charged to VDD for one
+rising and one falling clock edge, in the state that the cell holds, and the
+pin energy is C V² for each cycle, which the clock buffer that drives the pin
+draws. All figures are estimates.
+
+=========================  ===============  ===============  ===============  ==============
+Clock pin                  Pin capacitance  Internal energy  Pin energy       Power at
+                                            a cycle          a cycle          1474.56 MHz
+=========================  ===============  ===============  ===============  ==============
+ICGx1 or ICGx4, enabled    2.27 fF          0.69 fJ          1.11 fJ          2.66 uW
+ICGx1 or ICGx4, closed     2.27 fF          0.20 fJ          1.11 fJ          1.93 uW
+SDFHx1, one flag flop      0.49 fF          0.63 fJ          0.24 fJ          1.28 uW
+SDFHx1, the four flops     1.97 fF          2.51 fJ          0.96 fJ          5.1 uW
+=========================  ===============  ===============  ===============  ==============
+
+The four flops draw about as much as two enabled gates, about 0.004% of the
+115.6 mW that release 2.0 drew on the workload (run R20). A clock gate in
+front of them would save at most this figure.
+
+A flop that the change takes keeps its CLK, SI and SE and its place in its
+chain. Its D pin moves off the tie net, and its QN net gains the functional
+loads besides the next flop's SI, so the chain table stays that of release
+2.0. Because each of these QN nets now drives logic as well, the scan link
+check, the scan shift simulation and shift-mode timing run on the ECO layout.
+If the equivalence trial does not match a taken spare flop to the register
+of the RTL patch, the flop is renamed to the name in the RTL. The ECO then
+writes its own chain table with the new names at the same positions, every
+scan check of the ECO layout reads that table, and the renamed flops are
+listed, with that reason, as exceptions to the frozen-layout check
+(Sankuru-DPD design review, DR-25).
+
+19.4  Metal-only change
+-----------------------
+
+Release 2.1 is made on the routed release 2.0 layout by the method of
+release 1.2 (section 17.3). Every cell of release 2.0, fill and decap
+included, keeps its master and its place, and only spare cells and spare
+flops of release 2.0 carry the change. The changed nets are routed in a
+scratch session in which every other net is held, and their wiring is
+spliced into the layout. The masks that the change touches are reported.
+
+The spare script of release 1.2 takes only free gates and connects each new
+function to a Y pin, so it gains a flop row (Sankuru-DPD design review,
+DR-26). For such a row it moves D off the tie net, joins the new loads to
+the flop's existing QN net, which it lists as changed, and leaves CLK, SI and
+SE as they are. The spare usage table of the ECO lists every cell taken, with
+its cluster, function and net.
+
+The lane registers and their paths to the pins are not touched, and the lane
+table is judged again at SS and FF on the ECO layout. Hold at FF cannot be
+mended with new cells, and the scan links of the spare flops have only 10 to
+12 ps of hold at FF in release 2.0, so each new short path is checked on a
+trial layout first.
+
+make builds and signs off release 2.0 from rtl/. The change is a patch of the
+RTL, the reference model and the testbench, applied by make to a copy in the
+build folder, and has its own sign-off configuration with the same locked
+limits and a frozen-layout check against the routed release 2.0 layout (base
+layers, ports, pins, pin order, outline, clock tree and the held layers).
+
+19.5  Masks
+-----------
+
+The change may touch at most the eleven masks of release 1.2 (M1 to M6 and
+V1 to V5), and fewer where the route allows. The layers are budgeted as
+below.
+
+==================  ===================================  ====================================
+Layers              Release 1.2 (run R16)                Release 2.1
+==================  ===================================  ====================================
+M1 to M4, V1 to V3  changed, the new wires               may change
+V4, M5, V5, M6      changed where old wires were moved   may change, held where the route
+                                                         allows
+V6, M7, V7          held                                 held
+M8, V8, M9          held (power)                         held (power)
+==================  ===================================  ====================================
+
+A route on M1 to M4 that moves no existing wire on M5 or M6 takes seven
+masks (M1 to M4 and V1 to V3). Every layer that the change does not touch is
+added to the held layers of the frozen-layout check.
+
+19.6  Spare mapping and timing
+------------------------------
+
+The functions are mapped onto named spare cells from the release 2.0 netlist
+and spare report before any script is written, with the count of gates and
+flops in each cluster. The flags sit between u_round beside the lanes,
+u_capture and dpd_ctrl, so at least one leg crosses about 100 to 150 um of
+the die in one clk_core cycle through spare buffers, and the enable leg from
+the output capture's line is about 85 to 100 um long. The clusters are
+chosen so that each register-to-register leg stays within the period at SS
+with margin, and the endpoints that the change extends have 230 to 415 ps of
+setup at SS in release 2.0. The mapping by cluster and the estimate of each
+leg are given in the table of section 19.7.
+
+19.7  Spare cells taken
+-----------------------
+
+The spare cells that release 2.1 takes are listed below by cluster, with the
+register-to-register leg that each one carries and its setup estimate at SS.
+
+.. mapping table
+
+=======  ====================  ===============  ===============  =====================  ==============
+Cluster  Spare cell            Kind             Function         Leg                    Setup at SS
+=======  ====================  ===============  ===============  =====================  ==============
+=======  ====================  ===============  ===============  =====================  ==============
