@@ -28,8 +28,9 @@ is 1474.56 MS/s, three times the fronthaul rate of 491.52 MS/s.
 
 The ports, registers and bus behaviour are given in Sankuru-DPD interface.
 What the chip top must provide and check is given in Sankuru-DPD integration
-notes. This document describes release 1.2, and section 17 lists what each
-release changed.
+notes. This document describes release 2.1, whose function differs from
+that of release 2.0 only in the clip flags and ID of section 19, and section
+17 lists what each release changed.
 
 2  Units
 ========
@@ -455,7 +456,8 @@ CPU or from the frame trigger after its post-trigger count, ends the input
 side at the end of the current pair and moves to DRAINING. Capture returns to STOPPED only
 after the output side has written the word of the last sample, and the buffers
 can be read only in STOPPED. The register-level rules are given in
-Sankuru-DPD interface, section 7.
+Sankuru-DPD interface, section 7. From release 2.1 two flags of CAP_STATUS
+tell whether an output sample written in the run was clipped (section 19.1).
 
 The readback goes through registers on clk_core beside each group of macros
 and a pipelined select, so the path that crosses to clk_cfg starts beside the
@@ -1098,8 +1100,9 @@ Four-state reset simulation      no control output unknown after reset
 --------------
 
 The releases of the block are listed below. Every release keeps the ports,
-the pipeline, the latency of 27 cycles and the frame bit of release 1.0, and
-releases 1.1 and 1.2 keep its outline. ID is read at FIR_TAPS = 6.
+the pipeline, the latency of 27 cycles and the frame bit of release 1.0.
+Releases 1.1 and 1.2 keep its outline, and release 2.1 keeps that of release
+2.0. ID is read at FIR_TAPS = 6.
 
 =======  ==========  ==============================================================
 Release  ID          Change
@@ -1112,17 +1115,21 @@ Release  ID          Change
 2.0      0x44504426  release 1.2's function on the 64-step outline, with the
                      area recovered (section 18), the scan chains stitched after
                      the clock tree and spare flops
+2.1      0x44504436  clip flags clip_i and clip_q in CAP_STATUS and ID version 3
+                     (section 19), made as a metal-only change on the routed
+                     layout of release 2.0 with its spare flops
 =======  ==========  ==============================================================
 
 17.2  Identification
 --------------------
 
-The version field of ID (bits 7:4) is 2 in release 1.2 and 1 in the earlier
-releases, so software can tell them apart. The word is given in Sankuru-DPD
-interface, section 5.2. The read data of the local registers carries
-capture_post[5:4] of CAP_POST in bits 5 and 4 and the wrapped flag of
-CAP_STATUS in bit 4, so the version is changed in those two bits of the read
-multiplexer in dpd_ctrl as below (Sankuru-DPD design review, DR-18).
+The version field of ID (bits 7:4) is 1 in releases 1.0 and 1.1, 2 in
+releases 1.2 and 2.0 and 3 in release 2.1, so software can tell the functions
+apart. The word is given in Sankuru-DPD interface, section 5.2. The read data
+of the local registers carries capture_post[5:4] of CAP_POST in bits 5 and 4
+and the wrapped flag of CAP_STATUS in bit 4, so release 1.2 changed the
+version in those two bits of the read multiplexer in dpd_ctrl as below
+(Sankuru-DPD design review, DR-18).
 
 =====  ==============================================  ==================================
 Bit    Release 1.2                                     Change from release 1.1
@@ -1131,6 +1138,22 @@ Bit    Release 1.2                                     Change from release 1.1
        capture_post[5])
 4      (CAP_POST decode AND capture_post[4]) OR        ID term removed
        (CAP_STATUS decode AND wrapped)
+=====  ==============================================  ==================================
+
+Release 2.0 keeps these terms. Release 2.1 sets bits 5 and 4 for version 3
+and adds the clip flags to bits 5 and 6, as below (section 19.2).
+
+=====  ==============================================  ==================================
+Bit    Release 2.1                                     Change from release 2.0
+=====  ==============================================  ==================================
+6      (CAP_POST decode AND capture_post[6]) OR        clip_q term added
+       (CAP_STATUS decode AND clip_q_q)
+5      (ID decode) OR (CAP_POST decode AND             clip_i term added
+       capture_post[5]) OR (CAP_STATUS decode AND
+       clip_i_q)
+4      (ID decode) OR (CAP_POST decode AND             ID term added
+       capture_post[4]) OR (CAP_STATUS decode AND
+       wrapped)
 =====  ==============================================  ==================================
 
 17.3  Metal-only change
