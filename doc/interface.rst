@@ -17,9 +17,11 @@ from the same PLL, with the rising edges of clk_cfg aligned with every other
 rising edge of clk_core. The arithmetic of the datapath is given in
 Sankuru-DPD specification, section 4, and the reference model follows it.
 
-This document describes release 1.2. Release 1.1 differs from it only in the
-code -32768, which it sent on dac_data and stored in the output capture
-buffer (section 3.2), and in the value of ID (section 5.2).
+This document describes release 2.1. Release 2.0 differs from it only in
+CAP_STATUS bits 6:5, which are reserved and read 0 in release 2.0, and in the
+value of ID (section 5.2). Release 2.0 has the function of release 1.2.
+Releases 1.0 and 1.1 also sent the code -32768 on dac_data and stored it in
+the output capture buffer (section 3.2).
 
 2  Ports
 ========
@@ -252,7 +254,7 @@ core reset, and a cfg reset alone changes none of them.
 Register      Bits    Field       Reset      Description
 ============  ======  ==========  =========  ================================================
 ID            31:8    code        0x445044   constant, ASCII "DPD"
-ID            7:4     version     2          release, 1 in releases 1.0 and 1.1
+ID            7:4     version     3          release, see the table below
 ID            3:0     taps        6          FIR_TAPS
 COEF_STATUS   0       bank        0          active bank
 COEF_STATUS   1       pending     0          swap state ARMED or RELOAD
@@ -268,6 +270,10 @@ CAP_STATUS    1:0     state       0          0 STOPPED, 1 RUNNING, 2 DRAINING
 CAP_STATUS    2       armed       0          frame trigger armed
 CAP_STATUS    3       triggered   0          a trigger was taken in this run
 CAP_STATUS    4       wrapped     0          the position has passed 4095 in this run
+CAP_STATUS    5       clip_i      0          an output sample written in this run clipped
+                                             in I (release 2.1)
+CAP_STATUS    6       clip_q      0          an output sample written in this run clipped
+                                             in Q (release 2.1)
 CAP_STATUS    27:16   position    0          next position p to write
 ============  ======  ==========  =========  ================================================
 
@@ -277,8 +283,13 @@ ID reads as below in each release. The block is built with FIR_TAPS = 6.
 Release      Version  Taps  ID
 ===========  =======  ====  ==========
 1.0 and 1.1  1        6     0x44504416
-1.2          2        6     0x44504426
+1.2 and 2.0  2        6     0x44504426
+2.1          3        6     0x44504436
 ===========  =======  ====  ==========
+
+clip_i and clip_q are fields of release 2.1, whose meaning is given in
+section 7.4. In release 2.0 and earlier, bits 6:5 of CAP_STATUS are reserved
+and read 0.
 
 COEF_STATUS and CAP_STATUS return the state held in the cycle in which the
 read is decided. A write to CAP_CTRL with none of bits 2:0 set is answered
@@ -391,14 +402,14 @@ CAP_POST write or read     OKAY                        OKAY                     
 CAP_IN or CAP_OUT read     OKAY, stored sample         SLVERR, rdata 0          SLVERR, rdata 0
 =========================  ==========================  =======================  ================
 
-A start sets position 0 and clears wrapped and triggered. From the next
-cycle, each sample at the input stage output is written at the position, and
-the position advances modulo 4096. wrapped is set when it passes 4095. The
-output of the same sample is written at the same position of the output
-buffer when the sample reaches the output rounding stage. A start and an arm
-in one write start the capture and then arm the trigger, so the first sample
-captured can trigger. Section 7.3 gives the sample that a start writes at
-position 0.
+A start sets position 0 and clears wrapped, triggered and the clip flags of
+section 7.4. From the next cycle, each sample at the input stage output is
+written at the position, and the position advances modulo 4096. wrapped is
+set when it passes 4095. The output of the same sample is written at the
+same position of the output buffer when the sample reaches the output
+rounding stage. A start and an arm in one write start the capture and then
+arm the trigger, so the first sample captured can trigger. Section 7.3 gives
+the sample that a start writes at position 0.
 
 7.2  Stop and trigger
 ---------------------
@@ -478,6 +489,34 @@ access falls between the two cases of the first rule.
   DRAINING.
 - After a trigger on sample n, a CAP_STATUS read accepted before edge n + N
   sees RUNNING.
+
+7.4  Clip flags
+---------------
+
+clip_i is set when an output sample that the current run writes to the
+output buffer was clipped in I, and clip_q when one was clipped in Q. A
+component is clipped when its rounded value lay outside [-32767, +32767],
+either saturated or exactly -32768, so that the clip of Sankuru-DPD
+specification, section 4.10 changed it. An output of +32767 or -32767 that
+was not saturated is not a clip. The samples that count are exactly those
+that the run writes to the output buffer, from the sample at position 0 to
+sample m, including the sample that completes the pair after a stop, and no
+sample before or after them.
+
+The flag of sample n is set at edge n + 26, so a CAP_STATUS read accepted at
+edge n + 25 or later shows it. Both flags are cleared at the edge at which a
+start takes effect (edge a + 3 for a start accepted at edge a) and by a core
+reset. A cfg reset alone leaves them, and they keep their value in STOPPED
+until the next start. The last flag of a run is set at edge m + 26 and
+capture is STOPPED from edge m + 29, so a read that sees STOPPED returns the
+final flags of the run.
+
+The flags cover every sample written in the run, not only the 4,096 that the
+buffer still holds. A 0 therefore means that no stored sample was clipped,
+and a 1 is a clip alarm for the run. When wrapped is 0 every written sample
+is still stored, and a 1 then means that a stored sample was clipped. A run
+armed for the frame trigger can wrap many times before it stops, so with
+wrapped at 1 the clipped sample may have been overwritten.
 
 8  Resets
 =========
