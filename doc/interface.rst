@@ -640,6 +640,13 @@ exactly.
      - The value held in the cycle of the trigger is used.
    * - Status read and state change
      - The read returns the state held in its decision cycle.
+   * - CAP_STATUS read and a clip flag being set
+     - A read decided in the cycle that ends at the setting edge returns the
+       old value, and a later read the new one.
+   * - Start and a clip flag being set
+     - They cannot meet, because a start is accepted only in STOPPED, when no
+       written sample is left in the pipeline. At one edge the clear would
+       win.
    * - Read and write together
      - A complete write goes first. A read presented with one channel of a
        write may go either way, as the ready signals show.
