@@ -42,6 +42,19 @@ hold-buffer count that stitching in leaf order reaches, or whether both
 equivalence checks accept spare flops that the RTL lacks. The plan asks for
 a trial layout for the last one.
 
+The clip flags of release 2.1, made as a metal-only change on the spare
+flops of the routed release 2.0 layout, were reviewed in the same way, from
+the requirements, the plan of the change, the earlier findings and the
+release 2.0 project (interface, specification, RTL, flow and ECO scripts,
+sign-off configuration and run records) with its synthesized and routed
+netlists. The four faults DR-23 to DR-26 were found, and the plan was changed
+for each. On the release 2.0 netlists the review confirmed that CAP_STATUS
+bits 6:5 read 0 and that version 3 sets ID bits 5 and 4 (0x44504436). It did
+not check the hold times of the scan inputs in the kit's views, the routed
+length of each new leg, or whether sign-off's equivalence matches a spare
+flop to a new register of the RTL, for which the plan asks for a trial
+first.
+
 2  Findings
 ===========
 
@@ -50,7 +63,8 @@ state gives the latest result: bench results are from the runs of the
 self-checking testbench, and flow results from the run named, before sign-off
 for DR-1 to DR-10 and from the sign-off run R14 of release 1.1 for DR-11 to
 DR-13, from the recorded run R16 of release 1.2 for DR-14 to DR-18, and
-from the runs of release 2.0 named for DR-19 to DR-22.
+from the runs of release 2.0 named for DR-19 to DR-22. DR-23 to DR-26 stay
+open until the release run of release 2.1.
 
 .. list-table::
    :header-rows: 1
@@ -499,3 +513,62 @@ from the runs of release 2.0 named for DR-19 to DR-22.
        the routed layout in both, both planted link faults caught, lane
        links behind their split buffers, lane table within the window at
        SS and FF
+   * - DR-23
+     - A capture armed for the frame trigger runs up to a frame (about 14.7
+       million samples) and wraps thousands of times. One sample clips 5 ms
+       before the trigger, none of the 4,096 stored samples clips, and
+       clip_i reads 1. The plan gave as the flags' reason that software
+       cannot find clips in the stored data, so a 1 would make it discard a
+       clean capture.
+     - high
+     - The flags cover every sample written in the run. A 0 means that no
+       stored sample clipped, and a 1 is a clip alarm for the run
+       (Sankuru-DPD specification, section 19.1, and Sankuru-DPD interface,
+       section 7.4). A flag that follows the stored samples needs a count of
+       writes since the last clip (about 13 flops and 40 to 80 gates for
+       each component) and is left to a later base-layer revision.
+     - The interface table and text of CAP_STATUS; the bench's case of a
+       clip early in a wrapping run, read after the stop
+     - open
+   * - DR-24
+     - The output capture writes a word of two samples. The even sample
+       only loads the low half of the write bus, and the macro write comes
+       with the odd sample. A lone clip at position 0, or at any even
+       position, leaves the flag at 0 if the set term is built on the macro
+       write enables.
+     - medium
+     - The set term takes the enable that travels with each sample down the
+       output capture's line (line_enable_q at the stage in step with the
+       rounding registers), which lies about 85 to 100 um from u_round, so
+       that leg decides where the flags are placed (Sankuru-DPD
+       specification, section 19.2).
+     - The bench's lone clips at an even and an odd position, at position 0
+       and on the sample written after a stop; setup at SS on the enable leg
+     - open
+   * - DR-25
+     - If the equivalence trial does not match a spare flop to the RTL's
+       register, the flop is renamed. The scan link check, the scan shift
+       simulation and CI's chain check find flops by the names in the
+       release 2.0 chain table, report the spare's old name as missing, and
+       the ECO stops.
+     - medium
+     - If a rename is needed, the ECO writes its own chain table with the new
+       names at the same positions, and every scan check of the ECO layout
+       reads it. The renamed flops are listed, with that reason, as
+       exceptions to the frozen-layout check (Sankuru-DPD specification,
+       section 19.3).
+     - Scan link check and scan shift simulation on the ECO DEF against the
+       chain table; the frozen-layout check on the ECO layout
+     - open
+   * - DR-26
+     - A spare map row names a spare flop. The spare script of release 1.2
+       rejects it as in use, because its QN already drives the next flop's
+       SI. It would next reject SI and SE as not on the tie net, and it
+       connects each new function to a Y pin, which a flop does not have.
+     - low
+     - The spare script gains a flop row. D moves off the tie net, the new
+       loads join the existing QN net, which is listed as changed, and CLK,
+       SI and SE stay as they are (Sankuru-DPD specification, section 19.4).
+     - The ECO's spare usage table (cell, cluster, function, net) and the
+       scan link check after the edit
+     - open
