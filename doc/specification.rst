@@ -1401,13 +1401,12 @@ Set and clear at one edge           0, since the clear wins
 
 A set and a clear cannot meet at one edge, because a start is accepted only
 with the capture line empty, so no written sample is then at the rounding
-stage.
-The last setting edge of a run is m + 26 and capture is STOPPED from edge
-m + 29, so a read that sees STOPPED sees the final flags. CAP_STATUS returns
-the state held in the cycle in which the read is decided, so a read decided
-in the cycle that ends at a setting edge returns the old value, and the next
-read returns the new one. A read during RUNNING or DRAINING returns the flags
-of the samples written so far.
+stage. The last setting edge of a run is m + 26 and capture is STOPPED from
+edge m + 29, so a read that sees STOPPED sees the final flags. CAP_STATUS
+returns the state held in the cycle in which the read is decided, so a read
+decided in the cycle that ends at a setting edge returns the old value, and
+the next read returns the new one. A read during RUNNING or DRAINING returns
+the flags of the samples written so far.
 
 19.2  Registers and logic
 -------------------------
@@ -1421,9 +1420,9 @@ Register               Next state
 u_round.saturated_i_q  y_i[23:15] not all equal, in step with r_i
 u_round.saturated_q_q  y_q[23:15] not all equal, in step with r_q
 u_capture.clip_i_q     NOT rst AND NOT start_accept AND
-                       (clip_i_q OR (clip_i AND line_enable_q[24]))
+                       (clip_i_q OR (sample_clip_i AND line_enable_q[24]))
 u_capture.clip_q_q     NOT rst AND NOT start_accept AND
-                       (clip_q_q OR (clip_q AND line_enable_q[24]))
+                       (clip_q_q OR (sample_clip_q AND line_enable_q[24]))
 =====================  ==========================================================
 
 y_i and y_q are the rounded 24-bit sums at the input of dpd_round, and their
@@ -1431,8 +1430,8 @@ bits 23:15 are not all equal when the value saturates. The rounding registers
 r_i and r_q hold sat_16 of the sum (section 4.10), so the clip of the sample
 at the rounding stage is::
 
-   clip_i = saturated_i_q | (r_i == 16'h8000)
-   clip_q = saturated_q_q | (r_q == 16'h8000)
+   sample_clip_i = saturated_i_q | (r_i == 16'h8000)
+   sample_clip_q = saturated_q_q | (r_q == 16'h8000)
 
 Saturation is known one stage before the -32768 term, so it is carried one
 stage in a register in step with the rounding registers. line_enable_q[24] is
@@ -1518,11 +1517,12 @@ mended with new cells, and the scan links of the spare flops have only 10 to
 12 ps of hold at FF in release 2.0, so each new short path is checked on a
 trial layout first.
 
-make builds and signs off release 2.0 from rtl/. The change is a patch of the
-RTL, the reference model and the testbench, applied by make to a copy in the
-build folder, and has its own sign-off configuration with the same locked
-limits and a frozen-layout check against the routed release 2.0 layout (base
-layers, ports, pins, pin order, outline, clock tree and the held layers).
+Release 2.0 is still built and signed off from rtl/ by make. The change is a
+patch of the RTL, the reference model and the testbench, applied by make to
+a copy in the build folder, and has its own sign-off configuration with the
+same locked limits and a frozen-layout check against the routed release 2.0
+layout (base layers, ports, pins, pin order, outline, clock tree and the held
+layers).
 
 19.5  Masks
 -----------
