@@ -326,6 +326,7 @@ signoff:
 # Further DRC draws
 # Each draw judges another fifth of the die's windows on the GDS of the last
 # whole run, and the map shows the windows that the run and the draws judged.
+# The map's planted fault follows it.
 DRC_SEEDS    ?= 1 2 3 4
 SIGNOFF_NAME  = $(basename $(notdir $(SIGNOFF_CONFIG)))
 DRC_OUT       = build/signoff/$(subst $(DESIGN_NAME),drc,$(SIGNOFF_NAME))_seed
@@ -345,6 +346,7 @@ drc-draws:
 	    echo "seed $$seed: $$(grep -E '^(PASS|FAIL|ERROR) +drc' $(DRC_OUT)$$seed.log)"; \
 	done; \
 	$(PYTHON_EXE) scripts/drc_windows.py $(DRC_CHANGED) $(DRC_DRAWS) || status=1; \
+	$(MAKE) --no-print-directory drc-windows-case || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

@@ -80,35 +80,14 @@ ended with no answer under load.
 DRC coverage
 ============
 
-The deck judges a draw of the die's windows in each run (66 of 345 on this
-die). The release run's own draw passed, and six further draws on the same
-GDS (seeds 1 to 6, side by side at two cores each, 37 to 41 minutes beside
-a CI run) passed too, each with no marker in a judged rule. With the run's
-own draw they judged 176 of the 345 windows (51.0%), most of the middle
-band and the pin channels. The map of the seven draws (X judged):
-
-::
-
-  drc_windows: row 14  ........XXX..XX........
-  drc_windows: row 13  ........XX...XX........
-  drc_windows: row 12  X..XX....X...X....X.X..
-  drc_windows: row 11  .X....X..XX..X..X....X.
-  drc_windows: row 10  .....X...X..XXXX.X.X.X.
-  drc_windows: row  9  .XXXXXXXXXXX.XXXXXXXXX.
-  drc_windows: row  8  XXXXXXXXXXXX.XXXXXXXXXX
-  drc_windows: row  7  XXXXXXXXXXXX.XXXXXXXXXX
-  drc_windows: row  6  XXXXXXXXXXXX.XXXXXXXXXX
-  drc_windows: row  5  XXXXXXXXXXXX.XXXXXXXXX.
-  drc_windows: row  4  ..XXX.XXXXX.XXXX..XXXX.
-  drc_windows: row  3  ...X.....X..XX..XX.X...
-  drc_windows: row  2  ...XX....X...XX....XX..
-  drc_windows: row  1  .........X...X.........
-  drc_windows: row  0  ........XXX..XX........
-  drc_windows: 176 of 345 windows judged (51.0%) over 7 draws
-
-No draw took column 12 of the middle band (x about 112 to 121 um) or most
-windows over the SRAMs, so those windows are not judged. More seeds would
-judge more of them.
+The deck judges a draw of the die's windows in each run (66 of the 330 on
+this die). The release run's own draw passed, and six further draws on the
+same GDS (seeds 1 to 6, side by side at two cores each, 37 to 41 minutes
+beside a CI run) passed too, each with no marker in a judged rule. With the
+run's own draw they judged 184 of the 330 windows (55.8%), every window of
+the standard-cell band (rows 5 to 9) and part of the pin channels between
+the SRAMs. Each of the 146 windows left holds part of an SRAM, and more
+seeds would judge more of them. The map is given in the correction below.
 
 Notes
 =====
@@ -118,3 +97,70 @@ still the status text of release 1.2, since one edit of it did not apply.
 The next commits correct the README and name the release. Nothing that make
 reads differs between the release commit and them but the equivalence
 recipe's search share (fbfec55), whose CI run passed in 27 minutes.
+
+Correction of 2026-12-24
+========================
+
+The map that this record first gave was drawn on release 1.1's grid of
+23 x 15 windows, which the map script held as fixed numbers. Sign-off cuts
+a die into equal windows, as many to a side as steps of 10 um need to cover
+it, so the 213.84 x 142.56 um die of release 2.0 has 22 x 15 windows of
+9.72 x 9.50 um, as the run's own report gives (66 of the die's 330
+windows). On 23 columns the 22 columns of clips were spread out, so that
+one column near the middle took no clip. The empty column 12 of that map
+(x about 112 to 121 um) was an error of the map, not a gap of the draws. The
+map first read:
+
+::
+
+  drc_windows: 176 of 345 windows judged (51.0%) over 7 draws
+
+The map script now takes the grid from the die area of the clips. It places
+each clip in the window that nearly all of its shapes reach. It had taken
+the centre of the box around the clip's layers that span less than 15 um,
+which a stray cell or an SRAM edge could pull into the next window. It
+fails on a clip that fits no window of the grid, on two clips of one draw
+in one window, and on a draw whose report gives another count of windows.
+A planted case, a clip moved a die width east, is seen to fail. The same
+seven draws, mapped again (X judged, north on top):
+
+::
+
+  drc_windows: die 213.84 x 142.56 um, 22 x 15 windows of 9.72 x 9.50 um
+  drc_windows: row 14  ...X...X.XX.X.XX.X....
+  drc_windows: row 13  X...X.X..X..X.XX...X..
+  drc_windows: row 12  ......X..X..X.......X.
+  drc_windows: row 11  .X......XXX.X..X....X.
+  drc_windows: row 10  .....X...X.XXXX.X.X.X.
+  drc_windows: row  9  XXXXXXXXXXXXXXXXXXXXXX
+  drc_windows: row  8  XXXXXXXXXXXXXXXXXXXXXX
+  drc_windows: row  7  XXXXXXXXXXXXXXXXXXXXXX
+  drc_windows: row  6  XXXXXXXXXXXXXXXXXXXXXX
+  drc_windows: row  5  XXXXXXXXXXXXXXXXXXXXXX
+  drc_windows: row  4  ..XXX.XXXXXXXXX..XXXX.
+  drc_windows: row  3  ...X.....X.XX..XX.X...
+  drc_windows: row  2  .........X..X.X.......
+  drc_windows: row  1  ...XX...XX..X.........
+  drc_windows: row  0  .......X.XX.X..X..XX..
+  drc_windows: 184 of 330 windows judged (55.8%) over 7 draws
+
+The table below sets the first map beside the corrected one.
+
+=============================  ==================  ==================
+Figure                         First map           Corrected map
+=============================  ==================  ==================
+Grid                           23 x 15             22 x 15
+Window                         9.30 x 9.50 um      9.72 x 9.50 um
+Windows judged                 176 of 345          184 of 330
+Share judged                   51.0%               55.8%
+Band, rows 5 to 9, judged      107 of 115          110 of 110
+Windows not judged             169                 146
+=============================  ==================  ==================
+
+Releases 1.1 and 1.2 had a die of 220.32 x 146.88 um, which gives the 23 x
+15 grid, so their maps used the right grid. Mapped again with the new
+placing of clips, their draws give 200 (release 1.1) and 203 (release 1.2)
+of 345 windows, where their records give 195 and 198. The two maps of each
+release differ in 24 or 25 windows, at the die's edge and beside the SRAMs, where
+a clip had been placed one window off. Their records are left as they were
+made.

@@ -55,7 +55,7 @@ case_verdict = if [ $$result -eq 0 ]; then \
                fi
 
 .PHONY: clock-report lane-table cell-report layout-netlist clock-report-case clock-report-sram-case \
-        lane-table-case cell-report-case check-cases
+        lane-table-case cell-report-case drc-windows-case check-cases
 
 # ----------------------------------------------------------------------------
 # Clock skew and insertion, both corners
@@ -154,8 +154,19 @@ cell-report-case:
 	$(call show_log,cell_report,$(CHECK_DIR)/cases/cell_report.log); \
 	$(call case_verdict,cell_report,$(CHECK_DIR)/cases/cell_report.log,slvt_share .* FAIL)
 
+# One clip of the run's own DRC draw moved a die width east, off its grid
+DRC_CASE_DRAW ?= $(firstword $(DRC_DRAWS))
+DRC_CASE_DIR   = $(CHECK_DIR)/cases/drc_draw
+
+drc-windows-case:
+	@rm -rf $(DRC_CASE_DIR)
+	@$(PYTHON_EXE) tests/cases/drc_clip_off_die.py $(DRC_CASE_DRAW) $(DRC_CASE_DIR)
+	@$(PYTHON_EXE) scripts/drc_windows.py $(DRC_CASE_DIR)/drc > $(CHECK_DIR)/cases/drc_windows.log 2>&1; result=$$?; \
+	$(call show_log,drc_windows,$(CHECK_DIR)/cases/drc_windows.log); \
+	$(call case_verdict,drc_windows,$(CHECK_DIR)/cases/drc_windows.log,drc_windows: FAIL .* fits no window)
+
 check-cases: clock-report-case clock-report-sram-case lane-table-case cell-report-case reset-x-case scan-sim-case \
-             scan-links-case abstract-check-case fir-product-case
+             scan-links-case abstract-check-case fir-product-case drc-windows-case
 
 # ----------------------------------------------------------------------------
 # Worst SRAM paths, both corners (a report, with no limit of its own)

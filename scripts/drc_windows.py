@@ -3,43 +3,119 @@
 # ----------------------------------------------------------------------------
 
 import glob
+import json
+import math
 import os
+import re
 import sys
 
 import klayout.db as db
+import numpy
 
 # Grid
-# Sign-off cuts the die into 23 x 15 windows and clips each with a small
-# halo. A window is found from the shapes of its clip, leaving out the die
-# boundary and shapes that run across the die, such as rails and straps.
-COLUMNS = 23
-ROWS = 15
+# Sign-off cuts the die into equal windows, as many to a side as 10 um
+# steps need to cover it, and clips each with a small halo. The 213.84 x
+# 142.56 um die of release 2.0 gives 22 x 15 windows, the 220.32 x 146.88 um
+# die of releases 1.1 and 1.2 gave 23 x 15.
+WINDOW_STEP_UM = 10.0
+
+# Die area layer of the platform's layer map
+DIE_LAYER = (235, 0)
+
+# Window of a clip
+# A clip keeps whole every shape that reaches its window, and a few others
+# besides. Its window is the one that the most of its shapes reach within
+# HALO_UM. A clip whose best window leaves out more than OUTSIDE_SHARE of its
+# shapes was cut on another grid.
+HALO_UM = 1.0
+OUTSIDE_SHARE = 0.05
 LARGEST_SHAPE_UM = 15.0
 
 
-def clip_extent(path):
-    """The box of a clip's local shapes, and the window at its centre."""
+def grid(width, height):
+    """Columns and rows of the windows of a die of width x height um."""
+    if not (width > 0 and height > 0):
+        raise SystemExit(f"drc_windows: FAIL a die of {width} x {height} um gives no window grid")
+    return (math.ceil(width / WINDOW_STEP_UM - 1e-9), math.ceil(height / WINDOW_STEP_UM - 1e-9))
+
+
+def shape_boxes(layout, top, skip):
+    boxes = []
+    for index in layout.layer_indexes():
+        if index == skip:
+            continue
+        shapes = db.Region(top.begin_shapes_rec(index))
+        shapes.merged_semantics = False
+        for shape in shapes.each():
+            box = shape.bbox()
+            boxes.append((box.left, box.bottom, box.right, box.top))
+    return numpy.array(boxes, dtype=float).reshape(-1, 4) * layout.dbu
+
+
+def clip_window(path):
+    """The die of a clip, its window, and the box of its local shapes."""
     layout = db.Layout()
     layout.read(path)
     top = layout.top_cell()
-    die = top.dbbox()
-    local = db.DBox()
-    for layer in layout.layer_indexes():
-        region = db.Region(top.begin_shapes_rec(layer))
-        if region.is_empty():
-            continue
-        box = region.bbox().to_dtype(layout.dbu)
-        if box.width() < LARGEST_SHAPE_UM and box.height() < LARGEST_SHAPE_UM:
-            local += box
-    if local.empty():
-        raise SystemExit(f"drc_windows: no local shapes in {path}")
-    column = int(local.center().x / (die.width() / COLUMNS))
-    row = int(local.center().y / (die.height() / ROWS))
-    return (column, row), local
+    die_index = layout.find_layer(*DIE_LAYER)
+    die = db.DBox()
+    if die_index is not None:
+        die = db.Region(top.begin_shapes_rec(die_index)).bbox().to_dtype(layout.dbu)
+    if die.empty():
+        raise SystemExit(f"drc_windows: FAIL {path} holds no die area on layer "
+                         f"{DIE_LAYER[0]}/{DIE_LAYER[1]}")
+    columns, rows = grid(die.width(), die.height())
+    width = die.width() / columns
+    height = die.height() / rows
+    boxes = shape_boxes(layout, top, die_index)
+    if not len(boxes):
+        raise SystemExit(f"drc_windows: FAIL {path} holds no shapes")
+
+    # Windows that each shape reaches, summed on a difference grid
+    first_column = numpy.ceil((boxes[:, 0] - die.left - HALO_UM) / width) - 1
+    last_column = numpy.floor((boxes[:, 2] - die.left + HALO_UM) / width)
+    first_row = numpy.ceil((boxes[:, 1] - die.bottom - HALO_UM) / height) - 1
+    last_row = numpy.floor((boxes[:, 3] - die.bottom + HALO_UM) / height)
+    on_die = (last_column >= 0) & (first_column < columns) & (last_row >= 0) & (first_row < rows)
+    left = numpy.clip(first_column[on_die], 0, columns - 1).astype(int)
+    right = numpy.clip(last_column[on_die], 0, columns - 1).astype(int) + 1
+    bottom = numpy.clip(first_row[on_die], 0, rows - 1).astype(int)
+    top_row = numpy.clip(last_row[on_die], 0, rows - 1).astype(int) + 1
+    reached = numpy.zeros((columns + 1, rows + 1))
+    numpy.add.at(reached, (left, bottom), 1)
+    numpy.add.at(reached, (right, bottom), -1)
+    numpy.add.at(reached, (left, top_row), -1)
+    numpy.add.at(reached, (right, top_row), 1)
+    reached = reached.cumsum(axis=0).cumsum(axis=1)[:columns, :rows]
+
+    column, row = (int(value) for value in numpy.unravel_index(numpy.argmax(reached), reached.shape))
+    outside = len(boxes) - int(reached[column, row])
+    if outside > OUTSIDE_SHARE * len(boxes):
+        raise SystemExit(f"drc_windows: FAIL {path} fits no window of the {columns} x {rows} grid "
+                         f"of its {die.width():.2f} x {die.height():.2f} um die ({outside} of "
+                         f"{len(boxes)} shapes lie beyond {HALO_UM} um of the best one)")
+
+    # Local shapes of the window, for changed points near it
+    window = db.DBox(die.left + column * width - HALO_UM, die.bottom + row * height - HALO_UM,
+                     die.left + (column + 1) * width + HALO_UM, die.bottom + (row + 1) * height + HALO_UM)
+    local = ((boxes[:, 2] - boxes[:, 0] < LARGEST_SHAPE_UM) & (boxes[:, 3] - boxes[:, 1] < LARGEST_SHAPE_UM) &
+             (boxes[:, 2] >= window.left) & (boxes[:, 0] <= window.right) &
+             (boxes[:, 3] >= window.bottom) & (boxes[:, 1] <= window.top))
+    extent = db.DBox(*boxes[local, :2].min(axis=0), *boxes[local, 2:].max(axis=0)) if local.any() else window
+    return die, (columns, rows), (column, row), extent
 
 
-def window_index(path):
-    return clip_extent(path)[0]
+def stated_windows(folder):
+    """The die's window count that the draw's own report gives."""
+    path = os.path.join(os.path.dirname(os.path.normpath(folder)), "report.json")
+    if not os.path.exists(path):
+        raise SystemExit(f"drc_windows: FAIL {path} is missing")
+    notes = json.load(open(path)).get("checks", {}).get("drc", {}).get("notes", [])
+    for note in notes:
+        found = re.search(r"of the die's (\d+) windows", note)
+        if found:
+            return int(found.group(1))
+    raise SystemExit(f"drc_windows: FAIL {path} gives no window count")
 
 
 def main(arguments):
@@ -55,22 +131,44 @@ def main(arguments):
         arguments = arguments[2:]
     folders = arguments
     if not folders:
-        raise SystemExit("usage: drc_windows.py [--changed WINDOWS] DRC_FOLDER ...")
+        raise SystemExit("usage: drc_windows.py [--changed POINTS] DRC_FOLDER ...")
+
+    # Windows of every clip, on the grid of their common die
     judged = {}
     clipped = []
+    dies = set()
     for folder in folders:
         clips = sorted(glob.glob(os.path.join(folder, "window*.gds")))
         reports = [clip[:-4] + ".lyrdb" for clip in clips]
         if not clips:
-            raise SystemExit(f"drc_windows: no window clips in {folder}")
+            raise SystemExit(f"drc_windows: FAIL no window clips in {folder}")
         missing = [report for report in reports if not os.path.exists(report)]
         if missing:
-            raise SystemExit(f"drc_windows: {len(missing)} windows of {folder} have no report")
-        extents = [clip_extent(clip) for clip in clips]
-        print(f"drc_windows: {folder}: {len(clips)} windows")
-        for window, local in extents:
+            raise SystemExit(f"drc_windows: FAIL {len(missing)} windows of {folder} have no report")
+        stated = stated_windows(folder)
+        taken = {}
+        for clip in clips:
+            die, (columns, rows), window, extent = clip_window(clip)
+            dies.add((round(die.left, 3), round(die.bottom, 3), round(die.right, 3), round(die.top, 3)))
+            if len(dies) > 1:
+                raise SystemExit(f"drc_windows: FAIL {clip} lies on another die than the clips before it")
+            if window in taken:
+                raise SystemExit(f"drc_windows: FAIL {clip} and {taken[window]} of one draw both "
+                                 f"fit column {window[0]} row {window[1]}")
+            taken[window] = clip
             judged.setdefault(window, []).append(folder)
-            clipped.append(local)
+            clipped.append(extent)
+        if stated != columns * rows:
+            raise SystemExit(f"drc_windows: FAIL the draw in {folder} states {stated} windows, "
+                             f"the die's grid of {columns} x {rows} has {columns * rows}")
+        print(f"drc_windows: {folder}: {len(clips)} windows")
+    total = columns * rows
+    print(f"drc_windows: die {die.width():.2f} x {die.height():.2f} um, {columns} x {rows} windows "
+          f"of {die.width() / columns:.2f} x {die.height() / rows:.2f} um")
+    outside = sorted(window for window in changed if not (0 <= window[0] < columns and 0 <= window[1] < rows))
+    if outside:
+        raise SystemExit("drc_windows: FAIL changed points outside the grid: " +
+                         ", ".join(f"column {column} row {row}" for column, row in outside))
 
     # Map, north row first
     # A changed window that no draw took is still covered where every changed
@@ -90,10 +188,9 @@ def main(arguments):
               " ! changed and not judged") if changed else ""
     print(f"drc_windows: map, one character a window, X judged, . not judged{legend}, "
           "north on top")
-    for row in reversed(range(ROWS)):
-        line = "".join(mark((column, row)) for column in range(COLUMNS))
+    for row in reversed(range(rows)):
+        line = "".join(mark((column, row)) for column in range(columns))
         print(f"drc_windows: row {row:2d}  {line}")
-    total = COLUMNS * ROWS
     print(f"drc_windows: {len(judged)} of {total} windows judged "
           f"({100.0 * len(judged) / total:.1f}%) over {len(folders)} draws")
     if changed:

@@ -11,7 +11,7 @@ column and row of its DRC window on the grid of scripts/drc_windows.py.
 import re
 import sys
 
-from drc_windows import COLUMNS, ROWS
+from drc_windows import grid
 
 
 def die_and_nets(path, names):
@@ -52,24 +52,27 @@ def segments(entry):
     return pieces
 
 
-def points_of(piece, die):
+def points_of(piece, die, windows):
     """Points along a piece, at least four to a window, with their windows."""
     (x1, y1), (x2, y2) = piece
-    width = (die[2] - die[0]) / COLUMNS
-    height = (die[3] - die[1]) / ROWS
+    if min(x1, x2) < die[0] or max(x1, x2) > die[2] or min(y1, y2) < die[1] or max(y1, y2) > die[3]:
+        raise SystemExit(f"eco_windows: FAIL a wire from {piece[0]} to {piece[1]} leaves the die {die}")
+    columns, rows = windows
+    width = (die[2] - die[0]) / columns
+    height = (die[3] - die[1]) / rows
     found = set()
     steps = max(1, int(max(abs(x2 - x1) / width, abs(y2 - y1) / height) * 4))
     for step in range(steps + 1):
         x = x1 + (x2 - x1) * step / steps
         y = y1 + (y2 - y1) * step / steps
-        column = min(COLUMNS - 1, max(0, int((x - die[0]) / width)))
-        row = min(ROWS - 1, max(0, int((y - die[1]) / height)))
+        column = min(columns - 1, max(0, int((x - die[0]) / width)))
+        row = min(rows - 1, max(0, int((y - die[1]) / height)))
         found.add((column, row, round(x), round(y)))
     return found
 
 
-def windows_of(piece, die):
-    return {(column, row) for column, row, _, _ in points_of(piece, die)}
+def windows_of(piece, die, windows):
+    return {(column, row) for column, row, _, _ in points_of(piece, die, windows)}
 
 
 def main():
@@ -77,19 +80,25 @@ def main():
         raise SystemExit(__doc__)
     names = {line.strip() for line in open(sys.argv[3]) if line.strip()}
     points = set()
+    dies = set()
     for path in sys.argv[1:3]:
         units, die, nets = die_and_nets(path, names)
+        dies.add(tuple(value / units for value in die))
+        if len(dies) > 1:
+            raise SystemExit(f"eco_windows: FAIL the two layouts have different dies, {sorted(dies)} um")
+        windows = grid((die[2] - die[0]) / units, (die[3] - die[1]) / units)
         for entry in nets.values():
             for piece in segments(entry):
-                points |= points_of(piece, die)
+                points |= points_of(piece, die, windows)
     if not points:
         raise SystemExit("eco_windows: no changed wire found")
     # One line a point: window column and row, and the point in um
     with open(sys.argv[4], "w") as handle:
         for column, row, x, y in sorted(points):
             handle.write(f"{column} {row} {x / units:.3f} {y / units:.3f}\n")
-    windows = {(column, row) for column, row, _, _ in points}
-    print(f"eco_windows: {len(windows)} windows hold changed wires, {sys.argv[4]}")
+    changed = {(column, row) for column, row, _, _ in points}
+    print(f"eco_windows: {len(changed)} of the {windows[0]} x {windows[1]} windows hold changed wires, "
+          f"{sys.argv[4]}")
 
 
 if __name__ == "__main__":
