@@ -349,13 +349,14 @@ The following limits of the hand-off are known.
   metal and vias to the cells' pins and extracts no device.
 - The kit has one set of extraction rules, so the SS and FF parasitics are
   the same extraction (section 7).
-- The DRC deck is run on sampled windows of the die. For release 1.0, seven
-  draws judged 199 of the 345 windows of about 10 um, all of the
-  standard-cell band but two windows and the pin channels, and found no
-  marker. The other 146 windows, nearly all over the SRAMs, which are black
-  boxes to the deck, were not judged. The map is in the record of the
-  release run R12. The draws of release 1.1 are mapped in the record of
-  its release run.
+- The DRC deck is run on sampled windows of the die. For release 2.0, seven
+  draws judged 184 of the die's 330 windows (55.8%), 22 x 15 windows of
+  9.72 x 9.50 um. They took the whole standard-cell band and part of the
+  pin channels between the SRAMs, and found no marker. The other 146
+  windows each hold part of an SRAM, which is a black box to the deck, and
+  were not judged. The map is in the record of the release run R21, in its
+  correction of 2026-12-24. The draws of releases 1.0 and 1.1 are mapped in
+  the records of their release runs, R12 and R15.
 
 11  Figures
 ===========
