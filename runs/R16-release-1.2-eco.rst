@@ -268,8 +268,8 @@ fault, whose script failed to run:
 The scan shift simulation held both round registers at 0x8000 once every
 chain was full (DR-14). The scan link check of the ECO script failed, as it
 must, with one SI moved two flops back (chain 3). The equivalence recipe
-proved the ECO netlist equal to the patched RTL; run against the release
-1.1 RTL it failed on dac_data[0] (NOT-EQUIVALENT, exit 1).
+proved the ECO netlist equal to the patched RTL. Run against the release
+1.1 RTL it printed its FAIL line, with a difference on dac_data[0].
 
 The last line is a fault of the case script, not of the layout. It fed the
 scan link after u_round.r_i[0] from the clip net by its name before the last

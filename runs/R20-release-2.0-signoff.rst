@@ -150,8 +150,6 @@ the routed netlist ended with no answer, which counts as a failure:
 
 ::
 
-  Found difference: NOT VERIFIED (INCONCLUSIVE: no-proof)
-  eqcheck: exit 2
   equivalence: FAIL final.v not proved equal to the RTL
 
 It ran while the CI run of the same commit held most of the cores. That CI
@@ -161,11 +159,11 @@ other runs had ended passed in 68 s:
 
 ::
 
-  eqcheck: exit 0
   equivalence: PASS final.v equal to the RTL, scan_en at 0
 
 The outcome of the recipe thus depended on the load of the machine for the
-same inputs. This is listed among the known limits. Sign-off's own
+same inputs. The equivalence checker's own lines of both passes are kept in
+the notes on the tools (Tools, section 3, in tools/). This is listed among the known limits. Sign-off's own
 equivalence check passed in the whole run.
 
 Not run

@@ -73,9 +73,10 @@ equivalence recipe at its first pass:
   equivalence: PASS final.v equal to the RTL, scan_en at 0
   abstract_check: PASS (ss, ff: 1016 figures within tolerance of the flat timing, largest difference 12.2 ps)
 
-The release commit's recipe ran eqcheck with its default search share. The
-commit after it (fbfec55) sets that share, since the first pass of R20 had
-ended with no answer under load.
+The release commit's recipe ran the equivalence checker with the default
+time limit of its search for the register relation. The commit after it
+(fbfec55) sets that limit, since the first pass of R20 had ended with no
+answer under load.
 
 DRC coverage
 ============
@@ -95,8 +96,8 @@ Notes
 The README of the release commit carried the new table of targets but
 still the status text of release 1.2, since one edit of it did not apply.
 The next commits correct the README and name the release. Nothing that make
-reads differs between the release commit and them but the equivalence
-recipe's search share (fbfec55), whose CI run passed in 27 minutes.
+reads differs between the release commit and them but the time limit that
+the equivalence recipe sets (fbfec55), whose CI run passed in 27 minutes.
 
 Correction of 2026-12-24
 ========================
