@@ -171,3 +171,29 @@ Not run
 
 The further DRC draws, which judge other windows of the die, were left for
 the release run. The deck's own draw judged its windows with no marker.
+
+Correction of 2026-12-24
+========================
+
+The causes above put the rise of the hold cells at flop D pins, from 902 to
+1,433, mostly on the delay lines that store alternate polarity. That was not
+measured. make hold-report now counts those cells by unit and register, and
+on this layout it finds 95 of them on the sample and u lines of u_horner and
+the sample lines of u_magsq (48 in release 1.2). Most of the rise lies on
+other registers, as the table below gives (cells at flop D pins, release
+1.2 on the layout of R16, release 2.0 on this one).
+
+=======================================  ===========  ===========
+Registers                                Release 1.2  Release 2.0
+=======================================  ===========  ===========
+Capture write data (u_capture)           none         168
+Coefficient unit (u_coef)                3            185
+Horner gain carry-save rows              1            107
+FIR sample sum and difference            none         98
+Delay lines of lever 6                   48           95
+All registers                            902          1,433
+=======================================  ===========  ===========
+
+The 95 cells on the delay lines take 5.5 um² placed and 26.1 uW, from the
+sign-off's power of each instance at TT on the workload.
+

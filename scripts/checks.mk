@@ -246,15 +246,20 @@ area-report: $(NETLIST) scripts/area_report.py
 # Repair buffers by the pin they end at
 # ----------------------------------------------------------------------------
 # Hold cells and setup rebuffering cells of a layout, each counted by the
-# kind of pin that its chain ends at. A report, with no limit.
+# kind of pin that its chain ends at, and the hold cells at flop D pins by
+# unit and register. Power comes from the last sign-off run's table of
+# instances, which must be of the same layout. A report, with no limit.
 HOLD_DEF    ?= $(CHECK_DEF)
+HOLD_POWER  ?= build/signoff/$(SIGNOFF_NAME)/power/instances.tsv
 HOLD_REPORT  = $(CHECK_DIR)/hold_report.rpt
 
 .PHONY: hold-report
 hold-report: scripts/hold_report.py
 	@test -f $(HOLD_DEF) || { echo "hold_report: FAIL ($(HOLD_DEF) is missing)"; exit 1; }
 	@mkdir -p $(CHECK_DIR)
-	@$(PYTHON) scripts/hold_report.py $(HOLD_DEF) $(HOLD_REPORT) $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)
+	@$(if $(wildcard $(HOLD_POWER)),,echo "hold_report: no power table at $(HOLD_POWER), power left out")
+	@$(PYTHON) scripts/hold_report.py $(if $(wildcard $(HOLD_POWER)),--power $(HOLD_POWER)) \
+	    $(HOLD_DEF) $(HOLD_REPORT) $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)
 
 # ----------------------------------------------------------------------------
 # Scan links against the chain table

@@ -2,12 +2,16 @@
 # ----------------------------------------------------------------------------
 # hold_report.py : repair buffers by the pin they end at
 # ----------------------------------------------------------------------------
-"""Usage: hold_report.py DEF OUT LEF...
+"""Usage: hold_report.py [--power INSTANCES_TSV] DEF OUT LEF...
 
 Counts the cells that hold repair and setup rebuffering put into a layout,
-each by the kind of pin that its chain of buffers ends at.
+each by the kind of pin that its chain of buffers ends at, and the hold
+cells at flop D pins by the unit and register of those flops. With the
+sign-off's power table of each instance of the same layout, it adds their
+power.
 """
 
+import csv
 import os
 import re
 import sys
@@ -33,6 +37,20 @@ PASS_NAME = re.compile(r"^scan_out_(gate|inverter)_\d+$")
 KINDS = ["scan SI", "flop D", "macro pin", "output port", "other", "several kinds"]
 
 
+def register_of(flop):
+    """Register of a flop instance, without its bit and flop suffix."""
+    return re.sub(r"\[\d+\]$", "", re.sub(r"\$_DFF.*$", "", flop.replace("\\", "")))
+
+
+def read_power(path):
+    """Total power in W of each instance, from the sign-off's table."""
+    power = {}
+    with open(path) as handle:
+        for row in csv.DictReader(handle, delimiter="\t"):
+            power[row["instance"]] = (row["cell"], float(row["total_w"]))
+    return power
+
+
 def group_of(name, master):
     if HOLD_NAME.match(name):
         return "hold"
@@ -44,9 +62,17 @@ def group_of(name, master):
 
 
 def main():
-    if len(sys.argv) < 4:
+    arguments = sys.argv[1:]
+    power = None
+    if arguments[:1] == ["--power"]:
+        if len(arguments) < 2:
+            sys.exit(__doc__.strip())
+        power_path = arguments[1]
+        power = read_power(power_path)
+        arguments = arguments[2:]
+    if len(arguments) < 3:
         sys.exit(__doc__.strip())
-    def_path, out_path, lefs = sys.argv[1], sys.argv[2], sys.argv[3:]
+    def_path, out_path, lefs = arguments[0], arguments[1], arguments[2:]
     masters, _ = read_lefs(lefs)
     layout = read_def(def_path)
     components = layout["components"]
@@ -107,6 +133,22 @@ def main():
         ends[instance] = found
         return found
 
+    # Flops whose D pins a chain ends at
+    flops = {}
+
+    def end_flops(instance):
+        if instance in flops:
+            return flops[instance]
+        flops[instance] = set()
+        found = set()
+        for load, pin in loads.get(output_net.get(instance), []):
+            if load != "PIN" and passes(load):
+                found |= end_flops(load)
+            elif kind_of(load, pin) == "flop D":
+                found.add(load)
+        flops[instance] = found
+        return found
+
     def kind_name(found):
         if not found:
             return "other"
@@ -120,6 +162,9 @@ def main():
     chains = {"hold": Counter(), "rebuffer": Counter()}
     areas = {"hold": Counter(), "rebuffer": Counter()}
     masters_used = {"hold": Counter(), "rebuffer": Counter()}
+    by_unit = defaultdict(lambda: [0, 0.0, 0.0])
+    by_register = defaultdict(lambda: [0, 0.0, 0.0])
+    powers = {"hold": Counter(), "rebuffer": Counter()}
     for instance, component in components.items():
         group = group_of(instance, component["master"])
         if group is None:
@@ -135,6 +180,25 @@ def main():
         counts[group][kind] += 1
         areas[group][kind] += width * height
         masters_used[group][re.sub(r"_ASAP7.*$", "", component["master"])] += 1
+
+        # Power of the same instance, which must be the same cell
+        watts = 0.0
+        if power is not None:
+            cell, watts = power.get(instance.replace("\\", ""), (None, 0.0))
+            if cell != component["master"]:
+                sys.exit("hold_report: FAIL %s is %s in the layout and %s in %s"
+                         % (instance, component["master"], cell, power_path))
+            powers[group][kind] += watts
+
+        # Hold cells at flop D pins by unit and register
+        if group == "hold" and kind == "flop D":
+            registers = {register_of(flop) for flop in end_flops(instance)}
+            units = {register.split(".")[0] for register in registers}
+            for table, key in ((by_unit, units.pop() if len(units) == 1 else "several units"),
+                               (by_register, registers.pop() if len(registers) == 1 else "several registers")):
+                table[key][0] += 1
+                table[key][1] += width * height
+                table[key][2] += watts
 
     # Chain heads
     driver = {}
@@ -159,20 +223,39 @@ def main():
         "hold": "Hold cells (hold<N>, and other cells resized to a delay cell)",
         "rebuffer": "Setup rebuffering cells (rebuffer<N>)",
     }
-    lines = ["hold_report: %s" % def_path, ""]
+    lines = ["hold_report: %s" % def_path]
+    if power is not None:
+        lines.append("hold_report: power in uW from %s" % power_path)
+    lines.append("")
+    power_title = " %9s" % "power_uW" if power is not None else ""
+
+    def power_column(watts):
+        return " %9.1f" % (watts * 1e6) if power is not None else ""
+
     for group in ("hold", "rebuffer"):
         lines.append(titles[group])
-        lines.append("%-14s %7s %7s %10s" % ("end pin", "cells", "chains", "area_um2"))
+        lines.append("%-14s %7s %7s %10s%s" % ("end pin", "cells", "chains", "area_um2", power_title))
         for kind in KINDS:
-            lines.append("%-14s %7d %7d %10.1f"
-                         % (kind, counts[group][kind], chains[group][kind], areas[group][kind]))
-        lines.append("%-14s %7d %7d %10.1f"
+            lines.append("%-14s %7d %7d %10.1f%s"
+                         % (kind, counts[group][kind], chains[group][kind], areas[group][kind],
+                            power_column(powers[group][kind])))
+        lines.append("%-14s %7d %7d %10.1f%s"
                      % ("total", sum(counts[group].values()), sum(chains[group].values()),
-                        sum(areas[group].values())))
+                        sum(areas[group].values()), power_column(sum(powers[group].values()))))
         lines.append("other ends: " + ", ".join("%s %d" % item for item in others[group].most_common()))
         lines.append("several kinds: " + ", ".join("%s %d" % item for item in mixes[group].most_common(8)))
         lines.append("masters: " + ", ".join("%s %d" % item for item in masters_used[group].most_common()))
         lines.append("")
+
+    # Flop D tables by unit and by register
+    for title, table in (("unit", by_unit), ("register", by_register)):
+        rows = sorted(table.items(), key=lambda item: (-item[1][0], item[0]))
+        lines.append("Hold cells at flop D pins by %s" % title)
+        lines.append("%-36s %7s %10s%s" % (title, "cells", "area_um2", power_title))
+        for key, (cells, area, watts) in rows:
+            lines.append("%-36s %7d %10.2f%s" % (key, cells, area, power_column(watts)))
+        lines.append("")
+
     for group in ("hold", "rebuffer"):
         for kind in KINDS:
             lines.append("%s_%s %d" % (group, kind.replace(" ", "_"), counts[group][kind]))
