@@ -1549,25 +1549,47 @@ added to the held layers of the frozen-layout check.
 ------------------------------
 
 The functions are mapped onto named spare cells from the release 2.0 netlist
-and spare report before any script is written, with the count of gates and
-flops in each cluster. The flags sit between u_round beside the lanes,
-u_capture and dpd_ctrl, so at least one leg crosses about 100 to 150 um of
-the die in one clk_core cycle through spare buffers, and the enable leg from
-the output capture's line is about 85 to 100 um long. The clusters are
-chosen so that each register-to-register leg stays within the period at SS
-with margin, and the endpoints that the change extends have 230 to 415 ps of
-setup at SS in release 2.0. The mapping by cluster and the estimate of each
-leg are given in the table of section 19.7.
+and spare report. The saturation of each component is carried in a spare
+flop of the cluster beside its rounding registers (c15 for I, c43 for Q),
+where the clip of the sample is also formed from the -32768 detect that
+feeds the lane and capture bit 0. The flags sit in cluster c38, beside the
+capture control and the line enable, so the enable leg is about 5 um long
+and the long leg is the clip of the sample, which crosses about 120 um of
+the middle band from x = 191 to 94 um behind a spare BUFx4f. The read bits
+take clusters c19 and c20 beside the read data registers of dpd_ctrl.
+
+Every source net of the change was chosen with no wiring on M7, since its
+wiring is routed again in the change. The clear term of the existing
+triggered flag and the old term of read bit 4 run on M7, so the flags build
+their own clear term from the not-in-reset net and the inverted start, and
+bit 4 takes its new term behind its hold cell.
 
 19.7  Spare cells taken
 -----------------------
 
-The spare cells that release 2.1 takes are listed below by cluster, with the
-register-to-register leg that each one carries and its setup estimate at SS.
+The spare cells that release 2.1 takes are listed below by cluster, with
+the register-to-register legs that they carry. Setup at SS and hold at FF
+are the worst figures through the cluster's cells on the trial layout (run
+R22, extracted parasitics, one corner a session).
 
-.. mapping table
+=======  ==============================  ============================  ==========  ==========
+Cluster  Cells taken                     Function                      Setup SS    Hold FF
+=======  ==============================  ============================  ==========  ==========
+c15      flop_0, nand2x1_0, nor2x1_0,    saturated_i_q; clip of the    +159.6 ps   +88.4 ps
+         nor2x2_0, invx1_0, bufx4f_0     I sample, driven to c38
+c43      flop_0, nand2x1_0, nor2x1_0,    saturated_q_q; clip of the    +128.6 ps   +76.1 ps
+         nor2x2_0, invx1_0, bufx4f_0     Q sample, driven to c38
+c38      flop_0, flop_1, nor2x1_0,       clip_i_q, clip_q_q; set       +128.6 ps   +44.1 ps
+         nor2x2_0, invx1_0, invx2_0,     terms, clear term, next
+         nand2x1_0, aoi21x1_0,           state of clip_i_q
+         aoi22x1_0
+c19      aoi21x1_0, aoi22x1_0,           next state of clip_q_q;       +128.6 ps   +36.2 ps
+         nand2x1_0, nor2x1_0, nor2x2_0,  CAP_STATUS decode; read
+         invx2_0                         bit 5
+c20      nor2x1_0, ao22x1_0, nor2x2_0,   read bit 6; read bit 4 (ID)   +196.7 ps   +68.4 ps
+         invx2_0
+=======  ==============================  ============================  ==========  ==========
 
-=======  ====================  ===============  ===============  =====================  ==============
-Cluster  Spare cell            Kind             Function         Leg                    Setup at SS
-=======  ====================  ===============  ===============  =====================  ==============
-=======  ====================  ===============  ===============  =====================  ==============
+The change takes four of the 88 spare flops and 27 of the 616 spare gates.
+Each cluster keeps its tie cell, so the clusters that give up cells keep
+the rest for a later change.
