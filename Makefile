@@ -378,7 +378,7 @@ ci:
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_CORES)
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_LAYOUT) -j $(SIGNOFF_CORES) --out build/signoff/ci_layout
 	$(MAKE) equivalence cell-report reset-x scan-sim scan-links scan-links-case
-	$(MAKE) eco
+	$(ECO_MAKE) synth final
 	$(ECO_MAKE) scan-sim scan-links
 
 clean:
