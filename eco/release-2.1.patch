@@ -1,6 +1,82 @@
+diff -ruN a/model/dpd_model.sv b/model/dpd_model.sv
+--- a/model/dpd_model.sv
++++ b/model/dpd_model.sv
+@@ -31,6 +31,10 @@
+   // clk_core edges from the capture of the last input sample to STOPPED
+   localparam int CAPTURE_DRAIN_EDGES = 29;
+ 
++  // A written sample sets its clip flag at the edge that launches it on
++  // dac_data.
++  localparam int CAPTURE_FLAG_EDGE   = LATENCY - 1;
++
+   // The last sample of a run is the one captured at a clk_cfg edge, which
+   // takes the odd position of its pair.
+   function automatic longint capture_last_sample(longint stop_sample, bit at_cfg_edge);
+@@ -253,17 +257,27 @@
+     zq = int'(saturate((vi * sine + vq * cosine + 32768) >>> 16, 18));
+   endfunction
+ 
++  function automatic longint round_only(longint y);
++    return (y + 16384) >>> 15;
++  endfunction
++
+   // The negative clip is -32767, so that every output code has a positive
+   // counterpart.
+   function automatic int round_output(longint y);
+     longint value;
+-    value = saturate((y + 16384) >>> 15, 16);
++    value = saturate(round_only(y), 16);
+     if (value == -32768) begin
+       value = -32767;
+     end
+     return int'(value);
+   endfunction
+ 
++  // A component is clipped where the clip changed the rounded value, so a
++  // computed -32768 counts and a computed -32767 or +32767 does not.
++  function automatic bit output_clipped(longint rounded);
++    return rounded > 32767 || rounded < -32767;
++  endfunction
++
+   // --------------------------------------------------------------------------
+   // Whole datapath with coefficient banks and swap protocol
+   // --------------------------------------------------------------------------
+@@ -285,6 +299,10 @@
+     bit          known [2][256];
+     int          history_i [TAPS_MAX];
+     int          history_q [TAPS_MAX];
++    longint      rounded_i;
++    longint      rounded_q;
++    bit          clip_i;
++    bit          clip_q;
+ 
+     function new(int taps);
+       this.taps = taps;
+@@ -315,6 +333,10 @@
+         history_i[k] = 0;
+         history_q[k] = 0;
+       end
++      rounded_i = 0;
++      rounded_q = 0;
++      clip_i = 1'b0;
++      clip_q = 1'b0;
+     endfunction
+ 
+     function bit busy();
+@@ -437,6 +459,10 @@
+       end
+       ri = round_output(yi);
+       rq = round_output(yq);
++      rounded_i = round_only(yi);
++      rounded_q = round_only(yq);
++      clip_i = output_clipped(rounded_i);
++      clip_q = output_clipped(rounded_q);
+       valid = (n - unknown_last) >= taps;
+ 
+       if (state == SWAP_ARMED && frame) begin
 diff -ruN a/rtl/dpd_capture.sv b/rtl/dpd_capture.sv
---- a/rtl/dpd_capture.sv	2026-12-24 20:54:04.352743663 +0000
-+++ b/rtl/dpd_capture.sv	2026-12-24 20:54:04.674907867 +0000
+--- a/rtl/dpd_capture.sv
++++ b/rtl/dpd_capture.sv
 @@ -13,6 +13,8 @@
    input  logic        in_frame,
    input  logic [15:0] out_i,
@@ -48,8 +124,8 @@ diff -ruN a/rtl/dpd_capture.sv b/rtl/dpd_capture.sv
    assign post      = post_q;
  
 diff -ruN a/rtl/dpd_ctrl.sv b/rtl/dpd_ctrl.sv
---- a/rtl/dpd_ctrl.sv	2026-12-24 20:54:04.353731526 +0000
-+++ b/rtl/dpd_ctrl.sv	2026-12-24 20:54:04.676372804 +0000
+--- a/rtl/dpd_ctrl.sv
++++ b/rtl/dpd_ctrl.sv
 @@ -41,6 +41,8 @@
    input  logic        capture_armed,
    input  logic        capture_triggered,
@@ -78,8 +154,8 @@ diff -ruN a/rtl/dpd_ctrl.sv b/rtl/dpd_ctrl.sv
        end
        default: begin
 diff -ruN a/rtl/dpd_round.sv b/rtl/dpd_round.sv
---- a/rtl/dpd_round.sv	2026-12-24 20:54:04.355522655 +0000
-+++ b/rtl/dpd_round.sv	2026-12-24 20:54:04.671703307 +0000
+--- a/rtl/dpd_round.sv
++++ b/rtl/dpd_round.sv
 @@ -11,11 +11,15 @@
    output logic [15:0] out_i,
    output logic [15:0] out_q,
@@ -125,8 +201,8 @@ diff -ruN a/rtl/dpd_round.sv b/rtl/dpd_round.sv
 +
  endmodule
 diff -ruN a/rtl/dpd_top.sv b/rtl/dpd_top.sv
---- a/rtl/dpd_top.sv	2026-12-24 20:54:04.356353273 +0000
-+++ b/rtl/dpd_top.sv	2026-12-24 20:54:04.681258297 +0000
+--- a/rtl/dpd_top.sv
++++ b/rtl/dpd_top.sv
 @@ -143,6 +143,8 @@
    logic        capture_armed;
    logic        capture_triggered;
@@ -183,3 +259,638 @@ diff -ruN a/rtl/dpd_top.sv b/rtl/dpd_top.sv
      .position      (capture_write_position),
      .post          (capture_post)
    );
+diff -ruN a/tb/dpd_tb.sv b/tb/dpd_tb.sv
+--- a/tb/dpd_tb.sv
++++ b/tb/dpd_tb.sv
+@@ -13,7 +13,7 @@
+   localparam longint      MASK        = RING - 1;
+   localparam longint      LAG         = 128;
+   localparam longint      NEVER       = 64'sd1 <<< 60;
+-  localparam logic [27:0] ID_CODE     = 28'h445_0442;
++  localparam logic [27:0] ID_CODE     = 28'h445_0443;
+   localparam int          AXI_TIMEOUT = 400;
+ 
+   localparam int RESP_OKAY   = 0;
+@@ -56,10 +56,12 @@
+   localparam int EV_COEF_HIGH  = 7;
+   localparam int EV_STATUS     = 8;
+   localparam int EV_FORGET     = 9;
++  localparam int EV_FLAGS      = 10;
+ 
+   localparam int STREAM_ZERO   = 0;
+   localparam int STREAM_RANDOM = 1;
+   localparam int STREAM_CONST  = 2;
++  localparam int STREAM_QUIET  = 3;
+ 
+   // ==========================================================================
+   // Clocks
+@@ -386,6 +388,8 @@
+   longint      next_random_frame = 0;
+   longint      probe_at = -1;
+   logic [31:0] probe_value = '0;
++  longint      inject_at [$];
++  logic [31:0] inject_word [$];
+ 
+   logic [31:0] rec_data  [RING];
+   bit          rec_valid [RING];
+@@ -409,6 +413,15 @@
+     return value;
+   endfunction
+ 
++  // Half scale at most, so that no gain used here clips it
++  function automatic logic [31:0] quiet_sample();
++    logic [15:0] upper;
++    logic [15:0] lower;
++    upper = 16'(stream_between(-16384, 16383));
++    lower = 16'(stream_between(-16384, 16383));
++    return {upper, lower};
++  endfunction
++
+   task automatic drive_sample(longint n);
+     logic [31:0] data;
+     bit          valid;
+@@ -417,6 +430,7 @@
+     case (stream_mode)
+       STREAM_ZERO:   data = '0;
+       STREAM_CONST:  data = const_data;
++      STREAM_QUIET:  data = quiet_sample();
+       default:       data = random_sample();
+     endcase
+     frame = 1'b0;
+@@ -440,6 +454,16 @@
+       valid = 1'b1;
+       frame = 1'b0;
+     end
++    while (inject_at.size() > 0 && inject_at[0] < n) begin
++      fail($sformatf("bench: injected sample %0d missed", inject_at[0]));
++      void'(inject_at.pop_front());
++      void'(inject_word.pop_front());
++    end
++    if (inject_at.size() > 0 && inject_at[0] == n) begin
++      data = inject_word.pop_front();
++      valid = 1'b1;
++      void'(inject_at.pop_front());
++    end
+     if (n >= zero_from && n <= zero_to) begin
+       data = '0;
+       frame = 1'b0;
+@@ -461,6 +485,22 @@
+     drive_sample(cycle + 1);
+   end
+ 
++  // Replaces the data of sample n, which is then valid. Its frame bit is
++  // left as the stream and the strobe requests give it.
++  function automatic void inject_sample(longint n, logic [31:0] word);
++    int index;
++    if (n <= cycle + 1) begin
++      fail($sformatf("bench: sample %0d injected too late", n));
++      return;
++    end
++    index = inject_at.size();
++    while (index > 0 && inject_at[index - 1] > n) begin
++      index--;
++    end
++    inject_at.insert(index, n);
++    inject_word.insert(index, word);
++  endfunction
++
+   task automatic request_strobe(longint n);
+     if (n <= cycle + 1) begin
+       fail("bench: strobe requested too late");
+@@ -504,6 +544,100 @@
+     model = new(TAPS_MAX);
+   end
+ 
++  // --------------------------------------------------------------------------
++  // Clip flags in model time
++  // --------------------------------------------------------------------------
++  // A run is known by its first and last written sample. A mark at sample k
++  // clears both flags after edge k + CAPTURE_FLAG_EDGE and names the run whose
++  // samples set them from then on (none after a core reset). flag_ring[k]
++  // holds the flags after that edge, and flag_open_ring the bits that a
++  // sample of unknown output may have set.
++  typedef struct {
++    longint at;
++    int     run;
++  } clip_mark_t;
++
++  longint      run_first [$];
++  longint      run_last [$];
++  int          run_current = -1;
++  clip_mark_t  clip_marks [$];
++  int          flag_run = -1;
++  logic [1:0]  flag_sure = 2'b00;
++  logic [1:0]  flag_open = 2'b00;
++  logic [1:0]  clip_ring [RING];
++  bit          clip_known [RING];
++  longint      rounded_i_ring [RING];
++  longint      rounded_q_ring [RING];
++  logic [1:0]  flag_ring [RING];
++  logic [1:0]  flag_open_ring [RING];
++
++  function automatic void clip_mark(longint at, int run);
++    clip_mark_t item;
++    int         index;
++    if (model_time > 0 && at <= model_time) begin
++      fail($sformatf("bench: clip flag mark at %0d posted after the model passed it", at));
++      return;
++    end
++    item.at = at;
++    item.run = run;
++    index = clip_marks.size();
++    while (index > 0 && clip_marks[index - 1].at > at) begin
++      index--;
++    end
++    clip_marks.insert(index, item);
++  endfunction
++
++  function automatic void clip_run_started(longint first);
++    run_first.push_back(first);
++    run_last.push_back(NEVER);
++    run_current = run_first.size() - 1;
++    clip_mark(first - CAPTURE_FLAG_EDGE, run_current);
++  endfunction
++
++  function automatic void clip_run_ends(longint last);
++    if (run_current >= 0) begin
++      run_last[run_current] = last;
++    end
++  endfunction
++
++  // Reads that may meet the reset are not judged, so the exact edge of the
++  // clear does not matter.
++  function automatic void clip_core_reset(longint a);
++    run_current = -1;
++    clip_mark(a + 1 - CAPTURE_FLAG_EDGE, -1);
++  endfunction
++
++  function automatic void clip_advance(longint c, bit known);
++    while (clip_marks.size() > 0 && clip_marks[0].at <= c) begin
++      flag_run = clip_marks[0].run;
++      flag_sure = 2'b00;
++      flag_open = 2'b00;
++      void'(clip_marks.pop_front());
++    end
++    clip_ring[c & MASK] = {model.clip_q, model.clip_i};
++    clip_known[c & MASK] = known;
++    rounded_i_ring[c & MASK] = model.rounded_i;
++    rounded_q_ring[c & MASK] = model.rounded_q;
++    if (flag_run >= 0 && c >= run_first[flag_run] && c <= run_last[flag_run]) begin
++      if (known) begin
++        flag_sure = flag_sure | clip_ring[c & MASK];
++      end else begin
++        flag_open = 2'b11;
++      end
++    end
++    flag_ring[c & MASK] = flag_sure;
++    flag_open_ring[c & MASK] = flag_open & ~flag_sure;
++  endfunction
++
++  function automatic logic [1:0] clips_between(longint from, longint to);
++    logic [1:0] found;
++    found = 2'b00;
++    for (longint n = from; n <= to; n++) begin
++      found = found | clip_ring[n & MASK];
++    end
++    return found;
++  endfunction
++
+   function automatic void post_event(model_event_t event_item);
+     int index;
+     if (event_item.at <= model_time) begin
+@@ -620,6 +754,18 @@
+       EV_FORGET: begin
+         model.forget_word(e.set * SET_WORDS + e.word);
+       end
++      EV_FLAGS: begin
++        logic [1:0] seen;
++        logic [1:0] expect_flags;
++        logic [1:0] open;
++        seen = e.data[6:5];
++        expect_flags = flag_ring[e.at & MASK];
++        open = flag_open_ring[e.at & MASK];
++        if (((seen ^ expect_flags) & ~open) != 2'b00) begin
++          fail($sformatf("CAP_STATUS clip_q clip_i %b after edge %0d, model %b (open %b, read %0d..%0d)",
++                         seen, e.at + CAPTURE_FLAG_EDGE, expect_flags, open, e.h, e.p));
++        end
++      end
+       default: begin
+       end
+     endcase
+@@ -668,6 +814,7 @@
+     r_ring[c & MASK] = expect_data;
+     care = !output_ignored(c);
+     r_known[c & MASK] = valid && care;
++    clip_advance(c, valid && care);
+     code_ring[c & MASK] = model.swap_code(c);
+     status_ring[c & MASK] = model.status(1'b0);
+     status_alt[c & MASK] = model.status(1'b1);
+@@ -1243,6 +1390,7 @@
+     add_change(TRACK_STATE, a + 1, a + 6, CAP_STOPPED);
+     add_change(TRACK_ARMED, a + 1, a + 6, 0);
+     add_change(TRACK_TRIG, a + 1, a + 6, 0);
++    clip_core_reset(a);
+     episode_open = 1'b0;
+     episode_stopping = 1'b0;
+     episode_checked = 1'b1;
+@@ -1260,6 +1408,7 @@
+     effect = h + CAPTURE_EFFECT_EDGE;
+     add_change(TRACK_STATE, effect, effect, CAP_RUNNING);
+     add_change(TRACK_TRIG, h + 1, p, 0);
++    clip_run_started(effect);
+     episode_open = 1'b1;
+     episode_stopping = 1'b0;
+     episode_checked = 1'b0;
+@@ -1286,6 +1435,7 @@
+     stop_sample = s;
+     last_lo = last;
+     last_hi = last;
++    clip_run_ends(last);
+     episode_stopping = 1'b1;
+     add_change(TRACK_STATE, s + 1, s + 1, CAP_DRAINING);
+     add_change(TRACK_STATE, stopped, stopped, CAP_STOPPED);
+@@ -1347,11 +1497,17 @@
+     bit wrapped;
+     longint seen_at;
+     longint count;
++    model_event_t e;
+ 
+     if ($isunknown(value)) begin
+       fail($sformatf("CAP_STATUS %08h has unknown bits", value));
+       return;
+     end
++
++    // clip flags, judged once the model has formed the samples
++    e = make_event(EV_FLAGS, h + CAPTURE_STATUS_EDGE - CAPTURE_FLAG_EDGE, h, p, RESP_OKAY);
++    e.data = value;
++    post_event(e);
+     state = value[1:0];
+     position = value[27:16];
+     wrapped = value[4];
+@@ -1359,7 +1515,7 @@
+     state_mask = cap_state_after(seen_at);
+     armed_mask = possible(TRACK_ARMED, h, p);
+     trig_mask = possible(TRACK_TRIG, h, p);
+-    if (value[31:28] != 0 || value[15:5] != 0) begin
++    if (value[31:28] != 0 || value[15:7] != 0) begin
+       fail($sformatf("CAP_STATUS %08h has reserved bits set", value));
+     end
+     if (!((state_mask >> state) & 1)) begin
+@@ -2660,6 +2816,309 @@
+   endtask
+ 
+   // ==========================================================================
++  // Clip flags of directed capture runs
++  // ==========================================================================
++  localparam int STOP_CPU  = 0;
++  localparam int STOP_ODD  = 1;
++  localparam int STOP_EVEN = 2;
++  localparam int FLAG_POST = 5;
++
++  // What the model must find for a placed word: each clipped component
++  // saturated, away from zero on the side of its input, or rounded to exactly
++  // -32768, or both components at +32767 or -32767 without a clip
++  localparam int WORD_SATURATED = 0;
++  localparam int WORD_EXACT     = 1;
++  localparam int WORD_FULL      = 2;
++
++  bit          plan_tail [$];
++  int          plan_offset [$];
++  logic [31:0] plan_word [$];
++  logic [1:0]  plan_clips [$];
++  int          plan_kind [$];
++  longint      plan_sample [$];
++  longint      flag_run_first = 0;
++  longint      flag_run_last = 0;
++
++  // A word at an offset from the first written sample (head) or from the last
++  // one (tail) of the next clip_run
++  function automatic void plan(bit tail, int offset, logic [31:0] word, logic [1:0] clips, int kind);
++    plan_tail.push_back(tail);
++    plan_offset.push_back(offset);
++    plan_word.push_back(word);
++    plan_clips.push_back(clips);
++    plan_kind.push_back(kind);
++  endfunction
++
++  function automatic void place_words(bit tail, longint base);
++    foreach (plan_word[k]) begin
++      if (plan_tail[k] == tail) begin
++        plan_sample[k] = base + plan_offset[k];
++        inject_sample(plan_sample[k], plan_word[k]);
++      end
++    end
++  endfunction
++
++  // The idle slave accepts a transfer presented at a clk_cfg edge four
++  // clk_core edges later.
++  task automatic present_for(longint target);
++    at_cfg_edge();
++    while (cycle < target - 4) begin
++      @(posedge clk_cfg);
++    end
++    if (cycle != target - 4) begin
++      fail($sformatf("bench: transfer for edge %0d presented late, at %0d", target, cycle));
++    end
++  endtask
++
++  task automatic write_at(longint target, logic [15:0] addr, logic [31:0] data);
++    int     resp;
++    longint h;
++    longint p;
++    int     saved_order;
++    present_for(target);
++    saved_order = axi_order;
++    axi_order = 0;
++    reg_write_timed(addr, data, resp, h, p);
++    axi_order = saved_order;
++    if (h != target || resp != RESP_OKAY) begin
++      fail($sformatf("bench: write %04h aimed at edge %0d, accepted at %0d with response %0d",
++                     addr, target, h, resp));
++    end
++  endtask
++
++  task automatic status_at(longint target, output logic [31:0] value);
++    int     resp;
++    longint h;
++    longint p;
++    present_for(target);
++    reg_read_timed(A_CAP_STATUS, value, resp, h, p);
++    if (h != target || resp != RESP_OKAY) begin
++      fail($sformatf("bench: CAP_STATUS read aimed at edge %0d, accepted at %0d with response %0d",
++                     target, h, resp));
++    end
++  endtask
++
++  // Checks that each placed word did what the case says, in the model
++  function automatic void check_plan(string what);
++    foreach (plan_word[k]) begin
++      longint     n;
++      logic [1:0] clips;
++      longint     rounded [2];
++      n = plan_sample[k];
++      clips = clip_ring[n & MASK];
++      rounded[0] = rounded_i_ring[n & MASK];
++      rounded[1] = rounded_q_ring[n & MASK];
++      if (!clip_known[n & MASK] || clips !== plan_clips[k]) begin
++        fail($sformatf("bench: %s: word %08h at sample %0d clips as %b, the case expects %b",
++                       what, plan_word[k], n, clips, plan_clips[k]));
++      end
++      for (int part = 0; part < 2; part++) begin
++        bit good;
++        bit negative;
++        negative = part ? plan_word[k][15] : plan_word[k][31];
++        case (plan_kind[k])
++          WORD_SATURATED: good = !clips[part] || (negative ? rounded[part] < -32768 : rounded[part] > 32767);
++          WORD_EXACT:     good = !clips[part] || rounded[part] == -32768;
++          default:        good = rounded[part] == 32767 || rounded[part] == -32767;
++        endcase
++        if (!good) begin
++          fail($sformatf("bench: %s: word %08h rounds to %0d in %s", what, plan_word[k],
++                         rounded[part], part ? "Q" : "I"));
++        end
++      end
++    end
++  endfunction
++
++  // One capture run of quiet samples with the planned words placed. A CPU
++  // stop ends it at an odd position; a trigger ends it at an odd position or
++  // at an even one, whose pair is then filled with one more sample. The flags
++  // read in STOPPED must equal expected, and so must the clips of the written
++  // samples in the model.
++  task automatic clip_run(string what, int length, int stop_kind, logic [1:0] expected);
++    logic [31:0] value;
++    longint      start_edge;
++    longint      first;
++    longint      stop_edge;
++    longint      stop;
++    longint      last;
++    bit          held;
++    int          saved_mode;
++    logic [1:0]  found;
++
++    wait_capture_stopped(value);
++    saved_mode = stream_mode;
++    held = strobe_hold;
++    strobe_hold = 1'b1;
++    stream_mode = STREAM_QUIET;
++    if (stop_kind != STOP_CPU) begin
++      reg_write(A_CAP_POST, 32'(FLAG_POST));
++    end
++    repeat (40) @(posedge clk_core);
++    plan_sample.delete();
++    foreach (plan_word[k]) begin
++      plan_sample.push_back(0);
++    end
++
++    // start, and the words around the first written sample
++    @(posedge clk_cfg);
++    start_edge = cycle + 4;
++    first = start_edge + CAPTURE_EFFECT_EDGE;
++    place_words(1'b0, first);
++    write_at(start_edge, A_CAP_CTRL, stop_kind == STOP_CPU ? 32'h1 : 32'h5);
++
++    // stop, and the words around the last written sample
++    if (stop_kind == STOP_CPU) begin
++      stop_edge = first + length;
++      if (!cfg_edge(stop_edge)) begin
++        stop_edge++;
++      end
++      last = stop_edge + CAPTURE_JUDGE_EDGE;
++      place_words(1'b1, last);
++      write_at(stop_edge, A_CAP_CTRL, 32'h2);
++    end else begin
++      stop = first + length;
++      if (cfg_edge(stop) != (stop_kind == STOP_ODD)) begin
++        stop++;
++      end
++      last = capture_last_sample(stop, cfg_edge(stop));
++      place_words(1'b1, last);
++      request_strobe(stop - FLAG_POST);
++    end
++    flag_run_first = first;
++    flag_run_last = last;
++
++    wait_capture_stopped(value);
++    if (value[6:5] !== expected) begin
++      fail($sformatf("%s: CAP_STATUS clip_q clip_i %b after the run, expected %b", what, value[6:5], expected));
++    end
++    strobe_hold = held;
++    stream_mode = saved_mode;
++
++    wait_model(last + 4);
++    check_plan(what);
++    found = clips_between(first, last);
++    if (found !== expected) begin
++      fail($sformatf("bench: %s: the written samples clip as %b in the model, the case expects %b",
++                     what, found, expected));
++    end
++    plan_tail.delete();
++    plan_offset.delete();
++    plan_word.delete();
++    plan_clips.delete();
++    plan_kind.delete();
++    capture_verify(1'b0);
++  endtask
++
++  // A new run with two lone clips, each in one component. The first read is
++  // decided in the cycle of the edge that sets the flag of the hidden word, so
++  // it returns 00 from the start's clear. The second is decided in the cycle
++  // after the edge that sets the flag of the shown word and returns both.
++  task automatic flag_read_edges(logic [31:0] hidden_word, logic [1:0] hidden_clips,
++                                 logic [31:0] shown_word, logic [1:0] shown_clips);
++    logic [31:0] value;
++    longint      first;
++    longint      target;
++    longint      hidden;
++    longint      shown;
++
++    wait_capture_stopped(value);
++    stream_mode = STREAM_QUIET;
++    strobe_hold = 1'b1;
++    @(posedge clk_cfg);
++    target = cycle + 4;
++    first = target + CAPTURE_EFFECT_EDGE;
++    write_at(target, A_CAP_CTRL, 32'h1);
++
++    target = cycle + 41;
++    if (!cfg_edge(target)) begin
++      target++;
++    end
++    hidden = target + CAPTURE_STATUS_EDGE + 1 - CAPTURE_FLAG_EDGE;
++    inject_sample(hidden, hidden_word);
++    status_at(target, value);
++    if (value[6:5] !== 2'b00) begin
++      fail($sformatf("clip flags %b in a new run, read in the cycle of the edge that sets %b, expected 00",
++                     value[6:5], hidden_clips));
++    end
++
++    target = cycle + 41;
++    if (!cfg_edge(target)) begin
++      target++;
++    end
++    shown = target + CAPTURE_STATUS_EDGE - CAPTURE_FLAG_EDGE;
++    inject_sample(shown, shown_word);
++    status_at(target, value);
++    if (value[6:5] !== (hidden_clips | shown_clips)) begin
++      fail($sformatf("clip flags %b read in the cycle after the edge that sets %b, expected %b",
++                     value[6:5], shown_clips, hidden_clips | shown_clips));
++    end
++
++    reg_write(A_CAP_CTRL, 32'h2);
++    wait_capture_stopped(value);
++    strobe_hold = 1'b0;
++    stream_mode = STREAM_RANDOM;
++    wait_model(shown + 2);
++    if (hidden < first || clips_between(first, hidden - 1) !== 2'b00 ||
++        clip_ring[hidden & MASK] !== hidden_clips || clips_between(hidden + 1, shown - 1) !== 2'b00 ||
++        clip_ring[shown & MASK] !== shown_clips) begin
++      fail("bench: the read-edge case does not clip where it should");
++    end
++    capture_verify(1'b0);
++  endtask
++
++  // Lone -32768 words with the pass-through set, at each place of a run
++  task automatic flag_places();
++    logic [31:0] value;
++
++    plan(1'b0, 0, 32'h8000_1234, 2'b01, WORD_EXACT);
++    clip_run("clip at position 0, I only", 40, STOP_CPU, 2'b01);
++    plan(1'b0, 6, 32'h1234_8000, 2'b10, WORD_EXACT);
++    clip_run("clip at an even position, Q only", 40, STOP_CPU, 2'b10);
++    plan(1'b0, 9, 32'h8000_8000, 2'b11, WORD_EXACT);
++    clip_run("clip at an odd position, both", 40, STOP_CPU, 2'b11);
++    plan(1'b0, -1, 32'h8000_8000, 2'b11, WORD_EXACT);
++    clip_run("clip just before the first written sample", 40, STOP_CPU, 2'b00);
++    plan(1'b1, 0, 32'h8000_0100, 2'b01, WORD_EXACT);
++    clip_run("clip on the last written sample, CPU stop", 40, STOP_CPU, 2'b01);
++    plan(1'b1, 1, 32'h8000_8000, 2'b11, WORD_EXACT);
++    clip_run("clip just after the last written sample, CPU stop", 40, STOP_CPU, 2'b00);
++    plan(1'b1, -1, 32'h8000_0000, 2'b01, WORD_EXACT);
++    clip_run("clip on the stop sample at an even position", 40, STOP_EVEN, 2'b01);
++    plan(1'b1, 0, 32'h0000_8000, 2'b10, WORD_EXACT);
++    clip_run("clip on the pair fill after a stop at an even position", 40, STOP_EVEN, 2'b10);
++    plan(1'b1, 1, 32'h8000_8000, 2'b11, WORD_EXACT);
++    clip_run("clip just after the pair fill", 40, STOP_EVEN, 2'b00);
++    plan(1'b1, 0, 32'h8000_8000, 2'b11, WORD_EXACT);
++    clip_run("clip on the last written sample, trigger at an odd position", 40, STOP_ODD, 2'b11);
++    plan(1'b1, 1, 32'h8000_8000, 2'b11, WORD_EXACT);
++    clip_run("clip just after the last written sample, trigger at an odd position", 40, STOP_ODD, 2'b00);
++    plan(1'b0, -2, 32'h8000_8000, 2'b11, WORD_EXACT);
++    plan(1'b0, -1, 32'h8000_8000, 2'b11, WORD_EXACT);
++    plan(1'b1, 1, 32'h8000_8000, 2'b11, WORD_EXACT);
++    plan(1'b1, 2, 32'h8000_8000, 2'b11, WORD_EXACT);
++    clip_run("clips on both sides of a run", 40, STOP_CPU, 2'b00);
++    plan(1'b0, 3, 32'h7fff_8001, 2'b00, WORD_FULL);
++    plan(1'b0, 4, 32'h8001_7fff, 2'b00, WORD_FULL);
++    plan(1'b1, 0, 32'h7fff_7fff, 2'b00, WORD_FULL);
++    clip_run("full-scale codes that are not clipped", 40, STOP_CPU, 2'b00);
++
++    // An early clip is overwritten in a run that wraps, and the flag stays.
++    plan(1'b0, 10, 32'h8000_8000, 2'b11, WORD_EXACT);
++    clip_run("early clip in a run that wraps", 4096 + 300, STOP_CPU, 2'b11);
++    reg_read(A_CAP_STATUS, value);
++    if (!value[4] || clips_between(flag_run_last - 4095, flag_run_last) !== 2'b00) begin
++      fail($sformatf("bench: wrapping run %0d..%0d holds a clipped sample or did not wrap",
++                     flag_run_first, flag_run_last));
++    end
++    read_capture(1'b1, 10, value);
++
++    // A start clears both flags, and each flag is read on both sides of the
++    // edge that sets it.
++    flag_read_edges(32'h8000_2222, 2'b01, 32'h2222_8000, 2'b10);
++    flag_read_edges(32'h3333_8000, 2'b10, 32'h8000_3333, 2'b01);
++  endtask
++
++  // ==========================================================================
+   // Reset, stream with no swap, in_valid gaps
+   // ==========================================================================
+   task automatic test_passthrough();
+@@ -2690,6 +3149,7 @@
+                   32'h8000_8001, 32'h7fff_8000, 32'h8000_7fff, 32'h7fff_7fff, 32'h8002_8002},
+                  {32'h8001_8001, 32'h8001_1234, 32'h1234_8001, 32'h8001_8001, 32'h8001_8001,
+                   32'h8001_8001, 32'h7fff_8001, 32'h8001_7fff, 32'h7fff_7fff, 32'h8002_8002});
++    flag_places();
+     repeat (400) @(posedge clk_core);
+     reg_read(A_COEF_STATUS, value);
+     reg_read(A_CAP_STATUS, value);
+@@ -2765,6 +3225,20 @@
+     strict_release = 1'b1;
+     power_up();
+     first_access(A_ID, 1'b0, 0);
++
++    // clip flags kept by a cfg reset alone and cleared by a core reset
++    plan(1'b0, 4, 32'h8000_8000, 2'b11, WORD_EXACT);
++    clip_run("clip before the resets", 40, STOP_CPU, 2'b11);
++    cfg_reset_pulse(16);
++    first_access(A_CAP_STATUS, 1'b0, 0);
++    reg_read(A_CAP_STATUS, value);
++    if (value[6:5] !== 2'b11) begin
++      fail($sformatf("clip flags %b after a cfg reset alone, expected 11", value[6:5]));
++    end
++    core_reset_pulse(64);
++    first_access(A_CAP_STATUS, 1'b0, 0);
++    check_registers_after_core_reset();
++
+     frame_gap_min = 50;
+     frame_gap_max = 150;
+     load_and_swap(3, random_set(0), 0);
+@@ -3423,6 +3897,18 @@
+                   32'h7fff_8000, 32'h8000_8000},
+                  {32'h8001_0000, 32'h0000_8001, 32'h7fff_0000, 32'h0000_7fff, 32'h8001_7fff,
+                   32'h7fff_8001, 32'h8001_8001});
++
++    // saturation sets the clip flags
++    plan(1'b0, 7, 32'h7fff_0000, 2'b01, WORD_SATURATED);
++    clip_run("positive saturation, I only", 40, STOP_CPU, 2'b01);
++    plan(1'b0, 8, 32'h0000_7fff, 2'b10, WORD_SATURATED);
++    clip_run("positive saturation, Q only", 40, STOP_CPU, 2'b10);
++    plan(1'b0, 5, 32'h8000_0000, 2'b01, WORD_SATURATED);
++    clip_run("negative saturation, I only", 40, STOP_CPU, 2'b01);
++    plan(1'b1, 0, 32'h0000_8000, 2'b10, WORD_SATURATED);
++    clip_run("negative saturation, Q only, on the pair fill", 40, STOP_EVEN, 2'b10);
++    plan(1'b0, 0, 32'h7fff_8000, 2'b11, WORD_SATURATED);
++    clip_run("saturation on both at position 0", 40, STOP_CPU, 2'b11);
+     repeat (600) @(posedge clk_core);
+ 
+     // inner phase sum above half a turn
