@@ -438,8 +438,9 @@ DRC_CHANGED      = --changed $(DRC_CHANGED_FILE)
 drc-draws: $(DRC_CHANGED_FILE)
 
 # With the whole run's own draw, these seeds take every window that holds
-# a changed wire of the change.
-DRC_SEEDS = 1 2 3 4
+# a changed wire of the change: 28 windows, of which the run's own draw
+# takes 9. They were chosen from the windows of seeds 1 to 32.
+DRC_SEEDS = 1 5 17 23
 
 $(DRC_CHANGED_FILE): $(RELEASE_BUILD_DIR)/final.def $(BUILD_DIR)/final.def scripts/eco_windows.py
 	@cd scripts && $(PYTHON_EXE) eco_windows.py $(CURDIR)/$(RELEASE_BUILD_DIR)/final.def \
