@@ -511,3 +511,92 @@ Hand-off views                         from commit fb0d21e     from the release 
 Scan test patterns must be generated again, since the chains are stitched
 after the clock tree in leaf order and hold the spare flops. The figures
 that the chip needs are those of section 11.
+
+14  Release 2.1
+===============
+
+14.1  Changes
+-------------
+
+Release 2.1 adds two clip flags to CAP_STATUS and raises the version field
+of ID from 2 to 3 (Sankuru-DPD specification, section 19). It is made on
+the routed release 2.0 layout with spare cells, four of its spare flops and
+metal only, so the ports, pins, outline, clocks, resets, port budgets,
+latency (27 cycles) and supply pins are those of release 2.0. The items
+that the chip and its software see change are listed below.
+
+=====================================  ======================  ======================
+Item                                   Release 2.0             Release 2.1
+=====================================  ======================  ======================
+ID at 0x0000                           0x44504426              0x44504436
+CAP_STATUS bit 5 (clip_i)              reserved, reads 0       1 when an output sample
+                                                               written in the run was
+                                                               clipped in I
+CAP_STATUS bit 6 (clip_q)              reserved, reads 0       the same for Q
+Hand-off views                         build/dpd_top/views     build/dpd_top_eco/views
+=====================================  ======================  ======================
+
+Both flags are cleared by an accepted capture start and by a core reset,
+and a cfg reset alone leaves them. They cover every sample that the run
+wrote, including samples since overwritten in the buffer, so software keeps
+a capture whose flags read 0 and treats a 1 as a clip alarm for the run.
+When wrapped reads 0, every written sample is still stored and a 1 means
+that a stored sample clipped (Sankuru-DPD interface, section 7.4). The flags
+are meaningful once capture is STOPPED, since a read during a run returns
+the flags of the samples written so far.
+
+14.2  Views and scan
+--------------------
+
+make signoff-eco builds release 2.0 from synthesis, makes the change on its
+routed layout and builds the views of both modes at SS, TT and FF from the
+ECO layout under build/dpd_top_eco/views. The chip must take every view of
+the block from one release. The four taken spare flops keep their places in
+the scan chains, so the chain table, the chain lengths and the scan ports
+are those of release 2.0. Their QN nets now also drive logic, which changes
+no scan pattern's shift but changes what the capture cycle of a pattern
+loads into the flags and the flops after them, so scan test patterns must
+be generated again from the release 2.1 netlist.
+
+14.3  Masks
+-----------
+
+Every cell of release 2.0, fill and decap included, keeps its master and its
+place, and only metal and via layers change. The layers are listed below, as
+sign-off's frozen-layout check found them with every layer named (make
+eco-masks). A chip built with release 2.0 renews the eleven masks of the
+changed layers.
+
+======================  ======================================================
+Layers                  Release 2.1 against release 2.0
+======================  ======================================================
+M1 to M4, V1 to V3      new wires and vias of the 52 rerouted nets
+M5, M6, V4, V5          old wires and vias of seven rerouted nets removed
+V6, M7, V7, M8, V8, M9  unchanged (held in the sign-off configuration)
+Base layers             unchanged: no cell added, removed, resized or moved
+======================  ======================================================
+
+14.4  Spare cells left
+----------------------
+
+The change takes 27 spare gates and four spare flops in five clusters. The
+cells that stay free in those clusters are listed below, and the other 39
+clusters are whole (13 gates, two spare flops and a tie cell each).
+
+=======  ==========  ===========================================================
+Cluster  Flops free  Gates free
+=======  ==========  ===========================================================
+c15      flop_1      invx2, invx4, bufx2, nand2x1_1, nand2x2_0, nand2x2_1,
+                     aoi21, aoi22, ao22
+c43      flop_1      invx2, invx4, bufx2, nand2x1_1, nand2x2_0, nand2x2_1,
+                     aoi21, aoi22, ao22
+c38      none        invx4, bufx2, bufx4f, nand2x1_1, nand2x2_0, nand2x2_1, ao22
+c19      flop_0,     invx1, invx4, bufx2, bufx4f, nand2x1_1, nand2x2_0,
+         flop_1      nand2x2_1, ao22
+c20      flop_0,     invx1, invx4, bufx2, bufx4f, nand2x1_0, nand2x1_1,
+         flop_1      nand2x2_0, nand2x2_1, aoi21, aoi22
+=======  ==========  ===========================================================
+
+The block keeps 84 free spare flops and 589 free spare gates. The spare
+usage table, with each cell's function and net, is in the ECO's report
+5_1_patch.rpt and in the record of release 2.1.
