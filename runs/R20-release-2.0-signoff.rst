@@ -98,7 +98,7 @@ Lane spread, SS and FF             1.0 ps, 1.1 ps        7.9 ps, 6.1 ps
 Power, TT, workload                120.4 mW              115.6 mW
 IR drop, VDD and VSS               0.49%, 0.44%          0.59%, 0.62%
 SLVT share                         0.45%                 0.34%
-Coverage, lines and branches       99.26%, 99.12%       99.29%, 99.13%
+Coverage, lines and branches       99.26%, 99.12%        99.29%, 99.13%
 Mutants, all and control           30 of 30, 20 of 20    30 of 30, 20 of 20
 Latency                            27 cycles             27 cycles
 =================================  ====================  ====================
