@@ -21,8 +21,12 @@ made from d992123, and the release run R17 from a fresh clone of fb0d21e,
 which also judged release 1.1 again. R18 was a trial of the scan stitch
 after the clock tree from the files of commit 26db466, R19 a set of trials
 of the 64-step outline to global route from the commits named in its
-record, and R20, the recorded sign-off of release 2.0, was made from
-9858192. From R8 on, the timing columns are the sign-off
+record, R20, the recorded sign-off of release 2.0, was made from 9858192,
+and the release run R21 from a fresh clone of 7b8cea7. R22 were the trial
+layouts of the release 2.1 ECO (a metal-only change on R20's layout) from
+the files of 5f3dc6a, R23 its recorded sign-off from 6beec21, and R24 the
+release run of release 2.1 from a fresh clone of its release commit. From
+R8 on, the timing columns are the sign-off
 command's (worst of register and lane paths, SS setup, hold at any corner),
 but for R13 and R19, which the flow alone judged, and the DRC column is its deck. A
 record of each run that decided something follows the table.
@@ -220,3 +224,30 @@ record of each run that decided something follows the table.
      - 0
      - 7,406
      - R20-release-2.0-signoff.rst
+   * - R21
+     - release 2.0, SIGNOFF PASS (release bars)
+     - +5.5
+     - 0
+     - +5.4 SS
+     - 0
+     - 0
+     - 7,406
+     - R21-release-2.0.rst
+   * - R22
+     - release 2.1 ECO trials; SIGNOFF FAIL on the release 2.0 bench alone
+     - +5.5
+     - 0
+     - +5.4 SS
+     - 0
+     - 0
+     - 7,406
+     - R22-release-2.1-trial.rst
+   * - R23
+     - release 2.1 ECO, SIGNOFF PASS (recorded)
+     - +5.5
+     - 0
+     - +5.4 SS
+     - 0
+     - 0
+     - 7,406
+     - R23-release-2.1-signoff.rst

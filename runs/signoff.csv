@@ -18,18 +18,18 @@ dpd_top,timed_endpoints,32258
 dpd_top,wire_length_um,342320
 dpd_top_eco,bench_latency_cycles,27
 dpd_top_eco,bench_samples_per_cycle,1
-dpd_top_eco,cell_area_um2,8868.01
-dpd_top_eco,core_area_um2,30485
-dpd_top_eco,die_area_um2,32360.6
+dpd_top_eco,cell_area_um2,7406
+dpd_top_eco,core_area_um2,28665.4
+dpd_top_eco,die_area_um2,30485
 dpd_top_eco,excepted_endpoints,108
 dpd_top_eco,exceptions,10
-dpd_top_eco,hold_slack_ns,0.005287
+dpd_top_eco,hold_slack_ns,0.005365
 dpd_top_eco,max_delays_ns,2.0345
 dpd_top_eco,multicycles,-1
 dpd_top_eco,period_ns,0.678168
-dpd_top_eco,power_mw,120.434
-dpd_top_eco,setup_slack_ns,0.005631
-dpd_top_eco,synth_cells,45664
+dpd_top_eco,power_mw,115.562
+dpd_top_eco,setup_slack_ns,0.005545
+dpd_top_eco,synth_cells,39445
 dpd_top_eco,throughput_msps,1474.56
-dpd_top_eco,timed_endpoints,36320
-dpd_top_eco,wire_length_um,413269
+dpd_top_eco,timed_endpoints,32266
+dpd_top_eco,wire_length_um,342829
