@@ -63,8 +63,8 @@ state gives the latest result: bench results are from the runs of the
 self-checking testbench, and flow results from the run named, before sign-off
 for DR-1 to DR-10 and from the sign-off run R14 of release 1.1 for DR-11 to
 DR-13, from the recorded run R16 of release 1.2 for DR-14 to DR-18, and
-from the runs of release 2.0 named for DR-19 to DR-22. DR-23 to DR-26 stay
-open until the release run of release 2.1.
+from the runs of release 2.0 named for DR-19 to DR-22, and from the
+recorded run R23 of release 2.1 for DR-23 to DR-26.
 
 .. list-table::
    :header-rows: 1
@@ -529,7 +529,8 @@ open until the release run of release 2.1.
        each component) and is left to a later base-layer revision.
      - The interface table and text of CAP_STATUS; the bench's case of a
        clip early in a wrapping run, read after the stop
-     - open
+     - closed: the case passes on the patched RTL and fails on release
+       2.0's (R23)
    * - DR-24
      - The output capture writes a word of two samples. The even sample
        only loads the low half of the write bus, and the macro write comes
@@ -539,12 +540,13 @@ open until the release run of release 2.1.
      - medium
      - The set term takes the enable that travels with each sample down the
        output capture's line (line_enable_q at the stage in step with the
-       rounding registers), which lies about 85 to 100 um from u_round, so
-       that leg decides where the flags are placed (Sankuru-DPD
-       specification, section 19.2).
+       rounding registers), which lies about 85 to 100 um from u_round.
+       The flags are placed beside it, and the clip of the sample crosses
+       the band instead (Sankuru-DPD specification, sections 19.2 and 19.6).
      - The bench's lone clips at an even and an odd position, at position 0
        and on the sample written after a stop; setup at SS on the enable leg
-     - open
+     - closed: the cases pass; the set terms have +128.6 ps of setup at SS
+       (R23)
    * - DR-25
      - If the equivalence trial does not match a spare flop to the RTL's
        register, the flop is renamed. The scan link check, the scan shift
@@ -559,7 +561,9 @@ open until the release run of release 2.1.
        section 19.3).
      - Scan link check and scan shift simulation on the ECO DEF against the
        chain table; the frozen-layout check on the ECO layout
-     - open
+     - closed: no rename was needed, since both equivalence checks matched
+       the spare flops (R22); the scan checks and the frozen-layout check
+       pass on release 2.0's chain table (R23)
    * - DR-26
      - A spare map row names a spare flop. The spare script of release 1.2
        rejects it as in use, because its QN already drives the next flop's
@@ -571,4 +575,6 @@ open until the release run of release 2.1.
        SI and SE stay as they are (Sankuru-DPD specification, section 19.4).
      - The ECO's spare usage table (cell, cluster, function, net) and the
        scan link check after the edit
-     - open
+     - closed: the table lists four flops and 27 gates, the link check
+       after the edit finds 0 faults, and a row that names a flop in use is
+       refused (R23)

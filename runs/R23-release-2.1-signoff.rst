@@ -93,6 +93,51 @@ The lane tables of the ECO layout are in runs/lane_table (eco_lane_table_ss
 and eco_lane_table_ff). The lane 0 clock arrives 0.1 ps later at SS than
 in release 2.0, and every window figure is unchanged.
 
+Spare usage
+===========
+
+The ECO script's table of the cells that it took (5_1_patch.rpt), with the
+new net that each drives, its half-perimeter from placement and its
+inputs. A flop row gives its QN net, which keeps its scan link, and its new
+D net. The function of each row is given in eco/spare_map.tsv and in the
+specification, section 19.7. The scan link check after the edit read
+``scan_links: 7407 links in 16 chains, 0 faults``.
+
+::
+
+  cell                   cluster      net             hpwl_um  inputs
+  spare_c15_nand2x1_0    c15          eco_i_low_n         0.7  A=_08982_ B=_08985_
+  spare_c15_nor2x1_0     c15          eco_i_min           1.5  A=eco_i_low_n B=_08986_
+  spare_c15_invx1_0      c15          eco_i_sat           0.9  A=scan_link_14_144
+  spare_c15_nor2x2_0     c15          eco_i_clip_n        1.1  A=eco_i_min B=eco_i_sat
+  spare_c15_bufx4f_0     c15          eco_i_clip_nb     123.1  A=eco_i_clip_n
+  spare_c43_nand2x1_0    c43          eco_q_low_n         3.0  A=_08961_ B=_08964_
+  spare_c43_nor2x1_0     c43          eco_q_min           0.3  A=eco_q_low_n B=_08965_
+  spare_c43_invx1_0      c43          eco_q_sat           2.2  A=scan_link_13_421
+  spare_c43_nor2x2_0     c43          eco_q_clip_n        2.2  A=eco_q_min B=eco_q_sat
+  spare_c43_bufx4f_0     c43          eco_q_clip_nb     121.3  A=eco_q_clip_n
+  spare_c38_nor2x1_0     c38          eco_i_set           0.7  A=eco_i_clip_nb B=_06708_
+  spare_c38_nor2x2_0     c38          eco_q_set           1.9  A=eco_q_clip_nb B=_06708_
+  spare_c38_invx1_0      c38          eco_i_flag          1.0  A=scan_link_6_245
+  spare_c38_invx2_0      c38          eco_q_flag          1.9  A=scan_link_6_246
+  spare_c38_nand2x1_0    c38          eco_clear           4.5  A=net6005 B=_45834_
+  spare_c38_aoi21x1_0    c38          eco_i_hold_n        0.6  A1=eco_i_flag A2=eco_i_flag B=eco_i_set
+  spare_c38_aoi22x1_0    c38          eco_i_next          1.7  A1=eco_clear A2=eco_clear B1=eco_i_hold_n B2=eco_i_hold_n
+  spare_c19_aoi21x1_0    c19          eco_q_hold_n        2.1  A1=eco_q_flag A2=eco_q_flag B=eco_q_set
+  spare_c19_aoi22x1_0    c19          eco_q_next          4.8  A1=eco_clear A2=eco_clear B1=eco_q_hold_n B2=eco_q_hold_n
+  spare_c19_nand2x1_0    c19          eco_status_n       27.7  A=_45179_ B=net6005
+  spare_c19_nor2x1_0     c19          eco_rd5_flag        0.4  A=eco_status_n B=scan_link_6_245
+  spare_c19_nor2x2_0     c19          eco_rd5_n           0.9  A=_45205_ B=eco_rd5_flag
+  spare_c19_invx2_0      c19          eco_rd5            14.1  A=eco_rd5_n
+  spare_c20_nor2x1_0     c20          eco_rd6_flag        0.9  A=eco_status_n B=scan_link_6_246
+  spare_c20_ao22x1_0     c20          eco_rd6            15.6  A1=_45207_ A2=_45207_ B1=eco_rd6_flag B2=eco_rd6_flag
+  spare_c20_nor2x2_0     c20          eco_rd4_n           0.7  A=net11428 B=_45204_
+  spare_c20_invx2_0      c20          eco_rd4            18.6  A=eco_rd4_n
+  spare_c15_flop_0       c15          scan_link_14_144      2.6  D=net4926
+  spare_c43_flop_0       c43          scan_link_13_421      1.6  D=net4851
+  spare_c38_flop_0       c38          scan_link_6_245      4.5  D=eco_i_next
+  spare_c38_flop_1       c38          scan_link_6_246     40.6  D=eco_q_next
+
 Masks
 =====
 
