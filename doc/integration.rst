@@ -355,8 +355,12 @@ The following limits of the hand-off are known.
   pin channels between the SRAMs, and found no marker. The other 146
   windows each hold part of an SRAM, which is a black box to the deck, and
   were not judged. The map is in the record of the release run R21, in its
-  correction of 2026-12-24. The draws of releases 1.0 and 1.1 are mapped in
-  the records of their release runs, R12 and R15.
+  correction of 2026-12-24. For release 2.1 the run's own draw and four
+  further draws judged 169 of the 330 windows (51.2%), among them all 28
+  windows that hold a wire of the change, and found no marker (run R23);
+  the other windows hold release 2.0's layout unchanged. The draws of
+  releases 1.0 and 1.1 are mapped in the records of their release runs, R12
+  and R15.
 
 11  Figures
 ===========
