@@ -448,7 +448,7 @@ $(DRC_CHANGED_FILE): $(RELEASE_BUILD_DIR)/final.def $(BUILD_DIR)/final.def scrip
 
 # The change's own checks add the masks and the two planted faults of the
 # scan links: a link moved in the edit, and the clip term in a link.
-OWN_CHECKS   += eco-paths eco-masks eco-scan-case eco-spare-case
+OWN_CHECKS   += eco-paths eco-masks eco-scan-case eco-spare-case eco-bench-case
 
 # The chains are those of release 2.0: the taken spare flops keep their
 # places in them.
@@ -564,6 +564,23 @@ eco-images:
 	        > $(ECO_BUILD_DIR)/logs/eco_image_$(region).log 2>&1 \
 	        || { tail -5 $(ECO_BUILD_DIR)/logs/eco_image_$(region).log; exit 1; }; \
 	    grep '^eco_image:' $(ECO_BUILD_DIR)/logs/eco_image_$(region).log;)
+
+# The patched bench must fail on release 2.0's RTL: the copy's model and
+# bench with the RTL of rtl/.
+ECO_BENCH_CASE_DIR = $(ECO_BUILD_DIR)/bench_case
+
+.PHONY: eco-bench-case
+eco-bench-case: eco-source
+	@rm -rf $(ECO_BENCH_CASE_DIR) && mkdir -p $(ECO_BENCH_CASE_DIR)
+	@sed 's#"$(ECO_SOURCE_DIR)/rtl/#"rtl/#' $(ECO_DESIGN_JSON) > $(ECO_BENCH_CASE_DIR)/design.json
+	@sed 's#^design *=.*#design = "$(ECO_BENCH_CASE_DIR)/design.json"#; s/^name = .*//' \
+	    signoff/$(ECO_NAME).toml > $(ECO_BENCH_CASE_DIR)/case.toml
+	@signoff run $(ECO_BENCH_CASE_DIR)/case.toml --only bench -j $(SIGNOFF_CORES) \
+	    --out build/signoff/eco_bench_case > $(ECO_BENCH_CASE_DIR)/case.log 2>&1; \
+	    result=$$?; grep -E '^(PASS|FAIL|ERROR) +bench' $(ECO_BENCH_CASE_DIR)/case.log; \
+	    $(call case_verdict,eco_bench,$(ECO_BENCH_CASE_DIR)/case.log,ID reads 44504426)
+	@cat build/signoff/eco_bench_case/bench/run.*.log > $(ECO_BENCH_CASE_DIR)/runs.log; result=1; \
+	    $(call case_verdict,eco_bench_flags,$(ECO_BENCH_CASE_DIR)/runs.log,clip flags .* expected)
 
 # The planted fault of the spare script: a flop row that names a flop in use
 .PHONY: eco-spare-case
