@@ -25,7 +25,8 @@ record, R20, the recorded sign-off of release 2.0, was made from 9858192,
 and the release run R21 from a fresh clone of 7b8cea7. R22 were the trial
 layouts of the release 2.1 ECO (a metal-only change on R20's layout) from
 the files of 5f3dc6a, R23 its recorded sign-off from 6beec21, and R24 the
-release run of release 2.1 from a fresh clone of its release commit. From
+release run of release 2.1 from a fresh clone of its release commit
+27c45c5. From
 R8 on, the timing columns are the sign-off
 command's (worst of register and lane paths, SS setup, hold at any corner),
 but for R13 and R19, which the flow alone judged, and the DRC column is its deck. A
@@ -251,3 +252,13 @@ record of each run that decided something follows the table.
      - 0
      - 7,406
      - R23-release-2.1-signoff.rst
+   * - R24
+     - release 2.1, SIGNOFF PASS (release bars); own equivalence recipe
+       no answer at its first pass, passed on rerun
+     - +5.5
+     - 0
+     - +5.4 SS
+     - 0
+     - 0
+     - 7,406
+     - R24-release-2.1.rst
