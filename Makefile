@@ -607,3 +607,8 @@ eco-scan-case:
 	    $(call layout_command,eco_spares.tcl) > $(CHECK_DIR)/cases/eco_scan_case.log 2>&1; \
 	    result=$$?; grep '^scan_links:' $(CHECK_DIR)/cases/eco_scan_case.log | head -5; \
 	    $(call case_verdict,scan_links,$(CHECK_DIR)/cases/eco_scan_case.log,scan_links: FAIL chain)
+
+# ----------------------------------------------------------------------------
+# Speed grade study
+# ----------------------------------------------------------------------------
+include flow/study.mk

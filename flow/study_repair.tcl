@@ -1,0 +1,18 @@
+# ----------------------------------------------------------------------------
+# study_repair.tcl : setup repair of the placement, ideal clocks
+# ----------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/setup.tcl
+
+# ----------------------------------------------------------------------------
+# Repair and legalization
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+
+detailed_placement
+check_placement -verbose
+
+write_def [string map {.odb.partial .def} $::env(ODB_OUT)]
+write_db $::env(ODB_OUT)
