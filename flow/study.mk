@@ -43,11 +43,11 @@ STUDY_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(STUDY_DIR) DESIGN_JSON=$(S
              LAYOUT_DONT_USE_CELLS='$(STUDY_LAYOUT_DONT_USE)' THREADS=$(STUDY_THREADS) \
              STUDY_CUTS=$(STUDY_CUTS) STUDY_NAME=$(STUDY_NAME)
 
-.PHONY: study-place study-source study-sdc study-report
+.PHONY: study-place study-source study-sdc study-report study-image
 
 study-place: study-source study-sdc
 	@$(STUDY_MAKE) place $(STUDY_DIR)/2_3_study_repair.odb
-	@$(STUDY_MAKE) study-report
+	@$(STUDY_MAKE) study-report study-image
 
 # ----------------------------------------------------------------------------
 # Sources
@@ -115,3 +115,10 @@ study-report:
 	    STUDY_REPORT=$(REPORT_DIR)/study_$(stage).rpt \
 	    $(call layout_session,study_report.tcl,study_report_$(stage)) \
 	    && grep '^study:' $(LOG_DIR)/study_report_$(stage).log || exit 1;)
+
+# Picture of the repaired placement
+study-image:
+	@IMAGE_DEF=$(BUILD_DIR)/2_3_study_repair.def IMAGE_OUT=$(BUILD_DIR)/2_3_study_repair.png IMAGE_WIDTH=600 \
+	    $(PYTHON_EXE) $(FLOW_DIR)/image.py > $(LOG_DIR)/study_image.log 2>&1 \
+	    || { tail -5 $(LOG_DIR)/study_image.log; exit 1; }
+	@echo "study: $(BUILD_DIR)/2_3_study_repair.png"
