@@ -2,11 +2,11 @@
 # study.mk : placement study of clk_core at 1966.08 MHz
 # ----------------------------------------------------------------------------
 
-# Release 2.1's function (the patched copy of eco/), synthesized and placed
-# against the functional constraints with the two periods of the speed grade.
-# Nothing of rtl/, eco/ or constraints/ changes. STUDY_CUTS=1 applies the
-# pipeline cuts of the study's record on top of the patched copy, in a build
-# folder of its own.
+# ----------------------------------------------------------------------------
+# Study copy
+# ----------------------------------------------------------------------------
+# STUDY_CUTS=1 adds the cuts patch to the release 2.1 copy and builds it in
+# a folder of its own.
 STUDY_CUTS         ?= 0
 STUDY_CUTS_PATCH   ?= runs/R28-study-1966-cuts.patch
 STUDY_NAME         ?= study$(if $(filter 1,$(STUDY_CUTS)),_cuts)
@@ -43,7 +43,7 @@ STUDY_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(STUDY_DIR) DESIGN_JSON=$(S
              LAYOUT_DONT_USE_CELLS='$(STUDY_LAYOUT_DONT_USE)' THREADS=$(STUDY_THREADS) \
              STUDY_CUTS=$(STUDY_CUTS) STUDY_NAME=$(STUDY_NAME)
 
-.PHONY: study-place study-source study-sdc study-report study-image
+.PHONY: study-place study-source study-sdc study-report study-image study-bench
 
 study-place: study-source study-sdc
 	@$(STUDY_MAKE) place $(STUDY_DIR)/2_3_study_repair.odb
@@ -122,3 +122,16 @@ study-image:
 	    $(PYTHON_EXE) $(FLOW_DIR)/image.py > $(LOG_DIR)/study_image.log 2>&1 \
 	    || { tail -5 $(LOG_DIR)/study_image.log; exit 1; }
 	@echo "study: $(BUILD_DIR)/2_3_study_repair.png"
+
+# ----------------------------------------------------------------------------
+# Release 2.1 bench on the study copy
+# ----------------------------------------------------------------------------
+# The release 2.1 configuration with its design line on the copy's design
+# file. Only the bench is run, in an output folder of its own.
+study-bench: study-source
+	@sed 's#^design *=.*#design = "$(STUDY_DESIGN_JSON)"#; s/^name = .*//' \
+	    signoff/$(ECO_NAME).toml > $(STUDY_DIR)/bench.toml
+	@signoff run $(STUDY_DIR)/bench.toml --only bench -j $(STUDY_THREADS) \
+	    --out build/signoff/$(STUDY_NAME)_bench > $(STUDY_DIR)/bench.log 2>&1; \
+	    grep -E '^(PASS|FAIL|ERROR) +bench|^figures:' $(STUDY_DIR)/bench.log; \
+	    grep -qE '^PASS +bench' $(STUDY_DIR)/bench.log
