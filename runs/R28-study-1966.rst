@@ -310,10 +310,11 @@ Capture readback    The half word is registered beside each macro, one macro  +5
 ==================  ========================================================  ==========  ==========
 
 The readback of a capture word takes one more clk_core cycle. The bus
-response time is not fixed (Sankuru-DPD interface specification, section
-7), so the register map and the bus rules are unchanged. The magnitude
-squared gains the two flops of the full-scale case and loses the six flops
-of bit 31 of its squares and rows, which nothing reads now.
+response time is not fixed, within 64 clk_cfg cycles (Sankuru-DPD
+interface, section 4.1), so the register map and the bus rules are
+unchanged. The magnitude squared gains the two flops of the full-scale case
+and loses the six flops of bit 31 of its squares and rows, which nothing
+reads now.
 
 SLVT plan
 ---------
