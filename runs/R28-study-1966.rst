@@ -376,9 +376,11 @@ rests on the typical view.
 Cut trials
 ==========
 
-The cuts were tried at placement in the order below. R28b took every cut
-but the capture readback, which then bound, and R28d added it. The patch
-of each trial is that of the commit named.
+The cuts were tried at placement in the order below. In R28b the capture
+readback chose among the four macros of a group as 64-bit words, and took
+the half word in the select stage after it. That path still bound, and
+R28d registers the half word beside each macro, as the table of cuts
+gives. The patch of each trial is that of the commit named.
 
 =====  =======  ======================  =========  ========  ========  =========  =======  ========
 Run    Patch    Outline                 Cell area  WNS       TNS       Failing    SLVT     Latency
