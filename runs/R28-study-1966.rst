@@ -319,9 +319,10 @@ reads now.
 SLVT plan
 ---------
 
-SLVT logic is allowed at every step, with flops and clock cells LVT. Repair
-used it for 14.8% of the cells (7,157 cells, 702.4 um²) on the cut design,
-against the cap of 32% and 0.34% in release 2.1. The worst path that is
+SLVT logic is allowed at every step, with flops and clock cells LVT. On
+the cut design (R28d) repair took the SLVT share from 11.7% to 14.8% of
+the cells (7,157 cells, 702.4 um²) and the cell area from 8,067.0 um² to
+7,993.8 um², against the cap of 32% and 0.34% in release 2.1. The worst path that is
 left runs through four RVT full adders of 70 to 107 ps each, which an
 SLVT repair can shorten, so the cap leaves room for the closure after the
 tree. At TT the kit's SLVT gates leak about 5 nW each, so the share adds
