@@ -25,13 +25,14 @@ check was run.
 
 The target copies rtl/, model/ and tb/, applies the release 2.1 patch and,
 with STUDY_CUTS=1, the cuts patch of this record
-(runs/R28-study-1966-cuts.patch) on top. It writes the study constraints
-and a design file for the copy, synthesizes, and runs the floorplan, power
-grid, scan swap, global placement, spares and repair with legalization of
-the release flow. A further step repairs setup on the placement, and a
-session at SS alone reports timing by unit, the SRAM paths and the ports
+(runs/R28-study-1966-cuts.patch) on top. It writes the study constraints and
+a design file for the copy, synthesizes, and runs the floorplan, power grid,
+scan swap, global placement, spares and repair with legalization of the
+release flow. A further step repairs setup on the placement, and a session
+at SS alone reports timing by unit, the SRAM paths and the ports
 (reports/study_2_place.rpt and study_2_3_study_repair.rpt with their .paths
-files) and draws the picture. Nothing of rtl/, eco/, constraints/ or the release layouts changes.
+files) and draws the picture. Nothing of rtl/, eco/, constraints/ or the
+release layouts changes.
 
 Timing below is that of the constraints alone at SS, with 5% OCV and the
 specification's uncertainty, on estimated wires. The layout flow's own
@@ -319,32 +320,32 @@ reads now.
 SLVT plan
 ---------
 
-SLVT logic is allowed at every step, with flops and clock cells LVT. On
-the cut design (R28d) repair took the SLVT share from 11.7% to 14.8% of
-the cells (7,157 cells, 702.4 um²) and the cell area from 8,067.0 um² to
+SLVT logic is allowed at every step, with flops and clock cells LVT. On the
+cut design (R28d) repair took the SLVT share from 11.7% to 14.8% of the
+cells (7,157 cells, 702.4 um²) and the cell area from 8,067.0 um² to
 7,993.8 um², against the cap of 32% and 0.34% in release 2.1. The worst path that is
-left runs through four RVT full adders of 70 to 107 ps each, which an
-SLVT repair can shorten, so the cap leaves room for the closure after the
-tree. At TT the kit's SLVT gates leak about 5 nW each, so the share adds
-well under 0.1 mW. Faster cells also shorten the hold paths, so hold
-repair at FF will need more delay cells than in release 2.1.
+left runs through four RVT full adders of 70 to 107 ps each, which an SLVT
+repair can shorten, so the cap leaves room for the closure after the tree.
+At TT the kit's SLVT gates leak about 5 nW each, so the share adds well
+under 0.1 mW. Faster cells also shorten the hold paths, so hold repair at FF
+will need more delay cells than in release 2.1.
 
 Cells and outline
 -----------------
 
 The cut design synthesizes to 42,703 cells (9,429 flops), against 39,326 in
 release 2.0, and places as 48,309 cells of 7,993.8 um² after repair, before
-the clock tree and hold cells. Release 2.0's routed layout holds 3,135
-hold cells and its clock tree on top of what it placed (R20), so the cut
-design would land above 51,000 cells, an estimate. Its freeze count is
-7,499.4 um², which by the rule of the specification (section 11.1: 66% at
-freeze, 3:2, whole 2.16 um row steps) gives 66 steps: a core of 213.84 x 142.56 um and a die of 220.32 x 146.88
-um (32,360.6 um², release 1.1's die, 6.2% above release 2.0). On release
-2.0's outline the cut design fills 70.3% at freeze and 72.5% placed, and
-the placement's routability estimate passed. R28c placed the first cuts on
-the 66-step outline with the same slack as on release 2.0's (-24.1 ps
-against -21.9 ps), so the outline is a matter of area and routing only.
-Global routing of the middle band was not run.
+the clock tree and hold cells. Release 2.0's routed layout holds 3,135 hold
+cells and its clock tree on top of what it placed (R20), so the cut design
+would land above 51,000 cells, an estimate. Its freeze count is 7,499.4 um²,
+which by the rule of the specification (section 11.1: 66% at freeze, 3:2,
+whole 2.16 um row steps) gives 66 steps: a core of 213.84 x 142.56 um and a
+die of 220.32 x 146.88 um (32,360.6 um², release 1.1's die, 6.2% above
+release 2.0). On release 2.0's outline the cut design fills 70.3% at freeze
+and 72.5% placed, and the placement's routability estimate passed. R28c
+placed the first cuts on the 66-step outline with the same slack as on
+release 2.0's (-24.1 ps against -21.9 ps), so the outline is a matter of
+area and routing only. Global routing of the middle band was not run.
 
 Power
 -----
@@ -411,11 +412,11 @@ beside each macro in R28d, the SRAM read path read +3.6 ps:
 R28d's last failing endpoint is the second stage of the first gain
 multiply-add, u_horner.u_gain_3.sum_q[19] at -6.7 ps, through the moved
 adder level and three levels of the six-row tree, four RVT full adders in
-all. The units' worst slack in R28d is +3.6 ps in the capture, +11.6 ps in the table, +16.6 ps in
-the rotator, +17.6 ps in the magnitude squared and +24.6 ps in the FIR. The
-ports read +44.1 ps at the west inputs, +89.4 ps and +147.3 ps at the AXI
-inputs and outputs, and +22.3 ps at the lanes' layout bound, and the SRAM
-writes +157.5 ps.
+all. The units' worst slack in R28d is +3.6 ps in the capture, +11.6 ps in
+the table, +16.6 ps in the rotator, +17.6 ps in the magnitude squared and
++24.6 ps in the FIR. The ports read +44.1 ps at the west inputs, +89.4 ps
+and +147.3 ps at the AXI inputs and outputs, and +22.3 ps at the lanes'
+layout bound, and the SRAM writes +157.5 ps.
 
 The cuts reach placed slack within 7 ps of 0 at 508.626 ps, well inside the
 study's bound of about 5% of the period, and about 515 ps (1,941 MHz) would
@@ -441,8 +442,8 @@ at the copy's design file.
   PASS  bench        16 of 16 items passed, 70 s
   figures: bench_latency_cycles=27 bench_samples_per_cycle=1
 
-The model needed no change, since no cut moves the latency. R28b's copy gave the
-same verdict and figures in 81 s.
+The model needed no change, since no cut moves the latency. R28b's copy gave
+the same verdict and figures in 81 s.
 
 Not run
 =======
@@ -450,9 +451,10 @@ Not run
 No clock tree, hold repair, routing, extraction or sign-off check was run,
 and hold was not judged. Equivalence of the cut copies against the release
 2.1 RTL was not run: the cuts are equal by construction, and the bench is
-the only check of it here. The study constraints were seen to stop the
-target once, on a copy of the release file without the lane bound. The bench's coverage of the full-scale case of
+the only check of it here. The bench's coverage of the full-scale case of
 the magnitude squared was not checked. Mutants, coverage, the scan chains,
 the lane window at both corners, static IR drop beyond the placement's own
 estimate (1.82% and 2.09% on R28d) and power analysis were not run. The
-runs table does not list R28, since no layout of it went past placement.
+study constraints were seen to stop the target once, on a copy of the
+release file without the lane bound. The runs table does not list R28,
+since no layout of it went past placement.
