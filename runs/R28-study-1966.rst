@@ -451,11 +451,10 @@ Not run
 No clock tree, hold repair, routing, extraction or sign-off check was run,
 and hold was not judged. Equivalence of the cut copies against the release
 2.1 RTL was not run: the cuts are equal by construction, and the bench is
-the only check of it here. The bench drives I = Q = -32768, the case of
-the magnitude squared cut, in 3% of its random samples and in its
-full-scale checks. Mutants, coverage, the scan chains,
-the lane window at both corners, static IR drop beyond the placement's own
-estimate (1.82% and 2.09% on R28d) and power analysis were not run. The
-study constraints were seen to stop the target once, on a copy of the
-release file without the lane bound. The runs table does not list R28,
-since no layout of it went past placement.
+the only check of it here. The bench drives I = Q = -32768, the case of the
+magnitude squared cut, in 3% of its random samples and in its full-scale
+checks. Mutants, coverage, the scan chains, the lane window at both corners,
+static IR drop beyond the placement's own estimate (1.82% and 2.09% on R28d)
+and power analysis were not run. The study constraints were seen to stop the
+target once, on a copy of the release file without the lane bound. The runs
+table does not list R28, since no layout of it went past placement.
