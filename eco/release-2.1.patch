@@ -1,7 +1,25 @@
 diff -ruN a/model/dpd_model.sv b/model/dpd_model.sv
 --- a/model/dpd_model.sv
 +++ b/model/dpd_model.sv
-@@ -31,6 +31,10 @@
+@@ -12,6 +12,17 @@
+   localparam int LATENCY      = 27;
+   localparam int SWITCH_DELAY = 16;
+ 
++  localparam real CORE_PERIOD_NS = 0.678168;
++
++  // Minimum reset lengths. The core reset covers its synchroniser, the
++  // pipeline and the FIR history.
++  localparam int CORE_RESET_CYCLES = 64;
++  localparam int CFG_RESET_CYCLES  = 16;
++
++  // ID register: code, release version, then the tap count in bits 3:0
++  localparam logic [23:0] ID_CODE    = 24'h445044;
++  localparam logic [3:0]  ID_VERSION = 4'd3;
++
+   // The marker reaches the FIR output 24 samples after the input stage. The
+   // swap state may return to idle within a few cycles of that, so the samples
+   // from TAIL_FROM to TAIL_TO after the switch sample are ambiguous.
+@@ -31,6 +42,10 @@
    // clk_core edges from the capture of the last input sample to STOPPED
    localparam int CAPTURE_DRAIN_EDGES = 29;
  
@@ -12,7 +30,7 @@ diff -ruN a/model/dpd_model.sv b/model/dpd_model.sv
    // The last sample of a run is the one captured at a clk_cfg edge, which
    // takes the odd position of its pair.
    function automatic longint capture_last_sample(longint stop_sample, bit at_cfg_edge);
-@@ -253,17 +257,27 @@
+@@ -253,17 +268,27 @@
      zq = int'(saturate((vi * sine + vq * cosine + 32768) >>> 16, 18));
    endfunction
  
@@ -41,7 +59,7 @@ diff -ruN a/model/dpd_model.sv b/model/dpd_model.sv
    // --------------------------------------------------------------------------
    // Whole datapath with coefficient banks and swap protocol
    // --------------------------------------------------------------------------
-@@ -285,6 +299,10 @@
+@@ -285,6 +310,10 @@
      bit          known [2][256];
      int          history_i [TAPS_MAX];
      int          history_q [TAPS_MAX];
@@ -52,7 +70,7 @@ diff -ruN a/model/dpd_model.sv b/model/dpd_model.sv
  
      function new(int taps);
        this.taps = taps;
-@@ -315,6 +333,10 @@
+@@ -315,6 +344,10 @@
          history_i[k] = 0;
          history_q[k] = 0;
        end
@@ -63,7 +81,7 @@ diff -ruN a/model/dpd_model.sv b/model/dpd_model.sv
      endfunction
  
      function bit busy();
-@@ -437,6 +459,10 @@
+@@ -437,6 +470,10 @@
        end
        ri = round_output(yi);
        rq = round_output(yq);
@@ -262,15 +280,16 @@ diff -ruN a/rtl/dpd_top.sv b/rtl/dpd_top.sv
 diff -ruN a/tb/dpd_tb.sv b/tb/dpd_tb.sv
 --- a/tb/dpd_tb.sv
 +++ b/tb/dpd_tb.sv
-@@ -13,7 +13,7 @@
+@@ -13,8 +13,8 @@
    localparam longint      MASK        = RING - 1;
    localparam longint      LAG         = 128;
    localparam longint      NEVER       = 64'sd1 <<< 60;
 -  localparam logic [27:0] ID_CODE     = 28'h445_0442;
-+  localparam logic [27:0] ID_CODE     = 28'h445_0443;
    localparam int          AXI_TIMEOUT = 400;
++  localparam longint      WATCHDOG    = 3_000_000;
  
    localparam int RESP_OKAY   = 0;
+   localparam int RESP_SLVERR = 2;
 @@ -56,10 +56,12 @@
    localparam int EV_COEF_HIGH  = 7;
    localparam int EV_STATUS     = 8;
@@ -284,6 +303,27 @@ diff -ruN a/tb/dpd_tb.sv b/tb/dpd_tb.sv
  
    // ==========================================================================
    // Clocks
+@@ -72,7 +74,7 @@
+ 
+   initial begin
+     if (!$value$plusargs("period_ns=%f", period_ns)) begin
+-      period_ns = 0.678168;
++      period_ns = CORE_PERIOD_NS;
+     end
+     forever begin
+       #(period_ns / 2.0);
+@@ -206,9 +208,9 @@
+     $finish;
+   endtask
+ 
+-  // Watchdog
++  // Watchdog, in clk_core cycles
+   initial begin
+-    #(2_000_000.0);
++    wait (cycle >= WATCHDOG);
+     $display("watchdog: test %s did not finish", test_name);
+     $display("BENCH FAIL");
+     $finish;
 @@ -386,6 +388,8 @@
    longint      next_random_frame = 0;
    longint      probe_at = -1;
@@ -458,6 +498,15 @@ diff -ruN a/tb/dpd_tb.sv b/tb/dpd_tb.sv
    function automatic void post_event(model_event_t event_item);
      int index;
      if (event_item.at <= model_time) begin
+@@ -541,7 +675,7 @@
+ 
+   function automatic bit output_ignored(longint c);
+     for (int k = core_low.size() - 1; k >= 0 && k >= core_low.size() - 4; k--) begin
+-      if (c >= core_low[k] - 28 && c <= core_low[k] + (core_strict[k] ? 10 : 13)) begin
++      if (c >= core_low[k] - (LATENCY + 1) && c <= core_low[k] + (core_strict[k] ? 10 : 13)) begin
+         return 1'b1;
+       end
+     end
 @@ -620,6 +754,18 @@
        EV_FORGET: begin
          model.forget_word(e.set * SET_WORDS + e.word);
@@ -485,6 +534,15 @@ diff -ruN a/tb/dpd_tb.sv b/tb/dpd_tb.sv
      code_ring[c & MASK] = model.swap_code(c);
      status_ring[c & MASK] = model.status(1'b0);
      status_alt[c & MASK] = model.status(1'b1);
+@@ -732,7 +879,7 @@
+     if (probe_at > 0 && latency_measured < 0 && cycle >= probe_at) begin
+       if (dac_data === probe_value) begin
+         latency_measured = cycle - probe_at + 1;
+-      end else if (cycle - probe_at > 60) begin
++      end else if (cycle - probe_at > 2 * LATENCY + 6) begin
+         fail("latency probe never reached dac_data");
+         latency_measured = 0;
+       end
 @@ -1243,6 +1390,7 @@
      add_change(TRACK_STATE, a + 1, a + 6, CAP_STOPPED);
      add_change(TRACK_ARMED, a + 1, a + 6, 0);
@@ -536,7 +594,100 @@ diff -ruN a/tb/dpd_tb.sv b/tb/dpd_tb.sv
        fail($sformatf("CAP_STATUS %08h has reserved bits set", value));
      end
      if (!((state_mask >> state) & 1)) begin
-@@ -2660,6 +2816,309 @@
+@@ -1859,7 +2015,7 @@
+       repeat (between(0, 3)) begin
+         next_cfg_edge();
+       end
+-      cfg_reset_pulse(16);
++      cfg_reset_pulse(CFG_RESET_CYCLES);
+       call_resp = RESP_LOST;
+       call_rdata = '0;
+       call_h = 0;
+@@ -1870,7 +2026,7 @@
+     // access held through the reset
+     fork
+       begin
+-        cfg_reset_pulse(16);
++        cfg_reset_pulse(CFG_RESET_CYCLES);
+       end
+       begin
+         wait (cfg_rst_n == 1'b0);
+@@ -2341,7 +2497,9 @@
+     capture_core_reset(0);
+     stream_mode = STREAM_RANDOM;
+     valid_percent = 100;
+-    outputs_checked_from = 45;
++    // The datapath has no reset, so unknowns leave it after the late reset
++    // copy, the pipeline and the FIR history.
++    outputs_checked_from = LATENCY + TAPS_MAX + 12;
+     repeat (20) @(posedge clk_core);
+     monitor_on = 1'b1;
+     repeat (50) @(posedge clk_core);
+@@ -2360,7 +2518,7 @@
+   bit taps_known = 1'b0;
+ 
+   function automatic logic [31:0] id_value(logic [31:0] data);
+-    return {ID_CODE, taps_known ? 4'(model.taps) : data[3:0]};
++    return {ID_CODE, ID_VERSION, taps_known ? 4'(model.taps) : data[3:0]};
+   endfunction
+ 
+   // The model takes the tap count from ID. A wrong count shows in the
+@@ -2371,7 +2529,7 @@
+     longint      h;
+     longint      p;
+     axi_call(CALL_READ, A_ID, 32'h0, 4'h0, 16'h0, resp, value, h, p);
+-    if (resp != RESP_OKAY || value[31:4] !== ID_CODE || value[3:0] < 2 || value[3:0] > 6) begin
++    if (resp != RESP_OKAY || value[31:4] !== {ID_CODE, ID_VERSION} || value[3:0] < 2 || value[3:0] > TAPS_MAX) begin
+       fail($sformatf("ID reads %08h with response %0d", value, resp));
+     end else begin
+       model.taps = value[3:0];
+@@ -2395,10 +2553,10 @@
+ 
+   task automatic measure_latency();
+     stream_mode = STREAM_ZERO;
+-    repeat (40) @(posedge clk_core);
++    repeat (LATENCY + TAPS_MAX + 7) @(posedge clk_core);
+     probe_value = 32'h5A3C_C3A5;
+     probe_at = cycle + 4;
+-    repeat (80) @(posedge clk_core);
++    repeat (2 * LATENCY + 26) @(posedge clk_core);
+     stream_mode = STREAM_RANDOM;
+     $display("FIGURE latency_cycles %0d", latency_measured);
+     if (latency_measured != LATENCY) begin
+@@ -2467,26 +2625,26 @@
+   // kind 0 core alone, 1 cfg alone, 2 both in a random order
+   task automatic reset_pulse(int kind);
+     if (kind == 0) begin
+-      core_reset_pulse(64);
++      core_reset_pulse(CORE_RESET_CYCLES);
+     end else if (kind == 1) begin
+-      cfg_reset_pulse(16);
++      cfg_reset_pulse(CFG_RESET_CYCLES);
+     end else begin
+       int gap;
+       gap = between(0, 12);
+       if (between(0, 1)) begin
+         fork
+-          core_reset_pulse(64);
++          core_reset_pulse(CORE_RESET_CYCLES);
+           begin
+             repeat (gap) @(posedge clk_core);
+-            cfg_reset_pulse(16);
++            cfg_reset_pulse(CFG_RESET_CYCLES);
+           end
+         join
+       end else begin
+         fork
+-          cfg_reset_pulse(16);
++          cfg_reset_pulse(CFG_RESET_CYCLES);
+           begin
+             repeat (gap) @(posedge clk_core);
+-            core_reset_pulse(64);
++            core_reset_pulse(CORE_RESET_CYCLES);
+           end
+         join
+       end
+@@ -2660,6 +2818,309 @@
    endtask
  
    // ==========================================================================
@@ -753,7 +904,7 @@ diff -ruN a/tb/dpd_tb.sv b/tb/dpd_tb.sv
 +    first = target + CAPTURE_EFFECT_EDGE;
 +    write_at(target, A_CAP_CTRL, 32'h1);
 +
-+    target = cycle + 41;
++    target = cycle + CAPTURE_FLAG_EDGE + 15;
 +    if (!cfg_edge(target)) begin
 +      target++;
 +    end
@@ -765,7 +916,7 @@ diff -ruN a/tb/dpd_tb.sv b/tb/dpd_tb.sv
 +                     value[6:5], hidden_clips));
 +    end
 +
-+    target = cycle + 41;
++    target = cycle + CAPTURE_FLAG_EDGE + 15;
 +    if (!cfg_edge(target)) begin
 +      target++;
 +    end
@@ -846,7 +997,7 @@ diff -ruN a/tb/dpd_tb.sv b/tb/dpd_tb.sv
    // Reset, stream with no swap, in_valid gaps
    // ==========================================================================
    task automatic test_passthrough();
-@@ -2690,6 +3149,7 @@
+@@ -2690,6 +3151,7 @@
                    32'h8000_8001, 32'h7fff_8000, 32'h8000_7fff, 32'h7fff_7fff, 32'h8002_8002},
                   {32'h8001_8001, 32'h8001_1234, 32'h1234_8001, 32'h8001_8001, 32'h8001_8001,
                    32'h8001_8001, 32'h7fff_8001, 32'h8001_7fff, 32'h7fff_7fff, 32'h8002_8002});
@@ -854,7 +1005,7 @@ diff -ruN a/tb/dpd_tb.sv b/tb/dpd_tb.sv
      repeat (400) @(posedge clk_core);
      reg_read(A_COEF_STATUS, value);
      reg_read(A_CAP_STATUS, value);
-@@ -2765,6 +3225,20 @@
+@@ -2765,6 +3227,20 @@
      strict_release = 1'b1;
      power_up();
      first_access(A_ID, 1'b0, 0);
@@ -862,20 +1013,273 @@ diff -ruN a/tb/dpd_tb.sv b/tb/dpd_tb.sv
 +    // clip flags kept by a cfg reset alone and cleared by a core reset
 +    plan(1'b0, 4, 32'h8000_8000, 2'b11, WORD_EXACT);
 +    clip_run("clip before the resets", 40, STOP_CPU, 2'b11);
-+    cfg_reset_pulse(16);
++    cfg_reset_pulse(CFG_RESET_CYCLES);
 +    first_access(A_CAP_STATUS, 1'b0, 0);
 +    reg_read(A_CAP_STATUS, value);
 +    if (value[6:5] !== 2'b11) begin
 +      fail($sformatf("clip flags %b after a cfg reset alone, expected 11", value[6:5]));
 +    end
-+    core_reset_pulse(64);
++    core_reset_pulse(CORE_RESET_CYCLES);
 +    first_access(A_CAP_STATUS, 1'b0, 0);
 +    check_registers_after_core_reset();
 +
      frame_gap_min = 50;
      frame_gap_max = 150;
      load_and_swap(3, random_set(0), 0);
-@@ -3423,6 +3897,18 @@
+@@ -3012,10 +3488,10 @@
+   // Capture state seen by an access accepted at edge a, for a stop decided
+   // on sample s with last sample m
+   function automatic int drain_state(longint a, longint s, longint m);
+-    if (a >= m + 28) begin
++    if (a >= m + CAPTURE_DRAIN_EDGES - 1) begin
+       return CAP_STOPPED;
+     end
+-    if (a >= s && a <= m + 26) begin
++    if (a >= s && a <= m + CAPTURE_DRAIN_EDGES - 3) begin
+       return CAP_DRAINING;
+     end
+     if (a < s) begin
+@@ -3096,9 +3572,9 @@
+         reg_write(A_CAP_CTRL, 32'h1);
+         repeat (between(20, 60)) @(posedge clk_core);
+         reg_write_timed(A_CAP_CTRL, 32'h2, resp, h, p);
+-        stop = h + 2;
+-        last = h + 2;
+-        drain_probe(kind, last + 26 + 2 * side, stop, last);
++        stop = h + CAPTURE_JUDGE_EDGE;
++        last = stop;
++        drain_probe(kind, last + CAPTURE_DRAIN_EDGES - 3 + 2 * side, stop, last);
+         if (kind == PROBE_START && side == 1) begin
+           reg_write(A_CAP_CTRL, 32'h2);
+         end
+@@ -3119,12 +3595,12 @@
+             end
+             request_strobe(n);
+             stop = n + post;
+-            last = cfg_edge(stop) ? stop : stop + 1;
++            last = capture_last_sample(stop, cfg_edge(stop));
+ 
+             // the clk_cfg edges on both sides of the stop, then of the end
+             edge_after = cfg_edge(stop) ? stop : stop + 1;
+             drain_probe(PROBE_STATUS, side ? edge_after : edge_after - 2, stop, last);
+-            drain_probe(kind, last + 26 + 2 * side, stop, last);
++            drain_probe(kind, last + CAPTURE_DRAIN_EDGES - 3 + 2 * side, stop, last);
+           end
+         end
+       end
+@@ -3179,6 +3655,47 @@
+     capture_verify(1'b0);
+ 
+     drain_edges();
++    refused_window_reads();
++  endtask
++
++  // A window read refused while capture runs has no effect. The bus then
++  // stays idle until the trigger has ended the run and the drain is over,
++  // so the run must stop on time and the row must hold its own samples. The
++  // read names the first block of a row, which the run writes before the
++  // rest of that row, in each buffer and row.
++  task automatic refused_window_reads();
++    logic [31:0] value;
++    int          resp;
++    int          position;
++    longint      trigger;
++    longint      last;
++    logic [15:0] base;
++
++    for (int half = 0; half < 4; half++) begin
++      wait_capture_stopped(value);
++      strobe_hold = 1'b1;
++      reg_write(A_CAP_POST, 32'd0);
++      reg_write(A_CAP_CTRL, 32'h5);
++      base = (half / 2) ? A_CAP_OUT : A_CAP_IN;
++      position = (half % 2) * 2048 + between(0, 511);
++      reg_read_resp(base + 16'(position * 4), value, resp);
++      if (resp != RESP_SLVERR) begin
++        fail($sformatf("window read %04h while running got response %0d", base + 16'(position * 4), resp));
++      end
++
++      trigger = cycle + 2600;
++      request_strobe(trigger);
++      last = capture_last_sample(trigger, cfg_edge(trigger));
++      while (cycle < last + CAPTURE_DRAIN_EDGES + 4) begin
++        @(posedge clk_core);
++      end
++      reg_read(A_CAP_STATUS, value);
++      strobe_hold = 1'b0;
++      capture_verify(1'b0);
++      for (int k = 0; k < 64; k++) begin
++        read_capture(half / 2, (half % 2) * 2048 + k, value);
++      end
++    end
+   endtask
+ 
+   // ==========================================================================
+@@ -3273,7 +3790,7 @@
+     write_set(8, random_set(0));
+     strobe_hold = 1'b1;
+     request_swap(8, resp, p);
+-    core_reset_pulse(64);
++    core_reset_pulse(CORE_RESET_CYCLES);
+     first_access(A_COEF_STATUS, 1'b0, 0);
+     check_registers_after_core_reset();
+     request_strobe(cycle + 4);
+@@ -3287,7 +3804,7 @@
+     while (cycle < strobe + 9) begin
+       @(posedge clk_core);
+     end
+-    core_reset_pulse(64);
++    core_reset_pulse(CORE_RESET_CYCLES);
+     first_access(A_COEF_STATUS, 1'b0, 0);
+     check_registers_after_core_reset();
+     request_strobe(cycle + 4);
+@@ -3297,7 +3814,7 @@
+     // cfg reset with the swap armed, then while reloading
+     write_set(11, random_set(0));
+     request_swap(11, resp, p);
+-    cfg_reset_pulse(16);
++    cfg_reset_pulse(CFG_RESET_CYCLES);
+     first_access(A_COEF_STATUS, 1'b0, 0);
+     request_strobe(cycle + 5);
+     repeat (80) @(posedge clk_core);
+@@ -3311,7 +3828,7 @@
+     while (cycle < strobe + 5) begin
+       @(posedge clk_core);
+     end
+-    cfg_reset_pulse(16);
++    cfg_reset_pulse(CFG_RESET_CYCLES);
+     first_access(A_COEF_STATUS, 1'b0, 0);
+     wait_swap_idle();
+     strobe_hold = 1'b0;
+@@ -3323,7 +3840,7 @@
+     write_half_set(20, set);
+     strobe_hold = 1'b1;
+     request_strobe(cycle + 8);
+-    cfg_reset_pulse(16);
++    cfg_reset_pulse(CFG_RESET_CYCLES);
+     first_access(A_COEF_STATUS, 1'b0, 0);
+     request_strobe(cycle + 8);
+     repeat (80) @(posedge clk_core);
+@@ -3342,7 +3859,7 @@
+     reg_read(A_COEF_STATUS, value);
+     write_half_set(21, random_set(0));
+     request_strobe(cycle + 8);
+-    core_reset_pulse(64);
++    core_reset_pulse(CORE_RESET_CYCLES);
+     first_access(A_COEF_STATUS, 1'b0, 0);
+     check_registers_after_core_reset();
+     request_strobe(cycle + 8);
+@@ -3361,6 +3878,109 @@
+     repeat (10) @(posedge clk_cfg);
+     wait_swap_idle();
+     strobe_hold = 1'b0;
++
++    set_index_lines();
++    marker_sample(1'b0);
++    marker_sample(1'b1);
++  endtask
++
++  // Two sets whose indices differ in one bit are written to the idle bank,
++  // and the first is swapped in. Five swaps for the five bits leave the other
++  // bank idle, so two rounds take each bit in each bank.
++  task automatic set_index_lines();
++    int     resp;
++    longint p;
++    int     first;
++
++    for (int round = 0; round < 2; round++) begin
++      for (int bit_index = 0; bit_index < 5; bit_index++) begin
++        first = between(0, 31);
++        wait_swap_idle();
++        write_set(first, random_set(0));
++        write_set(first ^ (1 << bit_index), random_set(0));
++        request_swap(first, resp, p);
++        if (resp != RESP_OKAY) begin
++          fail("swap request refused");
++        end
++        request_strobe(cycle + 8);
++        repeat (10) @(posedge clk_cfg);
++        wait_swap_idle();
++        repeat (100) @(posedge clk_core);
++      end
++    end
++  endtask
++
++  // Output of one sample formed with set alone, after zero samples
++  function automatic logic [31:0] lone_output(coef_set_t set, logic [31:0] word);
++    int     xi;
++    int     xq;
++    int     u;
++    int     cosine;
++    int     sine;
++    int     zi;
++    int     zq;
++    longint hi;
++    longint hq;
++    xi = sample_i(word);
++    xq = sample_q(word);
++    u = magnitude(xi, xq);
++    sincos(phase(u, set), cosine, sine);
++    rotate(xi, xq, gain(u, set), cosine, sine, zi, zq);
++    hi = field(set, field_hi(0));
++    hq = field(set, field_hq(0));
++    return sample_pack(round_output(hi * zi - hq * zq), round_output(hi * zq + hq * zi));
++  endfunction
++
++  // Sample n0 + SWITCH_DELAY, for a strobe on sample n0, is the first formed
++  // with the new set, and is placed after zero samples at a large input. p0
++  // is chosen so that its phase lies next to a step of the sine table, where
++  // the low bit of p2 changes the output.
++  task automatic marker_sample(bit p2_low);
++    coef_set_t   set;
++    coef_set_t   other;
++    logic [31:0] word;
++    int          resp;
++    longint      p;
++    longint      strobe;
++    int          set_index;
++    bit          found;
++
++    found = 1'b0;
++    for (int attempt = 0; attempt < 50 && !found; attempt++) begin
++      set = random_set(0);
++      set[F_P2][0] = p2_low;
++      word = {16'(between(20000, 32767)), 16'(between(20000, 32767))};
++      word[31] = 1'(between(0, 1));
++      word[15] = 1'(between(0, 1));
++      for (int step = 0; step < 300 && !found; step++) begin
++        set[F_P0] = 18'(field(set, F_P0) + 1);
++        other = set;
++        other[F_P2][0] = ~p2_low;
++        found = lone_output(set, word) != lone_output(other, word);
++      end
++    end
++    if (!found) begin
++      fail("bench: no phase found at which the low bit of p2 shows");
++      return;
++    end
++
++    set_index = between(0, 31);
++    wait_swap_idle();
++    write_set(set_index, set);
++    strobe_hold = 1'b1;
++    request_swap(set_index, resp, p);
++    if (resp != RESP_OKAY) begin
++      fail("swap request refused");
++    end
++    strobe = cycle + 40;
++    request_strobe(strobe);
++    for (int k = 1; k < TAPS_MAX; k++) begin
++      inject_sample(strobe + SWITCH_DELAY - k, 32'h0);
++    end
++    inject_sample(strobe + SWITCH_DELAY, word);
++    repeat (10) @(posedge clk_cfg);
++    wait_swap_idle();
++    strobe_hold = 1'b0;
+   endtask
+ 
+   // ==========================================================================
+@@ -3423,6 +4043,18 @@
                    32'h7fff_8000, 32'h8000_8000},
                   {32'h8001_0000, 32'h0000_8001, 32'h7fff_0000, 32'h0000_7fff, 32'h8001_7fff,
                    32'h7fff_8001, 32'h8001_8001});
