@@ -1067,7 +1067,7 @@ diff -ruN a/tb/dpd_tb.sv b/tb/dpd_tb.sv
            end
          end
        end
-@@ -3179,6 +3655,47 @@
+@@ -3179,6 +3655,51 @@
      capture_verify(1'b0);
  
      drain_edges();
@@ -1106,6 +1106,10 @@ diff -ruN a/tb/dpd_tb.sv b/tb/dpd_tb.sv
 +        @(posedge clk_core);
 +      end
 +      reg_read(A_CAP_STATUS, value);
++      if (value[1:0] != CAP_STOPPED) begin
++        fail($sformatf("capture state %0d after the drain of a run with a refused read of %04h",
++                       value[1:0], base + 16'(position * 4)));
++      end
 +      strobe_hold = 1'b0;
 +      capture_verify(1'b0);
 +      for (int k = 0; k < 64; k++) begin
@@ -1115,7 +1119,7 @@ diff -ruN a/tb/dpd_tb.sv b/tb/dpd_tb.sv
    endtask
  
    // ==========================================================================
-@@ -3273,7 +3790,7 @@
+@@ -3273,7 +3794,7 @@
      write_set(8, random_set(0));
      strobe_hold = 1'b1;
      request_swap(8, resp, p);
@@ -1124,7 +1128,7 @@ diff -ruN a/tb/dpd_tb.sv b/tb/dpd_tb.sv
      first_access(A_COEF_STATUS, 1'b0, 0);
      check_registers_after_core_reset();
      request_strobe(cycle + 4);
-@@ -3287,7 +3804,7 @@
+@@ -3287,7 +3808,7 @@
      while (cycle < strobe + 9) begin
        @(posedge clk_core);
      end
@@ -1133,7 +1137,7 @@ diff -ruN a/tb/dpd_tb.sv b/tb/dpd_tb.sv
      first_access(A_COEF_STATUS, 1'b0, 0);
      check_registers_after_core_reset();
      request_strobe(cycle + 4);
-@@ -3297,7 +3814,7 @@
+@@ -3297,7 +3818,7 @@
      // cfg reset with the swap armed, then while reloading
      write_set(11, random_set(0));
      request_swap(11, resp, p);
@@ -1142,7 +1146,7 @@ diff -ruN a/tb/dpd_tb.sv b/tb/dpd_tb.sv
      first_access(A_COEF_STATUS, 1'b0, 0);
      request_strobe(cycle + 5);
      repeat (80) @(posedge clk_core);
-@@ -3311,7 +3828,7 @@
+@@ -3311,7 +3832,7 @@
      while (cycle < strobe + 5) begin
        @(posedge clk_core);
      end
@@ -1151,7 +1155,7 @@ diff -ruN a/tb/dpd_tb.sv b/tb/dpd_tb.sv
      first_access(A_COEF_STATUS, 1'b0, 0);
      wait_swap_idle();
      strobe_hold = 1'b0;
-@@ -3323,7 +3840,7 @@
+@@ -3323,7 +3844,7 @@
      write_half_set(20, set);
      strobe_hold = 1'b1;
      request_strobe(cycle + 8);
@@ -1160,7 +1164,7 @@ diff -ruN a/tb/dpd_tb.sv b/tb/dpd_tb.sv
      first_access(A_COEF_STATUS, 1'b0, 0);
      request_strobe(cycle + 8);
      repeat (80) @(posedge clk_core);
-@@ -3342,7 +3859,7 @@
+@@ -3342,7 +3863,7 @@
      reg_read(A_COEF_STATUS, value);
      write_half_set(21, random_set(0));
      request_strobe(cycle + 8);
@@ -1169,7 +1173,7 @@ diff -ruN a/tb/dpd_tb.sv b/tb/dpd_tb.sv
      first_access(A_COEF_STATUS, 1'b0, 0);
      check_registers_after_core_reset();
      request_strobe(cycle + 8);
-@@ -3361,6 +3878,109 @@
+@@ -3361,6 +3882,115 @@
      repeat (10) @(posedge clk_cfg);
      wait_swap_idle();
      strobe_hold = 1'b0;
@@ -1276,10 +1280,16 @@ diff -ruN a/tb/dpd_tb.sv b/tb/dpd_tb.sv
 +    repeat (10) @(posedge clk_cfg);
 +    wait_swap_idle();
 +    strobe_hold = 1'b0;
++
++    wait_model(strobe + SWITCH_DELAY);
++    if (obs_data[(strobe + SWITCH_DELAY + LATENCY - 1) & MASK] !== lone_output(set, word)) begin
++      fail($sformatf("first sample of a new set with p2 bit 0 at %0d: dac_data %08h, expected %08h",
++                     p2_low, obs_data[(strobe + SWITCH_DELAY + LATENCY - 1) & MASK], lone_output(set, word)));
++    end
    endtask
  
    // ==========================================================================
-@@ -3423,6 +4043,18 @@
+@@ -3423,6 +4053,18 @@
                    32'h7fff_8000, 32'h8000_8000},
                   {32'h8001_0000, 32'h0000_8001, 32'h7fff_0000, 32'h0000_7fff, 32'h8001_7fff,
                    32'h7fff_8001, 32'h8001_8001});
