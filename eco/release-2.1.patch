@@ -1308,3 +1308,25 @@ diff -ruN a/tb/dpd_tb.sv b/tb/dpd_tb.sv
      repeat (600) @(posedge clk_core);
  
      // inner phase sum above half a turn
+@@ -3467,6 +4109,21 @@
+       small_percent = 30;
+       repeat (800) @(posedge clk_core);
+     end
++
++    // Every tap field over its whole range, with small samples, so that most
++    // outputs stay below the clip and each digit of a tap shows in them
++    small_percent = 100;
++    for (int k = 0; k < 16; k++) begin
++      set = random_set(0);
++      for (int tap = 0; tap < TAPS_MAX; tap++) begin
++        set[field_hi(tap)] = 18'(rnd());
++        set[field_hq(tap)] = 18'(rnd());
++      end
++      load_and_swap(8 + k, set, 8);
++      wait_swap_idle();
++      repeat (300) @(posedge clk_core);
++    end
++    small_percent = 20;
+   endtask
+ 
+   // ==========================================================================
