@@ -392,6 +392,7 @@ FORCE:
 include scripts/checks.mk
 include tools/simulation.mk
 include tools/equivalence.mk
+include tools/mutant_equivalence.mk
 
 # Release 2.1: clip flags as a metal-only ECO on the release 2.0 layout
 # ----------------------------------------------------------------------------
@@ -447,8 +448,9 @@ $(DRC_CHANGED_FILE): $(RELEASE_BUILD_DIR)/final.def $(BUILD_DIR)/final.def scrip
 	    $(CURDIR)/$(BUILD_DIR)/final.def $(CURDIR)/$(BUILD_DIR)/5_1_changed_nets.txt $(CURDIR)/$@
 
 # The change's own checks add the masks and the two planted faults of the
-# scan links: a link moved in the edit, and the clip term in a link.
-OWN_CHECKS   += eco-paths eco-masks eco-scan-case eco-spare-case eco-bench-case
+# scan links: a link moved in the edit, and the clip term in a link. The
+# patched bench must fail on release 2.0's RTL and on each planted mutant.
+OWN_CHECKS   += eco-paths eco-masks eco-scan-case eco-spare-case eco-bench-case eco-mutant-cases
 
 # The chains are those of release 2.0: the taken spare flops keep their
 # places in them.
@@ -581,6 +583,38 @@ eco-bench-case: eco-source
 	    $(call case_verdict,eco_bench,$(ECO_BENCH_CASE_DIR)/case.log,ID reads 44504426)
 	@cat build/signoff/eco_bench_case/bench/run.*.log > $(ECO_BENCH_CASE_DIR)/runs.log; result=1; \
 	    $(call case_verdict,eco_bench_flags,$(ECO_BENCH_CASE_DIR)/runs.log,clip flags .* expected)
+
+# Mutants of the patched RTL that survived draws beyond sign-off's own: the
+# patched bench must fail on each, with the message of the test that was
+# written for it.
+ECO_MUTANT_CASES = coef_address horner_marker capture_read fir_encode
+ECO_MUTANT_DIR   = $(ECO_BUILD_DIR)/mutant_cases
+
+ECO_MUTANT_EXPECT_coef_address  = sample [0-9]*: dac_data [0-9a-f]*, model
+ECO_MUTANT_EXPECT_horner_marker = first sample of a new set with p2 bit 0 at 0
+ECO_MUTANT_EXPECT_capture_read  = capture state 2 after the drain of a run with a refused read
+ECO_MUTANT_EXPECT_fir_encode    = sample [0-9]*: dac_data [0-9a-f]*, model
+
+ECO_MUTANT_TARGETS = $(ECO_MUTANT_CASES:%=eco-mutant-case-%)
+
+.PHONY: eco-mutant-cases $(ECO_MUTANT_TARGETS)
+eco-mutant-cases: $(ECO_MUTANT_TARGETS)
+
+$(ECO_MUTANT_TARGETS): eco-mutant-case-%: eco-source
+	@rm -rf $(ECO_MUTANT_DIR)/$* && mkdir -p $(ECO_MUTANT_DIR)/$*
+	@cp -r $(ECO_SOURCE_DIR) $(ECO_MUTANT_DIR)/$*/src
+	@cd $(ECO_MUTANT_DIR)/$*/src && patch -p1 --quiet --no-backup-if-mismatch \
+	    < $(CURDIR)/tests/cases/eco_mutant_$*.patch \
+	    || { echo "eco_mutant_$*_case: FAIL (the mutant does not apply)"; exit 1; }
+	@sed 's#"$(ECO_SOURCE_DIR)/#"$(ECO_MUTANT_DIR)/$*/src/#' $(ECO_DESIGN_JSON) > $(ECO_MUTANT_DIR)/$*/design.json
+	@sed 's#^design *=.*#design = "$(ECO_MUTANT_DIR)/$*/design.json"#; s/^name = .*//' \
+	    signoff/$(ECO_NAME).toml > $(ECO_MUTANT_DIR)/$*/case.toml
+	@signoff run $(ECO_MUTANT_DIR)/$*/case.toml --only bench -j $(SIGNOFF_CORES) \
+	    --out build/signoff/eco_mutant_$* > $(ECO_MUTANT_DIR)/$*/case.log 2>&1; \
+	    result=$$?; grep -E '^(PASS|FAIL|ERROR) +bench' $(ECO_MUTANT_DIR)/$*/case.log; \
+	    cat build/signoff/eco_mutant_$*/bench/run.*.log > $(ECO_MUTANT_DIR)/$*/runs.log 2>/dev/null; \
+	    grep -m 1 '$(ECO_MUTANT_EXPECT_$*)' $(ECO_MUTANT_DIR)/$*/runs.log; \
+	    $(call case_verdict,eco_mutant_$*,$(ECO_MUTANT_DIR)/$*/runs.log,$(ECO_MUTANT_EXPECT_$*))
 
 # The planted fault of the spare script: a flop row that names a flop in use
 .PHONY: eco-spare-case
