@@ -2,10 +2,10 @@
 # mutant_equivalence.mk : eqcheck proofs of mutants against the patched RTL
 # ----------------------------------------------------------------------------
 # A mutant of ECO_MUTANT_PROOFS is proved to change no output of the block:
-# the patched RTL and its copy with tests/cases/eco_mutant_NAME.patch are
-# both written as references and compared after both resets.
+# the patched RTL, written as a reference, against its copy with
+# tests/cases/eco_mutant_NAME.patch, synthesized, after both resets.
 
-ECO_MUTANT_PROOFS    = coef_load capture_out_position
+ECO_MUTANT_PROOFS    = coef_load capture_out_position coef_read_word rotator_row
 ECO_PROOF_DIR        = $(ECO_BUILD_DIR)/mutant_proofs
 ECO_PROOF_JOB        = tools/mutant_equivalence_job.yaml
 ECO_PROOF_THREADS   ?= 3
@@ -29,14 +29,17 @@ $(ECO_PROOF_TARGETS): eco-mutant-proof-%: eco-source $(ECO_PROOF_JOB)
 	    < $(CURDIR)/tests/cases/eco_mutant_$*.patch \
 	    || { echo "eco_mutant_proof: FAIL ($* does not apply)"; exit 1; }
 
-# References of both
-	@$(foreach side,golden mutant, \
-	    $(GATESYN) ref --top $(DESIGN_NAME) $(addprefix --lib $(ECO_PROOF_DIR)/$*/in/,$(EQCHECK_LIBERTY)) \
-	        --blackbox $(EQCHECK_BOXES) --threads $(ECO_PROOF_THREADS) \
-	        --findings $(ECO_PROOF_DIR)/$*/$(side).findings -o $(ECO_PROOF_DIR)/$*/in/$(side).v \
-	        $(if $(filter golden,$(side)),$(ECO_SOURCE_DIR),$(ECO_PROOF_DIR)/$*)/rtl/*.sv \
-	        > $(ECO_PROOF_DIR)/$*/$(side).log 2>&1 \
-	        || { tail -20 $(ECO_PROOF_DIR)/$*/$(side).log; exit 1; };)
+# Reference of the patched RTL, and the mutant as a netlist, which eqcheck
+# needs for the candidate
+	@$(GATESYN) ref --top $(DESIGN_NAME) $(addprefix --lib $(ECO_PROOF_DIR)/$*/in/,$(EQCHECK_LIBERTY)) \
+	    --blackbox $(EQCHECK_BOXES) --threads $(ECO_PROOF_THREADS) \
+	    --findings $(ECO_PROOF_DIR)/$*/golden.findings -o $(ECO_PROOF_DIR)/$*/in/golden.v \
+	    $(ECO_SOURCE_DIR)/rtl/*.sv > $(ECO_PROOF_DIR)/$*/golden.log 2>&1 \
+	    || { tail -20 $(ECO_PROOF_DIR)/$*/golden.log; exit 1; }
+	@$(GATESYN) --top $(DESIGN_NAME) $(addprefix --lib $(ECO_PROOF_DIR)/$*/in/,$(EQCHECK_LIBERTY)) \
+	    --threads $(ECO_PROOF_THREADS) --same-polarity -o $(ECO_PROOF_DIR)/$*/in/mutant.v \
+	    $(ECO_PROOF_DIR)/$*/rtl/*.sv > $(ECO_PROOF_DIR)/$*/mutant.log 2>&1 \
+	    || { tail -20 $(ECO_PROOF_DIR)/$*/mutant.log; exit 1; }
 
 # Job
 	@sed -e 's|@TOP@|$(DESIGN_NAME)|' \
