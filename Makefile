@@ -417,10 +417,11 @@ eco-source:
 # The change's build folder holds the synthesis of the patched RTL, the
 # reference for equivalence, and the layout steps below, which start from
 # the routed release 2.0 database and touch only metal.
-RELEASE_BUILD_DIR  = build/$(DESIGN_NAME)
-ECO_SPARE_MAP      = eco/spare_map.tsv
-ECO_ROUTE_LAYERS   = M2-M4
-ECO_SETTINGS_NAMES = ECO_SPARE_MAP ECO_ROUTE_LAYERS
+RELEASE_BUILD_DIR   = build/$(DESIGN_NAME)
+ECO_SPARE_MAP       = eco/spare_map.tsv
+ECO_SPARE_REGISTERS = eco/spare_registers.tsv
+ECO_ROUTE_LAYERS    = M2-M4
+ECO_SETTINGS_NAMES  = ECO_SPARE_MAP ECO_ROUTE_LAYERS
 
 export ECO_SPARE_MAP ECO_ROUTE_LAYERS
 
