@@ -166,7 +166,7 @@ drc-windows-case:
 	$(call case_verdict,drc_windows,$(CHECK_DIR)/cases/drc_windows.log,drc_windows: FAIL .* fits no window)
 
 check-cases: clock-report-case clock-report-sram-case lane-table-case cell-report-case reset-x-case scan-sim-case \
-             scan-links-case abstract-check-case fir-product-case drc-windows-case
+             scan-links-case abstract-check-case fir-product-case drc-windows-case equivalence-case
 
 # ----------------------------------------------------------------------------
 # Worst SRAM paths, both corners (a report, with no limit of its own)
