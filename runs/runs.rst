@@ -26,7 +26,8 @@ and the release run R21 from a fresh clone of 7b8cea7. R22 were the trial
 layouts of the release 2.1 ECO (a metal-only change on R20's layout) from
 the files of 5f3dc6a, R23 its recorded sign-off from 6beec21, and R24 the
 release run of release 2.1 from a fresh clone of its release commit
-27c45c5. From
+27c45c5. R26 made no layout: it ran the equivalence recipe of commit
+272e50d twenty times on the routed netlists of R20 and R23. From
 R8 on, the timing columns are the sign-off
 command's (worst of register and lane paths, SS setup, hold at any corner),
 but for R13 and R19, which the flow alone judged, and the DRC column is its deck. A
@@ -262,3 +263,13 @@ record of each run that decided something follows the table.
      - 0
      - 7,406
      - R24-release-2.1.rst
+   * - R26
+     - equivalence recipe with synthesis stages on the netlists of R20 and
+       R23: 20 of 20 passes, beside four or five DRC draws
+     - +5.5
+     - 0
+     - +5.4 SS
+     - 0
+     - 0
+     - 7,406
+     - R26-equivalence-recipe.rst
