@@ -11,7 +11,7 @@ with scan_en held at 0, registers free and the SRAMs compared at their pins.
 In the first pass of R20 (release 2.0) and of R24 (release 2.1) it ended with
 no answer, and the same files passed right after. This run found why, gave
 the checker the inner stages of synthesis as hints, and ran the recipe
-twenty times in a row beside the DRC draws of another run, from the files of
+25 times in a row beside the DRC draws of another run, from the files of
 commit 272e50d on the routed layouts of R20 (DEF 442f57aa) and R23 (ECO DEF
 56cc05bd):
 
@@ -99,9 +99,10 @@ Passes
 ======
 
 Every pass below is one whole recipe (reference, synthesis stages, netlist
-copy, proof) from commit 272e50d, but for passes 1 to 5 of release 2.0,
-which ran from the same files before the spare step (which acts on release
-2.1 alone) was added. The load columns give, at the start and the end of
+copy, proof). Passes 6 to 15 of release 2.0 and all passes of release 2.1
+ran from commit 272e50d, so each release has ten passes in a row from it.
+Passes 1 to 5 of release 2.0 ran before, from the same job and commands
+without the spare step, which acts on release 2.1 alone. The load columns give, at the start and the end of
 each pass, the count of ``pgrep -fc -- '--only drc'`` and, in parentheses,
 of the DRC draws among these processes. The recipe time is that of make,
 the proof time that of the checker.
@@ -119,6 +120,11 @@ Release  Pass  Start     Load at start   Load at end     Recipe  Proof  Verdict
 2.0      8     04:54:23  13 (5)          13 (5)          40 s    23.7   PASS
 2.0      9     04:55:03  13 (5)          13 (5)          42 s    25.8   PASS
 2.0      10    04:55:46  13 (5)          13 (5)          39 s    20.7   PASS
+2.0      11    05:06:26  13 (5)          13 (5)          41 s    23.6   PASS
+2.0      12    05:07:07  13 (5)          12 (4)          53 s    26.9   PASS
+2.0      13    05:08:00  12 (4)          13 (5)          44 s    25.5   PASS
+2.0      14    05:08:44  13 (5)          13 (5)          50 s    27.5   PASS
+2.0      15    05:09:34  13 (5)          12 (4)          52 s    30.2   PASS
 2.1      1     04:27:39  13 (5)          13 (5)          32 s    17.8   PASS
 2.1      2     04:28:11  13 (5)          12 (4)          38 s    20.4   PASS
 2.1      3     04:28:49  12 (4)          13 (5)          36 s    21.8   PASS
@@ -142,7 +148,7 @@ Before, recorded            R20 and R24: first pass     123 s and 132 s failing,
 Before, this run            51 of 51 passed             41 to 66 s (proof alone),
                                                         85 and 93 s on 3 shared
                                                         cores
-After, this run             20 of 20 passed, all        29 to 54 s (recipe),
+After, this run             25 of 25 passed, all        29 to 54 s (recipe),
                             beside four or five draws   16 to 32 s (proof)
 ==========================  ==========================  ==========================
 

@@ -27,7 +27,7 @@ layouts of the release 2.1 ECO (a metal-only change on R20's layout) from
 the files of 5f3dc6a, R23 its recorded sign-off from 6beec21, and R24 the
 release run of release 2.1 from a fresh clone of its release commit
 27c45c5. R26 made no layout: it ran the equivalence recipe of commit
-272e50d twenty times on the routed netlists of R20 and R23. From
+272e50d 25 times on the routed netlists of R20 and R23. From
 R8 on, the timing columns are the sign-off
 command's (worst of register and lane paths, SS setup, hold at any corner),
 but for R13 and R19, which the flow alone judged, and the DRC column is its deck. A
@@ -265,7 +265,7 @@ record of each run that decided something follows the table.
      - R24-release-2.1.rst
    * - R26
      - equivalence recipe with synthesis stages on the netlists of R20 and
-       R23: 20 of 20 passes, beside four or five DRC draws
+       R23: 25 of 25 passes, beside four or five DRC draws
      - +5.5
      - 0
      - +5.4 SS
