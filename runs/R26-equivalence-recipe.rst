@@ -54,16 +54,18 @@ u_coef.bank_address_q          16    a coefficient write from the bus
 =============================  ====  ==========================================
 
 The registers that the search itself could not explain were seen in one
-failing pass on the ECO netlist: two unread top bits of u_fir.mid_i_q and
-mid_q_q, which synthesis removed, and the clip flags u_round.saturated_i_q
-and u_capture.clip_i_q, against four unused spare flops of the netlist.
+failing pass on the ECO netlist: bit 234 of u_fir.mid_i_q and of mid_q_q,
+which nothing reads and synthesis removed, and the clip flags
+u_round.saturated_i_q and u_capture.clip_i_q, against four unused spare
+flops of the netlist.
 
 The checker reads the CPU time of each of its threads all through a pass,
-and its time shares follow that time rather than the clock. With six threads on a quarter of one core the
-same search phase took 73.6 s instead of 18.4 s and reached a like stage,
-and a search share of 10 s passed where R24 had failed with 1,200 s. The
-memory room of the checker, cut from 7.4 GB to 0.5 GB, did not change the
-outcome either. Without hints this run made 51 passes on the two netlists,
+and its time shares follow that time rather than the clock. With six
+threads on a quarter of one core the same search phase took 73.6 s instead
+of 18.4 s and reached a like stage, and a search share of 10 s passed where
+R24 had failed with 1,200 s. The checker's memory room, cut by a memory
+budget in the job from 7.4 GB to 0.5 GB, did not change the outcome
+either. Without hints this run made 51 passes on the two netlists,
 idle, beside busy loops, on one to three cores and beside four or five DRC
 draws, and every one passed. The passes kept from before this run, on the
 release netlists and on netlists of earlier layout steps, show that the
@@ -102,9 +104,10 @@ Every pass below is one whole recipe (reference, synthesis stages, netlist
 copy, proof). Passes 6 to 15 of release 2.0 and all passes of release 2.1
 ran from commit 272e50d, so each release has ten passes in a row from it.
 Passes 1 to 5 of release 2.0 ran before, from the same job and commands
-without the spare step, which acts on release 2.1 alone. The load columns give, at the start and the end of
-each pass, the count of ``pgrep -fc -- '--only drc'`` and, in parentheses,
-of the DRC draws among these processes. The recipe time is that of make,
+without the spare step, which acts on release 2.1 alone. The load columns
+give, at the start and the end of each pass, the count of
+``pgrep -fc -- '--only drc'`` and, in parentheses, of the DRC draws among
+these processes. The recipe time is that of make,
 the proof time that of the checker.
 
 =======  ====  ========  ==============  ==============  ======  =====  =======
