@@ -587,13 +587,14 @@ eco-bench-case: eco-source
 # Mutants of the patched RTL that survived draws beyond sign-off's own: the
 # patched bench must fail on each, with the message of the test that was
 # written for it.
-ECO_MUTANT_CASES = coef_address horner_marker capture_read fir_encode
+ECO_MUTANT_CASES = coef_address horner_marker capture_read fir_encode capture_reset
 ECO_MUTANT_DIR   = $(ECO_BUILD_DIR)/mutant_cases
 
 ECO_MUTANT_EXPECT_coef_address  = sample [0-9]*: dac_data [0-9a-f]*, model
 ECO_MUTANT_EXPECT_horner_marker = first sample of a new set with p2 bit 0 at 0
 ECO_MUTANT_EXPECT_capture_read  = capture state 2 after the drain of a run with a refused read
 ECO_MUTANT_EXPECT_fir_encode    = sample [0-9]*: dac_data [0-9a-f]*, model
+ECO_MUTANT_EXPECT_capture_reset = before the core reset of [0-9]* reached the logic, expected RUNNING
 
 ECO_MUTANT_TARGETS = $(ECO_MUTANT_CASES:%=eco-mutant-case-%)
 
