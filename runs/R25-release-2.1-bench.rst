@@ -262,3 +262,217 @@ taps test is shown against its mutant only by the planted case.
 eco-mutant-cases takes about 6 minutes on 3 cores and is not in make ci,
 which already takes 27 minutes. No layout, gate-level simulation or other
 sign-off item was run, since no RTL changed.
+
+8  Addendum of 2026-12-25
+=========================
+
+8.1  Proofs at unit scope
+-------------------------
+
+The four mutants of section 4 were given to eqcheck again, each with the
+smallest scope that holds its argument as the top (make
+eco-mutant-proof-NAME, scope in ECO_PROOF_SCOPE). Every input of the scope
+is free, scan_en is held at 0, and the claim starts after the reset of the
+minimum length (rst held for 64 clk_core cycles). The mutant is
+synthesized with its stages, which the job takes as hints, and the
+search may use the whole wall budget. A proof at the boundary of a unit
+shows that the unit's outputs are unchanged. The block's outputs are then
+unchanged too, because the rest of the block sees the unit only through
+these outputs. Each run used 3 threads.
+
+The scopes are listed below.
+
+====================  ===========================  ==================================================
+Mutant                Scope                        Why this scope
+====================  ===========================  ==================================================
+rotator_row           eco_scope_rotator_table      the products read the cosine from the table alone
+                      (dpd_sincos, dpd_rotator)
+capture_out_position  dpd_capture                  the writes and the count are inside the unit
+coef_load             eco_scope_coef_marker        the reload ends on the marker that returns from
+coef_read_word        (dpd_coef, dpd_magsq,        the filter, so its length depends on the marker
+                      dpd_horner, dpd_rotator,     path; the table values and the input stage are
+                      dpd_fir)                     free inputs
+coef_address          dpd_coef                     planted case, caught by the bench
+====================  ===========================  ==================================================
+
+dpd_sincos and dpd_rotator have no reset. Their scope runs the same 64
+ticks with the marker input held at 0, as the coefficient unit holds it
+during a core reset, and every other input free. Only the marker's own
+delay line reads it.
+
+The results are given below.
+
+====================  =====================  ========  ========  ========================
+Mutant                Scope                  Budget    Time      Verdict
+====================  =====================  ========  ========  ========================
+rotator_row           rotator and table,     1800 s    450 s     no answer (exit 2)
+                      mode settled
+rotator_row           rotator and table      1800 s    29 s      EQUIVALENT (exit 0)
+capture_out_position  dpd_capture            900 s     205 s     no answer (exit 2)
+coef_load             dpd_coef               300 s     7 s       NOT-EQUIVALENT (exit 1)
+coef_read_word        dpd_coef               300 s     7 s       NOT-EQUIVALENT (exit 1)
+coef_load             coefficient and        900 s     900 s     no answer (exit 2)
+                      marker path
+coef_read_word        coefficient and        900 s     820 s     no answer (exit 2)
+                      marker path
+coef_address          dpd_coef               1800 s    3 s       NOT-EQUIVALENT (exit 1)
+====================  =====================  ========  ========  ========================
+
+The rotator mutant is proved. The first claim, with the first 64 ticks
+from any state unseen (mode settled), ended without an answer, and the
+diagnosis read ``mode reset may pass``. With the marker held for the 64
+ticks the proof passed:
+
+::
+
+  Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode reset, with registers free (not paired one to one), assuming the run starts from a reset, 64 ticks of clk: marker=0; unset_registers: chosen_after_reset (what a register that no reset sets holds may be picked after the reset is seen); control_rule: off (glitches on clocks and resets are not looked for)
+  eco_mutant_proof: PASS rotator_row changes no output of eco_scope_rotator_table after its reset, scan_en at 0
+
+The proof of the capture mutant ended by itself at 205 s, far inside its
+budget, so a larger budget would not decide it:
+
+::
+
+  diagnosis: points that differ, with registers paired by name or behaviour (1): _893_[6]:data
+  diagnosis: no trace: no run was found that reaches a case in which the designs part; 128 registers of the golden stayed unknown
+  Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
+
+By the argument of section 3, bit 6 of the mutant's out_position_q
+equals the patched RTL's bit at the odd positions of a run, where the
+words are written, and is its complement at the even ones. Before the
+first output sample of a run it toggles at every gated edge. No register
+of the patched RTL holds that parity, so the relation that a proof needs
+is an exclusive OR with the fill of the delay line, which the search does
+not form. The mutant stays a survivor with the argument of section 3.
+
+At dpd_coef alone both coefficient mutants differ, because marker_done is
+then a free input. With the marker returned in the cycle after the
+strobe, the reload ends while its reads are still on their way, and the
+mutant loads word 1 (a3, p0, p1) with zeros (frame 154 of the trace) or
+counts the read words of a new swap differently (frame 158). Neither
+happens in the block, where the marker returns from the filter long after
+the seven reads. The argument therefore needs the marker path, and the
+group scope holds it.
+
+At the group scope the mutant's synthesis holds 33,266 cells and 6,161
+registers, nearly the whole block, because the marker rides through the
+datapath units. The proof of coef_load used its whole budget without an
+answer (2.0 GB):
+
+::
+
+  Verdict: INCONCLUSIVE (exit 2): budget-exhausted the wall budget ran out
+  eco_mutant_proof: FAIL coef_load not proved equal to the patched RTL in eco_scope_coef_marker
+
+A first run of it on one thread was stopped after about 600 s, with no
+answer, to free the cores for the sign-off run below. A run with
+``search: moved`` in the job, which looks only for registers moved as in
+retiming, ended in 79 s with ``no-proof``, as the mutant moves no
+register, so the recipe keeps the default search. The
+proof of coef_read_word ended as the relation search spent its share
+(1.5 GB):
+
+::
+
+  Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 818 s; no-proof no relation between the registers was found
+  eco_mutant_proof: FAIL coef_read_word not proved equal to the patched RTL in eco_scope_coef_marker
+
+Its diagnosis named read_word_q[0] as the one register input that differs.
+The relation that both need ties the coefficient unit's reload counters to
+the place of the marker in the datapath's delay lines, across about 6,000
+registers that stay equal.
+
+The planted case ended with the difference at the address pin of bank 0:
+
+::
+
+  Found difference for PO: $box.cell:fakeram_256x64.addr_in[4] (index 0)
+  Verdict: NOT-EQUIVALENT (exit 1)
+  eco_mutant_proof_case: PASS (the proof found the difference of coef_address)
+
+8.2  Survivors where the outcome looked open
+--------------------------------------------
+
+The interface document and the specification were read again for the
+three survivors of section 3 that change outputs.
+
+- bvalid_q (seed 6). The write response comes one clk_cfg cycle later.
+  Sankuru-DPD interface, section 4.1 leaves the number of cycles from
+  acceptance to response open and only bounds it by 64 clk_cfg cycles. The
+  outcome is open and the mutant stays a known gap of the bench.
+- req_q (seed 6). req falls one clk_cfg cycle later, after the response
+  instead of with it, so a transfer presented at once after a response is
+  accepted one cycle later. req is a signal of the crossing, not a port,
+  and section 4.2 of the interface document gives only the order of the
+  handshake phases. Sections 4.1 and 4.2 give lower bounds for the next
+  acceptance (after the response is taken, with req and ack low) and no
+  number of cycles. Section 8.2 fixes acceptance within four clk_cfg edges
+  only after a reset, where req starts at 0. The outcome is open.
+- Capture reset on the early copy (seed 7). The outcome is fixed. The
+  specification, section 8, puts the clk_core logic into reset on the late
+  copy, three edges after the early one, and the interface document,
+  section 8.2, gives two edges from the pin to the early copy. Section 7.3
+  returns the CAP_STATUS fields held after edge a + 1 for a read accepted
+  at edge a, and section 8.3 answers a read in a core reset normally if
+  the clk_core side answered it before its reset rose. A CAP_STATUS read
+  answered OKAY whose fields are taken by the fifth edge after the pin
+  falls must therefore show the run, RUNNING at its position. The bench of
+  R25 did not judge reads near a reset.
+
+The test below was added to the bench hunks of eco/release-2.1.patch.
+
+======================  =======  ==============================================================
+Test                    Run      Behaviour checked
+======================  =======  ==============================================================
+status_then_core_reset  resets   a CAP_STATUS read of a running capture, with the core pin
+                                 falling a quarter cycle after 0 to 7 clk_core edges from the
+                                 clk_cfg edge at which the read starts (interface, sections
+                                 7.3 and 8.3, specification, section 8); a read answered OKAY
+                                 with its fields taken by the fifth edge after the fall must
+                                 read RUNNING at its position, and one read at least must be
+                                 judged
+======================  =======  ==============================================================
+
+On the patched RTL, six of the eight reads were judged and passed. The
+planted case tests/cases/eco_mutant_capture_reset.patch connects the
+capture unit's reset to the early copy, and make
+eco-mutant-case-capture_reset failed the bench with the message of the
+test:
+
+::
+
+  FAIL  bench        15 of 16 items passed, 99 s
+  ERROR cycle 5967: CAP_STATUS 00000000 after edge 5906, before the core reset of 5903 reached the logic, expected RUNNING at position 38
+  eco_mutant_capture_reset_case: PASS (the check failed on the bad input)
+
+The sign-off items of section 5 passed again on the final patch (commit
+1a9c5f6), with the same coverage and mutant figures:
+
+::
+
+  signoff run signoff/dpd_top_eco.toml --only lock,design,bench,coverage,mutants -j 3 --out build/signoff/eco_function
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  design       14 of 14 items passed, 12 s
+  PASS  bench        16 of 16 items passed, 200 s
+  PASS  coverage     3 of 3 items passed, 204 s
+  PASS  mutants      2 of 2 items passed, 454 s
+
+Lines stayed at 99.30% and branches at 99.13%, and the sign-off draw
+caught 30 of 30 and 20 of 20. make eco-bench-case still caught release
+2.0's RTL with both expected messages, and make eco-mutant-cases caught
+all five planted mutants with the messages of their tests (one core,
+12 minutes).
+
+8.3  Not run
+------------
+
+The proofs of capture_out_position, coef_load and coef_read_word ended
+without an answer, so these three stay survivors with the argument of
+section 3 and are not counted as proved. The capture proof was not tried
+with another claim, and the coefficient proofs were not run on the whole
+block again, where section 4 found no answer either. The scoped proofs
+are not among the own checks of make signoff-eco, since three of them
+fail by the rule that only exit 0 passes. The draws of seeds 2 to 8 were
+not repeated with the new bench. No layout, gate-level simulation or
+other sign-off item was run, since no RTL changed.
