@@ -326,27 +326,39 @@ signoff:
 # Further DRC draws
 # Each draw judges another fifth of the die's windows on the GDS of the last
 # whole run, and the map shows the windows that the run and the draws judged.
-# The map's planted fault follows it.
+# Every window that holds the block's own wiring must be judged, or be listed
+# with its reason in DRC_UNJUDGED. The map's planted faults follow it.
 DRC_SEEDS    ?= 1 2 3 4
 SIGNOFF_NAME  = $(basename $(notdir $(SIGNOFF_CONFIG)))
 DRC_OUT       = build/signoff/$(subst $(DESIGN_NAME),drc,$(SIGNOFF_NAME))_seed
 DRC_DRAWS     = build/signoff/$(SIGNOFF_NAME)/drc $(DRC_SEEDS:%=$(DRC_OUT)%/drc)
+DRC_WIRED     = $(BUILD_DIR)/wired_windows.txt
+DRC_UNJUDGED ?= signoff/drc_unjudged/$(SIGNOFF_NAME).txt
 
-# The draws run side by side, DRC_CORES each.
+# The draws of DRC_RUN (all of DRC_SEEDS unless given) run DRC_JOBS at a
+# time, DRC_CORES each. The map takes the folders of every seed of DRC_SEEDS.
+DRC_RUN   ?= $(DRC_SEEDS)
+DRC_JOBS  ?= 4
 DRC_CORES ?= 2
 
+# The wired windows are written again on each call, with no dependency on
+# the DEF, so that a map never starts a layout step.
+.PHONY: drc-wired
+drc-wired:
+	@$(PYTHON_EXE) scripts/wired_windows.py $(FINAL_DEF) $(DRC_WIRED) $(TECH_LEF) $(MACRO_LEFS)
+
 drc-draws:
-	@status=0; pids=""; \
-	for seed in $(DRC_SEEDS); do \
-	    signoff run $(SIGNOFF_CONFIG) --only drc --seed $$seed --out $(DRC_OUT)$$seed \
-	        -j $(DRC_CORES) > $(DRC_OUT)$$seed.log 2>&1 & pids="$$pids $$!"; \
-	done; \
-	for pid in $$pids; do wait $$pid || status=1; done; \
+	@status=0; \
+	$(MAKE) --no-print-directory drc-wired || status=1; \
+	printf '%s\n' $(DRC_RUN) | xargs -r -P $(DRC_JOBS) -I SEED sh -c \
+	    'signoff run $(SIGNOFF_CONFIG) --only drc --seed SEED --out $(DRC_OUT)SEED \
+	        -j $(DRC_CORES) > $(DRC_OUT)SEED.log 2>&1' || status=1; \
 	for seed in $(DRC_SEEDS); do \
 	    echo "seed $$seed: $$(grep -E '^(PASS|FAIL|ERROR) +drc' $(DRC_OUT)$$seed.log)"; \
 	done; \
-	$(PYTHON_EXE) scripts/drc_windows.py $(DRC_CHANGED) $(DRC_DRAWS) || status=1; \
-	$(MAKE) --no-print-directory drc-windows-case || status=1; \
+	$(PYTHON_EXE) scripts/drc_windows.py --jobs $(DRC_CORES) $(DRC_CHANGED) --wired $(DRC_WIRED) \
+	    --unjudged $(DRC_UNJUDGED) $(DRC_DRAWS) || status=1; \
+	$(MAKE) --no-print-directory drc-windows-case drc-unlisted-case DRC_WIRED_DONE=1 || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

@@ -55,7 +55,7 @@ case_verdict = if [ $$result -eq 0 ]; then \
                fi
 
 .PHONY: clock-report lane-table cell-report layout-netlist clock-report-case clock-report-sram-case \
-        lane-table-case cell-report-case drc-windows-case check-cases
+        lane-table-case cell-report-case drc-windows-case drc-unlisted-case check-cases
 
 # ----------------------------------------------------------------------------
 # Clock skew and insertion, both corners
@@ -165,8 +165,24 @@ drc-windows-case:
 	$(call show_log,drc_windows,$(CHECK_DIR)/cases/drc_windows.log); \
 	$(call case_verdict,drc_windows,$(CHECK_DIR)/cases/drc_windows.log,drc_windows: FAIL .* fits no window)
 
+# A wired window that no draw took, dropped from the reason list, on the
+# run's own draw
+DRC_UNLISTED_LIST = $(CHECK_DIR)/cases/drc_unjudged.txt
+
+drc-unlisted-case: $(if $(DRC_WIRED_DONE),,drc-wired)
+	@mkdir -p $(CHECK_DIR)/cases
+	@window=$$($(PYTHON) tests/cases/drc_window_unlisted.py $(DRC_UNJUDGED) $(DRC_UNLISTED_LIST)) || exit 1; \
+	echo "drc_unlisted: $$window dropped from the reason list"; \
+	$(PYTHON_EXE) scripts/drc_windows.py --wired $(DRC_WIRED) --unjudged $(DRC_UNLISTED_LIST) $(DRC_CASE_DRAW) \
+	    > $(CHECK_DIR)/cases/drc_unlisted.log 2>&1; result=$$?; \
+	grep -E '^drc_windows: ([0-9]+ of|FAIL|PASS)' $(CHECK_DIR)/cases/drc_unlisted.log | cut -c1-160; \
+	if [ $$result -eq 0 ]; then echo "drc_unlisted_case: FAIL (the check passed a bad input)"; exit 1; \
+	elif grep -qE "neither judged nor listed: (.*, )?$$window(,|$$)" $(CHECK_DIR)/cases/drc_unlisted.log; then \
+	    echo "drc_unlisted_case: PASS (the check failed on the bad input)"; \
+	else echo "drc_unlisted_case: FAIL (the check failed for another reason)"; exit 1; fi
+
 check-cases: clock-report-case clock-report-sram-case lane-table-case cell-report-case reset-x-case scan-sim-case \
-             scan-links-case abstract-check-case fir-product-case drc-windows-case
+             scan-links-case abstract-check-case fir-product-case drc-windows-case drc-unlisted-case
 
 # ----------------------------------------------------------------------------
 # Worst SRAM paths, both corners (a report, with no limit of its own)

@@ -2,9 +2,11 @@
 # drc_windows.py : map of the die windows that DRC runs judged
 # ----------------------------------------------------------------------------
 
+import argparse
 import glob
 import json
 import math
+import multiprocessing
 import os
 import re
 import sys
@@ -105,38 +107,77 @@ def clip_window(path):
     return die, (columns, rows), (column, row), extent
 
 
-def stated_windows(folder):
-    """The die's window count that the draw's own report gives."""
+def clip_window_plain(path):
+    """clip_window with plain tuples, which a process pool can return."""
+    die, grid_size, window, extent = clip_window(path)
+    return ((die.left, die.bottom, die.right, die.top), grid_size, window,
+            (extent.left, extent.bottom, extent.right, extent.top))
+
+
+def draw_report(folder):
+    """The die's window count that the draw's own report gives, and its GDS."""
     path = os.path.join(os.path.dirname(os.path.normpath(folder)), "report.json")
     if not os.path.exists(path):
         raise SystemExit(f"drc_windows: FAIL {path} is missing")
-    notes = json.load(open(path)).get("checks", {}).get("drc", {}).get("notes", [])
-    for note in notes:
+    report = json.load(open(path))
+    layouts = [digest for name, digest in report.get("inputs", {}).items() if name.endswith(".gds")]
+    for note in report.get("checks", {}).get("drc", {}).get("notes", []):
         found = re.search(r"of the die's (\d+) windows", note)
         if found:
-            return int(found.group(1))
+            return int(found.group(1)), (layouts[0][:8] if layouts else "unknown")
     raise SystemExit(f"drc_windows: FAIL {path} gives no window count")
 
 
+def read_wired(path):
+    """Shapes of the block's wiring and macro cover of each window (scripts/wired_windows.py)."""
+    wired = {}
+    for line in open(path):
+        column, row, signal, special, cover, *layers = line.split()
+        wired[(int(column), int(row))] = (int(signal) + int(special), float(cover), layers)
+    return wired
+
+
+def read_unjudged(path):
+    """Windows with the block's wiring that no draw is expected to take, each with its reason."""
+    listed = {}
+    for number, line in enumerate(open(path), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        found = re.match(r"\s*(\d+)\s+(\d+)\s+(\S.*)$", line)
+        if not found:
+            raise SystemExit(f"drc_windows: FAIL {path}:{number} is not 'column row reason'")
+        window = (int(found.group(1)), int(found.group(2)))
+        if window in listed:
+            raise SystemExit(f"drc_windows: FAIL {path}:{number} lists column {window[0]} row {window[1]} twice")
+        listed[window] = found.group(3).strip()
+    return listed
+
+
 def main(arguments):
+    parser = argparse.ArgumentParser(prog="drc_windows.py")
+    parser.add_argument("--changed", help="changed points of an ECO (scripts/eco_windows.py)")
+    parser.add_argument("--wired", help="wiring of each window (scripts/wired_windows.py)")
+    parser.add_argument("--unjudged", help="wired windows left to no draw, with reasons")
+    parser.add_argument("--jobs", type=int, default=1, help="clips read side by side")
+    parser.add_argument("folders", nargs="+", metavar="DRC_FOLDER")
+    options = parser.parse_args(arguments)
+
     # Changed wires, as points with their windows (scripts/eco_windows.py)
     changed = {}
-    if arguments[:1] == ["--changed"]:
-        if len(arguments) < 2:
-            raise SystemExit("usage: drc_windows.py [--changed POINTS] DRC_FOLDER ...")
-        for line in open(arguments[1]):
+    if options.changed:
+        for line in open(options.changed):
             if line.strip():
                 column, row, x, y = line.split()
                 changed.setdefault((int(column), int(row)), []).append(db.DPoint(float(x), float(y)))
-        arguments = arguments[2:]
-    folders = arguments
-    if not folders:
-        raise SystemExit("usage: drc_windows.py [--changed POINTS] DRC_FOLDER ...")
+    wired = read_wired(options.wired) if options.wired else {}
+    listed = read_unjudged(options.unjudged) if options.unjudged else {}
+    folders = options.folders
 
     # Windows of every clip, on the grid of their common die
     judged = {}
     clipped = []
     dies = set()
+    pool = multiprocessing.Pool(options.jobs) if options.jobs > 1 else None
     for folder in folders:
         clips = sorted(glob.glob(os.path.join(folder, "window*.gds")))
         reports = [clip[:-4] + ".lyrdb" for clip in clips]
@@ -145,10 +186,11 @@ def main(arguments):
         missing = [report for report in reports if not os.path.exists(report)]
         if missing:
             raise SystemExit(f"drc_windows: FAIL {len(missing)} windows of {folder} have no report")
-        stated = stated_windows(folder)
+        stated, layout = draw_report(folder)
         taken = {}
-        for clip in clips:
-            die, (columns, rows), window, extent = clip_window(clip)
+        windows = pool.map(clip_window_plain, clips) if pool else map(clip_window_plain, clips)
+        for clip, (die, (columns, rows), window, extent) in zip(clips, windows):
+            die, extent = db.DBox(*die), db.DBox(*extent)
             dies.add((round(die.left, 3), round(die.bottom, 3), round(die.right, 3), round(die.top, 3)))
             if len(dies) > 1:
                 raise SystemExit(f"drc_windows: FAIL {clip} lies on another die than the clips before it")
@@ -161,7 +203,9 @@ def main(arguments):
         if stated != columns * rows:
             raise SystemExit(f"drc_windows: FAIL the draw in {folder} states {stated} windows, "
                              f"the die's grid of {columns} x {rows} has {columns * rows}")
-        print(f"drc_windows: {folder}: {len(clips)} windows")
+        print(f"drc_windows: {folder}: {len(clips)} windows, GDS {layout}")
+    if pool:
+        pool.close()
     total = columns * rows
     print(f"drc_windows: die {die.width():.2f} x {die.height():.2f} um, {columns} x {rows} windows "
           f"of {die.width() / columns:.2f} x {die.height() / rows:.2f} um")
@@ -169,6 +213,8 @@ def main(arguments):
     if outside:
         raise SystemExit("drc_windows: FAIL changed points outside the grid: " +
                          ", ".join(f"column {column} row {row}" for column, row in outside))
+    if wired and set(wired) != {(column, row) for column in range(columns) for row in range(rows)}:
+        raise SystemExit(f"drc_windows: FAIL {options.wired} is not on the {columns} x {rows} grid of the clips")
 
     # Map, north row first
     # A changed window that no draw took is still covered where every changed
@@ -177,22 +223,34 @@ def main(arguments):
     def covered(window):
         return all(any(local.contains(point) for local in clipped) for point in changed[window])
 
+    def has_wiring(window):
+        return wired[window][0] > 0
+
     def mark(window):
         if window in changed:
             if window in judged:
                 return "C"
             return "c" if covered(window) else "!"
-        return "X" if window in judged else "."
+        if window in judged:
+            return "X"
+        if wired and has_wiring(window):
+            return "w" if window in listed else "!"
+        return "."
 
-    legend = (", C changed and judged, c changed and inside a judged neighbour's clip,"
-              " ! changed and not judged") if changed else ""
-    print(f"drc_windows: map, one character a window, X judged, . not judged{legend}, "
-          "north on top")
+    if wired:
+        legend = ", . no wiring of the block, w wired and listed, ! wired and neither judged nor listed"
+    else:
+        legend = ""
+    if changed:
+        legend += (", C changed and judged, c changed and inside a judged neighbour's clip,"
+                   " ! changed and not judged")
+    print(f"drc_windows: map, one character a window, X judged{legend}, north on top")
     for row in reversed(range(rows)):
         line = "".join(mark((column, row)) for column in range(columns))
         print(f"drc_windows: row {row:2d}  {line}")
     print(f"drc_windows: {len(judged)} of {total} windows judged "
           f"({100.0 * len(judged) / total:.1f}%) over {len(folders)} draws")
+    status = 0
     if changed:
         neighbours = sorted(window for window in changed if window not in judged and covered(window))
         missing = sorted(window for window in changed if window not in judged and not covered(window))
@@ -204,8 +262,36 @@ def main(arguments):
         if missing:
             print("drc_windows: FAIL, not judged: " +
                   ", ".join(f"column {column} row {row}" for column, row in missing))
-            sys.exit(1)
-        print("drc_windows: PASS, every window with a changed wire is judged")
+            status = 1
+        else:
+            print("drc_windows: PASS, every window with a changed wire is judged")
+
+    # Windows with the block's wiring
+    # Every wired window must be judged or listed with its reason, and a
+    # listed window must still be one that no draw took.
+    if wired:
+        with_wiring = sorted(window for window in wired if has_wiring(window))
+        over_macro = [window for window in with_wiring if wired[window][1] > 0]
+        left = [window for window in with_wiring if window not in judged]
+        print(f"drc_windows: {len(with_wiring)} of {total} windows hold the block's wiring "
+              f"({len(over_macro)} of them over a macro), {total - len(with_wiring)} only a macro or nothing")
+        print(f"drc_windows: {len(with_wiring) - len(left)} of {len(with_wiring)} wired windows judged, "
+              f"{len([window for window in left if window in listed])} listed with a reason")
+        unlisted = [window for window in left if window not in listed]
+        stale = sorted(window for window in listed
+                       if window in wired and (window in judged or not has_wiring(window)))
+        foreign = sorted(window for window in listed if window not in wired)
+        if unlisted:
+            print("drc_windows: FAIL, wired and neither judged nor listed: " +
+                  ", ".join(f"column {column} row {row}" for column, row in unlisted))
+            status = 1
+        if stale or foreign:
+            print(f"drc_windows: FAIL, {options.unjudged} lists windows that are judged, hold no wiring "
+                  "or lie off the grid: " + ", ".join(f"column {column} row {row}" for column, row in stale + foreign))
+            status = 1
+        if not unlisted and not stale and not foreign:
+            print("drc_windows: PASS, every window with the block's wiring is judged or listed with a reason")
+    sys.exit(status)
 
 
 if __name__ == "__main__":
