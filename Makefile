@@ -328,7 +328,10 @@ signoff:
 # whole run, and the map shows the windows that the run and the draws judged.
 # Every window that holds the block's own wiring must be judged, or be listed
 # with its reason in DRC_UNJUDGED. The map's planted faults follow it.
-DRC_SEEDS    ?= 1 2 3 4
+# Every window of release 2.0 holds such wiring. Seeds 1 to 6 are those of
+# the release run, and the other eight take the most windows that they left,
+# chosen from the windows of the seeds probed in run R27.
+DRC_SEEDS    ?= 1 2 3 4 5 6 19 24 25 44 45 46 52 84
 SIGNOFF_NAME  = $(basename $(notdir $(SIGNOFF_CONFIG)))
 DRC_OUT       = build/signoff/$(subst $(DESIGN_NAME),drc,$(SIGNOFF_NAME))_seed
 DRC_DRAWS     = build/signoff/$(SIGNOFF_NAME)/drc $(DRC_SEEDS:%=$(DRC_OUT)%/drc)
@@ -337,6 +340,7 @@ DRC_UNJUDGED ?= signoff/drc_unjudged/$(SIGNOFF_NAME).txt
 
 # The draws of DRC_RUN (all of DRC_SEEDS unless given) run DRC_JOBS at a
 # time, DRC_CORES each. The map takes the folders of every seed of DRC_SEEDS.
+# Note that make -n runs this recipe, draws and all, since it calls make.
 DRC_RUN   ?= $(DRC_SEEDS)
 DRC_JOBS  ?= 4
 DRC_CORES ?= 2
@@ -356,7 +360,7 @@ drc-draws:
 	for seed in $(DRC_SEEDS); do \
 	    echo "seed $$seed: $$(grep -E '^(PASS|FAIL|ERROR) +drc' $(DRC_OUT)$$seed.log)"; \
 	done; \
-	$(PYTHON_EXE) scripts/drc_windows.py --jobs $(DRC_CORES) $(DRC_CHANGED) --wired $(DRC_WIRED) \
+	$(PYTHON_EXE) scripts/drc_windows.py --jobs $(DRC_JOBS) $(DRC_CHANGED) --wired $(DRC_WIRED) \
 	    --unjudged $(DRC_UNJUDGED) $(DRC_DRAWS) || status=1; \
 	$(MAKE) --no-print-directory drc-windows-case drc-unlisted-case DRC_WIRED_DONE=1 || status=1; \
 	exit $$status
@@ -449,10 +453,12 @@ DRC_CHANGED      = --changed $(DRC_CHANGED_FILE)
 
 drc-draws: $(DRC_CHANGED_FILE)
 
-# With the whole run's own draw, these seeds take every window that holds
-# a changed wire of the change: 28 windows, of which the run's own draw
-# takes 9. They were chosen from the windows of seeds 1 to 32.
-DRC_SEEDS = 1 5 17 23
+# With the whole run's own draw, seeds 1, 5, 17 and 23 take every window
+# that holds a changed wire of the change: 28 windows, of which the run's own
+# draw takes 9. They were chosen from the windows of seeds 1 to 32. The other
+# eight take the most of the windows over the SRAMs that they left, chosen
+# from the windows of the seeds probed in run R27.
+DRC_SEEDS = 1 5 17 23 2 4 19 25 28 30 46 83
 
 $(DRC_CHANGED_FILE): $(RELEASE_BUILD_DIR)/final.def $(BUILD_DIR)/final.def scripts/eco_windows.py
 	@cd scripts && $(PYTHON_EXE) eco_windows.py $(CURDIR)/$(RELEASE_BUILD_DIR)/final.def \
