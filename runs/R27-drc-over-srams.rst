@@ -105,11 +105,8 @@ that no layout step could start:
       -o build/dpd_top/final.def -o build/dpd_top_eco/final.def \
       -o build/dpd_top_eco/changed_points.txt drc-draws DRC_RUN="25 83" DRC_JOBS=4
 
-Each draw of batches 1 to 3 took exactly the windows of its probe, and
-none found a marker in a judged rule (drc_violations 0 in each report).
-The draws of batch 4 cut their clips with the windows of their probes, but
-had judged about half of them when this record was written, on a machine
-loaded by other sign-off runs:
+Each draw took exactly the windows of its probe, and the draws of all four
+batches found no marker in a judged rule (drc_violations 0 in each report):
 
 =====  =======  ====  =======  ========  ===========
 Batch  Started  Seed  Layout   Time (s)  New windows
@@ -126,52 +123,54 @@ Batch  Started  Seed  Layout   Time (s)  New windows
 3      05:30    25    2.0         1,877            5
 3      05:30    28    2.1         1,872            7
 3      05:30    46    2.1         1,840            6
-4      06:04    52    2.0       running            5
-4      06:04    84    2.0       running            5
-4      06:04    25    2.1       running            5
-4      06:04    83    2.1       running            6
+4      06:04    52    2.0         2,226            5
+4      06:04    84    2.0         2,243            5
+4      06:04    25    2.1         2,224            5
+4      06:04    83    2.1         2,263            6
 =====  =======  ====  =======  ========  ===========
 
 Maps
 ====
 
-The maps below take the draws of batches 1 to 3 with the reason lists of
-that state, 13 draws of release 2.0 and 11 of release 2.1 (X judged, w
-wired and listed with its reason, C changed and judged). Each clip of each
-draw was placed in its window by the clip placing of scripts/drc_windows.py
-as the draws went on, and the maps were drawn from those windows. The map
-script's own run over all the folders was started at 06:30 and stopped:
-with the machine loaded by other sign-off runs it read one folder in four
-minutes and would not have ended before this record. Release 2.0:
+The maps below take all draws of each layout, 15 of release 2.0 and 13 of
+release 2.1, with the committed reason lists (X judged, w wired and listed
+with its reason, C changed and judged). Each clip of each draw was placed
+in its window by the clip placing of scripts/drc_windows.py as the draws
+went on, and the maps were drawn from those windows. The map script's own
+run over all the folders, started at 06:30 for the state after batch 3, was
+stopped: with the machine loaded by other sign-off runs it read one folder
+in four minutes. The make runs of batch 4, which map all the folders
+with four jobs, were still running when this record was written. Release
+2.0:
 
 ::
 
-  row 14  wwwXXwwXwXXwXwXXXXwXww
+  row 14  wwwXXwwXwXXwXwXXXXwXwX
   row 13  XwwwXwXwwXXwXwXXwwwXww
-  row 12  wwwwwwXwXXwwXwwwwwwwXw
-  row 11  wXXXwXwwXXXXXwwXwwXwXX
+  row 12  wwwwwwXwXXwwXXXwwXwwXw
+  row 11  wXXXwXXwXXXXXwwXXwXwXX
   row 10  wXXXXXXXXXXXXXXXXXXXXX
   row  9  XXXXXXXXXXXXXXXXXXXXXX
   row  8  XXXXXXXXXXXXXXXXXXXXXX
   row  7  XXXXXXXXXXXXXXXXXXXXXX
   row  6  XXXXXXXXXXXXXXXXXXXXXX
   row  5  XXXXXXXXXXXXXXXXXXXXXX
-  row  4  wXXXXXXXXXXXXXXXXXXXXw
-  row  3  XwwXwXwwwXwXXwwXXwXwXw
-  row  2  wwXXwXwwwXXwXwXwwwwXwX
+  row  4  wXXXXXXXXXXXXXXXXXXXXX
+  row  3  XwwXwXwwwXwXXwwXXwXXXw
+  row  2  wwXXwXwXwXXwXwXXwwwXwX
   row  1  wwXXXwwXXXwXXwXXXwwwww
   row  0  wwwwwXwXwXXwXwwXwXXXww
-  228 of 330 windows judged (69.1%), 102 listed, unlisted 0, listed but judged 0
+  238 of 330 windows judged (72.1%), 92 listed, unlisted 0, listed but judged 0
 
 Release 2.1:
 
 ::
 
-  row 14  wXwXXwwXXXwXXwXXXXwwww
-  row 13  XwXwXwXXwXwwXwXwwwwXww
-  row 12  wwwwwwXwwXwwXwwwwwwwXw
-  row 11  wXXwwXwwXXXXCwwwXXwwXX
-  row 10  wwXXwXXwXCCCCXXXXXXXXX
+  row 14  wXwXXwXXXXwXXwXXXXwwww
+  row 13  XwXwXwXXwXXwXwXXwwwXww
+  row 12  wwwwwXXwwXwwXwwwwwwwXw
+  row 11  wXXXwXwwXXXXCwwwXXwwXX
+  row 10  wXXXXXXwXCCCCXXXXXXXXX
   row  9  XXXXXXXXXCCCCCCCCCCCCX
   row  8  XXXXXXXXXCXXXXXXCXXCCX
   row  7  XXXXXXXXXXXXXXXXCCCCCX
@@ -179,29 +178,23 @@ Release 2.1:
   row  5  XXXXXXXXXXXXXXXXXXXCXX
   row  4  wwXXXXXXXXXXXXXXXXXXXw
   row  3  wXwXXXXwwXwXXwwXXwXXww
-  row  2  wwwwwwwwwXwXXwXwwwwXww
-  row  1  wXXXwwwXXXwwXwwXXwwwww
-  row  0  wwwwwXwXwXXwXwwXwXXXXw
-  220 of 330 windows judged (66.7%), 110 listed, unlisted 0, listed but judged 0
+  row  2  wwwXwwwwwXwXXwXwwwwXww
+  row  1  wXXXwwwXXXwwXwXXXwwwww
+  row  0  wwwwwXwXwXXwXwXXXXXXXw
+  231 of 330 windows judged (70.0%), 99 listed, unlisted 0, listed but judged 0
 
-The committed DRC_SEEDS and reason lists are those of all eight further
-draws of each layout. Once batch 4 ends, make drc-draws and make
-eco-drc-draws with DRC_RUN empty map them. If its draws judge the windows
-of their probes, as every draw so far has, 238 windows of release 2.0 and
-231 of release 2.1 are judged, and the lists name the 92 and 99 left.
-Against the records of R21 and R23 (R27 after batch 3, and as expected
-after batch 4):
+Against the records of R21 and R23:
 
-===============================  ===========  ===========  ===========  ===========  ===========  ===========
-Figure                           2.0, R21     2.0, R27     2.0, 4       2.1, R23     2.1, R27     2.1, 4
-===============================  ===========  ===========  ===========  ===========  ===========  ===========
-Draws (the run's own and more)   7            13           15           5            11           13
-Windows judged                   184 (55.8%)  228 (69.1%)  238 (72.1%)  169 (51.2%)  220 (66.7%)  231 (70.0%)
-Windows wholly over an SRAM      9 of 48      17 of 48     19 of 48     7 of 48      16 of 48     19 of 48
-Windows with changed wires       n/a          n/a          n/a          28 of 28     28 of 28     28 of 28
-Wired windows not judged         146          102          92           161          110          99
-Markers in judged rules          0            0            n/a          0            0            n/a
-===============================  ===========  ===========  ===========  ===========  ===========  ===========
+===============================  ============  ============  ============  ============
+Figure                           2.0, R21      2.0, R27      2.1, R23      2.1, R27
+===============================  ============  ============  ============  ============
+Draws (the run's own and more)   7             15            5             13
+Windows judged                   184 (55.8%)   238 (72.1%)   169 (51.2%)   231 (70.0%)
+Windows wholly over an SRAM      9 of 48       19 of 48      7 of 48       19 of 48
+Windows with changed wires       n/a           n/a           28 of 28      28 of 28
+Wired windows not judged         146           92            161           99
+Markers in judged rules          0             0             0             0
+===============================  ============  ============  ============  ============
 
 Windows left
 ============
@@ -248,6 +241,6 @@ step ran.
 
 Not run: draws beyond the eight further ones of each layout, so 92 windows
 of release 2.0 and 99 of release 2.1 stay unjudged and are listed with
-their reasons. The map of all eight further draws waits for batch 4. The whole-run draws and the reused seeds were not run again,
+their reasons. The whole-run draws and the reused seeds were not run again,
 and no draw judged one layout's windows for the other, although a seed
 takes the same windows on both and most windows are equal between them.
