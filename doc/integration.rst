@@ -349,18 +349,17 @@ The following limits of the hand-off are known.
   metal and vias to the cells' pins and extracts no device.
 - The kit has one set of extraction rules, so the SS and FF parasitics are
   the same extraction (section 7).
-- The DRC deck is run on sampled windows of the die. For release 2.0, seven
-  draws judged 184 of the die's 330 windows (55.8%), 22 x 15 windows of
-  9.72 x 9.50 um. They took the whole standard-cell band and part of the
-  pin channels between the SRAMs, and found no marker. The other 146
-  windows each hold part of an SRAM, which is a black box to the deck, and
-  were not judged. The map is in the record of the release run R21, in its
-  correction of 2026-12-24. For release 2.1 the run's own draw and four
-  further draws judged 169 of the 330 windows (51.2%), among them all 28
-  windows that hold a wire of the change, and found no marker (run R23);
-  the other windows hold release 2.0's layout unchanged. The draws of
-  releases 1.0 and 1.1 are mapped in the records of their release runs, R12
-  and R15.
+- The DRC deck is run on sampled windows of the die, 22 x 15 windows of
+  9.72 x 9.50 um, and its draw takes a window about as often as the window
+  holds wiring shapes. Every window holds wiring of the block, the windows
+  over the SRAMs too, with the power grid and signal wires on M4 to M7
+  (run R27). For release 2.0 fifteen draws judged 238 of the 330 windows
+  (72.1%), and for release 2.1 thirteen draws judged 231 (70.0%), among
+  them all 28 windows that hold a wire of the change. None found a marker
+  (runs R21, R23 and R27). The 92 and 99 windows left lie over the SRAMs,
+  which a draw seldom takes, and are listed with that reason in
+  signoff/drc_unjudged/ of the repository. The draws of releases 1.0 and
+  1.1 are mapped in the records of their release runs, R12 and R15.
 
 11  Figures
 ===========

@@ -165,3 +165,16 @@ of 345 windows, where their records give 195 and 198. The two maps of each
 release differ in 24 or 25 windows, at the die's edge and beside the SRAMs, where
 a clip had been placed one window off. Their records are left as they were
 made.
+
+Correction of 2026-12-25
+========================
+
+This record said that the 146 windows that no draw took each hold part of
+an SRAM. Counted from the routed DEF, every one of the die's 330 windows
+holds wiring of the block, and the windows over the SRAMs hold the power
+grid's straps and vias on M4 to M7 and signal wires routed over the macros
+(run R27). Eight further draws (seeds 19, 44, 45, 46, 24, 25, 52 and 84)
+took 54 of the 146, so release 2.0's draws have judged 238 of 330 windows
+(72.1%) and found no marker. The other 92 lie over the SRAMs, which the
+deck's draw seldom takes, and are listed with that reason in
+signoff/drc_unjudged/dpd_top.txt.

@@ -228,3 +228,15 @@ Not run here
 
 The release bars were not used (the release run R24 uses them), and the
 DRC deck judged no window over the SRAMs beyond those of R21's draws.
+
+Correction of 2026-12-25
+========================
+
+This record said that the windows that its draws did not judge hold
+release 2.0's layout unchanged, judged by the draws of R21. Those draws
+had left 146 windows of release 2.0 unjudged, and every window holds
+wiring of the block, over the SRAMs too (run R27). Eight further draws (seeds 4, 30,
+19, 2, 28, 46, 25 and 83) on this layout took 62 of the 161, so release
+2.1's draws have judged 231 of 330 windows (70.0%), all 28 with a changed
+wire among them, and found no marker. The other 99 lie over the SRAMs and
+are listed with their reason in signoff/drc_unjudged/dpd_top_eco.txt.

@@ -90,3 +90,12 @@ Not run here
 The patched bench's check against release 2.0's RTL (make eco-bench-case)
 joined the own checks after the release commit. It was run on main, where
 it found 0 of 12 runs passing, on the ID in every run and on the flags.
+
+Correction of 2026-12-25
+========================
+
+The 169 windows that this run's draws judged are those of R23. Run R27
+judged 62 more on the same layout with eight further draws, 231 of 330 in
+all, and found no marker. The 99 windows left all hold wiring of the
+block over the SRAMs and are listed with their reason in
+signoff/drc_unjudged/dpd_top_eco.txt.

@@ -184,3 +184,23 @@ run in CI or in a whole make signoff, and the failing draws of the search
 without hints were not reproduced, so their rate under the conditions of
 R20 and R24 is not known. A pass still ends with no answer where the disk
 is full.
+
+Passes without DRC draws, 2026-12-25
+====================================
+
+The passes above all ran beside four or five DRC draws. Once the draws of
+R27 and the sign-off of R29 had ended, the recipe of commit 272e50d ran
+five more times on each routed netlist from the working tree at commit
+cdd8515, alternating the two, with no DRC draw running and a load average
+of 3.1 to 5.2 (a two-engine model check of another run beside it). All
+ten passed, each in 26 to 30 s with 15.5 to 18.2 s in the checker:
+
+::
+
+  make equivalence                           # release 2.0, 5 of 5 exit 0
+  make eco-checks ECO_CHECK=equivalence      # release 2.1, 5 of 5 exit 0
+
+With these, the recipe with hints has passed 35 times in a row, 20 on the
+routed netlist of release 2.0 and 15 on that of release 2.1, 25 of them
+beside four or five DRC draws. The R29 sign-off's own pass on release 2.1
+passed as well.

@@ -26,8 +26,14 @@ and the release run R21 from a fresh clone of 7b8cea7. R22 were the trial
 layouts of the release 2.1 ECO (a metal-only change on R20's layout) from
 the files of 5f3dc6a, R23 its recorded sign-off from 6beec21, and R24 the
 release run of release 2.1 from a fresh clone of its release commit
-27c45c5. R26 made no layout: it ran the equivalence recipe of commit
-272e50d 25 times on the routed netlists of R20 and R23. From
+27c45c5. R25 made no layout and has no row: it drew mutants of the
+release 2.1 RTL against the bench of commits fa33df3 to 1a9c5f6. R26 made
+no layout: it ran the equivalence recipe of commit 272e50d 25 times on the
+routed netlists of R20 and R23. R27 ran sixteen further DRC draws on the
+GDS of R20 and R23 from the files of f86a2a2, R28 was a placement study
+at 1966.08 MHz from the commits 0a405dc to 2376517, judged by the flow's
+timing at placement, and R29 judged release 2.1 again with the new bench
+and own checks from the files of fa7f5a5. From
 R8 on, the timing columns are the sign-off
 command's (worst of register and lane paths, SS setup, hold at any corner),
 but for R13 and R19, which the flow alone judged, and the DRC column is its deck. A
@@ -273,3 +279,32 @@ record of each run that decided something follows the table.
      - 0
      - 7,406
      - R26-equivalence-recipe.rst
+   * - R27
+     - further DRC draws on the layouts of R20 and R23: 238 and 231 of 330
+       windows judged, no marker
+     - +5.5
+     - 0
+     - +5.4 SS
+     - 0
+     - 0
+     - 7,406
+     - R27-drc-over-srams.rst
+   * - R28
+     - placement study at 1966.08 MHz, release 2.1 with pipeline cuts
+       (-60.9 ps without them)
+     - -6.7
+     - -6.7
+     - n/a
+     - n/a
+     - n/a
+     - 7,994
+     - R28-study-1966.rst
+   * - R29
+     - release 2.1 with the new bench and own checks, SIGNOFF PASS
+     - +5.5
+     - 0
+     - +5.4 SS
+     - 0
+     - 0
+     - 7,406
+     - R29-head-signoff-eco.rst
