@@ -10,7 +10,7 @@ Mutant draws on the patched RTL beyond sign-off's own (seeds 2 to 4) left
 five survivors that the release 2.1 bench of R23 did not catch. This run
 adds tests to the bench hunks of eco/release-2.1.patch and draws seeds 5
 to 8. Of the eleven survivors of seeds 2 to 8, four are caught by the new
-tests. Four change no output by argument, but eqcheck proved none of them,
+tests. Four change no output by argument, but the equivalence checker proved none,
 and three change outputs only where the specification leaves the outcome
 open. The run also takes the ID code, the clk_core period, the reset
 lengths and the latency from the model's constants. The RTL hunks of
@@ -148,27 +148,25 @@ as known gaps of the bench:
 =====================
 
 The four mutants that change no output by the argument of section 3 were
-given to eqcheck through make eco-mutant-proofs (tools/mutant_equivalence.mk):
+given to the equivalence checker through make eco-mutant-proofs (tools/):
 the patched RTL as the reference against the mutant copy, after both resets
 held for 64 cycles, with scan_en at 0. Neither proof that was run ended
 with an answer, so each counts as a failure, and the recipe is not among
 the own checks.
 
 The first attempt, on the read_word_q mutant, gave the mutant copy as a
-reference too, which eqcheck refuses as a candidate (exit 3, parameters on
-an instance). With the mutant synthesized (7 s), and 600 s of wall budget
-on 3 threads, it ended without an answer:
+reference too, which the checker refuses as a candidate (exit 3,
+parameters on an instance). With the mutant synthesized (7 s), and 600 s
+of wall budget on 3 threads, it ended without an answer (exit 2): the
+search for a register relation spent its share at 558 s, and the
+checker's diagnosis named registers that the reset leaves unset. The
+recipe then let the checker choose, after the reset, the value of a
+register that no reset sets, and the rotator mutant ended the same way
+after 573 s (1.5 GB). The checker's lines stand in Tools, section 3, in
+tools/. The project's line:
 
 ::
 
-  Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 558 s; no-proof no relation between the registers was found; the reset leaves registers unset, so it may hold with unset_registers: chosen_after_reset
-
-The recipe then took unset_registers: chosen_after_reset, and the rotator
-mutant ended the same way after 574 s (1.5 GB):
-
-::
-
-  Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 573 s; no-proof no relation between the registers was found
   eco_mutant_proof: FAIL rotator_row not proved equal to the patched RTL
 
 The proofs of the load_valid and out_position_q mutants were not run. The
@@ -269,7 +267,7 @@ sign-off item was run, since no RTL changed.
 8.1  Proofs at unit scope
 -------------------------
 
-The four mutants of section 4 were given to eqcheck again, each with the
+The four mutants of section 4 were given to the checker again, each with the
 smallest scope that holds its argument as the top (make
 eco-mutant-proof-NAME, scope in ECO_PROOF_SCOPE). Every input of the scope
 is free, scan_en is held at 0, and the claim starts after the reset of the
@@ -306,36 +304,34 @@ The results are given below.
 Mutant                Scope                  Budget    Time      Verdict
 ====================  =====================  ========  ========  ========================
 rotator_row           rotator and table,     1800 s    450 s     no answer (exit 2)
-                      mode settled
-rotator_row           rotator and table      1800 s    29 s      EQUIVALENT (exit 0)
+                      any start state
+rotator_row           rotator and table      1800 s    29 s      proved (exit 0)
 capture_out_position  dpd_capture            900 s     205 s     no answer (exit 2)
-coef_load             dpd_coef               300 s     7 s       NOT-EQUIVALENT (exit 1)
-coef_read_word        dpd_coef               300 s     7 s       NOT-EQUIVALENT (exit 1)
+coef_load             dpd_coef               300 s     7 s       differs (exit 1)
+coef_read_word        dpd_coef               300 s     7 s       differs (exit 1)
 coef_load             coefficient and        900 s     900 s     no answer (exit 2)
                       marker path
 coef_read_word        coefficient and        900 s     820 s     no answer (exit 2)
                       marker path
-coef_address          dpd_coef               1800 s    3 s       NOT-EQUIVALENT (exit 1)
+coef_address          dpd_coef               1800 s    3 s       differs (exit 1)
 ====================  =====================  ========  ========  ========================
 
-The rotator mutant is proved. The first claim, with the first 64 ticks
-from any state unseen (mode settled), ended without an answer, and the
-diagnosis read ``mode reset may pass``. With the marker held for the 64
-ticks the proof passed:
+The rotator mutant is proved. The first claim, which leaves the first 64
+cycles unseen from any start state, ended without an answer, and the
+checker's diagnosis proposed a claim from reset. With the marker held at 0
+for 64 cycles from reset the proof passed (exit 0, a checked certificate,
+registers free, a register that no reset sets chosen after the reset):
 
 ::
 
-  Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode reset, with registers free (not paired one to one), assuming the run starts from a reset, 64 ticks of clk: marker=0; unset_registers: chosen_after_reset (what a register that no reset sets holds may be picked after the reset is seen); control_rule: off (glitches on clocks and resets are not looked for)
   eco_mutant_proof: PASS rotator_row changes no output of eco_scope_rotator_table after its reset, scan_en at 0
 
 The proof of the capture mutant ended by itself at 205 s, far inside its
-budget, so a larger budget would not decide it:
-
-::
-
-  diagnosis: points that differ, with registers paired by name or behaviour (1): _893_[6]:data
-  diagnosis: no trace: no run was found that reaches a case in which the designs part; 128 registers of the golden stayed unknown
-  Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
+budget, so a larger budget would not decide it. It found no relation
+between the registers (exit 2). Its diagnosis, pairing registers by name,
+named one data bit of the position as the point that differs, found no
+run in which the two designs part, and left 128 registers of the
+reference unknown.
 
 By the argument of section 3, bit 6 of the mutant's out_position_q
 equals the patched RTL's bit at the odd positions of a run, where the
@@ -356,25 +352,22 @@ group scope holds it.
 
 At the group scope the mutant's synthesis holds 33,266 cells and 6,161
 registers, nearly the whole block, because the marker rides through the
-datapath units. The proof of coef_load used its whole budget without an
-answer (2.0 GB):
+datapath units. The proof of coef_load spent its whole wall budget without
+an answer (exit 2, 2.0 GB):
 
 ::
 
-  Verdict: INCONCLUSIVE (exit 2): budget-exhausted the wall budget ran out
   eco_mutant_proof: FAIL coef_load not proved equal to the patched RTL in eco_scope_coef_marker
 
 A first run of it on one thread was stopped after about 600 s, with no
-answer, to free the cores for the sign-off run below. A run with
-``search: moved`` in the job, which looks only for registers moved as in
-retiming, ended in 79 s with ``no-proof``, as the mutant moves no
-register, so the recipe keeps the default search. The
-proof of coef_read_word ended as the relation search spent its share
-(1.5 GB):
+answer, to free the cores for the sign-off run below. A run with a search
+that looks only for registers moved as in retiming ended without an
+answer in 79 s, as the mutant moves no register, so the recipe keeps the
+default search. The proof of coef_read_word ended as the relation search
+spent its share at 818 s without an answer (exit 2, 1.5 GB):
 
 ::
 
-  Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 818 s; no-proof no relation between the registers was found
   eco_mutant_proof: FAIL coef_read_word not proved equal to the patched RTL in eco_scope_coef_marker
 
 Its diagnosis named read_word_q[0] as the one register input that differs.
@@ -382,12 +375,11 @@ The relation that both need ties the coefficient unit's reload counters to
 the place of the marker in the datapath's delay lines, across about 6,000
 registers that stay equal.
 
-The planted case ended with the difference at the address pin of bank 0:
+The planted case ended with a difference found (exit 1) at address bit 4
+of the bank 0 SRAM:
 
 ::
 
-  Found difference for PO: $box.cell:fakeram_256x64.addr_in[4] (index 0)
-  Verdict: NOT-EQUIVALENT (exit 1)
   eco_mutant_proof_case: PASS (the proof found the difference of coef_address)
 
 8.2  Survivors where the outcome looked open

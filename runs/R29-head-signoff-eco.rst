@@ -59,7 +59,6 @@ Every own check passed:
   cell_report: PASS
   scan_shift: PASS (16 chains, 744 cycles at scan_clk)
   scan_links: PASS (final.def against scan_chains.tsv)
-  eqcheck: hints: data only. With them: ladder: it served
   equivalence: PASS final.v equal to the RTL, scan_en at 0
   abstract_check: PASS (ss, ff: 1016 figures within tolerance of the flat timing, largest difference 12.2 ps)
   eco_paths: PASS at ss
