@@ -618,6 +618,9 @@ $(ECO_MUTANT_TARGETS): eco-mutant-case-%: eco-source
 	    grep -m 1 '$(ECO_MUTANT_EXPECT_$*)' $(ECO_MUTANT_DIR)/$*/runs.log; \
 	    $(call case_verdict,eco_mutant_$*,$(ECO_MUTANT_DIR)/$*/runs.log,$(ECO_MUTANT_EXPECT_$*))
 
+# Mutants that change no output by argument, proved by model checking
+include proofs/mutant_proofs.mk
+
 # The planted fault of the spare script: a flop row that names a flop in use
 .PHONY: eco-spare-case
 eco-spare-case:
