@@ -17,15 +17,18 @@ ECO_MODEL_SCOPES      = $(wildcard tests/cases/eco_scope_*.sv)
 ECO_MODEL_TARGETS      = $(ECO_MODEL_PROOFS:%=eco-mutant-model-proof-%)
 ECO_MODEL_CASE_TARGETS = $(ECO_MODEL_PROOF_CASES:%=eco-mutant-model-proof-case-%)
 
-# Scope, engine and invariant of each mutant
+# Scope, engine and invariant of each mutant. PDR finds its own invariant
+# and runs without the hand-written one, which only the induction takes.
+# PDR did not finish on the capture mutant in 20 minutes. The coefficient
+# mutants also pass by induction, with ECO_MODEL_ENGINE_NAME=induction.
 ECO_MODEL_SCOPE_capture_out_position = dpd_capture
 ECO_MODEL_SCOPE_coef_load            = eco_scope_coef_marker
 ECO_MODEL_SCOPE_coef_read_word       = eco_scope_coef_marker
 ECO_MODEL_SCOPE_coef_address         = dpd_coef
 
 ECO_MODEL_ENGINE_capture_out_position = induction
-ECO_MODEL_ENGINE_coef_load            = induction
-ECO_MODEL_ENGINE_coef_read_word       = induction
+ECO_MODEL_ENGINE_coef_load            = pdr
+ECO_MODEL_ENGINE_coef_read_word       = pdr
 ECO_MODEL_ENGINE_coef_address         = pdr
 
 # The planted case gives each claim its own assertion, so that the trace
@@ -65,7 +68,7 @@ define eco_model_proof
 	    PROOF_GOLD="$$(ls $(CURDIR)/$(ECO_SOURCE_DIR)/rtl/*.sv | grep -v /dpd_sram.sv) $(abspath $(ECO_MODEL_SCOPES)) $(CURDIR)/proofs/proof_cells.sv" \
 	    PROOF_GATE="$$(ls $(CURDIR)/$(ECO_MODEL_PROOF_DIR)/$(1)/rtl/*.sv | grep -v /dpd_sram.sv) $(abspath $(ECO_MODEL_SCOPES)) $(CURDIR)/proofs/proof_cells.sv" \
 	    PROOF_SHARED="$(call model_shared,$(1))" PROOF_SPLIT=$(or $(ECO_MODEL_SPLIT_$(1)),0) \
-	    PROOF_INVARIANT="$(abspath $(ECO_MODEL_INVARIANT_$(1)))" \
+	    PROOF_INVARIANT="$(if $(filter induction,$(ECO_MODEL_ENGINE_$(1))),$(abspath $(ECO_MODEL_INVARIANT_$(1))))" \
 	    PROOF_OUT=$(CURDIR)/$(ECO_MODEL_PROOF_DIR)/$(1)/proof.il \
 	    yosys -q -y proofs/mutant_miter.py > $(ECO_MODEL_PROOF_DIR)/$(1)/miter.log 2>&1 \
 	    || { tail -20 $(ECO_MODEL_PROOF_DIR)/$(1)/miter.log; echo "eco_model_proof: FAIL ($(1) miter)"; exit 1; }

@@ -476,3 +476,171 @@ are not among the own checks of make signoff-eco, since three of them
 fail by the rule that only exit 0 passes. The draws of seeds 2 to 8 were
 not repeated with the new bench. No layout, gate-level simulation or
 other sign-off item was run, since no RTL changed.
+
+9  Addendum of 2026-12-25: model-checked proofs
+===============================================
+
+The three survivors that the equivalence checker left without an answer in
+section 8.1 were given to SymbiYosys, with Yosys building the miter and ABC
+PDR or k-induction with Yices as the engine. All three are proved:
+coef_load and coef_read_word by PDR alone, and capture_out_position by
+k-induction with a hand-written invariant. The coefficient mutants also
+pass by k-induction with invariants of their own. make
+eco-mutant-model-proofs runs the proofs and make
+eco-mutant-model-proof-cases the planted case (proofs/mutant_proofs.mk).
+Each proof ran on one core.
+
+9.1  Miter
+----------
+
+proofs/mutant_miter.py reads the patched RTL and its mutant copy at the
+scope's top, flattens both and joins them in one miter with the same
+inputs. The claim is the one of section 8.1, stated as follows:
+
+- Both copies start from one arbitrary state, which covers the registers
+  that no reset sets.
+- The reset is held for the first 64 cycles, and whenever it rises again it
+  is held for at least 64 cycles, the block's minimum. It is free
+  otherwise, and scan_en is 0.
+- Every output is asserted equal from the end of the first reset on.
+- Each SRAM macro (dpd_sram) is one black box for both copies. Both copies
+  read the same free word, and the pins are asserted equal where the macro
+  samples them: the chip enable in every cycle, the write enable and
+  address with the chip enable, and the write data with a write.
+- Each clock gate cell becomes the enable of the registers that it clocks
+  (enable or scan enable, sampled at the rising edge), so that the model
+  has the one clock. Glitches on the gated clocks are not looked at.
+
+At the marker scope (eco_scope_coef_marker) the mutant's copy of the
+datapath units (dpd_magsq, dpd_horner, dpd_rotator, dpd_fir) is taken out.
+The miter asserts that the mutant's coefficient unit drives the same values
+into the reference's copy, and gives the mutant the marker that returns
+from it. While these values are equal, two copies of the datapath would
+hold the same state, so the claim is the same as with two copies. No
+mutant of the three touches these units, which the recipe checks. Without
+this, the step of the induction has to show two copies of each multiplier
+equal, and Yices was still on its first step after 5 minutes.
+
+Where a mutant has an invariant, the miter also asserts every pair of
+registers equal except those that the invariant relates, from the first
+reset edge on. The induction then needs only two steps.
+
+9.2  Attempts
+-------------
+
+Every attempt is listed below, in the order run. A run that was stopped
+or timed out gave no answer and counts as a failure.
+
+====================  ====================  ==========================  ========  ===================
+Mutant                Scope                 Engine                      Time      Result
+====================  ====================  ==========================  ========  ===================
+coef_address (case)   dpd_coef              abc pdr                     30 s      trace, step 68
+coef_load             dpd_coef              abc pdr                     224 s     trace, step 77
+capture_out_position  dpd_capture           abc pdr                     1200 s    no answer, timed out
+capture_out_position  dpd_capture           k-induction, invariant      24 s      PASS
+capture_out_position  dpd_capture           abc pdr, invariant          570 s     stopped, no answer
+coef_load             marker scope          abc scorr, pdr              1200 s    no answer, timed out
+coef_load             marker scope          k-induction, invariant      290 s     stopped, no answer
+coef_load             marker, shared units  abc pdr, first miter        506 s     PASS
+coef_load             marker, shared units  k-induction, invariant      12 s      PASS
+coef_read_word        marker, shared units  k-induction, invariant      12 s      PASS
+coef_load             marker, shared units  abc pdr                     287 s     PASS
+coef_read_word        marker, shared units  abc pdr                     436 s     PASS
+capture_out_position  dpd_capture           abc pdr                     1201 s    no answer, timed out
+====================  ====================  ==========================  ========  ===================
+
+The first capture proof with PDR alone gave each SRAM macro's pins an
+assertion of their own, which PDR takes one at a time, and reached frame
+242 when it timed out. The later miters hold every claim in one assertion.
+With the final one PDR timed out again, at frame 63, still inside the
+frames of the forced reset:
+
+::
+
+  SBY  7:28:28 [proof] summary: engine_0 (abc pdr) did not return a status
+  SBY  7:28:28 [proof] DONE (TIMEOUT, rc=8)
+  eco_model_proof: FAIL capture_out_position not proved equal to the patched RTL in dpd_capture
+
+The coefficient proof with two full copies of the scope reached frame 35
+after signal correspondence. At dpd_coef alone, coef_load differs, as in
+section 8.1, because marker_done is then a free input. The first PDR proof
+of coef_load ran on a miter that still ignored unknown bits of the
+reference's outputs. The k-induction of coef_load passed after two
+corrections of its invariant. The first claimed it only after 32 reset
+cycles, and the induction started inside a reset with the read pipeline
+in any state. The second asked load_word_q never to stand at 1 without a
+loaded read, which a reset breaks while every staging word is open anyway.
+
+The targets with their own engines gave:
+
+::
+
+  [proof] summary: successful proof by k-induction.
+  elapsed 22.30 s, peak 43308 kB
+  eco_model_proof: PASS capture_out_position changes no output of dpd_capture after its reset, scan_en at 0
+  [proof] summary: engine_0 (abc pdr) returned PASS
+  elapsed 319.19 s, peak 428172 kB
+  eco_model_proof: PASS coef_load changes no output of eco_scope_coef_marker after its reset, scan_en at 0
+  [proof] summary: engine_0 (abc pdr) returned PASS
+  elapsed 475.36 s, peak 362612 kB
+  eco_model_proof: PASS coef_read_word changes no output of eco_scope_coef_marker after its reset, scan_en at 0
+
+9.3  Invariants
+---------------
+
+Each invariant is a module in proofs/ whose ports name the registers it
+reads. It is asserted in the miter with the outputs, so the induction
+proves it too. They hold the argument of section 3, as follows:
+
+- capture_out_position: bit 6 of the two copies' out_position_q differs
+  exactly when the input position and the number of empty stages below the
+  newest sample on the enable line have equal parity, while the line holds
+  samples or a run is feeding it. Every other bit is equal. The invariant
+  also states that the line holds one unbroken run, that the input
+  position is the output position plus the samples on the line, and that
+  the line is empty while capture is STOPPED. Bit 6 therefore agrees at
+  every sample that the output side writes, and no carry into bit 7 is
+  taken while it differs.
+- coef_load and coef_read_word share coef_reload_facts: the reload
+  counters of the reference copy against the marker on its 25-stage path
+  (coefficient unit, magsq, horner, rotator, filter). Before the marker is
+  sent, the read word and the three stages of the read pipeline follow the
+  edge count since the strobe. Once it is sent, exactly one marker is on
+  the path and the reads are over, and outside a reload no marker is on
+  it. In a reset the pipeline and the path clear one stage an edge.
+- coef_load adds that load_word_q stands at 1 only with a loaded read,
+  outside a reset, so word 1 of the staging set opens alike in both copies.
+- coef_read_word relates the mutant's read_word_q, issue_word_q,
+  out_word_q and load_word_q to the reference's. They differ in bit 0 at
+  most, and only before a word reaches its stage in a reload, where it is
+  not used.
+
+9.4  Planted case
+-----------------
+
+make eco-mutant-model-proof-case-coef_address builds the same miter for
+the coef_address mutant at dpd_coef and requires a trace. PDR found one in
+19 s, with each claim in its own assertion:
+
+::
+
+  [proof] summary:   failed assertion proof.pins_g_bank_0_u_sram at  step 68
+  [proof] DONE (FAIL, rc=2)
+  eco_model_proof_case: PASS (the proof found a trace in which coef_address changes an output)
+
+Two more runs show that an invariant does not pass a mutant that it was
+not written for. coef_address at the marker scope with the invariant of
+coef_load ended with a failed induction step at the bank 0 pins, and the
+capture_read mutant of section 2 with the invariant of
+capture_out_position failed its first step (registers_equal at step 1).
+
+9.5  Not run
+------------
+
+The rotator_row mutant was not run again, as section 8.1 proved it. The
+proofs are not among the own checks of make signoff-eco. The claim holds
+only for the model of section 9.1: clock gates as enables, SRAM macros as
+black boxes, and a reset that is never shorter than 64 cycles, since the
+datapath units that carry the marker have no reset. PDR did not finish on
+the capture mutant in two runs of 20 minutes, so that proof rests on the
+invariant of section 9.3, which the induction proves with it.
