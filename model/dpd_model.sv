@@ -12,6 +12,17 @@ package dpd_model;
   localparam int LATENCY      = 27;
   localparam int SWITCH_DELAY = 16;
 
+  localparam real CORE_PERIOD_NS = 0.678168;
+
+  // Minimum reset lengths. The core reset covers its synchroniser, the
+  // pipeline and the FIR history.
+  localparam int CORE_RESET_CYCLES = 64;
+  localparam int CFG_RESET_CYCLES  = 16;
+
+  // ID register: code, release version, then the tap count in bits 3:0
+  localparam logic [23:0] ID_CODE    = 24'h445044;
+  localparam logic [3:0]  ID_VERSION = 4'd3;
+
   // The marker reaches the FIR output 24 samples after the input stage. The
   // swap state may return to idle within a few cycles of that, so the samples
   // from TAIL_FROM to TAIL_TO after the switch sample are ambiguous.
@@ -30,6 +41,10 @@ package dpd_model;
 
   // clk_core edges from the capture of the last input sample to STOPPED
   localparam int CAPTURE_DRAIN_EDGES = 29;
+
+  // A written sample sets its clip flag at the edge that launches it on
+  // dac_data.
+  localparam int CAPTURE_FLAG_EDGE   = LATENCY - 1;
 
   // The last sample of a run is the one captured at a clk_cfg edge, which
   // takes the odd position of its pair.
@@ -253,15 +268,25 @@ package dpd_model;
     zq = int'(saturate((vi * sine + vq * cosine + 32768) >>> 16, 18));
   endfunction
 
+  function automatic longint round_only(longint y);
+    return (y + 16384) >>> 15;
+  endfunction
+
   // The negative clip is -32767, so that every output code has a positive
   // counterpart.
   function automatic int round_output(longint y);
     longint value;
-    value = saturate((y + 16384) >>> 15, 16);
+    value = saturate(round_only(y), 16);
     if (value == -32768) begin
       value = -32767;
     end
     return int'(value);
+  endfunction
+
+  // A component is clipped where the clip changed the rounded value, so a
+  // computed -32768 counts and a computed -32767 or +32767 does not.
+  function automatic bit output_clipped(longint rounded);
+    return rounded > 32767 || rounded < -32767;
   endfunction
 
   // --------------------------------------------------------------------------
@@ -285,6 +310,10 @@ package dpd_model;
     bit          known [2][256];
     int          history_i [TAPS_MAX];
     int          history_q [TAPS_MAX];
+    longint      rounded_i;
+    longint      rounded_q;
+    bit          clip_i;
+    bit          clip_q;
 
     function new(int taps);
       this.taps = taps;
@@ -315,6 +344,10 @@ package dpd_model;
         history_i[k] = 0;
         history_q[k] = 0;
       end
+      rounded_i = 0;
+      rounded_q = 0;
+      clip_i = 1'b0;
+      clip_q = 1'b0;
     endfunction
 
     function bit busy();
@@ -437,6 +470,10 @@ package dpd_model;
       end
       ri = round_output(yi);
       rq = round_output(yq);
+      rounded_i = round_only(yi);
+      rounded_q = round_only(yq);
+      clip_i = output_clipped(rounded_i);
+      clip_q = output_clipped(rounded_q);
       valid = (n - unknown_last) >= taps;
 
       if (state == SWAP_ARMED && frame) begin

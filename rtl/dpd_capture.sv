@@ -13,6 +13,8 @@ module dpd_capture #(
   input  logic        in_frame,
   input  logic [15:0] out_i,
   input  logic [15:0] out_q,
+  input  logic        out_clip_i,
+  input  logic        out_clip_q,
 
   input  logic        control,
   input  logic        post_write,
@@ -28,6 +30,8 @@ module dpd_capture #(
   output logic        armed,
   output logic        triggered,
   output logic        wrapped,
+  output logic        clip_i,
+  output logic        clip_q,
   output logic [11:0] position,
   output logic [11:0] post
 );
@@ -239,6 +243,18 @@ module dpd_capture #(
         out_position_q <= out_position_q + 12'd1;
       end
     end
+  end
+
+  // Clip flags of the run. A flag is set by a sample that the output side
+  // writes, taken with its enable one stage ahead of out_sample_q. The flags
+  // sit on spare flops of the release 2.0 layout, which are clocked by the
+  // ungated clock and have no reset pin.
+  logic clip_i_q;
+  logic clip_q_q;
+
+  always_ff @(posedge clk) begin
+    clip_i_q <= ~rst & ~start_accept & (clip_i_q | (out_clip_i & line_enable_q[OUTPUT_DELAY-1]));
+    clip_q_q <= ~rst & ~start_accept & (clip_q_q | (out_clip_q & line_enable_q[OUTPUT_DELAY-1]));
   end
 
   always_ff @(posedge clk_gated) begin
@@ -467,6 +483,8 @@ module dpd_capture #(
   assign armed     = armed_q;
   assign triggered = triggered_q;
   assign wrapped   = wrapped_q;
+  assign clip_i    = clip_i_q;
+  assign clip_q    = clip_q_q;
   assign position  = position_q;
   assign post      = post_q;
 

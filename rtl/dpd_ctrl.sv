@@ -41,6 +41,8 @@ module dpd_ctrl #(
   input  logic        capture_armed,
   input  logic        capture_triggered,
   input  logic        capture_wrapped,
+  input  logic        capture_clip_i,
+  input  logic        capture_clip_q,
   input  logic [11:0] capture_write_position,
   input  logic [11:0] capture_post
 );
@@ -50,7 +52,7 @@ module dpd_ctrl #(
   // ==========================================================================
 
   localparam logic [23:0] ID_CODE    = 24'h445044;
-  localparam logic [3:0]  ID_VERSION = 4'd2;
+  localparam logic [3:0]  ID_VERSION = 4'd3;
 
   localparam logic [2:0] REG_ID          = 3'd0;
   localparam logic [2:0] REG_COEF_STATUS = 3'd1;
@@ -140,6 +142,8 @@ module dpd_ctrl #(
         local_rdata[2]     = capture_armed;
         local_rdata[3]     = capture_triggered;
         local_rdata[4]     = capture_wrapped;
+        local_rdata[5]     = capture_clip_i;
+        local_rdata[6]     = capture_clip_q;
         local_rdata[27:16] = capture_write_position;
       end
       default: begin

@@ -143,6 +143,8 @@ module dpd_top #(
   logic        capture_armed;
   logic        capture_triggered;
   logic        capture_wrapped;
+  logic        capture_clip_i;
+  logic        capture_clip_q;
   logic [11:0] capture_write_position;
   logic [11:0] capture_post;
 
@@ -183,6 +185,8 @@ module dpd_top #(
     .capture_armed          (capture_armed),
     .capture_triggered      (capture_triggered),
     .capture_wrapped        (capture_wrapped),
+    .capture_clip_i         (capture_clip_i),
+    .capture_clip_q         (capture_clip_q),
     .capture_write_position (capture_write_position),
     .capture_post           (capture_post)
   );
@@ -332,6 +336,8 @@ module dpd_top #(
   logic [15:0] round_q;
   logic        round_frame;
   logic        round_marker;
+  logic        round_clip_i;
+  logic        round_clip_q;
 
   dpd_round u_round (
     .clk      (clk_core),
@@ -342,7 +348,9 @@ module dpd_top #(
     .out_i    (round_i),
     .out_q    (round_q),
     .frame_o  (round_frame),
-    .marker_o (round_marker)
+    .marker_o (round_marker),
+    .clip_i   (round_clip_i),
+    .clip_q   (round_clip_q)
   );
 
   // DAC lanes, lane 0 carries Q[7:0]
@@ -410,6 +418,8 @@ module dpd_top #(
     .in_frame      (input_frame),
     .out_i         (round_i),
     .out_q         (round_q),
+    .out_clip_i    (round_clip_i),
+    .out_clip_q    (round_clip_q),
     .control       (capture_control),
     .post_write    (capture_post_write),
     .read          (capture_read),
@@ -423,6 +433,8 @@ module dpd_top #(
     .armed         (capture_armed),
     .triggered     (capture_triggered),
     .wrapped       (capture_wrapped),
+    .clip_i        (capture_clip_i),
+    .clip_q        (capture_clip_q),
     .position      (capture_write_position),
     .post          (capture_post)
   );
