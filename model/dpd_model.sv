@@ -12,7 +12,7 @@ package dpd_model;
   localparam int LATENCY      = 27;
   localparam int SWITCH_DELAY = 16;
 
-  localparam real CORE_PERIOD_NS = 0.678168;
+  localparam real CORE_PERIOD_NS = 0.508626;
 
   // Minimum reset lengths. The core reset covers its synchroniser, the
   // pipeline and the FIR history.
@@ -21,7 +21,7 @@ package dpd_model;
 
   // ID register: code, release version, then the tap count in bits 3:0
   localparam logic [23:0] ID_CODE    = 24'h445044;
-  localparam logic [3:0]  ID_VERSION = 4'd3;
+  localparam logic [3:0]  ID_VERSION = 4'd4;
 
   // The marker reaches the FIR output 24 samples after the input stage. The
   // swap state may return to idle within a few cycles of that, so the samples

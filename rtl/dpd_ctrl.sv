@@ -52,7 +52,7 @@ module dpd_ctrl #(
   // ==========================================================================
 
   localparam logic [23:0] ID_CODE    = 24'h445044;
-  localparam logic [3:0]  ID_VERSION = 4'd3;
+  localparam logic [3:0]  ID_VERSION = 4'd4;
 
   localparam logic [2:0] REG_ID          = 3'd0;
   localparam logic [2:0] REG_COEF_STATUS = 3'd1;
