@@ -30,13 +30,13 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 0.678168,
-      "target_ns": 0.678168
+      "period_ns": 0.508626,
+      "target_ns": 0.508626
     },
     {
       "port": "clk_cfg",
-      "period_ns": 1.356336,
-      "target_ns": 1.356336
+      "period_ns": 1.017252,
+      "target_ns": 1.017252
     }
   ],
   "reset": {
@@ -92,7 +92,7 @@
   },
   "goal": {
     "figure": "throughput_msps",
-    "claimed": 1474.56
+    "claimed": 1966.08
   },
   "lineage": {
     "kind": "own",

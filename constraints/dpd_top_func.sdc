@@ -6,12 +6,17 @@
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
-create_clock -name clk_core -period 678.168 [get_ports clk_core]
+# Every value below that follows from the clock is derived from this one
+# period: 1966.08 MHz, four times 491.52 MS/s.
+set core_period 508.626
+set cfg_period  [expr {2 * $core_period}]
+
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 
 # clk_cfg comes from the chip divider on the same PLL. Its rising edges
 # coincide with every other clk_core rising edge, so paths between the two
 # domains are timed as single-cycle paths of clk_core.
-create_clock -name clk_cfg -period 1356.336 -waveform {0 678.168} [get_ports clk_cfg]
+create_clock -name clk_cfg -period $cfg_period -waveform [list 0 $core_period] [get_ports clk_cfg]
 
 # Forwarded lane clocks
 # fwd_clk[k] is the lane's clk_core leaf through one inverter cell. Each is
@@ -130,7 +135,7 @@ if {!$tree_built || $corner_role eq "layout"} {
     # then held to 130 ps from the mean clk_core arrival to the pin, which
     # keeps the path from each lane register short. Hold at the pins belongs
     # to the window, so the early side of the bound is left 100 ps open.
-    set_output_delay {*}$core_reference -max 528.168 $lane_ports
+    set_output_delay {*}$core_reference -max [expr {$core_period - 150}] $lane_ports
     set_output_delay {*}$core_reference -min 100     $lane_ports
 } else {
     foreach lane {0 1 2 3} {
@@ -163,7 +168,7 @@ if {!$scan_enable_free} {
     # scan_in only matters while scan_en is high, but the chain heads keep
     # their SI checks with it low. The pins carry no clock in this mode, so
     # they are bounded like an asynchronous input, to one clk_core period.
-    set_max_delay -ignore_clock_latency 678.168 -from [get_ports {scan_in[*]}]
+    set_max_delay -ignore_clock_latency $core_period -from [get_ports {scan_in[*]}]
 
     # No hold check on scan_in, whose value the scan flops ignore in this mode.
     set_false_path -hold -from [get_ports {scan_in[*]}]
@@ -187,11 +192,11 @@ if {!$scan_enable_free} {
 # ----------------------------------------------------------------------------
 # Asynchronous core reset pin. It reaches only the first stage of its
 # two-stage synchronizer, so the path is bounded to one clk_core period.
-set_max_delay -ignore_clock_latency 678.168 -from [get_ports core_rst_n]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
 
 # Asynchronous configuration reset pin. It reaches only the first stage of
 # its two-stage synchronizer, so the path is bounded to one clk_cfg period.
-set_max_delay -ignore_clock_latency 1356.336 -from [get_ports cfg_rst_n]
+set_max_delay -ignore_clock_latency $cfg_period -from [get_ports cfg_rst_n]
 
 if {!$scan_enable_free} {
     # No hold check on the asynchronous core reset pin, since the

@@ -6,8 +6,9 @@
 # Design and paths
 # ----------------------------------------------------------------------------
 DESIGN_NAME          = dpd_top
+LEVEL_NAME           = dpd_top_1966
 DESIGN_JSON          = design.json
-BUILD_DIR            = build/$(DESIGN_NAME)
+BUILD_DIR            = build/$(LEVEL_NAME)
 FLOW_DIR             = flow
 PLATFORM_DIR         = $(FLOW_HOME)/platforms/asap7
 SDC_FILE             = constraints/dpd_top_func.sdc

@@ -169,7 +169,7 @@ drc-windows-case:
 # run's own draw
 DRC_UNLISTED_LIST = $(CHECK_DIR)/cases/drc_unjudged.txt
 
-drc-unlisted-case: $(if $(DRC_WIRED_DONE),,drc-wired)
+drc-unlisted-case: $(DRC_WIRED)
 	@mkdir -p $(CHECK_DIR)/cases
 	@window=$$($(PYTHON) tests/cases/drc_window_unlisted.py $(DRC_UNJUDGED) $(DRC_UNLISTED_LIST)) || exit 1; \
 	echo "drc_unlisted: $$window dropped from the reason list"; \

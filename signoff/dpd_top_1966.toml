@@ -1,26 +1,14 @@
 # ----------------------------------------------------------------------------
-# dpd_top_eco.toml : sign-off configuration of release 2.1
+# dpd_top_1966.toml : sign-off configuration of the 1966.08 MHz grade
 # ----------------------------------------------------------------------------
-include        = "signoff/dpd_top.limits.toml"
-design         = "eco/design.json"
+include        = "signoff/dpd_top_1966.limits.toml"
+design         = "design.json"
 related_clocks = [["clk_core", "clk_cfg"]]
 
 [files]
-synth = "build/dpd_top_eco/synth/dpd_top.v"
-def   = "build/dpd_top_eco/final.def"
-gds   = "build/dpd_top_eco/final.gds"
-
-# ----------------------------------------------------------------------------
-# Frozen layout
-# ----------------------------------------------------------------------------
-# The change is metal only, on the routed release 2.0 layout, and takes four
-# of its spare flops and spare gates of five clusters. The power layers M8
-# and M9 and every layer above the change's wiring are held.
-[frozen]
-start  = "build/dpd_top/final.def"
-keep   = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "release 2.1 is a metal-only change of release 2.0 on its spare cells and spare flops"
+synth = "build/dpd_top_1966/synth/dpd_top.v"
+def   = "build/dpd_top_1966/final.def"
+gds   = "build/dpd_top_1966/final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -76,19 +64,3 @@ model = ["tb/fakeram_256x64.sv"]
 # ----------------------------------------------------------------------------
 [power]
 workload = "test=workload"
-
-# ----------------------------------------------------------------------------
-# Goals
-# ----------------------------------------------------------------------------
-# Each SRAM is clocked only in its access cycles. The estimate in the
-# specification's power section is about 123 mW at TT on the workload.
-[[goal]]
-figure = "power_mw"
-max    = 135
-
-# Release 2.0 takes the 64-step outline from its cell area at freeze: core
-# 207.36 x 138.24 um, die 213.84 x 142.56 um, which is 30,485.03 um² and
-# the 30,485 um² of the goal. The locked ceiling stays that of release 1.1.
-[[goal]]
-figure = "die_area_um2"
-max    = 30485.04
