@@ -80,9 +80,10 @@ SLVT_MAX_SHARE       = 0.32
 # placed timing at SS did, and repair can't rebuild an adder. The registers
 # behind those adders get a tighter bound in synthesis alone, so that it
 # builds a carry network there. Layout and sign-off time them at the clock.
+# The bound keeps the 218 ps under the period that served at 678.168 ps.
 SYNTH_TIGHT_REGISTERS = *z_sum_q* *z_difference_q* *tap_sum_q* *u_fir*sum_i_q* \
                         *u_fir*sum_q_q* *quotient_q*
-SYNTH_TIGHT_DELAY    = 460
+SYNTH_TIGHT_DELAY    = 290
 
 # ----------------------------------------------------------------------------
 # Floorplan
