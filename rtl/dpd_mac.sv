@@ -36,20 +36,19 @@ module dpd_mac #(
   localparam logic [SUM_WIDTH-1:0] CORRECTION = CORRECTION_FULL[SUM_WIDTH-1:0];
 
   // ---------------------------------------------------------------------------
-  // Stage 1: both partial-product arrays to carry-save pairs
+  // Stage 1: partial products, three adder levels
   // ---------------------------------------------------------------------------
-  logic [ARRAY_WIDTH-1:0] low_sum;
-  logic [ARRAY_WIDTH-1:0] low_carry;
-  logic [ARRAY_WIDTH-1:0] high_sum;
-  logic [ARRAY_WIDTH-1:0] high_carry;
+  // Each 9-row array stops at three rows. Its last level, which takes them
+  // to a pair, is the first of stage 2.
+  logic [2:0][ARRAY_WIDTH-1:0] low_rows;
+  logic [2:0][ARRAY_WIDTH-1:0] high_rows;
 
   dpd_mac_array #(
     .T_WIDTH (T_WIDTH)
   ) u_low (
     .multiplier (u[8:0]),
     .t          (t),
-    .sum        (low_sum),
-    .carry      (low_carry)
+    .rows_out   (low_rows)
   );
 
   dpd_mac_array #(
@@ -57,35 +56,55 @@ module dpd_mac #(
   ) u_high (
     .multiplier (u[17:9]),
     .t          (t),
-    .sum        (high_sum),
-    .carry      (high_carry)
+    .rows_out   (high_rows)
   );
 
-  logic [ARRAY_WIDTH-1:ARRAY_SETTLED] low_sum_q;
-  logic [ARRAY_WIDTH-1:ARRAY_SETTLED] low_carry_q;
-  logic [HIGH_WIDTH-1:0]              high_sum_q;
-  logic [HIGH_WIDTH-1:ARRAY_SETTLED]  high_carry_q;
+  logic [2:0][ARRAY_WIDTH-1:0] low_rows_q;
+  logic [2:0][HIGH_WIDTH-1:0]  high_rows_q;
 
   always_ff @(posedge clk) begin
-    low_sum_q <= low_sum[ARRAY_WIDTH-1:ARRAY_SETTLED];
-    low_carry_q <= low_carry[ARRAY_WIDTH-1:ARRAY_SETTLED];
-    high_sum_q <= high_sum[HIGH_WIDTH-1:0];
-    high_carry_q <= high_carry[HIGH_WIDTH-1:ARRAY_SETTLED];
+    low_rows_q <= low_rows;
+    for (int row = 0; row < 3; row++) begin
+      high_rows_q[row] <= high_rows[row][HIGH_WIDTH-1:0];
+    end
   end
 
   // ---------------------------------------------------------------------------
-  // Stage 2: four rows, addend and correction to two rows
+  // Stage 2: arrays to pairs, then six rows to two
   // ---------------------------------------------------------------------------
+  logic [1:0][ARRAY_WIDTH-1:0] low_pair;
+  logic [1:0][HIGH_WIDTH-1:0]  high_pair;
+
+  // Last level of each array
+  dpd_csa_tree #(
+    .WIDTH    (ARRAY_WIDTH),
+    .ROWS     (3),
+    .ROWS_OUT (2)
+  ) u_low_pair (
+    .rows_in  (low_rows_q),
+    .rows_out (low_pair)
+  );
+
+  dpd_csa_tree #(
+    .WIDTH    (HIGH_WIDTH),
+    .ROWS     (3),
+    .ROWS_OUT (2)
+  ) u_high_pair (
+    .rows_in  (high_rows_q),
+    .rows_out (high_pair)
+  );
+
   logic [5:0][SUM_WIDTH-1:0] rows;
   logic [1:0][SUM_WIDTH-1:0] reduced;
 
   assign rows[0] = CORRECTION;
   assign rows[1] = SUM_WIDTH'({~addend[17], addend[16:0]}) << 17;
-  assign rows[2] = SUM_WIDTH'(low_sum_q) << ARRAY_SETTLED;
-  assign rows[3] = SUM_WIDTH'(low_carry_q) << ARRAY_SETTLED;
-  assign rows[4] = SUM_WIDTH'(high_sum_q) << 9;
-  assign rows[5] = SUM_WIDTH'(high_carry_q) << (ARRAY_SETTLED + 9);
+  assign rows[2] = SUM_WIDTH'(low_pair[0][ARRAY_WIDTH-1:ARRAY_SETTLED]) << ARRAY_SETTLED;
+  assign rows[3] = SUM_WIDTH'(low_pair[1][ARRAY_WIDTH-1:ARRAY_SETTLED]) << ARRAY_SETTLED;
+  assign rows[4] = SUM_WIDTH'(high_pair[0]) << 9;
+  assign rows[5] = SUM_WIDTH'(high_pair[1][HIGH_WIDTH-1:ARRAY_SETTLED]) << (ARRAY_SETTLED + 9);
 
+  // Both pairs, the addend and the correction
   dpd_csa_tree #(
     .WIDTH    (SUM_WIDTH),
     .ROWS     (6),
@@ -114,14 +133,20 @@ module dpd_mac #(
 
   assign quotient = total[SUM_WIDTH-1:17];
 
+  // The saturated result is held in quotient_q too, the name by which
+  // synthesis bounds the registers behind carry-propagate adders. Without
+  // the bound the add becomes a ripple chain.
   if (SATURATE) begin : g_saturate
-    logic overflow;
+    logic                    overflow;
+    logic [RESULT_WIDTH-1:0] quotient_q;
 
     assign overflow = (quotient[SUM_WIDTH-18:RESULT_WIDTH-1] != {(SUM_WIDTH-16-RESULT_WIDTH){quotient[SUM_WIDTH-18]}});
 
     always_ff @(posedge clk) begin
-      result <= overflow ? {quotient[SUM_WIDTH-18], {(RESULT_WIDTH-1){~quotient[SUM_WIDTH-18]}}} : quotient[RESULT_WIDTH-1:0];
+      quotient_q <= overflow ? {quotient[SUM_WIDTH-18], {(RESULT_WIDTH-1){~quotient[SUM_WIDTH-18]}}} : quotient[RESULT_WIDTH-1:0];
     end
+
+    assign result = quotient_q;
   end else begin : g_cut
     logic [SUM_WIDTH-18:0] quotient_q;
 

@@ -1,20 +1,18 @@
 // ----------------------------------------------------------------------------
-// dpd_mac_array.sv : unsigned 9-bit by signed partial products, reduced
+// dpd_mac_array.sv : unsigned 9-bit by signed partial products, to three rows
 // ----------------------------------------------------------------------------
 
 module dpd_mac_array #(
   parameter int T_WIDTH = 22
 ) (
-  input  logic [8:0]         multiplier,
-  input  logic [T_WIDTH-1:0] t,
-  output logic [T_WIDTH+8:0] sum,
-  output logic [T_WIDTH+8:0] carry
+  input  logic [8:0]              multiplier,
+  input  logic [T_WIDTH-1:0]      t,
+  output logic [2:0][T_WIDTH+8:0] rows_out
 );
 
   localparam int WIDTH = T_WIDTH + 9;
 
   logic [8:0][WIDTH-1:0] rows;
-  logic [1:0][WIDTH-1:0] reduced;
 
   // The sign bit of every row is inverted, and the caller adds
   // -(2^9 - 1) * 2^(T_WIDTH-1) once to cancel the inversions.
@@ -28,13 +26,10 @@ module dpd_mac_array #(
   dpd_csa_tree #(
     .WIDTH    (WIDTH),
     .ROWS     (9),
-    .ROWS_OUT (2)
+    .ROWS_OUT (3)
   ) u_tree (
     .rows_in  (rows),
-    .rows_out (reduced)
+    .rows_out (rows_out)
   );
-
-  assign sum = reduced[0];
-  assign carry = reduced[1];
 
 endmodule
