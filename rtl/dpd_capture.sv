@@ -75,6 +75,7 @@ module dpd_capture #(
   logic           read_accept;
   logic           read_valid_q;
   logic           group_valid_q;
+  logic           word_valid_q;
   logic           select_valid_q;
 
   assign start_bit     = data[0];
@@ -143,7 +144,7 @@ module dpd_capture #(
   logic clk_gated;
 
   assign gate_enable = rst | (state_q != STOPPED) | control | post_write | read
-                     | read_valid_q | group_valid_q | select_valid_q;
+                     | read_valid_q | group_valid_q | word_valid_q | select_valid_q;
 
   dpd_clock_gate u_gate (
     .clk       (clk),
@@ -403,13 +404,17 @@ module dpd_capture #(
   // Readback
   // ==========================================================================
 
-  // rd_out is registered beside its group of four, then one group is chosen
-  // in a second stage beside the control logic. The selects are decoded one
-  // stage ahead into one-hot registers to keep both multiplexers two levels.
+  // The half word of rd_out is registered beside each macro. One macro of
+  // each group is chosen in a second stage beside the group, and one group in
+  // a third beside the control logic. The selects are decoded one stage
+  // ahead into one-hot registers to keep the multiplexers two levels.
   logic [1:0]       read_group_q;
   logic [1:0]       read_block_q;
   logic             read_half_q;
-  logic [3:0][7:0]  word_select_q;
+  logic [3:0][3:0]  block_select_q;
+  logic [3:0][3:0]  word_select_q;
+  logic             block_half_q;
+  logic [MACROS-1:0][31:0] macro_word_q;
   logic [3:0]       group_select_q;
   logic [3:0][31:0] group_data_q;
   logic [31:0]      select_data_q;
@@ -418,11 +423,13 @@ module dpd_capture #(
     if (rst) begin
       read_valid_q   <= 1'b0;
       group_valid_q  <= 1'b0;
+      word_valid_q   <= 1'b0;
       select_valid_q <= 1'b0;
     end else begin
       read_valid_q   <= read_accept;
       group_valid_q  <= read_valid_q;
-      select_valid_q <= group_valid_q;
+      word_valid_q   <= group_valid_q;
+      select_valid_q <= word_valid_q;
     end
   end
 
@@ -435,11 +442,19 @@ module dpd_capture #(
 
     for (int group = 0; group < 4; group++) begin
       for (int block = 0; block < 4; block++) begin
-        word_select_q[group][2 * block]     <= read_valid_q & (read_group_q == 2'(group))
-                                             & (read_block_q == 2'(block)) & ~read_half_q;
-        word_select_q[group][2 * block + 1] <= read_valid_q & (read_group_q == 2'(group))
-                                             & (read_block_q == 2'(block)) & read_half_q;
+        block_select_q[group][block] <= read_valid_q & (read_group_q == 2'(group))
+                                      & (read_block_q == 2'(block));
       end
+    end
+    block_half_q <= read_half_q;
+    word_select_q <= block_select_q;
+  end
+
+  // Each word and group register is read by the next stage in the next
+  // cycle only, so it loads in every cycle and needs no hold path.
+  for (genvar macro = 0; macro < MACROS; macro++) begin : g_word
+    always_ff @(posedge clk_gated) begin
+      macro_word_q[macro] <= block_half_q ? macro_rdata[macro][63:32] : macro_rdata[macro][31:0];
     end
   end
 
@@ -449,14 +464,10 @@ module dpd_capture #(
     always_comb begin
       word = '0;
       for (int block = 0; block < 4; block++) begin
-        word = word
-             | ({32{word_select_q[group][2 * block]}} & macro_rdata[4 * group + block][31:0])
-             | ({32{word_select_q[group][2 * block + 1]}} & macro_rdata[4 * group + block][63:32]);
+        word = word | ({32{word_select_q[group][block]}} & macro_word_q[4 * group + block]);
       end
     end
 
-    // The group word is read by the select stage in the next cycle only, so
-    // it loads in every cycle and needs no hold path.
     always_ff @(posedge clk_gated) begin
       group_data_q[group]   <= word;
       group_select_q[group] <= |word_select_q[group];
