@@ -25,7 +25,7 @@ module dpd_rotator (
   localparam logic [35:0] ROTATE_CORRECTION = ROTATE_BASE[35:0];
 
   // ---------------------------------------------------------------------------
-  // Stage 1: gain times sample, Booth digits of the sample
+  // Stage 1: gain times sample to four rows, Booth digits of the sample
   // ---------------------------------------------------------------------------
   logic [7:0] x_i_negative;
   logic [7:0] x_i_one;
@@ -54,8 +54,8 @@ module dpd_rotator (
 
   logic [7:0][33:0] scale_i_rows;
   logic [7:0][33:0] scale_q_rows;
-  logic [1:0][33:0] scale_i_pair;
-  logic [1:0][33:0] scale_q_pair;
+  logic [3:0][33:0] scale_i_four;
+  logic [3:0][33:0] scale_q_four;
 
   dpd_booth_rows #(
     .M_WIDTH (18),
@@ -84,47 +84,60 @@ module dpd_rotator (
   dpd_csa_tree #(
     .WIDTH    (34),
     .ROWS     (8),
-    .ROWS_OUT (2)
+    .ROWS_OUT (4)
   ) u_tree_scale_i (
     .rows_in  (scale_i_rows),
-    .rows_out (scale_i_pair)
+    .rows_out (scale_i_four)
   );
 
   dpd_csa_tree #(
     .WIDTH    (34),
     .ROWS     (8),
-    .ROWS_OUT (2)
+    .ROWS_OUT (4)
   ) u_tree_scale_q (
     .rows_in  (scale_q_rows),
-    .rows_out (scale_q_pair)
+    .rows_out (scale_q_four)
   );
 
-  // Bit 33 of both rows and the lowest columns are constant zero or carry
-  // nothing into bit 15, and are not registered. Bit 5 of the carry row is
-  // zero too, so its bit 4 is held apart.
-  logic [32:4] scale_i_sum_q;
-  logic [32:6] scale_i_carry_q;
-  logic        scale_i_carry_bit4_q;
-  logic        scale_i_negative_q;
-  logic [32:4] scale_q_sum_q;
-  logic [32:6] scale_q_carry_q;
-  logic        scale_q_carry_bit4_q;
-  logic        scale_q_negative_q;
+  logic [3:0][33:0] scale_i_four_q;
+  logic [3:0][33:0] scale_q_four_q;
+  logic             scale_i_negative_q;
+  logic             scale_q_negative_q;
 
   always_ff @(posedge clk) begin
-    scale_i_sum_q <= scale_i_pair[0][32:4];
-    scale_i_carry_q <= scale_i_pair[1][32:6];
-    scale_i_carry_bit4_q <= scale_i_pair[1][4];
+    scale_i_four_q <= scale_i_four;
     scale_i_negative_q <= x_i_negative[7];
-    scale_q_sum_q <= scale_q_pair[0][32:4];
-    scale_q_carry_q <= scale_q_pair[1][32:6];
-    scale_q_carry_bit4_q <= scale_q_pair[1][4];
+    scale_q_four_q <= scale_q_four;
     scale_q_negative_q <= x_q_negative[7];
   end
 
   // ---------------------------------------------------------------------------
-  // Stage 2: correction and rounding at bit 14
+  // Stage 2: last two levels of the products, correction and rounding at
+  // bit 14
   // ---------------------------------------------------------------------------
+  logic [1:0][33:0] scale_i_pair;
+  logic [1:0][33:0] scale_q_pair;
+
+  dpd_csa_tree #(
+    .WIDTH    (34),
+    .ROWS     (4),
+    .ROWS_OUT (2)
+  ) u_pair_scale_i (
+    .rows_in  (scale_i_four_q),
+    .rows_out (scale_i_pair)
+  );
+
+  dpd_csa_tree #(
+    .WIDTH    (34),
+    .ROWS     (4),
+    .ROWS_OUT (2)
+  ) u_pair_scale_q (
+    .rows_in  (scale_q_four_q),
+    .rows_out (scale_q_pair)
+  );
+
+  // Bit 33 of both rows and the lowest columns are constant zero or carry
+  // nothing into bit 15. Bit 5 of the carry row is zero too.
   // The top digit's +1 and the rounding constant share bits 15 and 14 of the
   // correction row, as 1 + negative there.
   logic [2:0][33:0] scale_i_rows_2;
@@ -133,11 +146,11 @@ module dpd_rotator (
   logic [1:0][33:0] scale_q_reduced;
 
   assign scale_i_rows_2[0] = SCALE_CORRECTION | (34'({scale_i_negative_q, ~scale_i_negative_q}) << 14);
-  assign scale_i_rows_2[1] = 34'(scale_i_sum_q) << 4;
-  assign scale_i_rows_2[2] = 34'({scale_i_carry_q, 1'b0, scale_i_carry_bit4_q}) << 4;
+  assign scale_i_rows_2[1] = 34'(scale_i_pair[0][32:4]) << 4;
+  assign scale_i_rows_2[2] = 34'({scale_i_pair[1][32:6], 1'b0, scale_i_pair[1][4]}) << 4;
   assign scale_q_rows_2[0] = SCALE_CORRECTION | (34'({scale_q_negative_q, ~scale_q_negative_q}) << 14);
-  assign scale_q_rows_2[1] = 34'(scale_q_sum_q) << 4;
-  assign scale_q_rows_2[2] = 34'({scale_q_carry_q, 1'b0, scale_q_carry_bit4_q}) << 4;
+  assign scale_q_rows_2[1] = 34'(scale_q_pair[0][32:4]) << 4;
+  assign scale_q_rows_2[2] = 34'({scale_q_pair[1][32:6], 1'b0, scale_q_pair[1][4]}) << 4;
 
   dpd_csa_tree #(
     .WIDTH    (34),
@@ -311,77 +324,75 @@ module dpd_rotator (
   assign rotate_i_rows = {36'(top_i) << 16, rotate_q_sin_rows, rotate_i_cos_rows};
   assign rotate_q_rows = {36'(top_q) << 16, rotate_q_cos_rows, rotate_i_sin_rows};
 
+  logic [5:0][35:0] rotate_i_six;
+  logic [5:0][35:0] rotate_q_six;
+
+  dpd_csa_tree #(
+    .WIDTH    (36),
+    .ROWS     (19),
+    .ROWS_OUT (6)
+  ) u_tree_rotate_i (
+    .rows_in  (rotate_i_rows),
+    .rows_out (rotate_i_six)
+  );
+
+  dpd_csa_tree #(
+    .WIDTH    (36),
+    .ROWS     (19),
+    .ROWS_OUT (6)
+  ) u_tree_rotate_q (
+    .rows_in  (rotate_q_rows),
+    .rows_out (rotate_q_six)
+  );
+
+  logic [5:0][35:0] rotate_i_six_q;
+  logic [5:0][35:0] rotate_q_six_q;
+
+  always_ff @(posedge clk) begin
+    rotate_i_six_q <= rotate_i_six;
+    rotate_q_six_q <= rotate_q_six;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage 5: last level of the products, then four rows and correction to
+  // two rows
+  // ---------------------------------------------------------------------------
   logic [3:0][35:0] rotate_i_reduced;
   logic [3:0][35:0] rotate_q_reduced;
 
   dpd_csa_tree #(
     .WIDTH    (36),
-    .ROWS     (19),
+    .ROWS     (6),
     .ROWS_OUT (4)
-  ) u_tree_rotate_i (
-    .rows_in  (rotate_i_rows),
+  ) u_four_rotate_i (
+    .rows_in  (rotate_i_six_q),
     .rows_out (rotate_i_reduced)
   );
 
   dpd_csa_tree #(
     .WIDTH    (36),
-    .ROWS     (19),
+    .ROWS     (6),
     .ROWS_OUT (4)
-  ) u_tree_rotate_q (
-    .rows_in  (rotate_q_rows),
+  ) u_four_rotate_q (
+    .rows_in  (rotate_q_six_q),
     .rows_out (rotate_q_reduced)
   );
 
-  // The rows' lowest columns and the top bit of the first row are constant
-  // zero or carry nothing into bit 16, and are not registered. The third and
-  // fourth rows are zero one column above their lowest, so their lowest bit
-  // is held apart, and bit 1 of the second row is the same for I and Q.
-  logic [34:1] rotate_i_row0_q;
-  logic [35:1] rotate_i_row1_q;
-  logic [35:5] rotate_i_row2_q;
-  logic        rotate_i_row2_bit3_q;
-  logic [35:10] rotate_i_row3_q;
-  logic        rotate_i_row3_bit8_q;
-  logic [34:1] rotate_q_row0_q;
-  logic [35:2] rotate_q_row1_q;
-  logic [35:5] rotate_q_row2_q;
-  logic        rotate_q_row2_bit3_q;
-  logic [35:10] rotate_q_row3_q;
-  logic        rotate_q_row3_bit8_q;
-
-  always_ff @(posedge clk) begin
-    rotate_i_row0_q <= rotate_i_reduced[0][34:1];
-    rotate_i_row1_q <= rotate_i_reduced[1][35:1];
-    rotate_i_row2_q <= rotate_i_reduced[2][35:5];
-    rotate_i_row2_bit3_q <= rotate_i_reduced[2][3];
-    rotate_i_row3_q <= rotate_i_reduced[3][35:10];
-    rotate_i_row3_bit8_q <= rotate_i_reduced[3][8];
-    rotate_q_row0_q <= rotate_q_reduced[0][34:1];
-    rotate_q_row1_q <= rotate_q_reduced[1][35:2];
-    rotate_q_row2_q <= rotate_q_reduced[2][35:5];
-    rotate_q_row2_bit3_q <= rotate_q_reduced[2][3];
-    rotate_q_row3_q <= rotate_q_reduced[3][35:10];
-    rotate_q_row3_bit8_q <= rotate_q_reduced[3][8];
-  end
-
-  // ---------------------------------------------------------------------------
-  // Stage 5: four rows and correction to two rows
-  // ---------------------------------------------------------------------------
   logic [4:0][35:0] rotate_i_rows_5;
   logic [4:0][35:0] rotate_q_rows_5;
   logic [1:0][35:0] rotate_i_pair;
   logic [1:0][35:0] rotate_q_pair;
 
   assign rotate_i_rows_5[0] = ROTATE_CORRECTION;
-  assign rotate_i_rows_5[1] = 36'(rotate_i_row0_q) << 1;
-  assign rotate_i_rows_5[2] = 36'(rotate_i_row1_q) << 1;
-  assign rotate_i_rows_5[3] = 36'({rotate_i_row2_q, 1'b0, rotate_i_row2_bit3_q}) << 3;
-  assign rotate_i_rows_5[4] = 36'({rotate_i_row3_q, 1'b0, rotate_i_row3_bit8_q}) << 8;
+  assign rotate_i_rows_5[1] = 36'(rotate_i_reduced[0][34:1]) << 1;
+  assign rotate_i_rows_5[2] = 36'(rotate_i_reduced[1][35:1]) << 1;
+  assign rotate_i_rows_5[3] = 36'({rotate_i_reduced[2][35:5], 1'b0, rotate_i_reduced[2][3]}) << 3;
+  assign rotate_i_rows_5[4] = 36'({rotate_i_reduced[3][35:10], 1'b0, rotate_i_reduced[3][8]}) << 8;
   assign rotate_q_rows_5[0] = ROTATE_CORRECTION;
-  assign rotate_q_rows_5[1] = 36'(rotate_q_row0_q) << 1;
-  assign rotate_q_rows_5[2] = 36'({rotate_q_row1_q, rotate_i_row1_q[1]}) << 1;
-  assign rotate_q_rows_5[3] = 36'({rotate_q_row2_q, 1'b0, rotate_q_row2_bit3_q}) << 3;
-  assign rotate_q_rows_5[4] = 36'({rotate_q_row3_q, 1'b0, rotate_q_row3_bit8_q}) << 8;
+  assign rotate_q_rows_5[1] = 36'(rotate_q_reduced[0][34:1]) << 1;
+  assign rotate_q_rows_5[2] = 36'({rotate_q_reduced[1][35:2], rotate_i_reduced[1][1]}) << 1;
+  assign rotate_q_rows_5[3] = 36'({rotate_q_reduced[2][35:5], 1'b0, rotate_q_reduced[2][3]}) << 3;
+  assign rotate_q_rows_5[4] = 36'({rotate_q_reduced[3][35:10], 1'b0, rotate_q_reduced[3][8]}) << 8;
 
   dpd_csa_tree #(
     .WIDTH    (36),
@@ -422,10 +433,18 @@ module dpd_rotator (
   assign rotate_i_total = rotate_i_sum_q + rotate_i_carry_q;
   assign rotate_q_total = rotate_q_sum_q + rotate_q_carry_q;
 
+  // Named as quotient registers, so that synthesis bounds them with the
+  // other registers behind carry-propagate adders
+  logic [17:0] rotate_i_quotient_q;
+  logic [17:0] rotate_q_quotient_q;
+
   always_ff @(posedge clk) begin
-    z_i <= saturate_20(rotate_i_total[35:16]);
-    z_q <= saturate_20(rotate_q_total[35:16]);
+    rotate_i_quotient_q <= saturate_20(rotate_i_total[35:16]);
+    rotate_q_quotient_q <= saturate_20(rotate_q_total[35:16]);
   end
+
+  assign z_i = rotate_i_quotient_q;
+  assign z_q = rotate_q_quotient_q;
 
   // ---------------------------------------------------------------------------
   // Side bits
