@@ -24,7 +24,7 @@ module dpd_fir #(
   localparam int PRODUCT_WIDTH = 37;
   localparam int SUM_WIDTH     = 39;
   localparam int ROWS          = 5 * FIR_TAPS + 1;
-  localparam int ROWS_MID      = rows_after(ROWS, 4);
+  localparam int ROWS_MID      = rows_after(ROWS, 3);
 
   // Booth sign corrections of all products with rounding at bit 14. Each
   // output takes one 10-digit product of an 18-bit sample and one 9-digit
@@ -149,42 +149,31 @@ module dpd_fir #(
   end
 
   // ---------------------------------------------------------------------------
-  // Stage 2: three products per tap, reduced to seven rows
+  // Stage 2: three products per tap, one adder level short of seven rows
   // ---------------------------------------------------------------------------
   // The complex product takes three real products:
   //   shared = zI * (hI + hQ)
   //   term_i = -hQ * (zI + zQ)
   //   term_q = hI * (zQ - zI)
   // with y_i = shared + term_i and y_q = shared + term_q. The shared product
-  // goes to three rows, with its top-digit +1 as an eleventh row at bit 18,
-  // and each term to two rows. The top-digit +1 of a term has no free place
-  // in its own rows, so it is registered beside them and added in stage 3.
-  // The rows' lowest columns are constant zero and are not registered, and no
-  // reduced row reaches bit 37. Bit 36 of the first shared row is the
-  // complement of bit 35. The carry rows are zero one column above their
-  // lowest, so their lowest bit is held apart and the zero is not registered.
-  logic [FIR_TAPS-1:0][35:0]  shared_row0_q;
-  logic [FIR_TAPS-1:0][35:6]  shared_row1_q;
-  logic [FIR_TAPS-1:0]        shared_row1_bit4_q;
-  logic [FIR_TAPS-1:0][35:19] shared_row2_q;
-  logic [FIR_TAPS-1:0]        shared_row2_bit17_q;
-  logic [FIR_TAPS-1:0][35:0]  term_i_row0_q;
-  logic [FIR_TAPS-1:0][36:6]  term_i_row1_q;
-  logic [FIR_TAPS-1:0]        term_i_row1_bit4_q;
-  logic [FIR_TAPS-1:0]        term_i_top_q;
-  logic [FIR_TAPS-1:0][35:0]  term_q_row0_q;
-  logic [FIR_TAPS-1:0][36:6]  term_q_row1_q;
-  logic [FIR_TAPS-1:0]        term_q_row1_bit4_q;
-  logic [FIR_TAPS-1:0]        term_q_top_q;
+  // goes to four rows, with its top-digit +1 as an eleventh row at bit 18,
+  // and each term to three rows. Stage 3 takes them to three and two rows.
+  // The top-digit +1 of a term has no free place in its own rows, so it is
+  // registered beside them and added in stage 3.
+  logic [FIR_TAPS-1:0][3:0][PRODUCT_WIDTH-1:0] shared_four_q;
+  logic [FIR_TAPS-1:0][2:0][PRODUCT_WIDTH-1:0] term_i_three_q;
+  logic [FIR_TAPS-1:0]                         term_i_top_q;
+  logic [FIR_TAPS-1:0][2:0][PRODUCT_WIDTH-1:0] term_q_three_q;
+  logic [FIR_TAPS-1:0]                         term_q_top_q;
 
   for (genvar k = 0; k < FIR_TAPS; k++) begin : g_product
     logic [9:0][PRODUCT_WIDTH-1:0]  shared_digit_rows;
     logic [10:0][PRODUCT_WIDTH-1:0] shared_rows;
     logic [8:0][PRODUCT_WIDTH-1:0]  term_i_rows;
     logic [8:0][PRODUCT_WIDTH-1:0]  term_q_rows;
-    logic [2:0][PRODUCT_WIDTH-1:0]  shared_reduced;
-    logic [1:0][PRODUCT_WIDTH-1:0]  term_i_reduced;
-    logic [1:0][PRODUCT_WIDTH-1:0]  term_q_reduced;
+    logic [3:0][PRODUCT_WIDTH-1:0]  shared_four;
+    logic [2:0][PRODUCT_WIDTH-1:0]  term_i_three;
+    logic [2:0][PRODUCT_WIDTH-1:0]  term_q_three;
 
     dpd_booth_rows #(
       .M_WIDTH (18),
@@ -227,52 +216,79 @@ module dpd_fir #(
     dpd_csa_tree #(
       .WIDTH    (PRODUCT_WIDTH),
       .ROWS     (11),
-      .ROWS_OUT (3)
+      .ROWS_OUT (4)
     ) u_tree_shared (
       .rows_in  (shared_rows),
-      .rows_out (shared_reduced)
+      .rows_out (shared_four)
     );
 
     dpd_csa_tree #(
       .WIDTH    (PRODUCT_WIDTH),
       .ROWS     (9),
-      .ROWS_OUT (2)
+      .ROWS_OUT (3)
     ) u_tree_term_i (
       .rows_in  (term_i_rows),
-      .rows_out (term_i_reduced)
+      .rows_out (term_i_three)
     );
 
     dpd_csa_tree #(
       .WIDTH    (PRODUCT_WIDTH),
       .ROWS     (9),
-      .ROWS_OUT (2)
+      .ROWS_OUT (3)
     ) u_tree_term_q (
       .rows_in  (term_q_rows),
-      .rows_out (term_q_reduced)
+      .rows_out (term_q_three)
     );
 
     always_ff @(posedge clk) begin
-      shared_row0_q[k] <= shared_reduced[0][35:0];
-      shared_row1_q[k] <= shared_reduced[1][35:6];
-      shared_row1_bit4_q[k] <= shared_reduced[1][4];
-      shared_row2_q[k] <= shared_reduced[2][35:19];
-      shared_row2_bit17_q[k] <= shared_reduced[2][17];
-      term_i_row0_q[k] <= term_i_reduced[0][35:0];
-      term_i_row1_q[k] <= term_i_reduced[1][36:6];
-      term_i_row1_bit4_q[k] <= term_i_reduced[1][4];
+      shared_four_q[k] <= shared_four;
+      term_i_three_q[k] <= term_i_three;
       term_i_top_q[k] <= tap_q_negative_q[k][8];
-      term_q_row0_q[k] <= term_q_reduced[0][35:0];
-      term_q_row1_q[k] <= term_q_reduced[1][36:6];
-      term_q_row1_bit4_q[k] <= term_q_reduced[1][4];
+      term_q_three_q[k] <= term_q_three;
       term_q_top_q[k] <= tap_i_negative_q[k][8];
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Stage 3: first four levels of the adder tree
+  // Stage 3: last level of the products, first three levels of the adder tree
   // ---------------------------------------------------------------------------
-  // A term's top-digit +1 sits at bit 16, below the lowest column of the
-  // third shared row.
+  // The rows' lowest columns are constant zero, and no reduced row reaches
+  // bit 37. Bit 36 of the first shared row is the complement of bit 35. The
+  // carry rows are zero one column above their lowest. A term's top-digit +1
+  // sits at bit 16, below the lowest column of the third shared row.
+  logic [FIR_TAPS-1:0][2:0][PRODUCT_WIDTH-1:0] shared_reduced;
+  logic [FIR_TAPS-1:0][1:0][PRODUCT_WIDTH-1:0] term_i_reduced;
+  logic [FIR_TAPS-1:0][1:0][PRODUCT_WIDTH-1:0] term_q_reduced;
+
+  for (genvar k = 0; k < FIR_TAPS; k++) begin : g_finish
+    dpd_csa_tree #(
+      .WIDTH    (PRODUCT_WIDTH),
+      .ROWS     (4),
+      .ROWS_OUT (3)
+    ) u_tree_shared (
+      .rows_in  (shared_four_q[k]),
+      .rows_out (shared_reduced[k])
+    );
+
+    dpd_csa_tree #(
+      .WIDTH    (PRODUCT_WIDTH),
+      .ROWS     (3),
+      .ROWS_OUT (2)
+    ) u_tree_term_i (
+      .rows_in  (term_i_three_q[k]),
+      .rows_out (term_i_reduced[k])
+    );
+
+    dpd_csa_tree #(
+      .WIDTH    (PRODUCT_WIDTH),
+      .ROWS     (3),
+      .ROWS_OUT (2)
+    ) u_tree_term_q (
+      .rows_in  (term_q_three_q[k]),
+      .rows_out (term_q_reduced[k])
+    );
+  end
+
   logic [ROWS-1:0][SUM_WIDTH-1:0]     tree_i_rows;
   logic [ROWS-1:0][SUM_WIDTH-1:0]     tree_q_rows;
   logic [ROWS_MID-1:0][SUM_WIDTH-1:0] tree_i_mid;
@@ -285,19 +301,19 @@ module dpd_fir #(
     tree_i_rows[0] = CORRECTION;
     tree_q_rows[0] = CORRECTION;
     for (int k = 0; k < FIR_TAPS; k++) begin
-      shared_row0 = {~shared_row0_q[k][35], shared_row0_q[k]};
-      shared_row1 = {shared_row1_q[k], 1'b0, shared_row1_bit4_q[k]};
-      shared_row2 = {shared_row2_q[k], 1'b0, shared_row2_bit17_q[k]};
+      shared_row0 = {~shared_reduced[k][0][35], shared_reduced[k][0][35:0]};
+      shared_row1 = {shared_reduced[k][1][35:6], 1'b0, shared_reduced[k][1][4]};
+      shared_row2 = {shared_reduced[k][2][35:19], 1'b0, shared_reduced[k][2][17]};
       tree_i_rows[5*k+1] = SUM_WIDTH'(shared_row0);
       tree_i_rows[5*k+2] = SUM_WIDTH'(shared_row1) << 4;
       tree_i_rows[5*k+3] = SUM_WIDTH'({shared_row2, term_i_top_q[k]}) << 16;
-      tree_i_rows[5*k+4] = SUM_WIDTH'(term_i_row0_q[k]);
-      tree_i_rows[5*k+5] = SUM_WIDTH'({term_i_row1_q[k], 1'b0, term_i_row1_bit4_q[k]}) << 4;
+      tree_i_rows[5*k+4] = SUM_WIDTH'(term_i_reduced[k][0][35:0]);
+      tree_i_rows[5*k+5] = SUM_WIDTH'({term_i_reduced[k][1][36:6], 1'b0, term_i_reduced[k][1][4]}) << 4;
       tree_q_rows[5*k+1] = SUM_WIDTH'(shared_row0);
       tree_q_rows[5*k+2] = SUM_WIDTH'(shared_row1) << 4;
       tree_q_rows[5*k+3] = SUM_WIDTH'({shared_row2, term_q_top_q[k]}) << 16;
-      tree_q_rows[5*k+4] = SUM_WIDTH'(term_q_row0_q[k]);
-      tree_q_rows[5*k+5] = SUM_WIDTH'({term_q_row1_q[k], 1'b0, term_q_row1_bit4_q[k]}) << 4;
+      tree_q_rows[5*k+4] = SUM_WIDTH'(term_q_reduced[k][0][35:0]);
+      tree_q_rows[5*k+5] = SUM_WIDTH'({term_q_reduced[k][1][36:6], 1'b0, term_q_reduced[k][1][4]}) << 4;
     end
   end
 
@@ -328,63 +344,90 @@ module dpd_fir #(
   end
 
   // ---------------------------------------------------------------------------
-  // Stage 4: rest of the adder tree
+  // Stage 4: adder tree to three rows
+  // ---------------------------------------------------------------------------
+  logic [2:0][SUM_WIDTH-1:0] tree_i_three;
+  logic [2:0][SUM_WIDTH-1:0] tree_q_three;
+
+  dpd_csa_tree #(
+    .WIDTH    (SUM_WIDTH),
+    .ROWS     (ROWS_MID),
+    .ROWS_OUT (3)
+  ) u_tree_last_i (
+    .rows_in  (mid_i_q),
+    .rows_out (tree_i_three)
+  );
+
+  dpd_csa_tree #(
+    .WIDTH    (SUM_WIDTH),
+    .ROWS     (ROWS_MID),
+    .ROWS_OUT (3)
+  ) u_tree_last_q (
+    .rows_in  (mid_q_q),
+    .rows_out (tree_q_three)
+  );
+
+  logic [2:0][SUM_WIDTH-1:0] last_i_q;
+  logic [2:0][SUM_WIDTH-1:0] last_q_q;
+
+  always_ff @(posedge clk) begin
+    last_i_q <= tree_i_three;
+    last_q_q <= tree_q_three;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage 5: last adder level
   // ---------------------------------------------------------------------------
   logic [1:0][SUM_WIDTH-1:0] tree_i_pair;
   logic [1:0][SUM_WIDTH-1:0] tree_q_pair;
 
   dpd_csa_tree #(
     .WIDTH    (SUM_WIDTH),
-    .ROWS     (ROWS_MID),
+    .ROWS     (3),
     .ROWS_OUT (2)
-  ) u_tree_last_i (
-    .rows_in  (mid_i_q),
+  ) u_tree_pair_i (
+    .rows_in  (last_i_q),
     .rows_out (tree_i_pair)
   );
 
   dpd_csa_tree #(
     .WIDTH    (SUM_WIDTH),
-    .ROWS     (ROWS_MID),
+    .ROWS     (3),
     .ROWS_OUT (2)
-  ) u_tree_last_q (
-    .rows_in  (mid_q_q),
+  ) u_tree_pair_q (
+    .rows_in  (last_q_q),
     .rows_out (tree_q_pair)
   );
 
   // The lowest three columns are settled and carry nothing into bit 15
-  logic [1:0][SUM_WIDTH-1:3] last_i_q;
-  logic [1:0][SUM_WIDTH-1:3] last_q_q;
+  logic [1:0][SUM_WIDTH-1:3] pair_i_q;
+  logic [1:0][SUM_WIDTH-1:3] pair_q_q;
 
   always_ff @(posedge clk) begin
-    last_i_q[0] <= tree_i_pair[0][SUM_WIDTH-1:3];
-    last_i_q[1] <= tree_i_pair[1][SUM_WIDTH-1:3];
-    last_q_q[0] <= tree_q_pair[0][SUM_WIDTH-1:3];
-    last_q_q[1] <= tree_q_pair[1][SUM_WIDTH-1:3];
+    for (int row = 0; row < 2; row++) begin
+      pair_i_q[row] <= tree_i_pair[row][SUM_WIDTH-1:3];
+      pair_q_q[row] <= tree_q_pair[row][SUM_WIDTH-1:3];
+    end
   end
 
   // ---------------------------------------------------------------------------
-  // Stage 5: carry-propagate add, rounded sum
+  // Stage 6: carry-propagate add, rounded sum
   // ---------------------------------------------------------------------------
   logic [SUM_WIDTH-1:3] total_i;
   logic [SUM_WIDTH-1:3] total_q;
   logic [23:0]          sum_i_q;
   logic [23:0]          sum_q_q;
 
-  assign total_i = last_i_q[0] + last_i_q[1];
-  assign total_q = last_q_q[0] + last_q_q[1];
+  assign total_i = pair_i_q[0] + pair_i_q[1];
+  assign total_q = pair_q_q[0] + pair_q_q[1];
 
   always_ff @(posedge clk) begin
     sum_i_q <= total_i[SUM_WIDTH-1:15];
     sum_q_q <= total_q[SUM_WIDTH-1:15];
   end
 
-  // ---------------------------------------------------------------------------
-  // Stage 6: output register
-  // ---------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
-    y_i <= sum_i_q;
-    y_q <= sum_q_q;
-  end
+  assign y_i = sum_i_q;
+  assign y_q = sum_q_q;
 
   // ---------------------------------------------------------------------------
   // Side bits
