@@ -10,58 +10,64 @@ module dpd_sincos (
 );
 
   // ---------------------------------------------------------------------------
-  // Stage 1: rounded 10-bit phase index and mirrored table index
+  // Stage 1: rounded 10-bit phase index and table index of each output
   // ---------------------------------------------------------------------------
   logic [9:0] index;
 
   assign index = phase[17:8] + 10'(phase[7]);
 
   logic [7:0] mirror;
-  logic [1:0] quadrant_q;
-  logic [7:0] forward_q;
-  logic [7:1] mirror_q;
-  logic       at_axis_q;
 
   assign mirror = 8'd0 - index[7:0];
 
-  // k and 256 - k share bit 0
+  // The quadrant picks the table index of each output here, so that stage 2
+  // reads the tables straight from registers. k and 256 - k share bit 0.
+  // Each half of a table's output reads its own copy of the index, which
+  // halves the load on the index registers.
+  logic [1:0]      quadrant_q;
+  logic [1:0][7:0] sin_index_q;
+  logic [1:0][7:0] cos_index_q;
+  logic            sin_at_axis_q;
+  logic            cos_at_axis_q;
+
   always_ff @(posedge clk) begin
     quadrant_q <= index[9:8];
-    forward_q <= index[7:0];
-    mirror_q <= mirror[7:1];
-    at_axis_q <= (index[7:0] == 8'd0);
+    for (int half = 0; half < 2; half++) begin
+      sin_index_q[half] <= index[8] ? {mirror[7:1], index[0]} : index[7:0];
+      cos_index_q[half] <= index[8] ? index[7:0] : {mirror[7:1], index[0]};
+    end
+    sin_at_axis_q <= index[8] & (index[7:0] == 8'd0);
+    cos_at_axis_q <= ~index[8] & (index[7:0] == 8'd0);
   end
 
   // ---------------------------------------------------------------------------
-  // Stage 2: table lookups and quadrant selection of magnitudes
+  // Stage 2: table lookups
   // ---------------------------------------------------------------------------
-  logic [15:0] forward_value;
-  logic [15:0] mirror_value;
-  logic [16:0] forward_magnitude;
-  logic [16:0] mirror_magnitude;
+  logic [1:0][15:0] sin_value;
+  logic [1:0][15:0] cos_value;
 
-  dpd_sine_rom u_rom_forward (
-    .index (forward_q),
-    .value (forward_value)
-  );
+  for (genvar half = 0; half < 2; half++) begin : g_half
+    dpd_sine_rom u_rom_sin (
+      .index (sin_index_q[half]),
+      .value (sin_value[half])
+    );
 
-  dpd_sine_rom u_rom_mirror (
-    .index ({mirror_q, forward_q[0]}),
-    .value (mirror_value)
-  );
+    dpd_sine_rom u_rom_cos (
+      .index (cos_index_q[half]),
+      .value (cos_value[half])
+    );
+  end
 
-  // T[256] is one exactly, which the table cannot hold
-  assign forward_magnitude = {1'b0, forward_value};
-  assign mirror_magnitude = at_axis_q ? 17'h10000 : {1'b0, mirror_value};
-
+  // T[256] is one exactly, which the table cannot hold. At the axis the
+  // index is 0 and T[0] is 0, so one is made by bit 16 alone.
   logic [16:0] sin_magnitude_q;
   logic [16:0] cos_magnitude_q;
   logic        sin_negative_q;
   logic        cos_negative_q;
 
   always_ff @(posedge clk) begin
-    sin_magnitude_q <= quadrant_q[0] ? mirror_magnitude : forward_magnitude;
-    cos_magnitude_q <= quadrant_q[0] ? forward_magnitude : mirror_magnitude;
+    sin_magnitude_q <= {sin_at_axis_q, sin_value[1][15:8], sin_value[0][7:0]};
+    cos_magnitude_q <= {cos_at_axis_q, cos_value[1][15:8], cos_value[0][7:0]};
     sin_negative_q <= quadrant_q[1];
     cos_negative_q <= quadrant_q[1] ^ quadrant_q[0];
   end
