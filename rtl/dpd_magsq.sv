@@ -47,7 +47,14 @@ module dpd_magsq (
   logic [31:8] square_q_carry_q;
   logic        square_q_carry_bit6_q;
 
+  // I^2 + Q^2 reaches 2^31 for I = Q = -32768 alone, where its lower bits
+  // are zero. The case is found from the sample, so that the saturation in
+  // stage 3 does not wait for the top bit of the sum.
+  logic full_scale_q;
+  logic full_scale_2_q;
+
   always_ff @(posedge clk) begin
+    full_scale_q <= (x_i == 16'h8000) & (x_q == 16'h8000);
     square_i_sum_q <= square_i_sum[31:2];
     square_i_carry_q <= square_i_carry[31:8];
     square_i_carry_bit6_q <= square_i_carry[6];
@@ -82,6 +89,7 @@ module dpd_magsq (
   logic [31:4] carry_q;
 
   always_ff @(posedge clk) begin
+    full_scale_2_q <= full_scale_q;
     sum_q <= reduced[0][31:4];
     carry_q <= reduced[1][31:4];
   end
@@ -94,7 +102,7 @@ module dpd_magsq (
   assign total = sum_q + carry_q;
 
   always_ff @(posedge clk) begin
-    u <= total[31] ? 18'h3ffff : total[30:13];
+    u <= full_scale_2_q ? 18'h3ffff : total[30:13];
   end
 
   // ---------------------------------------------------------------------------
