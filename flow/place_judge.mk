@@ -54,8 +54,10 @@ $(eval $(call layout_step,2_3_judge_repair,judge_repair.tcl,$(BUILD_DIR)/2_place
 # ----------------------------------------------------------------------------
 JUDGE_REPORT = $(REPORT_DIR)/judge_2_3_judge_repair.rpt
 
+# The session holds scan_en at 0, as the functional constraints do at
+# sign-off, so the scan enable pins are not counted as endpoints.
 judge-report: $(BUILD_DIR)/2_3_judge_repair.odb $(FLOW_DIR)/judge_report.tcl
-	@LAYOUT_CORNERS=slow ODB_IN=$< JUDGE_REPORT=$(JUDGE_REPORT) \
+	@LAYOUT_CORNERS=slow OPEN_SCAN_ENABLE=0 ODB_IN=$< JUDGE_REPORT=$(JUDGE_REPORT) \
 	    JUDGE_UNCERTAINTY=$(JUDGE_UNCERTAINTY) JUDGE_CAPTURE_LEAD=$(JUDGE_CAPTURE_LEAD) \
 	    $(call layout_session,judge_report.tcl,judge_report) \
 	    && grep '^judge:' $(LOG_DIR)/judge_report.log
