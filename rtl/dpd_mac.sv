@@ -59,21 +59,43 @@ module dpd_mac #(
     .rows_out   (high_rows)
   );
 
-  logic [2:0][ARRAY_WIDTH-1:0] low_rows_q;
-  logic [2:0][HIGH_WIDTH-1:0]  high_rows_q;
+  // Only the columns that a row can set are registered. The first row ends
+  // one column below the top and the second three below it, and the second
+  // row starts at bit 4 and the third at bit 7. The low array's rows are read
+  // from bit 4 only, since the low pair is cut at ARRAY_SETTLED.
+  localparam int HIGH_TOP_0 = (HIGH_WIDTH - 1 < ARRAY_WIDTH - 2) ? HIGH_WIDTH - 1 : ARRAY_WIDTH - 2;
+  localparam int HIGH_TOP_1 = (HIGH_WIDTH - 1 < ARRAY_WIDTH - 4) ? HIGH_WIDTH - 1 : ARRAY_WIDTH - 4;
+
+  logic [ARRAY_WIDTH-2:4] low_row0_q;
+  logic [ARRAY_WIDTH-4:4] low_row1_q;
+  logic [ARRAY_WIDTH-1:7] low_row2_q;
+  logic [HIGH_TOP_0:0]    high_row0_q;
+  logic [HIGH_TOP_1:4]    high_row1_q;
+  logic [HIGH_WIDTH-1:7]  high_row2_q;
 
   always_ff @(posedge clk) begin
-    low_rows_q <= low_rows;
-    for (int row = 0; row < 3; row++) begin
-      high_rows_q[row] <= high_rows[row][HIGH_WIDTH-1:0];
-    end
+    low_row0_q <= low_rows[0][ARRAY_WIDTH-2:4];
+    low_row1_q <= low_rows[1][ARRAY_WIDTH-4:4];
+    low_row2_q <= low_rows[2][ARRAY_WIDTH-1:7];
+    high_row0_q <= high_rows[0][HIGH_TOP_0:0];
+    high_row1_q <= high_rows[1][HIGH_TOP_1:4];
+    high_row2_q <= high_rows[2][HIGH_WIDTH-1:7];
   end
 
   // ---------------------------------------------------------------------------
   // Stage 2: arrays to pairs, then six rows to two
   // ---------------------------------------------------------------------------
+  logic [2:0][ARRAY_WIDTH-1:0] low_three;
+  logic [2:0][HIGH_WIDTH-1:0]  high_three;
   logic [1:0][ARRAY_WIDTH-1:0] low_pair;
   logic [1:0][HIGH_WIDTH-1:0]  high_pair;
+
+  assign low_three[0] = ARRAY_WIDTH'(low_row0_q) << 4;
+  assign low_three[1] = ARRAY_WIDTH'(low_row1_q) << 4;
+  assign low_three[2] = ARRAY_WIDTH'(low_row2_q) << 7;
+  assign high_three[0] = HIGH_WIDTH'(high_row0_q);
+  assign high_three[1] = HIGH_WIDTH'(high_row1_q) << 4;
+  assign high_three[2] = HIGH_WIDTH'(high_row2_q) << 7;
 
   // Last level of each array
   dpd_csa_tree #(
@@ -81,7 +103,7 @@ module dpd_mac #(
     .ROWS     (3),
     .ROWS_OUT (2)
   ) u_low_pair (
-    .rows_in  (low_rows_q),
+    .rows_in  (low_three),
     .rows_out (low_pair)
   );
 
@@ -90,7 +112,7 @@ module dpd_mac #(
     .ROWS     (3),
     .ROWS_OUT (2)
   ) u_high_pair (
-    .rows_in  (high_rows_q),
+    .rows_in  (high_three),
     .rows_out (high_pair)
   );
 
