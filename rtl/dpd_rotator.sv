@@ -99,15 +99,42 @@ module dpd_rotator (
     .rows_out (scale_q_four)
   );
 
-  logic [3:0][33:0] scale_i_four_q;
-  logic [3:0][33:0] scale_q_four_q;
-  logic             scale_i_negative_q;
-  logic             scale_q_negative_q;
+  // Only the columns that a row can set and that stage 2 reads are
+  // registered. The second, third and fourth rows are zero one column above
+  // their lowest, so that bit is held apart.
+  logic [28:2]  scale_i_row0_q;
+  logic [23:4]  scale_i_row1_q;
+  logic         scale_i_row1_bit2_q;
+  logic [32:9]  scale_i_row2_q;
+  logic         scale_i_row2_bit7_q;
+  logic [31:13] scale_i_row3_q;
+  logic         scale_i_row3_bit11_q;
+  logic         scale_i_negative_q;
+  logic [28:2]  scale_q_row0_q;
+  logic [23:4]  scale_q_row1_q;
+  logic         scale_q_row1_bit2_q;
+  logic [32:9]  scale_q_row2_q;
+  logic         scale_q_row2_bit7_q;
+  logic [31:13] scale_q_row3_q;
+  logic         scale_q_row3_bit11_q;
+  logic         scale_q_negative_q;
 
   always_ff @(posedge clk) begin
-    scale_i_four_q <= scale_i_four;
+    scale_i_row0_q <= scale_i_four[0][28:2];
+    scale_i_row1_q <= scale_i_four[1][23:4];
+    scale_i_row1_bit2_q <= scale_i_four[1][2];
+    scale_i_row2_q <= scale_i_four[2][32:9];
+    scale_i_row2_bit7_q <= scale_i_four[2][7];
+    scale_i_row3_q <= scale_i_four[3][31:13];
+    scale_i_row3_bit11_q <= scale_i_four[3][11];
     scale_i_negative_q <= x_i_negative[7];
-    scale_q_four_q <= scale_q_four;
+    scale_q_row0_q <= scale_q_four[0][28:2];
+    scale_q_row1_q <= scale_q_four[1][23:4];
+    scale_q_row1_bit2_q <= scale_q_four[1][2];
+    scale_q_row2_q <= scale_q_four[2][32:9];
+    scale_q_row2_bit7_q <= scale_q_four[2][7];
+    scale_q_row3_q <= scale_q_four[3][31:13];
+    scale_q_row3_bit11_q <= scale_q_four[3][11];
     scale_q_negative_q <= x_q_negative[7];
   end
 
@@ -115,15 +142,26 @@ module dpd_rotator (
   // Stage 2: last two levels of the products, correction and rounding at
   // bit 14
   // ---------------------------------------------------------------------------
+  logic [3:0][33:0] scale_i_rows_1;
+  logic [3:0][33:0] scale_q_rows_1;
   logic [1:0][33:0] scale_i_pair;
   logic [1:0][33:0] scale_q_pair;
+
+  assign scale_i_rows_1[0] = 34'(scale_i_row0_q) << 2;
+  assign scale_i_rows_1[1] = 34'({scale_i_row1_q, 1'b0, scale_i_row1_bit2_q}) << 2;
+  assign scale_i_rows_1[2] = 34'({scale_i_row2_q, 1'b0, scale_i_row2_bit7_q}) << 7;
+  assign scale_i_rows_1[3] = 34'({scale_i_row3_q, 1'b0, scale_i_row3_bit11_q}) << 11;
+  assign scale_q_rows_1[0] = 34'(scale_q_row0_q) << 2;
+  assign scale_q_rows_1[1] = 34'({scale_q_row1_q, 1'b0, scale_q_row1_bit2_q}) << 2;
+  assign scale_q_rows_1[2] = 34'({scale_q_row2_q, 1'b0, scale_q_row2_bit7_q}) << 7;
+  assign scale_q_rows_1[3] = 34'({scale_q_row3_q, 1'b0, scale_q_row3_bit11_q}) << 11;
 
   dpd_csa_tree #(
     .WIDTH    (34),
     .ROWS     (4),
     .ROWS_OUT (2)
   ) u_pair_scale_i (
-    .rows_in  (scale_i_four_q),
+    .rows_in  (scale_i_rows_1),
     .rows_out (scale_i_pair)
   );
 
@@ -132,7 +170,7 @@ module dpd_rotator (
     .ROWS     (4),
     .ROWS_OUT (2)
   ) u_pair_scale_q (
-    .rows_in  (scale_q_four_q),
+    .rows_in  (scale_q_rows_1),
     .rows_out (scale_q_pair)
   );
 
@@ -345,27 +383,82 @@ module dpd_rotator (
     .rows_out (rotate_q_six)
   );
 
-  logic [5:0][35:0] rotate_i_six_q;
-  logic [5:0][35:0] rotate_q_six_q;
+  // Only the columns that a row can set and that stage 5 reads are
+  // registered. The odd rows are zero one column above their lowest, so
+  // that bit is held apart. Q's lowest column is not read, because stage 5
+  // takes bit 1 of its second reduced row from I.
+  logic [34:0]   rotate_i_row0_q;
+  logic [29:5]   rotate_i_row1_q;
+  logic          rotate_i_row1_bit3_q;
+  logic [34:0]   rotate_i_row2_q;
+  logic [29:5]   rotate_i_row3_q;
+  logic          rotate_i_row3_bit3_q;
+  logic [34:9]   rotate_i_row4_q;
+  logic          rotate_i_row4_bit7_q;
+  logic [35:14]  rotate_i_row5_q;
+  logic          rotate_i_row5_bit12_q;
+  logic [34:1]   rotate_q_row0_q;
+  logic [29:5]   rotate_q_row1_q;
+  logic          rotate_q_row1_bit3_q;
+  logic [34:1]   rotate_q_row2_q;
+  logic [29:5]   rotate_q_row3_q;
+  logic          rotate_q_row3_bit3_q;
+  logic [34:9]   rotate_q_row4_q;
+  logic          rotate_q_row4_bit7_q;
+  logic [35:14]  rotate_q_row5_q;
+  logic          rotate_q_row5_bit12_q;
 
   always_ff @(posedge clk) begin
-    rotate_i_six_q <= rotate_i_six;
-    rotate_q_six_q <= rotate_q_six;
+    rotate_i_row0_q <= rotate_i_six[0][34:0];
+    rotate_i_row1_q <= rotate_i_six[1][29:5];
+    rotate_i_row1_bit3_q <= rotate_i_six[1][3];
+    rotate_i_row2_q <= rotate_i_six[2][34:0];
+    rotate_i_row3_q <= rotate_i_six[3][29:5];
+    rotate_i_row3_bit3_q <= rotate_i_six[3][3];
+    rotate_i_row4_q <= rotate_i_six[4][34:9];
+    rotate_i_row4_bit7_q <= rotate_i_six[4][7];
+    rotate_i_row5_q <= rotate_i_six[5][35:14];
+    rotate_i_row5_bit12_q <= rotate_i_six[5][12];
+    rotate_q_row0_q <= rotate_q_six[0][34:1];
+    rotate_q_row1_q <= rotate_q_six[1][29:5];
+    rotate_q_row1_bit3_q <= rotate_q_six[1][3];
+    rotate_q_row2_q <= rotate_q_six[2][34:1];
+    rotate_q_row3_q <= rotate_q_six[3][29:5];
+    rotate_q_row3_bit3_q <= rotate_q_six[3][3];
+    rotate_q_row4_q <= rotate_q_six[4][34:9];
+    rotate_q_row4_bit7_q <= rotate_q_six[4][7];
+    rotate_q_row5_q <= rotate_q_six[5][35:14];
+    rotate_q_row5_bit12_q <= rotate_q_six[5][12];
   end
 
   // ---------------------------------------------------------------------------
   // Stage 5: last level of the products, then four rows and correction to
   // two rows
   // ---------------------------------------------------------------------------
+  logic [5:0][35:0] rotate_i_rows_4;
+  logic [5:0][35:0] rotate_q_rows_4;
   logic [3:0][35:0] rotate_i_reduced;
   logic [3:0][35:0] rotate_q_reduced;
+
+  assign rotate_i_rows_4[0] = 36'(rotate_i_row0_q);
+  assign rotate_i_rows_4[1] = 36'({rotate_i_row1_q, 1'b0, rotate_i_row1_bit3_q}) << 3;
+  assign rotate_i_rows_4[2] = 36'(rotate_i_row2_q);
+  assign rotate_i_rows_4[3] = 36'({rotate_i_row3_q, 1'b0, rotate_i_row3_bit3_q}) << 3;
+  assign rotate_i_rows_4[4] = 36'({rotate_i_row4_q, 1'b0, rotate_i_row4_bit7_q}) << 7;
+  assign rotate_i_rows_4[5] = 36'({rotate_i_row5_q, 1'b0, rotate_i_row5_bit12_q}) << 12;
+  assign rotate_q_rows_4[0] = 36'(rotate_q_row0_q) << 1;
+  assign rotate_q_rows_4[1] = 36'({rotate_q_row1_q, 1'b0, rotate_q_row1_bit3_q}) << 3;
+  assign rotate_q_rows_4[2] = 36'(rotate_q_row2_q) << 1;
+  assign rotate_q_rows_4[3] = 36'({rotate_q_row3_q, 1'b0, rotate_q_row3_bit3_q}) << 3;
+  assign rotate_q_rows_4[4] = 36'({rotate_q_row4_q, 1'b0, rotate_q_row4_bit7_q}) << 7;
+  assign rotate_q_rows_4[5] = 36'({rotate_q_row5_q, 1'b0, rotate_q_row5_bit12_q}) << 12;
 
   dpd_csa_tree #(
     .WIDTH    (36),
     .ROWS     (6),
     .ROWS_OUT (4)
   ) u_four_rotate_i (
-    .rows_in  (rotate_i_six_q),
+    .rows_in  (rotate_i_rows_4),
     .rows_out (rotate_i_reduced)
   );
 
@@ -374,7 +467,7 @@ module dpd_rotator (
     .ROWS     (6),
     .ROWS_OUT (4)
   ) u_four_rotate_q (
-    .rows_in  (rotate_q_six_q),
+    .rows_in  (rotate_q_rows_4),
     .rows_out (rotate_q_reduced)
   );
 
