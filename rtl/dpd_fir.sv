@@ -160,11 +160,28 @@ module dpd_fir #(
   // and each term to three rows. Stage 3 takes them to three and two rows.
   // The top-digit +1 of a term has no free place in its own rows, so it is
   // registered beside them and added in stage 3.
-  logic [FIR_TAPS-1:0][3:0][PRODUCT_WIDTH-1:0] shared_four_q;
-  logic [FIR_TAPS-1:0][2:0][PRODUCT_WIDTH-1:0] term_i_three_q;
-  logic [FIR_TAPS-1:0]                         term_i_top_q;
-  logic [FIR_TAPS-1:0][2:0][PRODUCT_WIDTH-1:0] term_q_three_q;
-  logic [FIR_TAPS-1:0]                         term_q_top_q;
+  // Only the columns that a row can set and that stage 3 reads are
+  // registered. The rows after the first are zero one column above their
+  // lowest, so that bit is held apart.
+  logic [FIR_TAPS-1:0][34:0]  shared_row0_q;
+  logic [FIR_TAPS-1:0][29:5]  shared_row1_q;
+  logic [FIR_TAPS-1:0]        shared_row1_bit3_q;
+  logic [FIR_TAPS-1:0][35:13] shared_row2_q;
+  logic [FIR_TAPS-1:0]        shared_row2_bit11_q;
+  logic [FIR_TAPS-1:0][35:19] shared_row3_q;
+  logic [FIR_TAPS-1:0]        shared_row3_bit17_q;
+  logic [FIR_TAPS-1:0][35:0]  term_i_row0_q;
+  logic [FIR_TAPS-1:0][30:5]  term_i_row1_q;
+  logic [FIR_TAPS-1:0]        term_i_row1_bit3_q;
+  logic [FIR_TAPS-1:0][35:13] term_i_row2_q;
+  logic [FIR_TAPS-1:0]        term_i_row2_bit11_q;
+  logic [FIR_TAPS-1:0]        term_i_top_q;
+  logic [FIR_TAPS-1:0][35:0]  term_q_row0_q;
+  logic [FIR_TAPS-1:0][30:5]  term_q_row1_q;
+  logic [FIR_TAPS-1:0]        term_q_row1_bit3_q;
+  logic [FIR_TAPS-1:0][35:13] term_q_row2_q;
+  logic [FIR_TAPS-1:0]        term_q_row2_bit11_q;
+  logic [FIR_TAPS-1:0]        term_q_top_q;
 
   for (genvar k = 0; k < FIR_TAPS; k++) begin : g_product
     logic [9:0][PRODUCT_WIDTH-1:0]  shared_digit_rows;
@@ -241,10 +258,24 @@ module dpd_fir #(
     );
 
     always_ff @(posedge clk) begin
-      shared_four_q[k] <= shared_four;
-      term_i_three_q[k] <= term_i_three;
+      shared_row0_q[k] <= shared_four[0][34:0];
+      shared_row1_q[k] <= shared_four[1][29:5];
+      shared_row1_bit3_q[k] <= shared_four[1][3];
+      shared_row2_q[k] <= shared_four[2][35:13];
+      shared_row2_bit11_q[k] <= shared_four[2][11];
+      shared_row3_q[k] <= shared_four[3][35:19];
+      shared_row3_bit17_q[k] <= shared_four[3][17];
+      term_i_row0_q[k] <= term_i_three[0][35:0];
+      term_i_row1_q[k] <= term_i_three[1][30:5];
+      term_i_row1_bit3_q[k] <= term_i_three[1][3];
+      term_i_row2_q[k] <= term_i_three[2][35:13];
+      term_i_row2_bit11_q[k] <= term_i_three[2][11];
       term_i_top_q[k] <= tap_q_negative_q[k][8];
-      term_q_three_q[k] <= term_q_three;
+      term_q_row0_q[k] <= term_q_three[0][35:0];
+      term_q_row1_q[k] <= term_q_three[1][30:5];
+      term_q_row1_bit3_q[k] <= term_q_three[1][3];
+      term_q_row2_q[k] <= term_q_three[2][35:13];
+      term_q_row2_bit11_q[k] <= term_q_three[2][11];
       term_q_top_q[k] <= tap_i_negative_q[k][8];
     end
   end
@@ -261,12 +292,27 @@ module dpd_fir #(
   logic [FIR_TAPS-1:0][1:0][PRODUCT_WIDTH-1:0] term_q_reduced;
 
   for (genvar k = 0; k < FIR_TAPS; k++) begin : g_finish
+    logic [3:0][PRODUCT_WIDTH-1:0] shared_four_rows;
+    logic [2:0][PRODUCT_WIDTH-1:0] term_i_three_rows;
+    logic [2:0][PRODUCT_WIDTH-1:0] term_q_three_rows;
+
+    assign shared_four_rows[0] = PRODUCT_WIDTH'(shared_row0_q[k]);
+    assign shared_four_rows[1] = PRODUCT_WIDTH'({shared_row1_q[k], 1'b0, shared_row1_bit3_q[k]}) << 3;
+    assign shared_four_rows[2] = PRODUCT_WIDTH'({shared_row2_q[k], 1'b0, shared_row2_bit11_q[k]}) << 11;
+    assign shared_four_rows[3] = PRODUCT_WIDTH'({shared_row3_q[k], 1'b0, shared_row3_bit17_q[k]}) << 17;
+    assign term_i_three_rows[0] = PRODUCT_WIDTH'(term_i_row0_q[k]);
+    assign term_i_three_rows[1] = PRODUCT_WIDTH'({term_i_row1_q[k], 1'b0, term_i_row1_bit3_q[k]}) << 3;
+    assign term_i_three_rows[2] = PRODUCT_WIDTH'({term_i_row2_q[k], 1'b0, term_i_row2_bit11_q[k]}) << 11;
+    assign term_q_three_rows[0] = PRODUCT_WIDTH'(term_q_row0_q[k]);
+    assign term_q_three_rows[1] = PRODUCT_WIDTH'({term_q_row1_q[k], 1'b0, term_q_row1_bit3_q[k]}) << 3;
+    assign term_q_three_rows[2] = PRODUCT_WIDTH'({term_q_row2_q[k], 1'b0, term_q_row2_bit11_q[k]}) << 11;
+
     dpd_csa_tree #(
       .WIDTH    (PRODUCT_WIDTH),
       .ROWS     (4),
       .ROWS_OUT (3)
     ) u_tree_shared (
-      .rows_in  (shared_four_q[k]),
+      .rows_in  (shared_four_rows),
       .rows_out (shared_reduced[k])
     );
 
@@ -275,7 +321,7 @@ module dpd_fir #(
       .ROWS     (3),
       .ROWS_OUT (2)
     ) u_tree_term_i (
-      .rows_in  (term_i_three_q[k]),
+      .rows_in  (term_i_three_rows),
       .rows_out (term_i_reduced[k])
     );
 
@@ -284,7 +330,7 @@ module dpd_fir #(
       .ROWS     (3),
       .ROWS_OUT (2)
     ) u_tree_term_q (
-      .rows_in  (term_q_three_q[k]),
+      .rows_in  (term_q_three_rows),
       .rows_out (term_q_reduced[k])
     );
   end
