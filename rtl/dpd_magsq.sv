@@ -15,8 +15,8 @@ module dpd_magsq (
   output logic        marker_o
 );
 
-  // Both squarers cancel -2 * (2^31 - 2^16), which is 2^17 modulo 2^32
-  localparam logic [31:0] CORRECTION = 32'h0002_0000;
+  // Both squarers cancel -2 * (2^31 - 2^16), which is 2^17 modulo 2^31
+  localparam logic [30:0] CORRECTION = 31'h0002_0000;
 
   // ---------------------------------------------------------------------------
   // Stage 1: squares to carry-save pairs
@@ -40,34 +40,33 @@ module dpd_magsq (
 
   // A square is 0 or 1 modulo 4, so bit 1 is zero and bit 0 never reaches
   // bit 13. The carries' lowest columns and their bit 7 are constant zero.
-  logic [31:2] square_i_sum_q;
-  logic [31:8] square_i_carry_q;
-  logic        square_i_carry_bit6_q;
-  logic [31:2] square_q_sum_q;
-  logic [31:8] square_q_carry_q;
-  logic        square_q_carry_bit6_q;
-
   // I^2 + Q^2 reaches 2^31 for I = Q = -32768 alone, where its lower bits
-  // are zero. The case is found from the sample, so that the saturation in
-  // stage 3 does not wait for the top bit of the sum.
-  logic full_scale_q;
-  logic full_scale_2_q;
+  // are zero. That case is found from the sample, so bit 31 is not kept and
+  // the saturation in stage 3 does not wait for the top of the sum.
+  logic [30:2] square_i_sum_q;
+  logic [30:8] square_i_carry_q;
+  logic        square_i_carry_bit6_q;
+  logic [30:2] square_q_sum_q;
+  logic [30:8] square_q_carry_q;
+  logic        square_q_carry_bit6_q;
+  logic        full_scale_q;
+  logic        full_scale_2_q;
 
   always_ff @(posedge clk) begin
     full_scale_q <= (x_i == 16'h8000) & (x_q == 16'h8000);
-    square_i_sum_q <= square_i_sum[31:2];
-    square_i_carry_q <= square_i_carry[31:8];
+    square_i_sum_q <= square_i_sum[30:2];
+    square_i_carry_q <= square_i_carry[30:8];
     square_i_carry_bit6_q <= square_i_carry[6];
-    square_q_sum_q <= square_q_sum[31:2];
-    square_q_carry_q <= square_q_carry[31:8];
+    square_q_sum_q <= square_q_sum[30:2];
+    square_q_carry_q <= square_q_carry[30:8];
     square_q_carry_bit6_q <= square_q_carry[6];
   end
 
   // ---------------------------------------------------------------------------
   // Stage 2: four rows and correction to two rows
   // ---------------------------------------------------------------------------
-  logic [4:0][31:0] rows;
-  logic [1:0][31:0] reduced;
+  logic [4:0][30:0] rows;
+  logic [1:0][30:0] reduced;
 
   assign rows[0] = CORRECTION;
   assign rows[1] = {square_i_sum_q, 2'b0};
@@ -76,7 +75,7 @@ module dpd_magsq (
   assign rows[4] = {square_q_carry_q, 1'b0, square_q_carry_bit6_q, 6'b0};
 
   dpd_csa_tree #(
-    .WIDTH    (32),
+    .WIDTH    (31),
     .ROWS     (5),
     .ROWS_OUT (2)
   ) u_tree (
@@ -85,25 +84,31 @@ module dpd_magsq (
   );
 
   // The lowest four columns are settled and carry nothing into bit 13
-  logic [31:4] sum_q;
-  logic [31:4] carry_q;
+  logic [30:4] sum_q;
+  logic [30:4] carry_q;
 
   always_ff @(posedge clk) begin
     full_scale_2_q <= full_scale_q;
-    sum_q <= reduced[0][31:4];
-    carry_q <= reduced[1][31:4];
+    sum_q <= reduced[0][30:4];
+    carry_q <= reduced[1][30:4];
   end
 
   // ---------------------------------------------------------------------------
   // Stage 3: carry-propagate add and saturation
   // ---------------------------------------------------------------------------
-  logic [31:4] total;
+  logic [30:4] total;
 
   assign total = sum_q + carry_q;
 
+  // Named as a quotient register, so that synthesis bounds it with the other
+  // registers behind carry-propagate adders
+  logic [17:0] quotient_q;
+
   always_ff @(posedge clk) begin
-    u <= full_scale_2_q ? 18'h3ffff : total[30:13];
+    quotient_q <= full_scale_2_q ? 18'h3ffff : total[30:13];
   end
+
+  assign u = quotient_q;
 
   // ---------------------------------------------------------------------------
   // Sample and side bits
