@@ -231,15 +231,19 @@ module dpd_rotator (
   // ---------------------------------------------------------------------------
   logic [33:5] scale_i_total;
   logic [33:5] scale_q_total;
-  logic [17:0] v_i_q;
-  logic [17:0] v_q_q;
 
   assign scale_i_total = {1'b1, scale_i_sum_2_q} + {scale_i_carry_2_q, 1'b0, scale_i_carry_2_bit5_q};
   assign scale_q_total = {1'b1, scale_q_sum_2_q} + {scale_q_carry_2_q, 1'b0, scale_q_carry_2_bit5_q};
 
+  // The scaled and the rotated sample are named as quotient registers, so
+  // that synthesis bounds them with the other registers behind
+  // carry-propagate adders.
+  logic [17:0] scale_i_quotient_q;
+  logic [17:0] scale_q_quotient_q;
+
   always_ff @(posedge clk) begin
-    v_i_q <= saturate_19(scale_i_total[33:15]);
-    v_q_q <= saturate_19(scale_q_total[33:15]);
+    scale_i_quotient_q <= saturate_19(scale_i_total[33:15]);
+    scale_q_quotient_q <= saturate_19(scale_q_total[33:15]);
   end
 
   // ---------------------------------------------------------------------------
@@ -309,7 +313,7 @@ module dpd_rotator (
     .DIGITS  (9),
     .WIDTH   (36)
   ) u_rows_i_cos (
-    .multiplicand (v_i_q),
+    .multiplicand (scale_i_quotient_q),
     .negative     (cos_negative_q),
     .one          (cos_one_q),
     .two          (cos_two_q),
@@ -321,7 +325,7 @@ module dpd_rotator (
     .DIGITS  (9),
     .WIDTH   (36)
   ) u_rows_q_sin (
-    .multiplicand (v_q_q),
+    .multiplicand (scale_q_quotient_q),
     .negative     (~sin_negative_q),
     .one          (sin_one_q),
     .two          (sin_two_q),
@@ -333,7 +337,7 @@ module dpd_rotator (
     .DIGITS  (9),
     .WIDTH   (36)
   ) u_rows_i_sin (
-    .multiplicand (v_i_q),
+    .multiplicand (scale_i_quotient_q),
     .negative     (sin_negative_q),
     .one          (sin_one_q),
     .two          (sin_two_q),
@@ -345,7 +349,7 @@ module dpd_rotator (
     .DIGITS  (9),
     .WIDTH   (36)
   ) u_rows_q_cos (
-    .multiplicand (v_q_q),
+    .multiplicand (scale_q_quotient_q),
     .negative     (cos_negative_q),
     .one          (cos_one_q),
     .two          (cos_two_q),
@@ -526,8 +530,6 @@ module dpd_rotator (
   assign rotate_i_total = rotate_i_sum_q + rotate_i_carry_q;
   assign rotate_q_total = rotate_q_sum_q + rotate_q_carry_q;
 
-  // Named as quotient registers, so that synthesis bounds them with the
-  // other registers behind carry-propagate adders
   logic [17:0] rotate_i_quotient_q;
   logic [17:0] rotate_q_quotient_q;
 
