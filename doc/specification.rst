@@ -71,10 +71,11 @@ section 11.1.
 
 No stage holds a whole multiplier or more than one carry-propagate add.
 Products stay in carry-save form across stage boundaries. In a multiply-add
-the first stage reduces the partial products to carry-save pairs, the second
+the first stage reduces the partial products to carry-save rows, the second
 compresses them with the addend and the rounding constant to two rows, and the
 third does the carry-propagate add and the output mode (full range, saturation
-or wrap). The squarers and the FIR adder tree follow the same rule.
+or wrap). The squarers and the FIR adder tree follow the same rule. Section
+5.1 gives the rows at each stage boundary.
 
 3  Clocks and modes
 ===================
@@ -356,6 +357,78 @@ and the capture tags of section 7 travel with the sample, so the latency is the
 same for every sample. The 7 cycles between 27 and 34 are kept for later
 timing fixes.
 
+5.1  Stage cuts at 1966.08 MHz
+------------------------------
+
+At 1966.08 MHz a stage at SS has about 350 ps for logic, once 20 ps of
+local skew and about 12 ps of clock OCV are taken from the period with the
+uncertainty, the setup and the clock to output. The register boundaries
+inside the units are placed for that budget. Each cut moves work between
+the stages of one unit, so the stage counts and numbers above stand, and
+every register at a unit's boundary holds the value that it held at
+1474.56 MHz. A row count names the carry-save rows that a stage leaves in
+its registers, and stages are counted within each unit.
+
+Each stage is judged at placement at SS with ideal clocks, after setup
+repair, with 32 ps more setup uncertainty than the constraints give, so
+that the placed figure stands for the figure after the clock tree (make
+judge). The aim is a worst slack of about -25 ps (5% of the period) or
+better in every unit. The table below gives the cuts and each stage's
+worst slack in two runs of the same netlist on the 66-step outline. In J7
+the repair aims at the constraints alone, and in J5 it aims at the same
+32 ps.
+
+.. table:: Stage cuts and worst slack, judged at placement at SS with 32 ps more uncertainty
+
+   ==================  =====  =====================================================  ========  ========
+   Unit                Stage  Work and registers                                     J7 (ps)   J5 (ps)
+   ==================  =====  =====================================================  ========  ========
+   Magnitude squared   1      squares to carry-save rows, full-scale flag            +12.9     +40.2
+                       2      rows to a pair                                         +91.0     +99.8
+                       3      add, saturation by the full-scale flag                 +46.9     +62.5
+   Multiply-add        1      both 9-row arrays to three rows each                   -7.1      +0.7
+   (each of five)      2      last array level, six rows to a pair                   -1.0      +30.5
+                       3      add, then saturation or cut                            +27.1     +5.0
+   Sine and cosine     1      10-bit index, table index chosen by quadrant           +58.6     +65.3
+                       2      both tables, read from two copies of each index        -8.7      +23.2
+                       3      signs                                                  +26.8     +54.0
+   Rotator, g x x      1      Booth products to four rows                            +21.1     +47.0
+                       2      last two product levels and rounding to a pair         +48.4     +59.8
+                       3      add, saturation to 18 bits                             +36.5     +40.1
+   Rotator, rotation   4      four Booth products to six rows                        -13.9     +5.0
+                       5      last product level, five rows to a pair                +24.4     +44.0
+                       6      add, saturation to 18 bits                             +14.8     +29.0
+   FIR                 1      sample, sum and difference delay lines                 +53.8     +68.1
+                       2      shared product to four rows, each term to three        -14.4     +5.5
+                       3      last product level, tree to ten rows                   -1.9      +12.1
+                       4      tree to three rows                                     +12.1     +29.8
+                       5      last tree level, pair registered                       +216.0    +215.3
+                       6      add, rounded sum                                       +43.8     +49.8
+   ==================  =====  =====================================================  ========  ========
+
+The first stage of every multiplier, a Booth or partial-product select and
+three adder levels, sets the limit. A single run gives it to within about
+25 ps: in J4, whose netlist differs from J7's only in the names of the
+scaled-sample registers, the FIR's stage 3 read -39.9 ps. The add of
+every multiply-add, of both rotator steps, of the FIR and of the magnitude
+squared ends in a register that synthesis bounds at 290 ps, since its own
+delay estimate would otherwise build a ripple chain that misses at
+placement. The saturated ones are named as quotient registers for that
+reason. The magnitude squared finds I = Q = -32768, the only sample that
+sets bit 31 of I² + Q², from the sample itself, so its saturation does not
+wait for the sum.
+
+The capture readback is off the sample path. Each macro's half word is
+registered beside the macro (512 read registers), one macro of a group is
+chosen in the next stage and one group in the stage after. A capture read
+therefore answers one clk_core cycle later than at 1474.56 MHz, inside the
+bus response bound of Sankuru-DPD interface, section 4.1. The read from
+rd_out to the read registers is 364 ps of derated access and a half
+select. Judged as above it reads -26.3 ps (J7) and -19.5 ps (J5) with
+ideal clocks, and -1.3 ps and +5.5 ps with each capture macro's clock pin
+25 ps ahead of its read registers. The clock tree must build that lead
+(section 12.3). The stages after the read registers read +110.2 ps or more.
+
 6  Coefficient sets and swap
 ============================
 
@@ -459,9 +532,10 @@ can be read only in STOPPED. The register-level rules are given in
 Sankuru-DPD interface, section 7. From release 2.1 two flags of CAP_STATUS
 tell whether an output sample written in the run was clipped (section 19.1).
 
-The readback goes through registers on clk_core beside each group of macros
-and a pipelined select, so the path that crosses to clk_cfg starts beside the
-AXI slave (Sankuru-DPD design review, DR-5).
+The readback goes through registers on clk_core beside each macro and a
+pipelined select of the macro and then the group (section 5.1), so the path
+that crosses to clk_cfg starts beside the AXI slave (Sankuru-DPD design
+review, DR-5).
 
 8  Resets
 =========
@@ -583,8 +657,9 @@ Output capture       8      dpd_capture  last 4096 output samples, two a word
 10.1  Access and clock
 ----------------------
 
-Each SRAM input comes from a clk_core register in the caller of the wrapper,
-and rd_out is registered once beside its group. The chip enable, which also
+Each SRAM input comes from a clk_core register in the caller of the wrapper.
+rd_out of a coefficient bank is registered once beside the bank, and the
+half word of a capture macro's rd_out beside the macro (section 5.1). The chip enable, which also
 enables the macro's clock gate, has a register of its own beside each macro.
 Only one macro of a capture group (four macros of one buffer in one row) is
 accessed at a time, so each group has one register each for the address,
