@@ -36,20 +36,19 @@ module dpd_mac #(
   localparam logic [SUM_WIDTH-1:0] CORRECTION = CORRECTION_FULL[SUM_WIDTH-1:0];
 
   // ---------------------------------------------------------------------------
-  // Stage 1: both partial-product arrays to carry-save pairs
+  // Stage 1: partial products, three adder levels
   // ---------------------------------------------------------------------------
-  logic [ARRAY_WIDTH-1:0] low_sum;
-  logic [ARRAY_WIDTH-1:0] low_carry;
-  logic [ARRAY_WIDTH-1:0] high_sum;
-  logic [ARRAY_WIDTH-1:0] high_carry;
+  // Each 9-row array stops at three rows. Its last level, which takes them
+  // to a pair, is the first of stage 2.
+  logic [2:0][ARRAY_WIDTH-1:0] low_rows;
+  logic [2:0][ARRAY_WIDTH-1:0] high_rows;
 
   dpd_mac_array #(
     .T_WIDTH (T_WIDTH)
   ) u_low (
     .multiplier (u[8:0]),
     .t          (t),
-    .sum        (low_sum),
-    .carry      (low_carry)
+    .rows_out   (low_rows)
   );
 
   dpd_mac_array #(
@@ -57,35 +56,77 @@ module dpd_mac #(
   ) u_high (
     .multiplier (u[17:9]),
     .t          (t),
-    .sum        (high_sum),
-    .carry      (high_carry)
+    .rows_out   (high_rows)
   );
 
-  logic [ARRAY_WIDTH-1:ARRAY_SETTLED] low_sum_q;
-  logic [ARRAY_WIDTH-1:ARRAY_SETTLED] low_carry_q;
-  logic [HIGH_WIDTH-1:0]              high_sum_q;
-  logic [HIGH_WIDTH-1:ARRAY_SETTLED]  high_carry_q;
+  // Only the columns that a row can set are registered. The first row ends
+  // one column below the top and the second three below it, and the second
+  // row starts at bit 4 and the third at bit 7. The low array's rows are read
+  // from bit 4 only, since the low pair is cut at ARRAY_SETTLED.
+  localparam int HIGH_TOP_0 = (HIGH_WIDTH - 1 < ARRAY_WIDTH - 2) ? HIGH_WIDTH - 1 : ARRAY_WIDTH - 2;
+  localparam int HIGH_TOP_1 = (HIGH_WIDTH - 1 < ARRAY_WIDTH - 4) ? HIGH_WIDTH - 1 : ARRAY_WIDTH - 4;
+
+  logic [ARRAY_WIDTH-2:4] low_row0_q;
+  logic [ARRAY_WIDTH-4:4] low_row1_q;
+  logic [ARRAY_WIDTH-1:7] low_row2_q;
+  logic [HIGH_TOP_0:0]    high_row0_q;
+  logic [HIGH_TOP_1:4]    high_row1_q;
+  logic [HIGH_WIDTH-1:7]  high_row2_q;
 
   always_ff @(posedge clk) begin
-    low_sum_q <= low_sum[ARRAY_WIDTH-1:ARRAY_SETTLED];
-    low_carry_q <= low_carry[ARRAY_WIDTH-1:ARRAY_SETTLED];
-    high_sum_q <= high_sum[HIGH_WIDTH-1:0];
-    high_carry_q <= high_carry[HIGH_WIDTH-1:ARRAY_SETTLED];
+    low_row0_q <= low_rows[0][ARRAY_WIDTH-2:4];
+    low_row1_q <= low_rows[1][ARRAY_WIDTH-4:4];
+    low_row2_q <= low_rows[2][ARRAY_WIDTH-1:7];
+    high_row0_q <= high_rows[0][HIGH_TOP_0:0];
+    high_row1_q <= high_rows[1][HIGH_TOP_1:4];
+    high_row2_q <= high_rows[2][HIGH_WIDTH-1:7];
   end
 
   // ---------------------------------------------------------------------------
-  // Stage 2: four rows, addend and correction to two rows
+  // Stage 2: arrays to pairs, then six rows to two
   // ---------------------------------------------------------------------------
+  logic [2:0][ARRAY_WIDTH-1:0] low_three;
+  logic [2:0][HIGH_WIDTH-1:0]  high_three;
+  logic [1:0][ARRAY_WIDTH-1:0] low_pair;
+  logic [1:0][HIGH_WIDTH-1:0]  high_pair;
+
+  assign low_three[0] = ARRAY_WIDTH'(low_row0_q) << 4;
+  assign low_three[1] = ARRAY_WIDTH'(low_row1_q) << 4;
+  assign low_three[2] = ARRAY_WIDTH'(low_row2_q) << 7;
+  assign high_three[0] = HIGH_WIDTH'(high_row0_q);
+  assign high_three[1] = HIGH_WIDTH'(high_row1_q) << 4;
+  assign high_three[2] = HIGH_WIDTH'(high_row2_q) << 7;
+
+  // Last level of each array
+  dpd_csa_tree #(
+    .WIDTH    (ARRAY_WIDTH),
+    .ROWS     (3),
+    .ROWS_OUT (2)
+  ) u_low_pair (
+    .rows_in  (low_three),
+    .rows_out (low_pair)
+  );
+
+  dpd_csa_tree #(
+    .WIDTH    (HIGH_WIDTH),
+    .ROWS     (3),
+    .ROWS_OUT (2)
+  ) u_high_pair (
+    .rows_in  (high_three),
+    .rows_out (high_pair)
+  );
+
   logic [5:0][SUM_WIDTH-1:0] rows;
   logic [1:0][SUM_WIDTH-1:0] reduced;
 
   assign rows[0] = CORRECTION;
   assign rows[1] = SUM_WIDTH'({~addend[17], addend[16:0]}) << 17;
-  assign rows[2] = SUM_WIDTH'(low_sum_q) << ARRAY_SETTLED;
-  assign rows[3] = SUM_WIDTH'(low_carry_q) << ARRAY_SETTLED;
-  assign rows[4] = SUM_WIDTH'(high_sum_q) << 9;
-  assign rows[5] = SUM_WIDTH'(high_carry_q) << (ARRAY_SETTLED + 9);
+  assign rows[2] = SUM_WIDTH'(low_pair[0][ARRAY_WIDTH-1:ARRAY_SETTLED]) << ARRAY_SETTLED;
+  assign rows[3] = SUM_WIDTH'(low_pair[1][ARRAY_WIDTH-1:ARRAY_SETTLED]) << ARRAY_SETTLED;
+  assign rows[4] = SUM_WIDTH'(high_pair[0]) << 9;
+  assign rows[5] = SUM_WIDTH'(high_pair[1][HIGH_WIDTH-1:ARRAY_SETTLED]) << (ARRAY_SETTLED + 9);
 
+  // Both pairs, the addend and the correction
   dpd_csa_tree #(
     .WIDTH    (SUM_WIDTH),
     .ROWS     (6),
@@ -114,14 +155,20 @@ module dpd_mac #(
 
   assign quotient = total[SUM_WIDTH-1:17];
 
+  // The saturated result is held in quotient_q too, the name by which
+  // synthesis bounds the registers behind carry-propagate adders. Without
+  // the bound the add becomes a ripple chain.
   if (SATURATE) begin : g_saturate
-    logic overflow;
+    logic                    overflow;
+    logic [RESULT_WIDTH-1:0] quotient_q;
 
     assign overflow = (quotient[SUM_WIDTH-18:RESULT_WIDTH-1] != {(SUM_WIDTH-16-RESULT_WIDTH){quotient[SUM_WIDTH-18]}});
 
     always_ff @(posedge clk) begin
-      result <= overflow ? {quotient[SUM_WIDTH-18], {(RESULT_WIDTH-1){~quotient[SUM_WIDTH-18]}}} : quotient[RESULT_WIDTH-1:0];
+      quotient_q <= overflow ? {quotient[SUM_WIDTH-18], {(RESULT_WIDTH-1){~quotient[SUM_WIDTH-18]}}} : quotient[RESULT_WIDTH-1:0];
     end
+
+    assign result = quotient_q;
   end else begin : g_cut
     logic [SUM_WIDTH-18:0] quotient_q;
 
