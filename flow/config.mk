@@ -91,12 +91,12 @@ SYNTH_TIGHT_DELAY    = 290
 # The core is sized from the synthesized cell area, with every flop counted
 # at its scan twin, plus the macros. FLOOR_CELL_AREA replaces the measured
 # figure, and CORE_HEIGHT fixes the outline. It is fixed from the netlist
-# frozen for release 2.0, whose 6,560.9 um2 of cells and 12,640.3 um2 of
-# macros round to 64 row steps (64.48) at 66%, a core of 207.36 x 138.24 um.
+# frozen for release 3.0, whose 7,342.2 um2 of cells and 12,640.3 um2 of
+# macros need 66 row steps at 66% (65.5%), a core of 213.84 x 142.56 um.
 CORE_UTILIZATION     = 66
 CORE_ASPECT          = 1.5
 FLOOR_CELL_AREA      = measured
-CORE_HEIGHT          = 138.24
+CORE_HEIGHT          = 142.56
 CORE_GRID_Y          = 2.16
 CORE_MARGIN_Y        = 2.16
 
