@@ -181,7 +181,8 @@ drc-unlisted-case: $(if $(DRC_WIRED_DONE),,drc-wired)
 	    echo "drc_unlisted_case: PASS (the check failed on the bad input)"; \
 	else echo "drc_unlisted_case: FAIL (the check failed for another reason)"; exit 1; fi
 
-check-cases: clock-report-case clock-report-sram-case lane-table-case cell-report-case reset-x-case scan-sim-case \
+check-cases: clock-report-case clock-report-sram-case lane-table-case cell-report-case reset-x-case \
+             reset-x-version-case scan-sim-case \
              scan-links-case abstract-check-case fir-product-case drc-windows-case drc-unlisted-case \
              equivalence-case
 

@@ -5,13 +5,13 @@
 
 module reset_x_tb;
 
-  localparam int          CORE_HALF_PS   = 339;
+  localparam realtime     CORE_HALF      = dpd_model::CORE_PERIOD_NS * 1000.0 / 2.0;
   localparam int          STREAM_CYCLES  = 200;
   localparam int          AXI_TIMEOUT    = 200;
   localparam logic [15:0] ADDRESS_ID     = 16'h0000;
   localparam logic [15:0] ADDRESS_POST   = 16'h0014;
   localparam logic [15:0] ADDRESS_STATUS = 16'h0018;
-  localparam logic [23:0] ID_CODE        = 24'h445044;
+  localparam logic [27:0] ID_EXPECTED    = {dpd_model::ID_CODE, dpd_model::ID_VERSION};
 
   // ==========================================================================
   // Design
@@ -86,16 +86,16 @@ module reset_x_tb;
   // clk_cfg rises with every other clk_core rising edge.
   initial begin
     forever begin
-      #(CORE_HALF_PS);
+      #(CORE_HALF);
       clk_core = ~clk_core;
     end
   end
 
   initial begin
-    #(CORE_HALF_PS);
+    #(CORE_HALF);
     forever begin
       clk_cfg = ~clk_cfg;
-      #(2 * CORE_HALF_PS);
+      #(2 * CORE_HALF);
     end
   end
 
@@ -215,8 +215,8 @@ module reset_x_tb;
   // Resets from an unknown start
   // ==========================================================================
   // A reset length of 0 leaves that reset out.
-  int  core_reset_cycles = 64;
-  int  cfg_reset_cycles  = 16;
+  int  core_reset_cycles = dpd_model::CORE_RESET_CYCLES;
+  int  cfg_reset_cycles  = dpd_model::CFG_RESET_CYCLES;
   bit  core_released;
   bit  cfg_released;
 
@@ -285,11 +285,8 @@ module reset_x_tb;
   logic [31:0] id_value;
   logic [31:0] post_value;
   logic [31:0] status_value;
-  int          id_version = 2;
 
-  // ID version read back (+id_version=N)
   initial begin
-    void'($value$plusargs("id_version=%d", id_version));
     wait (core_released && cfg_released);
     @(negedge clk_cfg);
     axi_read(ADDRESS_ID, id_value);
@@ -307,10 +304,10 @@ module reset_x_tb;
              id_value, post_value, status_value);
     // Capture is STOPPED at position 0 with every flag clear after a core
     // reset, clip flags included.
-    if (id_value[31:4] !== {ID_CODE, 4'(id_version)} || post_value !== 32'h0000_0123
+    if (id_value[31:4] !== ID_EXPECTED || post_value !== 32'h0000_0123
         || status_value !== 32'h0000_0000) begin
-      $display("reset_x: register reads do not match (ID %h, CAP_POST %h, CAP_STATUS %h)", id_value,
-               post_value, status_value);
+      $display("reset_x: register reads do not match (ID %h for %h_x, CAP_POST %h, CAP_STATUS %h)",
+               id_value, ID_EXPECTED, post_value, status_value);
       axi_errors++;
     end
     foreach (unknown_count[name]) begin
