@@ -15,10 +15,19 @@ RESET_X_DESIGN_rtl   = $(if $(RTL_FILES),$(RTL_FILES),$(wildcard rtl/*.sv))
 RESET_X_DESIGN_synth = $(NETLIST)
 RESET_X_DESIGN_layout = $(LAYOUT_NETLIST)
 
-# A core reset shorter than the pipeline, for the planted fault
-RESET_X_CASE_ARGS = -f tests/cases/reset_x_short_reset.f
+# The reset simulation takes the ID, the clock period and the reset lengths
+# from the reference model of the design file.
+RESET_X_MODEL     = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["model"])' \
+                      $(DESIGN_JSON))
 
-.PHONY: reset-x scan-sim reset-x-case scan-sim-case
+# Planted faults: a core reset shorter than the pipeline, and the RTL with
+# an ID version one above the model's
+RESET_X_CASE_ARGS      = -f tests/cases/reset_x_short_reset.f
+RESET_X_CTRL           = $(filter %/dpd_ctrl.sv,$(RESET_X_DESIGN_rtl))
+RESET_X_CTRL_CASE      = $(CHECK_DIR)/cases/dpd_ctrl_next_version.sv
+RESET_X_VERSION_DESIGN = $(filter-out $(RESET_X_CTRL),$(RESET_X_DESIGN_rtl)) $(RESET_X_CTRL_CASE)
+
+.PHONY: reset-x scan-sim reset-x-case reset-x-version-case scan-sim-case
 
 # The kit's cell models, repeated for every threshold voltage
 $(CELL_MODELS): scripts/cell_models.py
@@ -26,8 +35,8 @@ $(CELL_MODELS): scripts/cell_models.py
 	@$(PYTHON) scripts/cell_models.py $(PLATFORM_DIR)/verilog/stdcell $@
 
 # $(1) design files, $(2) log, $(3) more arguments
-reset_x_sim = $(POPPY) sim $(1) $(SRAM_MODEL) -v $(CELL_MODELS) tests/reset_x/reset_x_tb.sv \
-              --top reset_x_tb $(SIM_OPTIONS) $(RESET_X_ARGS) $(3) > $(2) 2>&1
+reset_x_sim = $(POPPY) sim $(RESET_X_MODEL) $(1) $(SRAM_MODEL) -v $(CELL_MODELS) tests/reset_x/reset_x_tb.sv \
+              --top reset_x_tb $(SIM_OPTIONS) $(3) > $(2) 2>&1
 
 # $(1) netlist, $(2) log
 scan_sim = $(POPPY) sim $(1) $(SRAM_MODEL) -v $(CELL_MODELS) tests/scan_shift/scan_shift_tb.sv \
@@ -51,6 +60,14 @@ reset-x-case: $(CELL_MODELS)
 	result=$$?; \
 	grep 'reset_x: ' $(SIM_DIR)/reset_x_case.log || tail -20 $(SIM_DIR)/reset_x_case.log; \
 	$(call case_verdict,reset_x,$(SIM_DIR)/reset_x_case.log,reset_x: dac_data unknown)
+
+reset-x-version-case: $(CELL_MODELS)
+	@mkdir -p $(CHECK_DIR)/cases
+	@$(PYTHON) tests/cases/id_version_off.py $(RESET_X_CTRL) $(RESET_X_CTRL_CASE)
+	@$(call reset_x_sim,$(RESET_X_VERSION_DESIGN),$(SIM_DIR)/reset_x_version_case.log); \
+	result=$$?; \
+	grep 'reset_x: ' $(SIM_DIR)/reset_x_version_case.log || tail -20 $(SIM_DIR)/reset_x_version_case.log; \
+	$(call case_verdict,reset_x,$(SIM_DIR)/reset_x_version_case.log,reset_x: register reads do not match)
 
 # ----------------------------------------------------------------------------
 # Scan shift simulation
