@@ -261,6 +261,30 @@ area-report: $(NETLIST) scripts/area_report.py
 	@cat $(AREA_REPORT)
 
 # ----------------------------------------------------------------------------
+# SLVT share by stage
+# ----------------------------------------------------------------------------
+# Each stage's cells by kind and threshold voltage, from the synthesized
+# netlist to the last database of the layout that exists, one session a
+# stage. A report against the plan, with no limit of its own.
+SLVT_STAGE_DATABASES = 1_floorplan 2_1_global_place 2_2_spares 2_place 3_cts 4_route final
+SLVT_STAGES         ?= $(NETLIST) $(wildcard $(SLVT_STAGE_DATABASES:%=$(BUILD_DIR)/%.odb))
+SLVT_CLOCK_PORTS    ?= clk_core clk_cfg
+SLVT_PLAN_SHARE     ?= 0.20
+SLVT_DIR             = $(CHECK_DIR)/slvt_share
+
+.PHONY: slvt-share
+slvt-share:
+	@mkdir -p $(SLVT_DIR)
+	@status=0; \
+	for input in $(SLVT_STAGES); do \
+	    log=$(SLVT_DIR)/$$(basename $$input).log; \
+	    SLVT_INPUT=$$input SLVT_CLOCK_PORTS="$(SLVT_CLOCK_PORTS)" SLVT_PLAN_SHARE=$(SLVT_PLAN_SHARE) \
+	        $(call layout_command,../scripts/slvt_share.tcl) > $$log 2>&1 || status=1; \
+	    grep '^slvt_share:' $$log || tail -5 $$log; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
 # Repair buffers by the pin they end at
 # ----------------------------------------------------------------------------
 # Hold cells and setup rebuffering cells of a layout, each counted by the
