@@ -4,7 +4,17 @@
 
 # The port delays are fixed budgets of the neighbours, not shares of the
 # period, so they must not grow where a clock is missed.
-set_signoff_aim -ports 0
+set aim_options {-ports 0}
+
+# Coupling before the tree
+# The full coupling estimate prices the slow edges of long placed nets,
+# which repair has yet to sharpen, at up to three times their cell delay.
+# PLACE_AIM_COUPLING, where set, takes its place until the tree is built.
+if {[info exists ::clock_tree_built] && !$::clock_tree_built
+    && [info exists ::env(PLACE_AIM_COUPLING)] && $::env(PLACE_AIM_COUPLING) ne ""} {
+    lappend aim_options -coupling $::env(PLACE_AIM_COUPLING)
+}
+set_signoff_aim {*}$aim_options
 
 # Every port keeps a buffer of its own, which sign-off asks for, also where
 # the aim would leave a port with a given driver and delay without one.
