@@ -17,8 +17,8 @@ SDC_DIR              = /opt/signoff
 # ----------------------------------------------------------------------------
 # Kit views
 # ----------------------------------------------------------------------------
-# LVT comes first: it gives the flops, the clock cells and the ties. RVT and
-# SLVT are open to logic.
+# LVT comes first: it gives the flops, the clock cells and the ties. RVT is
+# open to logic, and SLVT to the setup repair's second pass (below).
 VT_TAGS              = L R SL
 LIB_DIR              = $(PLATFORM_DIR)/lib/NLDM
 LIB_FAMILIES         = SEQ_%VT_SS_nldm_220123.lib \
@@ -53,8 +53,12 @@ DONT_USE_CELLS       = *x1p*_ASAP7* *xp*_ASAP7* \
                        DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL* \
                        DFF*_R DFF*_SL SDF*_R SDF*_SL
 
-# Threshold voltages that layout steps may not add
+# SLVT plan
+# Synthesis and layout map to LVT and RVT. Each setup repair then gives the
+# endpoints that still miss a second pass with SLVT open to logic cells. The
+# lane cells are SLVT by name (clock trees below).
 LAYOUT_DONT_USE_CELLS = *_ASAP7_75t_SL
+SLVT_REPAIR_DONT_USE  = DFF*_SL SDF*_SL ICG*_SL HB*_SL DHL*_SL DLL*_SL
 
 # Delay cells for hold repair only
 HOLD_CELLS           = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L \
@@ -65,7 +69,7 @@ HOLD_CELLS           = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t
 # Synthesis
 # ----------------------------------------------------------------------------
 # Scan flops come only from the scan swap after the floorplan.
-SYNTH_DONT_USE_CELLS = $(DONT_USE_CELLS) SDF*
+SYNTH_DONT_USE_CELLS = $(DONT_USE_CELLS) SDF* $(LAYOUT_DONT_USE_CELLS)
 SYNTH_LIB_FILES      = $(LIB_FILES)
 SYNTH_KEEP_CELLS     = ICG* INV*
 SYNTH_FLOP_PATTERN   = DFF*
@@ -105,7 +109,7 @@ MACRO_CAPTURE        = u_capture.*
 MACRO_COEF_BANK      = u_coef.*
 MACRO_CHANNEL        = 8.0
 MACRO_GAP            = 0.072
-MACRO_HALO_X         = 4.0
+MACRO_HALO_X         = 1.0
 MACRO_HALO_Y         = 2.0
 
 # Pins
@@ -180,6 +184,13 @@ OPEN_SCAN_ENABLE     = 1
 # ----------------------------------------------------------------------------
 PLACE_DENSITY        = 0.62
 IR_SUPPLY_VOLTAGE    = 0.63
+
+# Capture read registers
+# Each capture macro's read registers, bit 32k to 32k+31 of macro_word_q
+# for macro k, and their half select are kept in the pin channel that the
+# macro faces.
+CAPTURE_READ_REGISTERS = ^u_capture\.macro_word_q\\?\[([0-9]+)\\?\]
+CAPTURE_READ_MACRO     = u_capture.g_macro\[%d\].u_sram.u_macro
 
 # ----------------------------------------------------------------------------
 # Spare cells
@@ -269,7 +280,7 @@ ROUTE_LAYER_ADJUSTMENT = 0.25
 
 # Detailed routing starts only where the slow corner misses setup by less
 # than a tenth of the period on global routes, whose estimate is pessimistic.
-ROUTE_SETUP_LIMIT    = -68
+ROUTE_SETUP_LIMIT    = -51
 
 # Decap
 # Decap fills the free sites within these distances of the clock drivers

@@ -11,12 +11,12 @@ source $::env(FLOW_DIR)/report.tcl
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_setup $::env(SETUP_MARGIN)
 repair_timing -hold  -hold_margin  $::env(HOLD_MARGIN)
 
 # Hold cells lengthen the paths into the SRAMs, whose drivers then need a
 # second look for setup.
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_setup $::env(SETUP_MARGIN)
 
 detailed_placement
 check_placement -verbose

@@ -23,13 +23,9 @@ extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns
 global_route -start_incremental
 repair_design
 
-# The setup repair here may swap a cell on a failing path to its SLVT twin.
-# The earlier stages leave the share at about 0.3% against the 32% limit,
-# and the last misses sit on SRAM read paths with a fixed access time.
-unset_dont_use $::env(LAYOUT_DONT_USE_CELLS)
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
-repair_timing -hold  -hold_margin  $::env(HOLD_MARGIN)
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+repair_setup $::env(ECO_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_setup $::env(ECO_SETUP_MARGIN)
 detailed_placement
 global_route -end_incremental
 

@@ -20,9 +20,9 @@ global_route -congestion_report_file $stem.congestion.rpt -verbose
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_setup $::env(SETUP_MARGIN)
 repair_timing -hold  -hold_margin  $::env(HOLD_MARGIN)
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_setup $::env(SETUP_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $stem.congestion.rpt
 check_placement -verbose

@@ -40,8 +40,8 @@ if {$::env(ODB_IN) eq ""} {
 
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Layout adds no SLVT cells of its own, which keeps the share that
-# synthesis left under the limit. The lane cells are set by name.
+# SLVT comes only from the setup repair below, on paths that still miss
+# after LVT and RVT sizing. The lane cells are set by name.
 set_dont_use $::env(LAYOUT_DONT_USE_CELLS)
 
 # The delay cells, barred with the other small cells above, serve hold
@@ -76,3 +76,20 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 # The platform prices clock wires at 51 ohm/um. The tree's trunks run on
 # M5 to M7 and its leaves mostly on M5 and below, so M5 stands for them.
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+
+# ----------------------------------------------------------------------------
+# Setup repair
+# ----------------------------------------------------------------------------
+# LVT and RVT sizing first. The endpoints that still miss then get a second
+# pass with SLVT open to logic cells, never to flops, clock gates or delay
+# cells.
+proc repair_setup {margin} {
+    repair_timing -setup -setup_margin $margin
+    unset_dont_use $::env(LAYOUT_DONT_USE_CELLS)
+    set_dont_use $::env(DONT_USE_CELLS)
+    set_dont_use $::env(SLVT_REPAIR_DONT_USE)
+    repair_timing -setup -setup_margin $margin
+    set_dont_use $::env(LAYOUT_DONT_USE_CELLS)
+    unset_dont_use $::env(HOLD_CELLS)
+}
+
