@@ -62,12 +62,42 @@ proc sta_pin {iterm} {
     get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
+# Setup repair at placement may put buffers between a lane inverter and its
+# output buffer when the placed timing misses by far. Each such buffer
+# drives only the next one, so it is taken out and the output buffer is
+# joined to the net before it.
+proc take_out_buffers {output} {
+    set input [$output findITerm A]
+    while {1} {
+        set net    [$input getNet]
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            return
+        }
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            return
+        }
+        if {[llength [$net getITerms]] != 2} {
+            error "cts: [$inst getName] before [$output getName] drives more than the lane buffer"
+        }
+        set name     [$inst getName]
+        set upstream [[$inst findITerm A] getNet]
+        $input disconnect
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        $input connect $upstream
+        puts "cts: buffer $name taken off the lane path of [$output getName]"
+    }
+}
+
 # The buffer at a lane port, the one that placement put there or a new one,
 # as the lane's output buffer
 proc output_buffer {port name} {
     set driver [[driver_of [port_net $port]] getInst]
     if {[string match BUF* [[$driver getMaster] getName]]} {
         $driver swapMaster [master $::env(LANE_OUTPUT_BUFFER)]
+        take_out_buffers $driver
         return $driver
     }
     insert_buffer -net [get_nets -of_objects [get_ports $port]] \
