@@ -353,12 +353,19 @@ proc add_leaf {name pins x y} {
 # ----------------------------------------------------------------------------
 # SRAM gates on the register tree
 # ----------------------------------------------------------------------------
-# Each gate stands beside its macro's clock pin. The gates of a quarter of
-# the core share a feed buffer at their centre, fed from the net of the
-# register tree, at any depth, at which their macro pins arrive nearest the
-# mean register arrival at both corners. The gate's delay is made up by
+# Each gate stands beside its macro's clock pin. The gates of one kind in a
+# quarter of the core share a feed buffer at their centre, fed from the net
+# of the register tree, at any depth, at which their macro pins arrive
+# nearest their target at both corners. The gate's delay is made up by
 # joining it higher in the tree than a leaf. Wired straight to those nets,
 # the 18 gates slowed the registers below them by up to 23 ps.
+#
+# A coefficient bank's target is the mean register arrival. A capture
+# macro's target lies CLOCK_CAPTURE_LEAD ahead of the mean arrival of its
+# own read registers at SS, and ahead by the same share of the tree's delay
+# at FF, because its read is the longest path of the capture unit and its
+# read registers hang on another gate. A tap that moves those registers
+# counts as a miss, so that the lead is never bought by delaying them.
 
 # Nets of the tree with their depth below the port
 # The lane chains, whose clock is inverted, and the feeds are no part of it.
@@ -394,7 +401,69 @@ proc net_distance {net x y} {
     return $distance
 }
 
-# Largest miss of the macro pins from the mean, and the offsets of the
+# Read registers of a capture macro: the flops whose D comes from its
+# rd_out, through logic only
+proc read_registers {macro} {
+    set found {}
+    set seen  [dict create]
+    set queue {}
+    foreach iterm [$macro getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend queue [$iterm getNet]
+        }
+    }
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst   [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock]} {
+                continue
+            }
+            if {[$master isSequential]} {
+                if {[[$iterm getMTerm] getName] eq "D" && [$inst findITerm CLK] ni $found} {
+                    lappend found [$inst findITerm CLK]
+                }
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+proc read_mean {registers corner} {
+    set total 0.0
+    foreach register $registers {
+        set total [expr {$total + [arrival [sta_pin $register] $corner clk_core]}]
+    }
+    expr {$total / [llength $registers]}
+}
+
+# Target of a macro pin at a corner, and how far its read registers moved
+# from their arrival before the gates joined
+proc pin_target {pin corner} {
+    if {![dict exists $::capture_reads $pin]} {
+        return [list [dict get $::means $corner clk_core] 0.0]
+    }
+    set registers [dict get $::capture_reads $pin]
+    set mean [read_mean $registers $corner]
+    list [expr {$mean - [dict get $::capture_lead $corner]}] \
+         [expr {$mean - [dict get $::read_base $pin $corner]}]
+}
+
+# Largest miss of the macro pins from their targets, and the offsets of the
 # worst pin by corner
 proc pin_offsets {pins} {
     estimate_parasitics -placement
@@ -404,9 +473,9 @@ proc pin_offsets {pins} {
         set miss 0.0
         set offsets {}
         foreach corner $::corners {
-            set offset [expr {[arrival $probe $corner clk_core]
-                              - [dict get $::means $corner clk_core]}]
-            set miss [expr {max($miss, abs($offset))}]
+            lassign [pin_target $pin $corner] target shift
+            set offset [expr {[arrival $probe $corner clk_core] - $target}]
+            set miss [expr {max($miss, abs($offset) + abs($shift))}]
             lappend offsets [format %+.1f $offset]
         }
         if {$miss >= [lindex $worst 0]} {
@@ -474,7 +543,7 @@ proc join_group {name members} {
     $input connect $tap
     $feed_cell swapMaster [master $size]
     puts "cts: feed sram_feed_$name of [llength $gates] gates from [$tap getName], $size,\
-          worst macro [join $offsets {, }] ps from the mean"
+          worst macro [join $offsets {, }] ps from its target"
 
     # Each gate in the size whose macro pin lies nearest the mean
     foreach gate $gates {
@@ -489,11 +558,38 @@ proc join_group {name members} {
         }
         lassign $best gate_size miss offsets
         $gate swapMaster [master $gate_size]
-        puts "cts: gate [$gate getName], $gate_size, [join $offsets {, }] ps from the mean"
+        puts "cts: gate [$gate getName], $gate_size, [join $offsets {, }] ps from its target"
     }
 }
 
-# Gates beside their pins, grouped by quarter of the core
+# Capture macros, their read registers and the lead at each corner
+set capture_reads [dict create]
+set read_base     [dict create]
+set capture_lead  [dict create]
+set lead_slow     $::env(CLOCK_CAPTURE_LEAD)
+foreach corner $corners {
+    dict set capture_lead $corner [expr {$lead_slow * [dict get $means $corner clk_core]
+                                         / [dict get $means slow clk_core]}]
+}
+foreach {gate pin} $sram_gates {
+    set macro [$pin getInst]
+    if {![string match $::env(MACRO_CAPTURE) [$macro getName]]} {
+        continue
+    }
+    set registers [read_registers $macro]
+    if {![llength $registers]} {
+        error "cts: no register reads rd_out of [$macro getName]"
+    }
+    dict set capture_reads $pin $registers
+    foreach corner $corners {
+        dict set read_base $pin $corner [read_mean $registers $corner]
+    }
+}
+puts [format "cts: %d capture macros with %d read registers, lead %.1f ps at slow, %.1f at fast" \
+          [dict size $capture_reads] [llength [lsort -unique [concat {*}[dict values $capture_reads]]]] \
+          [dict get $capture_lead slow] [dict get $capture_lead fast]]
+
+# Gates beside their pins, grouped by kind and quarter of the core
 set core_box [$block getCoreArea]
 lassign [centre $core_box] core_x core_y
 set groups [dict create]
@@ -502,11 +598,12 @@ foreach {gate pin} $sram_gates {
     lassign [row_spot $x $y [[$gate getMaster] getWidth]] spot_x spot_y
     $gate setLocation $spot_x $spot_y
     $gate setPlacementStatus PLACED
+    set kind    [expr {[dict exists $capture_reads $pin] ? "capture" : "coefficient"}]
     set quarter [expr {$y > $core_y ? "north" : "south"}]_[expr {$x < $core_x ? "west" : "east"}]
-    dict set groups $quarter $gate $pin
+    dict set groups ${kind}_$quarter $gate $pin
 }
-dict for {quarter members} $groups {
-    join_group $quarter $members
+dict for {name members} $groups {
+    join_group $name $members
 }
 estimate_parasitics -placement
 foreach corner $corners {
@@ -601,7 +698,26 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
+# Lead of each capture macro over its read registers
+set least [dict create]
+dict for {pin registers} $capture_reads {
+    set line {}
+    foreach corner $corners {
+        set clock [arrival [sta_pin $pin] $corner clk_core]
+        set mean  [read_mean $registers $corner]
+        set lead  [expr {$mean - $clock}]
+        if {![dict exists $least $corner] || $lead < [dict get $least $corner]} {
+            dict set least $corner $lead
+        }
+        lappend line [format "%s %.1f ps, registers %.1f, lead %.1f" $corner $clock $mean $lead]
+    }
+    puts "cts: capture [[$pin getInst] getName] [join $line {; }]"
+}
+
 set stem $::env(REPORT_DIR)/3_1_cts
+dict for {corner lead} $least {
+    figure cts capture_lead_${corner}_ps [format %.1f $lead]
+}
 clock_report  $stem cts
 timing_report $stem cts
 write_figures $stem
