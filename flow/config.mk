@@ -247,6 +247,14 @@ CLOCK_LEAF_SIZES     = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
 # 227 ps transition at SS.
 CLOCK_SRAM_GATE_SIZES = ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
 CLOCK_SRAM_GATE_FEEDS = 2
+
+# Capture macro lead
+# Each capture macro's clock pin is built to arrive this far ahead of the
+# mean of its read registers at SS, and the clock report fails under the
+# least lead. The 10 ps between them are for the step from the estimated
+# tree to routed wires.
+CLOCK_CAPTURE_LEAD     = 35
+CLOCK_CAPTURE_LEAD_MIN = 25
 CLOCK_CFG_DELAY_CELL = BUFx4f_ASAP7_75t_L
 
 # DAC lanes
