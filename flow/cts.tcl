@@ -452,7 +452,7 @@ proc read_mean {registers corner} {
 }
 
 # Target of a macro pin at a corner, and how far its read registers moved
-# from their arrival before the gates joined
+# from their arrival before its group joined
 proc pin_target {pin corner} {
     if {![dict exists $::capture_reads $pin]} {
         return [list [dict get $::means $corner clk_core] 0.0]
@@ -488,6 +488,13 @@ proc pin_offsets {pins} {
 proc join_group {name members} {
     set gates [dict keys $members]
     set pins  [dict values $members]
+    foreach pin $pins {
+        if {[dict exists $::capture_reads $pin]} {
+            foreach corner $::corners {
+                dict set ::read_base $pin $corner [read_mean [dict get $::capture_reads $pin] $corner]
+            }
+        }
+    }
     set xs [lmap gate $gates {lindex [centre [$gate getBBox]] 0}]
     set ys [lmap gate $gates {lindex [centre [$gate getBBox]] 1}]
     set x  [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
@@ -581,9 +588,6 @@ foreach {gate pin} $sram_gates {
         error "cts: no register reads rd_out of [$macro getName]"
     }
     dict set capture_reads $pin $registers
-    foreach corner $corners {
-        dict set read_base $pin $corner [read_mean $registers $corner]
-    }
 }
 puts [format "cts: %d capture macros with %d read registers, lead %.1f ps at slow, %.1f at fast" \
           [dict size $capture_reads] [llength [lsort -unique [concat {*}[dict values $capture_reads]]]] \
@@ -604,6 +608,9 @@ foreach {gate pin} $sram_gates {
 }
 dict for {name members} $groups {
     join_group $name $members
+    estimate_parasitics -placement
+    puts [format "cts: register mean after %s %.1f ps at slow, %.1f at fast" $name \
+              [mean_clock_arrival clk_core slow] [mean_clock_arrival clk_core fast]]
 }
 estimate_parasitics -placement
 foreach corner $corners {
