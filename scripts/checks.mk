@@ -186,6 +186,23 @@ check-cases: clock-report-case clock-report-sram-case lane-table-case cell-repor
              equivalence-case
 
 # ----------------------------------------------------------------------------
+# A stage's layout for the checks
+# ----------------------------------------------------------------------------
+# The DEF of a stage before the final one, with the flow's estimated
+# parasitics at each corner. The checks take it by CHECK_DEF, CHECK_SPEF_ss
+# and CHECK_SPEF_ff, and the hold report by HOLD_DEF.
+STAGE      ?= 3_cts
+STAGE_STEM  = $(CHECK_DIR)/stage/$(STAGE)
+
+.PHONY: stage-layout
+stage-layout:
+	@test -f $(BUILD_DIR)/$(STAGE).odb || { echo "stage_layout: FAIL ($(BUILD_DIR)/$(STAGE).odb is missing)"; exit 1; }
+	@mkdir -p $(dir $(STAGE_STEM)) $(LOG_DIR)
+	@ODB_IN=$(BUILD_DIR)/$(STAGE).odb STAGE_OUT=$(STAGE_STEM) \
+	    $(call layout_session,stage_layout.tcl,stage_layout_$(STAGE))
+	@grep '^stage_layout:' $(LOG_DIR)/stage_layout_$(STAGE).log
+
+# ----------------------------------------------------------------------------
 # Worst SRAM paths, both corners (a report, with no limit of its own)
 # ----------------------------------------------------------------------------
 .PHONY: macro-paths
