@@ -55,7 +55,7 @@ case_verdict = if [ $$result -eq 0 ]; then \
                fi
 
 .PHONY: clock-report lane-table cell-report layout-netlist clock-report-case clock-report-sram-case \
-        lane-table-case cell-report-case drc-windows-case drc-unlisted-case check-cases
+        clock-report-lead-case lane-table-case cell-report-case drc-windows-case drc-unlisted-case check-cases
 
 # ----------------------------------------------------------------------------
 # Clock skew and insertion, both corners
@@ -135,6 +135,18 @@ clock-report-sram-case:
 	$(call show_log,clock_report,$(CHECK_DIR)/cases/clock_report_sram.log); \
 	$(call case_verdict,clock_report,$(CHECK_DIR)/cases/clock_report_sram.log,clock_report: FAIL at ss .*SRAM clock transition)
 
+# The least lead raised above what a tree inside the 60 ps skew limit can
+# give, as a run that asks for more lead than was built
+LEAD_CASE_MIN ?= 70
+
+clock-report-lead-case:
+	@mkdir -p $(CHECK_DIR)/cases
+	@$(call corner_env,ss) CLOCK_CAPTURE_LEAD_MIN=$(LEAD_CASE_MIN) \
+	    $(OPENROAD) -no_init -exit scripts/clock_report.tcl \
+	    > $(CHECK_DIR)/cases/clock_report_lead.log 2>&1; result=$$?; \
+	$(call show_log,clock_report,$(CHECK_DIR)/cases/clock_report_lead.log); \
+	$(call case_verdict,clock_report,$(CHECK_DIR)/cases/clock_report_lead.log,clock_report: FAIL at ss .*capture lead)
+
 lane-table-case:
 	@mkdir -p $(CHECK_DIR)/cases
 	@$(PYTHON) tests/cases/spef_scale.py $(CHECK_SPEF_ss) $(CHECK_DIR)/cases/heavy_lane_clock.spef \
@@ -181,7 +193,7 @@ drc-unlisted-case: $(DRC_WIRED)
 	    echo "drc_unlisted_case: PASS (the check failed on the bad input)"; \
 	else echo "drc_unlisted_case: FAIL (the check failed for another reason)"; exit 1; fi
 
-check-cases: clock-report-case clock-report-sram-case lane-table-case cell-report-case reset-x-case scan-sim-case \
+check-cases: clock-report-case clock-report-sram-case clock-report-lead-case lane-table-case cell-report-case reset-x-case scan-sim-case \
              scan-links-case abstract-check-case fir-product-case drc-windows-case drc-unlisted-case \
              equivalence-case
 

@@ -69,6 +69,96 @@ proc clock_drivers {sinks} {
 }
 
 # ----------------------------------------------------------------------------
+# Period
+# ----------------------------------------------------------------------------
+set core_clock [get_clocks -quiet clk_core]
+if {$core_clock eq ""} {
+    check_fail clock_report "the constraints define no clk_core"
+}
+set period [get_property $core_clock period]
+puts [format "clock_report: %-22s        %.3f ps, from the constraints" "clk_core period" $period]
+
+# ----------------------------------------------------------------------------
+# Capture macros and their read registers
+# ----------------------------------------------------------------------------
+# The read registers of a macro are the flops whose D comes from its rd_out
+# through logic only. The walk stops at registers and macros.
+set macro_master  [check_setting clock_report MACRO_MASTER]
+set capture_match [check_setting clock_report MACRO_CAPTURE]
+set lead_limit    [check_setting clock_report CLOCK_CAPTURE_LEAD_MIN]
+set register_cells [dict create]
+foreach cell [all_registers -cells] {
+    dict set register_cells [plain_name $cell] 1
+}
+
+proc pin_named {cell name} {
+    foreach pin [get_pins -quiet -of_objects $cell] {
+        if {[get_property $pin lib_pin_name] eq $name} {
+            return $pin
+        }
+    }
+    check_fail clock_report "[plain_name $cell] has no pin $name"
+}
+
+proc read_registers {macro} {
+    set found [dict create]
+    set seen  [dict create]
+    set queue [get_pins -quiet -of_objects $macro -filter "direction == output"]
+    while {[llength $queue]} {
+        set queue [lassign $queue pin]
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq "" || [dict exists $seen [plain_name $net]]} {
+            continue
+        }
+        dict set seen [plain_name $net] 1
+        foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            set cell [get_cells -of_objects $load]
+            set name [plain_name $cell]
+            if {[dict exists $::register_cells $name]} {
+                if {[get_property $load lib_pin_name] eq "D"} {
+                    dict set found $name $cell
+                }
+                continue
+            }
+            foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+                lappend queue $output
+            }
+        }
+    }
+    dict values $found
+}
+
+set captures [dict create]
+foreach macro [get_cells -quiet -hierarchical -filter "ref_name == $macro_master"] {
+    if {![string match $capture_match [plain_name $macro]]} {
+        continue
+    }
+    set registers [read_registers $macro]
+    if {![llength $registers]} {
+        check_fail clock_report "no register reads rd_out of [plain_name $macro]"
+    }
+    dict set captures [plain_name $macro] [list $macro $registers]
+}
+if {![dict size $captures]} {
+    check_fail clock_report "no capture macro matches $capture_match"
+}
+
+# Read paths with the derates of the constraints, before they are taken off
+set read_slacks [dict create]
+dict for {macro entry} $captures {
+    lassign $entry cell registers
+    set clock_pin [pin_named $cell clk]
+    set ends [lmap register $registers {pin_named $register D}]
+    foreach {kind delay} {setup max hold min} {
+        set path [find_timing_paths -from $clock_pin -to $ends -path_delay $delay]
+        if {![llength $path]} {
+            check_fail clock_report "no $kind path from $macro to its read registers"
+        }
+        dict set read_slacks $macro $kind [get_property [lindex $path 0] slack]
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Measurement basis
 # ----------------------------------------------------------------------------
 # The tree is measured as built, so the OCV derates of the constraints, which
@@ -80,7 +170,6 @@ set failures {}
 # ----------------------------------------------------------------------------
 # clk_core sinks
 # ----------------------------------------------------------------------------
-set macro_master [check_setting clock_report MACRO_MASTER]
 set core_pins    [all_registers -clock clk_core -clock_pins]
 set flop_pins    {}
 set sram_pins    {}
@@ -172,6 +261,39 @@ puts [format "clock_report: %-22s %5d  max %5.1f ps at %s, limit %5.1f  %s" \
           [lindex $worst_slew 0] $macro_slew_limit [verdict [lindex $worst_slew 1] $macro_slew_limit]]
 if {[lindex $worst_slew 1] > $macro_slew_limit} {
     lappend failures "SRAM clock transition"
+}
+
+# ----------------------------------------------------------------------------
+# Capture macro lead
+# ----------------------------------------------------------------------------
+# Each capture macro's clock pin must arrive ahead of the mean of its read
+# registers by the least lead at SS. FF is reported with the read hold.
+puts [format "clock_report: %-34s %8s %9s %6s %8s %8s" \
+          "capture macro" "clock" "registers" "lead" "setup" "hold"]
+set least {}
+foreach macro [lsort -dictionary [dict keys $captures]] {
+    lassign [dict get $captures $macro] cell registers
+    set clock [arrival_of [pin_named $cell clk]]
+    set mean  [lindex [spread [lmap register $registers {arrival_of [pin_named $register CLK]}]] 1]
+    set lead  [expr {$mean - $clock}]
+    puts [format "clock_report: %-34s %8.1f %9.1f %6.1f %8.1f %8.1f  %d registers" \
+              $macro $clock $mean $lead [dict get $read_slacks $macro setup] \
+              [dict get $read_slacks $macro hold] [llength $registers]]
+    if {$least eq "" || $lead < [lindex $least 1]} {
+        set least [list $macro $lead]
+    }
+}
+lassign $least least_macro least_lead
+if {$corner eq "ss"} {
+    puts [format "clock_report: %-22s        least %5.1f ps at %s, %.1f%% of the period, limit %5.1f  %s" \
+              "capture lead" $least_lead $least_macro [expr {100.0 * $least_lead / $period}] \
+              $lead_limit [verdict $lead_limit $least_lead]]
+    if {$least_lead < $lead_limit} {
+        lappend failures "capture lead"
+    }
+} else {
+    puts [format "clock_report: %-22s        least %5.1f ps at %s, %.1f%% of the period, limit at SS only" \
+              "capture lead" $least_lead $least_macro [expr {100.0 * $least_lead / $period}]]
 }
 
 # ----------------------------------------------------------------------------
