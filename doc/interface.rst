@@ -12,16 +12,30 @@ Sankuru-DPD interface
 dpd_top takes one complex sample on in_data in every cycle of clk_core and
 sends the predistorted sample on four DAC lanes 27 cycles later. An
 AXI4-Lite slave on clk_cfg gives access to the coefficient banks, the swap and
-the capture buffers. clk_core runs at 1474.56 MHz and clk_cfg at 737.28 MHz
-from the same PLL, with the rising edges of clk_cfg aligned with every other
-rising edge of clk_core. The arithmetic of the datapath is given in
-Sankuru-DPD specification, section 4, and the reference model follows it.
+the capture buffers. clk_cfg comes from the same PLL as clk_core at half its
+rate, with the rising edges of clk_cfg aligned with every other rising edge
+of clk_core. The arithmetic of the datapath is given in Sankuru-DPD
+specification, section 4, and the reference model follows it.
 
-This document describes release 2.1. Release 2.0 differs from it only in
+The block is built in two speed grades, whose clock rates are listed below.
+Times in this document are counted in clock cycles and hold for both grades
+unless a release is named.
+
+============  ===========  ===========================  ===========================
+Grade         Releases     clk_core                     clk_cfg
+============  ===========  ===========================  ===========================
+1474.56 MHz   1.0 to 2.1   1474.56 MHz, 678.168 ps      737.28 MHz, 1,356.336 ps
+1966.08 MHz   3.0          1966.08 MHz, 508.626 ps      983.04 MHz, 1,017.252 ps
+============  ===========  ===========================  ===========================
+
+This document describes release 3.0, the 1966.08 MHz grade. It has the
+function of release 2.1 and differs from it at the ports only in the value of
+ID (section 5.2) and in the time that a read of a capture buffer takes to be
+answered (section 7.3). Release 2.0 differs from release 2.1 only in
 CAP_STATUS bits 6:5, which are reserved and read 0 in release 2.0, and in the
-value of ID (section 5.2). Release 2.0 has the function of release 1.2.
-Releases 1.0 and 1.1 also sent the code -32768 on dac_data and stored it in
-the output capture buffer (section 3.2).
+value of ID. Release 2.0 has the function of release 1.2. Releases 1.0 and
+1.1 also sent the code -32768 on dac_data and stored it in the output capture
+buffer (section 3.2).
 
 2  Ports
 ========
@@ -33,8 +47,8 @@ FIR_TAPS, whose value is 6.
 ================  ===  =====  ========  ========================================================
 Port              Dir  Width  Clock     Description
 ================  ===  =====  ========  ========================================================
-clk_core          in   1                1474.56 MHz, period 678.168 ps
-clk_cfg           in   1                737.28 MHz, rising edges on every other clk_core rise
+clk_core          in   1                1966.08 MHz, period 508.626 ps (grades in section 1)
+clk_cfg           in   1                983.04 MHz, rising edges on every other clk_core rise
 core_rst_n        in   1      async     active low, synchronised in clk_core (2 stages)
 cfg_rst_n         in   1      async     active low, synchronised in clk_cfg (2 stages)
 in_data           in   32     clk_core  I in 31:16, Q in 15:0, signed Q1.15
@@ -254,7 +268,7 @@ core reset, and a cfg reset alone changes none of them.
 Register      Bits    Field       Reset      Description
 ============  ======  ==========  =========  ================================================
 ID            31:8    code        0x445044   constant, ASCII "DPD"
-ID            7:4     version     3          release, see the table below
+ID            7:4     version     4          release, see the table below
 ID            3:0     taps        6          FIR_TAPS
 COEF_STATUS   0       bank        0          active bank
 COEF_STATUS   1       pending     0          swap state ARMED or RELOAD
@@ -271,9 +285,9 @@ CAP_STATUS    2       armed       0          frame trigger armed
 CAP_STATUS    3       triggered   0          a trigger was taken in this run
 CAP_STATUS    4       wrapped     0          the position has passed 4095 in this run
 CAP_STATUS    5       clip_i      0          an output sample written in this run clipped
-                                             in I (release 2.1)
+                                             in I (from release 2.1)
 CAP_STATUS    6       clip_q      0          an output sample written in this run clipped
-                                             in Q (release 2.1)
+                                             in Q (from release 2.1)
 CAP_STATUS    27:16   position    0          next position p to write
 ============  ======  ==========  =========  ================================================
 
@@ -285,11 +299,12 @@ Release      Version  Taps  ID
 1.0 and 1.1  1        6     0x44504416
 1.2 and 2.0  2        6     0x44504426
 2.1          3        6     0x44504436
+3.0          4        6     0x44504446
 ===========  =======  ====  ==========
 
-clip_i and clip_q are fields of release 2.1, whose meaning is given in
-section 7.4. In release 2.0 and earlier, bits 6:5 of CAP_STATUS are reserved
-and read 0.
+clip_i and clip_q are fields of release 2.1 and later, whose meaning is
+given in section 7.4. In release 2.0 and earlier, bits 6:5 of CAP_STATUS are
+reserved and read 0.
 
 COEF_STATUS and CAP_STATUS return the state held in the cycle in which the
 read is decided. A write to CAP_CTRL with none of bits 2:0 set is answered
@@ -454,6 +469,13 @@ CAP_STATUS read         returns the fields held after edge a + 1
 CAP_IN or CAP_OUT read  OKAY if the state held after edge a + 2 is STOPPED, else SLVERR
 CAP_CTRL write          judged by the state held after edge a + 2, effect at edge a + 3
 ======================  ===============================================================
+
+A capture window read that is answered OKAY takes one clk_core cycle more to
+answer in release 3.0 than in release 2.1, because the word passes one more
+register stage on its way from the macro (Sankuru-DPD specification, section
+5.1). At the bus its response comes at most one clk_cfg cycle later, well
+within the bound of section 4.1. The edges given in this section, a read
+answered SLVERR and every other transfer keep the timing of release 2.1.
 
 A start accepted at edge a writes sample a + 3 at position 0, and the position
 held after edge t is then t - (a + 3) modulo 4096 while capture is RUNNING.
