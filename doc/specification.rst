@@ -11,26 +11,39 @@ Sankuru-DPD specification
 
 Sankuru-DPD is the digital predistortion datapath of one transmit chain in a
 sixteen-transmitter 5G radio unit, which carries one copy per antenna path.
-It takes one complex sample (16-bit I and Q) in every cycle of clk_core at
-1474.56 MHz from the crest-factor-reduction block on the west edge, applies a
-Hammerstein model and drives four DAC lanes with forwarded clocks on the east
-edge. The model is a static nonlinearity, whose gain and phase are polynomials
-in \|x\|², followed by a complex FIR memory filter. The CPU computes the
+It takes one complex sample (16-bit I and Q) in every cycle of clk_core
+from the crest-factor-reduction block on the west edge, applies a Hammerstein
+model and drives four DAC lanes with forwarded clocks on the east edge. The
+model is a static nonlinearity, whose gain and phase are polynomials in
+\|x\|², followed by a complex FIR memory filter. The CPU computes the
 coefficients, writes them over an AXI4-Lite slave on the north edge and reads
 two capture buffers through the same slave. Adaptation is not part of the
 block.
 
-The block is built in the ASAP7 PDK as one level, dpd_top, of about 48,000
-placed standard cells at six FIR taps (release 2.0) and 18 SRAM macros. Because there is a
-single level, no budget is split between levels and flat timing is the block
-timing. One sample enters and one leaves in every cycle without stalls, which
-is 1474.56 MS/s, three times the fronthaul rate of 491.52 MS/s.
+One sample enters and one leaves in every cycle without stalls. The block
+is built in two speed grades, listed below. Each is one level in the ASAP7
+PDK with 18 SRAM macros and six FIR taps. Because there is a single level, no
+budget is split between levels and flat timing is the block timing.
+
+===========  ===========  ============  ==============  ================================
+Grade        Releases     Level         Samples         Standard cells
+===========  ===========  ============  ==============  ================================
+1474.56 MHz  1.0 to 2.1   dpd_top       1474.56 MS/s,   about 48,000 placed (release
+                                        3 x 491.52      2.0)
+1966.08 MHz  3.0          dpd_top_1966  1966.08 MS/s,   42,901 synthesized at RTL freeze
+                                        4 x 491.52
+===========  ===========  ============  ==============  ================================
+
+The fronthaul rate is 491.52 MS/s. Both grades have the same top module,
+ports, pin sides, modes, register map and latency of 27 cycles. The
+1966.08 MHz grade moves register boundaries inside the units (section 5.1)
+and takes a larger outline (section 11.1).
 
 The ports, registers and bus behaviour are given in Sankuru-DPD interface.
 What the chip top must provide and check is given in Sankuru-DPD integration
-notes. This document describes release 2.1, whose function differs from
-that of release 2.0 only in the clip flags and ID of section 19, and section
-17 lists what each release changed.
+notes. This document describes release 3.0, which has the function of
+release 2.1 at 1966.08 MHz (section 20). Section 17 lists what each release
+changed, and sections 18 and 19 describe releases 2.0 and 2.1.
 
 2  Units
 ========
@@ -81,16 +94,23 @@ or wrap). The squarers and the FIR adder tree follow the same rule. Section
 ===================
 
 The block has two modes, func and shift, and the clocks below. It has no
-clock mux and no functional clock that is asynchronous to another.
+clock mux and no functional clock that is asynchronous to another. The
+periods are those of release 3.0, the 1966.08 MHz grade.
 
-==========  ==========================  ===========  =====  =================================================
-Clock       Source                      Period       Mode   Relation
-==========  ==========================  ===========  =====  =================================================
-clk_core    port clk_core               678.168 ps   func   main clock, 1474.56 MHz
-clk_cfg     port clk_cfg                1356.336 ps  func   same PLL, divided by 2, timed both ways
-fwd_clk_k   port fwd_clk[k], generated  678.168 ps   func   clk_core inverted, one per lane (k = 0 to 3)
-scan_clk    ports clk_core and clk_cfg  10 ns        shift  tester clock through the chip's clock controller
-==========  ==========================  ===========  =====  =================================================
+==========  ==========================  ============  =====  =================================================
+Clock       Source                      Period        Mode   Relation
+==========  ==========================  ============  =====  =================================================
+clk_core    port clk_core               508.626 ps    func   main clock, 1966.08 MHz
+clk_cfg     port clk_cfg                1,017.252 ps  func   same PLL, divided by 2, timed both ways
+fwd_clk_k   port fwd_clk[k], generated  508.626 ps    func   clk_core inverted, one per lane (k = 0 to 3)
+scan_clk    ports clk_core and clk_cfg  10 ns         shift  tester clock through the chip's clock controller
+==========  ==========================  ============  =====  =================================================
+
+Releases 1.0 to 2.1 run clk_core and fwd_clk_k at 678.168 ps (1474.56 MHz)
+and clk_cfg at 1,356.336 ps (737.28 MHz), with the same sources, relations
+and shift clock. The constraints take every period and every bound derived
+from one from the clk_core period, and the port budgets, the uncertainty and
+the derates are absolute figures, the same in both grades.
 
 clk_cfg comes from a divider of the same PLL outside the block. Its rising
 edges align with every other rising edge of clk_core at the pins. Paths
@@ -556,7 +576,7 @@ The minimum lengths and the effect of each reset alone are listed below.
 Reset       Minimum length              Effect of this reset alone
 ==========  ==========================  ==========================================================
 core_rst_n  64 cycles of clk_core       The datapath is flushed with zeros. The active coefficients
-            (43.4 ns)                   are the pass-through set, bank 0 is active, the set index is
+                                        are the pass-through set, bank 0 is active, the set index is
                                         0 and the swap state is IDLE, so a pending swap is dropped.
                                         Capture is STOPPED at position 0, not wrapped, not
                                         triggered and disarmed. CAP_POST and the coefficient
@@ -564,10 +584,13 @@ core_rst_n  64 cycles of clk_core       The datapath is flushed with zeros. The 
                                         SLVERR, and no new transfer is accepted until the reset
                                         ends. SRAM contents are kept.
 cfg_rst_n   16 cycles of clk_cfg        The AXI slave returns to idle. An open transfer is
-            (21.7 ns)                   abandoned without a response, and no transfer is accepted
+                                        abandoned without a response, and no transfer is accepted
                                         while the reset lasts. Nothing in clk_core changes, so a
                                         pending swap, the bank pointer and capture go on.
 ==========  ==========================  ==========================================================
+
+The minimum lengths are 32.6 ns for core_rst_n and 16.3 ns for cfg_rst_n at
+1966.08 MHz, and 43.4 ns and 21.7 ns at 1474.56 MHz.
 
 The core synchroniser gives two copies of the reset. The early copy, two
 clk_core edges after the pin falls, stops the AXI slave from accepting
