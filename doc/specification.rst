@@ -447,7 +447,7 @@ rd_out to the read registers is 364 ps of derated access and a half
 select. Judged as above it reads -26.3 ps (J7) and -19.5 ps (J5) with
 ideal clocks, and -1.3 ps and +5.5 ps with each capture macro's clock pin
 25 ps ahead of its read registers. The clock tree must build that lead
-(section 12.3). The stages after the read registers read +110.2 ps or more.
+(section 12.5). The stages after the read registers read +110.2 ps or more.
 
 6  Coefficient sets and swap
 ============================
@@ -709,6 +709,19 @@ clocked with ce_in at 0 in func mode.
 The chip enables are reset to 0, so the macros are not clocked while the
 core is in reset and keep their contents.
 
+At 1966.08 MHz the read of a capture macro binds. At SS it takes 364 ps of
+derated access (section 10.2), and the half select and the wire into the
+read register have about 90 ps left after the uncertainty and the setup. The
+32 read registers of each capture macro and the half select ahead of them are
+therefore placed in the pin channel that the macro faces, beside its read
+data pins (section 11.2). The read registers are clocked through the capture
+unit's gate and the macro through its own gate, so the two share no leaf of
+the tree, and local skew and clock OCV would take the margin. The clock tree
+therefore schedules each capture macro's clock pin ahead of its read
+registers (section 12.5). The coefficient bank reads had +75.1 ps at
+placement in the study of the grade (run R28a) and keep the balanced macro
+clock of section 12.1.
+
 10.2  Timing views
 ------------------
 
@@ -818,6 +831,15 @@ and the die at 220.32 x 146.88 um. Release 2.0 was frozen again at
 6,560.9 um² of cells (section 18), which fixed the core at
 207.36 x 138.24 um (67.0%) and the die at 213.84 x 142.56 um.
 
+Release 3.0 was frozen at commit ca602f8 with 42,901 cells of 7,342.2 um²,
+every flop counted at its scan twin. With the macros this needs 66 row steps
+(65.5%), a core of 213.84 x 142.56 um and a die of 220.32 x 146.88 um
+(32,360.6 um²), which is the outline of release 1.0 and exactly the
+footprint ceiling of the grade (section 16). The 66-step outline holds
+freeze counts from 7,176 to 7,786 um² (section 18.1). A 67th step would
+give a die of 223.56 x 149.04 um (33,319.4 um²), above the ceiling, so
+7,786 um² is the most that the grade's cells can take at freeze.
+
 The block as built is listed below. Cells are counted in the final layout
 without decap and filler, and the utilization counts cells, taps and macros
 against the core.
@@ -846,8 +868,8 @@ scan flops at 0.36 um²). With the macros this gave a core of about
 fewer cells than that estimate (section 2), so the outline fixed at RTL
 freeze is smaller.
 
-The macros take 41% of the core of release 1.1 and 44% of that of release
-2.0. The 17,845 um² left for standard cells in release 1.1 are filled to
+The macros take 41% of the core of releases 1.1 and 3.0 and 44% of that of
+release 2.0. The 17,845 um² left for standard cells in release 1.1 are filled to
 about 50% by its cells, and the 16,025 um² of release 2.0 to about 46%.
 
 11.2  Placement
@@ -870,6 +892,15 @@ and the reload sit at the centre between the two banks. The placer puts the
 AXI slave's registers in the gaps on either side of the north coefficient
 bank, next to the north pins.
 
+In release 3.0 the middle band is again about 213.8 x 58.5 um. Each capture
+macro's 32 read registers and the half select ahead of them are kept in the
+pin channel that the macro faces (section 10.1), by one inclusive region for
+each channel, which the two facing macros share. Other cells may still be
+placed there. The halo on the macros' sides is 1 um, so that a channel of
+about 8 um keeps about 6 um of rows. Releases 1.0 to 2.1 had a side halo of
+4 um, which left the channels without rows. The halo above and below the
+macros stays 2 um.
+
 11.3  Pins and layers
 ---------------------
 
@@ -886,6 +917,9 @@ South  scan_en, scan_in[15:0], scan_out[15:0]              centre
 
 Signals use M1 to M7, and supply uses M8 and M9 with straps on M5 (section
 13). Signals from the north and south pins cross the macro rows on M5 to M7.
+Each edge's group of pins is centred on its edge, so the pins of release 3.0
+are centred as in releases 1.0 to 1.2, on the same die, and not as in release
+2.x (Sankuru-DPD integration notes, section 15).
 
 11.4  Spare and decap cells
 ---------------------------
@@ -926,7 +960,8 @@ of their own, which the tree builder would clock far ahead of the flops.
 Their 50 ps hold requirement is met on the data side with delay cells, at one
 to three cells on each of about 1,300 macro inputs (18 macros of 74 inputs
 each), which the cell estimate includes. The four lane leaves are part of
-this tree (section 9).
+this tree (section 9). In release 3.0 the capture macros are scheduled ahead
+of their read registers instead of being balanced with them (section 12.5).
 
 Each SRAM gate (section 12.3) is the hand-placed leaf of its macro. The clock
 tree script takes the clock pin of every SRAM gate off clk_core before the
@@ -1036,6 +1071,34 @@ handshake of the bus crossing, or a status level. No single-cycle pulse
 crosses, because a one-cycle pulse of clk_core can fall between two edges of
 clk_cfg and a pulse of clk_cfg is seen by two edges of clk_core
 (Sankuru-DPD design review, DR-7).
+
+12.5  Capture macro lead
+------------------------
+
+In release 3.0 the clock tree schedules the clock pin of each of the 16
+capture macros at least 25 ps ahead of the clock of its read registers at SS,
+and the tree is built for 35 ps. The read out of the macro closes only with
+this lead (section 10.1). In run R28d it read +3.6 ps with ideal clocks, and
+the 20 ps of local skew and about 6 ps of clock OCV on the paths that the
+macro and its registers do not share would take that and more. The lead is
+bounded on the other side by the 60 ps skew limit of clk_core and by hold of
+the read at FF, which has about 130 ps. The coefficient banks stay balanced
+with the registers as in section 12.1.
+
+The macro is clocked through its own gate and its read registers through the
+capture unit's gate, so the lead depends on where each gate's feed joins the
+tree and is never assumed. The clock report gives, for each capture macro,
+the arrival of its clock pin and of its read registers at SS and FF and the
+lead between them, and the lead at SS must be at least 25 ps. An early macro
+clock also shortens setup and lengthens hold into the macro from the
+registers that write it. Setup into the capture macros had +157.5 ps at
+placement in run R28d.
+
+If the lead cannot be held, the read becomes a two-cycle path from rd_out
+to the read registers. This is valid because rd_out holds between accesses
+(section 10.1) and capture is stopped during readback. The path then has a
+written reason in the constraints and an assertion in the RTL that the
+testbench runs.
 
 13  Power grid
 ==============
