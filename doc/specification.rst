@@ -658,8 +658,9 @@ bound is exceeded by OCV alone (Sankuru-DPD design review, DR-2). The first
 constrained timing run must show that the path common to the leaf is credited
 (clock reconvergence pessimism removal through the generated clock).
 
-The lane registers must also stay within 5% of the period (33.9 ps) of the
-mean arrival of clk_core. Lanes may differ by up to 120 ps, which the DAC FIFO
+The lane registers must also stay within 5% of the period of the mean
+arrival of clk_core, which is 25.4 ps at 1966.08 MHz and 33.9 ps at
+1474.56 MHz. Lanes may differ by up to 120 ps, which the DAC FIFO
 absorbs.
 
 10  Memories
@@ -1118,7 +1119,9 @@ In a hierarchy this limit would be split between the levels, since their
 drops add. Here there is one level, so the whole 21 mV belongs to dpd_top,
 measured from its M9 pins. The analysis takes 4 mW for each of the 18 SRAMs
 (the capture figure, against 2 mW for a coefficient bank), which is 72 mW in
-the macros whether or not their clocks are gated.
+the macros whether or not their clocks are gated. At 1966.08 MHz these
+figures scale with the clock to 5.34 mW and 2.67 mW, and the analysis of
+release 3.0 takes 5.34 mW for each of the 18, 96.1 mW in all.
 
 14  Scan
 ========
@@ -1180,47 +1183,64 @@ The main sizes and margins are derived below from the figures above.
 15.1  Stage budget
 ------------------
 
-A register stage at SS has about 500 ps for logic with LVT flops, as listed
-below.
+A register stage at SS has about 350 ps for logic at 1966.08 MHz and about
+510 ps at 1474.56 MHz, with LVT flops, as listed below.
 
-============================================  ===========
-Item                                          Time
-============================================  ===========
-Period of clk_core                            678 ps
-Setup uncertainty                             -20 ps
-Local skew                                    -20 ps
-OCV on the clock path after the common point  about -12 ps
-Clock to output                               about -65 ps
-Setup                                         about -25 ps
-Left for logic                                536 ps
-Less 5% OCV on the data path                  about 510 ps
-============================================  ===========
+============================================  ===============  ===============
+Item                                          1966.08 MHz      1474.56 MHz
+============================================  ===============  ===============
+Period of clk_core                            508.6 ps         678.2 ps
+Setup uncertainty                             -20 ps           -20 ps
+Local skew                                    -20 ps           -20 ps
+OCV on the clock path after the common point  about -12 ps     about -12 ps
+Clock to output                               about -65 ps     about -65 ps
+Setup                                         about -25 ps     about -25 ps
+Left for logic                                367 ps           536 ps
+Less 5% OCV on the data path                  about 350 ps     about 510 ps
+============================================  ===============  ===============
 
 A multiply-add stage that took a partial product to a binary result would
 cost about 670 ps at SS (Sankuru-DPD design review, DR-3), which is why the
 products stay in carry-save form (section 2). Paths between clk_core and
-clk_cfg carry 20 ps more uncertainty and have about 490 ps. A path that leaves
-an SRAM also pays the derated access of about 364 ps, so rd_out is registered
-beside its group.
+clk_cfg carry 20 ps more uncertainty and have about 330 ps at 1966.08 MHz
+(about 490 ps at 1474.56 MHz). A path that leaves an SRAM also pays the
+derated access of about 364 ps, so rd_out is registered beside its macro or
+group.
+
+Placement times the design with ideal clocks, which show neither the local
+skew nor the clock OCV of the budget. At 1966.08 MHz each stage is therefore
+judged at placement with 32 ps more setup uncertainty than the constraints
+give (20 ps of skew and about 12 ps of OCV), so that the placed figure
+stands for the figure after the clock tree, and a unit is cut further until
+its worst slack so judged is within about 5% of the period (section 5.1).
 
 15.2  Other margins
 -------------------
 
-The remaining sizes and margins are listed below.
+The remaining sizes and margins are listed below for release 3.0. Section
+18.1 gives the outline of release 2.0.
 
 ==========================  ==========================================  ==================================
 Item                        Derivation                                  Result
 ==========================  ==========================================  ==================================
 Latency                     27 stages against a limit of 34             7 cycles spare
-Core area                   (6,560.9 + 12,640.3) um² at the freeze of   207.36 x 138.24 um (64 row
-                            release 2.0 / 0.66, in whole row steps      steps), 67.0%
-Outline                     width / height = 3 / 2                      213.84 x 142.56 um die
+Core area                   (7,342.2 + 12,640.3) um² at the freeze of   213.84 x 142.56 um (66 row
+                            release 3.0 / 0.66, in whole row steps      steps), 65.5%
+Outline                     width / height = 3 / 2                      220.32 x 146.88 um die,
+                                                                        32,360.6 um²
+Footprint                   ceiling of 32,360.61 um²; 67 steps give     at most 7,786 um² of cells
+                            33,319.4 um²                                at freeze, 444 um² left
+Capture read                508.6 ps less 20 ps uncertainty, 364 ps     about 90 ps for the half select
+                            derated access and about 33 ps setup        and the wire
+Capture macro lead          20 ps local skew and about 6 ps clock OCV   at least 25 ps at SS, built for
+                            on the unshared paths                       35 ps
 IR drop                     3% of 0.7 V                                 21 mV a rail, all in dpd_top
+SRAM power for IR drop      4 mW x 1966.08 / 1474.56, rounded up        5.34 mW a macro, all 18
 DAC window at SS            [-22 + 0.1 D, 10 - 0.1 D] with D = 108 ps   about 10 ps wide, centre -6 ps
-Lane spread                 registers within ±33.9 ps of the mean       at least 52 ps of 120 ps left
-                                                                        for lane-to-lane delay
+Lane spread                 registers within ±25.4 ps of the mean       at least 69 ps of 120 ps left
+                            (5% of 508.6 ps)                            for lane-to-lane delay
 Cross-domain uncertainty    20 ps pin skew added to 20 and 8 ps         40 ps setup, 28 ps hold
-Core reset                  2 + 27 + 5 cycles before the handshake      64 cycles chosen
+Core reset                  2 + 27 + 5 cycles before the handshake      64 cycles chosen, 32.6 ns
 SRAM hold cells             18 macros x 74 inputs                       about 1,300 inputs
 Scan load                   8,392 flops, 810 shift cycles x 10 ns       8.1 us (R14)
 ==========================  ==========================================  ==================================
@@ -1228,8 +1248,35 @@ Scan load                   8,392 flops, 810 shift cycles x 10 ns       8.1 us (
 16  Targets
 ===========
 
-The targets and the checks that measure them are listed below. The results
-are to be measured and are recorded with the runs.
+The targets of release 3.0 are the locked limits of its level, dpd_top_1966,
+and the specification's targets that the limits do not hold. The locked
+limits are listed below. The port budgets, the uncertainty, the layers and
+the IR limit are those of the 1474.56 MHz grade.
+
+==============================  ==========================================================
+Limit                           Value
+==============================  ==========================================================
+clk_core and fwd_clk_k          508.626 ps in func
+clk_cfg                         1,017.252 ps in func
+scan_clk                        10 ns in shift
+Uncertainty                     20 ps setup, 8 ps hold, every clock
+in_*                            input delay 0 to 300 ps against clk_core
+s_axi_*                         input and output delay 0 to 650 ps against clk_cfg
+dac_data, dac_frame             ±30 ps against the lane clock at the pin
+Every port in shift             input and output delay 0 to 3 ns
+Drivers and loads               BUFx4_ASAP7_75t_R on every input, 10 fF on every output
+Layers                          signals up to M7, supply on M8 and M9
+Static IR drop                  3% on each rail
+SRAM power                      5.34 mW for each of the 18 macros
+Cells                           at most 108,000
+Latency                         at most 34 cycles (bench figure)
+Samples a cycle                 at least 1 (bench figure)
+Throughput                      at least 1966.08 MS/s
+Die area                        at most 32,360.61 um²
+==============================  ==========================================================
+
+The checks that measure the targets are listed below. The results are
+recorded with the runs.
 
 ===============================  ==========================================================
 Check                            Targets
@@ -1238,16 +1285,23 @@ Sign-off timing                  setup at SS, hold at SS and FF, 5% OCV, uncerta
                                  port budgets, DAC window ±30 ps at SS and FF
 Lane table                       DAC window at SS and FF, lanes within 120 ps
 Clock script                     clk_core skew 60 ps, insertion 380 ps, SRAM clock pins
-                                 included, their transition at most 227 ps
+                                 included, their transition at most 227 ps, each
+                                 capture macro at least 25 ps ahead of its read
+                                 registers at SS (release 3.0)
 Sign-off slew check              transition at the 18 macro clock pins at most 227 ps
                                  at SS and FF
 Cell script                      SLVT at most 32% of cells
+SLVT share by stage              the share at each stage against the plan of section 20.2
 Floorplan script in CI           66% utilization, 3:2 outline, pin sides, macro
                                  orientation, layers, on the placed layout; scan
                                  chains on the routed layout
+Sign-off die area                at most 32,360.61 um²
 Sign-off IR analysis             static IR drop 3%
-Sign-off power                   at most 135 mW at TT on the workload (project's goal)
-Testbench figures and goals      latency at most 34 cycles, one sample a cycle
+Sign-off power                   the project's goal for release 3.0 (section 20.5);
+                                 at most 135 mW at TT on the workload for releases
+                                 1.1 to 2.1
+Testbench figures and goals      latency at most 34 cycles, one sample a cycle,
+                                 throughput at least 1966.08 MS/s
 Scan simulation                  shift through every chain of the routed layout
 Scan link check                  every SI from the flop before it in the chain table,
                                  lane links through their split buffers
