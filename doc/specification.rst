@@ -1315,9 +1315,11 @@ Four-state reset simulation      no control output unknown after reset
 --------------
 
 The releases of the block are listed below. Every release keeps the ports,
-the pipeline, the latency of 27 cycles and the frame bit of release 1.0.
-Releases 1.1 and 1.2 keep its outline, and release 2.1 keeps that of release
-2.0. ID is read at FIR_TAPS = 6.
+the stage count of every unit, the latency of 27 cycles and the frame bit of
+release 1.0. Releases 1.1 and 1.2 keep its outline, release 2.1 keeps that of
+release 2.0, and release 3.0 takes that of release 1.0 again. Releases 1.0
+to 2.1 run at 1474.56 MHz and release 3.0 at 1966.08 MHz. ID is read at
+FIR_TAPS = 6.
 
 =======  ==========  ==============================================================
 Release  ID          Change
@@ -1333,14 +1335,18 @@ Release  ID          Change
 2.1      0x44504436  clip flags clip_i and clip_q in CAP_STATUS and ID version 3
                      (section 19), made as a metal-only change on the routed
                      layout of release 2.0 with its spare flops
+3.0      0x44504446  the 1966.08 MHz grade (section 20): release 2.1's function
+                     with the stage cuts of section 5.1 and ID version 4, a
+                     capture read one clk_core cycle later, on the 66-step
+                     outline, built from the source
 =======  ==========  ==============================================================
 
 17.2  Identification
 --------------------
 
 The version field of ID (bits 7:4) is 1 in releases 1.0 and 1.1, 2 in
-releases 1.2 and 2.0 and 3 in release 2.1, so software can tell the functions
-apart. The word is given in Sankuru-DPD interface, section 5.2. The read data
+releases 1.2 and 2.0, 3 in release 2.1 and 4 in release 3.0, so software can
+tell the functions and the grades apart. The word is given in Sankuru-DPD interface, section 5.2. The read data
 of the local registers carries capture_post[5:4] of CAP_POST in bits 5 and 4
 and the wrapped flag of CAP_STATUS in bit 4, so release 1.2 changed the
 version in those two bits of the read multiplexer in dpd_ctrl as below
@@ -1370,6 +1376,10 @@ Bit    Release 2.1                                     Change from release 2.0
        capture_post[4]) OR (CAP_STATUS decode AND
        wrapped)
 =====  ==============================================  ==================================
+
+Release 3.0 is built from the source, in which ID is a constant word of the
+read multiplexer of dpd_ctrl, so no term of it is made by hand. Version 4
+sets bit 6 of the word and clears bits 5 and 4.
 
 17.3  Metal-only change
 -----------------------
@@ -1808,3 +1818,136 @@ c20      nor2x1_0, ao22x1_0, nor2x2_0,   read bit 6; read bit 4 (ID)   +196.7 ps
 The change takes four of the 88 spare flops and 27 of the 616 spare gates.
 Each cluster keeps its tie cell, so the clusters that give up cells keep
 the rest for a later change.
+
+20  Release 3.0
+===============
+
+Release 3.0 is the 1966.08 MHz speed grade of the block, for radios whose
+wider carriers need four samples for each fronthaul sample. clk_core runs at
+1966.08 MHz (508.626 ps) and clk_cfg at 983.04 MHz (1,017.252 ps), still
+synchronous 1:2 and timed both ways (section 3). Every other target of the
+specification stands as an absolute figure (section 16). The grade is built
+and signed off as its own level, dpd_top_1966, whose sign-off configuration
+includes its locked limits. The 1474.56 MHz grade keeps the levels dpd_top
+and dpd_top_eco and their locked limits.
+
+20.1  Function and pipeline
+---------------------------
+
+The change of release 2.1 (section 19) is folded into the source, the
+reference model and the testbench. ID reads 0x44504446 (version 4), the
+latency stays 27 cycles, and every code, the register map and the ports are
+those of release 2.1. The testbench of release 2.1 is the locked testbench of
+the grade, and it takes ID, the latency, the clock period and the reset
+lengths from the constants of the reference model.
+
+At 1966.08 MHz release 2.1 missed setup at placement by 110.9 ps, and by
+60.9 ps after repair, with 948 failing endpoints in the rotator, the capture
+readback, the FIR, the Horner evaluator, the sine table and the magnitude
+squared (run R28a). Each miss lay in the first stage of a multiplier or a
+table, or in the add and saturation stage of the magnitude squared, the
+first gain multiply-add and the rotation, and the next stage had slack. The
+cuts of section 5.1 move register boundaries inside these units and add no
+stage to the sample path, so every register at a unit's boundary holds the
+value that it held before. The capture readback gains a stage, so a capture
+read is answered one clk_core cycle later (Sankuru-DPD interface, section
+7.3). The RTL was frozen at commit ca602f8 with 42,901 cells, 8,969 flops and
+7,342.2 um² at freeze, which gives the 66-step outline of section 11.1.
+
+20.2  Threshold voltages
+------------------------
+
+SLVT is taken only where a path still misses after LVT and RVT sizing, and
+its share is reported at every stage. The threshold voltages that each stage
+may use are listed below.
+
+=================================  ============================================================
+Stage                              Threshold voltages
+=================================  ============================================================
+Synthesis                          LVT and RVT
+Placement and its repair           LVT and RVT
+Clock trees                        LVT and RVT, but the lane registers, lane inverters, lane
+                                   output buffers and lane clock delay cells, which are SLVT
+                                   by name (section 9)
+Setup repair after the tree, on    LVT and RVT, then a second pass on the endpoints that still
+global routes and in the ECO       miss with SLVT open to logic cells. Flops, clock gates and
+                                   delay cells stay LVT or RVT
+Hold repair                        LVT and RVT delay cells
+=================================  ============================================================
+
+The lane cells are SLVT because OCV takes 10% of their delay from the
+window, and with LVT cells the SS margin of the window would fall from about
+5 ps to about 2 ps on each side (Sankuru-DPD design review, DR-30). The plan
+is at most 20% of the cells. A share between 20% and the cap of 32% is taken
+only with its reason written in the run record. make slvt-share counts the
+cells of each stage as lane cluster, flops, clock cells, hold cells, buffers
+and gates, and notes SLVT on a flop, clock or hold cell outside the lane
+cluster and a share above 20%.
+
+The plan replaces the free choice of the study, in which synthesis mapped
+28.3% of the cells to SLVT and the repair passes of global placement then
+moved 9,930 cells off it, to 12.7% (run R28a), so the share followed no
+plan. SLVT also shortens hold paths at FF, which is a further reason to keep
+it to the paths that need it.
+
+20.3  Timing aim of the flow
+----------------------------
+
+The layout flow repairs against its own timing aim, which adds a crosstalk
+estimate and a factor on late data to the constraints, as the notes of the
+tools folder describe. The aim is pessimistic by design, so that repair
+stays ahead of the clock tree and routing. On the routed six-tap layout it
+read 14 ps of setup slack where the constraints alone read 78 ps.
+
+At 1966.08 MHz the aim read release 2.1's placement at -377.6 ps against
+-110.9 ps by the constraints (run R28a). Of the 266.7 ps between the two,
+236.6 ps came from the crosstalk estimate on the slow edges of long placed
+nets that repair had not yet sharpened. Until the clock tree is built the
+aim therefore takes a coupling factor of 1.25 (PLACE_AIM_COUPLING). A
+placement on the floorplan of R28a with that factor (commit cd41a6b) read
+-232.5 ps by the aim against -147.4 ps by the constraints, a margin of about
+85 ps, and its repair ended at -53.8 ps (TNS -9,207 ps) by the constraints,
+against R28a's -60.9 ps (TNS -16,541 ps). From the clock tree on
+the aim takes its full estimate. The stage judgement of section 15.1 is made
+with the constraints and the added uncertainty, not with the aim.
+
+20.4  Hold cells
+----------------
+
+Release 2.0 held 1,433 hold cells at flop D pins and 1,109 at SRAM pins (run
+R20), and release 2.1 kept its layout. The faster cells and the added
+registers of the grade shorten hold paths. make hold-report counts the hold
+cells of every layout of the grade by the kind of pin that each chain ends
+at (scan SI, flop D, macro pin, output port), with the flop D pins by unit
+and register, and the run records give the counts. The SRAM pins' share is
+set by the arrival of each gated macro clock against the registers that
+write the macro, so it is taken at that cause in the clock tree. The
+capture macros' lead of section 12.5 lengthens hold into them.
+
+20.5  Power
+-----------
+
+Power at TT on the bench workload is estimated at 135.9 to 145.0 mW with the
+4 mW SRAM figure of the 1474.56 MHz limits, scaled from release 2.1's
+115.6 mW (run R23) with the clock and with the placed area or the flop count
+(run R28). With the grade's figure of 5.34 mW for each of the 18 macros the
+estimate is about 160 to 169 mW. These are estimates. The goal of 135 mW was
+set for 1474.56 MHz and does not apply to the grade. The project's power
+goal for release 3.0 is set from the placed figure at TT, as sign-off's
+power measures it on the workload, and is kept from then on.
+
+20.6  Builds
+------------
+
+make builds and signs off release 3.0 from the source as the level
+dpd_top_1966, in both modes. Its layout carries spare cells and spare flops
+as in release 2.0, and its scan chains are stitched after the clock tree.
+Every check of the project (lane table at both corners, clock report, SRAM
+paths, equivalence, reset and scan simulation, coverage, mutants, the
+abstract check and DRC windows of its die) runs on its layout, and its
+sign-off has its own record in the runs.
+
+Releases 2.0 and 2.1 stay buildable from their release commits, 7b8cea7 and
+27c45c5. At those commits sign-off's lock check now fails on the testbench
+and on the grade's limits file alone, as it fails on the testbench alone for
+releases 1.0 to 1.2.
