@@ -32,10 +32,17 @@ The block uses M1 to M7 for signals and M8 and M9 for supply over the whole
 core, so the chip top cannot route over it. The ports are described in
 Sankuru-DPD interface, section 2.
 
+Sections 1 to 11 describe the 1474.56 MHz grade as built in release 2.0, and
+sections 12 to 14 what releases 1.2 and 2.1 change. Release 3.0, the
+1966.08 MHz grade, has a larger outline, other pin positions and faster
+clocks, so it is not a drop-in for a release 2.x slot. Section 15 gives its
+outline, pins and clocks.
+
 2  Clocks
 =========
 
-The clock pins must be driven as below.
+The clock pins must be driven as below in releases 1.0 to 2.1. Release 3.0
+runs them at 1966.08 MHz and 983.04 MHz (section 15.2).
 
 ==========  ===========  ==========================================================
 Pin         Frequency    Requirement
@@ -82,11 +89,12 @@ core_rst_n  64 cycles of clk_core   43.4 ns
 cfg_rst_n   16 cycles of clk_cfg    21.7 ns
 ==========  ======================  =========
 
-The resets may be asserted together or alone, in any order and at any time,
-and released in any order. At power-up both are held low with both clocks
-running for at least 43.4 ns. The CPU may present its first access in the
-first clk_cfg cycle after the synchronised resets release, and the bus accepts
-no transfer before that. What each reset alone does is given in Sankuru-DPD
+The times are those of the 1474.56 MHz grade. Release 3.0 takes the same
+numbers of cycles (section 15.2). The resets may be asserted together or
+alone, in any order and at any time, and released in any order. At power-up
+both are held low with both clocks running for at least 43.4 ns. The CPU
+may present its first access in the first clk_cfg cycle after the
+synchronised resets release, and the bus accepts no transfer before that. What each reset alone does is given in Sankuru-DPD
 specification, section 8, and the outcome of a reset in mid-transfer in
 Sankuru-DPD interface, section 8.3.
 
@@ -603,3 +611,122 @@ c20      flop_0,     invx1, invx4, bufx2, bufx4f, nand2x1_0, nand2x1_1,
 The block keeps 84 free spare flops and 589 free spare gates. The spare
 usage table, with each cell's function and net, is in the ECO's report
 5_1_patch.rpt and in the record of release 2.1.
+
+15  Release 3.0
+===============
+
+15.1  Outline and pins
+----------------------
+
+Release 3.0 is the 1966.08 MHz speed grade. It has release 2.1's function
+with pipeline cuts inside the units (Sankuru-DPD specification, section 20),
+and its RTL was frozen at 7,342.2 um² of cells, which takes 66 row steps by
+the rule of the specification, section 11.1. Its outline is listed below
+beside that of release 2.1. It is the outline of releases 1.0 to 1.2 again.
+
+==============================  ============================  ============================
+Item                            Release 2.1                   Release 3.0
+==============================  ============================  ============================
+Die                             213.84 x 142.56 um,           220.32 x 146.88 um,
+                                30,485.0 um²                  32,360.6 um²
+Core                            207.36 x 138.24 um            213.84 x 142.56 um
+Core lower left corner          x 3.24 um, y 2.16 um          x 3.24 um, y 2.16 um
+Row steps of 2.16 um            64                            66
+M9 supply straps                19 VDD, 19 VSS                20 VDD, 20 VSS
+==============================  ============================  ============================
+
+The macro rows, pin channels and middle band keep their arrangement. Every
+port keeps its edge, its layer, its order and its pitch along the edge, and
+each edge's group stays centred on the edge, so every pin moves with the
+centre of its edge, as below.
+
+=====  ======  =====================================  ==============================
+Edge   Layer   Ports, first to last, release 3.0      Centre line, 3.0 (2.1)
+=====  ======  =====================================  ==============================
+West   M4      in_data[0] at y 65.532 to in_frame     y 73.44 (71.28)
+               at y 81.372, pitch 0.48 um
+East   M4      dac_data[0] at y 61.212 to             y 73.44 (71.28)
+               dac_frame[3] at y 85.692, lanes 0 to
+               3 upward, fwd_clk[0:3] at y 63.132,
+               69.852, 76.572, 83.292
+North  M5      s_axi_awaddr[15] at x 96.108 to        x 110.16 (106.92)
+               s_axi_araddr[15] at x 124.188, pitch
+               0.24 um
+South  M5      scan_in[15] at x 102.492 to            x 110.16 (106.92)
+               scan_out[15] at x 117.852, pitch
+               0.48 um
+=====  ======  =====================================  ==============================
+
+Against release 2.1 the west and east pins move 2.16 um up, the north pins
+3.216 um east and the south pins 3.264 um east, since each pin stands on a
+track of its layer. The positions are the pin centres in um from the die's
+lower left corner, read from the placed DEF of the frozen RTL at commit
+fcb5686. The floorplan places them from the die size alone, so the routed
+layout keeps them. The LEF of make views gives every pin shape.
+
+15.2  Clocks and resets
+-----------------------
+
+The clock pins of release 3.0 must be driven as below. The pin skew of
+20 ps between clk_core and clk_cfg and the 50% duty cycle of clk_core are
+required as in section 2.
+
+==========  ===========  ==========================================================
+Pin         Frequency    Requirement
+==========  ===========  ==========================================================
+clk_core    1966.08 MHz  from the chip PLL, period 508.626 ps
+clk_cfg     983.04 MHz   divided by 2 from the same PLL, rising edges aligned with
+                         every other rising edge of clk_core at the pins
+both        100 MHz      tester clock on both pins in shift mode, scan_en at 1
+==========  ===========  ==========================================================
+
+The DAC samples on the rising edge of fwd_clk, 254.3 ps after the data edge
+at a 50% duty cycle. The port budgets of section 4 are absolute and stay as
+they are, and the lane window of section 5 is ±30 ps about the falling edge
+of each lane clock, as before.
+
+The resets keep their numbers of cycles, 64 of clk_core and 16 of clk_cfg,
+which are 32.6 ns and 16.3 ns. A reset sequence made for release 2.1 (at
+least 43.4 ns with both clocks running) therefore also serves release 3.0.
+
+The latency stays 27 cycles of clk_core, which is 13.73 ns at 1966.08 MHz
+against 18.31 ns at 1474.56 MHz. The radio's timing advance must take the
+grade's period.
+
+15.3  What the chip changes against release 2.1
+-----------------------------------------------
+
+The items that the chip top and its software see change are listed below.
+The ports, pin sides and pin order, the layers, the port budgets, the
+register map, every output code and the supply nets stay those of release
+2.1.
+
+=====================================  ======================  ========================
+Item                                   Release 2.1             Release 3.0
+=====================================  ======================  ========================
+Die                                    213.84 x 142.56 um      220.32 x 146.88 um
+Pin positions                          centred on 2.1's die    centred on 3.0's die
+                                                               (section 15.1)
+clk_core, clk_cfg                      1474.56, 737.28 MHz     1966.08, 983.04 MHz
+Latency in time                        18.31 ns                13.73 ns
+Minimum resets                         43.4 ns, 21.7 ns        32.6 ns, 16.3 ns
+ID at 0x0000                           0x44504436              0x44504446
+OKAY read of a capture window          release 2.1 timing      answered one clk_core
+                                                               cycle later
+SRAM figure of the IR analysis         4 mW a macro            5.34 mW a macro
+Sign-off level                         dpd_top_eco             dpd_top_1966
+Hand-off views                         build/dpd_top_eco/      build/dpd_top_1966/
+                                       views                   views
+=====================================  ======================  ========================
+
+The chip reserves the grade's own outline, and a chip top built for release
+2.1 cannot take the block in its slot. A capture read is answered within
+the bus bound of 64 clk_cfg cycles in both releases (Sankuru-DPD interface,
+section 4.1), so software that waits for the response needs no change. The
+scan chains are stitched again on the grade's layout, so scan test patterns
+must be generated again from the release 3.0 netlist. The chip must take
+every view of the block from one release.
+
+The figures of sections 5, 6 and 11 are those of the 1474.56 MHz grade. The
+lane table, the clock insertion delays, the timing of the views, the power
+and the IR drop of release 3.0 are measured on its own layout.
