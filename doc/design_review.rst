@@ -55,6 +55,25 @@ length of each new leg, or whether sign-off's equivalence matches a spare
 flop to a new register of the RTL, for which the plan asks for a trial
 first.
 
+The 1966.08 MHz speed grade of release 3.0, an all-layer revision at a
+faster clock with register boundaries moved inside the units and an outline
+of its own, was reviewed in the same way, from the requirements, the plan of
+the grade, the locked limits of both grades, the placement study at
+1966.08 MHz (run R28) with its cuts, the specification, the interface, the
+integration notes, the constraints, the flow settings and release 2.1's
+records. The five faults DR-27 to DR-31 were found, and the plan was changed
+for each. The review confirmed both periods and the throughput goal, the
+study's figures as the plan quoted them, that a freeze count of 7,499.4 um²
+gives 66 row steps, that the derated SRAM access (364 ps), write setup
+(83.5 ps) and minimum period of the macro fit in 508.6 ps, that the port
+budgets are referenced at the mean clock arrival, that only I = Q = -32768
+sets bit 31 of the magnitude squared, that the readback cut keeps its
+alignment and answers within the bus bound of the interface, and that the IR
+drop, the cell ceiling and the SLVT share lie well inside their limits. It
+did not check hold at FF on the new short paths, shift-mode timing, the
+function of the FIR, Horner and rotator cuts beyond the study's testbench
+pass, congestion or the crossings between the clocks.
+
 2  Findings
 ===========
 
@@ -63,8 +82,10 @@ state gives the latest result: bench results are from the runs of the
 self-checking testbench, and flow results from the run named, before sign-off
 for DR-1 to DR-10 and from the sign-off run R14 of release 1.1 for DR-11 to
 DR-13, from the recorded run R16 of release 1.2 for DR-14 to DR-18, and
-from the runs of release 2.0 named for DR-19 to DR-22, and from the
-recorded run R23 of release 2.1 for DR-23 to DR-26.
+from the runs of release 2.0 named for DR-19 to DR-22, from the
+recorded run R23 of release 2.1 for DR-23 to DR-26, and from the study R28,
+the placement judgements J5 and J7 and the frozen netlist of release 3.0 for
+DR-27 to DR-31. A finding whose run is still to come is open.
 
 .. list-table::
    :header-rows: 1
@@ -578,3 +599,99 @@ recorded run R23 of release 2.1 for DR-23 to DR-26.
      - closed: the table lists four flops and 27 gates, the link check
        after the edit finds 0 faults, and a row that names a flop in use is
        refused (R23)
+   * - DR-27
+     - In R28d the read from a capture macro to its read register is
+       364.1 ps of derated access and 80.4 ps of SLVT select and buffer,
+       +3.6 ps with ideal clocks. The read registers are clocked through the
+       capture unit's gate and the macro through its own gate, so they share
+       no leaf, and about 6 ps of clock OCV and up to 20 ps of local skew
+       take the margin. A macro pin that arrives later than its read
+       registers fails at SS with no cell left to upsize. The plan bounded
+       how early the macro clock may arrive, which is the side that helps.
+     - high
+     - Each capture macro's clock pin arrives at least 25 ps before its
+       read registers at SS, within the 60 ps skew limit and the read's hold
+       at FF (about 130 ps). The clock tree builds the lead (35 ps) and the
+       clock report reports it. The read registers and their half select
+       stand in the pin channel of their macro. If the lead cannot be held,
+       the read becomes a two-cycle path from rd_out to the read registers,
+       with its written reason and an assertion in the RTL that the
+       testbench runs (Sankuru-DPD specification, sections 10.1 and 12.5).
+     - The SRAM path report at SS and FF and the clock report of each
+       capture macro pin against its read registers, on the first layout
+       through the tree and on the routed layout
+     - open: judged at placement with 32 ps more uncertainty the read reads
+       -1.3 ps (J7) and +5.5 ps (J5) with a 25 ps lead, -26.3 ps and
+       -19.5 ps without; no layout through the tree yet
+   * - DR-28
+     - The plan's stage budget of 380 ps was 508.6 ps less uncertainty,
+       setup and clock-to-output only. With 20 ps of local skew and about
+       12 ps of clock OCV it is about 350 ps, and R28d's units, judged with
+       ideal clocks, read about -39 ps (Horner), -28 ps (capture), -20 ps
+       (sine table), -15 ps (rotator), -14 ps (magnitude squared) and -7 ps
+       (FIR) once those are counted. The plan also asked the flow's aim to
+       read within a few ps of the constraints, which removes the margin that
+       kept repair ahead of the tree (R13: a share factor of 1.01 left
+       global routing 90.5 ps short).
+     - medium
+     - A stage budget of about 350 ps. Placement is judged with 32 ps more
+       setup uncertainty, and the cuts are extended until that figure is
+       within about 5% of the period. The aim keeps its margin, and the cause
+       of its -377.6 ps against -110.9 ps in R28a was found: 236.6 ps of the
+       gap came from the crosstalk estimate on slow edges of long placed nets
+       that repair had not sharpened, so the aim takes a coupling factor of
+       1.25 until the tree is built (Sankuru-DPD specification, sections
+       15.1 and 20.3).
+     - Placement with the added uncertainty, slack by unit; the first layout
+       through the tree with propagated clocks at SS, slack by unit, against
+       it
+     - open: at placement every datapath stage reads -14.4 ps or better in
+       J7 and +0.7 ps or better in J5 (Sankuru-DPD specification, section
+       5.1); no layout through the tree yet
+   * - DR-29
+     - The plan said that either grade fits the same slot. Release 2.x's die
+       is 213.84 x 142.56 um (64 row steps). The grade's freeze count of
+       7,499.4 um² gives 66 steps, a die of 220.32 x 146.88 um, with the pin
+       centre lines moved (west and east from y 71.28 to 73.44 um, north and
+       south from x 106.92 to 110.16 um). A chip top built for release 2.1
+       cannot take it.
+     - medium
+     - The locked ceiling is the first frozen outline of the 1474.56 MHz
+       grade (32,360.61 um²). The chip reserves the grade's own outline, and
+       the integration notes give its pin table (Sankuru-DPD integration
+       notes, section 15).
+     - The grade's LEF size and pin centres against release 2.1's, in the
+       integration notes
+     - open: the frozen RTL (7,342.2 um²) takes 66 steps, and its placed
+       die and pin centres (fcb5686) stand against release 2.1's in the
+       integration notes, with the centre lines as above; the LEF of the
+       release views is still to come
+   * - DR-30
+     - The plan kept flops and clock cells at LVT or RVT. The lane
+       registers, the forwarded-clock inverter, the lane output buffers and
+       the lane clock delay cells are SLVT by design, so that OCV takes less
+       of the window. With LVT cells the path after the leaf grows, and the
+       window's margin at SS falls from about 5.4 ps on each side to about
+       2 ps.
+     - low
+     - The lane cluster's cells are exempt from the rule and stay SLVT by
+       name. Elsewhere SLVT goes only to logic cells in the second pass of
+       each setup repair (Sankuru-DPD specification, section 20.2).
+     - The lane table at SS and FF on the first layout through the tree
+     - open: the flow keeps the lane cells SLVT by name and opens SLVT to
+       no other flop, clock gate or delay cell (fcb5686); the lane table
+       waits for the first layout through the tree
+   * - DR-31
+     - The plan gave 1,024 capture read registers, where the cuts register
+       16 x 32 = 512 flops (the study counts +514). It placed every miss in
+       the first stage of a multiplier, where the magnitude squared, the
+       first gain multiply-add and the rotation also miss in their add and
+       saturation stage.
+     - low
+     - Both corrected in the plan. The specification gives 512 read
+       registers and each unit's cuts with their judged slack (Sankuru-DPD
+       specification, sections 5.1 and 20.1).
+     - The area and flop report by unit of the cut netlist
+     - closed at RTL freeze (ca602f8): the area report of the frozen netlist
+       gives 1,212 flops in u_capture and 8,969 in all, and the synthesized
+       netlist holds the 512 read registers of u_capture.macro_word_q
