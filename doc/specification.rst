@@ -11,26 +11,39 @@ Sankuru-DPD specification
 
 Sankuru-DPD is the digital predistortion datapath of one transmit chain in a
 sixteen-transmitter 5G radio unit, which carries one copy per antenna path.
-It takes one complex sample (16-bit I and Q) in every cycle of clk_core at
-1474.56 MHz from the crest-factor-reduction block on the west edge, applies a
-Hammerstein model and drives four DAC lanes with forwarded clocks on the east
-edge. The model is a static nonlinearity, whose gain and phase are polynomials
-in \|x\|², followed by a complex FIR memory filter. The CPU computes the
+It takes one complex sample (16-bit I and Q) in every cycle of clk_core
+from the crest-factor-reduction block on the west edge, applies a Hammerstein
+model and drives four DAC lanes with forwarded clocks on the east edge. The
+model is a static nonlinearity, whose gain and phase are polynomials in
+\|x\|², followed by a complex FIR memory filter. The CPU computes the
 coefficients, writes them over an AXI4-Lite slave on the north edge and reads
 two capture buffers through the same slave. Adaptation is not part of the
 block.
 
-The block is built in the ASAP7 PDK as one level, dpd_top, of about 48,000
-placed standard cells at six FIR taps (release 2.0) and 18 SRAM macros. Because there is a
-single level, no budget is split between levels and flat timing is the block
-timing. One sample enters and one leaves in every cycle without stalls, which
-is 1474.56 MS/s, three times the fronthaul rate of 491.52 MS/s.
+One sample enters and one leaves in every cycle without stalls. The block
+is built in two speed grades, listed below. Each is one level in the ASAP7
+PDK with 18 SRAM macros and six FIR taps. Because there is a single level, no
+budget is split between levels and flat timing is the block timing.
+
+===========  ===========  ============  ==============  ================================
+Grade        Releases     Level         Samples         Standard cells
+===========  ===========  ============  ==============  ================================
+1474.56 MHz  1.0 to 2.1   dpd_top       1474.56 MS/s,   about 48,000 placed (release
+                                        3 x 491.52      2.0)
+1966.08 MHz  3.0          dpd_top_1966  1966.08 MS/s,   42,901 synthesized at RTL freeze
+                                        4 x 491.52
+===========  ===========  ============  ==============  ================================
+
+The fronthaul rate is 491.52 MS/s. Both grades have the same top module,
+ports, pin sides, modes, register map and latency of 27 cycles. The
+1966.08 MHz grade moves register boundaries inside the units (section 5.1)
+and takes a larger outline (section 11.1).
 
 The ports, registers and bus behaviour are given in Sankuru-DPD interface.
 What the chip top must provide and check is given in Sankuru-DPD integration
-notes. This document describes release 2.1, whose function differs from
-that of release 2.0 only in the clip flags and ID of section 19, and section
-17 lists what each release changed.
+notes. This document describes release 3.0, which has the function of
+release 2.1 at 1966.08 MHz (section 20). Section 17 lists what each release
+changed, and sections 18 and 19 describe releases 2.0 and 2.1.
 
 2  Units
 ========
@@ -81,16 +94,23 @@ or wrap). The squarers and the FIR adder tree follow the same rule. Section
 ===================
 
 The block has two modes, func and shift, and the clocks below. It has no
-clock mux and no functional clock that is asynchronous to another.
+clock mux and no functional clock that is asynchronous to another. The
+periods are those of release 3.0, the 1966.08 MHz grade.
 
-==========  ==========================  ===========  =====  =================================================
-Clock       Source                      Period       Mode   Relation
-==========  ==========================  ===========  =====  =================================================
-clk_core    port clk_core               678.168 ps   func   main clock, 1474.56 MHz
-clk_cfg     port clk_cfg                1356.336 ps  func   same PLL, divided by 2, timed both ways
-fwd_clk_k   port fwd_clk[k], generated  678.168 ps   func   clk_core inverted, one per lane (k = 0 to 3)
-scan_clk    ports clk_core and clk_cfg  10 ns        shift  tester clock through the chip's clock controller
-==========  ==========================  ===========  =====  =================================================
+==========  ==========================  ============  =====  =================================================
+Clock       Source                      Period        Mode   Relation
+==========  ==========================  ============  =====  =================================================
+clk_core    port clk_core               508.626 ps    func   main clock, 1966.08 MHz
+clk_cfg     port clk_cfg                1,017.252 ps  func   same PLL, divided by 2, timed both ways
+fwd_clk_k   port fwd_clk[k], generated  508.626 ps    func   clk_core inverted, one per lane (k = 0 to 3)
+scan_clk    ports clk_core and clk_cfg  10 ns         shift  tester clock through the chip's clock controller
+==========  ==========================  ============  =====  =================================================
+
+Releases 1.0 to 2.1 run clk_core and fwd_clk_k at 678.168 ps (1474.56 MHz)
+and clk_cfg at 1,356.336 ps (737.28 MHz), with the same sources, relations
+and shift clock. The constraints take every period and every bound derived
+from one from the clk_core period, and the port budgets, the uncertainty and
+the derates are absolute figures, the same in both grades.
 
 clk_cfg comes from a divider of the same PLL outside the block. Its rising
 edges align with every other rising edge of clk_core at the pins. Paths
@@ -427,7 +447,7 @@ rd_out to the read registers is 364 ps of derated access and a half
 select. Judged as above it reads -26.3 ps (J7) and -19.5 ps (J5) with
 ideal clocks, and -1.3 ps and +5.5 ps with each capture macro's clock pin
 25 ps ahead of its read registers. The clock tree must build that lead
-(section 12.3). The stages after the read registers read +110.2 ps or more.
+(section 12.5). The stages after the read registers read +110.2 ps or more.
 
 6  Coefficient sets and swap
 ============================
@@ -556,7 +576,7 @@ The minimum lengths and the effect of each reset alone are listed below.
 Reset       Minimum length              Effect of this reset alone
 ==========  ==========================  ==========================================================
 core_rst_n  64 cycles of clk_core       The datapath is flushed with zeros. The active coefficients
-            (43.4 ns)                   are the pass-through set, bank 0 is active, the set index is
+                                        are the pass-through set, bank 0 is active, the set index is
                                         0 and the swap state is IDLE, so a pending swap is dropped.
                                         Capture is STOPPED at position 0, not wrapped, not
                                         triggered and disarmed. CAP_POST and the coefficient
@@ -564,10 +584,13 @@ core_rst_n  64 cycles of clk_core       The datapath is flushed with zeros. The 
                                         SLVERR, and no new transfer is accepted until the reset
                                         ends. SRAM contents are kept.
 cfg_rst_n   16 cycles of clk_cfg        The AXI slave returns to idle. An open transfer is
-            (21.7 ns)                   abandoned without a response, and no transfer is accepted
+                                        abandoned without a response, and no transfer is accepted
                                         while the reset lasts. Nothing in clk_core changes, so a
                                         pending swap, the bank pointer and capture go on.
 ==========  ==========================  ==========================================================
+
+The minimum lengths are 32.6 ns for core_rst_n and 16.3 ns for cfg_rst_n at
+1966.08 MHz, and 43.4 ns and 21.7 ns at 1474.56 MHz.
 
 The core synchroniser gives two copies of the reset. The early copy, two
 clk_core edges after the pin falls, stops the AXI slave from accepting
@@ -635,8 +658,9 @@ bound is exceeded by OCV alone (Sankuru-DPD design review, DR-2). The first
 constrained timing run must show that the path common to the leaf is credited
 (clock reconvergence pessimism removal through the generated clock).
 
-The lane registers must also stay within 5% of the period (33.9 ps) of the
-mean arrival of clk_core. Lanes may differ by up to 120 ps, which the DAC FIFO
+The lane registers must also stay within 5% of the period of the mean
+arrival of clk_core, which is 25.4 ps at 1966.08 MHz and 33.9 ps at
+1474.56 MHz. Lanes may differ by up to 120 ps, which the DAC FIFO
 absorbs.
 
 10  Memories
@@ -685,6 +709,19 @@ clocked with ce_in at 0 in func mode.
 
 The chip enables are reset to 0, so the macros are not clocked while the
 core is in reset and keep their contents.
+
+At 1966.08 MHz the read of a capture macro binds. At SS it takes 364 ps of
+derated access (section 10.2), and the half select and the wire into the
+read register have about 90 ps left after the uncertainty and the setup. The
+32 read registers of each capture macro and the half select ahead of them are
+therefore placed in the pin channel that the macro faces, beside its read
+data pins (section 11.2). The read registers are clocked through the capture
+unit's gate and the macro through its own gate, so the two share no leaf of
+the tree, and local skew and clock OCV would take the margin. The clock tree
+therefore schedules each capture macro's clock pin ahead of its read
+registers (section 12.5). The coefficient bank reads had +75.1 ps at
+placement in the study of the grade (run R28a) and keep the balanced macro
+clock of section 12.1.
 
 10.2  Timing views
 ------------------
@@ -795,6 +832,15 @@ and the die at 220.32 x 146.88 um. Release 2.0 was frozen again at
 6,560.9 um² of cells (section 18), which fixed the core at
 207.36 x 138.24 um (67.0%) and the die at 213.84 x 142.56 um.
 
+Release 3.0 was frozen at commit ca602f8 with 42,901 cells of 7,342.2 um²,
+every flop counted at its scan twin. With the macros this needs 66 row steps
+(65.5%), a core of 213.84 x 142.56 um and a die of 220.32 x 146.88 um
+(32,360.6 um²), which is the outline of release 1.0 and exactly the
+footprint ceiling of the grade (section 16). The 66-step outline holds
+freeze counts from 7,176 to 7,786 um² (section 18.1). A 67th step would
+give a die of 223.56 x 149.04 um (33,319.4 um²), above the ceiling, so
+7,786 um² is the most that the grade's cells can take at freeze.
+
 The block as built is listed below. Cells are counted in the final layout
 without decap and filler, and the utilization counts cells, taps and macros
 against the core.
@@ -823,9 +869,10 @@ scan flops at 0.36 um²). With the macros this gave a core of about
 fewer cells than that estimate (section 2), so the outline fixed at RTL
 freeze is smaller.
 
-The macros take 41% of the core of release 1.1 and 44% of that of release
-2.0. The 17,845 um² left for standard cells in release 1.1 are filled to
-about 50% by its cells, and the 16,025 um² of release 2.0 to about 46%.
+The macros take 41% of the core of releases 1.1 and 3.0 and 44% of that of
+release 2.0. The 17,845 um² left for standard cells in release 1.1 are
+filled to about 50% by its cells, and the 16,025 um² of release 2.0 to about
+46%.
 
 11.2  Placement
 ---------------
@@ -847,6 +894,15 @@ and the reload sit at the centre between the two banks. The placer puts the
 AXI slave's registers in the gaps on either side of the north coefficient
 bank, next to the north pins.
 
+In release 3.0 the middle band is again about 213.8 x 58.5 um. Each capture
+macro's 32 read registers and the half select ahead of them are kept in the
+pin channel that the macro faces (section 10.1), by one inclusive region for
+each channel, which the two facing macros share. Other cells may still be
+placed there. The halo on the macros' sides is 1 um, so that a channel of
+about 8 um keeps about 6 um of rows. Releases 1.0 to 2.1 had a side halo of
+4 um, which left the channels without rows. The halo above and below the
+macros stays 2 um.
+
 11.3  Pins and layers
 ---------------------
 
@@ -863,6 +919,9 @@ South  scan_en, scan_in[15:0], scan_out[15:0]              centre
 
 Signals use M1 to M7, and supply uses M8 and M9 with straps on M5 (section
 13). Signals from the north and south pins cross the macro rows on M5 to M7.
+Each edge's group of pins is centred on its edge, so the pins of release 3.0
+are centred as in releases 1.0 to 1.2, on the same die, and not as in release
+2.x (Sankuru-DPD integration notes, section 15).
 
 11.4  Spare and decap cells
 ---------------------------
@@ -903,7 +962,8 @@ of their own, which the tree builder would clock far ahead of the flops.
 Their 50 ps hold requirement is met on the data side with delay cells, at one
 to three cells on each of about 1,300 macro inputs (18 macros of 74 inputs
 each), which the cell estimate includes. The four lane leaves are part of
-this tree (section 9).
+this tree (section 9). In release 3.0 the capture macros are scheduled ahead
+of their read registers instead of being balanced with them (section 12.5).
 
 Each SRAM gate (section 12.3) is the hand-placed leaf of its macro. The clock
 tree script takes the clock pin of every SRAM gate off clk_core before the
@@ -1014,6 +1074,34 @@ crosses, because a one-cycle pulse of clk_core can fall between two edges of
 clk_cfg and a pulse of clk_cfg is seen by two edges of clk_core
 (Sankuru-DPD design review, DR-7).
 
+12.5  Capture macro lead
+------------------------
+
+In release 3.0 the clock tree schedules the clock pin of each of the 16
+capture macros at least 25 ps ahead of the clock of its read registers at SS,
+and the tree is built for 35 ps. The read out of the macro closes only with
+this lead (section 10.1). In run R28d it read +3.6 ps with ideal clocks, and
+the 20 ps of local skew and about 6 ps of clock OCV on the paths that the
+macro and its registers do not share would take that and more. The lead is
+bounded on the other side by the 60 ps skew limit of clk_core and by hold of
+the read at FF, which has about 130 ps. The coefficient banks stay balanced
+with the registers as in section 12.1.
+
+The macro is clocked through its own gate and its read registers through the
+capture unit's gate, so the lead depends on where each gate's feed joins the
+tree and is never assumed. The clock report gives, for each capture macro,
+the arrival of its clock pin and of its read registers at SS and FF and the
+lead between them, and the lead at SS must be at least 25 ps. An early macro
+clock also shortens setup and lengthens hold into the macro from the
+registers that write it. Setup into the capture macros had +157.5 ps at
+placement in run R28d.
+
+If the lead cannot be held, the read becomes a two-cycle path from rd_out
+to the read registers. This is valid because rd_out holds between accesses
+(section 10.1) and capture is stopped during readback. The path then has a
+written reason in the constraints and an assertion in the RTL that the
+testbench runs.
+
 13  Power grid
 ==============
 
@@ -1032,7 +1120,9 @@ In a hierarchy this limit would be split between the levels, since their
 drops add. Here there is one level, so the whole 21 mV belongs to dpd_top,
 measured from its M9 pins. The analysis takes 4 mW for each of the 18 SRAMs
 (the capture figure, against 2 mW for a coefficient bank), which is 72 mW in
-the macros whether or not their clocks are gated.
+the macros whether or not their clocks are gated. At 1966.08 MHz these
+figures scale with the clock to 5.34 mW and 2.67 mW, and the analysis of
+release 3.0 takes 5.34 mW for each of the 18, 96.1 mW in all.
 
 14  Scan
 ========
@@ -1094,47 +1184,64 @@ The main sizes and margins are derived below from the figures above.
 15.1  Stage budget
 ------------------
 
-A register stage at SS has about 500 ps for logic with LVT flops, as listed
-below.
+A register stage at SS has about 350 ps for logic at 1966.08 MHz and about
+510 ps at 1474.56 MHz, with LVT flops, as listed below.
 
-============================================  ===========
-Item                                          Time
-============================================  ===========
-Period of clk_core                            678 ps
-Setup uncertainty                             -20 ps
-Local skew                                    -20 ps
-OCV on the clock path after the common point  about -12 ps
-Clock to output                               about -65 ps
-Setup                                         about -25 ps
-Left for logic                                536 ps
-Less 5% OCV on the data path                  about 510 ps
-============================================  ===========
+============================================  ===============  ===============
+Item                                          1966.08 MHz      1474.56 MHz
+============================================  ===============  ===============
+Period of clk_core                            508.6 ps         678.2 ps
+Setup uncertainty                             -20 ps           -20 ps
+Local skew                                    -20 ps           -20 ps
+OCV on the clock path after the common point  about -12 ps     about -12 ps
+Clock to output                               about -65 ps     about -65 ps
+Setup                                         about -25 ps     about -25 ps
+Left for logic                                367 ps           536 ps
+Less 5% OCV on the data path                  about 350 ps     about 510 ps
+============================================  ===============  ===============
 
 A multiply-add stage that took a partial product to a binary result would
 cost about 670 ps at SS (Sankuru-DPD design review, DR-3), which is why the
 products stay in carry-save form (section 2). Paths between clk_core and
-clk_cfg carry 20 ps more uncertainty and have about 490 ps. A path that leaves
-an SRAM also pays the derated access of about 364 ps, so rd_out is registered
-beside its group.
+clk_cfg carry 20 ps more uncertainty and have about 330 ps at 1966.08 MHz
+(about 490 ps at 1474.56 MHz). A path that leaves an SRAM also pays the
+derated access of about 364 ps, so rd_out is registered beside its macro or
+group.
+
+Placement times the design with ideal clocks, which show neither the local
+skew nor the clock OCV of the budget. At 1966.08 MHz each stage is therefore
+judged at placement with 32 ps more setup uncertainty than the constraints
+give (20 ps of skew and about 12 ps of OCV), so that the placed figure
+stands for the figure after the clock tree, and a unit is cut further until
+its worst slack so judged is within about 5% of the period (section 5.1).
 
 15.2  Other margins
 -------------------
 
-The remaining sizes and margins are listed below.
+The remaining sizes and margins are listed below for release 3.0. Section
+18.1 gives the outline of release 2.0.
 
 ==========================  ==========================================  ==================================
 Item                        Derivation                                  Result
 ==========================  ==========================================  ==================================
 Latency                     27 stages against a limit of 34             7 cycles spare
-Core area                   (6,560.9 + 12,640.3) um² at the freeze of   207.36 x 138.24 um (64 row
-                            release 2.0 / 0.66, in whole row steps      steps), 67.0%
-Outline                     width / height = 3 / 2                      213.84 x 142.56 um die
+Core area                   (7,342.2 + 12,640.3) um² at the freeze of   213.84 x 142.56 um (66 row
+                            release 3.0 / 0.66, in whole row steps      steps), 65.5%
+Outline                     width / height = 3 / 2                      220.32 x 146.88 um die,
+                                                                        32,360.6 um²
+Footprint                   ceiling of 32,360.61 um²; 67 steps give     at most 7,786 um² of cells
+                            33,319.4 um²                                at freeze, 444 um² left
+Capture read                508.6 ps less 20 ps uncertainty, 364 ps     about 90 ps for the half select
+                            derated access and about 33 ps setup        and the wire
+Capture macro lead          20 ps local skew and about 6 ps clock OCV   at least 25 ps at SS, built for
+                            on the unshared paths                       35 ps
 IR drop                     3% of 0.7 V                                 21 mV a rail, all in dpd_top
+SRAM power for IR drop      4 mW x 1966.08 / 1474.56, rounded up        5.34 mW a macro, all 18
 DAC window at SS            [-22 + 0.1 D, 10 - 0.1 D] with D = 108 ps   about 10 ps wide, centre -6 ps
-Lane spread                 registers within ±33.9 ps of the mean       at least 52 ps of 120 ps left
-                                                                        for lane-to-lane delay
+Lane spread                 registers within ±25.4 ps of the mean       at least 69 ps of 120 ps left
+                            (5% of 508.6 ps)                            for lane-to-lane delay
 Cross-domain uncertainty    20 ps pin skew added to 20 and 8 ps         40 ps setup, 28 ps hold
-Core reset                  2 + 27 + 5 cycles before the handshake      64 cycles chosen
+Core reset                  2 + 27 + 5 cycles before the handshake      64 cycles chosen, 32.6 ns
 SRAM hold cells             18 macros x 74 inputs                       about 1,300 inputs
 Scan load                   8,392 flops, 810 shift cycles x 10 ns       8.1 us (R14)
 ==========================  ==========================================  ==================================
@@ -1142,8 +1249,35 @@ Scan load                   8,392 flops, 810 shift cycles x 10 ns       8.1 us (
 16  Targets
 ===========
 
-The targets and the checks that measure them are listed below. The results
-are to be measured and are recorded with the runs.
+The targets of release 3.0 are the locked limits of its level, dpd_top_1966,
+and the specification's targets that the limits do not hold. The locked
+limits are listed below. The port budgets, the uncertainty, the layers and
+the IR limit are those of the 1474.56 MHz grade.
+
+==============================  ==========================================================
+Limit                           Value
+==============================  ==========================================================
+clk_core and fwd_clk_k          508.626 ps in func
+clk_cfg                         1,017.252 ps in func
+scan_clk                        10 ns in shift
+Uncertainty                     20 ps setup, 8 ps hold, every clock
+in_*                            input delay 0 to 300 ps against clk_core
+s_axi_*                         input and output delay 0 to 650 ps against clk_cfg
+dac_data, dac_frame             ±30 ps against the lane clock at the pin
+Every port in shift             input and output delay 0 to 3 ns
+Drivers and loads               BUFx4_ASAP7_75t_R on every input, 10 fF on every output
+Layers                          signals up to M7, supply on M8 and M9
+Static IR drop                  3% on each rail
+SRAM power                      5.34 mW for each of the 18 macros
+Cells                           at most 108,000
+Latency                         at most 34 cycles (bench figure)
+Samples a cycle                 at least 1 (bench figure)
+Throughput                      at least 1966.08 MS/s
+Die area                        at most 32,360.61 um²
+==============================  ==========================================================
+
+The checks that measure the targets are listed below. The results are
+recorded with the runs.
 
 ===============================  ==========================================================
 Check                            Targets
@@ -1152,16 +1286,23 @@ Sign-off timing                  setup at SS, hold at SS and FF, 5% OCV, uncerta
                                  port budgets, DAC window ±30 ps at SS and FF
 Lane table                       DAC window at SS and FF, lanes within 120 ps
 Clock script                     clk_core skew 60 ps, insertion 380 ps, SRAM clock pins
-                                 included, their transition at most 227 ps
+                                 included, their transition at most 227 ps, each
+                                 capture macro at least 25 ps ahead of its read
+                                 registers at SS (release 3.0)
 Sign-off slew check              transition at the 18 macro clock pins at most 227 ps
                                  at SS and FF
 Cell script                      SLVT at most 32% of cells
+SLVT share by stage              the share at each stage against the plan of section 20.2
 Floorplan script in CI           66% utilization, 3:2 outline, pin sides, macro
                                  orientation, layers, on the placed layout; scan
                                  chains on the routed layout
+Sign-off die area                at most 32,360.61 um²
 Sign-off IR analysis             static IR drop 3%
-Sign-off power                   at most 135 mW at TT on the workload (project's goal)
-Testbench figures and goals      latency at most 34 cycles, one sample a cycle
+Sign-off power                   the project's goal for release 3.0 (section 20.5);
+                                 at most 135 mW at TT on the workload for releases
+                                 1.1 to 2.1
+Testbench figures and goals      latency at most 34 cycles, one sample a cycle,
+                                 throughput at least 1966.08 MS/s
 Scan simulation                  shift through every chain of the routed layout
 Scan link check                  every SI from the flop before it in the chain table,
                                  lane links through their split buffers
@@ -1175,9 +1316,11 @@ Four-state reset simulation      no control output unknown after reset
 --------------
 
 The releases of the block are listed below. Every release keeps the ports,
-the pipeline, the latency of 27 cycles and the frame bit of release 1.0.
-Releases 1.1 and 1.2 keep its outline, and release 2.1 keeps that of release
-2.0. ID is read at FIR_TAPS = 6.
+the stage count of every unit, the latency of 27 cycles and the frame bit of
+release 1.0. Releases 1.1 and 1.2 keep its outline, release 2.1 keeps that of
+release 2.0, and release 3.0 takes that of release 1.0 again. Releases 1.0
+to 2.1 run at 1474.56 MHz and release 3.0 at 1966.08 MHz. ID is read at
+FIR_TAPS = 6.
 
 =======  ==========  ==============================================================
 Release  ID          Change
@@ -1193,14 +1336,18 @@ Release  ID          Change
 2.1      0x44504436  clip flags clip_i and clip_q in CAP_STATUS and ID version 3
                      (section 19), made as a metal-only change on the routed
                      layout of release 2.0 with its spare flops
+3.0      0x44504446  the 1966.08 MHz grade (section 20): release 2.1's function
+                     with the stage cuts of section 5.1 and ID version 4, a
+                     capture read one clk_core cycle later, on the 66-step
+                     outline, built from the source
 =======  ==========  ==============================================================
 
 17.2  Identification
 --------------------
 
 The version field of ID (bits 7:4) is 1 in releases 1.0 and 1.1, 2 in
-releases 1.2 and 2.0 and 3 in release 2.1, so software can tell the functions
-apart. The word is given in Sankuru-DPD interface, section 5.2. The read data
+releases 1.2 and 2.0, 3 in release 2.1 and 4 in release 3.0, so software can
+tell the functions and the grades apart. The word is given in Sankuru-DPD interface, section 5.2. The read data
 of the local registers carries capture_post[5:4] of CAP_POST in bits 5 and 4
 and the wrapped flag of CAP_STATUS in bit 4, so release 1.2 changed the
 version in those two bits of the read multiplexer in dpd_ctrl as below
@@ -1230,6 +1377,10 @@ Bit    Release 2.1                                     Change from release 2.0
        capture_post[4]) OR (CAP_STATUS decode AND
        wrapped)
 =====  ==============================================  ==================================
+
+Release 3.0 is built from the source, in which ID is a constant word of the
+read multiplexer of dpd_ctrl, so no term of it is made by hand. Version 4
+sets bit 6 of the word and clears bits 5 and 4.
 
 17.3  Metal-only change
 -----------------------
@@ -1668,3 +1819,136 @@ c20      nor2x1_0, ao22x1_0, nor2x2_0,   read bit 6; read bit 4 (ID)   +196.7 ps
 The change takes four of the 88 spare flops and 27 of the 616 spare gates.
 Each cluster keeps its tie cell, so the clusters that give up cells keep
 the rest for a later change.
+
+20  Release 3.0
+===============
+
+Release 3.0 is the 1966.08 MHz speed grade of the block, for radios whose
+wider carriers need four samples for each fronthaul sample. clk_core runs at
+1966.08 MHz (508.626 ps) and clk_cfg at 983.04 MHz (1,017.252 ps), still
+synchronous 1:2 and timed both ways (section 3). Every other target of the
+specification stands as an absolute figure (section 16). The grade is built
+and signed off as its own level, dpd_top_1966, whose sign-off configuration
+includes its locked limits. The 1474.56 MHz grade keeps the levels dpd_top
+and dpd_top_eco and their locked limits.
+
+20.1  Function and pipeline
+---------------------------
+
+The change of release 2.1 (section 19) is folded into the source, the
+reference model and the testbench. ID reads 0x44504446 (version 4), the
+latency stays 27 cycles, and every code, the register map and the ports are
+those of release 2.1. The testbench of release 2.1 is the locked testbench of
+the grade, and it takes ID, the latency, the clock period and the reset
+lengths from the constants of the reference model.
+
+At 1966.08 MHz release 2.1 missed setup at placement by 110.9 ps, and by
+60.9 ps after repair, with 948 failing endpoints in the rotator, the capture
+readback, the FIR, the Horner evaluator, the sine table and the magnitude
+squared (run R28a). Each miss lay in the first stage of a multiplier or a
+table, or in the add and saturation stage of the magnitude squared, the
+first gain multiply-add and the rotation, and the next stage had slack. The
+cuts of section 5.1 move register boundaries inside these units and add no
+stage to the sample path, so every register at a unit's boundary holds the
+value that it held before. The capture readback gains a stage, so a capture
+read is answered one clk_core cycle later (Sankuru-DPD interface, section
+7.3). The RTL was frozen at commit ca602f8 with 42,901 cells, 8,969 flops and
+7,342.2 um² at freeze, which gives the 66-step outline of section 11.1.
+
+20.2  Threshold voltages
+------------------------
+
+SLVT is taken only where a path still misses after LVT and RVT sizing, and
+its share is reported at every stage. The threshold voltages that each stage
+may use are listed below.
+
+=================================  ============================================================
+Stage                              Threshold voltages
+=================================  ============================================================
+Synthesis                          LVT and RVT
+Placement and its repair           LVT and RVT
+Clock trees                        LVT and RVT, but the lane registers, lane inverters, lane
+                                   output buffers and lane clock delay cells, which are SLVT
+                                   by name (section 9)
+Setup repair after the tree, on    LVT and RVT, then a second pass on the endpoints that still
+global routes and in the ECO       miss with SLVT open to logic cells. Flops, clock gates and
+                                   delay cells stay LVT or RVT
+Hold repair                        LVT and RVT delay cells
+=================================  ============================================================
+
+The lane cells are SLVT because OCV takes 10% of their delay from the
+window, and with LVT cells the SS margin of the window would fall from about
+5 ps to about 2 ps on each side (Sankuru-DPD design review, DR-30). The plan
+is at most 20% of the cells. A share between 20% and the cap of 32% is taken
+only with its reason written in the run record. make slvt-share counts the
+cells of each stage as lane cluster, flops, clock cells, hold cells, buffers
+and gates, and notes SLVT on a flop, clock or hold cell outside the lane
+cluster and a share above 20%.
+
+The plan replaces the free choice of the study, in which synthesis mapped
+28.3% of the cells to SLVT and the repair passes of global placement then
+moved 9,930 cells off it, to 12.7% (run R28a), so the share followed no
+plan. SLVT also shortens hold paths at FF, which is a further reason to keep
+it to the paths that need it.
+
+20.3  Timing aim of the flow
+----------------------------
+
+The layout flow repairs against its own timing aim, which adds a crosstalk
+estimate and a factor on late data to the constraints, as the notes of the
+tools folder describe. The aim is pessimistic by design, so that repair
+stays ahead of the clock tree and routing. On the routed six-tap layout it
+read 14 ps of setup slack where the constraints alone read 78 ps.
+
+At 1966.08 MHz the aim read release 2.1's placement at -377.6 ps against
+-110.9 ps by the constraints (run R28a). Of the 266.7 ps between the two,
+236.6 ps came from the crosstalk estimate on the slow edges of long placed
+nets that repair had not yet sharpened. Until the clock tree is built the
+aim therefore takes a coupling factor of 1.25 (PLACE_AIM_COUPLING). A
+placement on the floorplan of R28a with that factor (commit cd41a6b) read
+-232.5 ps by the aim against -147.4 ps by the constraints, a margin of about
+85 ps, and its repair ended at -53.8 ps (TNS -9,207 ps) by the constraints,
+against R28a's -60.9 ps (TNS -16,541 ps). From the clock tree on
+the aim takes its full estimate. The stage judgement of section 15.1 is made
+with the constraints and the added uncertainty, not with the aim.
+
+20.4  Hold cells
+----------------
+
+Release 2.0 held 1,433 hold cells at flop D pins and 1,109 at SRAM pins (run
+R20), and release 2.1 kept its layout. The faster cells and the added
+registers of the grade shorten hold paths. make hold-report counts the hold
+cells of every layout of the grade by the kind of pin that each chain ends
+at (scan SI, flop D, macro pin, output port), with the flop D pins by unit
+and register, and the run records give the counts. The SRAM pins' share is
+set by the arrival of each gated macro clock against the registers that
+write the macro, so it is taken at that cause in the clock tree. The
+capture macros' lead of section 12.5 lengthens hold into them.
+
+20.5  Power
+-----------
+
+Power at TT on the bench workload is estimated at 135.9 to 145.0 mW with the
+4 mW SRAM figure of the 1474.56 MHz limits, scaled from release 2.1's
+115.6 mW (run R23) with the clock and with the placed area or the flop count
+(run R28). With the grade's figure of 5.34 mW for each of the 18 macros the
+estimate is about 160 to 169 mW. These are estimates. The goal of 135 mW was
+set for 1474.56 MHz and does not apply to the grade. The project's power
+goal for release 3.0 is set from the placed figure at TT, as sign-off's
+power measures it on the workload, and is kept from then on.
+
+20.6  Builds
+------------
+
+make builds and signs off release 3.0 from the source as the level
+dpd_top_1966, in both modes. Its layout carries spare cells and spare flops
+as in release 2.0, and its scan chains are stitched after the clock tree.
+Every check of the project (lane table at both corners, clock report, SRAM
+paths, equivalence, reset and scan simulation, coverage, mutants, the
+abstract check and DRC windows of its die) runs on its layout, and its
+sign-off has its own record in the runs.
+
+Releases 2.0 and 2.1 stay buildable from their release commits, 7b8cea7 and
+27c45c5. At those commits sign-off's lock check now fails on the testbench
+and on the grade's limits file alone, as it fails on the testbench alone for
+releases 1.0 to 1.2.
