@@ -15,14 +15,22 @@ module dpd_input (
 
   // Zeros enter whenever there is no valid sample, and during reset, so
   // that the pipeline and the filter history flush to zero.
-  logic accept;
-
-  assign accept = in_valid & ~rst;
+  //
+  // The pins are registered as they come, and the gate follows the
+  // register. At 1966.08 MHz the 300 ps west budget leaves too little for
+  // the accept net, which fans out to all 33 bits, ahead of the register.
+  logic        accept_q;
+  logic [31:0] data_q;
+  logic        frame_q;
 
   always_ff @(posedge clk) begin
-    x_i <= accept ? in_data[31:16] : 16'd0;
-    x_q <= accept ? in_data[15:0] : 16'd0;
-    frame <= accept & in_frame;
+    accept_q <= in_valid & ~rst;
+    data_q   <= in_data;
+    frame_q  <= in_frame;
   end
+
+  assign x_i   = accept_q ? data_q[31:16] : 16'd0;
+  assign x_q   = accept_q ? data_q[15:0] : 16'd0;
+  assign frame = accept_q & frame_q;
 
 endmodule
