@@ -17,12 +17,16 @@ PLACE_REPORT_HOOK = $(HOOK_DIR)/place_report.tcl
 PLAIN_TIMING_HOOK = $(HOOK_DIR)/plain_timing.tcl
 REPAIR_DESIGN_ARGS = -case_ports
 
-# The sign-off aim's coupling estimate until the tree is built. The full
-# estimate read the placement of run R28a 266.7 ps worse than the
+# The sign-off aim's coupling estimate before and after the tree is built.
+# The full estimate read the placement of run R28a 266.7 ps worse than the
 # constraints, 236.6 ps of it on long placed nets that repair had yet to
-# sharpen; 1.25 left a margin of 85 ps there.
+# sharpen; 1.25 left a margin of 85 ps there. After the tree of the first
+# layout of the grade the full estimate still read about 50 ps below the
+# constraints, and repair took SLVT to 24.5% of the cells chasing it.
 PLACE_AIM_COUPLING = 1.25
-export CONSTRAINTS_HOOK PLACE_REPORT_HOOK PLAIN_TIMING_HOOK REPAIR_DESIGN_ARGS PLACE_AIM_COUPLING
+ROUTE_AIM_COUPLING = 1.25
+export CONSTRAINTS_HOOK PLACE_REPORT_HOOK PLAIN_TIMING_HOOK REPAIR_DESIGN_ARGS PLACE_AIM_COUPLING \
+       ROUTE_AIM_COUPLING
 
 TIME_FORMAT       = elapsed %e s, peak %M kB
 
