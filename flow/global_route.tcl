@@ -44,11 +44,11 @@ clock_report  $stem global_route
 timing_report $stem global_route
 write_figures $stem
 
-# Detailed routing starts only from timing near closure.
+# Detailed routing starts only from timing near closure. The database is
+# written first, so that a stage that stops here can still be read.
+write_db $::env(ODB_OUT)
 set worst [worst_slack -max -scene slow]
 if {$worst < $::env(ROUTE_SETUP_LIMIT)} {
     error "global_route: setup misses by [format %.1f [expr {-$worst}]] ps at the slow corner,\
            over the [expr {-$::env(ROUTE_SETUP_LIMIT)}] ps that detailed routing starts from"
 }
-
-write_db $::env(ODB_OUT)
