@@ -394,3 +394,4 @@ include scripts/checks.mk
 include tools/simulation.mk
 include tools/equivalence.mk
 include flow/place_judge.mk
+include scripts/power.mk

@@ -1,0 +1,119 @@
+# ----------------------------------------------------------------------------
+# power.tcl : power at TT on the bench workload
+# ----------------------------------------------------------------------------
+
+set routed [expr {$::env(POWER_SPEF) ne ""}]
+set ::clock_tree_built $routed
+source $::env(FLOW_DIR)/setup.tcl
+source $::env(PLAIN_TIMING_HOOK)
+
+if {$routed} {
+    read_spef $::env(POWER_SPEF)
+} else {
+    estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------------
+# Activity
+# ----------------------------------------------------------------------------
+# Cell table
+set block [ord::get_db_block]
+set table [open $::env(POWER_CELLS) w]
+foreach inst [$block getInsts] {
+    set outputs {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend outputs [[$iterm getMTerm] getName]
+        }
+    }
+    puts $table "[$inst getName] [[$inst getMaster] getName] [join $outputs ,]"
+}
+close $table
+
+set renamed [exec $::env(PYTHON) $::env(POWER_RENAME) $::env(POWER_RTL_ACTIVITY) \
+                 $::env(POWER_RTL_SCOPE) $::env(POWER_CELLS) $::env(DESIGN_NAME) $::env(POWER_ACTIVITY)]
+puts $renamed
+if {![regexp {([0-9]+) of ([0-9]+) registers} $renamed -> registers_matched registers]} {
+    puts "power: FAIL (no register count from the renaming)"
+    exit 1
+}
+read_saif -scope $::env(DESIGN_NAME) $::env(POWER_ACTIVITY)
+
+# Annotation
+# Registers, ports and the pins of the macros and clock gates come from the
+# simulation. The logic between them is propagated from those.
+with_output_to_variable annotation { report_activity_annotation }
+puts $annotation
+set annotated 0
+set pins 0
+foreach line [split $annotation \n] {
+    if {[regexp {^\s*([a-z_ ]+?)\s+([0-9]+)\s*$} $line -> source count]} {
+        if {$source ne "unannotated"} {
+            incr annotated $count
+        }
+        incr pins $count
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+with_output_to_variable report { report_power }
+puts $report
+set watts [dict create]
+foreach line [split $report \n] {
+    if {[regexp {^(Sequential|Combinational|Clock|Macro|Pad|Total)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} \
+             $line -> group internal switching leakage total]} {
+        dict set watts [string tolower $group] $total
+    }
+}
+if {[dict size $watts] != 6} {
+    puts "power: FAIL (report_power gave [dict size $watts] of its six rows)"
+    exit 1
+}
+
+# Fixed macro figure
+# Every macro instance carries the limits' figure on top of its own
+# Liberty power, which stays in the macro group.
+set macro_fixed_mw 0.0
+set macro_count 0
+foreach {master figure} $::env(POWER_MACRO_MW) {
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $master} {
+            set macro_fixed_mw [expr {$macro_fixed_mw + $figure}]
+            incr macro_count
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Figures
+# ----------------------------------------------------------------------------
+proc milliwatts {watts group} {
+    return [expr {1000.0 * [dict get $watts $group]}]
+}
+set parasitics [expr {$routed ? "SPEF $::env(POWER_SPEF)" : "placement estimate"}]
+set clock_note [expr {$routed ? "clock tree in" : "no clock tree, the clock nets' own power is missing"}]
+puts [format "power: %s, TT, %s, %s" $::env(ODB_IN) $parasitics $clock_note]
+puts [format "power: total                %8.2f mW" [expr {[milliwatts $watts total] + $macro_fixed_mw}]]
+foreach group {sequential combinational clock} {
+    puts [format "power: %-20s %8.2f mW" $group [milliwatts $watts $group]]
+}
+puts [format "power: macro, Liberty       %8.2f mW" [milliwatts $watts macro]]
+puts [format "power: macro, fixed         %8.2f mW (%d instances)" $macro_fixed_mw $macro_count]
+puts [format "power: cells and macros     %8.2f mW (report_power)" [milliwatts $watts total]]
+puts [format "power: pins annotated       %8.2f %% (%d of %d)" \
+          [expr {$pins ? 100.0 * $annotated / $pins : 0.0}] $annotated $pins]
+puts [format "power: registers annotated  %8.2f %% (%d of %d)" \
+          [expr {$registers ? 100.0 * $registers_matched / $registers : 0.0}] $registers_matched $registers]
+
+# Annotation check
+# The registers carry the simulated activity, so a scope or naming fault
+# shows as a low register share long before it shows in the total.
+set register_share [expr {$registers ? double($registers_matched) / $registers : 0.0}]
+if {$annotated == 0 || $register_share < $::env(POWER_MIN_REGISTER_SHARE)} {
+    puts [format "power: FAIL (%d pins annotated and %.1f %% of the registers, at least %.1f %% needed)" \
+              $annotated [expr {100.0 * $register_share}] [expr {100.0 * $::env(POWER_MIN_REGISTER_SHARE)}]]
+    exit 1
+}
+puts "power: PASS"
