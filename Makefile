@@ -303,8 +303,8 @@ $(VIEW_DIR)/stamp: $(VIEW_LIBERTY_FILES) $(VIEW_SDC_FILES) $(VIEW_LEF) $(FINAL_G
 # Everything is built again from synthesis, then judged whole, and the
 # project's own checks run on the same layout. A failing check does not stop
 # the others; the target fails at the end.
-OWN_CHECKS = clock-report macro-paths lane-table cell-report reset-x scan-sim scan-links equivalence \
-             abstract-check
+OWN_CHECKS = clock-report macro-paths lane-table cell-report slvt-share hold-report reset-x scan-sim \
+             scan-links equivalence abstract-check
 
 SIGNOFF_BUILD = views image
 

@@ -194,7 +194,7 @@ drc-unlisted-case: $(DRC_WIRED)
 	else echo "drc_unlisted_case: FAIL (the check failed for another reason)"; exit 1; fi
 
 check-cases: clock-report-case clock-report-sram-case clock-report-lead-case lane-table-case \
-             cell-report-case reset-x-case reset-x-version-case scan-sim-case \
+             cell-report-case reset-x-case reset-x-version-case slvt-share-case scan-sim-case \
              scan-links-case abstract-check-case fir-product-case drc-windows-case drc-unlisted-case \
              equivalence-case
 
@@ -312,6 +312,16 @@ slvt-share:
 	    grep '^slvt_share:' $$log || tail -5 $$log; \
 	done; \
 	exit $$status
+
+# A plan of 10% against the stages of the layout, whose share after the
+# tree is above it
+.PHONY: slvt-share-case
+slvt-share-case:
+	@mkdir -p $(SLVT_DIR)/case
+	@SLVT_INPUT=$(BUILD_DIR)/final.odb SLVT_CLOCK_PORTS="$(SLVT_CLOCK_PORTS)" SLVT_PLAN_SHARE=0.10 \
+	    $(call layout_command,../scripts/slvt_share.tcl) > $(SLVT_DIR)/case/final.log 2>&1; result=$$?; \
+	grep '^slvt_share:' $(SLVT_DIR)/case/final.log; \
+	$(call case_verdict,slvt_share,$(SLVT_DIR)/case/final.log,off the plan: share over the plan of 10%)
 
 # ----------------------------------------------------------------------------
 # Repair buffers by the pin they end at

@@ -200,6 +200,7 @@ if {$share > [setting SLVT_PLAN_SHARE]} {
 }
 if {[llength $notes]} {
     puts [format "slvt_share: %-18s off the plan: %s" $stage [join $notes ", "]]
+    exit 1
 } else {
     puts [format "slvt_share: %-18s on the plan" $stage]
 }
