@@ -202,8 +202,9 @@ check-cases: clock-report-case clock-report-sram-case clock-report-lead-case lan
 # A stage's layout for the checks
 # ----------------------------------------------------------------------------
 # The DEF of a stage before the final one, with the flow's estimated
-# parasitics at each corner. The checks take it by CHECK_DEF, CHECK_SPEF_ss
-# and CHECK_SPEF_ff, and the hold report by HOLD_DEF.
+# parasitics at each corner and the power of its repair cells at TT. The
+# checks take it by CHECK_DEF, CHECK_SPEF_ss and CHECK_SPEF_ff, and the
+# hold report by HOLD_DEF.
 STAGE      ?= 3_cts
 STAGE_STEM  = $(CHECK_DIR)/stage/$(STAGE)
 
@@ -213,7 +214,9 @@ stage-layout:
 	@mkdir -p $(dir $(STAGE_STEM)) $(LOG_DIR)
 	@ODB_IN=$(BUILD_DIR)/$(STAGE).odb STAGE_OUT=$(STAGE_STEM) \
 	    $(call layout_session,stage_layout.tcl,stage_layout_$(STAGE))
-	@grep '^stage_layout:' $(LOG_DIR)/stage_layout_$(STAGE).log
+	@ODB_IN=$(BUILD_DIR)/$(STAGE).odb STAGE_OUT=$(STAGE_STEM) LAYOUT_CORNERS=typical \
+	    $(call layout_session,stage_power.tcl,stage_power_$(STAGE))
+	@grep -h '^stage_[a-z]*:' $(LOG_DIR)/stage_layout_$(STAGE).log $(LOG_DIR)/stage_power_$(STAGE).log
 
 # ----------------------------------------------------------------------------
 # Worst SRAM paths, both corners (a report, with no limit of its own)
@@ -327,11 +330,13 @@ slvt-share-case:
 # Repair buffers by the pin they end at
 # ----------------------------------------------------------------------------
 # Hold cells and setup rebuffering cells of a layout, each counted by the
-# kind of pin that its chain ends at, and the hold cells at flop D pins by
-# unit and register. Power comes from the last sign-off run's table of
-# instances, which must be of the same layout. A report, with no limit.
+# class of endpoint that its chain ends at, the hold cells at SRAM pins by
+# unit and pin, and those at flop D pins by unit and register. Power of the
+# final layout comes from the last sign-off run's table of instances, which
+# must be of the same layout, and that of a stage from the table that
+# make stage-layout writes beside its DEF. A report, with no limit.
 HOLD_DEF    ?= $(CHECK_DEF)
-HOLD_POWER  ?= build/signoff/$(SIGNOFF_NAME)/power/instances.tsv
+HOLD_POWER  ?= $(if $(filter $(FINAL_DEF),$(HOLD_DEF)),build/signoff/$(SIGNOFF_NAME)/power/instances.tsv,$(basename $(HOLD_DEF))_power.tsv)
 HOLD_REPORT  = $(CHECK_DIR)/hold_report.rpt
 
 .PHONY: hold-report
