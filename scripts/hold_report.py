@@ -4,11 +4,11 @@
 # ----------------------------------------------------------------------------
 """Usage: hold_report.py [--power INSTANCES_TSV] DEF OUT LEF...
 
-Counts the cells that hold repair and setup rebuffering put into a layout,
-each by the kind of pin that its chain of buffers ends at, and the hold
-cells at flop D pins by the unit and register of those flops. With the
-sign-off's power table of each instance of the same layout, it adds their
-power.
+Counts the cells that hold repair and setup rebuffering put into a layout
+of any stage, each by the class of endpoint that its chain of buffers ends
+at, the hold cells at SRAM pins by macro unit and pin, and those at flop D
+pins by the unit and register of those flops. With a power table of each
+instance of the same layout, it adds their power.
 """
 
 import csv
@@ -29,12 +29,12 @@ REBUFFER_NAME = re.compile(r"^rebuffer\d+$")
 DELAY_MASTER = re.compile(r"^HB\d")
 PLACED_BY_NAME = re.compile(r"^lane\d+_")
 
-# A chain runs on through buffers, delay cells and inverters of any origin
-# and through the gate and inverter that drive each scan_out port.
-PASS_MASTER = re.compile(r"^(BUF|HB|INV)")
-PASS_NAME = re.compile(r"^scan_out_(gate|inverter)_\d+$")
+# A chain runs on through every cell without a clock pin, buffers and
+# logic alike, to the registers, macros and ports that it ends at. A hold
+# cell in front of a gate therefore counts at the endpoints behind it.
+CLOCK_PIN = "CLK"
 
-KINDS = ["scan SI", "flop D", "macro pin", "output port", "other", "several kinds"]
+KINDS = ["flop D", "scan SI", "SRAM pin", "port", "other", "several classes"]
 
 
 def register_of(flop):
@@ -100,17 +100,17 @@ def main():
                 loads[net].append((instance, pin))
 
     def passes(instance):
-        master = components[instance]["master"]
-        return PASS_MASTER.match(master) or PASS_NAME.match(instance)
+        master = masters[components[instance]["master"]]
+        return master["class"].startswith("CORE") and CLOCK_PIN not in master["pins"]
 
-    # Pins of the kind other are told apart in a line of their own
+    # Pins of the class other are told apart in a line of their own
     def kind_of(instance, pin):
         if instance == "PIN":
-            return "output port"
+            return "port"
         master_name = components[instance]["master"]
         master = masters[master_name]
         if master["class"].startswith("BLOCK"):
-            return "macro pin"
+            return "SRAM pin"
         if {"CLK", "D"} <= set(master["pins"]):
             return {"SI": "scan SI", "D": "flop D"}.get(pin, "other:flop " + pin)
         if master_name.startswith("ICG"):
@@ -149,11 +149,28 @@ def main():
         flops[instance] = found
         return found
 
+    # SRAM pins that a chain ends at, by the unit of the macro and the pin
+    # without its bit
+    macro_pins = {}
+
+    def end_macro_pins(instance):
+        if instance in macro_pins:
+            return macro_pins[instance]
+        macro_pins[instance] = set()
+        found = set()
+        for load, pin in loads.get(output_net.get(instance), []):
+            if load != "PIN" and passes(load):
+                found |= end_macro_pins(load)
+            elif kind_of(load, pin) == "SRAM pin":
+                found.add((load.split(".")[0], re.sub(r"\[\d+\]$", "", pin)))
+        macro_pins[instance] = found
+        return found
+
     def kind_name(found):
         if not found:
             return "other"
         names = {detail.split(":")[0] for detail in found}
-        return names.pop() if len(names) == 1 else "several kinds"
+        return names.pop() if len(names) == 1 else "several classes"
 
     sys.setrecursionlimit(100000)
     others = {"hold": Counter(), "rebuffer": Counter()}
@@ -163,6 +180,7 @@ def main():
     areas = {"hold": Counter(), "rebuffer": Counter()}
     masters_used = {"hold": Counter(), "rebuffer": Counter()}
     by_unit = defaultdict(lambda: [0, 0.0, 0.0])
+    by_macro_pin = defaultdict(lambda: [0, 0.0, 0.0])
     by_register = defaultdict(lambda: [0, 0.0, 0.0])
     powers = {"hold": Counter(), "rebuffer": Counter()}
     for instance, component in components.items():
@@ -189,6 +207,14 @@ def main():
                 sys.exit("hold_report: FAIL %s is %s in the layout and %s in %s"
                          % (instance, component["master"], cell, power_path))
             powers[group][kind] += watts
+
+        # Hold cells at SRAM pins by unit and pin
+        if group == "hold" and kind == "SRAM pin":
+            ends_here = end_macro_pins(instance)
+            key = ends_here.pop() if len(ends_here) == 1 else ("several", "several")
+            by_macro_pin[key][0] += 1
+            by_macro_pin[key][1] += width * height
+            by_macro_pin[key][2] += watts
 
         # Hold cells at flop D pins by unit and register
         if group == "hold" and kind == "flop D":
@@ -233,19 +259,30 @@ def main():
         return " %9.1f" % (watts * 1e6) if power is not None else ""
 
     for group in ("hold", "rebuffer"):
-        lines.append(titles[group])
-        lines.append("%-14s %7s %7s %10s%s" % ("end pin", "cells", "chains", "area_um2", power_title))
+        total = sum(counts[group].values())
+        lines.append(titles[group] + " by endpoint class")
+        lines.append("%-16s %7s %7s %10s%s %7s"
+                     % ("endpoint class", "cells", "chains", "area_um2", power_title, "share"))
         for kind in KINDS:
-            lines.append("%-14s %7d %7d %10.1f%s"
+            lines.append("%-16s %7d %7d %10.1f%s %6.1f%%"
                          % (kind, counts[group][kind], chains[group][kind], areas[group][kind],
-                            power_column(powers[group][kind])))
-        lines.append("%-14s %7d %7d %10.1f%s"
-                     % ("total", sum(counts[group].values()), sum(chains[group].values()),
-                        sum(areas[group].values()), power_column(sum(powers[group].values()))))
+                            power_column(powers[group][kind]),
+                            100.0 * counts[group][kind] / total if total else 0.0))
+        lines.append("%-16s %7d %7d %10.1f%s %6.1f%%"
+                     % ("total", total, sum(chains[group].values()),
+                        sum(areas[group].values()), power_column(sum(powers[group].values())),
+                        100.0 if total else 0.0))
         lines.append("other ends: " + ", ".join("%s %d" % item for item in others[group].most_common()))
-        lines.append("several kinds: " + ", ".join("%s %d" % item for item in mixes[group].most_common(8)))
+        lines.append("several classes: " + ", ".join("%s %d" % item for item in mixes[group].most_common(8)))
         lines.append("masters: " + ", ".join("%s %d" % item for item in masters_used[group].most_common()))
         lines.append("")
+
+    # SRAM pin table by unit and pin
+    lines.append("Hold cells at SRAM pins by unit and pin")
+    lines.append("%-16s %-10s %7s %10s%s" % ("unit", "pin", "cells", "area_um2", power_title))
+    for (unit, pin), (cells, area, watts) in sorted(by_macro_pin.items()):
+        lines.append("%-16s %-10s %7d %10.2f%s" % (unit, pin, cells, area, power_column(watts)))
+    lines.append("")
 
     # Flop D tables by unit and by register
     for title, table in (("unit", by_unit), ("register", by_register)):
