@@ -16,6 +16,23 @@ dpd_top,synth_cells,39326
 dpd_top,throughput_msps,1474.56
 dpd_top,timed_endpoints,32258
 dpd_top,wire_length_um,342320
+dpd_top_1966,bench_latency_cycles,27
+dpd_top_1966,bench_samples_per_cycle,1
+dpd_top_1966,cell_area_um2,8184.45
+dpd_top_1966,core_area_um2,30485
+dpd_top_1966,die_area_um2,32360.6
+dpd_top_1966,excepted_endpoints,108
+dpd_top_1966,exceptions,10
+dpd_top_1966,hold_slack_ns,0.001017
+dpd_top_1966,max_delays_ns,1.52588
+dpd_top_1966,multicycles,-1
+dpd_top_1966,period_ns,0.508626
+dpd_top_1966,power_mw,162.578
+dpd_top_1966,setup_slack_ns,0.005073
+dpd_top_1966,synth_cells,43172
+dpd_top_1966,throughput_msps,1966.08
+dpd_top_1966,timed_endpoints,38746
+dpd_top_1966,wire_length_um,322936
 dpd_top_eco,bench_latency_cycles,27
 dpd_top_eco,bench_samples_per_cycle,1
 dpd_top_eco,cell_area_um2,7406

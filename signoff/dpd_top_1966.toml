@@ -64,3 +64,16 @@ model = ["tb/fakeram_256x64.sv"]
 # ----------------------------------------------------------------------------
 [power]
 workload = "test=workload"
+
+# ----------------------------------------------------------------------------
+# Goals
+# ----------------------------------------------------------------------------
+# Set at RTL freeze from the placed figure at TT on the workload (make
+# place-power): 190.8 mW placed and 203.1 mW routed by that estimate, where
+# sign-off read the routed layout at 162.6 mW (run R32). Scaled by that
+# ratio the placed figure is 152.7 mW, and the step to the routed layout
+# 9.9 mW. The goal is the top of the plan's band of 160 to 170 mW. The die
+# is the locked ceiling, which the 66-step outline fills.
+[[goal]]
+figure = "power_mw"
+max    = 170
