@@ -59,17 +59,17 @@ The worst slack of each unit with the margin is given below in ps, and
 for the capture read with ideal clocks and with the 25 ps lead. J1 is the
 study's patch on the folded RTL and J7 the frozen RTL (commit ca602f8).
 
-==================  ==========  ========  ========  ========  ================  ==========
-Unit                J1          J2        J3        J4        J7                J7 without
-                                                                                margin
-==================  ==========  ========  ========  ========  ================  ==========
-Horner              -39.0       -1.4      -14.9     +0.5      -7.1              +24.9
-Capture read        -41.0/-16.0 -30.8/-5.8 -35.3/-10.3 -35.9/-10.9 -26.3/-1.3   +5.7
-Rotator             -41.4       -11.6     -24.9     -22.2     -13.9             +18.1
-FIR                 -30.3       -6.6      -43.5     -39.9     -14.4             +17.6
-Sine table          -33.5       +3.6      -17.7     -23.8     -8.7              +23.3
-Magnitude squared   -24.2       -21.3     -20.8     -1.8      +12.9             +44.9
-==================  ==========  ========  ========  ========  ================  ==========
+==================  =============  =============  =============  =============  =============  ==========
+Unit                J1             J2             J3             J4             J7             J7 without
+                                                                                               margin
+==================  =============  =============  =============  =============  =============  ==========
+Horner              -39.0          -1.4           -14.9          +0.5           -7.1           +24.9
+Capture read        -41.0 / -16.0  -30.8 / -5.8   -35.3 / -10.3  -35.9 / -10.9  -26.3 / -1.3   +5.7
+Rotator             -41.4          -11.6          -24.9          -22.2          -13.9          +18.1
+FIR                 -30.3          -6.6           -43.5          -39.9          -14.4          +17.6
+Sine table          -33.5          +3.6           -17.7          -23.8          -8.7           +23.3
+Magnitude squared   -24.2          -21.3          -20.8          -1.8           +12.9          +44.9
+==================  =============  =============  =============  =============  =============  ==========
 
 The judge is noisy. The first stage of each multiplier moves by about
 25 ps between nearly equal netlists (J4 and J7 differ in two register names

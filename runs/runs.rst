@@ -33,7 +33,12 @@ routed netlists of R20 and R23. R27 ran sixteen further DRC draws on the
 GDS of R20 and R23 from the files of f86a2a2, R28 was a placement study
 at 1966.08 MHz from the commits 0a405dc to 2376517, judged by the flow's
 timing at placement, and R29 judged release 2.1 again with the new bench
-and own checks from the files of fa7f5a5. From
+and own checks from the files of fa7f5a5. R30 judged the pipeline cuts of
+release 3.0 at placement from the commits 7dab140 to 37bbe5e, R31 traced the
+SLVT share and the flow's aim on R28a's study from cc2508d, R32 made the
+first layouts of the grade from fcb5686 (R32a) and eb089f3 (R32b), R33
+recorded the sign-off of R32b's layout from 8727836, and R34 is the release
+run of release 3.0. From
 R8 on, the timing columns are the sign-off
 command's (worst of register and lane paths, SS setup, hold at any corner),
 but for R13 and R19, which the flow alone judged, and the DRC column is its deck. A
@@ -308,3 +313,41 @@ record of each run that decided something follows the table.
      - 0
      - 7,406
      - R29-head-signoff-eco.rst
+   * - R30
+     - placement judge of the 1966.08 MHz cuts, 32 ps more uncertainty
+       (J7, frozen RTL)
+     - -26.3
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 7,799
+     - R30-grade-cuts.rst
+   * - R31
+     - SLVT by stage and the flow's aim on R28a's placement
+     - -60.9
+     - -16,541
+     - n/a
+     - n/a
+     - n/a
+     - 7,189
+     - R31-slvt-and-aim.rst
+   * - R32
+     - release 3.0 first layouts: R32a stopped at global route, R32b
+       routed and signed off but for the record
+     - +5.1
+     - 0
+     - +1.0 FF
+     - 0
+     - 0
+     - 8,184
+     - R32-grade-first-layout.rst
+   * - R33
+     - recorded sign-off of R32b's layout, SIGNOFF PASS dpd_top_1966
+     - +5.1
+     - 0
+     - +1.0 FF
+     - 0
+     - 0
+     - 8,184
+     - R33-grade-recorded-signoff.rst
