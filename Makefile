@@ -393,3 +393,4 @@ FORCE:
 include scripts/checks.mk
 include tools/simulation.mk
 include tools/equivalence.mk
+include proofs/retiming.mk

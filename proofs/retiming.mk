@@ -1,0 +1,142 @@
+# ----------------------------------------------------------------------------
+# retiming.mk : proofs of the retimed units against the reference RTL
+# ----------------------------------------------------------------------------
+# Each unit of the RTL in RETIMING_RTL_DIR is proved against the same unit of
+# the reference RTL, release 2.1's function with ID version 4 at commit
+# RETIMING_REFERENCE. Both copies take the same inputs, and every output is
+# asserted equal in every cycle once the first reset has run its minimum
+# length, or, in a unit without a reset, once the unit's depth has passed
+# from any state. Only a PASS of sby passes; a time-out or an unknown result
+# fails.
+
+RETIMING_REFERENCE ?= b8e09d1
+RETIMING_RTL_DIR   ?= rtl
+RETIMING_DIR       ?= build/retiming
+RETIMING_TIMEOUT   ?= 1800
+
+# The rotator, the filter and the Horner evaluator as a whole ran past ten
+# minutes in the induction step, each for its products in both copies. They
+# are proved by the equivalence checker's recipe, and the Horner
+# evaluator's multiply-adds here one by one.
+RETIMING_UNITS = magsq sincos mac_18_20 mac_20_21 mac_21_18 mac_20_18 capture
+
+# Unit, parameters, reset and induction depth. The tops of the units that
+# the equivalence checker's recipe proves are named here too.
+RETIMING_TOP_magsq       = dpd_magsq
+RETIMING_TOP_sincos      = dpd_sincos
+RETIMING_TOP_rotator     = dpd_rotator
+RETIMING_TOP_mac_18_20   = dpd_mac
+RETIMING_TOP_mac_20_21   = dpd_mac
+RETIMING_TOP_mac_21_18   = dpd_mac
+RETIMING_TOP_mac_20_18   = dpd_mac
+RETIMING_TOP_horner      = dpd_horner
+RETIMING_TOP_fir         = dpd_fir
+RETIMING_TOP_capture     = dpd_capture
+
+# The four multiply-adds of the Horner evaluator, by T_WIDTH and RESULT_WIDTH
+RETIMING_PARAMETERS_mac_18_20 = T_WIDTH=18 RESULT_WIDTH=20 SATURATE=0
+RETIMING_PARAMETERS_mac_20_21 = T_WIDTH=20 RESULT_WIDTH=21 SATURATE=0
+RETIMING_PARAMETERS_mac_21_18 = T_WIDTH=21 RESULT_WIDTH=18 SATURATE=1
+RETIMING_PARAMETERS_mac_20_18 = T_WIDTH=20 RESULT_WIDTH=18 SATURATE=0
+
+RETIMING_RESET_capture = rst
+RETIMING_DEPTH_DEFAULT = 8
+
+# The read path of the capture unit answers one cycle later. Its done and
+# rdata are compared by the alignment module, which also states the order
+# of requests that the control unit gives. Its gate stays open one cycle
+# longer after a read, so the sample registers behind it load once more
+# while capture is stopped. Capture reloads them before it writes again.
+RETIMING_ALIGNMENT_capture       = proofs/capture_read_alignment.sv
+RETIMING_ALIGNED_capture         = done rdata
+RETIMING_KEPT_FROM_START_capture = 1
+RETIMING_MOVED_capture           = done_q select_valid_q select_data_q group_data_q group_select_q \
+                                   in_sample_q out_sample_q
+
+# Planted case: one bit of a retimed unit changed, which must give a trace
+# in a bounded search past the first reset and the unit's depth
+RETIMING_CASES = magsq capture
+RETIMING_CASE_DEPTH_magsq   = 20
+RETIMING_CASE_DEPTH_capture = 80
+
+retiming_value = $(if $(filter undefined,$(origin RETIMING_$(1)_$(2))),$(RETIMING_$(1)_DEFAULT),$(RETIMING_$(1)_$(2)))
+
+RETIMING_TARGETS      = $(RETIMING_UNITS:%=retiming-proof-%)
+RETIMING_CASE_TARGETS = $(RETIMING_CASES:%=retiming-proof-case-%)
+
+.PHONY: retiming-proofs retiming-proof-cases retiming-reference $(RETIMING_TARGETS) $(RETIMING_CASE_TARGETS)
+retiming-proofs: $(RETIMING_TARGETS)
+retiming-proof-cases: $(RETIMING_CASE_TARGETS)
+
+# ----------------------------------------------------------------------------
+# Reference RTL from its commit
+# ----------------------------------------------------------------------------
+# The folder is named by the commit and written once, whole, so that runs
+# side by side share it.
+RETIMING_REFERENCE_RTL = $(RETIMING_DIR)/reference_$(RETIMING_REFERENCE)/rtl
+
+retiming-reference: $(RETIMING_REFERENCE_RTL)/dpd_top.sv
+
+$(RETIMING_REFERENCE_RTL)/dpd_top.sv:
+	@copy=$(RETIMING_DIR)/reference.$$$$; mkdir -p $(dir $(RETIMING_REFERENCE_RTL)) $$copy \
+	    && git archive $(RETIMING_REFERENCE) rtl | tar -x -C $$copy \
+	    && { mv -T $$copy/rtl $(RETIMING_REFERENCE_RTL) 2> /dev/null || test -f $@; }; \
+	    status=$$?; rm -rf $$copy; exit $$status
+	@echo "retiming: reference RTL of $(RETIMING_REFERENCE) in $(RETIMING_REFERENCE_RTL)"
+
+# ----------------------------------------------------------------------------
+# One proof: retiming_proof UNIT, RTL folder, run folder, script, depth
+# ----------------------------------------------------------------------------
+define retiming_proof
+	@rm -rf $(3) && mkdir -p $(3)
+	@PROOF_TOP=$(RETIMING_TOP_$(1)) PROOF_PARAMETERS="$(RETIMING_PARAMETERS_$(1))" \
+	    PROOF_GOLD="$$(ls $(abspath $(RETIMING_REFERENCE_RTL))/*.sv | grep -v /dpd_sram.sv) $(CURDIR)/proofs/proof_cells.sv" \
+	    PROOF_GATE="$$(ls $(abspath $(2))/*.sv | grep -v /dpd_sram.sv) $(CURDIR)/proofs/proof_cells.sv" \
+	    PROOF_RESET=$(RETIMING_RESET_$(1)) PROOF_SCAN=$(if $(RETIMING_RESET_$(1)),scan_en) \
+	    PROOF_WARMUP=$(call retiming_value,DEPTH,$(1)) PROOF_MOVED="$(RETIMING_MOVED_$(1))" \
+	    PROOF_ALIGNMENT="$(abspath $(RETIMING_ALIGNMENT_$(1)))" PROOF_ALIGNED="$(RETIMING_ALIGNED_$(1))" \
+	    PROOF_KEPT_FROM_START=$(RETIMING_KEPT_FROM_START_$(1)) PROOF_SPLIT=$(RETIMING_SPLIT) \
+	    PROOF_OUT=$(CURDIR)/$(3)/proof.il \
+	    yosys -q -y proofs/retiming_miter.py > $(3)/miter.log 2>&1 \
+	    || { tail -20 $(3)/miter.log; echo "retiming_proof: FAIL ($(1) miter)"; exit 1; }
+	@grep '^proof:' $(3)/miter.log
+	@sed -e 's/@DEPTH@/$(5)/' -e 's/@TIMEOUT@/$(RETIMING_TIMEOUT)/' $(4) > $(3)/proof.sby
+	@echo "retiming_proof: $(1) ($(RETIMING_TOP_$(1))), $(notdir $(4)) depth $(5), log $(3)/run.log"
+	@cd $(3) && \
+	    /usr/bin/time -f "$(TIME_FORMAT)" -o run.time sby -f proof.sby > run.log 2>&1; echo $$? > run.exit; \
+	    grep -E 'summary: +(engine|successful|failed|counterexample)|DONE' run.log | sed 's/^SBY *[0-9:]* //'; \
+	    cat run.time; echo "sby: exit $$(cat run.exit)"
+endef
+
+# ----------------------------------------------------------------------------
+# Proofs
+# ----------------------------------------------------------------------------
+$(RETIMING_TARGETS): retiming-proof-%: retiming-reference proofs/retiming_miter.py proofs/proof_cells.sv \
+        proofs/retiming_induction.sby
+	$(call retiming_proof,$*,$(RETIMING_RTL_DIR),$(RETIMING_DIR)/$*,proofs/retiming_induction.sby,$(call retiming_value,DEPTH,$*))
+	@if [ $$(cat $(RETIMING_DIR)/$*/run.exit) -eq 0 ] && grep -q 'DONE (PASS, rc=0)' $(RETIMING_DIR)/$*/run.log; then \
+	    echo "retiming_proof: PASS $* equal to the reference in every cycle after its reset"; \
+	else \
+	    echo "retiming_proof: FAIL $* not proved equal to the reference"; exit 1; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Planted cases
+# ----------------------------------------------------------------------------
+# tests/cases/retiming_fault_UNIT.patch changes one bit of the unit in a copy
+# of the RTL. The bounded search must end with a failed assertion and its
+# trace.
+$(RETIMING_CASE_TARGETS): retiming-proof-case-%: retiming-reference proofs/retiming_miter.py proofs/proof_cells.sv \
+        proofs/retiming_bmc.sby
+	@rm -rf $(RETIMING_DIR)/case_$*_rtl && mkdir -p $(RETIMING_DIR)/case_$*_rtl
+	@cp $(RETIMING_RTL_DIR)/*.sv $(RETIMING_DIR)/case_$*_rtl/
+	@patch -d $(RETIMING_DIR)/case_$*_rtl -p2 --quiet --no-backup-if-mismatch \
+	    < tests/cases/retiming_fault_$*.patch \
+	    || { echo "retiming_proof_case: FAIL (the fault of $* does not apply)"; exit 1; }
+	$(call retiming_proof,$*,$(RETIMING_DIR)/case_$*_rtl,$(RETIMING_DIR)/case_$*,proofs/retiming_bmc.sby,$(RETIMING_CASE_DEPTH_$*))
+	@if grep -q 'DONE (FAIL, rc=2)' $(RETIMING_DIR)/case_$*/run.log \
+	    && grep -q 'summary: counterexample trace' $(RETIMING_DIR)/case_$*/run.log; then \
+	    echo "retiming_proof_case: PASS (the proof found a trace of the fault in $*)"; \
+	else \
+	    echo "retiming_proof_case: FAIL (the fault in $* ended without a counterexample)"; exit 1; \
+	fi
