@@ -1,0 +1,47 @@
+# ----------------------------------------------------------------------------
+# compare.mk : Poppy recipe of the retimed block against the reference
+# ----------------------------------------------------------------------------
+# Both blocks run side by side on one random stream of samples, bus transfers
+# and resets, the retimed copy with its module names prefixed, and every
+# output is compared in every cycle. The reference RTL comes from
+# retiming-reference in proofs/retiming.mk.
+
+COMPARE_DIR      = $(RETIMING_DIR)/compare
+COMPARE_SEEDS   ?= 1 2 3 4
+COMPARE_CYCLES  ?= 2000000
+COMPARE_BENCH    = tests/compare/compare_axi_master.sv tests/compare/compare_tb.sv
+COMPARE_OPTIONS  = -nospecify --threads 1 --build-threads 1
+
+# $(1) RTL folder of the retimed block, $(2) run folder, $(3) seed, $(4) cycles
+compare_sim = rm -rf $(2)/rtl && \
+    python3 tests/compare/prefix_modules.py grade_ $(2)/rtl $(1)/*.sv > /dev/null && \
+    /usr/bin/time -f "$(TIME_FORMAT)" -o $(2)/run.time $(POPPY) sim $(RETIMING_REFERENCE_RTL)/*.sv $(2)/rtl/*.sv $(SRAM_MODEL) -v $(CELL_MODELS) \
+        $(COMPARE_BENCH) --top compare_tb $(COMPARE_OPTIONS) --seed $(3) +seed=$(3) +cycles=$(4) \
+        > $(2)/seed_$(3).log 2>&1
+
+COMPARE_TARGETS = $(COMPARE_SEEDS:%=compare-seed-%)
+
+.PHONY: compare compare-case
+compare: $(COMPARE_TARGETS)
+
+compare-seed-%: retiming-reference $(CELL_MODELS)
+	@mkdir -p $(COMPARE_DIR)/$*
+	@$(call compare_sim,$(RETIMING_RTL_DIR),$(COMPARE_DIR)/$*,$*,$(COMPARE_CYCLES)); \
+	    result=$$?; echo "compare: seed $*, $$(cat $(COMPARE_DIR)/$*/run.time)"; \
+	    grep '^compare: ' $(COMPARE_DIR)/$*/seed_$*.log | head -16 || tail -20 $(COMPARE_DIR)/$*/seed_$*.log; \
+	    grep -q '^compare: PASS' $(COMPARE_DIR)/$*/seed_$*.log && [ $$result -eq 0 ]
+
+# Planted case: the fault of tests/cases/retiming_fault_magsq.patch in a copy
+# of the retimed RTL must give a mismatch.
+COMPARE_CASE_DIR    = $(RETIMING_DIR)/compare_case
+COMPARE_CASE_CYCLES = 100000
+
+compare-case: retiming-reference $(CELL_MODELS)
+	@rm -rf $(COMPARE_CASE_DIR) && mkdir -p $(COMPARE_CASE_DIR)/faulty
+	@cp $(RETIMING_RTL_DIR)/*.sv $(COMPARE_CASE_DIR)/faulty/
+	@patch -d $(COMPARE_CASE_DIR)/faulty -p2 --quiet --no-backup-if-mismatch \
+	    < tests/cases/retiming_fault_magsq.patch \
+	    || { echo "compare_case: FAIL (the fault does not apply)"; exit 1; }
+	@$(call compare_sim,$(COMPARE_CASE_DIR)/faulty,$(COMPARE_CASE_DIR),1,$(COMPARE_CASE_CYCLES)); \
+	    result=$$?; grep -m 3 '^compare: .*reference' $(COMPARE_CASE_DIR)/seed_1.log; \
+	    $(call case_verdict,compare,$(COMPARE_CASE_DIR)/seed_1.log,compare: FAIL)
