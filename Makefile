@@ -393,4 +393,6 @@ FORCE:
 include scripts/checks.mk
 include tools/simulation.mk
 include tools/equivalence.mk
+include tools/compare.mk
+include tools/retiming_equivalence.mk
 include proofs/retiming.mk
