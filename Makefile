@@ -396,3 +396,5 @@ include tools/equivalence.mk
 include tools/compare.mk
 include tools/retiming_equivalence.mk
 include proofs/retiming.mk
+include tests/mutants.mk
+include proofs/mutant_proofs.mk

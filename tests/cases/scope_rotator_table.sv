@@ -1,7 +1,7 @@
 // ----------------------------------------------------------------------------
-// eco_scope_rotator_table.sv : proof scope, rotator with its sine table
+// scope_rotator_table.sv : proof scope, rotator with its sine table
 // ----------------------------------------------------------------------------
-module eco_scope_rotator_table (
+module scope_rotator_table (
   input  logic        clk,
   input  logic [17:0] gain,
   input  logic [17:0] phase,

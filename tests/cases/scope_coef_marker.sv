@@ -1,10 +1,10 @@
 // ----------------------------------------------------------------------------
-// eco_scope_coef_marker.sv : proof scope, coefficient unit and marker path
+// scope_coef_marker.sv : proof scope, coefficient unit and marker path
 // ----------------------------------------------------------------------------
 // The reload ends on the marker that returns from the filter, so the
 // datapath units that carry it are part of the scope. The table values and
 // the input stage are left out as free inputs.
-module eco_scope_coef_marker #(
+module scope_coef_marker #(
   parameter int FIR_TAPS = 6
 ) (
   input  logic        clk,
