@@ -398,3 +398,4 @@ include tools/retiming_equivalence.mk
 include proofs/retiming.mk
 include tests/mutants.mk
 include proofs/mutant_proofs.mk
+include tools/mutant_equivalence.mk
