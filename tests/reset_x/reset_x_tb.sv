@@ -285,7 +285,7 @@ module reset_x_tb;
   logic [31:0] id_value;
   logic [31:0] post_value;
   logic [31:0] status_value;
-  int          id_version = 2;
+  int          id_version = 4;
 
   // ID version read back (+id_version=N)
   initial begin
