@@ -27,7 +27,7 @@ compare: $(COMPARE_TARGETS)
 compare-seed-%: retiming-reference $(CELL_MODELS)
 	@mkdir -p $(COMPARE_DIR)/$*
 	@$(call compare_sim,$(RETIMING_RTL_DIR),$(COMPARE_DIR)/$*,$*,$(COMPARE_CYCLES)); \
-	    result=$$?; echo "compare: seed $*, $$(cat $(COMPARE_DIR)/$*/run.time)"; \
+	    result=$$?; echo "compare: seed $*, $$(tail -1 $(COMPARE_DIR)/$*/run.time)"; \
 	    grep '^compare: ' $(COMPARE_DIR)/$*/seed_$*.log | head -16 || tail -20 $(COMPARE_DIR)/$*/seed_$*.log; \
 	    grep -q '^compare: PASS' $(COMPARE_DIR)/$*/seed_$*.log && [ $$result -eq 0 ]
 

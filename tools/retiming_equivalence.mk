@@ -51,7 +51,7 @@ define retiming_equivalence_job
 	    /usr/bin/time -f "$(TIME_FORMAT)" -o $(2).time $(EQCHECK) --config $(2).yaml > $(2).log 2>&1; \
 	    echo $$? > $(2).exit; \
 	    grep -E 'Verdict|Found difference' $(2).log | sed 's/^\[[^]]*\] \[[^]]*\] \[[^]]*\] //' | cut -c1-160; \
-	    echo "eqcheck: $(2), $$(cat $(2).time), exit $$(cat $(2).exit)"
+	    echo "eqcheck: $(2), $$(tail -1 $(2).time), exit $$(cat $(2).exit)"
 endef
 
 define retiming_equivalence
