@@ -5,10 +5,15 @@
 # scope: the RTL of MUTANT_RTL_DIR, written as a reference of the scope's top,
 # against its copy with tests/cases/mutant_NAME.patch, synthesized, after the
 # scope's reset. MUTANT_EQUIVALENCE_SCOPE=TOP takes another top for every
-# mutant of the call, such as dpd_top for the whole block. A proof at a unit's boundary covers the block
-# only through that unit's outputs.
+# mutant of the call, such as dpd_top for the whole block. A proof at a unit's
+# boundary covers the block only through that unit's outputs.
 
-MUTANT_EQUIVALENCE_PROOFS        = coef_load capture_out_position coef_read_word rotator_row
+# coef_load, coef_read_word and capture_out_position end with no answer
+# (exit 2) here, as in R25, and again on the grade's RTL: the first two
+# after 1,490 s of relation search, the third after 315 s. They are proved
+# by model checking in proofs/mutant_proofs.mk, and their eqcheck runs stay
+# out of mutant-proofs.
+MUTANT_EQUIVALENCE_PROOFS        = rotator_row
 MUTANT_EQUIVALENCE_CASES         = coef_address
 MUTANT_EQUIVALENCE_DIR           = $(MUTANT_BUILD_DIR)/equivalence_proofs
 MUTANT_EQUIVALENCE_JOB           = tools/mutant_equivalence_job.yaml
@@ -20,9 +25,6 @@ MUTANT_EQUIVALENCE_TARGETS       = $(MUTANT_EQUIVALENCE_PROOFS:%=mutant-proof-%)
 MUTANT_EQUIVALENCE_CASE_TARGETS  = $(MUTANT_EQUIVALENCE_CASES:%=mutant-proof-case-%)
 
 # Scope of each mutant, the smallest that holds its argument
-MUTANT_EQUIVALENCE_SCOPE_coef_load             = scope_coef_marker
-MUTANT_EQUIVALENCE_SCOPE_coef_read_word        = scope_coef_marker
-MUTANT_EQUIVALENCE_SCOPE_capture_out_position  = dpd_capture
 MUTANT_EQUIVALENCE_SCOPE_rotator_row           = scope_rotator_table
 MUTANT_EQUIVALENCE_SCOPE_coef_address          = dpd_coef
 
