@@ -18,10 +18,11 @@ RETIMING_TIMEOUT   ?= 1800
 # minutes in the induction step, each for its products in both copies. They
 # are proved by the equivalence checker's recipe, and the Horner
 # evaluator's multiply-adds here one by one.
-RETIMING_UNITS = magsq sincos mac_18_20 mac_20_21 mac_21_18 mac_20_18 capture
+RETIMING_UNITS = input magsq sincos mac_18_20 mac_20_21 mac_21_18 mac_20_18 capture
 
 # Unit, parameters, reset and induction depth. The tops of the units that
 # the equivalence checker's recipe proves are named here too.
+RETIMING_TOP_input       = dpd_input
 RETIMING_TOP_magsq       = dpd_magsq
 RETIMING_TOP_sincos      = dpd_sincos
 RETIMING_TOP_rotator     = dpd_rotator
