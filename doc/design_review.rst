@@ -84,8 +84,8 @@ for DR-1 to DR-10 and from the sign-off run R14 of release 1.1 for DR-11 to
 DR-13, from the recorded run R16 of release 1.2 for DR-14 to DR-18, and
 from the runs of release 2.0 named for DR-19 to DR-22, from the
 recorded run R23 of release 2.1 for DR-23 to DR-26, and from the study R28,
-the placement judgements J5 and J7 and the frozen netlist of release 3.0 for
-DR-27 to DR-31. A finding whose run is still to come is open.
+the placement judgements of R30, the frozen netlist and the first layouts
+R32 and R33 of release 3.0 for DR-27 to DR-31. A finding whose run is still to come is open.
 
 .. list-table::
    :header-rows: 1
@@ -620,9 +620,11 @@ DR-27 to DR-31. A finding whose run is still to come is open.
      - The SRAM path report at SS and FF and the clock report of each
        capture macro pin against its read registers, on the first layout
        through the tree and on the routed layout
-     - open: judged at placement with 32 ps more uncertainty the read reads
-       -1.3 ps (J7) and +5.5 ps (J5) with a 25 ps lead, -26.3 ps and
-       -19.5 ps without; no layout through the tree yet
+     - closed by R32b and R33: after the tree each capture macro leads its
+       read registers by 30.7 to 39.7 ps at SS; on the routed layout the
+       least lead is 30.0 ps at SS (18.2 ps at FF), the capture read has
+       +76.3 ps of setup at SS and 93.5 ps or more of hold at FF, and skew
+       with the SRAM pins is 55.4 ps at SS; no two-cycle path was needed
    * - DR-28
      - The plan's stage budget of 380 ps was 508.6 ps less uncertainty,
        setup and clock-to-output only. With 20 ps of local skew and about
@@ -645,9 +647,12 @@ DR-27 to DR-31. A finding whose run is still to come is open.
      - Placement with the added uncertainty, slack by unit; the first layout
        through the tree with propagated clocks at SS, slack by unit, against
        it
-     - open: at placement every datapath stage reads -14.4 ps or better in
-       J7 and +0.7 ps or better in J5 (Sankuru-DPD specification, section
-       5.1); no layout through the tree yet
+     - closed by R32: at placement every datapath stage read -14.4 ps or
+       better in J7 with the margin; after the tree, by the constraints at
+       SS, every datapath unit reads +48.0 ps or better and the block
+       +4.9 ps, and the flow's aim keeps its coupling factor of 1.25 with
+       its cause found (run R31); sign-off reads +5.1 ps on the routed
+       layout
    * - DR-29
      - The plan said that either grade fits the same slot. Release 2.x's die
        is 213.84 x 142.56 um (64 row steps). The grade's freeze count of
@@ -662,10 +667,9 @@ DR-27 to DR-31. A finding whose run is still to come is open.
        notes, section 15).
      - The grade's LEF size and pin centres against release 2.1's, in the
        integration notes
-     - open: the frozen RTL (7,342.2 um²) takes 66 steps, and its placed
-       die and pin centres (fcb5686) stand against release 2.1's in the
-       integration notes, with the centre lines as above; the LEF of the
-       release views is still to come
+     - closed by R32b: the routed die is 220.32 x 146.88 um and its pin
+       centres equal the placed ones given in the integration notes, with
+       the centre lines as above
    * - DR-30
      - The plan kept flops and clock cells at LVT or RVT. The lane
        registers, the forwarded-clock inverter, the lane output buffers and
@@ -678,9 +682,9 @@ DR-27 to DR-31. A finding whose run is still to come is open.
        name. Elsewhere SLVT goes only to logic cells in the second pass of
        each setup repair (Sankuru-DPD specification, section 20.2).
      - The lane table at SS and FF on the first layout through the tree
-     - open: the flow keeps the lane cells SLVT by name and opens SLVT to
-       no other flop, clock gate or delay cell (fcb5686); the lane table
-       waits for the first layout through the tree
+     - closed by R32b: every lane cell is SLVT and no other flop, clock
+       cell or hold cell (make slvt-share); the lane table passes at SS and
+       FF with a spread of 4.0 ps at FF
    * - DR-31
      - The plan gave 1,024 capture read registers, where the cuts register
        16 x 32 = 512 flops (the study counts +514). It placed every miss in

@@ -1882,8 +1882,11 @@ window, and with LVT cells the SS margin of the window would fall from about
 is at most 20% of the cells. A share between 20% and the cap of 32% is taken
 only with its reason written in the run record. make slvt-share counts the
 cells of each stage as lane cluster, flops, clock cells, hold cells, buffers
-and gates, and notes SLVT on a flop, clock or hold cell outside the lane
-cluster and a share above 20%.
+and gates, and fails on SLVT on a flop, clock or hold cell outside the lane
+cluster and on a share above 20%. On the layout of run R32b the share was 0%
+through placement, 18.8% after the tree, 16.5% on global routes and 16.4%
+final (8,293 cells), with every lane cell SLVT and no flop, clock or hold
+cell.
 
 The plan replaces the free choice of the study, in which synthesis mapped
 28.3% of the cells to SLVT and the repair passes of global placement then
@@ -1908,8 +1911,13 @@ aim therefore takes a coupling factor of 1.25 (PLACE_AIM_COUPLING). A
 placement on the floorplan of R28a with that factor (commit cd41a6b) read
 -232.5 ps by the aim against -147.4 ps by the constraints, a margin of about
 85 ps, and its repair ended at -53.8 ps (TNS -9,207 ps) by the constraints,
-against R28a's -60.9 ps (TNS -16,541 ps). From the clock tree on
-the aim takes its full estimate. The stage judgement of section 15.1 is made
+against R28a's -60.9 ps (TNS -16,541 ps). On the grade's first layout the
+full estimate after the tree still read about 50 ps below the constraints,
+and repair took SLVT to 24.5% of the cells chasing it (run R32a), so the aim
+takes 1.25 after the tree as well (ROUTE_AIM_COUPLING). With it the layout
+of run R32b read +2.5 ps by the aim after the tree, where the constraints
+alone read +4.9 ps and every datapath unit +48 ps or more, and sign-off read
+the routed layout at +5.1 ps. The stage judgement of section 15.1 is made
 with the constraints and the added uncertainty, not with the aim.
 
 20.4  Hold cells
@@ -1925,6 +1933,23 @@ set by the arrival of each gated macro clock against the registers that
 write the macro, so it is taken at that cause in the clock tree. The
 capture macros' lead of section 12.5 lengthens hold into them.
 
+The routed layout of release 3.0 holds the hold cells below (make
+hold-report, run R32b).
+
+=================  ======  =========  ======================================
+Endpoint class     Cells   Area       Release 2.1
+=================  ======  =========  ======================================
+Flop D pin         767     48.8 um²   1,433
+Scan SI pin        158     9.6 um²    274
+SRAM pin           722     43.1 um²   1,109
+Output port        0       0          0
+Other or several   46      3.6 um²
+=================  ======  =========  ======================================
+
+Of the 722 at SRAM pins, 509 stand on the capture write data. The macro
+needs 50 ps of hold at FF on its inputs, more than the capture macros'
+lead of about 23 ps there.
+
 20.5  Power
 -----------
 
@@ -1933,9 +1958,20 @@ Power at TT on the bench workload is estimated at 135.9 to 145.0 mW with the
 115.6 mW (run R23) with the clock and with the placed area or the flop count
 (run R28). With the grade's figure of 5.34 mW for each of the 18 macros the
 estimate is about 160 to 169 mW. These are estimates. The goal of 135 mW was
-set for 1474.56 MHz and does not apply to the grade. The project's power
-goal for release 3.0 is set from the placed figure at TT, as sign-off's
-power measures it on the workload, and is kept from then on.
+set for 1474.56 MHz and does not apply to the grade.
+
+The project's power goal for release 3.0 was set from the placed figure at
+TT on the workload. make place-power moves the register activity of the
+bench's workload onto the flops of a placed or routed netlist, lets the
+timer propagate the rest, and adds the SRAMs' 5.34 mW each. It read the
+placed layout of run R32b at 190.8 mW and its routed layout at 203.1 mW,
+where sign-off read 162.6 mW: the propagated activity of the logic that
+the registers do not reach roughly doubles its switching. Scaled by that
+ratio (0.800) the placed figure is 152.7 mW, and the step from placed to
+routed (clock tree and hold cells, 12.3 mW) is 9.9 mW, about 163 mW in
+all. The goal is at most 170 mW, the top of the estimate's band, and is
+kept from then on. Sign-off's figure of the routed layout is 162.6 mW,
+101.4 mW of it in the SRAMs and 8.5 mW in the clock tree.
 
 20.6  Builds
 ------------
