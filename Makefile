@@ -323,7 +323,7 @@ signoff:
 # whole run, and the map shows the windows that the run and the draws judged.
 # Every window that holds the block's own wiring must be judged, or be listed
 # with its reason in DRC_UNJUDGED. The map's planted faults follow it.
-DRC_SEEDS    ?= 1 2 3 4 5 6
+DRC_SEEDS    ?= 1 2 3 4 5 6 7 8
 SIGNOFF_NAME  = $(basename $(notdir $(SIGNOFF_CONFIG)))
 DRC_OUT       = build/signoff/$(subst $(DESIGN_NAME),drc,$(SIGNOFF_NAME))_seed
 DRC_DRAWS     = build/signoff/$(SIGNOFF_NAME)/drc $(DRC_SEEDS:%=$(DRC_OUT)%/drc)
@@ -351,6 +351,16 @@ $(DRC_OUT)%.log: $(DRC_LAYOUT)
 	    > $@.partial 2>&1; status=$$?; \
 	    echo "seed $*: $$(grep -E '^(PASS|FAIL|ERROR) +drc' $@.partial)"; \
 	    if [ $$status -eq 0 ]; then mv $@.partial $@; else mv $@.partial $@.failed; exit 1; fi
+
+# The reason list is written again from the map of the draws, for the
+# windows that none of them took.
+.PHONY: drc-unjudged-list
+drc-unjudged-list: $(DRC_LOGS) $(DRC_WIRED)
+	@$(PYTHON_EXE) scripts/drc_windows.py --jobs 4 --wired $(DRC_WIRED) $(DRC_DRAWS) \
+	    > $(BUILD_DIR)/drc_map.log 2>&1 || true
+	@mkdir -p $(dir $(DRC_UNJUDGED))
+	@python3 scripts/drc_unjudged_list.py $(BUILD_DIR)/drc_map.log $(FINAL_DEF) $(MACRO_LEFS) \
+	    "$(DRC_SEEDS)" $(DRC_UNJUDGED)
 
 .PHONY: drc-draws
 drc-draws: $(DRC_LOGS) $(DRC_WIRED) drc-windows-case drc-unlisted-case
