@@ -728,5 +728,32 @@ must be generated again from the release 3.0 netlist. The chip must take
 every view of the block from one release.
 
 The figures of sections 5, 6 and 11 are those of the 1474.56 MHz grade. The
-lane table, the clock insertion delays, the timing of the views, the power
-and the IR drop of release 3.0 are measured on its own layout.
+figures of release 3.0 measured on its own layout follow.
+
+15.4  Figures of release 3.0
+----------------------------
+
+The figures below come from the routed layout of run R32b, which the
+recorded sign-off R33 judged again and the release run rebuilt to the same
+DEF. Each is given beside release 2.1's where both exist.
+
+=======================================  =======================  =======================
+Figure                                   Release 2.1 (R23)        Release 3.0 (R32b)
+=======================================  =======================  =======================
+Lane window, data minus clock, SS        -16.7 to +4.5 ps         -16.5 to +5.0 ps
+Lane window, data minus clock, FF        -8.6 to +4.2 ps          -8.6 to +4.4 ps
+Lanes against each other, SS / FF        7.9 / 6.1 ps             5.7 / 4.0 ps
+clk_core insertion, SS / FF              214.7 / 127.9 ps         245.9 / 149.4 ps
+clk_core skew with the SRAM pins, SS/FF  25.3 / 22.9 ps           55.4 / 42.4 ps
+Capture macro lead, least, SS / FF       none                     30.0 / 18.2 ps
+Power at TT on the workload              115.6 mW                 162.6 mW
+Static IR drop, worse rail               0.62%                    0.69% (4.84 mV)
+Timing model against flat timing         12.2 ps largest          14.8 ps largest
+Hold slack, func FF / shift FF           +9.7 ps / not listed     +1.5 / +1.0 ps
+=======================================  =======================  =======================
+
+The skew of the grade includes the capture macros' clock pins, which the
+tree places at least 25 ps ahead of their read registers at SS on purpose;
+the registers alone spread less. The clock insertion that the chip top
+balances against is that of the hand-off views of release 3.0, which are
+written one mode and one corner a session as for the earlier releases.
