@@ -39,7 +39,7 @@ SLVT share and the flow's aim on R28a's study from cc2508d, R32 made the
 first layouts of the grade from fcb5686 (R32a) and eb089f3 (R32b), R33
 recorded the sign-off of R32b's layout from 8727836, R34 proved the grade's
 RTL against release 2.1's without a layout from 3382f7f and ff90fd2, and R35
-is the release run of release 3.0. From
+is the release run of release 3.0 from a fresh clone of 305f324. From
 R8 on, the timing columns are the sign-off
 command's (worst of register and lane paths, SS setup, hold at any corner),
 but for R13 and R19, which the flow alone judged, and the DRC column is its deck. A
@@ -362,3 +362,13 @@ record of each run that decided something follows the table.
      - n/a
      - n/a
      - R34-grade-retiming-proofs.rst
+   * - R35
+     - release run of release 3.0 (305f324), SIGNOFF PASS dpd_top_1966
+       with the release bars
+     - +5.1
+     - 0
+     - +1.0 FF
+     - 0
+     - 0
+     - 8,184
+     - R35-release-3.0.rst
