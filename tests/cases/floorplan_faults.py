@@ -28,14 +28,15 @@ def stretch_outline(text, layout, masters, settings):
     return text.replace(die, die.replace("( %d " % east, "( %d " % wider))
 
 def cell_in_halo(text, layout, masters, settings):
-    # a buffer moves 1 um east of a capture macro, inside its halo
+    # a buffer moves to half the side halo east of a capture macro, inside
+    # the halo
     name, macro = next((n, c) for n, c in layout["components"].items()
                        if c["master"] == settings["MACRO_MASTER"])
     box = floorplan.placed_box(layout, masters, macro)
     cell = next(n for n, c in layout["components"].items()
                 if c["master"].startswith("BUF") and c["place"])
     statement = re.compile(r"(- %s \S+ [^;]*?\+ PLACED \( )-?\d+ -?\d+( \))" % re.escape(cell))
-    x = box[2] + round(layout["dbu"])
+    x = box[2] + round(float(settings["MACRO_HALO_X"]) * layout["dbu"] / 2)
     return statement.sub(r"\g<1>%d %d\g<2>" % (x, box[1]), text, count=1)
 
 def pin_on_wrong_side(text, layout, masters, settings):
