@@ -68,12 +68,13 @@ workload = "test=workload"
 # ----------------------------------------------------------------------------
 # Goals
 # ----------------------------------------------------------------------------
-# Set at RTL freeze from the placed figure at TT on the workload (make
-# place-power): 190.8 mW placed and 203.1 mW routed by that estimate, where
-# sign-off read the routed layout at 162.6 mW (run R32). Scaled by that
-# ratio the placed figure is 152.7 mW, and the step to the routed layout
-# 9.9 mW. The goal is the top of the plan's band of 160 to 170 mW. The die
-# is the locked ceiling, which the 66-step outline fills.
+# Release 3.1 keeps release 3.0's routed power as its ceiling (162.6 mW at
+# TT on the workload, run R33) and takes the 65-step outline, one row step
+# below the locked ceiling of 32,360.61 um2.
 [[goal]]
 figure = "power_mw"
-max    = 170
+max    = 162.6
+
+[[goal]]
+figure = "die_area_um2"
+max    = 31415.82
