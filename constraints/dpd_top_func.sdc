@@ -95,6 +95,24 @@ set_timing_derate -early $sram_hold  -cell_check $sram_cells
 set_timing_derate -late  $sram_late  -cell_check $sram_cells
 
 # ----------------------------------------------------------------------------
+# Capture buffer read
+# ----------------------------------------------------------------------------
+# Two-cycle path from a capture macro's read access into the read register.
+# select_data_q loads at the second clk_core edge after the edge that clocks
+# the macro. The macro holds rd_out until its next chip enable, and the half
+# and macro selects hold from the accepted read to the next one, so every
+# start point of the path keeps its value for both cycles. The RTL assertion
+# read_multicycle_check in dpd_capture checks this in every testbench run.
+# The exception ends at the register's data pins, so that its load enable
+# from the valid chain stays a one-cycle path.
+set capture_read_starts [get_pins {u_capture.g_macro*.u_sram.u_macro/clk
+                                   u_capture.read_half_q*/CLK
+                                   u_capture.read_macro_q*/CLK}]
+set capture_read_ends   [get_pins {u_capture.select_data_q*/D}]
+set_multicycle_path 2 -setup -from $capture_read_starts -to $capture_read_ends
+set_multicycle_path 1 -hold  -from $capture_read_starts -to $capture_read_ends
+
+# ----------------------------------------------------------------------------
 # West edge samples
 # ----------------------------------------------------------------------------
 source /opt/signoff/sdc.tcl
