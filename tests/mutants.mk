@@ -37,3 +37,28 @@ $(MUTANT_CASE_TARGETS): mutant-case-%:
 	    cat build/signoff/mutant_$*/bench/run.*.log > $(MUTANT_CASE_DIR)/$*/runs.log 2>/dev/null; \
 	    grep -m 1 '$(MUTANT_EXPECT_$*)' $(MUTANT_CASE_DIR)/$*/runs.log; \
 	    $(call case_verdict,mutant_$*,$(MUTANT_CASE_DIR)/$*/runs.log,$(MUTANT_EXPECT_$*))
+
+# ----------------------------------------------------------------------------
+# Early load of the capture read register
+# ----------------------------------------------------------------------------
+# select_data_q loads at the first edge after the macro access instead of
+# the second. A simulation without delays still reads the right word there,
+# so the testbench must fail on the assertion read_multicycle_check.
+EARLY_LOAD_DIR    = $(MUTANT_CASE_DIR)/capture_early_load
+EARLY_LOAD_EXPECT = read_multicycle_check: select_data_q load 1, expected 0
+
+.PHONY: capture-early-load-case
+capture-early-load-case:
+	@rm -rf $(EARLY_LOAD_DIR) && mkdir -p $(EARLY_LOAD_DIR)
+	@cp -r $(MUTANT_RTL_DIR) $(EARLY_LOAD_DIR)/rtl
+	@patch -d $(EARLY_LOAD_DIR)/rtl -p2 --quiet --no-backup-if-mismatch < tests/cases/capture_early_load.patch \
+	    || { echo "capture_early_load_case: FAIL (the early load does not apply)"; exit 1; }
+	@sed 's#"rtl/#"$(EARLY_LOAD_DIR)/rtl/#' $(DESIGN_JSON) > $(EARLY_LOAD_DIR)/design.json
+	@sed 's#^design *=.*#design = "$(EARLY_LOAD_DIR)/design.json"#; s/^name = .*//' \
+	    $(SIGNOFF_CONFIG) > $(EARLY_LOAD_DIR)/case.toml
+	@signoff run $(EARLY_LOAD_DIR)/case.toml --only bench -j $(SIGNOFF_CORES) \
+	    --out build/signoff/capture_early_load > $(EARLY_LOAD_DIR)/case.log 2>&1; \
+	    result=$$?; grep -E '^(PASS|FAIL|ERROR) +bench' $(EARLY_LOAD_DIR)/case.log; \
+	    cat build/signoff/capture_early_load/bench/run.*.log > $(EARLY_LOAD_DIR)/runs.log 2>/dev/null; \
+	    grep -m 1 '$(EARLY_LOAD_EXPECT)' $(EARLY_LOAD_DIR)/runs.log; \
+	    $(call case_verdict,capture_early_load,$(EARLY_LOAD_DIR)/runs.log,$(EARLY_LOAD_EXPECT))
