@@ -19,7 +19,6 @@ set dbu    [[ord::get_db_tech] getDbUnitsPerMicron]
 set report $::env(JUDGE_REPORT)
 set base   [file rootname $report]
 set margin $::env(JUDGE_UNCERTAINTY)
-set lead   $::env(JUDGE_CAPTURE_LEAD)
 
 estimate_parasitics -placement
 
@@ -287,17 +286,39 @@ foreach {label selection} $groups {
     puts "judge: [format "%-34s %.1f ps at %s" $label $slack $end]"
 }
 
-# Capture read with the macro clock pins early
-# The clock tree brings each capture macro's clock pin ahead of its read
-# registers. With ideal clocks the lead is a latency on those pins alone.
-set_clock_latency [expr {-$lead}] $capture_clocks
-set label "Capture reads, clock $lead ps early"
-lassign [worst_of [list -from $capture_outputs]] slack end
-set stream [open $paths a]
-puts $stream "\n# $label"
-close $stream
-report_checks -path_delay max -from $capture_outputs -group_path_count 1 {*}$fields >> $paths
-set stream [open $report a]
-puts $stream [format "%-34s %10.1f  %s" $label $slack $end]
-close $stream
-puts "judge: [format "%-34s %.1f ps at %s" $label $slack $end]"
+# ----------------------------------------------------------------------------
+# Capture read register
+# ----------------------------------------------------------------------------
+# Worst setup path into the read register's data pins by kind of start
+# point. The macro clock pins and the read selects start the two-cycle
+# path of the constraints, and the valid chain gives the one-cycle load
+# enable.
+set read_ends [get_pins -quiet {u_capture.select_data_q*/D}]
+if {[llength $read_ends] != 32} {
+    puts "judge: FAIL [llength $read_ends] data pins of u_capture.select_data_q, not 32"
+    exit 1
+}
+set read_classes [list \
+    "macro clock pins" $capture_clocks \
+    "select registers" [get_pins -quiet {u_capture.read_half_q*/CLK u_capture.read_macro_q*/CLK}] \
+    "valid chain"      [get_pins -quiet {u_capture.*valid_q*/CLK}]]
+foreach {class starts} $read_classes {
+    set label "Capture read, $class"
+    if {![llength $starts]} {
+        puts "judge: FAIL no start point for $label"
+        exit 1
+    }
+    lassign [worst_of [list -from $starts -to $read_ends]] slack end
+    if {$end eq "none"} {
+        puts "judge: FAIL no path for $label"
+        exit 1
+    }
+    set stream [open $paths a]
+    puts $stream "\n# $label"
+    close $stream
+    report_checks -path_delay max -from $starts -to $read_ends -group_path_count 1 {*}$fields >> $paths
+    set stream [open $report a]
+    puts $stream [format "%-34s %10.1f  %s" $label $slack $end]
+    close $stream
+    puts "judge: [format "%-34s %.1f ps at %s" $label $slack $end]"
+}

@@ -15,10 +15,6 @@ JUDGE_DESIGN_JSON = $(JUDGE_SOURCE_DIR)/design.json
 # clock paths that two registers do not share.
 JUDGE_UNCERTAINTY ?= 32
 
-# Clock lead of the capture macros over their read registers, given by the
-# clock tree. The capture read is reported without and with it.
-JUDGE_CAPTURE_LEAD ?= 25
-
 JUDGE_MAKE = $(MAKE) --no-print-directory DESIGN_JSON=$(JUDGE_DESIGN_JSON)
 
 .PHONY: judge judge-source judge-report
@@ -58,6 +54,6 @@ JUDGE_REPORT = $(REPORT_DIR)/judge_2_3_judge_repair.rpt
 # sign-off, so the scan enable pins are not counted as endpoints.
 judge-report: $(BUILD_DIR)/2_3_judge_repair.odb $(FLOW_DIR)/judge_report.tcl
 	@LAYOUT_CORNERS=slow OPEN_SCAN_ENABLE=0 ODB_IN=$< JUDGE_REPORT=$(JUDGE_REPORT) \
-	    JUDGE_UNCERTAINTY=$(JUDGE_UNCERTAINTY) JUDGE_CAPTURE_LEAD=$(JUDGE_CAPTURE_LEAD) \
+	    JUDGE_UNCERTAINTY=$(JUDGE_UNCERTAINTY) \
 	    $(call layout_session,judge_report.tcl,judge_report) \
 	    && grep '^judge:' $(LOG_DIR)/judge_report.log
