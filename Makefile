@@ -408,6 +408,7 @@ include scripts/power.mk
 include tools/compare.mk
 include tools/retiming_equivalence.mk
 include proofs/retiming.mk
+include tools/history.mk
 include tests/mutants.mk
 include proofs/mutant_proofs.mk
 include tools/mutant_equivalence.mk
