@@ -452,12 +452,22 @@ module dpd_capture #(
   end
 
   // Load in the last cycle of the path
+  // The load enable is a one-cycle path. It drives one clock gate, so that
+  // the 32 registers, which the placer spreads towards the macros, need no
+  // enable net of their own.
+  logic clk_read;
+
   assign select_load = word_valid_q;
 
-  always_ff @(posedge clk_gated) begin
-    if (select_load) begin
-      select_data_q <= select_word;
-    end
+  dpd_clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (select_load),
+    .scan_en   (scan_en),
+    .clk_gated (clk_read)
+  );
+
+  always_ff @(posedge clk_read) begin
+    select_data_q <= select_word;
   end
 
 `ifndef SYNTHESIS
