@@ -85,8 +85,10 @@ SLVT_MAX_SHARE       = 0.32
 # behind those adders get a tighter bound in synthesis alone, so that it
 # builds a carry network there. Layout and sign-off time them at the clock.
 # The bound keeps the 218 ps under the period that served at 678.168 ps.
+# The carry registers of the columns below a rounding point end such an
+# adder too, behind the last level of their tree.
 SYNTH_TIGHT_REGISTERS = *z_sum_q* *z_difference_q* *tap_sum_q* *u_fir*sum_i_q* \
-                        *u_fir*sum_q_q* *quotient_q*
+                        *u_fir*sum_q_q* *quotient_q* *low_carry*
 SYNTH_TIGHT_DELAY    = 290
 
 # ----------------------------------------------------------------------------
