@@ -25,8 +25,16 @@ REPAIR_DESIGN_ARGS = -case_ports
 # constraints, and repair took SLVT to 24.5% of the cells chasing it.
 PLACE_AIM_COUPLING = 1.25
 ROUTE_AIM_COUPLING = 1.25
+
+# SLVT pass of setup repair
+# With SLVT open, repair that starts from an end it cannot mend (a port
+# path) sizes every cell of the block together, most of them on paths that
+# met: 13,730 threshold swaps took a 65-step trial to 38.8% SLVT. -few_cells
+# keeps that pass to the cells of failing paths.
+SLVT_REPAIR_ARGS = -few_cells
+
 export CONSTRAINTS_HOOK PLACE_REPORT_HOOK PLAIN_TIMING_HOOK REPAIR_DESIGN_ARGS PLACE_AIM_COUPLING \
-       ROUTE_AIM_COUPLING
+       ROUTE_AIM_COUPLING SLVT_REPAIR_ARGS
 
 TIME_FORMAT       = elapsed %e s, peak %M kB
 
