@@ -88,7 +88,7 @@ proc repair_setup {margin} {
     unset_dont_use $::env(LAYOUT_DONT_USE_CELLS)
     set_dont_use $::env(DONT_USE_CELLS)
     set_dont_use $::env(SLVT_REPAIR_DONT_USE)
-    repair_timing -setup -setup_margin $margin
+    repair_timing -setup -setup_margin $margin {*}$::env(SLVT_REPAIR_ARGS)
     set_dont_use $::env(LAYOUT_DONT_USE_CELLS)
     unset_dont_use $::env(HOLD_CELLS)
 }
