@@ -99,6 +99,11 @@ synthesize -effort $::env(SYNTH_EFFORT)
 
 write_netlist $::env(SYNTH_NETLIST)
 
+# Register record
+# Every RTL register bit with its flop and polarity, or the reason it has
+# none. The power estimate moves the simulated activity by it.
+write_register_record -flat $out_dir/registers.tsv
+
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
