@@ -30,10 +30,18 @@ foreach inst [$block getInsts] {
 }
 close $table
 
-set renamed [exec $::env(PYTHON) $::env(POWER_RENAME) $::env(POWER_RTL_ACTIVITY) \
-                 $::env(POWER_RTL_SCOPE) $::env(POWER_CELLS) $::env(DESIGN_NAME) $::env(POWER_ACTIVITY)]
+# Every register bit of the synthesis record must get its activity or be
+# listed with the reason why it has none.
+if {[catch {exec $::env(PYTHON) $::env(POWER_RENAME) $::env(POWER_RTL_ACTIVITY) $::env(POWER_RTL_SCOPE) \
+                $::env(POWER_CELLS) $::env(POWER_REGISTER_RECORD) $::env(DESIGN_NAME) \
+                $::env(POWER_ACTIVITY) $::env(POWER_UNMATCHED)} renamed]} {
+    puts $renamed
+    puts "power: FAIL (registers without activity, see $::env(POWER_UNMATCHED))"
+    exit 1
+}
 puts $renamed
-if {![regexp {([0-9]+) of ([0-9]+) registers} $renamed -> registers_matched registers]} {
+if {![regexp {([0-9]+) of ([0-9]+) registers of the record matched, ([0-9]+) listed} $renamed \
+          -> registers_matched registers registers_listed]} {
     puts "power: FAIL (no register count from the renaming)"
     exit 1
 }
@@ -104,16 +112,12 @@ puts [format "power: macro, fixed         %8.2f mW (%d instances)" $macro_fixed_
 puts [format "power: cells and macros     %8.2f mW (report_power)" [milliwatts $watts total]]
 puts [format "power: pins annotated       %8.2f %% (%d of %d)" \
           [expr {$pins ? 100.0 * $annotated / $pins : 0.0}] $annotated $pins]
-puts [format "power: registers annotated  %8.2f %% (%d of %d)" \
-          [expr {$registers ? 100.0 * $registers_matched / $registers : 0.0}] $registers_matched $registers]
+puts [format "power: registers matched    %8.2f %% (%d of %d, %d listed in %s)" \
+          [expr {100.0 * $registers_matched / $registers}] $registers_matched $registers \
+          $registers_listed [file tail $::env(POWER_UNMATCHED)]]
 
-# Annotation check
-# The registers carry the simulated activity, so a scope or naming fault
-# shows as a low register share long before it shows in the total.
-set register_share [expr {$registers ? double($registers_matched) / $registers : 0.0}]
-if {$annotated == 0 || $register_share < $::env(POWER_MIN_REGISTER_SHARE)} {
-    puts [format "power: FAIL (%d pins annotated and %.1f %% of the registers, at least %.1f %% needed)" \
-              $annotated [expr {100.0 * $register_share}] [expr {100.0 * $::env(POWER_MIN_REGISTER_SHARE)}]]
+if {$annotated == 0} {
+    puts "power: FAIL (no pin annotated from the activity)"
     exit 1
 }
 puts "power: PASS"

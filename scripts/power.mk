@@ -14,10 +14,9 @@ POWER_MACRO_MW     = $(shell python3 -c 'import sys, tomllib; \
     figures = tomllib.load(open(sys.argv[1], "rb"))["power"]["macro_mw"]; \
     print(" ".join("%s %s" % item for item in figures.items()))' $(LIMITS_FILE))
 
-# Registers that must carry simulated activity. The spare flops and a few
-# registers whose bits synthesis numbers apart from the RTL are left to
-# propagation.
-POWER_MIN_REGISTER_SHARE ?= 0.90
+# Synthesis record of the RTL register bits, by which the activity moves to
+# the flops
+POWER_REGISTER_RECORD ?= $(SYNTH_DIR)/registers.tsv
 
 # ----------------------------------------------------------------------------
 # Workload simulation
@@ -58,28 +57,48 @@ $(POWER_DIR)/workload.saif: $(POWER_SIM)
 # ----------------------------------------------------------------------------
 # A placed database gets parasitics estimated from placement. With
 # PLACE_POWER_SPEF the same session reads a routed database with its SPEF.
-.PHONY: place-power place-power-case
+.PHONY: place-power place-power-case place-power-unlisted-case
 
-# $(1) RTL activity, $(2) its DUT scope, $(3) log
+# $(1) RTL activity, $(2) its DUT scope, $(3) register record, $(4) name of
+# the outputs and the log
 power_session = LAYOUT_CORNERS=typical ODB_IN=$(PLACE_POWER_ODB) POWER_SPEF=$(PLACE_POWER_SPEF) \
-    POWER_CELLS=$(POWER_DIR)/$(POWER_TAG).cells.txt POWER_RENAME=scripts/power_activity.py \
-    POWER_RTL_ACTIVITY=$(1) POWER_RTL_SCOPE=$(2) POWER_ACTIVITY=$(POWER_DIR)/$(POWER_TAG).saif \
-    POWER_MACRO_MW="$(POWER_MACRO_MW)" POWER_MIN_REGISTER_SHARE=$(POWER_MIN_REGISTER_SHARE) \
-    PYTHON=$(PYTHON) $(call layout_command,power.tcl) > $(3) 2>&1
+    POWER_CELLS=$(POWER_DIR)/$(4).cells.txt POWER_RENAME=scripts/power_activity.py \
+    POWER_RTL_ACTIVITY=$(1) POWER_RTL_SCOPE=$(2) POWER_REGISTER_RECORD=$(3) \
+    POWER_ACTIVITY=$(POWER_DIR)/$(4).saif POWER_UNMATCHED=$(POWER_DIR)/$(4)_unmatched.txt \
+    POWER_MACRO_MW="$(POWER_MACRO_MW)" PYTHON=$(PYTHON) $(call layout_command,power.tcl) \
+    > $(LOG_DIR)/power_$(4).log 2>&1
 
-place-power: $(POWER_RTL_ACTIVITY)
+place-power: $(POWER_RTL_ACTIVITY) $(POWER_REGISTER_RECORD)
 	@test -f $(PLACE_POWER_ODB) || { echo "power: FAIL ($(PLACE_POWER_ODB) is missing)"; exit 1; }
 	@mkdir -p $(LOG_DIR)
-	@$(call power_session,$(POWER_RTL_ACTIVITY),$(POWER_RTL_SCOPE),$(LOG_DIR)/power_$(POWER_TAG).log); \
+	@$(call power_session,$(POWER_RTL_ACTIVITY),$(POWER_RTL_SCOPE),$(POWER_REGISTER_RECORD),$(POWER_TAG)); \
 	result=$$?; \
 	grep '^power' $(LOG_DIR)/power_$(POWER_TAG).log || tail -20 $(LOG_DIR)/power_$(POWER_TAG).log; \
 	exit $$result
 
+$(POWER_REGISTER_RECORD): $(BUILD_DIR)/stamps/synth
+	@test -f $@ || { echo "power: FAIL (synthesis wrote no register record $@)"; exit 1; }
+
 # The activity read one level above the DUT, so that only the bench's own
-# signals of the port names match and no register does
-place-power-case: $(POWER_RTL_ACTIVITY)
+# signals of the port names match and no register finds its activity
+place-power-case: $(POWER_RTL_ACTIVITY) $(POWER_REGISTER_RECORD)
 	@mkdir -p $(LOG_DIR)
-	@$(call power_session,$(POWER_RTL_ACTIVITY),workload_activity_tb.bench,$(LOG_DIR)/power_case.log); \
+	@$(call power_session,$(POWER_RTL_ACTIVITY),workload_activity_tb.bench,$(POWER_REGISTER_RECORD),case); \
 	result=$$?; \
 	grep '^power' $(LOG_DIR)/power_case.log || tail -20 $(LOG_DIR)/power_case.log; \
-	$(call case_verdict,power,$(LOG_DIR)/power_case.log,and 0.0 % of the registers)
+	$(call case_verdict,power,$(LOG_DIR)/power_case.log,power_activity: FAIL .neither matched nor listed: [0-9]* register bits)
+
+# One register of the record renamed, as a synthesis change that the record
+# does not follow would leave it: its bit has no cell and no reason
+POWER_CASE_REGISTER = u_axi.address_q[15]
+POWER_CASE_RECORD   = $(POWER_DIR)/case_registers.tsv
+
+place-power-unlisted-case: $(POWER_RTL_ACTIVITY) $(POWER_REGISTER_RECORD)
+	@mkdir -p $(LOG_DIR)
+	@awk -F'\t' -v OFS='\t' '$$1 == "$(POWER_CASE_REGISTER)" && $$2 == "kept" { $$3 = "renamed_" $$3; found = 1 } \
+	    { print } END { exit !found }' $(POWER_REGISTER_RECORD) > $(POWER_CASE_RECORD) \
+	    || { echo "power_unlisted_case: FAIL ($(POWER_CASE_REGISTER) is not a kept register of the record)"; exit 1; }
+	@$(call power_session,$(POWER_RTL_ACTIVITY),$(POWER_RTL_SCOPE),$(POWER_CASE_RECORD),unlisted_case); \
+	result=$$?; \
+	grep '^power' $(LOG_DIR)/power_unlisted_case.log || tail -20 $(LOG_DIR)/power_unlisted_case.log; \
+	$(call case_verdict,power_unlisted,$(LOG_DIR)/power_unlisted_case.log,power_activity: FAIL .neither matched nor listed: 1 register bits)
