@@ -80,6 +80,51 @@ if {[dict size $watts] != 6} {
     exit 1
 }
 
+# Propagated activity
+# The timer carries activity through the logic as if the inputs of every
+# cell were independent, so along the carry-save adder trees the densities
+# add at each full adder and reach several toggles per cycle, where the
+# workload's zero-delay simulation at gate level never exceeds one. The logic
+# on propagated nets is then overestimated, about 2.3 times on release 3.0's
+# routed layout (56.4 mW against 24.4 mW by sign-off's gate-level
+# activity), and its share is reported with every figure.
+set clock_period_s [sta::time_ui_sta [lindex [lsort -real [lmap clock [all_clocks] {get_property $clock period}]] 0]]
+set scene [expr {[info commands sta::cmd_scene] ne "" ? [sta::cmd_scene] : [sta::cmd_corner]}]
+set propagated_nets 0
+set propagated_toggles 0.0
+set propagated_fast 0
+set propagated_w 0.0
+set adder_cells 0
+set adder_toggles 0.0
+set adder_w 0.0
+foreach inst [get_cells *] {
+    set outputs [get_pins -quiet -of_objects $inst -filter "direction == output"]
+    set propagated 0
+    foreach pin $outputs {
+        lassign [get_property $pin activity] density duty source
+        if {$source ne "propagated"} {
+            continue
+        }
+        set toggles [expr {$density * $clock_period_s}]
+        incr propagated_nets
+        set propagated_toggles [expr {$propagated_toggles + $toggles}]
+        if {$toggles > 1.0} {
+            incr propagated_fast
+        }
+        set propagated 1
+    }
+    if {!$propagated} {
+        continue
+    }
+    set cell_w [lindex [sta::instance_power $inst $scene] 3]
+    set propagated_w [expr {$propagated_w + $cell_w}]
+    if {[string match FA* [get_property $inst ref_name]]} {
+        incr adder_cells
+        set adder_w [expr {$adder_w + $cell_w}]
+        set adder_toggles [expr {$adder_toggles + $toggles}]
+    }
+}
+
 # Fixed macro figure
 # Every macro instance carries the limits' figure on top of its own
 # Liberty power, which stays in the macro group.
@@ -112,6 +157,11 @@ puts [format "power: macro, fixed         %8.2f mW (%d instances)" $macro_fixed_
 puts [format "power: cells and macros     %8.2f mW (report_power)" [milliwatts $watts total]]
 puts [format "power: pins annotated       %8.2f %% (%d of %d)" \
           [expr {$pins ? 100.0 * $annotated / $pins : 0.0}] $annotated $pins]
+puts [format "power: propagated nets      %8d (%.2f toggles per cycle on average, %d above one)" \
+          $propagated_nets [expr {$propagated_nets ? $propagated_toggles / $propagated_nets : 0.0}] $propagated_fast]
+puts [format "power: on propagated nets   %8.2f mW (full adders %.2f mW, %d cells, %.2f toggles per cycle)" \
+          [expr {1000.0 * $propagated_w}] [expr {1000.0 * $adder_w}] $adder_cells \
+          [expr {$adder_cells ? $adder_toggles / $adder_cells : 0.0}]]
 puts [format "power: registers matched    %8.2f %% (%d of %d, %d listed in %s)" \
           [expr {100.0 * $registers_matched / $registers}] $registers_matched $registers \
           $registers_listed [file tail $::env(POWER_UNMATCHED)]]
