@@ -1962,16 +1962,19 @@ set for 1474.56 MHz and does not apply to the grade.
 
 The project's power goal for release 3.0 was set from the placed figure at
 TT on the workload. make place-power moves the register activity of the
-bench's workload onto the flops of a placed or routed netlist, lets the
-timer propagate the rest, and adds the SRAMs' 5.34 mW each. It read the
-placed layout of run R32b at 190.8 mW and its routed layout at 203.1 mW,
-where sign-off read 162.6 mW: the propagated activity of the logic that
-the registers do not reach roughly doubles its switching. Scaled by that
-ratio (0.800) the placed figure is 152.7 mW, and the step from placed to
-routed (clock tree and hold cells, 12.3 mW) is 9.9 mW, about 163 mW in
-all. The goal is at most 170 mW, the top of the estimate's band, and is
-kept from then on. Sign-off's figure of the routed layout is 162.6 mW,
-101.4 mW of it in the SRAMs and 8.5 mW in the clock tree.
+bench's workload onto the flops of a placed or routed netlist by the
+register record of synthesis, lets the timer propagate the rest, and adds
+the SRAMs' 5.34 mW each. Every register bit of the record is matched or
+listed with its reason (24 bits that synthesis removed as unread, and the
+96 spare flops), and a bit that is neither fails the estimate. The timer
+propagates activity as if the inputs of each cell were independent, so the
+full adders of the carry-save trees read 2.39 toggles per cycle where the
+workload's gate-level simulation gives 0.43, and the logic on propagated
+nets reads 56.4 mW against sign-off's 24.4 mW on release 3.0's routed
+layout (run R36). The estimate read that layout at 200.1 mW and its
+placement at 188.2 mW, where sign-off read 162.6 mW, 101.4 mW of it in the
+SRAMs and 8.5 mW in the clock tree. The goal is at most 170 mW, the top of
+the estimate's band above, and is kept from then on.
 
 20.6  Builds
 ------------

@@ -38,8 +38,10 @@ release 3.0 at placement from the commits 7dab140 to 37bbe5e, R31 traced the
 SLVT share and the flow's aim on R28a's study from cc2508d, R32 made the
 first layouts of the grade from fcb5686 (R32a) and eb089f3 (R32b), R33
 recorded the sign-off of R32b's layout from 8727836, R34 proved the grade's
-RTL against release 2.1's without a layout from 3382f7f and ff90fd2, and R35
-is the release run of release 3.0 from a fresh clone of 305f324. From
+RTL against release 2.1's without a layout from 3382f7f and ff90fd2, R35
+is the release run of release 3.0 from a fresh clone of 305f324, and R36
+measured the power estimate's register activity on release 3.0's
+databases. From
 R8 on, the timing columns are the sign-off
 command's (worst of register and lane paths, SS setup, hold at any corner),
 but for R13 and R19, which the flow alone judged, and the DRC column is its deck. A
@@ -372,3 +374,13 @@ record of each run that decided something follows the table.
      - 0
      - 8,184
      - R35-release-3.0.rst
+   * - R36
+     - power estimate on release 3.0's placed and routed databases, every
+       register matched by the synthesis record; no layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - R36-place-power-activity.rst
