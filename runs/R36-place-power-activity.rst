@@ -9,11 +9,10 @@ R36  Register activity of the power estimate
 make place-power read release 3.0's routed layout (run R33) at 203.1 mW,
 where sign-off read 162.6 mW, and left 398 of the layout's 8,929 register
 flops without the workload's activity. This run found the cause of both and
-measured them on release 3.0's own databases (2_place.odb, final.odb and
-final_ss.spef of the build of 305f324, copied) with the estimate of commit
-aff0ff9, and with the synthesis of the
-same RTL rerun for its register record (netlist MD5 e613c68e, equal to
-release 3.0's).
+measured them with the estimate of commit aff0ff9 on release 3.0's own
+databases (2_place.odb, final.odb and final_ss.spef of the build of
+305f324, copied). The synthesis of the same RTL was rerun for its register
+record, and its netlist equals release 3.0's (MD5 e613c68e).
 
 1  Unmatched registers
 ----------------------
