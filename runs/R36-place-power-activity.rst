@@ -42,6 +42,11 @@ Removed by synthesis, unread               24 unseen    24 listed
 Spare flops of the layout                  96 unseen    96 listed
 =========================================  ===========  ===========
 
+Sign-off's gate-level simulation of the routed netlist with the same
+workload checks the result. With the record, every one of the 8,929 flop
+outputs carries sign-off's toggle rate within 1%. With the old matching,
+1,032 of the 8,531 annotated flops were off by more than that.
+
 The 24 removed bits are the two constant low bits of each row of the FIR's
 last and middle adder rows (u_fir.last_i_q, last_q_q, mid_i_q, mid_q_q),
 the seven low bits of u_horner.u_phase_1's quotient, which nothing reads,
