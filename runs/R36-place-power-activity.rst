@@ -102,8 +102,9 @@ The estimate now prints the propagated share with every figure:
 3  Figures
 ----------
 
-The table gives make place-power on release 3.0's databases before and
-after the change (TT, the routed layout with final_ss.spef as before).
+The table gives make place-power on release 3.0's databases before the
+change (the scripts of 789fbaf) and after it, with the same workload
+activity (TT, the routed layout with final_ss.spef as before).
 
 =========================================  ===========  ===========
 Figure (mW)                                before       after
@@ -119,13 +120,15 @@ Sign-off, routed layout (R33)              162.6        162.6
   make place-power THREADS=2 PLACE_POWER_ODB=build/dpd_top_1966/final.odb \
        PLACE_POWER_SPEF=build/dpd_top_1966/final_ss.spef
 
-The placed figure is still about 23% high for the reason of section 2, and
-the step from placed to routed (clock tree, hold and repair cells) is
-11.9 mW by the same script. The correction that removes the cause is the
-workload's activity from a zero-delay simulation of the placed netlist, as
-sign-off takes it on the routed one. Until the estimate has it, its figure
-is an upper bound, and the figure judged against the power goal is
-sign-off's.
+The placed figure is still high for the reason of section 2, and the step
+from placed to routed (clock tree, hold and repair cells) is 11.9 mW by the
+same script. Scaled by the ratios of the routed layout (0.433 for the logic
+on propagated nets, 0.833 for the flops), the placed figure becomes about
+152 mW, and sign-off's 162.6 mW leaves 10.7 mW for the step to the routed
+layout. That scaled figure is an estimate for a datapath of the same mix
+and is not computed by the script. Until the estimate has gate-level
+activity, its figure is an upper bound, and the figure judged against the
+power goal is sign-off's.
 
 4  Planted cases
 ----------------
@@ -141,3 +144,15 @@ The first reads the activity one level above the block, so no register
 finds its activity. The second renames the flop of u_axi.address_q[15] in a
 copy of the record, which leaves one register bit and one flop neither
 matched nor listed.
+
+5  Open
+-------
+
+The correction that removes the cause is the workload's activity from a
+zero-delay simulation of the placed netlist, as sign-off takes it on the
+routed one. It was tried and not finished. With the activity of every
+signal of the kit's cell models dumped, the simulator's build of the placed
+netlist took 11 minutes before compiling and wrote 497 MB of C++, 370 MB of
+it for the dump, which two threads would not compile within the time
+available. The next attempt dumps only the netlist's own nets and gives
+each net's activity to its driving pin.
