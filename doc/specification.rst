@@ -1968,10 +1968,10 @@ the SRAMs' 5.34 mW each. Every register bit of the record is matched or
 listed with its reason (24 bits that synthesis removed as unread, and the
 96 spare flops), and a bit that is neither fails the estimate. The timer
 propagates activity as if the inputs of each cell were independent, so the
-full adders of the carry-save trees read 2.39 toggles per cycle where the
-workload's gate-level simulation gives 0.43, and the logic on propagated
-nets reads 56.4 mW against sign-off's 24.4 mW on release 3.0's routed
-layout (run R36). The estimate read that layout at 200.1 mW and its
+outputs of the full adders in the carry-save trees read 1.76 toggles per
+cycle where the workload's gate-level simulation gives 0.38, and the logic
+on propagated nets reads 56.4 mW against sign-off's 24.4 mW on release
+3.0's routed layout (run R36). The estimate read that layout at 200.1 mW and its
 placement at 188.2 mW, where sign-off read 162.6 mW, 101.4 mW of it in the
 SRAMs and 8.5 mW in the clock tree. The goal is at most 170 mW, the top of
 the estimate's band above, and is kept from then on.

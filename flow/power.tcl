@@ -86,8 +86,8 @@ if {[dict size $watts] != 6} {
 # add at each full adder and reach several toggles per cycle, where the
 # workload's zero-delay simulation at gate level never exceeds one. The logic
 # on propagated nets is then overestimated, about 2.3 times on release 3.0's
-# routed layout (56.4 mW against 24.4 mW by sign-off's gate-level
-# activity), and its share is reported with every figure.
+# routed layout (56.4 mW against 24.4 mW by sign-off's gate-level activity,
+# run R36), and its share is reported with every figure.
 set clock_period_s [sta::time_ui_sta [lindex [lsort -real [lmap clock [all_clocks] {get_property $clock period}]] 0]]
 set scene [expr {[info commands sta::cmd_scene] ne "" ? [sta::cmd_scene] : [sta::cmd_corner]}]
 set propagated_nets 0
@@ -100,6 +100,7 @@ set adder_w 0.0
 foreach inst [get_cells *] {
     set outputs [get_pins -quiet -of_objects $inst -filter "direction == output"]
     set propagated 0
+    set cell_toggles 0.0
     foreach pin $outputs {
         lassign [get_property $pin activity] density duty source
         if {$source ne "propagated"} {
@@ -111,11 +112,13 @@ foreach inst [get_cells *] {
         if {$toggles > 1.0} {
             incr propagated_fast
         }
-        set propagated 1
+        incr propagated
+        set cell_toggles [expr {$cell_toggles + $toggles}]
     }
     if {!$propagated} {
         continue
     }
+    set toggles [expr {$cell_toggles / $propagated}]
     set cell_w [lindex [sta::instance_power $inst $scene] 3]
     set propagated_w [expr {$propagated_w + $cell_w}]
     if {[string match FA* [get_property $inst ref_name]]} {

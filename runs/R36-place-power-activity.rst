@@ -88,8 +88,9 @@ The logic accounts for 32.0 mW of the 38.0 mW, and the flops' internal power
 for 5.8 mW more, through their D pins, which are propagated nets too. By
 unit the excess of the logic lies in the FIR (16.4 mW), the rotator
 (9.2 mW), the Horner evaluator (4.5 mW) and the magnitude squared (1.6 mW),
-and by cell in the 6,310 full adders (26.1 against 6.1 mW, 2.39 against
-0.43 toggles per cycle). The control, bus and capture logic agree within
+and by cell in the 6,310 full adders (26.1 against 6.1 mW), whose outputs
+toggle 1.76 times per cycle on average against 0.38 (the sum 2.39 against
+0.43, the carry 1.14 against 0.33). The control, bus and capture logic agree within
 0.01 mW.
 
 The estimate now prints the propagated share with every figure:
@@ -97,7 +98,7 @@ The estimate now prints the propagated share with every figure:
 ::
 
   power: propagated nets         46749 (0.80 toggles per cycle on average, 10384 above one)
-  power: on propagated nets      56.67 mW (full adders 26.12 mW, 6310 cells, 2.39 toggles per cycle)
+  power: on propagated nets      56.67 mW (full adders 26.12 mW, 6310 cells, 1.76 toggles per cycle)
 
 3  Figures
 ----------
