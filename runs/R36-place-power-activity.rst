@@ -151,9 +151,14 @@ matched nor listed.
 
 The correction that removes the cause is the workload's activity from a
 zero-delay simulation of the placed netlist, as sign-off takes it on the
-routed one. It was tried and not finished. With the activity of every
-signal of the kit's cell models dumped, the simulator's build of the placed
-netlist took 11 minutes before compiling and wrote 497 MB of C++, 370 MB of
-it for the dump, which two threads would not compile within the time
-available. The next attempt dumps only the netlist's own nets and gives
-each net's activity to its driving pin.
+routed one. It was tried and not finished, and nothing of it is in the
+flow. With every signal of the kit's cell models dumped, the simulator's
+build wrote 497 MB of C++ (370 MB of it for the dump), too much for two
+threads. With the dump cut to the netlist's own nets the build took 20
+minutes on two threads. The kit's flop models load only through the
+delayed copies of their pins, which their timing checks drive and the
+simulator ignores. With those copies driven from the pins the flops load,
+but the bench still failed from cycle 598 on (dac_data wrong, then 0),
+which was not traced further. The gated and inverted clocks of the
+placement, which have no tree yet and switch in the same step as the data,
+are the first suspect.
