@@ -41,7 +41,9 @@ recorded the sign-off of R32b's layout from 8727836, R34 proved the grade's
 RTL against release 2.1's without a layout from 3382f7f and ff90fd2, R35
 is the release run of release 3.0 from a fresh clone of 305f324, and R36
 measured the power estimate's register activity on release 3.0's
-databases. From
+databases. R38 judged the area levers of release 3.1 at placement and took
+three trials to global route on the 65-step outline, up to the frozen RTL
+of e0b56b3. From
 R8 on, the timing columns are the sign-off
 command's (worst of register and lane paths, SS setup, hold at any corner),
 but for R13 and R19, which the flow alone judged, and the DRC column is its deck. A
@@ -384,3 +386,13 @@ record of each run that decided something follows the table.
      - n/a
      - n/a
      - R36-place-power-activity.rst
+   * - R38
+     - area levers of release 3.1 judged placed; three trials to global
+       route on the 65-step outline
+     - +1.9 flow
+     - 0
+     - +3.3 FF flow
+     - 2 edges
+     - n/a
+     - 8,007
+     - R38-grade-area-levers.rst
