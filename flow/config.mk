@@ -94,13 +94,14 @@ SYNTH_TIGHT_DELAY    = 290
 # ----------------------------------------------------------------------------
 # The core is sized from the synthesized cell area, with every flop counted
 # at its scan twin, plus the macros. FLOOR_CELL_AREA replaces the measured
-# figure, and CORE_HEIGHT fixes the outline. It is fixed from the netlist
-# frozen for release 3.0, whose 7,342.2 um2 of cells and 12,640.3 um2 of
-# macros need 66 row steps at 66% (65.5%), a core of 213.84 x 142.56 um.
+# figure, and CORE_HEIGHT fixes the outline. Release 3.1 takes 65 row
+# steps, a core of 210.60 x 140.40 um in a die of 217.08 x 144.72 um, which
+# holds 66% with the 12,640.3 um2 of macros for less than 7,176.1 um2 of
+# cells at freeze. Release 3.0 froze 7,342.2 um2 in 66 steps (142.56 um).
 CORE_UTILIZATION     = 66
 CORE_ASPECT          = 1.5
 FLOOR_CELL_AREA      = measured
-CORE_HEIGHT          = 142.56
+CORE_HEIGHT          = 140.40
 CORE_GRID_Y          = 2.16
 CORE_MARGIN_Y        = 2.16
 
