@@ -20,6 +20,7 @@ foreach inst [$block getInsts] {
     }
 }
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+read_constraints
 global_route -start_incremental
 repair_design
 

@@ -41,6 +41,7 @@ foreach file $::env(FINAL_SPEF_FILES) {
 foreach corner $corners file $::env(FINAL_SPEF_FILES) {
     read_spef -corner $corner $file
 }
+read_constraints
 
 # ----------------------------------------------------------------------------
 # Reports

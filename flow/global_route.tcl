@@ -18,6 +18,7 @@ global_route -congestion_report_file $stem.congestion.rpt -verbose
 # Repair on the routes
 # ----------------------------------------------------------------------------
 estimate_parasitics -global_routing
+read_constraints
 global_route -start_incremental
 repair_design
 repair_setup $::env(SETUP_MARGIN)

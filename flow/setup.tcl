@@ -50,21 +50,6 @@ unset_dont_use $::env(HOLD_CELLS)
 set_hold_only  $::env(HOLD_CELLS)
 
 # ----------------------------------------------------------------------------
-# Constraints
-# ----------------------------------------------------------------------------
-# A stage after the clock tree sets clock_tree_built before it sources this
-# file. The layout leaves scan_en open in the functional constraints, and
-# the hand-off views hold it as the chip does.
-if {![info exists ::clock_tree_built]} {
-    set ::clock_tree_built 0
-}
-set ::scan_enable_free $::env(OPEN_SCAN_ENABLE)
-read_sdc $::env(SDC_FILE)
-if {$::env(CONSTRAINTS_HOOK) ne ""} {
-    source $::env(CONSTRAINTS_HOOK)
-}
-
-# ----------------------------------------------------------------------------
 # Wire values
 # ----------------------------------------------------------------------------
 # The platform gives M8 and M9 no resistance, which stops drop analysis on
@@ -76,6 +61,35 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 # The platform prices clock wires at 51 ohm/um. The tree's trunks run on
 # M5 to M7 and its leaves mostly on M5 and below, so M5 stands for them.
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+# A stage after the clock tree sets clock_tree_built before it sources this
+# file. The layout leaves scan_en open in the functional constraints, and
+# the hand-off views hold it as the chip does.
+if {![info exists ::clock_tree_built]} {
+    set ::clock_tree_built 0
+}
+set ::scan_enable_free $::env(OPEN_SCAN_ENABLE)
+
+# Reference register
+# The port budgets count from the register that lies nearest the mean clock
+# arrival when the constraints are read. After the tree the wires are
+# estimated first, and a stage that times other wires reads the constraints
+# again on them. The routed layout of release 3.0 took a register picked
+# without wires, 2.6 ps before the mean at SS and 1.7 ps before it at FF,
+# and the flow read the west inputs' hold at FF 2.5 ps worse than sign-off.
+proc read_constraints {} {
+    read_sdc $::env(SDC_FILE)
+    if {$::env(CONSTRAINTS_HOOK) ne ""} {
+        uplevel #0 [list source $::env(CONSTRAINTS_HOOK)]
+    }
+}
+if {$::clock_tree_built} {
+    estimate_parasitics -placement
+}
+read_constraints
 
 # ----------------------------------------------------------------------------
 # Setup repair
