@@ -606,16 +606,25 @@ foreach {gate pin} $sram_gates {
     set quarter [expr {$y > $core_y ? "north" : "south"}]_[expr {$x < $core_x ? "west" : "east"}]
     dict set groups ${kind}_$quarter $gate $pin
 }
+
+# Each group that joins moves the register means, so they are measured again
+# for the next group and for the leaves below. In release 3.0 the means
+# before the gates served every group and the lanes, and the feeds moved
+# them by 27.5 ps at SS.
+set means_before $means
 dict for {name members} $groups {
     join_group $name $members
     estimate_parasitics -placement
+    foreach corner $corners {
+        dict set means $corner clk_core [mean_clock_arrival clk_core $corner]
+    }
     puts [format "cts: register mean after %s %.1f ps at slow, %.1f at fast" $name \
-              [mean_clock_arrival clk_core slow] [mean_clock_arrival clk_core fast]]
+              [dict get $means slow clk_core] [dict get $means fast clk_core]]
 }
-estimate_parasitics -placement
+
 foreach corner $corners {
     puts [format "cts: register mean at %s %.1f ps before the SRAM gates, %.1f after" $corner \
-              [dict get $means $corner clk_core] [mean_clock_arrival clk_core $corner]]
+              [dict get $means_before $corner clk_core] [dict get $means $corner clk_core]]
 }
 
 # ----------------------------------------------------------------------------
