@@ -260,6 +260,12 @@ CLOCK_LEAF_SIZES     = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
 CLOCK_SRAM_GATE_SIZES = ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
 CLOCK_SRAM_GATE_FEEDS = 2
 
+# West input leaf
+# The registers of the sample ports get a leaf of their own at the mean
+# arrival of both corners, because their port budgets count from it.
+CLOCK_INPUT_LEAF     = 1
+CLOCK_INPUT_PORTS    = in_*
+
 # Capture macro lead
 # Each capture macro's clock pin is built to arrive this far ahead of the
 # mean of its read registers at SS, and the clock report fails under the

@@ -280,9 +280,9 @@ proc row_spot {x y width} {
 }
 
 # A new leaf beside the nearest leaf buffer of clk_core, fed from the same
-# net or the one before it, and sized so that its sinks see the mean arrival
-# of the registers.
-proc add_leaf {name pins x y} {
+# net or the one before it, or from the given feeds, and sized so that its
+# sinks see the mean arrival of the registers at every corner.
+proc add_leaf {name pins x y {feeds {}}} {
     lassign [tree_below clk_core] buffers leaves
     set nearest  NULL
     set distance {}
@@ -298,11 +298,13 @@ proc add_leaf {name pins x y} {
             set distance $d
         }
     }
-    set parent [[$nearest findITerm A] getNet]
-    set feeds  [list $parent]
-    set upper  [driver_of $parent]
-    if {$upper ne "NULL"} {
-        lappend feeds [[[$upper getInst] findITerm A] getNet]
+    if {![llength $feeds]} {
+        set parent [[$nearest findITerm A] getNet]
+        set feeds  [list $parent]
+        set upper  [driver_of $parent]
+        if {$upper ne "NULL"} {
+            lappend feeds [[[$upper getInst] findITerm A] getNet]
+        }
     }
 
     # The net must not share the name of the cell. A SPEF reader takes a node
@@ -625,6 +627,77 @@ dict for {name members} $groups {
 foreach corner $corners {
     puts [format "cts: register mean at %s %.1f ps before the SRAM gates, %.1f after" $corner \
               [dict get $means_before $corner clk_core] [dict get $means $corner clk_core]]
+}
+
+# ----------------------------------------------------------------------------
+# West input leaf
+# ----------------------------------------------------------------------------
+# The sample registers sit at the west edge below a long trunk from the
+# centre, whose wire delay grows less from FF to SS than the cell delay of
+# the other branches. In release 3.0 they took their clock 5.3 ps after the
+# mean at SS and 8.9 ps after it at FF, and their port budgets count from the
+# mean. They get a leaf of their own, tried on the nearest nets of every
+# depth of the tree in every leaf size, and kept where the worse corner lies
+# nearest the mean.
+proc port_registers {ports} {
+    set found {}
+    set seen  [dict create]
+    set queue [lmap port $ports {port_net $port}]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isSequential]} {
+                set clock [$inst findITerm CLK]
+                if {$clock ne "NULL" && $clock ni $found} {
+                    lappend found $clock
+                }
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+if {$::env(CLOCK_INPUT_LEAF)} {
+    set input_ports {}
+    foreach bterm [$block getBTerms] {
+        if {[string match $::env(CLOCK_INPUT_PORTS) [$bterm getName]]} {
+            lappend input_ports [$bterm getName]
+        }
+    }
+    set input_pins [port_registers $input_ports]
+    set xs [lmap pin $input_pins {lindex [centre [[$pin getInst] getBBox]] 0}]
+    set ys [lmap pin $input_pins {lindex [centre [[$pin getInst] getBBox]] 1}]
+    set x  [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y  [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set nearest [dict create]
+    dict for {net depth} [tree_depths clk_core] {
+        if {$depth > 0} {
+            dict lappend nearest $depth [list [net_distance $net $x $y] $net]
+        }
+    }
+    set input_feeds {}
+    dict for {depth nets} $nearest {
+        foreach entry [lrange [lsort -real -index 0 $nets] 0 $::env(CLOCK_SRAM_GATE_FEEDS)-1] {
+            lappend input_feeds [lindex $entry 1]
+        }
+    }
+    puts "cts: [llength $input_pins] registers of [llength $input_ports] sample ports,\
+          [llength $input_feeds] feeds tried"
+    add_leaf input_clock_leaf $input_pins $x $y $input_feeds
 }
 
 # ----------------------------------------------------------------------------
