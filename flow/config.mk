@@ -273,6 +273,13 @@ CLOCK_INPUT_PORTS    = in_*
 # tree to routed wires.
 CLOCK_CAPTURE_LEAD     = 35
 CLOCK_CAPTURE_LEAD_MIN = 25
+
+# Capture root
+# Where CLOCK_CAPTURE_ROOT is 1 the capture feeds take a branch of their own
+# from the clk_core port, up to this many buffers at the core centre. Else
+# they tap the register tree like the coefficient banks.
+CLOCK_CAPTURE_ROOT       = 1
+CLOCK_CAPTURE_ROOT_DEPTH = 3
 CLOCK_CFG_DELAY_CELL = BUFx4f_ASAP7_75t_L
 
 # DAC lanes

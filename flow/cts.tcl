@@ -529,6 +529,9 @@ proc join_group {name members} {
             lappend taps [lindex $entry 1]
         }
     }
+    if {$::capture_root ne "" && [string match capture_* $name]} {
+        set taps [list [[[lindex $::capture_root end] findITerm Y] getNet]]
+    }
 
     # Taps with the first size, then every size on the two best taps
     set input [$feed_cell findITerm A]
@@ -595,6 +598,32 @@ puts [format "cts: %d capture macros with %d read registers, lead %.1f ps at slo
           [dict size $capture_reads] [llength [lsort -unique [concat {*}[dict values $capture_reads]]]] \
           [dict get $capture_lead slow] [dict get $capture_lead fast]]
 
+# Capture root
+# With CLOCK_CAPTURE_ROOT the feeds of the capture macros hang on a branch
+# of their own from the clk_core port, a chain of buffers at the centre of
+# the core, so that they load no net of the register tree and the four
+# quarters lie alike from it. How much of the chain they take, and its
+# size, are set once the feeds are in.
+set capture_root {}
+if {$::env(CLOCK_CAPTURE_ROOT)} {
+    lassign [centre [$block getCoreArea]] x y
+    set upstream [port_net clk_core]
+    set size [lindex $::env(CLOCK_LEAF_SIZES) end]
+    for {set index 0} {$index < $::env(CLOCK_CAPTURE_ROOT_DEPTH)} {incr index} {
+        set cell [odb::dbInst_create $block [master $size] capture_root$index]
+        set net  [odb::dbNet_create $block capture_root${index}_net]
+        $net setSigType CLOCK
+        [$cell findITerm A] connect $upstream
+        [$cell findITerm Y] connect $net
+        lassign [row_spot $x $y [[$cell getMaster] getWidth]] spot_x spot_y
+        $cell setLocation $spot_x $spot_y
+        $cell setPlacementStatus PLACED
+        lappend capture_root $cell
+        lappend sram_feeds $cell
+        set upstream $net
+    }
+}
+
 # Gates beside their pins, grouped by kind and quarter of the core
 set core_box [$block getCoreArea]
 lassign [centre $core_box] core_x core_y
@@ -624,6 +653,46 @@ dict for {name members} $groups {
               [dict get $means slow clk_core] [dict get $means fast clk_core]]
 }
 
+# Capture root length and size on the worst capture macro
+if {[llength $capture_root]} {
+    set capture_pins [dict keys $capture_reads]
+    set capture_feeds [lmap cell $sram_feeds {
+        expr {[string match sram_feed_capture_* [$cell getName]] ? $cell : [continue]}}]
+    set trials {}
+    for {set length 1} {$length <= [llength $capture_root]} {incr length} {
+        set net [[[lindex $capture_root $length-1] findITerm Y] getNet]
+        foreach feed $capture_feeds {
+            [$feed findITerm A] disconnect
+            [$feed findITerm A] connect $net
+        }
+        foreach size $::env(CLOCK_LEAF_SIZES) {
+            foreach cell [lrange $capture_root 0 $length-1] {
+                $cell swapMaster [master $size]
+            }
+            lappend trials [concat [list $length $size] [pin_offsets $capture_pins]]
+        }
+    }
+    lassign [lindex [lsort -real -index 2 $trials] 0] length size miss offsets
+    set net [[[lindex $capture_root $length-1] findITerm Y] getNet]
+    foreach feed $capture_feeds {
+        [$feed findITerm A] disconnect
+        [$feed findITerm A] connect $net
+    }
+    foreach cell [lrange $capture_root $length end] {
+        set tail_net [[$cell findITerm Y] getNet]
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $tail_net
+    }
+    set capture_root [lrange $capture_root 0 $length-1]
+    foreach cell $capture_root {
+        $cell swapMaster [master $size]
+    }
+    puts "cts: capture root of $length $size, worst macro [join $offsets {, }] ps from its target"
+    estimate_parasitics -placement
+    foreach corner $corners {
+        dict set means $corner clk_core [mean_clock_arrival clk_core $corner]
+    }
+}
 foreach corner $corners {
     puts [format "cts: register mean at %s %.1f ps before the SRAM gates, %.1f after" $corner \
               [dict get $means_before $corner clk_core] [dict get $means $corner clk_core]]
