@@ -270,7 +270,10 @@ CLOCK_INPUT_PORTS    = in_*
 # Each capture macro's clock pin is built to arrive this far ahead of the
 # mean of its read registers at SS, and the clock report fails under the
 # least lead. The 10 ps between them are for the step from the estimated
-# tree to routed wires.
+# tree to routed wires. The read is a two-cycle path and needs no lead. It
+# is kept for the write pins, whose 50 ps hold the early clock meets in part:
+# without it the tree stage took 1,426 hold cells at SRAM pins, against 466
+# with it, and the write setup at SS stayed within 4 ps.
 CLOCK_CAPTURE_LEAD     = 35
 CLOCK_CAPTURE_LEAD_MIN = 25
 
