@@ -283,6 +283,12 @@ CLOCK_CAPTURE_LEAD_MIN = 25
 # they tap the register tree like the coefficient banks.
 CLOCK_CAPTURE_ROOT       = 1
 CLOCK_CAPTURE_ROOT_DEPTH = 3
+
+# Coefficient bank lead
+# The banks' clock pins are built this far ahead of the register mean at
+# SS, for the hold of their write pins as the capture macros. With the same
+# lead as those the skew moves little.
+CLOCK_BANK_LEAD        = 35
 CLOCK_CFG_DELAY_CELL = BUFx4f_ASAP7_75t_L
 
 # DAC lanes

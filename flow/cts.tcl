@@ -362,12 +362,14 @@ proc add_leaf {name pins x y {feeds {}}} {
 # joining it higher in the tree than a leaf. Wired straight to those nets,
 # the 18 gates slowed the registers below them by up to 23 ps.
 #
-# A coefficient bank's target is the mean register arrival. A capture
-# macro's target lies CLOCK_CAPTURE_LEAD ahead of the mean arrival of its
-# own read registers at SS, and ahead by the same share of the tree's delay
-# at FF, because its read is the longest path of the capture unit and its
-# read registers hang on another gate. A tap that moves those registers
-# counts as a miss, so that the lead is never bought by delaying them.
+# A coefficient bank's target lies CLOCK_BANK_LEAD ahead of the mean
+# register arrival. A capture macro's target lies CLOCK_CAPTURE_LEAD ahead
+# of the mean arrival of its own read registers, found by tracing rd_out. The
+# leads are given at SS and taken by the same share of the tree's delay at
+# FF. They ease the hold of the write pins, and the capture read, a two-cycle
+# path to one read register behind another gate, does not need its own. A
+# tap that moves the read registers counts as a miss, so that the lead is
+# never bought by delaying them.
 
 # Nets of the tree with their depth below the port
 # The lane chains, whose clock is inverted, and the feeds are no part of it.
@@ -457,7 +459,7 @@ proc read_mean {registers corner} {
 # from their arrival before its group joined
 proc pin_target {pin corner} {
     if {![dict exists $::capture_reads $pin]} {
-        return [list [dict get $::means $corner clk_core] 0.0]
+        return [list [expr {[dict get $::means $corner clk_core] - [dict get $::bank_lead $corner]}] 0.0]
     }
     set registers [dict get $::capture_reads $pin]
     set mean [read_mean $registers $corner]
@@ -578,10 +580,11 @@ proc join_group {name members} {
 set capture_reads [dict create]
 set read_base     [dict create]
 set capture_lead  [dict create]
-set lead_slow     $::env(CLOCK_CAPTURE_LEAD)
+set bank_lead     [dict create]
 foreach corner $corners {
-    dict set capture_lead $corner [expr {$lead_slow * [dict get $means $corner clk_core]
-                                         / [dict get $means slow clk_core]}]
+    set scale [expr {[dict get $means $corner clk_core] / [dict get $means slow clk_core]}]
+    dict set capture_lead $corner [expr {$::env(CLOCK_CAPTURE_LEAD) * $scale}]
+    dict set bank_lead    $corner [expr {$::env(CLOCK_BANK_LEAD) * $scale}]
 }
 foreach {gate pin} $sram_gates {
     set macro [$pin getInst]
