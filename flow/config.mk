@@ -186,13 +186,6 @@ OPEN_SCAN_ENABLE     = 1
 PLACE_DENSITY        = 0.62
 IR_SUPPLY_VOLTAGE    = 0.63
 
-# Capture read registers
-# Each capture macro's read registers, bit 32k to 32k+31 of macro_word_q
-# for macro k, and their half select are kept in the pin channel that the
-# macro faces.
-CAPTURE_READ_REGISTERS = ^u_capture\.macro_word_q\\?\[([0-9]+)\\?\]
-CAPTURE_READ_MACRO     = u_capture.g_macro\[%d\].u_sram.u_macro
-
 # ----------------------------------------------------------------------------
 # Spare cells
 # ----------------------------------------------------------------------------

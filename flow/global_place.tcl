@@ -8,21 +8,14 @@ set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
-# Capture read registers at the pin edges
+# Capture half selects at the pin edges
 # ----------------------------------------------------------------------------
-# The read of a capture macro leaves about 90 ps after its access at SS, so
-# each macro's read registers and the half select ahead of them are kept in
-# the pin channel that the macro faces, beside its read data pins. Other
-# cells may still be placed there.
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
-        }
-    }
-    return NULL
-}
-
+# The capture read is a two-cycle path from the macros through the half
+# select and the 16-to-1 select into the one read register. Each macro's
+# half select, the cells that its read data pins load, is kept in the pin
+# channel that the macro faces, so that 32 wires of each macro leave the
+# channel where 64 would. The select and the read register are left to the
+# placer. Other cells may still be placed in the channels.
 proc pin_edge_x {macro} {
     set box [$macro getBBox]
     if {[$macro getOrient] in {MY S FN R180}} {
@@ -33,60 +26,29 @@ proc pin_edge_x {macro} {
 
 set halo_x  [expr {round($::env(MACRO_HALO_X) * $dbu)}]
 set halo_y  [expr {round($::env(MACRO_HALO_Y) * $dbu)}]
-set registers [dict create]
-set members   [dict create]
-foreach inst [$block getInsts] {
-    if {![regexp $::env(CAPTURE_READ_REGISTERS) [$inst getName] -> bit]} {
+set members [dict create]
+foreach macro [$block getInsts] {
+    if {[[$macro getMaster] getName] ne $::env(MACRO_MASTER)
+        || ![string match $::env(MACRO_CAPTURE) [$macro getName]]} {
         continue
     }
-    set macro [$block findInst [format $::env(CAPTURE_READ_MACRO) [expr {$bit / 32}]]]
-    if {$macro eq "NULL"} {
-        error "global_place: no macro for [$inst getName]"
-    }
-
-    dict lappend registers [$macro getName] $inst
-}
-
-# The half select between each macro's read data pins and its registers:
-# the cells that the pins load and the drivers of the registers' D
-proc loads_of {net} {
-    lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}
-}
-
-proc output_nets {inst} {
-    lmap iterm [$inst getITerms] {
-        expr {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" ? [$iterm getNet] : [continue]}}
-}
-
-proc input_nets {inst} {
-    lmap iterm [$inst getITerms] {
-        expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? [$iterm getNet] : [continue]}}
-}
-
-proc logic_cell {inst} {
-    set master [$inst getMaster]
-    expr {![$master isBlock] && ![$master isSequential]}
-}
-
-foreach name [dict keys $registers] {
-    set macro [$block findInst $name]
-    set first {}
-    foreach net [output_nets $macro] {
-        foreach load [loads_of $net] {
-            if {[logic_cell $load]} {
-                lappend first $load
+    set cells {}
+    foreach iterm [$macro getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+            set inst [$load getInst]
+            set master [$inst getMaster]
+            if {[$load isInputSignal] && ![$master isBlock] && ![$master isSequential]} {
+                lappend cells $inst
             }
         }
     }
-    set last {}
-    foreach register [dict get $registers $name] {
-        set driver [driver_of [[$register findITerm D] getNet]]
-        if {$driver ne "NULL" && [logic_cell $driver]} {
-            lappend last $driver
-        }
+    if {![llength $cells]} {
+        error "global_place: nothing loads the read data pins of [$macro getName]"
     }
-    set cells [concat [dict get $registers $name] $first $last]
-    dict set members $name [lsort -unique $cells]
+    dict set members [$macro getName] [lsort -unique $cells]
 }
 
 # One region a pin channel, which two facing macros share
@@ -135,7 +97,7 @@ foreach area [dict keys $channels] {
     puts "global_place: $label, $count cells of [join [dict get $channels $area] {, }]"
 }
 if {$macros != 16} {
-    error "global_place: read registers of $macros capture macros found, not 16"
+    error "global_place: half selects of $macros capture macros found, not 16"
 }
 
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
