@@ -266,9 +266,10 @@ CLOCK_INPUT_PORTS    = in_*
 # tree to routed wires. The read is a two-cycle path and needs no lead. It
 # is kept for the write pins, whose 50 ps hold the early clock meets in part:
 # without it the tree stage took 1,426 hold cells at SRAM pins, against 466
-# with it, and the write setup at SS stayed within 4 ps.
-CLOCK_CAPTURE_LEAD     = 35
-CLOCK_CAPTURE_LEAD_MIN = 25
+# with it, and the write setup at SS stayed within 4 ps. A lead of 35 ps
+# put the tree's skew at SS over 60 ps with release 3.1's netlist.
+CLOCK_CAPTURE_LEAD     = 25
+CLOCK_CAPTURE_LEAD_MIN = 15
 
 # Capture root
 # Where CLOCK_CAPTURE_ROOT is 1 the capture feeds take a branch of their own
@@ -281,7 +282,7 @@ CLOCK_CAPTURE_ROOT_DEPTH = 3
 # The banks' clock pins are built this far ahead of the register mean at
 # SS, for the hold of their write pins as the capture macros. With the same
 # lead as those the skew moves little.
-CLOCK_BANK_LEAD        = 35
+CLOCK_BANK_LEAD        = 25
 CLOCK_CFG_DELAY_CELL = BUFx4f_ASAP7_75t_L
 
 # DAC lanes
