@@ -39,10 +39,11 @@ SLVT share and the flow's aim on R28a's study from cc2508d, R32 made the
 first layouts of the grade from fcb5686 (R32a) and eb089f3 (R32b), R33
 recorded the sign-off of R32b's layout from 8727836, R34 proved the grade's
 RTL against release 2.1's without a layout from 3382f7f and ff90fd2, and R35
-is the release run of release 3.0 from a fresh clone of 305f324. From
-R8 on, the timing columns are the sign-off
+is the release run of release 3.0 from a fresh clone of 305f324. R36 tried
+the clock tree of release 3.1 on the 65-step outline from the commits named
+in its record. From R8 on, the timing columns are the sign-off
 command's (worst of register and lane paths, SS setup, hold at any corner),
-but for R13 and R19, which the flow alone judged, and the DRC column is its deck. A
+but for R13, R19 and R36, which the flow alone judged, and the DRC column is its deck. A
 record of each run that decided something follows the table.
 
 .. list-table::
@@ -372,3 +373,13 @@ record of each run that decided something follows the table.
      - 0
      - 8,184
      - R35-release-3.0.rst
+   * - R36
+     - clock-tree trials of release 3.1 on 65 steps to the tree stage
+       (R36a to R36f); R36g routed release 3.1's RTL, flow gate passed
+     - +6.9
+     - 0
+     - +5.0 FF
+     - 0
+     - 0
+     - 8,083
+     - R36-grade-clock-trees-65.rst
