@@ -96,13 +96,14 @@ SYNTH_TIGHT_DELAY    = 290
 # ----------------------------------------------------------------------------
 # The core is sized from the synthesized cell area, with every flop counted
 # at its scan twin, plus the macros. FLOOR_CELL_AREA replaces the measured
-# figure, and CORE_HEIGHT fixes the outline. It is fixed from the netlist
-# frozen for release 3.0, whose 7,342.2 um2 of cells and 12,640.3 um2 of
-# macros need 66 row steps at 66% (65.5%), a core of 213.84 x 142.56 um.
+# figure, and CORE_HEIGHT fixes the outline. Release 3.1 takes 65 row
+# steps, a core of 210.60 x 140.40 um in a die of 217.08 x 144.72 um, which
+# holds 66% with the 12,640.3 um2 of macros for less than 7,176.1 um2 of
+# cells at freeze. Release 3.0 froze 7,342.2 um2 in 66 steps (142.56 um).
 CORE_UTILIZATION     = 66
 CORE_ASPECT          = 1.5
 FLOOR_CELL_AREA      = measured
-CORE_HEIGHT          = 142.56
+CORE_HEIGHT          = 140.40
 CORE_GRID_Y          = 2.16
 CORE_MARGIN_Y        = 2.16
 
@@ -187,13 +188,6 @@ OPEN_SCAN_ENABLE     = 1
 PLACE_DENSITY        = 0.62
 IR_SUPPLY_VOLTAGE    = 0.63
 
-# Capture read registers
-# Each capture macro's read registers, bit 32k to 32k+31 of macro_word_q
-# for macro k, and their half select are kept in the pin channel that the
-# macro faces.
-CAPTURE_READ_REGISTERS = ^u_capture\.macro_word_q\\?\[([0-9]+)\\?\]
-CAPTURE_READ_MACRO     = u_capture.g_macro\[%d\].u_sram.u_macro
-
 # ----------------------------------------------------------------------------
 # Spare cells
 # ----------------------------------------------------------------------------
@@ -261,13 +255,36 @@ CLOCK_LEAF_SIZES     = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
 CLOCK_SRAM_GATE_SIZES = ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
 CLOCK_SRAM_GATE_FEEDS = 2
 
+# West input leaf
+# The registers of the sample ports get a leaf of their own at the mean
+# arrival of both corners, because their port budgets count from it.
+CLOCK_INPUT_LEAF     = 1
+CLOCK_INPUT_PORTS    = in_*
+
 # Capture macro lead
 # Each capture macro's clock pin is built to arrive this far ahead of the
 # mean of its read registers at SS, and the clock report fails under the
 # least lead. The 10 ps between them are for the step from the estimated
-# tree to routed wires.
-CLOCK_CAPTURE_LEAD     = 35
-CLOCK_CAPTURE_LEAD_MIN = 25
+# tree to routed wires. The read is a two-cycle path and needs no lead. It
+# is kept for the write pins, whose 50 ps hold the early clock meets in part:
+# without it the tree stage took 1,426 hold cells at SRAM pins, against 466
+# with it, and the write setup at SS stayed within 4 ps. A lead of 35 ps
+# put the tree's skew at SS over 60 ps with release 3.1's netlist.
+CLOCK_CAPTURE_LEAD     = 25
+CLOCK_CAPTURE_LEAD_MIN = 15
+
+# Capture root
+# Where CLOCK_CAPTURE_ROOT is 1 the capture feeds take a branch of their own
+# from the clk_core port, up to this many buffers at the core centre. Else
+# they tap the register tree like the coefficient banks.
+CLOCK_CAPTURE_ROOT       = 1
+CLOCK_CAPTURE_ROOT_DEPTH = 3
+
+# Coefficient bank lead
+# The banks' clock pins are built this far ahead of the register mean at
+# SS, for the hold of their write pins as the capture macros. With the same
+# lead as those the skew moves little.
+CLOCK_BANK_LEAD        = 25
 CLOCK_CFG_DELAY_CELL = BUFx4f_ASAP7_75t_L
 
 # DAC lanes

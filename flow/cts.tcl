@@ -280,9 +280,9 @@ proc row_spot {x y width} {
 }
 
 # A new leaf beside the nearest leaf buffer of clk_core, fed from the same
-# net or the one before it, and sized so that its sinks see the mean arrival
-# of the registers.
-proc add_leaf {name pins x y} {
+# net or the one before it, or from the given feeds, and sized so that its
+# sinks see the mean arrival of the registers at every corner.
+proc add_leaf {name pins x y {feeds {}}} {
     lassign [tree_below clk_core] buffers leaves
     set nearest  NULL
     set distance {}
@@ -298,11 +298,13 @@ proc add_leaf {name pins x y} {
             set distance $d
         }
     }
-    set parent [[$nearest findITerm A] getNet]
-    set feeds  [list $parent]
-    set upper  [driver_of $parent]
-    if {$upper ne "NULL"} {
-        lappend feeds [[[$upper getInst] findITerm A] getNet]
+    if {![llength $feeds]} {
+        set parent [[$nearest findITerm A] getNet]
+        set feeds  [list $parent]
+        set upper  [driver_of $parent]
+        if {$upper ne "NULL"} {
+            lappend feeds [[[$upper getInst] findITerm A] getNet]
+        }
     }
 
     # The net must not share the name of the cell. A SPEF reader takes a node
@@ -360,12 +362,14 @@ proc add_leaf {name pins x y} {
 # joining it higher in the tree than a leaf. Wired straight to those nets,
 # the 18 gates slowed the registers below them by up to 23 ps.
 #
-# A coefficient bank's target is the mean register arrival. A capture
-# macro's target lies CLOCK_CAPTURE_LEAD ahead of the mean arrival of its
-# own read registers at SS, and ahead by the same share of the tree's delay
-# at FF, because its read is the longest path of the capture unit and its
-# read registers hang on another gate. A tap that moves those registers
-# counts as a miss, so that the lead is never bought by delaying them.
+# A coefficient bank's target lies CLOCK_BANK_LEAD ahead of the mean
+# register arrival. A capture macro's target lies CLOCK_CAPTURE_LEAD ahead
+# of the mean arrival of its own read registers, found by tracing rd_out. The
+# leads are given at SS and taken by the same share of the tree's delay at
+# FF. They ease the hold of the write pins, and the capture read, a two-cycle
+# path to one read register behind another gate, does not need its own. A
+# tap that moves the read registers counts as a miss, so that the lead is
+# never bought by delaying them.
 
 # Nets of the tree with their depth below the port
 # The lane chains, whose clock is inverted, and the feeds are no part of it.
@@ -455,7 +459,7 @@ proc read_mean {registers corner} {
 # from their arrival before its group joined
 proc pin_target {pin corner} {
     if {![dict exists $::capture_reads $pin]} {
-        return [list [dict get $::means $corner clk_core] 0.0]
+        return [list [expr {[dict get $::means $corner clk_core] - [dict get $::bank_lead $corner]}] 0.0]
     }
     set registers [dict get $::capture_reads $pin]
     set mean [read_mean $registers $corner]
@@ -527,6 +531,9 @@ proc join_group {name members} {
             lappend taps [lindex $entry 1]
         }
     }
+    if {$::capture_root ne "" && [string match capture_* $name]} {
+        set taps [list [[[lindex $::capture_root end] findITerm Y] getNet]]
+    }
 
     # Taps with the first size, then every size on the two best taps
     set input [$feed_cell findITerm A]
@@ -573,10 +580,11 @@ proc join_group {name members} {
 set capture_reads [dict create]
 set read_base     [dict create]
 set capture_lead  [dict create]
-set lead_slow     $::env(CLOCK_CAPTURE_LEAD)
+set bank_lead     [dict create]
 foreach corner $corners {
-    dict set capture_lead $corner [expr {$lead_slow * [dict get $means $corner clk_core]
-                                         / [dict get $means slow clk_core]}]
+    set scale [expr {[dict get $means $corner clk_core] / [dict get $means slow clk_core]}]
+    dict set capture_lead $corner [expr {$::env(CLOCK_CAPTURE_LEAD) * $scale}]
+    dict set bank_lead    $corner [expr {$::env(CLOCK_BANK_LEAD) * $scale}]
 }
 foreach {gate pin} $sram_gates {
     set macro [$pin getInst]
@@ -593,6 +601,32 @@ puts [format "cts: %d capture macros with %d read registers, lead %.1f ps at slo
           [dict size $capture_reads] [llength [lsort -unique [concat {*}[dict values $capture_reads]]]] \
           [dict get $capture_lead slow] [dict get $capture_lead fast]]
 
+# Capture root
+# With CLOCK_CAPTURE_ROOT the feeds of the capture macros hang on a branch
+# of their own from the clk_core port, a chain of buffers at the centre of
+# the core, so that they load no net of the register tree and the four
+# quarters lie alike from it. How much of the chain they take, and its
+# size, are set once the feeds are in.
+set capture_root {}
+if {$::env(CLOCK_CAPTURE_ROOT)} {
+    lassign [centre [$block getCoreArea]] x y
+    set upstream [port_net clk_core]
+    set size [lindex $::env(CLOCK_LEAF_SIZES) end]
+    for {set index 0} {$index < $::env(CLOCK_CAPTURE_ROOT_DEPTH)} {incr index} {
+        set cell [odb::dbInst_create $block [master $size] capture_root$index]
+        set net  [odb::dbNet_create $block capture_root${index}_net]
+        $net setSigType CLOCK
+        [$cell findITerm A] connect $upstream
+        [$cell findITerm Y] connect $net
+        lassign [row_spot $x $y [[$cell getMaster] getWidth]] spot_x spot_y
+        $cell setLocation $spot_x $spot_y
+        $cell setPlacementStatus PLACED
+        lappend capture_root $cell
+        lappend sram_feeds $cell
+        set upstream $net
+    }
+}
+
 # Gates beside their pins, grouped by kind and quarter of the core
 set core_box [$block getCoreArea]
 lassign [centre $core_box] core_x core_y
@@ -606,16 +640,136 @@ foreach {gate pin} $sram_gates {
     set quarter [expr {$y > $core_y ? "north" : "south"}]_[expr {$x < $core_x ? "west" : "east"}]
     dict set groups ${kind}_$quarter $gate $pin
 }
+
+# Each group that joins moves the register means, so they are measured again
+# for the next group and for the leaves below. In release 3.0 the means
+# before the gates served every group and the lanes, and the feeds moved
+# them by 27.5 ps at SS.
+set means_before $means
 dict for {name members} $groups {
     join_group $name $members
     estimate_parasitics -placement
+    foreach corner $corners {
+        dict set means $corner clk_core [mean_clock_arrival clk_core $corner]
+    }
     puts [format "cts: register mean after %s %.1f ps at slow, %.1f at fast" $name \
-              [mean_clock_arrival clk_core slow] [mean_clock_arrival clk_core fast]]
+              [dict get $means slow clk_core] [dict get $means fast clk_core]]
 }
-estimate_parasitics -placement
+
+# Capture root length and size on the worst capture macro
+if {[llength $capture_root]} {
+    set capture_pins [dict keys $capture_reads]
+    set capture_feeds [lmap cell $sram_feeds {
+        expr {[string match sram_feed_capture_* [$cell getName]] ? $cell : [continue]}}]
+    set trials {}
+    for {set length 1} {$length <= [llength $capture_root]} {incr length} {
+        set net [[[lindex $capture_root $length-1] findITerm Y] getNet]
+        foreach feed $capture_feeds {
+            [$feed findITerm A] disconnect
+            [$feed findITerm A] connect $net
+        }
+        foreach size $::env(CLOCK_LEAF_SIZES) {
+            foreach cell [lrange $capture_root 0 $length-1] {
+                $cell swapMaster [master $size]
+            }
+            lappend trials [concat [list $length $size] [pin_offsets $capture_pins]]
+        }
+    }
+    lassign [lindex [lsort -real -index 2 $trials] 0] length size miss offsets
+    set net [[[lindex $capture_root $length-1] findITerm Y] getNet]
+    foreach feed $capture_feeds {
+        [$feed findITerm A] disconnect
+        [$feed findITerm A] connect $net
+    }
+    foreach cell [lrange $capture_root $length end] {
+        set tail_net [[$cell findITerm Y] getNet]
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $tail_net
+    }
+    set capture_root [lrange $capture_root 0 $length-1]
+    foreach cell $capture_root {
+        $cell swapMaster [master $size]
+    }
+    puts "cts: capture root of $length $size, worst macro [join $offsets {, }] ps from its target"
+    estimate_parasitics -placement
+    foreach corner $corners {
+        dict set means $corner clk_core [mean_clock_arrival clk_core $corner]
+    }
+}
 foreach corner $corners {
     puts [format "cts: register mean at %s %.1f ps before the SRAM gates, %.1f after" $corner \
-              [dict get $means $corner clk_core] [mean_clock_arrival clk_core $corner]]
+              [dict get $means_before $corner clk_core] [dict get $means $corner clk_core]]
+}
+
+# ----------------------------------------------------------------------------
+# West input leaf
+# ----------------------------------------------------------------------------
+# The sample registers sit at the west edge below a long trunk from the
+# centre, whose wire delay grows less from FF to SS than the cell delay of
+# the other branches. In release 3.0 they took their clock 5.3 ps after the
+# mean at SS and 8.9 ps after it at FF, and their port budgets count from the
+# mean. They get a leaf of their own, tried on the nearest nets of every
+# depth of the tree in every leaf size, and kept where the worse corner lies
+# nearest the mean.
+proc port_registers {ports} {
+    set found {}
+    set seen  [dict create]
+    set queue [lmap port $ports {port_net $port}]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isSequential]} {
+                set clock [$inst findITerm CLK]
+                if {$clock ne "NULL" && $clock ni $found} {
+                    lappend found $clock
+                }
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+if {$::env(CLOCK_INPUT_LEAF)} {
+    set input_ports {}
+    foreach bterm [$block getBTerms] {
+        if {[string match $::env(CLOCK_INPUT_PORTS) [$bterm getName]]} {
+            lappend input_ports [$bterm getName]
+        }
+    }
+    set input_pins [port_registers $input_ports]
+    set xs [lmap pin $input_pins {lindex [centre [[$pin getInst] getBBox]] 0}]
+    set ys [lmap pin $input_pins {lindex [centre [[$pin getInst] getBBox]] 1}]
+    set x  [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y  [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set nearest [dict create]
+    dict for {net depth} [tree_depths clk_core] {
+        if {$depth > 0} {
+            dict lappend nearest $depth [list [net_distance $net $x $y] $net]
+        }
+    }
+    set input_feeds {}
+    dict for {depth nets} $nearest {
+        foreach entry [lrange [lsort -real -index 0 $nets] 0 $::env(CLOCK_SRAM_GATE_FEEDS)-1] {
+            lappend input_feeds [lindex $entry 1]
+        }
+    }
+    puts "cts: [llength $input_pins] registers of [llength $input_ports] sample ports,\
+          [llength $input_feeds] feeds tried"
+    add_leaf input_clock_leaf $input_pins $x $y $input_feeds
 }
 
 # ----------------------------------------------------------------------------

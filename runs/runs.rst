@@ -43,10 +43,11 @@ is the release run of release 3.0 from a fresh clone of 305f324, and R36
 measured the power estimate's register activity on release 3.0's
 databases. R38 judged the area levers of release 3.1 at placement and took
 three trials to global route on the 65-step outline, up to the frozen RTL
-of e0b56b3. From
+of e0b56b3. R39 tried the clock tree of release 3.1 on the 65-step
+outline and routed lever 1's RTL from the commits named in its record. From
 R8 on, the timing columns are the sign-off
 command's (worst of register and lane paths, SS setup, hold at any corner),
-but for R13 and R19, which the flow alone judged, and the DRC column is its deck. A
+but for R13, R19, R38 and R39, which the flow alone judged, and the DRC column is its deck. A
 record of each run that decided something follows the table.
 
 .. list-table::
@@ -396,3 +397,13 @@ record of each run that decided something follows the table.
      - n/a
      - 8,007
      - R38-grade-area-levers.rst
+   * - R39
+     - clock-tree trials of release 3.1 on 65 steps to the tree stage
+       (R39a to R39f); R39g routed release 3.1's RTL, flow gate passed
+     - +6.9
+     - 0
+     - +5.0 FF
+     - 0
+     - 0
+     - 8,083
+     - R39-grade-clock-trees-65.rst
