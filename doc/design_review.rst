@@ -74,6 +74,24 @@ did not check hold at FF on the new short paths, shift-mode timing, the
 function of the FIR, Horner and rotator cuts beyond the study's testbench
 pass, congestion or the crossings between the clocks.
 
+The area recovery of release 3.1, an all-layer revision of the 1966.08 MHz
+grade on an outline one row step smaller, with the capture read made a
+two-cycle path, was reviewed in the same way, from the requirements, the
+plan of the revision and the release 3.0 project. The four faults DR-32 to
+DR-35 were found, and the plan was changed for each. The review confirmed
+the derated access of 364 ps at SS and 137 ps at FF, the three stages of
+release 3.0's readback (512, 128 and 32 flops), that a load two edges after
+the access keeps the bus answer in release 3.0's cycle, that the two-cycle
+read is valid in operation (reads only while capture is STOPPED with every
+chip enable low, one request at a time, and a swap clocks only the
+coefficient banks), the thresholds of the outline rule (7,176.1 and
+6,575.6 um²) with the 65-step core and die, and about 570 to 590 ps at SS
+for the selects with two cycles. It did not check the clock tree's trial of
+a root buffer for the capture macros' feeds, congestion on 65 steps,
+levers 2 and 3, SLVT, the lane table and IR drop on the new die, the
+crossings between the clocks, or whether the RTL assertion passes cleanly
+through synthesis, equivalence and the design checks of sign-off.
+
 2  Findings
 ===========
 
@@ -85,7 +103,9 @@ DR-13, from the recorded run R16 of release 1.2 for DR-14 to DR-18, and
 from the runs of release 2.0 named for DR-19 to DR-22, from the
 recorded run R23 of release 2.1 for DR-23 to DR-26, and from the study R28,
 the placement judgements of R30, the frozen netlist and the first layouts
-R32 and R33 of release 3.0 for DR-27 to DR-31. A finding whose run is still to come is open.
+R32 and R33 of release 3.0 for DR-27 to DR-31, and from the runs R37 and R38
+of release 3.1 for DR-32 to DR-35. A finding whose run is still to come is
+open.
 
 .. list-table::
    :header-rows: 1
@@ -699,3 +719,84 @@ R32 and R33 of release 3.0 for DR-27 to DR-31. A finding whose run is still to c
      - closed at RTL freeze (ca602f8): the area report of the frozen netlist
        gives 1,212 flops in u_capture and 8,969 in all, and the synthesized
        netlist holds the 512 read registers of u_capture.macro_word_q
+   * - DR-32
+     - The plan's exception named only the capture macros' clock pins and
+       the read register. Release 3.0 registers each select beside the data
+       that it steers. With one read register the half select has one
+       source for 512 multiplexer inputs in the 16 pin channels, about
+       180 um out and 180 um back through a fan-out tree and the select
+       levels. That is about 500 ps at SS against about 430 ps in one
+       cycle, so the select paths would stay one-cycle paths and fail.
+     - medium
+     - The exception starts at every start point of the path, the macros'
+       clock pins and the half and macro select registers, which load with
+       the accepted read and hold until the next one. It ends at the data
+       pins of the read register only, so that the load enable stays a
+       one-cycle path. The RTL assertion read_multicycle_check covers the
+       selects as well as the chip enables and the load edge (Sankuru-DPD
+       specification, section 21.1).
+     - make judge with the 32 ps margin on the RTL of lever 1, worst path
+       into the read register by start point class (macro clock pin,
+       select register, valid chain); the planted load one cycle early
+     - closed by R38 and the placement judge: the functional constraints
+       carry the two-cycle exception from the 16 macro clock pins and the
+       select registers to select_data_q, read_multicycle_check runs in
+       every testbench run, and the planted early load fails the testbench
+       on it (make capture-early-load-case, run R37)
+   * - DR-33
+     - The retiming proof of run R34 ties both copies' SRAM read data to
+       one free word that may change in every cycle. Release 3.0 samples
+       rd_out one edge after the access and release 3.1 two edges after,
+       so the proof of the capture unit must end with a trace, and its
+       rdata also differs in the cycle in which the new register loads.
+       The random comparison passes only because the testbench's SRAM model
+       holds rd_out, and the locked testbench never resets the core during
+       an accepted capture read.
+     - medium
+     - The proof's SRAM model holds its read word between enabled accesses,
+       which is stated as the proof's assumption with its reason. The
+       capture unit is compared at its read answer and the block at its
+       outputs. A planted load one cycle early fails the testbench through
+       the RTL assertion, and the random comparison gains directed cases
+       with a core reset in each cycle of an accepted capture read
+       (Sankuru-DPD specification, section 21.3).
+     - make retiming-proofs on the capture unit against 305f324, with the
+       old model (trace expected) and the holding model (proof expected);
+       the planted early load in the testbench; the read reset cases of the
+       comparison
+     - closed by run R37
+   * - DR-34
+     - The freeze budget of 166 um² was taken from the freeze count of
+       ca602f8 (7,342.2 um²), which was synthesized with SLVT allowed.
+       Synthesis maps to LVT and RVT only since fcb5686, and f2d0f9e
+       changed the input unit, so the released netlist holds 43,172 cells
+       against 42,901 at freeze, about 20 to 45 um² more. Against a margin
+       of about 55 um² and a synthesis noise of about 35 um², lever 1 alone
+       could leave 10 to 20 um².
+     - medium
+     - The baseline is make area-report at 305f324 with today's settings.
+       The freeze count must fall below 7,176.1 um² by more than the noise
+       before any layout, and levers 2 and 3 are carried until it does
+       (Sankuru-DPD specification, section 21.2).
+     - make area-report at 305f324 and at each lever's commit with the same
+       settings, beside the floorplan log's cell area with scan flops
+     - closed by R38: release 3.0's RTL gives 7,398.4 um² today, as the
+       floorplan log of its release build does, and the frozen RTL
+       (e0b56b3) gives 7,000.3 um², 175.8 um² below the threshold
+   * - DR-35
+     - The plan gave +2,122 flops and 1,610 flops of datapath cuts from the
+       study R28d. The frozen RTL of release 3.0 holds 8,969 flops, 1,662
+       more than release 2.1's 7,307, so the cuts are about 1,150 flops,
+       and the 128 group registers date from release 1.0. With the study's
+       figure the grade's added flops came to more than the 767 um² that 64
+       steps need, which contradicted the plan's own reason for ruling 64
+       steps out (the true figure is about 606 um²).
+     - low
+     - The figures are corrected in the plan, and lever 2 is sized from the
+       datapath flops of the frozen RTL (Sankuru-DPD specification, section
+       21.2).
+     - make area-report by unit and kind at release 2.1's folded RTL and at
+       305f324
+     - closed by R38: with today's settings release 2.1's RTL holds 7,307
+       flops and release 3.0's 8,929, of which 1,108 are datapath cuts and
+       514 are the capture readback
