@@ -25,12 +25,14 @@ unless a release is named.
 Grade         Releases     clk_core                     clk_cfg
 ============  ===========  ===========================  ===========================
 1474.56 MHz   1.0 to 2.1   1474.56 MHz, 678.168 ps      737.28 MHz, 1,356.336 ps
-1966.08 MHz   3.0          1966.08 MHz, 508.626 ps      983.04 MHz, 1,017.252 ps
+1966.08 MHz   3.0 and 3.1  1966.08 MHz, 508.626 ps      983.04 MHz, 1,017.252 ps
 ============  ===========  ===========================  ===========================
 
-This document describes release 3.0, the 1966.08 MHz grade. It has the
-function of release 2.1 and differs from it at the ports only in the value of
-ID (section 5.2) and in the time that a read of a capture buffer takes to be
+This document describes release 3.1 of the 1966.08 MHz grade. Release 3.1
+recovers area inside the block and is the same as release 3.0 at every port
+in every clk_core cycle, ID included. Release 3.0 has the function of
+release 2.1 and differs from it at the ports only in the value of ID
+(section 5.2) and in the time that a read of a capture buffer takes to be
 answered (section 7.3). Release 2.0 differs from release 2.1 only in
 CAP_STATUS bits 6:5, which are reserved and read 0 in release 2.0, and in the
 value of ID. Release 2.0 has the function of release 1.2. Releases 1.0 and
@@ -299,7 +301,7 @@ Release      Version  Taps  ID
 1.0 and 1.1  1        6     0x44504416
 1.2 and 2.0  2        6     0x44504426
 2.1          3        6     0x44504436
-3.0          4        6     0x44504446
+3.0 and 3.1  4        6     0x44504446
 ===========  =======  ====  ==========
 
 clip_i and clip_q are fields of release 2.1 and later, whose meaning is
@@ -476,6 +478,12 @@ register stage on its way from the macro (Sankuru-DPD specification, section
 5.1). At the bus its response comes at most one clk_cfg cycle later, well
 within the bound of section 4.1. The edges given in this section, a read
 answered SLVERR and every other transfer keep the timing of release 2.1.
+
+Release 3.1 answers every capture window read in the same clk_core cycle as
+release 3.0. Inside the block the word reaches one read register over a
+two-cycle path from the macro, in place of release 3.0's three register
+stages, and the response still waits for the same valid chain (Sankuru-DPD
+specification, section 21.1).
 
 A start accepted at edge a writes sample a + 3 at position 0, and the position
 held after edge t is then t - (a + 3) modulo 4096 while capture is RUNNING.
@@ -703,8 +711,12 @@ Apart from the core reset case of section 8.3, a transfer answered with
 SLVERR reaches no macro and clocks none. Between accesses the rd_out of a
 macro holds the word of its last access and is not evaluated again, where in
 release 1.0 every edge with ce_in at 0 made the macro model drive it
-unknown. rd_out is taken only in the cycle after a read, so nothing seen at
-the ports differs from release 1.0. Capture reads return the stored samples
+unknown. A reload takes rd_out in the cycle after each read, and so did a
+capture read up to release 3.0, so nothing seen at the ports differs from
+release 1.0. In release 3.1 a capture read takes rd_out at the second edge
+after the macro's read edge. This rests on the held word, since a capture
+buffer is read only while capture is STOPPED and no capture macro is
+clocked between the access and that edge. Capture reads return the stored samples
 with the timing of section 7.3, a swap takes effect on the sample given in
 section 6, and coefficient writes are answered as in section 6. With scan_en
 at 1 every macro is clocked in every cycle.
