@@ -36,7 +36,9 @@ Sections 1 to 11 describe the 1474.56 MHz grade as built in release 2.0, and
 sections 12 to 14 what releases 1.2 and 2.1 change. Release 3.0, the
 1966.08 MHz grade, has a larger outline, other pin positions and faster
 clocks, so it is not a drop-in for a release 2.x slot. Section 15 gives its
-outline, pins and clocks.
+outline, pins and clocks. Release 3.1 of the same grade takes an outline
+one row step smaller, so it is not a drop-in for a release 3.0 slot either.
+Section 16 gives its outline and pins beside release 3.0's.
 
 2  Clocks
 =========
@@ -757,3 +759,88 @@ tree places at least 25 ps ahead of their read registers at SS on purpose;
 the registers alone spread less. The clock insertion that the chip top
 balances against is that of the hand-off views of release 3.0, which are
 written one mode and one corner a session as for the earlier releases.
+
+16  Release 3.1
+===============
+
+16.1  Outline and pins
+----------------------
+
+Release 3.1 is an area revision of the 1966.08 MHz grade with release 3.0's
+function. Its RTL was frozen at commit e0b56b3 at 7,000.3 um² of cells
+(Sankuru-DPD specification, section 21.2), which takes 65 row steps by the
+rule of the specification, section 11.1. Its outline is listed below beside
+that of release 3.0.
+
+==============================  ============================  ============================
+Item                            Release 3.0                   Release 3.1
+==============================  ============================  ============================
+Die                             220.32 x 146.88 um,           217.08 x 144.72 um,
+                                32,360.6 um²                  31,415.8 um²
+Core                            213.84 x 142.56 um            210.60 x 140.40 um
+Core lower left corner          x 3.24 um, y 2.16 um          x 3.24 um, y 2.16 um
+Row steps of 2.16 um            66                            65
+Utilization at freeze           65.5%                         66.4%
+M9 supply straps                20 VDD, 20 VSS                19 VDD, 20 VSS
+==============================  ============================  ============================
+
+The macro rows, pin channels and middle band keep their arrangement on the
+smaller core. Every port keeps its edge, its layer, its order and its pitch
+along the edge, and each edge's group stays centred on the edge, so every
+pin moves with the centre of its edge, as below.
+
+=====  ======  =====================================  ==============================
+Edge   Layer   Ports, first to last, release 3.1      Centre line, 3.1 (3.0)
+=====  ======  =====================================  ==============================
+West   M4      in_data[0] at y 64.428 to in_frame     y 72.36 (73.44)
+               at y 80.268, pitch 0.48 um
+East   M4      dac_data[0] at y 60.108 to             y 72.36 (73.44)
+               dac_frame[3] at y 84.588, lanes 0 to
+               3 upward, fwd_clk[0:3] at y 62.028,
+               68.748, 75.468, 82.188
+North  M5      s_axi_awaddr[15] at x 94.524 to        x 108.54 (110.16)
+               s_axi_araddr[15] at x 122.604, pitch
+               0.24 um
+South  M5      scan_in[15] at x 100.860 to            x 108.54 (110.16)
+               scan_out[15] at x 116.220, pitch
+               0.48 um
+=====  ======  =====================================  ==============================
+
+Against release 3.0 the west and east pins move 1.104 um down, the north
+pins 1.584 um west and the south pins 1.632 um west, since each pin stands
+on a track of its layer. The positions are the pin centres in um from the
+die's lower left corner, read from the floorplan of the frozen RTL on the
+65-step outline (run R38). The floorplan places them from the die size
+alone, so the routed layout keeps them. The LEF of make views gives every
+pin shape.
+
+16.2  What the chip changes against release 3.0
+-----------------------------------------------
+
+The ports, pin sides and pin order, the layers, the clocks and resets of
+section 15.2, the port budgets, the latency of 27 cycles, the register map,
+ID (0x44504446), every output code and every bus answer to the clk_core
+cycle stay those of release 3.0 (Sankuru-DPD interface, section 1), so the
+radio's timing advance and the software stay as they are. The items that
+the chip top sees change are listed below.
+
+=====================================  ======================  ========================
+Item                                   Release 3.0             Release 3.1
+=====================================  ======================  ========================
+Die                                    220.32 x 146.88 um      217.08 x 144.72 um
+Pin positions                          centred on 3.0's die    centred on 3.1's die
+                                                               (section 16.1)
+M9 supply straps                       20 VDD, 20 VSS          19 VDD, 20 VSS
+Scan chains                            stitched on 3.0's       stitched again on 3.1's
+                                       layout                  layout
+Hand-off views                         from commit 305f324     from the release 3.1
+                                                               commit
+=====================================  ======================  ========================
+
+The chip reserves release 3.1's own outline, and a chip top built for
+release 3.0 cannot take the block in its slot. Scan test patterns must be
+generated again from the release 3.1 netlist, and the chip must take every
+view of the block from one release. The sign-off level and the folder of
+the hand-off views keep their names (dpd_top_1966, build/dpd_top_1966/views).
+Release 3.1 carries the project's goals of at most 31,415.82 um² of die and
+at most 162.6 mW at TT on the workload, which is release 3.0's figure.
