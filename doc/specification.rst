@@ -30,8 +30,8 @@ Grade        Releases     Level         Samples         Standard cells
 ===========  ===========  ============  ==============  ================================
 1474.56 MHz  1.0 to 2.1   dpd_top       1474.56 MS/s,   about 48,000 placed (release
                                         3 x 491.52      2.0)
-1966.08 MHz  3.0          dpd_top_1966  1966.08 MS/s,   42,901 synthesized at RTL freeze
-                                        4 x 491.52
+1966.08 MHz  3.0 and 3.1  dpd_top_1966  1966.08 MS/s,   41,416 synthesized at the freeze
+                                        4 x 491.52      of release 3.1
 ===========  ===========  ============  ==============  ================================
 
 The fronthaul rate is 491.52 MS/s. Both grades have the same top module,
@@ -41,9 +41,11 @@ and takes a larger outline (section 11.1).
 
 The ports, registers and bus behaviour are given in Sankuru-DPD interface.
 What the chip top must provide and check is given in Sankuru-DPD integration
-notes. This document describes release 3.0, which has the function of
-release 2.1 at 1966.08 MHz (section 20). Section 17 lists what each release
-changed, and sections 18 and 19 describe releases 2.0 and 2.1.
+notes. This document describes release 3.1, which has the function and
+bus timing of release 3.0 with less area, on an outline one row step
+smaller (section 21). Release 3.0 has the function of release 2.1 at
+1966.08 MHz (section 20). Section 17 lists what each release changed, and
+sections 18 and 19 describe releases 2.0 and 2.1.
 
 2  Units
 ========
@@ -95,7 +97,7 @@ or wrap). The squarers and the FIR adder tree follow the same rule. Section
 
 The block has two modes, func and shift, and the clocks below. It has no
 clock mux and no functional clock that is asynchronous to another. The
-periods are those of release 3.0, the 1966.08 MHz grade.
+periods are those of releases 3.0 and 3.1, the 1966.08 MHz grade.
 
 ==========  ==========================  ============  =====  =================================================
 Clock       Source                      Period        Mode   Relation
@@ -438,16 +440,28 @@ reason. The magnitude squared finds I = Q = -32768, the only sample that
 sets bit 31 of I² + Q², from the sample itself, so its saturation does not
 wait for the sum.
 
-The capture readback is off the sample path. Each macro's half word is
-registered beside the macro (512 read registers), one macro of a group is
-chosen in the next stage and one group in the stage after. A capture read
-therefore answers one clk_core cycle later than at 1474.56 MHz, inside the
-bus response bound of Sankuru-DPD interface, section 4.1. The read from
-rd_out to the read registers is 364 ps of derated access and a half
-select. Judged as above it reads -26.3 ps (J7) and -19.5 ps (J5) with
-ideal clocks, and -1.3 ps and +5.5 ps with each capture macro's clock pin
-25 ps ahead of its read registers. The clock tree must build that lead
-(section 12.5). The stages after the read registers read +110.2 ps or more.
+Release 3.1 moves four of these cuts to a narrower point of the same stage
+(section 21.2). Stage 2 of each multiply-add, of the magnitude squared and
+of the rotator's g x x, and stage 5 of the FIR, add the columns below the
+point from which the next stage keeps its bits and register only their
+carry beside the upper columns of the pair. Stage 3 of the FIR registers
+no column that the tree leaves constant. Every unit keeps its stages and
+every output bit, and the low carries join the adder registers that
+synthesis bounds at 290 ps.
+
+The capture readback is off the sample path. In release 3.0 each macro's
+half word was registered beside the macro (512 read registers), one macro of
+a group was chosen in the next stage and one group in the stage after, so a
+capture read answered one clk_core cycle later than at 1474.56 MHz, inside
+the bus response bound of Sankuru-DPD interface, section 4.1. The read from
+rd_out to those registers was 364 ps of derated access and a half select.
+Judged as above it read -26.3 ps (J7) and -19.5 ps (J5) with ideal clocks,
+and -1.3 ps and +5.5 ps with each capture macro's clock pin 25 ps ahead of
+its read registers, a lead that the clock tree built (section 12.5). The
+stages after the read registers read +110.2 ps or more. Release 3.1 takes
+the word through the half select and the macro select into one read
+register as a two-cycle path and answers in the same cycle as release 3.0
+(section 21.1).
 
 6  Coefficient sets and swap
 ============================
@@ -552,10 +566,10 @@ can be read only in STOPPED. The register-level rules are given in
 Sankuru-DPD interface, section 7. From release 2.1 two flags of CAP_STATUS
 tell whether an output sample written in the run was clipped (section 19.1).
 
-The readback goes through registers on clk_core beside each macro and a
-pipelined select of the macro and then the group (section 5.1), so the path
-that crosses to clk_cfg starts beside the AXI slave (Sankuru-DPD design
-review, DR-5).
+The readback goes from the macros through the half select and the macro
+select into one read register on clk_core (section 21.1), so the path that
+crosses to clk_cfg starts at a clk_core register and not at a macro
+(Sankuru-DPD design review, DR-5).
 
 8  Resets
 =========
@@ -683,7 +697,8 @@ Output capture       8      dpd_capture  last 4096 output samples, two a word
 
 Each SRAM input comes from a clk_core register in the caller of the wrapper.
 rd_out of a coefficient bank is registered once beside the bank, and the
-half word of a capture macro's rd_out beside the macro (section 5.1). The chip enable, which also
+rd_out of the 16 capture macros reaches one read register through the half
+and macro selects over two cycles (section 21.1). The chip enable, which also
 enables the macro's clock gate, has a register of its own beside each macro.
 Only one macro of a capture group (four macros of one buffer in one row) is
 accessed at a time, so each group has one register each for the address,
@@ -702,24 +717,28 @@ at 0 the macro receives exactly those rising edges of clk_core at which ce_in
 is 1, which are the edges of its reads and writes, and no other edge. Read
 data appears on rd_out after that edge. Between accesses rd_out holds the word
 of the last access and is not evaluated again, whereas an ungated clock with
-ce_in = 0 would make the kit model drive X. rd_out is used only in the cycle
-after a read, so the reload and the readback see the same data in the same
-cycles as with an ungated clock. ce_in stays connected, and a macro is never
-clocked with ce_in at 0 in func mode.
+ce_in = 0 would make the kit model drive X. The reload uses rd_out only in
+the cycle after a read. The capture readback of release 3.1 uses it in the
+two cycles after a read and relies on the held word there, because a
+capture buffer is read only while capture is STOPPED, so no capture macro is
+clocked in those cycles. ce_in stays connected, and a macro is never clocked
+with ce_in at 0 in func mode.
 
 The chip enables are reset to 0, so the macros are not clocked while the
 core is in reset and keep their contents.
 
 At 1966.08 MHz the read of a capture macro binds. At SS it takes 364 ps of
-derated access (section 10.2), and the half select and the wire into the
-read register have about 90 ps left after the uncertainty and the setup. The
-32 read registers of each capture macro and the half select ahead of them are
-therefore placed in the pin channel that the macro faces, beside its read
-data pins (section 11.2). The read registers are clocked through the capture
-unit's gate and the macro through its own gate, so the two share no leaf of
-the tree, and local skew and clock OCV would take the margin. The clock tree
-therefore schedules each capture macro's clock pin ahead of its read
-registers (section 12.5). The coefficient bank reads had +75.1 ps at
+derated access (section 10.2), and in one cycle the half select and the wire
+into a read register have about 90 ps left after the uncertainty and the
+setup. Release 3.0 therefore placed the 32 read registers of each capture
+macro and the half select ahead of them in the pin channel that the macro
+faces, beside its read data pins (section 11.2). Its read registers were
+clocked through the capture unit's gate and the macro through its own gate,
+so the two shared no leaf of the tree, and local skew and clock OCV would
+have taken the margin. The clock tree therefore scheduled each capture
+macro's clock pin ahead of its read registers (section 12.5). Release 3.1
+gives the read two cycles, which leave about 570 to 590 ps for the selects
+and the wire (section 21.1). The coefficient bank reads had +75.1 ps at
 placement in the study of the grade (run R28a) and keep the balanced macro
 clock of section 12.1.
 
@@ -841,6 +860,14 @@ freeze counts from 7,176 to 7,786 um² (section 18.1). A 67th step would
 give a die of 223.56 x 149.04 um (33,319.4 um²), above the ceiling, so
 7,786 um² is the most that the grade's cells can take at freeze.
 
+Release 3.1 was frozen at commit e0b56b3 with 41,416 cells of 7,000.3 um²
+(8,036 flops), every flop counted at its scan twin, which is 398.1 um²
+below release 3.0's RTL synthesized with the same settings (section 21.2).
+With the macros this needs 65 row steps (66.4%), a core of
+210.60 x 140.40 um and a die of 217.08 x 144.72 um (31,415.8 um²), one row
+step and 944.8 um² (2.9%) below release 3.0. The 65-step outline holds
+freeze counts from 6,576 to 7,176 um² (section 18.1).
+
 The block as built is listed below. Cells are counted in the final layout
 without decap and filler, and the utilization counts cells, taps and macros
 against the core.
@@ -869,8 +896,8 @@ scan flops at 0.36 um²). With the macros this gave a core of about
 fewer cells than that estimate (section 2), so the outline fixed at RTL
 freeze is smaller.
 
-The macros take 41% of the core of releases 1.1 and 3.0 and 44% of that of
-release 2.0. The 17,845 um² left for standard cells in release 1.1 are
+The macros take 41% of the core of releases 1.1 and 3.0, 43% of that of
+release 3.1 and 44% of that of release 2.0. The 17,845 um² left for standard cells in release 1.1 are
 filled to about 50% by its cells, and the 16,025 um² of release 2.0 to about
 46%.
 
@@ -903,6 +930,13 @@ about 8 um keeps about 6 um of rows. Releases 1.0 to 2.1 had a side halo of
 4 um, which left the channels without rows. The halo above and below the
 macros stays 2 um.
 
+In release 3.1 the middle band is about 210.6 x 56.4 um, the core less the
+two macro rows. The read registers beside the macros are gone (section
+21.1). The half select of each capture macro, the cells that its read data
+pins load, is found by tracing from those pins and kept in the pin channel
+that the macro faces, so that 32 wires of each macro leave the channel where
+64 would. The macro select and the read register are left to the placer.
+
 11.3  Pins and layers
 ---------------------
 
@@ -921,7 +955,9 @@ Signals use M1 to M7, and supply uses M8 and M9 with straps on M5 (section
 13). Signals from the north and south pins cross the macro rows on M5 to M7.
 Each edge's group of pins is centred on its edge, so the pins of release 3.0
 are centred as in releases 1.0 to 1.2, on the same die, and not as in release
-2.x (Sankuru-DPD integration notes, section 15).
+2.x (Sankuru-DPD integration notes, section 15). The pins of release 3.1 are
+centred on its own die, 1.104 to 1.632 um from those of release 3.0
+(Sankuru-DPD integration notes, section 16).
 
 11.4  Spare and decap cells
 ---------------------------
@@ -963,7 +999,8 @@ Their 50 ps hold requirement is met on the data side with delay cells, at one
 to three cells on each of about 1,300 macro inputs (18 macros of 74 inputs
 each), which the cell estimate includes. The four lane leaves are part of
 this tree (section 9). In release 3.0 the capture macros are scheduled ahead
-of their read registers instead of being balanced with them (section 12.5).
+of their read registers instead of being balanced with them (section 12.5),
+which the two-cycle read of release 3.1 no longer needs.
 
 Each SRAM gate (section 12.3) is the hand-placed leaf of its macro. The clock
 tree script takes the clock pin of every SRAM gate off clk_core before the
@@ -1102,6 +1139,15 @@ to the read registers. This is valid because rd_out holds between accesses
 written reason in the constraints and an assertion in the RTL that the
 testbench runs.
 
+Release 3.1 takes that two-cycle path for area (section 21.1), so its read
+no longer needs the lead. The lead also made hold at the capture macros'
+write pins easier (section 20.4), at the cost of setup into them. It is
+therefore kept or dropped on the hold report by endpoint class and the SRAM
+paths of release 3.1's layout, with the reason given in the run record. The
+clock tree and the clock report find the read register by tracing rd_out,
+which now reaches the one read register through the selects, so both follow
+the new path.
+
 13  Power grid
 ==============
 
@@ -1205,8 +1251,9 @@ cost about 670 ps at SS (Sankuru-DPD design review, DR-3), which is why the
 products stay in carry-save form (section 2). Paths between clk_core and
 clk_cfg carry 20 ps more uncertainty and have about 330 ps at 1966.08 MHz
 (about 490 ps at 1474.56 MHz). A path that leaves an SRAM also pays the
-derated access of about 364 ps, so rd_out is registered beside its macro or
-group.
+derated access of about 364 ps, so rd_out of a coefficient bank is
+registered beside its macro, and the capture read is given two cycles
+(section 21.1).
 
 Placement times the design with ideal clocks, which show neither the local
 skew nor the clock OCV of the budget. At 1966.08 MHz each stage is therefore
@@ -1218,23 +1265,22 @@ its worst slack so judged is within about 5% of the period (section 5.1).
 15.2  Other margins
 -------------------
 
-The remaining sizes and margins are listed below for release 3.0. Section
-18.1 gives the outline of release 2.0.
+The remaining sizes and margins are listed below for release 3.1. Section
+18.1 gives the outline of release 2.0, and section 11.1 that of release 3.0.
 
 ==========================  ==========================================  ==================================
 Item                        Derivation                                  Result
 ==========================  ==========================================  ==================================
 Latency                     27 stages against a limit of 34             7 cycles spare
-Core area                   (7,342.2 + 12,640.3) um² at the freeze of   213.84 x 142.56 um (66 row
-                            release 3.0 / 0.66, in whole row steps      steps), 65.5%
-Outline                     width / height = 3 / 2                      220.32 x 146.88 um die,
-                                                                        32,360.6 um²
-Footprint                   ceiling of 32,360.61 um²; 67 steps give     at most 7,786 um² of cells
-                            33,319.4 um²                                at freeze, 444 um² left
-Capture read                508.6 ps less 20 ps uncertainty, 364 ps     about 90 ps for the half select
-                            derated access and about 33 ps setup        and the wire
-Capture macro lead          20 ps local skew and about 6 ps clock OCV   at least 25 ps at SS, built for
-                            on the unshared paths                       35 ps
+Core area                   (7,000.3 + 12,640.3) um² at the freeze of   210.60 x 140.40 um (65 row
+                            release 3.1 / 0.66, in whole row steps      steps), 66.4%
+Outline                     width / height = 3 / 2                      217.08 x 144.72 um die,
+                                                                        31,415.8 um²
+Footprint                   goal of 31,415.82 um²; 66 steps give        below 7,176.1 um² of cells at
+                            32,360.6 um²                                freeze, 175.8 um² left
+Capture read                2 x 508.6 ps less 20 ps uncertainty,        about 570 to 590 ps for the
+                            364 ps derated access, setup and clock      selects and about 185 um of
+                            terms                                       wire
 IR drop                     3% of 0.7 V                                 21 mV a rail, all in dpd_top
 SRAM power for IR drop      4 mW x 1966.08 / 1474.56, rounded up        5.34 mW a macro, all 18
 DAC window at SS            [-22 + 0.1 D, 10 - 0.1 D] with D = 108 ps   about 10 ps wide, centre -6 ps
@@ -1249,8 +1295,8 @@ Scan load                   8,392 flops, 810 shift cycles x 10 ns       8.1 us (
 16  Targets
 ===========
 
-The targets of release 3.0 are the locked limits of its level, dpd_top_1966,
-and the specification's targets that the limits do not hold. The locked
+The targets of releases 3.0 and 3.1 are the locked limits of their level,
+dpd_top_1966, and the specification's targets that the limits do not hold. The locked
 limits are listed below. The port budgets, the uncertainty, the layers and
 the IR limit are those of the 1474.56 MHz grade.
 
@@ -1296,10 +1342,12 @@ SLVT share by stage              the share at each stage against the plan of sec
 Floorplan script in CI           66% utilization, 3:2 outline, pin sides, macro
                                  orientation, layers, on the placed layout; scan
                                  chains on the routed layout
-Sign-off die area                at most 32,360.61 um²
+Sign-off die area                at most 32,360.61 um², and the project's goal of at
+                                 most 31,415.82 um² for release 3.1 (section 21.4)
 Sign-off IR analysis             static IR drop 3%
-Sign-off power                   the project's goal for release 3.0 (section 20.5);
-                                 at most 135 mW at TT on the workload for releases
+Sign-off power                   the project's goals at TT on the workload, at most
+                                 162.6 mW for release 3.1 (section 21.4), 170 mW for
+                                 release 3.0 (section 20.5) and 135 mW for releases
                                  1.1 to 2.1
 Testbench figures and goals      latency at most 34 cycles, one sample a cycle,
                                  throughput at least 1966.08 MS/s
@@ -1307,6 +1355,10 @@ Scan simulation                  shift through every chain of the routed layout
 Scan link check                  every SI from the flop before it in the chain table,
                                  lane links through their split buffers
 Four-state reset simulation      no control output unknown after reset
+Read path assertion              read_multicycle_check in every testbench run: no
+                                 capture macro clocked and no select changed in the
+                                 two-cycle read, and the load exactly at its second
+                                 edge (release 3.1, section 21.1)
 ===============================  ==========================================================
 
 17  Revisions
@@ -1318,9 +1370,9 @@ Four-state reset simulation      no control output unknown after reset
 The releases of the block are listed below. Every release keeps the ports,
 the stage count of every unit, the latency of 27 cycles and the frame bit of
 release 1.0. Releases 1.1 and 1.2 keep its outline, release 2.1 keeps that of
-release 2.0, and release 3.0 takes that of release 1.0 again. Releases 1.0
-to 2.1 run at 1474.56 MHz and release 3.0 at 1966.08 MHz. ID is read at
-FIR_TAPS = 6.
+release 2.0, release 3.0 takes that of release 1.0 again, and release 3.1
+takes one of 65 row steps. Releases 1.0 to 2.1 run at 1474.56 MHz and
+releases 3.0 and 3.1 at 1966.08 MHz. ID is read at FIR_TAPS = 6.
 
 =======  ==========  ==============================================================
 Release  ID          Change
@@ -1340,18 +1392,24 @@ Release  ID          Change
                      with the stage cuts of section 5.1 and ID version 4, a
                      capture read one clk_core cycle later, on the 66-step
                      outline, built from the source
+3.1      0x44504446  release 3.0's function and bus timing to the clk_core cycle
+                     with less area (section 21): the capture read as a two-cycle
+                     path into one read register and cuts moved to narrower
+                     points, on the 65-step outline, built from the source
 =======  ==========  ==============================================================
 
 17.2  Identification
 --------------------
 
 The version field of ID (bits 7:4) is 1 in releases 1.0 and 1.1, 2 in
-releases 1.2 and 2.0, 3 in release 2.1 and 4 in release 3.0, so software can
-tell the functions and the grades apart. The word is given in Sankuru-DPD interface, section 5.2. The read data
-of the local registers carries capture_post[5:4] of CAP_POST in bits 5 and 4
-and the wrapped flag of CAP_STATUS in bit 4, so release 1.2 changed the
-version in those two bits of the read multiplexer in dpd_ctrl as below
-(Sankuru-DPD design review, DR-18).
+releases 1.2 and 2.0, 3 in release 2.1 and 4 in releases 3.0 and 3.1, so
+software can tell the functions and the grades apart. Releases 3.0 and 3.1
+have the same function and the same ID. The word is given in Sankuru-DPD
+interface, section 5.2. The read data of the local registers carries
+capture_post[5:4] of CAP_POST in bits 5 and 4 and the wrapped flag of
+CAP_STATUS in bit 4, so release 1.2 changed the version in those two bits
+of the read multiplexer in dpd_ctrl as below (Sankuru-DPD design review,
+DR-18).
 
 =====  ==============================================  ==================================
 Bit    Release 1.2                                     Change from release 1.1
