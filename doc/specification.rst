@@ -2049,3 +2049,188 @@ Releases 2.0 and 2.1 stay buildable from their release commits, 7b8cea7 and
 27c45c5. At those commits sign-off's lock check now fails on the testbench
 and on the grade's limits file alone, as it fails on the testbench alone for
 releases 1.0 to 1.2.
+
+21  Release 3.1
+===============
+
+Release 3.1 is the next all-layer revision of the 1966.08 MHz grade. Sixteen
+copies a chip make area the cost driver, and release 3.0 takes 32,360.6 um²
+(66 row steps) where release 2.x takes 30,485.0 um² (64 steps). Release 3.1
+keeps release 3.0's function, ports, pin sides, clocks, modes, limits and
+every constraint but the exception of section 21.1, recovers standard-cell
+area, is frozen again and takes the 65-step outline by the rule of section
+11.1. The level stays dpd_top_1966, with its locked testbench and limits.
+ID stays 0x44504446 (version 4), because the function does not change: the
+latency of 27 cycles, every code, the register map and every bus answer to
+the clk_core cycle, the capture read's included, are those of release 3.0.
+
+21.1  Capture read
+------------------
+
+Release 3.0 read a capture buffer through three register stages: each
+macro's selected half word beside the macro (macro_word_q, 16 x 32 flops),
+one macro of each group (group_data_q, 4 x 32) and one group into the read
+register (select_data_q, 32). Release 3.1 keeps only select_data_q. The
+macro's rd_out passes the half select and a 16-to-1 macro select into it as
+a two-cycle path. The stages of an accepted read whose macro is clocked at
+rising edge e of clk_core are listed below.
+
+=====  =================================================  =================================================
+Edge   Release 3.0                                        Release 3.1
+=====  =================================================  =================================================
+e - 1  read accepted, the macro's chip enable and the     read accepted, the macro's chip enable,
+       selects load                                       read_half_q and read_macro_q load
+e      macro clocked, rd_out follows                      macro clocked, rd_out follows
+e + 1  half word into macro_word_q                        none, first cycle of the path
+e + 2  one macro a group into group_data_q                select_data_q loads
+e + 3  one group into select_data_q, done                 done
+=====  =================================================  =================================================
+
+select_data_q takes its clock from a gate of its own (u_read_gate), which
+the valid chain enables (word_valid_q) for the edge e + 2 only. The load
+enable is a one-cycle path to that one gate, so the 32 flops, which the
+placer spreads towards the macros, need no enable net. The valid chain and
+done are those of release 3.0, so the word and done reach the control unit
+after edge e + 3 in both releases and the bus answers in the same cycle
+(Sankuru-DPD interface, section 7.3). The change removes 665 flops
+(macro_word_q, group_data_q and their staged selects).
+
+The path holds its start values for both cycles. A macro's rd_out holds the
+word of its last access until its next chip enable (section 10.1), and a
+capture buffer is read only while capture is STOPPED, with no pair being
+filled and every chip enable low, so no capture macro is clocked between the
+access and the load. The half select (read_half_q) and the one-hot macro
+select (read_macro_q) load with the accepted read and hold until the next
+one, and the control unit issues one request at a time. At SS two periods
+less 20 ps of uncertainty, 364 ps of derated access, the setup and the
+clock terms leave about 570 to 590 ps for the selects and about 185 um of
+wire from the farthest macro, so two cycles suffice. In one cycle the
+selects, whose one source fans out to the 16 pin channels and back, would
+take about 500 ps against about 430 ps (Sankuru-DPD design review, DR-32).
+
+The functional constraints therefore carry a multicycle exception, 2 for
+setup and 1 for hold, from every start point of the path to the data pins
+of select_data_q only. The start points are the clock pins of the 16
+capture macros and of the half and macro select registers. The load enable
+from the valid chain stays a one-cycle path. The shift constraints need no
+exception, since a shift cycle is 10 ns.
+
+The exception rests on the RTL assertion read_multicycle_check in
+dpd_capture, which runs in every testbench run and which synthesis leaves
+out. It keeps its own copy of each read access, taken at the macro pins
+(chip enable without write enable), and asserts in every cycle after reset
+that no capture macro has a chip enable and no select changes in the two
+cycles of the path (path_quiet), that select_data_q loads at the second
+edge after the access (load_cycle), and that it changes at no other edge
+(load_only). A load one edge early is invisible to a simulation or a proof
+without delays, since rd_out already holds the word, so the assertion is
+its guard.
+make capture-early-load-case plants that load in a copy of the RTL and
+passes only when the locked testbench fails on the assertion.
+
+21.2  Area levers
+-----------------
+
+The baseline is release 3.0's RTL (305f324) synthesized with today's
+settings, LVT and RVT only since fcb5686 and the input unit of f2d0f9e. make
+area-report gives 7,398.4 um² in 43,172 cells and 8,929 flops, as does the
+floorplan log of its release build, against 7,342.2 um² at the freeze of
+ca602f8 (Sankuru-DPD design review, DR-34). The 65-step outline needs less
+than 7,176.1 um² at freeze (section 18.1), and the count must lie below
+that by more than the synthesis noise of about 35 um² (section 18.3), so
+below 7,141.1 um².
+
+Release 2.1's folded RTL (4845b4c) gives 7,307 flops with the same
+settings. Release 3.0 added 1,622 flops, of which 514 are the capture
+readback and 1,108 the datapath cuts, which timing needs (Sankuru-DPD
+design review, DR-35). The levers of release 3.1 are listed below with the
+flops that each removes (run R38).
+
+====  ===============================================  ==========  =====
+No.   Lever                                            Unit        Flops
+====  ===============================================  ==========  =====
+1     Capture read as a two-cycle path into one        u_capture   -665
+      read register (section 21.1)
+2     Multiply-add stage 2 keeps the carry of the      u_horner    -95
+      columns below the rounding point (five)
+2     FIR stage 5 keeps the carry of the columns       u_fir       -46
+      below bit 15
+2     Magnitude squared stage 2 keeps the carry of     u_magsq     -17
+      the columns below bit 13
+2     Rotator stage 2 keeps the carry of the           u_rotator   -36
+      columns below bit 15
+3     FIR stage 3 registers no column that the tree    u_fir       -34
+      leaves constant
+====  ===============================================  ==========  =====
+
+Lever 2 moves a cut that registers a wide carry-save pair to the narrower
+point of the same stage. The columns below the point from which the next
+stage keeps its bits reach that stage only through their carry, so they are
+added in the stage that registered them and one carry bit is kept. Synthesis
+bounds the new carry registers at 290 ps like the other adder registers
+(section 5.1), because without the bound it built them as ripple chains
+that missed at placement. Lever 3 leaves out the columns of the FIR's
+stage-3 rows that the tree leaves constant, found at elaboration from the
+rows' set columns. Every lever keeps every output bit of its unit in every
+cycle, and every unit keeps its stages.
+
+The RTL was frozen at commit e0b56b3 with 41,416 cells, 8,036 flops and
+7,000.3 um² at freeze, 175.8 um² below the 65-step threshold and 398.1 um²
+(5.4%) below the baseline. Each lever was judged at placement with make
+judge (section 5.1), and both its freeze count and its placed cell area are
+given in run R38. The placed saving is smaller than the saving at freeze.
+At global route on 65 steps the frozen RTL took 8,006.7 um² of cells
+against 8,178.6 um² for release 3.0 at the same stage, 172 um², because
+timed global placement sizes about 3,500 flops up on the frozen netlist,
+about half of which global route sizes down again (run R38).
+
+21.3  Proofs
+------------
+
+Release 3.1's RTL is proved equal to release 3.0's (305f324) at the block's
+outputs in every cycle after reset, unit by unit where a unit changed, with
+the miter of run R34 and one change in its SRAM model. A macro's read word
+takes a new free value only after an edge with its chip enable high, a read
+or a write, and holds it otherwise. That is the property on which the
+two-cycle read rests, and the proofs state it as their assumption. With the
+free word of run R34, which may change in every cycle, the capture unit
+must differ, since release 3.0 samples rd_out one edge after the access and
+release 3.1 two edges after (Sankuru-DPD design review, DR-33). The capture
+unit is compared at its read answer and the block at its outputs.
+
+The random comparison of the two RTLs compares every output in every cycle,
+the read channel included. Its directed cases place the capture unit's
+reset in each cycle of an accepted capture read. Run R37 gives the proofs,
+the trace of the free model and the results of the comparison.
+
+21.4  Outline and layout
+------------------------
+
+The freeze count gives 65 row steps (section 11.1), a core of
+210.60 x 140.40 um and a die of 217.08 x 144.72 um (31,415.8 um²), at 66.4%
+at freeze. The macro rows, pin channels, middle band and pin sides of
+section 11.2 are kept on the smaller outline, and placed utilization rises
+to about 70%, so global route of the whole die is read before detailed
+routing. The pins are listed in Sankuru-DPD integration notes, section 16.
+Release 3.1 is not a drop-in for a release 3.0 slot.
+
+The project's sign-off configuration of the grade carries two goals for
+release 3.1, set before its first layout: a die of at most 31,415.82 um²
+and at most 162.6 mW at TT on the workload, which is release 3.0's routed
+figure (run R33). The locked ceiling of 32,360.61 um² stays.
+
+The clock trees, scan stitched after the tree in 16 chains, spare cells
+with spare flops, the SLVT plan of section 20.2 and the hold report by
+endpoint class are those of release 3.0. Whether the capture macros' clock
+lead is kept is decided as section 12.5 gives. The input unit's
+registers must take a clock at the mean arrival of clk_core at SS and at
+FF, against which the west port budget is referenced, so that the 300 ps
+input budget at SS and hold at FF both hold.
+
+21.5  Builds
+------------
+
+make builds and signs off release 3.1 from the source as the level
+dpd_top_1966, in both modes, with every check of the project on its layout
+as for release 3.0 (section 20.6). Release 3.0 stays buildable and signs off
+from its release commit, 305f324, because the lock does not change.
