@@ -897,9 +897,9 @@ fewer cells than that estimate (section 2), so the outline fixed at RTL
 freeze is smaller.
 
 The macros take 41% of the core of releases 1.1 and 3.0, 43% of that of
-release 3.1 and 44% of that of release 2.0. The 17,845 um² left for standard cells in release 1.1 are
-filled to about 50% by its cells, and the 16,025 um² of release 2.0 to about
-46%.
+release 3.1 and 44% of that of release 2.0. The 17,845 um² left for
+standard cells in release 1.1 are filled to about 50% by its cells, and the
+16,025 um² of release 2.0 to about 46%.
 
 11.2  Placement
 ---------------
