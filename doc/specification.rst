@@ -922,7 +922,7 @@ AXI slave's registers in the gaps on either side of the north coefficient
 bank, next to the north pins.
 
 In release 3.0 the middle band is again about 213.8 x 58.5 um. Each capture
-macro's 32 read registers and the half select ahead of them are kept in the
+macro's 32 read registers and the half select ahead of them were kept in the
 pin channel that the macro faces (section 10.1), by one inclusive region for
 each channel, which the two facing macros share. Other cells may still be
 placed there. The halo on the macros' sides is 1 um, so that a channel of
