@@ -7,7 +7,7 @@ R38  Area levers of release 3.1, judged placed and routed
 =========================================================
 
 Release 3.1 takes the 1966.08 MHz grade from 66 to 65 row steps. By the
-outline rule of the specification (section 9) the freeze count must fall
+outline rule of the specification (section 11.1) the freeze count must fall
 below 7,176.1 um² by more than the synthesis noise of about 35 um², so
 below 7,141.1 um². Every figure at freeze below is ``make area-report``
 (cell area by unit and kind, flops at their scan twin) with today's
@@ -53,7 +53,8 @@ load with the accepted read and hold to the next one. macro_word_q,
 group_data_q and the stage selects go (665 flops). The functional
 constraints carry the exception from the macros' clock pins and the select
 registers to the register's data pins, and the RTL assertion
-read_multicycle_check guards it (interface and specification, section 19).
+read_multicycle_check guards it (specification, section 21.1, and
+interface, section 7.3).
 
 Lever 2 moves cuts that sit on a wide carry-save pair to the narrower point
 of the same stage. In the five multiply-adds, the FIR's stage 5, the
