@@ -18,21 +18,21 @@ dpd_top,timed_endpoints,32258
 dpd_top,wire_length_um,342320
 dpd_top_1966,bench_latency_cycles,27
 dpd_top_1966,bench_samples_per_cycle,1
-dpd_top_1966,cell_area_um2,8184.45
-dpd_top_1966,core_area_um2,30485
-dpd_top_1966,die_area_um2,32360.6
-dpd_top_1966,excepted_endpoints,108
-dpd_top_1966,exceptions,10
-dpd_top_1966,hold_slack_ns,0.001017
+dpd_top_1966,cell_area_um2,7850.69
+dpd_top_1966,core_area_um2,29568.2
+dpd_top_1966,die_area_um2,31415.8
+dpd_top_1966,excepted_endpoints,172
+dpd_top_1966,exceptions,12
+dpd_top_1966,hold_slack_ns,0.005449
 dpd_top_1966,max_delays_ns,1.52588
-dpd_top_1966,multicycles,-1
+dpd_top_1966,multicycles,2
 dpd_top_1966,period_ns,0.508626
-dpd_top_1966,power_mw,162.578
-dpd_top_1966,setup_slack_ns,0.005073
-dpd_top_1966,synth_cells,43172
+dpd_top_1966,power_mw,160.87
+dpd_top_1966,setup_slack_ns,0.00426
+dpd_top_1966,synth_cells,41416
 dpd_top_1966,throughput_msps,1966.08
-dpd_top_1966,timed_endpoints,38746
-dpd_top_1966,wire_length_um,322936
+dpd_top_1966,timed_endpoints,35220
+dpd_top_1966,wire_length_um,355677
 dpd_top_eco,bench_latency_cycles,27
 dpd_top_eco,bench_samples_per_cycle,1
 dpd_top_eco,cell_area_um2,7406
