@@ -405,9 +405,9 @@ include tools/simulation.mk
 include tools/equivalence.mk
 include flow/place_judge.mk
 include scripts/power.mk
+include proofs/retiming.mk
 include tools/compare.mk
 include tools/retiming_equivalence.mk
-include proofs/retiming.mk
 include tests/mutants.mk
 include proofs/mutant_proofs.mk
 include tools/mutant_equivalence.mk

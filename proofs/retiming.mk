@@ -2,26 +2,24 @@
 # retiming.mk : proofs of the retimed units against the reference RTL
 # ----------------------------------------------------------------------------
 # Each unit of the RTL in RETIMING_RTL_DIR is proved against the same unit of
-# the reference RTL, release 2.1's function with ID version 4 at commit
-# RETIMING_REFERENCE. Both copies take the same inputs, and every output is
-# asserted equal in every cycle once the first reset has run its minimum
-# length, or, in a unit without a reset, once the unit's depth has passed
-# from any state. Only a PASS of sby passes; a time-out or an unknown result
-# fails.
+# the reference RTL at commit RETIMING_REFERENCE. Both copies take the same
+# inputs, and every output is asserted equal in every cycle once the first
+# reset has run its minimum length, or, in a unit without a reset, once the
+# unit's depth has passed from any state. Only a PASS of sby passes; a
+# time-out or an unknown result fails.
+#
+# The units, their alignment and the SRAM model depend on the reference and
+# stand in proofs/retiming_COMMIT.mk: 305f324 (release 3.0) for release
+# 3.1, and b8e09d1 (release 2.1's function with ID version 4), which
+# repeats the proofs of release 3.0.
 
-RETIMING_REFERENCE ?= b8e09d1
+RETIMING_REFERENCE ?= 305f324
 RETIMING_RTL_DIR   ?= rtl
 RETIMING_DIR       ?= build/retiming
 RETIMING_TIMEOUT   ?= 1800
+RETIMING_SETTINGS   = proofs/retiming_$(RETIMING_REFERENCE).mk
 
-# The rotator, the filter and the Horner evaluator as a whole ran past ten
-# minutes in the induction step, each for its products in both copies. They
-# are proved by the equivalence checker's recipe, and the Horner
-# evaluator's multiply-adds here one by one.
-RETIMING_UNITS = input magsq sincos mac_18_20 mac_20_21 mac_21_18 mac_20_18 capture
-
-# Unit, parameters, reset and induction depth. The tops of the units that
-# the equivalence checker's recipe proves are named here too.
+# Unit tops, for the proofs here and the equivalence checker's recipe
 RETIMING_TOP_input       = dpd_input
 RETIMING_TOP_magsq       = dpd_magsq
 RETIMING_TOP_sincos      = dpd_sincos
@@ -43,22 +41,10 @@ RETIMING_PARAMETERS_mac_20_18 = T_WIDTH=20 RESULT_WIDTH=18 SATURATE=0
 RETIMING_RESET_capture = rst
 RETIMING_DEPTH_DEFAULT = 8
 
-# The read path of the capture unit answers one cycle later. Its done and
-# rdata are compared by the alignment module, which also states the order
-# of requests that the control unit gives. Its gate stays open one cycle
-# longer after a read, so the sample registers behind it load once more
-# while capture is stopped. Capture reloads them before it writes again.
-RETIMING_ALIGNMENT_capture       = proofs/capture_read_alignment.sv
-RETIMING_ALIGNED_capture         = done rdata
-RETIMING_KEPT_FROM_START_capture = 1
-RETIMING_MOVED_capture           = done_q select_valid_q select_data_q group_data_q group_select_q \
-                                   in_sample_q out_sample_q
-
-# Planted case: one bit of a retimed unit changed, which must give a trace
-# in a bounded search past the first reset and the unit's depth
-RETIMING_CASES = magsq capture
-RETIMING_CASE_DEPTH_magsq   = 20
-RETIMING_CASE_DEPTH_capture = 80
+ifeq ($(wildcard $(RETIMING_SETTINGS)),)
+$(error retiming: no settings for the reference $(RETIMING_REFERENCE), $(RETIMING_SETTINGS) is missing)
+endif
+include $(RETIMING_SETTINGS)
 
 retiming_value = $(if $(filter undefined,$(origin RETIMING_$(1)_$(2))),$(RETIMING_$(1)_DEFAULT),$(RETIMING_$(1)_$(2)))
 
@@ -86,7 +72,8 @@ $(RETIMING_REFERENCE_RTL)/dpd_top.sv:
 	@echo "retiming: reference RTL of $(RETIMING_REFERENCE) in $(RETIMING_REFERENCE_RTL)"
 
 # ----------------------------------------------------------------------------
-# One proof: retiming_proof UNIT, RTL folder, run folder, script, depth
+# One proof: retiming_proof UNIT, RTL folder, run folder, script, depth,
+# SRAM model (RETIMING_SRAM_MODEL if empty)
 # ----------------------------------------------------------------------------
 define retiming_proof
 	@rm -rf $(3) && mkdir -p $(3)
@@ -97,10 +84,11 @@ define retiming_proof
 	    PROOF_WARMUP=$(call retiming_value,DEPTH,$(1)) PROOF_MOVED="$(RETIMING_MOVED_$(1))" \
 	    PROOF_ALIGNMENT="$(abspath $(RETIMING_ALIGNMENT_$(1)))" PROOF_ALIGNED="$(RETIMING_ALIGNED_$(1))" \
 	    PROOF_KEPT_FROM_START=$(RETIMING_KEPT_FROM_START_$(1)) PROOF_SPLIT=$(RETIMING_SPLIT) \
+	    PROOF_SRAM_MODEL=$(or $(6),$(RETIMING_SRAM_MODEL)) \
 	    PROOF_OUT=$(CURDIR)/$(3)/proof.il \
 	    yosys -q -y proofs/retiming_miter.py > $(3)/miter.log 2>&1 \
 	    || { tail -20 $(3)/miter.log; echo "retiming_proof: FAIL ($(1) miter)"; exit 1; }
-	@grep '^proof:' $(3)/miter.log
+	@grep '^proof:' $(3)/miter.log | cut -c1-200
 	@sed -e 's/@DEPTH@/$(5)/' -e 's/@TIMEOUT@/$(RETIMING_TIMEOUT)/' $(4) > $(3)/proof.sby
 	@echo "retiming_proof: $(1) ($(RETIMING_TOP_$(1))), $(notdir $(4)) depth $(5), log $(3)/run.log"
 	@cd $(3) && \
@@ -124,15 +112,16 @@ $(RETIMING_TARGETS): retiming-proof-%: retiming-reference proofs/retiming_miter.
 # ----------------------------------------------------------------------------
 # Planted cases
 # ----------------------------------------------------------------------------
-# tests/cases/retiming_fault_UNIT.patch changes one bit of the unit in a copy
-# of the RTL. The bounded search must end with a failed assertion and its
-# trace.
+# RETIMING_CASE_PATCH_UNIT changes one bit of the unit in a copy of the RTL.
+# The bounded search must end with a failed assertion and its trace.
+retiming_case_patch = $(or $(RETIMING_CASE_PATCH_$(1)),tests/cases/retiming_fault_$(1).patch)
+
 $(RETIMING_CASE_TARGETS): retiming-proof-case-%: retiming-reference proofs/retiming_miter.py proofs/proof_cells.sv \
         proofs/retiming_bmc.sby
 	@rm -rf $(RETIMING_DIR)/case_$*_rtl && mkdir -p $(RETIMING_DIR)/case_$*_rtl
 	@cp $(RETIMING_RTL_DIR)/*.sv $(RETIMING_DIR)/case_$*_rtl/
 	@patch -d $(RETIMING_DIR)/case_$*_rtl -p2 --quiet --no-backup-if-mismatch \
-	    < tests/cases/retiming_fault_$*.patch \
+	    < $(call retiming_case_patch,$*) \
 	    || { echo "retiming_proof_case: FAIL (the fault of $* does not apply)"; exit 1; }
 	$(call retiming_proof,$*,$(RETIMING_DIR)/case_$*_rtl,$(RETIMING_DIR)/case_$*,proofs/retiming_bmc.sby,$(RETIMING_CASE_DEPTH_$*))
 	@if grep -q 'DONE (FAIL, rc=2)' $(RETIMING_DIR)/case_$*/run.log \
@@ -140,4 +129,26 @@ $(RETIMING_CASE_TARGETS): retiming-proof-case-%: retiming-reference proofs/retim
 	    echo "retiming_proof_case: PASS (the proof found a trace of the fault in $*)"; \
 	else \
 	    echo "retiming_proof_case: FAIL (the fault in $* ended without a counterexample)"; exit 1; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Free read word
+# ----------------------------------------------------------------------------
+# The units of RETIMING_HOLDING_UNITS are proved with the holding SRAM model.
+# With the free model, a read word that may change in every cycle, the
+# bounded search must find a trace, which shows that the proof needs the
+# holding assumption.
+RETIMING_FREE_TARGETS = $(RETIMING_HOLDING_UNITS:%=retiming-proof-free-%)
+
+.PHONY: retiming-proof-free $(RETIMING_FREE_TARGETS)
+retiming-proof-free: $(RETIMING_FREE_TARGETS)
+
+$(RETIMING_FREE_TARGETS): retiming-proof-free-%: retiming-reference proofs/retiming_miter.py proofs/proof_cells.sv \
+        proofs/retiming_bmc.sby
+	$(call retiming_proof,$*,$(RETIMING_RTL_DIR),$(RETIMING_DIR)/free_$*,proofs/retiming_bmc.sby,$(RETIMING_FREE_DEPTH_$*),free)
+	@if grep -q 'DONE (FAIL, rc=2)' $(RETIMING_DIR)/free_$*/run.log \
+	    && grep -q 'summary: counterexample trace' $(RETIMING_DIR)/free_$*/run.log; then \
+	    echo "retiming_proof_free: PASS (with a free read word $* differs from the reference, as expected)"; \
+	else \
+	    echo "retiming_proof_free: FAIL ($* with a free read word ended without a counterexample)"; exit 1; \
 	fi
