@@ -6,14 +6,9 @@
 # is the claim, and against its own RTL with the registers paired, which
 # shows that synthesis kept the function. Together they prove the retimed
 # unit equal to the reference from the cycle that the claim names. The
-# reference RTL comes from retiming-reference in proofs/retiming.mk.
-
-# The Horner evaluator as a whole ended with no answer in 1800 s (the search
-# for a relation between the registers used up its share), so it stays out
-# of retiming-equivalence. Its multiply-adds are proved one by one in
-# proofs/retiming.mk, and nothing else of it is retimed.
-RETIMING_EQUIVALENCE_UNITS    = rotator fir horner magsq sincos
-RETIMING_EQUIVALENCE_PROVED   = rotator fir magsq sincos
+# reference RTL comes from retiming-reference in proofs/retiming.mk, and
+# the units from its settings for the reference (RETIMING_EQUIVALENCE_UNITS,
+# and RETIMING_EQUIVALENCE_PROVED for make retiming-equivalence).
 RETIMING_EQUIVALENCE_DIR      = $(RETIMING_DIR)/equivalence
 RETIMING_EQUIVALENCE_JOB      = tools/retiming_equivalence_job.yaml
 RETIMING_EQUIVALENCE_THREADS ?= 1
