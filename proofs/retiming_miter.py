@@ -20,6 +20,9 @@ moved = os.environ.get("PROOF_MOVED", "").split()
 alignment_files = os.environ.get("PROOF_ALIGNMENT", "").split()
 aligned_ports = os.environ.get("PROOF_ALIGNED", "").split()
 kept_from_start = os.environ.get("PROOF_KEPT_FROM_START", "0") == "1"
+sram_model = os.environ.get("PROOF_SRAM_MODEL", "free")
+if sram_model not in ("free", "holding"):
+    sys.exit(f"proof: unknown SRAM model {sram_model}")
 
 design = ys.Design()
 serial = [0]
@@ -226,9 +229,16 @@ print(f"proof: {len(claims)} outputs compared in every cycle, {len(aligned_ports
 # ----------------------------------------------------------------------------
 # SRAM macros: one black box seen by both copies
 # ----------------------------------------------------------------------------
-# Both copies read the same free word. The pins are asserted equal where the
+# Both copies read the same word. The pins are asserted equal where the
 # macro samples them: the chip enable always, the write enable and address
 # with the chip enable, and the write data with a write.
+#
+# The free model gives a new word in every cycle. The holding model gives a
+# new word only in the cycle after an edge with the chip enable high, a
+# read or a write, and holds it otherwise. It is the proof's assumption on
+# the macro: rd_out holds between accesses, which the multicycle capture
+# read rests on, since no capture macro is accessed while a read is in
+# flight (reads are taken only while the capture is stopped).
 macros = {}
 for cell in list(module.cells_.values()):
     if cell.type.str() == "\\dpd_sram":
@@ -239,14 +249,17 @@ for path, pair in sorted(macros.items()):
     if set(pair) != {"gold", "gate"}:
         sys.exit(f"proof: macro {path} only in one copy")
     gold, gate = pair["gold"], pair["gate"]
-    word = module.Anyseq(fresh("read_data"), 64)
-    module.connect(gold.getPort(name("\\read_data")), word)
-    module.connect(gate.getPort(name("\\read_data")), word)
-
     def pin(cell, port):
         return cell.getPort(name("\\" + port))
 
     enable = pin(gold, "chip_enable")
+    word = module.Anyseq(fresh("read_data"), 64)
+    if sram_model == "holding":
+        held = ys.SigSpec(module.addWire(fresh("read_data"), 64))
+        module.addDffe(fresh("read_data"), clock, enable, word, held)
+        word = held
+    module.connect(gold.getPort(name("\\read_data")), word)
+    module.connect(gate.getPort(name("\\read_data")), word)
     write = module.And(fresh("write"), enable, pin(gold, "write_enable"))
     same_enable = module.Eq(fresh("eq"), enable, pin(gate, "chip_enable"))
     same_access = module.Eq(fresh("eq"), pin(gold, "write_enable"), pin(gate, "write_enable"))
@@ -259,6 +272,7 @@ for path, pair in sorted(macros.items()):
     claims.append((f"pins_{label}", module.Or(fresh("ok"), in_reset, pins_ok)))
     module.remove(gold)
     module.remove(gate)
+print(f"proof: {len(macros)} SRAM macros, {sram_model} read word")
 
 # ----------------------------------------------------------------------------
 # Registers kept by the retiming
