@@ -404,20 +404,18 @@ module dpd_capture #(
   // Readback
   // ==========================================================================
 
-  // The half word of rd_out is registered beside each macro. One macro of
-  // each group is chosen in a second stage beside the group, and one group in
-  // a third beside the control logic. The selects are decoded one stage
-  // ahead into one-hot registers to keep the multiplexers two levels.
-  logic [1:0]       read_group_q;
-  logic [1:0]       read_block_q;
-  logic             read_half_q;
-  logic [3:0][3:0]  block_select_q;
-  logic [3:0][3:0]  word_select_q;
-  logic             block_half_q;
-  logic [MACROS-1:0][31:0] macro_word_q;
-  logic [3:0]       group_select_q;
-  logic [3:0][31:0] group_data_q;
-  logic [31:0]      select_data_q;
+  // rd_out reaches select_data_q through the half select and the 16-to-1
+  // macro select as a two-cycle path, from the edge that clocks the macro to
+  // the second edge after it. It holds because the macro keeps rd_out until
+  // its next chip enable and the selects keep their value from the accepted
+  // read to the next one. The valid chain keeps done three edges after the
+  // access.
+  logic                    read_half_q;
+  logic [MACROS-1:0]       read_macro_q;
+  logic [MACROS-1:0][31:0] half_word;
+  logic [31:0]             select_word;
+  logic                    select_load;
+  logic [31:0]             select_data_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -433,53 +431,32 @@ module dpd_capture #(
     end
   end
 
+  // Selects, held until the next accepted read
   always_ff @(posedge clk_gated) begin
     if (read_accept) begin
-      read_group_q <= {read_buffer, read_position[11]};
-      read_block_q <= read_position[10:9];
       read_half_q  <= read_position[0];
+      read_macro_q <= read_select;
     end
-
-    for (int group = 0; group < 4; group++) begin
-      for (int block = 0; block < 4; block++) begin
-        block_select_q[group][block] <= read_valid_q & (read_group_q == 2'(group))
-                                      & (read_block_q == 2'(block));
-      end
-    end
-    block_half_q <= read_half_q;
-    word_select_q <= block_select_q;
   end
 
-  // Each word and group register is read by the next stage in the next
-  // cycle only, so it loads in every cycle and needs no hold path.
+  // Half and macro select
   for (genvar macro = 0; macro < MACROS; macro++) begin : g_word
-    always_ff @(posedge clk_gated) begin
-      macro_word_q[macro] <= block_half_q ? macro_rdata[macro][63:32] : macro_rdata[macro][31:0];
+    assign half_word[macro] = read_half_q ? macro_rdata[macro][63:32] : macro_rdata[macro][31:0];
+  end
+
+  always_comb begin
+    select_word = '0;
+    for (int macro = 0; macro < MACROS; macro++) begin
+      select_word = select_word | ({32{read_macro_q[macro]}} & half_word[macro]);
     end
   end
 
-  for (genvar group = 0; group < 4; group++) begin : g_group
-    logic [31:0] word;
-
-    always_comb begin
-      word = '0;
-      for (int block = 0; block < 4; block++) begin
-        word = word | ({32{word_select_q[group][block]}} & macro_word_q[4 * group + block]);
-      end
-    end
-
-    always_ff @(posedge clk_gated) begin
-      group_data_q[group]   <= word;
-      group_select_q[group] <= |word_select_q[group];
-    end
-  end
+  // Load in the last cycle of the path
+  assign select_load = word_valid_q;
 
   always_ff @(posedge clk_gated) begin
-    if (select_valid_q) begin
-      select_data_q <= ({32{group_select_q[0]}} & group_data_q[0])
-                     | ({32{group_select_q[1]}} & group_data_q[1])
-                     | ({32{group_select_q[2]}} & group_data_q[2])
-                     | ({32{group_select_q[3]}} & group_data_q[3]);
+    if (select_load) begin
+      select_data_q <= select_word;
     end
   end
 
