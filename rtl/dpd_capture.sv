@@ -408,8 +408,8 @@ module dpd_capture #(
   // macro select as a two-cycle path, from the edge that clocks the macro to
   // the second edge after it. It holds because the macro keeps rd_out until
   // its next chip enable and the selects keep their value from the accepted
-  // read to the next one. The valid chain keeps done three edges after the
-  // access.
+  // read to the next one (read_multicycle_check below). The valid chain
+  // keeps done three edges after the access.
   logic                    read_half_q;
   logic [MACROS-1:0]       read_macro_q;
   logic [MACROS-1:0][31:0] half_word;
@@ -459,6 +459,60 @@ module dpd_capture #(
       select_data_q <= select_word;
     end
   end
+
+`ifndef SYNTHESIS
+  // ==========================================================================
+  // Read path check
+  // ==========================================================================
+
+  // read_multicycle_check guards the two-cycle read path of the functional
+  // constraints. It keeps its own copy of each read access, taken from the
+  // macro pins (chip enable without write enable), and checks in every
+  // cycle after reset that no capture macro has a chip enable and no select
+  // changes in the two cycles of the path, and that select_data_q loads at
+  // the second edge after the access and at no other edge.
+  logic              check_reset_seen_q;
+  logic              check_access;
+  logic [1:0]        check_path_q;
+  logic              check_load_q;
+  logic              check_half_q;
+  logic [MACROS-1:0] check_macro_q;
+  logic [31:0]       check_data_q;
+
+  always_comb begin
+    check_access = 1'b0;
+    for (int macro = 0; macro < MACROS; macro++) begin
+      check_access = check_access | (macro_ce_q[macro] & ~half_we_q[macro / 4]);
+    end
+  end
+
+  always_ff @(posedge clk) begin : read_multicycle_check
+    if (rst === 1'b1) begin
+      check_reset_seen_q <= 1'b1;
+      check_path_q       <= '0;
+    end else begin
+      check_path_q <= {check_path_q[0], check_access};
+    end
+    check_load_q  <= check_path_q[1];
+    check_half_q  <= read_half_q;
+    check_macro_q <= read_macro_q;
+    check_data_q  <= select_data_q;
+
+    if ((check_reset_seen_q === 1'b1) && (rst === 1'b0)) begin
+      if (check_path_q != '0) begin
+        path_quiet: assert ((macro_ce_q == '0) && (read_half_q === check_half_q)
+                            && (read_macro_q === check_macro_q))
+          else $error("read_multicycle_check: chip enable %h or a select change in the read path",
+                      macro_ce_q);
+      end
+      load_cycle: assert (select_load === check_path_q[1])
+        else $error("read_multicycle_check: select_data_q load %b, expected %b two edges after the access",
+                    select_load, check_path_q[1]);
+      load_only: assert ((select_data_q === check_data_q) || (check_load_q === 1'b1))
+        else $error("read_multicycle_check: select_data_q changed off the second edge after an access");
+    end
+  end
+`endif
 
   // ==========================================================================
   // Outputs
