@@ -96,11 +96,13 @@ module compare_tb;
   // Output comparison
   // ==========================================================================
   // Every output is compared a quarter period after each clk_core edge, as
-  // four-state values. The read channel, arready and bresp are left out
-  // while a capture-buffer read is in flight in either copy, since the
-  // retimed copy answers it up to one clk_cfg cycle later. bresp goes with
-  // them because both responses come from one answer register. That read is
-  // compared at its response instead.
+  // four-state values. With +capture_read_later, the read channel, arready
+  // and bresp are left out while a capture-buffer read is in flight in
+  // either copy, since a retimed copy of release 3.0 answers it up to one
+  // clk_cfg cycle later than release 2.1. bresp goes with them because both
+  // responses come from one answer register. That read is compared at its
+  // response instead.
+  bit     read_later;
   bit     comparing;
   bit     capture_read_open;
   longint compared;
@@ -125,7 +127,7 @@ module compare_tb;
     compare("s_axi_awready", reference_awready,   grade_awready);
     compare("s_axi_wready",  reference_wready,    grade_wready);
     compare("s_axi_bvalid",  reference_bvalid,    grade_bvalid);
-    if (capture_read_open) begin
+    if (capture_read_open && read_later) begin
       skipped++;
     end else begin
       compare("s_axi_bresp",   reference_bresp,   grade_bresp);
@@ -192,14 +194,16 @@ module compare_tb;
   localparam logic [15:0] ADDRESS_CAP_POST    = 16'h0014;
   localparam logic [15:0] ADDRESS_CAP_STATUS  = 16'h0018;
 
-  longint transfers;
+  longint      transfers;
+  logic [1:0]  last_response;
+  logic [31:0] last_read;
   longint capture_reads;
   longint capture_reads_later;
   longint kinds [string];
 
   // One transfer on both copies, started in the same cycle
   task automatic both(string kind, bit write, logic [15:0] address, logic [31:0] data,
-                      logic [3:0] strobe = 4'hf);
+                      logic [3:0] strobe = 4'hf, bit no_delay = 1'b0);
     int          address_delay;
     int          data_delay;
     int          ready_delay;
@@ -216,6 +220,11 @@ module compare_tb;
     address_delay = ($urandom_range(3) == 0) ? $urandom_range(3) : 0;
     data_delay    = ($urandom_range(3) == 0) ? $urandom_range(3) : 0;
     ready_delay   = ($urandom_range(3) == 0) ? $urandom_range(4) : 0;
+    if (no_delay) begin
+      address_delay = 0;
+      data_delay    = 0;
+      ready_delay   = 0;
+    end
     capture_read  = !write && (address[15:14] == 2'b01 || address[15:14] == 2'b10);
     capture_read_open = capture_read;
 
@@ -234,6 +243,8 @@ module compare_tb;
       mismatches++;
       return;
     end
+    last_response = reference_response;
+    last_read     = reference_read;
     if (reference_response !== grade_response || reference_read !== grade_read) begin
       mismatches++;
       $display("compare: %0t ps: %s of %h: reference %b %h, grade %b %h", $time, kind, address,
@@ -241,7 +252,7 @@ module compare_tb;
     end
     if (capture_read) begin
       capture_reads++;
-      if (grade_cycles == reference_cycles + 1) begin
+      if (grade_cycles == reference_cycles + 1 && read_later) begin
         capture_reads_later++;
       end else if (grade_cycles != reference_cycles) begin
         mismatches++;
@@ -332,6 +343,137 @@ module compare_tb;
   endtask
 
   // ==========================================================================
+  // Core reset in each cycle of a capture read
+  // ==========================================================================
+  // The reference's capture unit is watched at clk_core: the cycle of the
+  // accepted read, the first cycle of its reset and its done. A read without
+  // a reset gives the delay from the start of the transfer to the accepted
+  // read and to the done, and a reset alone the delay from the pin to the
+  // unit. Case k then lowers the pin so that the unit's reset starts k
+  // cycles after the accepted read, and checks that it did. Every output is
+  // compared throughout, and a read without a reset follows each case.
+  longint unit_cycle;
+  longint accept_cycle;
+  longint reset_cycle;
+  longint done_cycle;
+  logic   unit_reset_q;
+
+  always @(posedge clk_core) begin
+    if (u_reference.u_capture.read_accept === 1'b1 && accept_cycle < 0) begin
+      accept_cycle = unit_cycle;
+    end
+    if (u_reference.u_capture.rst === 1'b1 && unit_reset_q !== 1'b1) begin
+      reset_cycle = unit_cycle;
+    end
+    if (u_reference.u_capture.done === 1'b1 && done_cycle < 0) begin
+      done_cycle = unit_cycle;
+    end
+    unit_reset_q = u_reference.u_capture.rst;
+    unit_cycle++;
+  end
+
+  function automatic logic [15:0] buffer_address();
+    return 16'h4000 + 16'($urandom_range(8191) * 4);
+  endfunction
+
+  task automatic clear_watch();
+    accept_cycle = -1;
+    reset_cycle  = -1;
+    done_cycle   = -1;
+  endtask
+
+  int read_reset_failures;
+
+  task automatic read_resets();
+    longint start;
+    int     accept_delay;
+    int     answer;
+    int     pin_delay;
+    int     mismatches_before;
+    int     done_at;
+    logic [1:0]  response;
+    logic [31:0] word;
+    bit     answered;
+
+    // Both buffers filled by one run of the capture
+    both("capture control", 1'b1, ADDRESS_CAP_CTRL, 32'd1, 4'hf, 1'b1);
+    repeat (4200) @(posedge clk_cfg);
+    both("capture control", 1'b1, ADDRESS_CAP_CTRL, 32'd2, 4'hf, 1'b1);
+    repeat (40) @(posedge clk_cfg);
+
+    // Delays of the read and of the reset pin
+    @(negedge clk_cfg);
+    #1;
+    clear_watch();
+    start = unit_cycle;
+    both("capture read", 1'b0, buffer_address(), 32'd0, 4'hf, 1'b1);
+    accept_delay = (accept_cycle < 0) ? -1 : int'(accept_cycle - start);
+    answer       = (done_cycle < 0) ? -1 : int'(done_cycle - accept_cycle);
+    repeat (8) @(posedge clk_cfg);
+    clear_watch();
+    @(posedge clk_core);
+    #1;
+    start = unit_cycle;
+    core_reset(CORE_RESET_CYCLES);
+    pin_delay = (reset_cycle < 0) ? -1 : int'(reset_cycle - start);
+    repeat (8) @(posedge clk_cfg);
+    $display("compare: capture read accepted %0d clk_core cycles after the transfer starts, done %0d after that; reset reaches the unit %0d cycles after the pin",
+             accept_delay, answer, pin_delay);
+    if (accept_delay < 0 || answer < 0 || pin_delay < 0) begin
+      $error("compare: the read or the reset was not seen in the capture unit");
+      read_reset_failures++;
+      return;
+    end
+
+    // Reset in cycle k of the read, k = 0 at the accepted read, until the
+    // first case whose bus answer carries the word. The reset stops the
+    // bridge some cycles before it reaches the unit, so that case comes
+    // after the unit's done.
+    answered = 0;
+    for (int k = 0; k <= answer + 16 && !answered; k++) begin
+      longint reset_at;
+      mismatches_before = mismatches;
+      @(negedge clk_cfg);
+      #1;
+      clear_watch();
+      start    = unit_cycle;
+      reset_at = start + accept_delay + k - pin_delay;
+      if (reset_at < start) begin
+        $error("compare: reset case %0d needs the pin before the transfer", k);
+        read_reset_failures++;
+        continue;
+      end
+      fork
+        both("capture read, core reset", 1'b0, buffer_address(), 32'd0, 4'hf, 1'b1);
+        begin
+          wait (unit_cycle >= reset_at);
+          #1 core_reset(CORE_RESET_CYCLES);
+        end
+      join
+      response = last_response;
+      word     = last_read;
+      done_at  = (done_cycle < 0) ? -1 : int'(done_cycle - accept_cycle);
+      repeat (8) @(posedge clk_cfg);
+      both("capture read", 1'b0, buffer_address(), 32'd0, 4'hf, 1'b1);
+      both("status read", 1'b0, ADDRESS_CAP_STATUS, 32'd0, 4'hf, 1'b1);
+      if (accept_cycle < 0 || reset_cycle - accept_cycle != k) begin
+        read_reset_failures++;
+        $display("compare: reset case %0d FAIL, the unit's reset came %0d cycles after the accepted read",
+                 k, accept_cycle < 0 ? -1 : reset_cycle - accept_cycle);
+      end else begin
+        $display("compare: reset case %0d: unit reset in cycle %0d of the read, %s, response %b %h, %0d mismatches",
+                 k, k, done_at < 0 ? "no done" : $sformatf("done in cycle %0d", done_at), response, word,
+                 mismatches - mismatches_before);
+      end
+      answered = (response === 2'b00);
+    end
+    if (!answered) begin
+      read_reset_failures++;
+      $display("compare: reset cases FAIL, no case reached the bus answer of the read");
+    end
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
   longint cycles = 200000;
@@ -345,6 +487,7 @@ module compare_tb;
   initial begin
     void'($value$plusargs("cycles=%d", cycles));
     void'($value$plusargs("seed=%d", seed));
+    read_later = $test$plusargs("capture_read_later");
     process::self().srandom(seed);
     void'($urandom(seed));
 
@@ -374,6 +517,10 @@ module compare_tb;
     end
     comparing = 1'b1;
 
+    if ($test$plusargs("read_resets")) begin
+      read_resets();
+    end
+
     while (core_cycles < cycles) begin
       repeat ($urandom_range(3) == 0 ? $urandom_range(40) : 0) @(negedge clk_cfg);
       case ($urandom_range(999))
@@ -394,10 +541,10 @@ module compare_tb;
     foreach (kinds[kind]) begin
       $display("compare:   %s: %0d", kind, kinds[kind]);
     end
-    if (mismatches == 0 && compared > 0) begin
+    if (mismatches == 0 && read_reset_failures == 0 && compared > 0) begin
       $display("compare: PASS");
     end else begin
-      $error("compare: FAIL, %0d mismatches", mismatches);
+      $error("compare: FAIL, %0d mismatches, %0d reset cases missed", mismatches, read_reset_failures);
     end
     $finish;
   end
