@@ -22,9 +22,13 @@ RETIMING_FREE_DEPTH_capture = 80
 RETIMING_ALIGNMENT_capture       = proofs/capture_read_answer.sv
 RETIMING_ALIGNED_capture         = rdata
 RETIMING_KEPT_FROM_START_capture = 1
-RETIMING_MOVED_capture           =
+RETIMING_MOVED_capture           = select_data_q
 
-RETIMING_CASES = magsq
-RETIMING_CASE_DEPTH_magsq = 20
+# Planted cases: one bit of a unit changed, which must give a trace in a
+# bounded search past the first reset and the unit's depth
+RETIMING_CASES = magsq capture
+RETIMING_CASE_DEPTH_magsq   = 20
+RETIMING_CASE_DEPTH_capture = 80
+RETIMING_CASE_PATCH_capture = tests/cases/retiming_fault_capture_read.patch
 
 COMPARE_CAPTURE_READ_LATER =
