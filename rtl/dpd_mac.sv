@@ -136,24 +136,28 @@ module dpd_mac #(
     .rows_out (reduced)
   );
 
-  logic [SUM_WIDTH-1:SUM_SETTLED] sum_q;
-  logic [SUM_WIDTH-1:SUM_SETTLED] carry_q;
+  // The columns below the rounding point only carry into bit 17, so the
+  // pair is added there and its carry alone is registered.
+  logic [17:SUM_SETTLED] low_total;
+
+  assign low_total = {1'b0, reduced[0][16:SUM_SETTLED]} + {1'b0, reduced[1][16:SUM_SETTLED]};
+
+  logic [SUM_WIDTH-1:17] sum_q;
+  logic [SUM_WIDTH-1:17] carry_q;
+  logic                  low_carry_q;
 
   always_ff @(posedge clk) begin
-    sum_q <= reduced[0][SUM_WIDTH-1:SUM_SETTLED];
-    carry_q <= reduced[1][SUM_WIDTH-1:SUM_SETTLED];
+    sum_q <= reduced[0][SUM_WIDTH-1:17];
+    carry_q <= reduced[1][SUM_WIDTH-1:17];
+    low_carry_q <= low_total[17];
   end
 
   // ---------------------------------------------------------------------------
   // Stage 3: carry-propagate add, then saturation or cut
   // ---------------------------------------------------------------------------
-  logic [SUM_WIDTH-1:SUM_SETTLED] total;
-
-  assign total = sum_q + carry_q;
-
   logic [SUM_WIDTH-18:0] quotient;
 
-  assign quotient = total[SUM_WIDTH-1:17];
+  assign quotient = sum_q + carry_q + (SUM_WIDTH-17)'(low_carry_q);
 
   // The saturated result is held in quotient_q too, the name by which
   // synthesis bounds the registers behind carry-propagate adders. Without
