@@ -34,3 +34,7 @@ endmodule
 (* blackbox *)
 module ICGx5_ASAP7_75t_L (input logic CLK, input logic ENA, input logic SE, output logic GCLK);
 endmodule
+
+(* blackbox *)
+module INVx2_ASAP7_75t_L (input logic A, output logic Y);
+endmodule

@@ -15,6 +15,17 @@ clock_port = os.environ.get("PROOF_CLOCK", "clk")
 reset_port = os.environ.get("PROOF_RESET", "")
 scan_port = os.environ.get("PROOF_SCAN", "")
 reset_cycles = int(os.environ.get("PROOF_RESET_CYCLES", "64"))
+boxes = os.environ.get("PROOF_BOXES", "").split()
+enabled_clocks = os.environ.get("PROOF_ENABLED_CLOCKS", "").split()
+
+# Resets as PORT:CYCLES, or PORT:CYCLES:low for an active-low port. PROOF_RESET
+# gives one active-high reset of PROOF_RESET_CYCLES.
+resets = []
+if reset_port:
+    resets.append((reset_port, reset_cycles, False))
+for item in os.environ.get("PROOF_RESETS", "").split():
+    port, cycles, *polarity = item.split(":")
+    resets.append((port, int(cycles), polarity == ["low"]))
 warmup_cycles = int(os.environ.get("PROOF_WARMUP", "16"))
 moved = os.environ.get("PROOF_MOVED", "").split()
 alignment_files = os.environ.get("PROOF_ALIGNMENT", "").split()
@@ -65,19 +76,21 @@ def every(module, label, terms):
 def load(files, copy):
     run("design -reset")
     overrides = "".join(f" -G {parameter}" for parameter in parameters)
-    run(f"read_slang --top {top}{overrides} " + " ".join(files))
+    boxed = "".join(f" --blackboxed-module {box}" for box in boxes)
+    run(f"read_slang --top {top}{overrides}{boxed} " + " ".join(files))
     run("hierarchy -check")
     run("proc")
     run("flatten")
     run("memory_map -rom-only")
     run("opt_clean")
-    gates_total = 0
-    converted_total = 0
     tops = [module for module in design.modules_.values() if not module.get_bool_attribute(name("\\blackbox"))]
     if len(tops) != 1:
         sys.exit(f"proof: {copy} has {len(tops)} modules after flattening")
     gates, converted = enable_registers(tops[0])
     print(f"proof: {copy}, {gates} clock gates, {converted} registers enabled")
+    for clock_name in enabled_clocks:
+        count = enable_clock(tops[0], clock_name)
+        print(f"proof: {copy}, {count} registers on {clock_name} enabled on {clock_port}")
     run(f"rename {tops[0].name.str()} {copy}")
     run(f"write_rtlil {output}.{copy}.il")
 
@@ -106,6 +119,43 @@ def enable_registers(module):
         cell.setPort(name("\\CLK"), source)
         cell.setPort(name("\\EN"), enable)
     return len(gates), converted
+
+
+# A clock that rises with every other edge of the main clock becomes an
+# enable of the main clock, an input named proof_edge_CLOCK that the miter
+# drives.
+def enable_clock(module, clock_name):
+    clock_wire = module.wire(name("\\" + clock_name))
+    main_wire = module.wire(name("\\" + clock_port))
+    if clock_wire is None or main_wire is None:
+        sys.exit(f"proof: no clock {clock_name} or {clock_port}")
+    edge = module.addWire(name(f"\\proof_edge_{clock_name}"), 1)
+    edge.port_input = True
+    module.fixup_ports()
+    clock_bit = signal(ys.SigSpec(clock_wire))
+    count = 0
+    for cell in list(module.cells_.values()):
+        if not cell.is_builtin_ff() or signal(cell.getPort(name("\\CLK"))) != clock_bit:
+            continue
+        if cell.type.str() == "$dff":
+            cell.type = name("$dffe")
+            cell.setParam(name("\\EN_POLARITY"), ys.Const(1, 1))
+            cell.setPort(name("\\EN"), ys.SigSpec(edge))
+        elif cell.type.str() == "$dffe":
+            enable = cell.getPort(name("\\EN"))
+            if cell.getParam(name("\\EN_POLARITY")).as_bool() is False:
+                enable = module.Not(fresh("n"), enable)
+            cell.setParam(name("\\EN_POLARITY"), ys.Const(1, 1))
+            cell.setPort(name("\\EN"), module.And(fresh("enable"), enable, ys.SigSpec(edge)))
+        else:
+            sys.exit(f"proof: register {cell.name.str()} of type {cell.type.str()} on {clock_name}")
+        cell.setPort(name("\\CLK"), ys.SigSpec(main_wire))
+        count += 1
+    for cell in module.cells_.values():
+        for port, value in cell.connections_.items():
+            if clock_bit[0] in signal(value) and not cell.is_builtin_ff():
+                sys.exit(f"proof: {clock_name} reaches {cell.name.str()} other than as a register clock")
+    return count
 
 
 load(gold_files, "gold")
@@ -175,11 +225,10 @@ start = module.Initstate(fresh("start"))
 # Start of the claim
 # ----------------------------------------------------------------------------
 # settled rises warmup_cycles after the start, more than the unit's depth,
-# so that every register fed by retimed logic has been loaded since. With a
-# reset port, every reset lasts at least reset_cycles, the block's minimum,
-# and the claim on the outputs starts when the first one has run that long.
-# held counts the reset cycles so far. Without one, it starts when settled
-# rises.
+# so that every register fed by retimed logic has been loaded since. Every
+# reset lasts at least its minimum, and the claim on the outputs starts when
+# the first run of each has lasted that long. held counts the cycles of a
+# reset so far. Without a reset, the claim starts when settled rises.
 if scan_port:
     take_input(scan_port, const(0, 1))
 
@@ -190,17 +239,31 @@ module.addDff(fresh("warmup"), clock,
               module.Mux(fresh("next"), module.Add(fresh("add"), count, const(1, 8)), count, settled),
               ys.SigSpec(count_q))
 
-if reset_port:
+# An enabled clock rises with every other main clock edge, in either phase.
+for clock_name in enabled_clocks:
+    phase_q = module.addWire(fresh("phase"), 1)
+    module.addDff(fresh("phase"), clock, module.Not(fresh("n"), ys.SigSpec(phase_q)), ys.SigSpec(phase_q))
+    take_input(f"proof_edge_{clock_name}", ys.SigSpec(phase_q))
+
+reset_runs = []
+for port, cycles, active_low in resets:
     held_q = module.addWire(fresh("held"), 8)
     held = module.Mux(fresh("held"), ys.SigSpec(held_q), const(0, 8), start)
-    full = module.Eq(fresh("full"), held, const(reset_cycles, 8))
+    full = module.Eq(fresh("full"), held, const(cycles, 8))
     busy = module.And(fresh("busy"), module.ReduceBool(fresh("any"), held), module.Not(fresh("n"), full))
     free_reset = module.Anyseq(fresh("free_reset"), 1)
-    reset = module.Or(fresh("rst"), module.Or(fresh("rst"), start, busy), free_reset)
+    asserted = module.Or(fresh("rst"), module.Or(fresh("rst"), start, busy), free_reset)
     counted = module.Mux(fresh("count"), module.Add(fresh("add"), held, const(1, 8)), held, full)
-    module.addDff(fresh("held"), clock, module.Mux(fresh("next"), const(0, 8), counted, reset), ys.SigSpec(held_q))
-    take_input(reset_port, reset)
-    done = full
+    module.addDff(fresh("held"), clock, module.Mux(fresh("next"), const(0, 8), counted, asserted), ys.SigSpec(held_q))
+    take_input(port, module.Not(fresh("n"), asserted) if active_low else asserted)
+    first_q = module.addWire(fresh("first"), 1)
+    first = module.Or(fresh("first"), module.Mux(fresh("first"), ys.SigSpec(first_q), const(0, 1), start), full)
+    module.addDff(fresh("first"), clock, first, ys.SigSpec(first_q))
+    reset_runs.append((port, cycles, asserted, held, first))
+
+if reset_runs:
+    reset = reset_runs[0][2]
+    done = every(module, "done", [first for *_, first in reset_runs])
 else:
     reset = const(0, 1)
     done = settled
@@ -213,18 +276,18 @@ in_reset = module.Not(fresh("in_reset"), after)
 # ----------------------------------------------------------------------------
 # Outputs equal in every cycle after the start of the claim
 # ----------------------------------------------------------------------------
-# Until the claim starts the first reset is held, which the induction needs
-# to be told.
+# Until its first run has lasted its minimum a reset is held, which the
+# induction needs to be told.
 claims = []
-if reset_port:
-    counted_ok = module.Le(fresh("le"), held, const(reset_cycles, 8))
-    claims.append(("first_reset", module.And(fresh("a"), module.Or(fresh("ok"), after, reset), counted_ok)))
+for port, cycles, asserted, held, first in reset_runs:
+    counted_ok = module.Le(fresh("le"), held, const(cycles, 8))
+    claims.append((f"first_reset_{port}", module.And(fresh("a"), module.Or(fresh("ok"), first, asserted), counted_ok)))
 for label, (gold, gate) in sorted(outputs.items()):
     if label in aligned_ports:
         continue
     same = module.Eq(fresh("eq"), ys.SigSpec(gold), ys.SigSpec(gate))
     claims.append((f"output_{label}", module.Or(fresh("ok"), in_reset, same)))
-print(f"proof: {len(claims)} outputs compared in every cycle, {len(aligned_ports)} by alignment")
+print(f"proof: {len(outputs) - len(aligned_ports)} outputs compared in every cycle, {len(aligned_ports)} by alignment")
 
 # ----------------------------------------------------------------------------
 # SRAM macros: one black box seen by both copies
@@ -273,6 +336,43 @@ for path, pair in sorted(macros.items()):
     module.remove(gold)
     module.remove(gate)
 print(f"proof: {len(macros)} SRAM macros, {sram_model} read word")
+
+# ----------------------------------------------------------------------------
+# Units of PROOF_BOXES: one black box seen by both copies
+# ----------------------------------------------------------------------------
+# A unit whose source is the same in both copies is taken out. Both copies
+# see the same outputs, a free value in every cycle, and its inputs are
+# asserted equal in every cycle from the start, so that the two instances
+# would stay equal from the same state.
+box_cells = {}
+for cell in list(module.cells_.values()):
+    if cell.type.str().lstrip("\\") in boxes:
+        copy, _, path = cell.name.str().lstrip("\\").partition(".")
+        box_cells.setdefault(path, {})[copy] = cell
+
+for path, pair in sorted(box_cells.items()):
+    if set(pair) != {"gold", "gate"}:
+        sys.exit(f"proof: unit {path} only in one copy")
+    gold, gate = pair["gold"], pair["gate"]
+    if gold.type != gate.type:
+        sys.exit(f"proof: unit {path} is {gold.type.str()} and {gate.type.str()}")
+    definition = design.module(gold.type)
+    label = path.replace("[", "_").replace("]", "").replace(".", "_")
+    same_inputs = []
+    for port in definition.ports:
+        wire = definition.wire(port)
+        if wire.port_output:
+            shared = module.Anyseq(fresh("box"), wire.width)
+            module.connect(gold.getPort(port), shared)
+            module.connect(gate.getPort(port), shared)
+        elif gold.getPort(port).size():
+            same_inputs.append(module.Eq(fresh("eq"), gold.getPort(port), gate.getPort(port)))
+    if same_inputs:
+        claims.append((f"box_{label}", every(module, "box", same_inputs)))
+    module.remove(gold)
+    module.remove(gate)
+if boxes:
+    print(f"proof: {len(box_cells)} units shared as black boxes: {' '.join(sorted(box_cells))}")
 
 # ----------------------------------------------------------------------------
 # Registers kept by the retiming
@@ -334,9 +434,12 @@ if kept_gold.size():
 # ----------------------------------------------------------------------------
 # The first file of PROOF_ALIGNMENT holds the alignment module, named as the
 # file. Its ports name signals of either copy (gold__ or gate__, with __ for
-# each level of hierarchy), or in__PORT for an input. holds is its claim and
-# allowed the inputs that the unit's environment can give. reset_active and
-# claim_active take the reset and the start of the claim.
+# each level of hierarchy), or in__PORT for an input. holds is its claim
+# from the start of the claim on, holds_always, if present, one from the
+# first cycle, and allowed, if present, the inputs that the unit's environment can give.
+# reset_active and claim_active take the first reset and the start of the
+# claim, held__PORT the cycles that the reset on PORT has been held so far
+# and first__PORT that its first run has lasted its minimum.
 if alignment_files:
     alignment_name = os.path.splitext(os.path.basename(alignment_files[0]))[0]
     run(f"read_slang --top {alignment_name} " + " ".join(alignment_files))
@@ -346,7 +449,7 @@ if alignment_files:
     for port in alignment.ports:
         port_wire = alignment.wire(port)
         label = port.str().lstrip("\\")
-        if label in ("holds", "allowed"):
+        if label in ("holds", "holds_always", "allowed"):
             results[label] = module.addWire(fresh(label), 1)
             cell.setPort(port, ys.SigSpec(results[label]))
             continue
@@ -356,6 +459,13 @@ if alignment_files:
         if label == "claim_active":
             cell.setPort(port, after)
             continue
+        kind, _, reset_name = label.partition("__")
+        if kind in ("held", "first"):
+            runs = [run for run in reset_runs if run[0] == reset_name]
+            if not runs or port_wire.width != (8 if kind == "held" else 1):
+                sys.exit(f"proof: alignment port {label} names no reset of the proof")
+            cell.setPort(port, runs[0][3] if kind == "held" else runs[0][4])
+            continue
         copy, _, path = label.partition("__")
         if copy == "in":
             target = module.wire(name(f"\\in_{path}"))
@@ -364,8 +474,11 @@ if alignment_files:
         if target is None or target.width != port_wire.width:
             sys.exit(f"proof: alignment port {label} has no signal of its width")
         cell.setPort(port, ys.SigSpec(target))
-    module.addAssume(name("\\environment"), ys.SigSpec(results["allowed"]), one)
+    if "allowed" in results:
+        module.addAssume(name("\\environment"), ys.SigSpec(results["allowed"]), one)
     claims.append(("alignment", module.Or(fresh("ok"), in_reset, ys.SigSpec(results["holds"]))))
+    if "holds_always" in results:
+        claims.append(("alignment_always", ys.SigSpec(results["holds_always"])))
     print(f"proof: alignment {alignment_name} for {' '.join(aligned_ports)}")
 
 # One assertion holds every claim, so that the induction works on their
