@@ -31,6 +31,7 @@ RETIMING_TOP_mac_20_18   = dpd_mac
 RETIMING_TOP_horner      = dpd_horner
 RETIMING_TOP_fir         = dpd_fir
 RETIMING_TOP_capture     = dpd_capture
+RETIMING_TOP_block       = dpd_top
 
 # The four multiply-adds of the Horner evaluator, by T_WIDTH and RESULT_WIDTH
 RETIMING_PARAMETERS_mac_18_20 = T_WIDTH=18 RESULT_WIDTH=20 SATURATE=0
@@ -77,10 +78,16 @@ $(RETIMING_REFERENCE_RTL)/dpd_top.sv:
 # ----------------------------------------------------------------------------
 define retiming_proof
 	@rm -rf $(3) && mkdir -p $(3)
+	@for file in $(RETIMING_SHARED_$(1)); do \
+	    cmp -s $(RETIMING_REFERENCE_RTL)/$$file.sv $(2)/$$file.sv \
+	        || { echo "retiming_proof: FAIL ($(1) shares $$file, which differs from the reference)"; exit 1; }; \
+	done
 	@PROOF_TOP=$(RETIMING_TOP_$(1)) PROOF_PARAMETERS="$(RETIMING_PARAMETERS_$(1))" \
+	    PROOF_CLOCK=$(or $(RETIMING_CLOCK_$(1)),clk) PROOF_ENABLED_CLOCKS="$(RETIMING_ENABLED_CLOCKS_$(1))" \
+	    PROOF_RESETS="$(RETIMING_RESETS_$(1))" PROOF_BOXES="$(RETIMING_BOXES_$(1))" \
 	    PROOF_GOLD="$$(ls $(abspath $(RETIMING_REFERENCE_RTL))/*.sv | grep -v /dpd_sram.sv) $(CURDIR)/proofs/proof_cells.sv" \
 	    PROOF_GATE="$$(ls $(abspath $(2))/*.sv | grep -v /dpd_sram.sv) $(CURDIR)/proofs/proof_cells.sv" \
-	    PROOF_RESET=$(RETIMING_RESET_$(1)) PROOF_SCAN=$(if $(RETIMING_RESET_$(1)),scan_en) \
+	    PROOF_RESET=$(RETIMING_RESET_$(1)) PROOF_SCAN=$(if $(RETIMING_RESET_$(1))$(RETIMING_RESETS_$(1)),scan_en) \
 	    PROOF_WARMUP=$(call retiming_value,DEPTH,$(1)) PROOF_MOVED="$(RETIMING_MOVED_$(1))" \
 	    PROOF_ALIGNMENT="$(abspath $(RETIMING_ALIGNMENT_$(1)))" PROOF_ALIGNED="$(RETIMING_ALIGNED_$(1))" \
 	    PROOF_KEPT_FROM_START=$(RETIMING_KEPT_FROM_START_$(1)) PROOF_SPLIT=$(RETIMING_SPLIT) \

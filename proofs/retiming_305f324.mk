@@ -1,10 +1,11 @@
 # ----------------------------------------------------------------------------
 # retiming_305f324.mk : release 3.1 against release 3.0
 # ----------------------------------------------------------------------------
-# Only the units whose RTL differs from release 3.0's are proved. The
-# others are the same source, and the block's proof takes them as shared
-# black boxes.
-RETIMING_UNITS              = capture
+# Only the units whose RTL differs from release 3.0's are proved, and then
+# the block at its outputs: the capture unit and the multiply-add, whose
+# four parameter sets make up the Horner evaluator.
+RETIMING_UNITS              = capture mac_18_20 mac_20_21 mac_21_18 mac_20_18 block
+RETIMING_PROVED_SOURCES     = dpd_capture dpd_mac
 RETIMING_EQUIVALENCE_UNITS  =
 RETIMING_EQUIVALENCE_PROVED =
 
@@ -32,3 +33,22 @@ RETIMING_CASE_DEPTH_capture = 80
 RETIMING_CASE_PATCH_capture = tests/cases/retiming_fault_capture_read.patch
 
 COMPARE_CAPTURE_READ_LATER =
+
+# The block runs on clk_core, with clk_cfg as an enable of every other edge
+# in either phase, and both resets free after their first run (64 clk_core
+# cycles and 16 clk_cfg cycles at least). The datapath units are shared
+# black boxes: their sources equal release 3.0's, which the proof checks
+# file by file, but for the units proved above. A proved unit's outputs
+# equal the reference's from its depth (8 cycles) on, well inside the first
+# reset, and the datapath registers behind it have flushed by the end of
+# that reset. No input of the block is constrained.
+RETIMING_CLOCK_block          = clk_core
+RETIMING_ENABLED_CLOCKS_block = clk_cfg
+RETIMING_RESETS_block         = core_rst_n:64:low cfg_rst_n:32:low
+RETIMING_BOXES_block          = dpd_input dpd_magsq dpd_horner dpd_sincos dpd_rotator dpd_fir dpd_round \
+                                dpd_dac_lane
+RETIMING_SHARED_block         = $(filter-out dpd_top dpd_axi dpd_ctrl dpd_coef dpd_reset_sync dpd_clock_gate dpd_sram \
+                                $(RETIMING_PROVED_SOURCES),$(basename $(notdir $(wildcard $(RETIMING_RTL_DIR)/*.sv))))
+RETIMING_MOVED_block          = u_capture.select_data_q u_ctrl.ack_rdata_q u_axi.rdata_q
+RETIMING_KEPT_FROM_START_block = 1
+RETIMING_ALIGNMENT_block      = proofs/block_read_answer.sv
