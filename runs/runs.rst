@@ -39,7 +39,9 @@ SLVT share and the flow's aim on R28a's study from cc2508d, R32 made the
 first layouts of the grade from fcb5686 (R32a) and eb089f3 (R32b), R33
 recorded the sign-off of R32b's layout from 8727836, R34 proved the grade's
 RTL against release 2.1's without a layout from 3382f7f and ff90fd2, and R35
-is the release run of release 3.0 from a fresh clone of 305f324. From
+is the release run of release 3.0 from a fresh clone of 305f324. R37
+proved release 3.1's RTL against release 3.0's without a layout from the
+files of db94632. From
 R8 on, the timing columns are the sign-off
 command's (worst of register and lane paths, SS setup, hold at any corner),
 but for R13 and R19, which the flow alone judged, and the DRC column is its deck. A
@@ -372,3 +374,13 @@ record of each run that decided something follows the table.
      - 0
      - 8,184
      - R35-release-3.0.rst
+   * - R37
+     - release 3.1's RTL proved against release 3.0's, unit by unit and at
+       the block's outputs, and compared on random traffic; no layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - R37-release-3.1-proofs.rst

@@ -1,0 +1,152 @@
+.. ----------------------------------------------------------------------------
+.. R37-release-3.1-proofs.rst : release 3.1's RTL against release 3.0's
+.. ----------------------------------------------------------------------------
+
+===================================================
+R37  Release 3.1's RTL proved against release 3.0's
+===================================================
+
+Release 3.1 reads the capture buffer as a two-cycle path: rd_out passes the
+half select and the 16-to-1 macro select into select_data_q, which loads at
+the second edge after the macro's edge, where release 3.0 registered the
+half word beside each macro one edge after it. The datapath cut of
+b1a7de5 changes the multiply-add. Both are proved equal to release 3.0
+(305f324) with the miter of run R34, unit by unit and then for the block at
+its outputs. The proofs, the comparison and the planted cases ran from the
+files of db94632, whose RTL is that of 7b03883 (the capture unit of a28da7b
+and a9aef8e, the multiply-add of 7b03883).
+
+SRAM model
+==========
+
+The proofs of run R34 gave both copies one free read word per macro in
+every cycle. With that model the capture unit of release 3.1 differs from
+release 3.0's, as expected. make retiming-proof-free-capture found the
+trace at step 69 of the bounded search (890 s): after the 64-cycle reset a
+read is accepted at step 63, macro 0 is accessed at the edge after step 64,
+release 3.0 registers its half word at the edge after step 65 and release
+3.1 loads select_data_q at the edge after step 66, and the free word
+changes between the two. At the done of the read (step 68) the reference
+answers 0x80000000 and release 3.1 0x00000000.
+
+The proofs of release 3.1 therefore take the holding model as their
+assumption: a macro's read word takes a new free value only after an edge
+with its chip enable high, a read or a write, and holds it otherwise. It is
+what the multicycle read rests on, because rd_out holds between accesses
+and a capture buffer is read only while the capture is stopped, so no
+macro is accessed between the read access and the load. The block proof
+below shows the second part instead of assuming it.
+
+Proofs
+======
+
+The capture unit is compared at its read answer: rdata at the done of a
+read and of a refused request, and done, error and every other output in
+every cycle. Its proof assumes one request at a time, as the control unit
+gives them. The block proof constrains no input: the bridge, the control,
+coefficient and capture units are in full, clk_cfg is an enable of every
+other clk_core edge in either phase, both resets are free after their first
+run of at least their minimum, and the datapath units are shared black
+boxes. Their files are checked equal to release 3.0's, but for the
+multiply-add, which is proved on its own; its outputs equal the
+reference's from its depth on, well inside the first reset. Every proof
+is k-induction of SymbiYosys with yices at depth 8 (make retiming-proofs),
+and the free model's run a bounded search to depth 80. The results follow.
+
+================================  ==============================  ============
+Proof                             Outcome                         Time
+================================  ==============================  ============
+capture unit, holding model       proved                          9.7 s
+multiply-add, 4 parameter sets    proved                          4.5 to 6.8 s
+block at its outputs              proved                          360 s
+capture unit, free model          trace at step 69 of 80          890 s
+================================  ==============================  ============
+
+The block's induction needed the facts of proofs/block_read_answer.sv,
+each itself proved: the resets pass their synchronizers, the capture line
+is empty while stopped, one read at most is in flight and no macro is
+accessed between its access and the load, and the bridge and the control
+unit agree on the kind of a transfer. The answer of a capture write
+carries the read register's stale word, which may differ between the
+releases after a read cut by a core reset, but the bridge answers writes
+with zero, so that word is kept out of the register claim. The RTL
+assertion read_multicycle_check is not part of the proofs (synthesis
+leaves it out); the comparison below runs it.
+
+make retiming-proofs RETIMING_REFERENCE=b8e09d1 repeats run R34. With
+the miter of db94632 and release 3.0's RTL it proved the input unit in
+1.0 s, the magnitude squared in 5.6 s and the capture unit in 7.9 s; the
+other units of run R34 were not repeated. The free model's search and the
+capture unit's planted case ran on the same capture RTL from the files of
+5d369f0.
+
+Random comparison
+=================
+
+make compare now compares every output in every cycle, the read channel
+included, since release 3.1 answers a capture read in release 3.0's cycle.
+Its read reset cases fill both capture buffers, then place the capture
+unit's reset k cycles after an accepted read, from the delays that a read
+and a reset alone show (the read is accepted 5 clk_core cycles after the
+transfer starts and done 5 cycles later, and the reset reaches the unit 5
+cycles after the pin), and check k in the unit. The cases go on until one
+is answered with the word. The results follow.
+
+=====  =====================  ==============  ==========
+k      done of the read       bus answer      mismatches
+=====  =====================  ==============  ==========
+0      none                   SLVERR          0
+1      none                   SLVERR          0
+2      none                   SLVERR          0
+3      none                   SLVERR          0
+4      none                   SLVERR          0
+5      cycle 5, in reset      SLVERR          0
+6      cycle 5                SLVERR          0
+7      cycle 5                OKAY, the word  0
+=====  =====================  ==============  ==========
+
+A read and a status read follow each case, and 200,000 cycles of random
+traffic the last. Seeds 1 to 4 then ran 2 million clk_core cycles each
+(about 120,000 transfers, 9,000 capture reads and 21 to 37 core resets a
+seed), all passing in 44 to 53 s. The capture read takes the same number
+of clk_cfg cycles in both releases in every transfer. The simulator runs
+the RTL assertion read_multicycle_check in release 3.1's copy, and no run
+raised it.
+
+Planted cases
+=============
+
+Four faults were planted in copies of the RTL: the half select of the
+new read path inverted (tests/cases/retiming_fault_capture_read.patch),
+the control unit keeping a capture answer through its reset
+(tests/cases/compare_read_reset_fault.patch), one bit of the magnitude
+squared (tests/cases/retiming_fault_magsq.patch), and select_data_q loaded
+one edge early (tests/cases/capture_early_load.patch). Each check failed
+as required. The results follow.
+
+=============================  ==============================================
+Check and fault                Result
+=============================  ==============================================
+capture unit, half select      bounded search with the holding model: trace
+                               at step 69 (1,061 s)
+block, half select             not proved (sby exit 4, 382 s): the
+                               induction's trace is a read answered
+                               0x80000000 by the reference and 0x00000000
+                               by the faulty copy
+read reset cases, answer kept  cases 5 and 6 fail with 517 mismatches each,
+through reset                  the others pass
+random comparison, magnitude   dac_data mismatches
+squared
+read reset cases, early load   every output equal, as in any simulation
+                               without delays, and the run fails on
+                               read_multicycle_check (load_cycle)
+=============================  ==============================================
+
+Not run here
+============
+
+The equivalence checker's recipe has no unit to prove, since no unit that
+it proved in run R34 has changed yet. Further datapath cuts will need
+their own proofs before the block proof takes their files. Reset
+simulation, scan simulation and the equivalence recipe on release 3.1's
+netlist, mutants and coverage run with the layout and at sign-off.
