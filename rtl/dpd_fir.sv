@@ -445,31 +445,38 @@ module dpd_fir #(
     .rows_out (tree_q_pair)
   );
 
-  // The lowest three columns are settled and carry nothing into bit 15
-  logic [1:0][SUM_WIDTH-1:3] pair_i_q;
-  logic [1:0][SUM_WIDTH-1:3] pair_q_q;
+  // The lowest three columns are settled and carry nothing into bit 15. The
+  // columns up to bit 14 only carry into bit 15, so the pair is added there
+  // and its carry alone is registered.
+  logic [15:3] low_i;
+  logic [15:3] low_q;
+
+  assign low_i = {1'b0, tree_i_pair[0][14:3]} + {1'b0, tree_i_pair[1][14:3]};
+  assign low_q = {1'b0, tree_q_pair[0][14:3]} + {1'b0, tree_q_pair[1][14:3]};
+
+  logic [1:0][SUM_WIDTH-1:15] pair_i_q;
+  logic [1:0][SUM_WIDTH-1:15] pair_q_q;
+  logic                       low_carry_i_q;
+  logic                       low_carry_q_q;
 
   always_ff @(posedge clk) begin
     for (int row = 0; row < 2; row++) begin
-      pair_i_q[row] <= tree_i_pair[row][SUM_WIDTH-1:3];
-      pair_q_q[row] <= tree_q_pair[row][SUM_WIDTH-1:3];
+      pair_i_q[row] <= tree_i_pair[row][SUM_WIDTH-1:15];
+      pair_q_q[row] <= tree_q_pair[row][SUM_WIDTH-1:15];
     end
+    low_carry_i_q <= low_i[15];
+    low_carry_q_q <= low_q[15];
   end
 
   // ---------------------------------------------------------------------------
   // Stage 6: carry-propagate add, rounded sum
   // ---------------------------------------------------------------------------
-  logic [SUM_WIDTH-1:3] total_i;
-  logic [SUM_WIDTH-1:3] total_q;
-  logic [23:0]          sum_i_q;
-  logic [23:0]          sum_q_q;
-
-  assign total_i = pair_i_q[0] + pair_i_q[1];
-  assign total_q = pair_q_q[0] + pair_q_q[1];
+  logic [23:0] sum_i_q;
+  logic [23:0] sum_q_q;
 
   always_ff @(posedge clk) begin
-    sum_i_q <= total_i[SUM_WIDTH-1:15];
-    sum_q_q <= total_q[SUM_WIDTH-1:15];
+    sum_i_q <= pair_i_q[0] + pair_i_q[1] + 24'(low_carry_i_q);
+    sum_q_q <= pair_q_q[0] + pair_q_q[1] + 24'(low_carry_q_q);
   end
 
   assign y_i = sum_i_q;
