@@ -83,22 +83,30 @@ module dpd_magsq (
     .rows_out (reduced)
   );
 
-  // The lowest four columns are settled and carry nothing into bit 13
-  logic [30:4] sum_q;
-  logic [30:4] carry_q;
+  // The lowest four columns are settled and carry nothing into bit 13. The
+  // columns up to bit 12 only carry into bit 13, so the pair is added there
+  // and its carry alone is registered.
+  logic [13:4] low_total;
+
+  assign low_total = {1'b0, reduced[0][12:4]} + {1'b0, reduced[1][12:4]};
+
+  logic [30:13] sum_q;
+  logic [30:13] carry_q;
+  logic         low_carry_q;
 
   always_ff @(posedge clk) begin
     full_scale_2_q <= full_scale_q;
-    sum_q <= reduced[0][30:4];
-    carry_q <= reduced[1][30:4];
+    sum_q <= reduced[0][30:13];
+    carry_q <= reduced[1][30:13];
+    low_carry_q <= low_total[13];
   end
 
   // ---------------------------------------------------------------------------
   // Stage 3: carry-propagate add and saturation
   // ---------------------------------------------------------------------------
-  logic [30:4] total;
+  logic [30:13] total;
 
-  assign total = sum_q + carry_q;
+  assign total = sum_q + carry_q + 18'(low_carry_q);
 
   // Named as a quotient register, so that synthesis bounds it with the other
   // registers behind carry-propagate adders
