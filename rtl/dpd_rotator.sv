@@ -208,32 +208,39 @@ module dpd_rotator (
     .rows_out (scale_q_reduced)
   );
 
-  // Bit 33 of the sum row is always set and bit 6 of the carry row always
-  // clear, so neither is registered.
-  logic [32:5] scale_i_sum_2_q;
-  logic [33:7] scale_i_carry_2_q;
-  logic        scale_i_carry_2_bit5_q;
-  logic [32:5] scale_q_sum_2_q;
-  logic [33:7] scale_q_carry_2_q;
-  logic        scale_q_carry_2_bit5_q;
+  // The columns below bit 15 only carry into the scaled sample, so the pair
+  // is added there and its carry alone is registered. Bit 33 of the sum row
+  // is always set, so it is not registered.
+  logic [15:5] scale_i_low;
+  logic [15:5] scale_q_low;
+
+  assign scale_i_low = {1'b0, scale_i_reduced[0][14:5]} + {1'b0, scale_i_reduced[1][14:5]};
+  assign scale_q_low = {1'b0, scale_q_reduced[0][14:5]} + {1'b0, scale_q_reduced[1][14:5]};
+
+  logic [32:15] scale_i_sum_2_q;
+  logic [33:15] scale_i_carry_2_q;
+  logic         scale_i_low_carry_q;
+  logic [32:15] scale_q_sum_2_q;
+  logic [33:15] scale_q_carry_2_q;
+  logic         scale_q_low_carry_q;
 
   always_ff @(posedge clk) begin
-    scale_i_sum_2_q <= scale_i_reduced[0][32:5];
-    scale_i_carry_2_q <= scale_i_reduced[1][33:7];
-    scale_i_carry_2_bit5_q <= scale_i_reduced[1][5];
-    scale_q_sum_2_q <= scale_q_reduced[0][32:5];
-    scale_q_carry_2_q <= scale_q_reduced[1][33:7];
-    scale_q_carry_2_bit5_q <= scale_q_reduced[1][5];
+    scale_i_sum_2_q <= scale_i_reduced[0][32:15];
+    scale_i_carry_2_q <= scale_i_reduced[1][33:15];
+    scale_i_low_carry_q <= scale_i_low[15];
+    scale_q_sum_2_q <= scale_q_reduced[0][32:15];
+    scale_q_carry_2_q <= scale_q_reduced[1][33:15];
+    scale_q_low_carry_q <= scale_q_low[15];
   end
 
   // ---------------------------------------------------------------------------
   // Stage 3: scaled sample, saturated to 18 bits
   // ---------------------------------------------------------------------------
-  logic [33:5] scale_i_total;
-  logic [33:5] scale_q_total;
+  logic [33:15] scale_i_total;
+  logic [33:15] scale_q_total;
 
-  assign scale_i_total = {1'b1, scale_i_sum_2_q} + {scale_i_carry_2_q, 1'b0, scale_i_carry_2_bit5_q};
-  assign scale_q_total = {1'b1, scale_q_sum_2_q} + {scale_q_carry_2_q, 1'b0, scale_q_carry_2_bit5_q};
+  assign scale_i_total = {1'b1, scale_i_sum_2_q} + scale_i_carry_2_q + 19'(scale_i_low_carry_q);
+  assign scale_q_total = {1'b1, scale_q_sum_2_q} + scale_q_carry_2_q + 19'(scale_q_low_carry_q);
 
   // The scaled and the rotated sample are named as quotient registers, so
   // that synthesis bounds them with the other registers behind
@@ -242,8 +249,8 @@ module dpd_rotator (
   logic [17:0] scale_q_quotient_q;
 
   always_ff @(posedge clk) begin
-    scale_i_quotient_q <= saturate_19(scale_i_total[33:15]);
-    scale_q_quotient_q <= saturate_19(scale_q_total[33:15]);
+    scale_i_quotient_q <= saturate_19(scale_i_total);
+    scale_q_quotient_q <= saturate_19(scale_q_total);
   end
 
   // ---------------------------------------------------------------------------
