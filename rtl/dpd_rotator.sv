@@ -254,16 +254,10 @@ module dpd_rotator (
   end
 
   // ---------------------------------------------------------------------------
-  // Cosine and sine, delayed to meet the scaled sample
+  // Booth digits of the cosine and sine
   // ---------------------------------------------------------------------------
-  logic [1:0][17:0] cos_q;
-  logic [1:0][17:0] sin_q;
-
-  always_ff @(posedge clk) begin
-    cos_q <= {cos_q[0], cos};
-    sin_q <= {sin_q[0], sin};
-  end
-
+  // The table unit delays the phase, so cosine and sine arrive in the cycle
+  // of the scaled sample.
   logic [8:0] cos_negative;
   logic [8:0] cos_one;
   logic [8:0] cos_two;
@@ -274,7 +268,7 @@ module dpd_rotator (
   dpd_booth_encode #(
     .WIDTH (18)
   ) u_encode_cos (
-    .value    (cos_q[1]),
+    .value    (cos),
     .negative (cos_negative),
     .one      (cos_one),
     .two      (cos_two)
@@ -283,7 +277,7 @@ module dpd_rotator (
   dpd_booth_encode #(
     .WIDTH (18)
   ) u_encode_sin (
-    .value    (sin_q[1]),
+    .value    (sin),
     .negative (sin_negative),
     .one      (sin_one),
     .two      (sin_two)
