@@ -381,13 +381,24 @@ module dpd_fir #(
     .rows_out (tree_q_mid)
   );
 
-  logic [ROWS_MID-1:0][SUM_WIDTH-1:0] mid_i_q;
-  logic [ROWS_MID-1:0][SUM_WIDTH-1:0] mid_q_q;
+  // Columns that the tree leaves constant are not registered. They are found
+  // from the rows' set columns above by the tree's own grouping.
+  localparam logic [ROWS_MID-1:0][SUM_WIDTH-1:0] MID_CONSTANT = mid_columns(1'b0);
+  localparam logic [ROWS_MID-1:0][SUM_WIDTH-1:0] MID_VALUE    = mid_columns(1'b1);
+  localparam int MID_BITS = ROWS_MID * SUM_WIDTH - ones_in(MID_CONSTANT);
+
+  logic [MID_BITS-1:0]                mid_i_q;
+  logic [MID_BITS-1:0]                mid_q_q;
+  logic [ROWS_MID-1:0][SUM_WIDTH-1:0] mid_i;
+  logic [ROWS_MID-1:0][SUM_WIDTH-1:0] mid_q;
 
   always_ff @(posedge clk) begin
-    mid_i_q <= tree_i_mid;
-    mid_q_q <= tree_q_mid;
+    mid_i_q <= mid_pack(tree_i_mid);
+    mid_q_q <= mid_pack(tree_q_mid);
   end
+
+  assign mid_i = mid_unpack(mid_i_q);
+  assign mid_q = mid_unpack(mid_q_q);
 
   // ---------------------------------------------------------------------------
   // Stage 4: adder tree to three rows
@@ -400,7 +411,7 @@ module dpd_fir #(
     .ROWS     (ROWS_MID),
     .ROWS_OUT (3)
   ) u_tree_last_i (
-    .rows_in  (mid_i_q),
+    .rows_in  (mid_i),
     .rows_out (tree_i_three)
   );
 
@@ -409,7 +420,7 @@ module dpd_fir #(
     .ROWS     (ROWS_MID),
     .ROWS_OUT (3)
   ) u_tree_last_q (
-    .rows_in  (mid_q_q),
+    .rows_in  (mid_q),
     .rows_out (tree_q_three)
   );
 
@@ -495,6 +506,122 @@ module dpd_fir #(
 
   assign frame_o = frame_q[5];
   assign marker_o = marker_q[5];
+
+  // ---------------------------------------------------------------------------
+  // Constant columns of the stage-3 rows
+  // ---------------------------------------------------------------------------
+  function automatic logic [SUM_WIDTH-1:0] columns(input int low, input int high);
+    logic [SUM_WIDTH-1:0] mask;
+    mask = '0;
+    for (int column = low; column <= high; column++) begin
+      mask[column] = 1'b1;
+    end
+    return mask;
+  endfunction
+
+  function automatic logic [SUM_WIDTH-1:0] majority(input logic [SUM_WIDTH-1:0] a,
+                                                    input logic [SUM_WIDTH-1:0] b,
+                                                    input logic [SUM_WIDTH-1:0] c);
+    return (a & b) | (a & c) | (b & c);
+  endfunction
+
+  // Constant mask, or the constant values, of the rows after three levels.
+  // The set columns of each tap's five rows follow tree_i_rows above. A sum
+  // column is constant where its three inputs are, and a carry column where
+  // two of its inputs are equal constants.
+  function automatic logic [ROWS_MID-1:0][SUM_WIDTH-1:0] mid_columns(input logic values);
+    logic [ROWS-1:0][SUM_WIDTH-1:0] constant;
+    logic [ROWS-1:0][SUM_WIDTH-1:0] value;
+    logic [ROWS-1:0][SUM_WIDTH-1:0] constant_next;
+    logic [ROWS-1:0][SUM_WIDTH-1:0] value_next;
+    logic [SUM_WIDTH-1:0]           zeros;
+    logic [SUM_WIDTH-1:0]           ones;
+    int                             count;
+    int                             groups;
+
+    constant = '0;
+    value = '0;
+    constant[0] = '1;
+    value[0] = CORRECTION;
+    for (int k = 0; k < FIR_TAPS; k++) begin
+      constant[5*k+1] = ~columns(0, 36);
+      constant[5*k+2] = ~(columns(4, 4) | columns(6, 35));
+      constant[5*k+3] = ~(columns(16, 17) | columns(19, 35));
+      constant[5*k+4] = ~columns(0, 35);
+      constant[5*k+5] = ~(columns(4, 4) | columns(6, 36));
+    end
+
+    count = ROWS;
+    for (int level = 0; level < 3; level++) begin
+      if (count > 2) begin
+        groups = count / 3;
+        constant_next = '0;
+        value_next = '0;
+        for (int g = 0; g < groups; g++) begin
+          constant_next[2*g] = constant[3*g] & constant[3*g+1] & constant[3*g+2];
+          value_next[2*g] = (value[3*g] ^ value[3*g+1] ^ value[3*g+2]) & constant_next[2*g];
+          zeros = majority(constant[3*g] & ~value[3*g], constant[3*g+1] & ~value[3*g+1],
+                           constant[3*g+2] & ~value[3*g+2]);
+          ones = majority(constant[3*g] & value[3*g], constant[3*g+1] & value[3*g+1],
+                          constant[3*g+2] & value[3*g+2]);
+          constant_next[2*g+1] = {zeros[SUM_WIDTH-2:0] | ones[SUM_WIDTH-2:0], 1'b1};
+          value_next[2*g+1] = {ones[SUM_WIDTH-2:0], 1'b0};
+        end
+        for (int r = 3 * groups; r < count; r++) begin
+          constant_next[r-groups] = constant[r];
+          value_next[r-groups] = value[r];
+        end
+        count = 2 * groups + count % 3;
+        constant = constant_next;
+        value = value_next;
+      end
+    end
+
+    return values ? value[ROWS_MID-1:0] : constant[ROWS_MID-1:0];
+  endfunction
+
+  function automatic int ones_in(input logic [ROWS_MID-1:0][SUM_WIDTH-1:0] mask);
+    int count;
+    count = 0;
+    for (int r = 0; r < ROWS_MID; r++) begin
+      for (int column = 0; column < SUM_WIDTH; column++) begin
+        count += int'(mask[r][column]);
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic logic [MID_BITS-1:0] mid_pack(input logic [ROWS_MID-1:0][SUM_WIDTH-1:0] rows);
+    logic [MID_BITS-1:0] packed_bits;
+    int                  index;
+    packed_bits = '0;
+    index = 0;
+    for (int r = 0; r < ROWS_MID; r++) begin
+      for (int column = 0; column < SUM_WIDTH; column++) begin
+        if (!MID_CONSTANT[r][column]) begin
+          packed_bits[index] = rows[r][column];
+          index++;
+        end
+      end
+    end
+    return packed_bits;
+  endfunction
+
+  function automatic logic [ROWS_MID-1:0][SUM_WIDTH-1:0] mid_unpack(input logic [MID_BITS-1:0] packed_bits);
+    logic [ROWS_MID-1:0][SUM_WIDTH-1:0] rows;
+    int                                 index;
+    rows = MID_VALUE;
+    index = 0;
+    for (int r = 0; r < ROWS_MID; r++) begin
+      for (int column = 0; column < SUM_WIDTH; column++) begin
+        if (!MID_CONSTANT[r][column]) begin
+          rows[r][column] = packed_bits[index];
+          index++;
+        end
+      end
+    end
+    return rows;
+  endfunction
 
   // ---------------------------------------------------------------------------
   // Rows left after some levels of 3:2 compression
