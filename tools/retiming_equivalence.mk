@@ -22,6 +22,7 @@ RETIMING_EQUIVALENCE_RESET    = mode: reset\nreset: {rst: 1}\nreset_cycles: 64\n
 RETIMING_EQUIVALENCE_CLAIM_rotator = $(RETIMING_EQUIVALENCE_SETTLED)
 RETIMING_EQUIVALENCE_CLAIM_magsq   = $(RETIMING_EQUIVALENCE_SETTLED)
 RETIMING_EQUIVALENCE_CLAIM_sincos  = $(RETIMING_EQUIVALENCE_SETTLED)
+RETIMING_EQUIVALENCE_CLAIM_pair    = mode: settled\nsettle_ticks: 16
 RETIMING_EQUIVALENCE_CLAIM_fir     = $(RETIMING_EQUIVALENCE_RESET)
 RETIMING_EQUIVALENCE_CLAIM_horner  = $(RETIMING_EQUIVALENCE_RESET)
 RETIMING_EQUIVALENCE_CONSTANTS_fir    = $(SCAN_ENABLE_PORT): 0
@@ -57,15 +58,15 @@ define retiming_equivalence
 	@echo "retiming_equivalence: $(1) ($(RETIMING_TOP_$(1))), log $(3)"
 	@$(GATESYN) ref --top $(RETIMING_TOP_$(1)) $(addprefix --lib $(3)/in/,$(EQCHECK_LIBERTY)) \
 	    --blackbox $(EQCHECK_BOXES) --threads $(RETIMING_EQUIVALENCE_THREADS) -o $(3)/in/reference.v \
-	    $(RETIMING_REFERENCE_RTL)/*.sv > $(3)/reference.log 2>&1 \
+	    $(RETIMING_REFERENCE_RTL)/*.sv $(RETIMING_FILES_$(1)) > $(3)/reference.log 2>&1 \
 	    || { tail -20 $(3)/reference.log; exit 1; }
 	@$(GATESYN) ref --top $(RETIMING_TOP_$(1)) $(addprefix --lib $(3)/in/,$(EQCHECK_LIBERTY)) \
 	    --blackbox $(EQCHECK_BOXES) --threads $(RETIMING_EQUIVALENCE_THREADS) -o $(3)/in/retimed.v \
-	    $(2)/*.sv > $(3)/retimed.log 2>&1 \
+	    $(2)/*.sv $(RETIMING_FILES_$(1)) > $(3)/retimed.log 2>&1 \
 	    || { tail -20 $(3)/retimed.log; exit 1; }
 	@$(GATESYN) --top $(RETIMING_TOP_$(1)) $(addprefix --lib $(3)/in/,$(EQCHECK_LIBERTY)) \
 	    --threads $(RETIMING_EQUIVALENCE_THREADS) --same-polarity --stages $(3)/in/stages \
-	    -o $(3)/in/netlist.v $(2)/*.sv > $(3)/synthesis.log 2>&1 \
+	    -o $(3)/in/netlist.v $(2)/*.sv $(RETIMING_FILES_$(1)) > $(3)/synthesis.log 2>&1 \
 	    || { tail -20 $(3)/synthesis.log; exit 1; }
 	$(call retiming_equivalence_job,$(1),reference,$(RETIMING_EQUIVALENCE_CLAIM_$(1)),$(3))
 	$(call retiming_equivalence_job,$(1),retimed,mode: replace,$(3))
