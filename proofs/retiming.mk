@@ -31,6 +31,7 @@ RETIMING_TOP_mac_20_18   = dpd_mac
 RETIMING_TOP_horner      = dpd_horner
 RETIMING_TOP_fir         = dpd_fir
 RETIMING_TOP_capture     = dpd_capture
+RETIMING_TOP_pair        = phase_rotation
 RETIMING_TOP_block       = dpd_top
 
 # The four multiply-adds of the Horner evaluator, by T_WIDTH and RESULT_WIDTH
@@ -85,10 +86,10 @@ define retiming_proof
 	@PROOF_TOP=$(RETIMING_TOP_$(1)) PROOF_PARAMETERS="$(RETIMING_PARAMETERS_$(1))" \
 	    PROOF_CLOCK=$(or $(RETIMING_CLOCK_$(1)),clk) PROOF_ENABLED_CLOCKS="$(RETIMING_ENABLED_CLOCKS_$(1))" \
 	    PROOF_RESETS="$(RETIMING_RESETS_$(1))" PROOF_BOXES="$(RETIMING_BOXES_$(1))" \
-	    PROOF_GOLD="$$(ls $(abspath $(RETIMING_REFERENCE_RTL))/*.sv | grep -v /dpd_sram.sv) $(CURDIR)/proofs/proof_cells.sv" \
-	    PROOF_GATE="$$(ls $(abspath $(2))/*.sv | grep -v /dpd_sram.sv) $(CURDIR)/proofs/proof_cells.sv" \
+	    PROOF_GOLD="$$(ls $(abspath $(RETIMING_REFERENCE_RTL))/*.sv | grep -v /dpd_sram.sv) $(CURDIR)/proofs/proof_cells.sv $(abspath $(RETIMING_FILES_$(1)))" \
+	    PROOF_GATE="$$(ls $(abspath $(2))/*.sv | grep -v /dpd_sram.sv) $(CURDIR)/proofs/proof_cells.sv $(abspath $(RETIMING_FILES_$(1)))" \
 	    PROOF_RESET=$(RETIMING_RESET_$(1)) PROOF_SCAN=$(if $(RETIMING_RESET_$(1))$(RETIMING_RESETS_$(1)),scan_en) \
-	    PROOF_WARMUP=$(call retiming_value,DEPTH,$(1)) PROOF_MOVED="$(RETIMING_MOVED_$(1))" \
+	    PROOF_WARMUP=$(or $(RETIMING_WARMUP_$(1)),$(call retiming_value,DEPTH,$(1))) PROOF_MOVED="$(RETIMING_MOVED_$(1))" \
 	    PROOF_ALIGNMENT="$(abspath $(RETIMING_ALIGNMENT_$(1)))" PROOF_ALIGNED="$(RETIMING_ALIGNED_$(1))" \
 	    PROOF_KEPT_FROM_START=$(RETIMING_KEPT_FROM_START_$(1)) PROOF_SPLIT=$(RETIMING_SPLIT) \
 	    PROOF_SRAM_MODEL=$(or $(6),$(RETIMING_SRAM_MODEL)) \
