@@ -9,12 +9,17 @@ R37  Release 3.1's RTL proved against release 3.0's
 Release 3.1 reads the capture buffer as a two-cycle path: rd_out passes the
 half select and the 16-to-1 macro select into select_data_q, which loads at
 the second edge after the macro's edge, where release 3.0 registered the
-half word beside each macro one edge after it. The datapath cut of
-b1a7de5 changes the multiply-add. Both are proved equal to release 3.0
-(305f324) with the miter of run R34, unit by unit and then for the block at
-its outputs. The proofs, the comparison and the planted cases ran from the
-files of db94632, whose RTL is that of 7b03883 (the capture unit of a28da7b
-and a9aef8e, the multiply-add of 7b03883).
+half word beside each macro one edge after it. The datapath cuts move
+carry registers of the multiply-add, the magnitude squared, the rotator
+and the filter, drop filter registers that the tree leaves constant, and
+move the rotator's delay of cosine and sine into the sine table as a delay
+of the phase. All are proved equal to release 3.0 (305f324) with the
+miter and the equivalence recipe of run R34, unit by unit and then for the
+block at its outputs. Everything below ran from the files of 2ba94dd,
+whose RTL is that of 4074330 (the capture unit of a28da7b and a9aef8e, the
+cuts of 7b03883 and 426b955 to 4074330), but for the free model's search,
+which ran on the same capture RTL from the files of 5d369f0, and the
+planted cases named below.
 
 SRAM model
 ==========
@@ -43,24 +48,35 @@ Proofs
 The capture unit is compared at its read answer: rdata at the done of a
 read and of a refused request, and done, error and every other output in
 every cycle. Its proof assumes one request at a time, as the control unit
-gives them. The block proof constrains no input: the bridge, the control,
-coefficient and capture units are in full, clk_cfg is an enable of every
-other clk_core edge in either phase, both resets are free after their first
-run of at least their minimum, and the datapath units are shared black
-boxes. Their files are checked equal to release 3.0's, but for the
-multiply-add, which is proved on its own; its outputs equal the
-reference's from its depth on, well inside the first reset. Every proof
-is k-induction of SymbiYosys with yices at depth 8 (make retiming-proofs),
-and the free model's run a bounded search to depth 80. The results follow.
+gives them. The sine table and the rotator are proved as one pair
+(proofs/phase_rotation.sv joins them as the block does), since the delay
+moved across their boundary. The block proof constrains no input: the
+bridge, the control, coefficient and capture units are in full, clk_cfg
+is an enable of every other clk_core edge in either phase, both resets are
+free after their first run of at least their minimum, and the datapath
+units are shared black boxes. Their files are checked equal to release
+3.0's, but for the units proved on their own, whose outputs equal the
+reference's from their depth (at most 16 cycles) on, well inside the first
+reset. The sine table feeds only the rotator, so their two boxes stand
+for the proved pair. The induction proofs are k-induction of SymbiYosys
+with yices at depth 8 (make retiming-proofs), the free model's run a
+bounded search to depth 80, and the equivalence checker's proofs (make
+retiming-equivalence, "checker" below) add to the claim against the
+reference a proof of the unit's netlist against its own RTL. The results
+follow.
 
-================================  ==============================  ============
-Proof                             Outcome                         Time
-================================  ==============================  ============
-capture unit, holding model       proved                          9.7 s
-multiply-add, 4 parameter sets    proved                          4.5 to 6.8 s
-block at its outputs              proved                          360 s
-capture unit, free model          trace at step 69 of 80          890 s
-================================  ==============================  ============
+==============================  =================================  =============
+Proof                           Outcome                            Time
+==============================  =================================  =============
+capture unit, holding model     proved                             10.1 s
+multiply-add, 4 parameter sets  proved                             4.4 to 7.1 s
+magnitude squared               proved                             5.1 s
+filter, checker                 proved after a 64-cycle reset      25.5 + 14.9 s
+table and rotator, checker      proved 16 cycles from any state    48.6 + 8.2 s
+table and rotator, induction    no answer, stopped at 1,200 s      1,202 s
+block at its outputs            proved                             343 s
+capture unit, free model        trace at step 69 of 80             890 s
+==============================  =================================  =============
 
 The block's induction needed the facts of proofs/block_read_answer.sv,
 each itself proved: the resets pass their synchronizers, the capture line
@@ -76,9 +92,7 @@ leaves it out); the comparison below runs it.
 make retiming-proofs RETIMING_REFERENCE=b8e09d1 repeats run R34. With
 the miter of db94632 and release 3.0's RTL it proved the input unit in
 1.0 s, the magnitude squared in 5.6 s and the capture unit in 7.9 s; the
-other units of run R34 were not repeated. The free model's search and the
-capture unit's planted case ran on the same capture RTL from the files of
-5d369f0.
+other units of run R34 were not repeated.
 
 Random comparison
 =================
@@ -108,7 +122,7 @@ k      done of the read       bus answer      mismatches
 A read and a status read follow each case, and 200,000 cycles of random
 traffic the last. Seeds 1 to 4 then ran 2 million clk_core cycles each
 (about 120,000 transfers, 9,000 capture reads and 21 to 37 core resets a
-seed), all passing in 44 to 53 s. The capture read takes the same number
+seed), all passing in 39 to 48 s. The capture read takes the same number
 of clk_cfg cycles in both releases in every transfer. The simulator runs
 the RTL assertion read_multicycle_check in release 3.1's copy, and no run
 raised it.
@@ -122,7 +136,9 @@ the control unit keeping a capture answer through its reset
 (tests/cases/compare_read_reset_fault.patch), one bit of the magnitude
 squared (tests/cases/retiming_fault_magsq.patch), and select_data_q loaded
 one edge early (tests/cases/capture_early_load.patch). Each check failed
-as required. The results follow.
+as required. The capture unit's case ran from the files of 5d369f0, the
+block's and the early load on the RTL of 7b03883, the others on that of
+4074330. The results follow.
 
 =============================  ==============================================
 Check and fault                Result
@@ -137,6 +153,9 @@ read reset cases, answer kept  cases 5 and 6 fail with 517 mismatches each,
 through reset                  the others pass
 random comparison, magnitude   dac_data mismatches
 squared
+magnitude squared, one bit     induction miter's bounded search: trace at
+                               step 8 (3.2 s); equivalence checker: not
+                               equivalent (3.9 s)
 read reset cases, early load   every output equal, as in any simulation
                                without delays, and the run fails on
                                read_multicycle_check (load_cycle)
@@ -145,8 +164,7 @@ read reset cases, early load   every output equal, as in any simulation
 Not run here
 ============
 
-The equivalence checker's recipe has no unit to prove, since no unit that
-it proved in run R34 has changed yet. Further datapath cuts will need
-their own proofs before the block proof takes their files. Reset
+The pair's induction gave no answer in 1,202 s, as the rotator's did in
+run R34, so the pair stands on the equivalence checker's proof. Reset
 simulation, scan simulation and the equivalence recipe on release 3.1's
 netlist, mutants and coverage run with the layout and at sign-off.

@@ -41,7 +41,7 @@ recorded the sign-off of R32b's layout from 8727836, R34 proved the grade's
 RTL against release 2.1's without a layout from 3382f7f and ff90fd2, and R35
 is the release run of release 3.0 from a fresh clone of 305f324. R37
 proved release 3.1's RTL against release 3.0's without a layout from the
-files of db94632. From
+files of 2ba94dd. From
 R8 on, the timing columns are the sign-off
 command's (worst of register and lane paths, SS setup, hold at any corner),
 but for R13 and R19, which the flow alone judged, and the DRC column is its deck. A
