@@ -254,10 +254,16 @@ module dpd_rotator (
   end
 
   // ---------------------------------------------------------------------------
-  // Booth digits of the cosine and sine
+  // Cosine and sine, delayed to meet the scaled sample
   // ---------------------------------------------------------------------------
-  // The table unit delays the phase, so cosine and sine arrive in the cycle
-  // of the scaled sample.
+  logic [1:0][17:0] cos_q;
+  logic [1:0][17:0] sin_q;
+
+  always_ff @(posedge clk) begin
+    cos_q <= {cos_q[0], cos};
+    sin_q <= {sin_q[0], sin};
+  end
+
   logic [8:0] cos_negative;
   logic [8:0] cos_one;
   logic [8:0] cos_two;
@@ -268,7 +274,7 @@ module dpd_rotator (
   dpd_booth_encode #(
     .WIDTH (18)
   ) u_encode_cos (
-    .value    (cos),
+    .value    (cos_q[1]),
     .negative (cos_negative),
     .one      (cos_one),
     .two      (cos_two)
@@ -277,7 +283,7 @@ module dpd_rotator (
   dpd_booth_encode #(
     .WIDTH (18)
   ) u_encode_sin (
-    .value    (sin),
+    .value    (sin_q[1]),
     .negative (sin_negative),
     .one      (sin_one),
     .two      (sin_two)

@@ -10,22 +10,11 @@ module dpd_sincos (
 );
 
   // ---------------------------------------------------------------------------
-  // Phase delay
-  // ---------------------------------------------------------------------------
-  // The rotator takes cosine and sine two cycles after its gain. They wait
-  // here as the phase bits that the index reads, 11 bits instead of 36.
-  logic [1:0][17:7] phase_q;
-
-  always_ff @(posedge clk) begin
-    phase_q <= {phase_q[0], phase[17:7]};
-  end
-
-  // ---------------------------------------------------------------------------
   // Stage 1: rounded 10-bit phase index and table index of each output
   // ---------------------------------------------------------------------------
   logic [9:0] index;
 
-  assign index = phase_q[1][17:8] + 10'(phase_q[1][7]);
+  assign index = phase[17:8] + 10'(phase[7]);
 
   logic [7:0] mirror;
 
