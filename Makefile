@@ -66,7 +66,7 @@ $(SYNTH_RTL_LIST): FORCE
 # Each stage reads its settings from the environment and depends on a file of
 # their values, which is rewritten only when a value changes.
 COMMON_SETTINGS       = DESIGN_NAME PLATFORM_DIR LIB_FILES FAST_LIB_FILES TECH_LEF SC_LEFS \
-                        MACRO_LEFS DONT_USE_CELLS LAYOUT_DONT_USE_CELLS SLVT_REPAIR_DONT_USE HOLD_CELLS SDC_FILE SDC_DIR SIGNAL_LAYERS \
+                        MACRO_LEFS DONT_USE_CELLS LAYOUT_DONT_USE_CELLS SLVT_REPAIR_DONT_USE SLVT_REPAIR_ARGS HOLD_CELLS SDC_FILE SDC_DIR SIGNAL_LAYERS \
                         CLOCK_LAYERS CLOCK_WIRE_LAYER OPEN_SCAN_ENABLE
 SYNTH_SETTINGS        = DESIGN_NAME SYNTH_LIB_FILES SYNTH_DONT_USE_CELLS SYNTH_KEEP_CELLS \
                         SYNTH_FLOP_PATTERN SYNTH_EFFORT SYNTH_PARAMETERS SYNTH_INCLUDE_DIRS \
@@ -80,7 +80,7 @@ OUTLINE_SETTINGS      = CORE_UTILIZATION CORE_ASPECT FLOOR_CELL_AREA CORE_HEIGHT
                         SCAN_SWAP_MAP
 PDN_SETTINGS          = $(filter PDN_%,$(.VARIABLES)) MACRO_MASTER
 SCAN_SWAP_SETTINGS    = SCAN_SWAP_MAP SCAN_ENABLE_PORT
-GLOBAL_PLACE_SETTINGS = PLACE_DENSITY PLACE_AIM_COUPLING CAPTURE_READ_REGISTERS CAPTURE_READ_MACRO MACRO_HALO_X MACRO_HALO_Y
+GLOBAL_PLACE_SETTINGS = PLACE_DENSITY PLACE_AIM_COUPLING MACRO_MASTER MACRO_CAPTURE MACRO_HALO_X MACRO_HALO_Y
 SPARE_SETTINGS        = $(filter SPARE_%,$(.VARIABLES)) MACRO_HALO_Y SCAN_ENABLE_PORT
 DETAIL_PLACE_SETTINGS = REPAIR_DESIGN_ARGS PLACE_REPORT_HOOK IR_SUPPLY_VOLTAGE PLACE_AIM_COUPLING
 CTS_SETTINGS          = CTS_MAX_SKEW PLACE_AIM_COUPLING $(filter CLOCK_%,$(.VARIABLES)) \
@@ -304,7 +304,7 @@ $(VIEW_DIR)/stamp: $(VIEW_LIBERTY_FILES) $(VIEW_SDC_FILES) $(VIEW_LEF) $(FINAL_G
 # project's own checks run on the same layout. A failing check does not stop
 # the others; the target fails at the end.
 OWN_CHECKS = clock-report macro-paths lane-table cell-report slvt-share hold-report reset-x scan-sim \
-             scan-links equivalence abstract-check
+             scan-links equivalence abstract-check capture-early-load-case
 
 SIGNOFF_BUILD = views image
 
@@ -369,7 +369,8 @@ drc-draws: $(DRC_LOGS) $(DRC_WIRED) drc-windows-case drc-unlisted-case
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-# The testbench with its mutants and coverage, the FIR product test and its
+# The testbench with its mutants and coverage, the capture read's early
+# load that the testbench must fail on, the FIR product test and its
 # planted fault, the flow at full size to the routed layout, sign-off's early
 # check on the placement, the layout items on the routed layout, equivalence
 # of the routed netlist, and the floorplan, scan and flow gates. The chains
@@ -382,7 +383,7 @@ SIGNOFF_FLAGS ?=
 
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/ci_function
-	$(MAKE) fir-product fir-product-case
+	$(MAKE) capture-early-load-case fir-product fir-product-case
 	$(MAKE) final image
 	python3 scripts/flow_gate.py $(REPORT_DIR)/final.rpt signoff/pending
 	bash tests/cases/flow_gate_faults.sh $(REPORT_DIR)/final.rpt
@@ -408,6 +409,7 @@ include scripts/power.mk
 include proofs/retiming.mk
 include tools/compare.mk
 include tools/retiming_equivalence.mk
+include tools/history.mk
 include tests/mutants.mk
 include proofs/mutant_proofs.mk
 include tools/mutant_equivalence.mk

@@ -30,8 +30,8 @@ Grade        Releases     Level         Samples         Standard cells
 ===========  ===========  ============  ==============  ================================
 1474.56 MHz  1.0 to 2.1   dpd_top       1474.56 MS/s,   about 48,000 placed (release
                                         3 x 491.52      2.0)
-1966.08 MHz  3.0          dpd_top_1966  1966.08 MS/s,   42,901 synthesized at RTL freeze
-                                        4 x 491.52
+1966.08 MHz  3.0 and 3.1  dpd_top_1966  1966.08 MS/s,   41,416 synthesized at the freeze
+                                        4 x 491.52      of release 3.1
 ===========  ===========  ============  ==============  ================================
 
 The fronthaul rate is 491.52 MS/s. Both grades have the same top module,
@@ -41,9 +41,11 @@ and takes a larger outline (section 11.1).
 
 The ports, registers and bus behaviour are given in Sankuru-DPD interface.
 What the chip top must provide and check is given in Sankuru-DPD integration
-notes. This document describes release 3.0, which has the function of
-release 2.1 at 1966.08 MHz (section 20). Section 17 lists what each release
-changed, and sections 18 and 19 describe releases 2.0 and 2.1.
+notes. This document describes release 3.1, which has the function and
+bus timing of release 3.0 with less area, on an outline one row step
+smaller (section 21). Release 3.0 has the function of release 2.1 at
+1966.08 MHz (section 20). Section 17 lists what each release changed, and
+sections 18 and 19 describe releases 2.0 and 2.1.
 
 2  Units
 ========
@@ -95,7 +97,7 @@ or wrap). The squarers and the FIR adder tree follow the same rule. Section
 
 The block has two modes, func and shift, and the clocks below. It has no
 clock mux and no functional clock that is asynchronous to another. The
-periods are those of release 3.0, the 1966.08 MHz grade.
+periods are those of releases 3.0 and 3.1, the 1966.08 MHz grade.
 
 ==========  ==========================  ============  =====  =================================================
 Clock       Source                      Period        Mode   Relation
@@ -438,16 +440,28 @@ reason. The magnitude squared finds I = Q = -32768, the only sample that
 sets bit 31 of I² + Q², from the sample itself, so its saturation does not
 wait for the sum.
 
-The capture readback is off the sample path. Each macro's half word is
-registered beside the macro (512 read registers), one macro of a group is
-chosen in the next stage and one group in the stage after. A capture read
-therefore answers one clk_core cycle later than at 1474.56 MHz, inside the
-bus response bound of Sankuru-DPD interface, section 4.1. The read from
-rd_out to the read registers is 364 ps of derated access and a half
-select. Judged as above it reads -26.3 ps (J7) and -19.5 ps (J5) with
-ideal clocks, and -1.3 ps and +5.5 ps with each capture macro's clock pin
-25 ps ahead of its read registers. The clock tree must build that lead
-(section 12.5). The stages after the read registers read +110.2 ps or more.
+Release 3.1 moves four of these cuts to a narrower point of the same stage
+(section 21.2). Stage 2 of each multiply-add, of the magnitude squared and
+of the rotator's g x x, and stage 5 of the FIR, add the columns below the
+point from which the next stage keeps its bits and register only their
+carry beside the upper columns of the pair. Stage 3 of the FIR registers
+no column that the tree leaves constant. Every unit keeps its stages and
+every output bit, and the low carries join the adder registers that
+synthesis bounds at 290 ps.
+
+The capture readback is off the sample path. In release 3.0 each macro's
+half word was registered beside the macro (512 read registers), one macro of
+a group was chosen in the next stage and one group in the stage after, so a
+capture read answered one clk_core cycle later than at 1474.56 MHz, inside
+the bus response bound of Sankuru-DPD interface, section 4.1. The read from
+rd_out to those registers was 364 ps of derated access and a half select.
+Judged as above it read -26.3 ps (J7) and -19.5 ps (J5) with ideal clocks,
+and -1.3 ps and +5.5 ps with each capture macro's clock pin 25 ps ahead of
+its read registers, a lead that the clock tree built (section 12.5). The
+stages after the read registers read +110.2 ps or more. Release 3.1 takes
+the word through the half select and the macro select into one read
+register as a two-cycle path and answers in the same cycle as release 3.0
+(section 21.1).
 
 6  Coefficient sets and swap
 ============================
@@ -552,10 +566,10 @@ can be read only in STOPPED. The register-level rules are given in
 Sankuru-DPD interface, section 7. From release 2.1 two flags of CAP_STATUS
 tell whether an output sample written in the run was clipped (section 19.1).
 
-The readback goes through registers on clk_core beside each macro and a
-pipelined select of the macro and then the group (section 5.1), so the path
-that crosses to clk_cfg starts beside the AXI slave (Sankuru-DPD design
-review, DR-5).
+The readback goes from the macros through the half select and the macro
+select into one read register on clk_core (section 21.1), so the path that
+crosses to clk_cfg starts at a clk_core register and not at a macro
+(Sankuru-DPD design review, DR-5).
 
 8  Resets
 =========
@@ -683,7 +697,8 @@ Output capture       8      dpd_capture  last 4096 output samples, two a word
 
 Each SRAM input comes from a clk_core register in the caller of the wrapper.
 rd_out of a coefficient bank is registered once beside the bank, and the
-half word of a capture macro's rd_out beside the macro (section 5.1). The chip enable, which also
+rd_out of the 16 capture macros reaches one read register through the half
+and macro selects over two cycles (section 21.1). The chip enable, which also
 enables the macro's clock gate, has a register of its own beside each macro.
 Only one macro of a capture group (four macros of one buffer in one row) is
 accessed at a time, so each group has one register each for the address,
@@ -702,24 +717,28 @@ at 0 the macro receives exactly those rising edges of clk_core at which ce_in
 is 1, which are the edges of its reads and writes, and no other edge. Read
 data appears on rd_out after that edge. Between accesses rd_out holds the word
 of the last access and is not evaluated again, whereas an ungated clock with
-ce_in = 0 would make the kit model drive X. rd_out is used only in the cycle
-after a read, so the reload and the readback see the same data in the same
-cycles as with an ungated clock. ce_in stays connected, and a macro is never
-clocked with ce_in at 0 in func mode.
+ce_in = 0 would make the kit model drive X. The reload uses rd_out only in
+the cycle after a read. The capture readback of release 3.1 uses it in the
+two cycles after a read and relies on the held word there, because a
+capture buffer is read only while capture is STOPPED, so no capture macro is
+clocked in those cycles. ce_in stays connected, and a macro is never clocked
+with ce_in at 0 in func mode.
 
 The chip enables are reset to 0, so the macros are not clocked while the
 core is in reset and keep their contents.
 
 At 1966.08 MHz the read of a capture macro binds. At SS it takes 364 ps of
-derated access (section 10.2), and the half select and the wire into the
-read register have about 90 ps left after the uncertainty and the setup. The
-32 read registers of each capture macro and the half select ahead of them are
-therefore placed in the pin channel that the macro faces, beside its read
-data pins (section 11.2). The read registers are clocked through the capture
-unit's gate and the macro through its own gate, so the two share no leaf of
-the tree, and local skew and clock OCV would take the margin. The clock tree
-therefore schedules each capture macro's clock pin ahead of its read
-registers (section 12.5). The coefficient bank reads had +75.1 ps at
+derated access (section 10.2), and in one cycle the half select and the wire
+into a read register have about 90 ps left after the uncertainty and the
+setup. Release 3.0 therefore placed the 32 read registers of each capture
+macro and the half select ahead of them in the pin channel that the macro
+faces, beside its read data pins (section 11.2). Its read registers were
+clocked through the capture unit's gate and the macro through its own gate,
+so the two shared no leaf of the tree, and local skew and clock OCV would
+have taken the margin. The clock tree therefore scheduled each capture
+macro's clock pin ahead of its read registers (section 12.5). Release 3.1
+gives the read two cycles, which leave about 570 to 590 ps for the selects
+and the wire (section 21.1). The coefficient bank reads had +75.1 ps at
 placement in the study of the grade (run R28a) and keep the balanced macro
 clock of section 12.1.
 
@@ -841,6 +860,14 @@ freeze counts from 7,176 to 7,786 um² (section 18.1). A 67th step would
 give a die of 223.56 x 149.04 um (33,319.4 um²), above the ceiling, so
 7,786 um² is the most that the grade's cells can take at freeze.
 
+Release 3.1 was frozen at commit e0b56b3 with 41,416 cells of 7,000.3 um²
+(8,036 flops), every flop counted at its scan twin, which is 398.1 um²
+below release 3.0's RTL synthesized with the same settings (section 21.2).
+With the macros this needs 65 row steps (66.4%), a core of
+210.60 x 140.40 um and a die of 217.08 x 144.72 um (31,415.8 um²), one row
+step and 944.8 um² (2.9%) below release 3.0. The 65-step outline holds
+freeze counts from 6,576 to 7,176 um² (section 18.1).
+
 The block as built is listed below. Cells are counted in the final layout
 without decap and filler, and the utilization counts cells, taps and macros
 against the core.
@@ -869,10 +896,10 @@ scan flops at 0.36 um²). With the macros this gave a core of about
 fewer cells than that estimate (section 2), so the outline fixed at RTL
 freeze is smaller.
 
-The macros take 41% of the core of releases 1.1 and 3.0 and 44% of that of
-release 2.0. The 17,845 um² left for standard cells in release 1.1 are
-filled to about 50% by its cells, and the 16,025 um² of release 2.0 to about
-46%.
+The macros take 41% of the core of releases 1.1 and 3.0, 43% of that of
+release 3.1 and 44% of that of release 2.0. The 17,845 um² left for
+standard cells in release 1.1 are filled to about 50% by its cells, and the
+16,025 um² of release 2.0 to about 46%.
 
 11.2  Placement
 ---------------
@@ -895,13 +922,20 @@ AXI slave's registers in the gaps on either side of the north coefficient
 bank, next to the north pins.
 
 In release 3.0 the middle band is again about 213.8 x 58.5 um. Each capture
-macro's 32 read registers and the half select ahead of them are kept in the
+macro's 32 read registers and the half select ahead of them were kept in the
 pin channel that the macro faces (section 10.1), by one inclusive region for
 each channel, which the two facing macros share. Other cells may still be
 placed there. The halo on the macros' sides is 1 um, so that a channel of
 about 8 um keeps about 6 um of rows. Releases 1.0 to 2.1 had a side halo of
 4 um, which left the channels without rows. The halo above and below the
 macros stays 2 um.
+
+In release 3.1 the middle band is about 210.6 x 56.4 um, the core less the
+two macro rows. The read registers beside the macros are gone (section
+21.1). The half select of each capture macro, the cells that its read data
+pins load, is found by tracing from those pins and kept in the pin channel
+that the macro faces, so that 32 wires of each macro leave the channel where
+64 would. The macro select and the read register are left to the placer.
 
 11.3  Pins and layers
 ---------------------
@@ -921,7 +955,9 @@ Signals use M1 to M7, and supply uses M8 and M9 with straps on M5 (section
 13). Signals from the north and south pins cross the macro rows on M5 to M7.
 Each edge's group of pins is centred on its edge, so the pins of release 3.0
 are centred as in releases 1.0 to 1.2, on the same die, and not as in release
-2.x (Sankuru-DPD integration notes, section 15).
+2.x (Sankuru-DPD integration notes, section 15). The pins of release 3.1 are
+centred on its own die, 1.104 to 1.632 um from those of release 3.0
+(Sankuru-DPD integration notes, section 16).
 
 11.4  Spare and decap cells
 ---------------------------
@@ -963,7 +999,8 @@ Their 50 ps hold requirement is met on the data side with delay cells, at one
 to three cells on each of about 1,300 macro inputs (18 macros of 74 inputs
 each), which the cell estimate includes. The four lane leaves are part of
 this tree (section 9). In release 3.0 the capture macros are scheduled ahead
-of their read registers instead of being balanced with them (section 12.5).
+of their read registers instead of being balanced with them (section 12.5),
+which the two-cycle read of release 3.1 no longer needs.
 
 Each SRAM gate (section 12.3) is the hand-placed leaf of its macro. The clock
 tree script takes the clock pin of every SRAM gate off clk_core before the
@@ -1102,6 +1139,15 @@ to the read registers. This is valid because rd_out holds between accesses
 written reason in the constraints and an assertion in the RTL that the
 testbench runs.
 
+Release 3.1 takes that two-cycle path for area (section 21.1), so its read
+no longer needs the lead. The lead also made hold at the capture macros'
+write pins easier (section 20.4), at the cost of setup into them. It is
+therefore kept or dropped on the hold report by endpoint class and the SRAM
+paths of release 3.1's layout, with the reason given in the run record. The
+clock tree and the clock report find the read register by tracing rd_out,
+which now reaches the one read register through the selects, so both follow
+the new path.
+
 13  Power grid
 ==============
 
@@ -1205,8 +1251,9 @@ cost about 670 ps at SS (Sankuru-DPD design review, DR-3), which is why the
 products stay in carry-save form (section 2). Paths between clk_core and
 clk_cfg carry 20 ps more uncertainty and have about 330 ps at 1966.08 MHz
 (about 490 ps at 1474.56 MHz). A path that leaves an SRAM also pays the
-derated access of about 364 ps, so rd_out is registered beside its macro or
-group.
+derated access of about 364 ps, so rd_out of a coefficient bank is
+registered beside its macro, and the capture read is given two cycles
+(section 21.1).
 
 Placement times the design with ideal clocks, which show neither the local
 skew nor the clock OCV of the budget. At 1966.08 MHz each stage is therefore
@@ -1218,23 +1265,22 @@ its worst slack so judged is within about 5% of the period (section 5.1).
 15.2  Other margins
 -------------------
 
-The remaining sizes and margins are listed below for release 3.0. Section
-18.1 gives the outline of release 2.0.
+The remaining sizes and margins are listed below for release 3.1. Section
+18.1 gives the outline of release 2.0, and section 11.1 that of release 3.0.
 
 ==========================  ==========================================  ==================================
 Item                        Derivation                                  Result
 ==========================  ==========================================  ==================================
 Latency                     27 stages against a limit of 34             7 cycles spare
-Core area                   (7,342.2 + 12,640.3) um² at the freeze of   213.84 x 142.56 um (66 row
-                            release 3.0 / 0.66, in whole row steps      steps), 65.5%
-Outline                     width / height = 3 / 2                      220.32 x 146.88 um die,
-                                                                        32,360.6 um²
-Footprint                   ceiling of 32,360.61 um²; 67 steps give     at most 7,786 um² of cells
-                            33,319.4 um²                                at freeze, 444 um² left
-Capture read                508.6 ps less 20 ps uncertainty, 364 ps     about 90 ps for the half select
-                            derated access and about 33 ps setup        and the wire
-Capture macro lead          20 ps local skew and about 6 ps clock OCV   at least 25 ps at SS, built for
-                            on the unshared paths                       35 ps
+Core area                   (7,000.3 + 12,640.3) um² at the freeze of   210.60 x 140.40 um (65 row
+                            release 3.1 / 0.66, in whole row steps      steps), 66.4%
+Outline                     width / height = 3 / 2                      217.08 x 144.72 um die,
+                                                                        31,415.8 um²
+Footprint                   goal of 31,415.82 um²; 66 steps give        below 7,176.1 um² of cells at
+                            32,360.6 um²                                freeze, 175.8 um² left
+Capture read                2 x 508.6 ps less 20 ps uncertainty,        about 570 to 590 ps for the
+                            364 ps derated access, setup and clock      selects and about 185 um of
+                            terms                                       wire
 IR drop                     3% of 0.7 V                                 21 mV a rail, all in dpd_top
 SRAM power for IR drop      4 mW x 1966.08 / 1474.56, rounded up        5.34 mW a macro, all 18
 DAC window at SS            [-22 + 0.1 D, 10 - 0.1 D] with D = 108 ps   about 10 ps wide, centre -6 ps
@@ -1249,8 +1295,8 @@ Scan load                   8,392 flops, 810 shift cycles x 10 ns       8.1 us (
 16  Targets
 ===========
 
-The targets of release 3.0 are the locked limits of its level, dpd_top_1966,
-and the specification's targets that the limits do not hold. The locked
+The targets of releases 3.0 and 3.1 are the locked limits of their level,
+dpd_top_1966, and the specification's targets that the limits do not hold. The locked
 limits are listed below. The port budgets, the uncertainty, the layers and
 the IR limit are those of the 1474.56 MHz grade.
 
@@ -1296,10 +1342,12 @@ SLVT share by stage              the share at each stage against the plan of sec
 Floorplan script in CI           66% utilization, 3:2 outline, pin sides, macro
                                  orientation, layers, on the placed layout; scan
                                  chains on the routed layout
-Sign-off die area                at most 32,360.61 um²
+Sign-off die area                at most 32,360.61 um², and the project's goal of at
+                                 most 31,415.82 um² for release 3.1 (section 21.4)
 Sign-off IR analysis             static IR drop 3%
-Sign-off power                   the project's goal for release 3.0 (section 20.5);
-                                 at most 135 mW at TT on the workload for releases
+Sign-off power                   the project's goals at TT on the workload, at most
+                                 162.6 mW for release 3.1 (section 21.4), 170 mW for
+                                 release 3.0 (section 20.5) and 135 mW for releases
                                  1.1 to 2.1
 Testbench figures and goals      latency at most 34 cycles, one sample a cycle,
                                  throughput at least 1966.08 MS/s
@@ -1307,6 +1355,10 @@ Scan simulation                  shift through every chain of the routed layout
 Scan link check                  every SI from the flop before it in the chain table,
                                  lane links through their split buffers
 Four-state reset simulation      no control output unknown after reset
+Read path assertion              read_multicycle_check in every testbench run: no
+                                 capture macro clocked and no select changed in the
+                                 two-cycle read, and the load exactly at its second
+                                 edge (release 3.1, section 21.1)
 ===============================  ==========================================================
 
 17  Revisions
@@ -1318,9 +1370,9 @@ Four-state reset simulation      no control output unknown after reset
 The releases of the block are listed below. Every release keeps the ports,
 the stage count of every unit, the latency of 27 cycles and the frame bit of
 release 1.0. Releases 1.1 and 1.2 keep its outline, release 2.1 keeps that of
-release 2.0, and release 3.0 takes that of release 1.0 again. Releases 1.0
-to 2.1 run at 1474.56 MHz and release 3.0 at 1966.08 MHz. ID is read at
-FIR_TAPS = 6.
+release 2.0, release 3.0 takes that of release 1.0 again, and release 3.1
+takes one of 65 row steps. Releases 1.0 to 2.1 run at 1474.56 MHz and
+releases 3.0 and 3.1 at 1966.08 MHz. ID is read at FIR_TAPS = 6.
 
 =======  ==========  ==============================================================
 Release  ID          Change
@@ -1340,18 +1392,24 @@ Release  ID          Change
                      with the stage cuts of section 5.1 and ID version 4, a
                      capture read one clk_core cycle later, on the 66-step
                      outline, built from the source
+3.1      0x44504446  release 3.0's function and bus timing to the clk_core cycle
+                     with less area (section 21): the capture read as a two-cycle
+                     path into one read register and cuts moved to narrower
+                     points, on the 65-step outline, built from the source
 =======  ==========  ==============================================================
 
 17.2  Identification
 --------------------
 
 The version field of ID (bits 7:4) is 1 in releases 1.0 and 1.1, 2 in
-releases 1.2 and 2.0, 3 in release 2.1 and 4 in release 3.0, so software can
-tell the functions and the grades apart. The word is given in Sankuru-DPD interface, section 5.2. The read data
-of the local registers carries capture_post[5:4] of CAP_POST in bits 5 and 4
-and the wrapped flag of CAP_STATUS in bit 4, so release 1.2 changed the
-version in those two bits of the read multiplexer in dpd_ctrl as below
-(Sankuru-DPD design review, DR-18).
+releases 1.2 and 2.0, 3 in release 2.1 and 4 in releases 3.0 and 3.1, so
+software can tell the functions and the grades apart. Releases 3.0 and 3.1
+have the same function and the same ID. The word is given in Sankuru-DPD
+interface, section 5.2. The read data of the local registers carries
+capture_post[5:4] of CAP_POST in bits 5 and 4 and the wrapped flag of
+CAP_STATUS in bit 4, so release 1.2 changed the version in those two bits
+of the read multiplexer in dpd_ctrl as below (Sankuru-DPD design review,
+DR-18).
 
 =====  ==============================================  ==================================
 Bit    Release 1.2                                     Change from release 1.1
@@ -1962,16 +2020,19 @@ set for 1474.56 MHz and does not apply to the grade.
 
 The project's power goal for release 3.0 was set from the placed figure at
 TT on the workload. make place-power moves the register activity of the
-bench's workload onto the flops of a placed or routed netlist, lets the
-timer propagate the rest, and adds the SRAMs' 5.34 mW each. It read the
-placed layout of run R32b at 190.8 mW and its routed layout at 203.1 mW,
-where sign-off read 162.6 mW: the propagated activity of the logic that
-the registers do not reach roughly doubles its switching. Scaled by that
-ratio (0.800) the placed figure is 152.7 mW, and the step from placed to
-routed (clock tree and hold cells, 12.3 mW) is 9.9 mW, about 163 mW in
-all. The goal is at most 170 mW, the top of the estimate's band, and is
-kept from then on. Sign-off's figure of the routed layout is 162.6 mW,
-101.4 mW of it in the SRAMs and 8.5 mW in the clock tree.
+bench's workload onto the flops of a placed or routed netlist by the
+register record of synthesis, lets the timer propagate the rest, and adds
+the SRAMs' 5.34 mW each. Every register bit of the record is matched or
+listed with its reason (24 bits that synthesis removed as unread, and the
+96 spare flops), and a bit that is neither fails the estimate. The timer
+propagates activity as if the inputs of each cell were independent, so the
+outputs of the full adders in the carry-save trees read 1.76 toggles per
+cycle where the workload's gate-level simulation gives 0.38, and the logic
+on propagated nets reads 56.4 mW against sign-off's 24.4 mW on release
+3.0's routed layout (run R36). The estimate read that layout at 200.1 mW and its
+placement at 188.2 mW, where sign-off read 162.6 mW, 101.4 mW of it in the
+SRAMs and 8.5 mW in the clock tree. The goal is at most 170 mW, the top of
+the estimate's band above, and is kept from then on.
 
 20.6  Builds
 ------------
@@ -1988,3 +2049,188 @@ Releases 2.0 and 2.1 stay buildable from their release commits, 7b8cea7 and
 27c45c5. At those commits sign-off's lock check now fails on the testbench
 and on the grade's limits file alone, as it fails on the testbench alone for
 releases 1.0 to 1.2.
+
+21  Release 3.1
+===============
+
+Release 3.1 is the next all-layer revision of the 1966.08 MHz grade. Sixteen
+copies a chip make area the cost driver, and release 3.0 takes 32,360.6 um²
+(66 row steps) where release 2.x takes 30,485.0 um² (64 steps). Release 3.1
+keeps release 3.0's function, ports, pin sides, clocks, modes, limits and
+every constraint but the exception of section 21.1, recovers standard-cell
+area, is frozen again and takes the 65-step outline by the rule of section
+11.1. The level stays dpd_top_1966, with its locked testbench and limits.
+ID stays 0x44504446 (version 4), because the function does not change: the
+latency of 27 cycles, every code, the register map and every bus answer to
+the clk_core cycle, the capture read's included, are those of release 3.0.
+
+21.1  Capture read
+------------------
+
+Release 3.0 read a capture buffer through three register stages: each
+macro's selected half word beside the macro (macro_word_q, 16 x 32 flops),
+one macro of each group (group_data_q, 4 x 32) and one group into the read
+register (select_data_q, 32). Release 3.1 keeps only select_data_q. The
+macro's rd_out passes the half select and a 16-to-1 macro select into it as
+a two-cycle path. The stages of an accepted read whose macro is clocked at
+rising edge e of clk_core are listed below.
+
+=====  =================================================  =================================================
+Edge   Release 3.0                                        Release 3.1
+=====  =================================================  =================================================
+e - 1  read accepted, the macro's chip enable and the     read accepted, the macro's chip enable,
+       selects load                                       read_half_q and read_macro_q load
+e      macro clocked, rd_out follows                      macro clocked, rd_out follows
+e + 1  half word into macro_word_q                        none, first cycle of the path
+e + 2  one macro a group into group_data_q                select_data_q loads
+e + 3  one group into select_data_q, done                 done
+=====  =================================================  =================================================
+
+select_data_q takes its clock from a gate of its own (u_read_gate), which
+the valid chain enables (word_valid_q) for the edge e + 2 only. The load
+enable is a one-cycle path to that one gate, so the 32 flops, which the
+placer spreads towards the macros, need no enable net. The valid chain and
+done are those of release 3.0, so the word and done reach the control unit
+after edge e + 3 in both releases and the bus answers in the same cycle
+(Sankuru-DPD interface, section 7.3). The change removes 665 flops
+(macro_word_q, group_data_q and their staged selects).
+
+The path holds its start values for both cycles. A macro's rd_out holds the
+word of its last access until its next chip enable (section 10.1), and a
+capture buffer is read only while capture is STOPPED, with no pair being
+filled and every chip enable low, so no capture macro is clocked between the
+access and the load. The half select (read_half_q) and the one-hot macro
+select (read_macro_q) load with the accepted read and hold until the next
+one, and the control unit issues one request at a time. At SS two periods
+less 20 ps of uncertainty, 364 ps of derated access, the setup and the
+clock terms leave about 570 to 590 ps for the selects and about 185 um of
+wire from the farthest macro, so two cycles suffice. In one cycle the
+selects, whose one source fans out to the 16 pin channels and back, would
+take about 500 ps against about 430 ps (Sankuru-DPD design review, DR-32).
+
+The functional constraints therefore carry a multicycle exception, 2 for
+setup and 1 for hold, from every start point of the path to the data pins
+of select_data_q only. The start points are the clock pins of the 16
+capture macros and of the half and macro select registers. The load enable
+from the valid chain stays a one-cycle path. The shift constraints need no
+exception, since a shift cycle is 10 ns.
+
+The exception rests on the RTL assertion read_multicycle_check in
+dpd_capture, which runs in every testbench run and which synthesis leaves
+out. It keeps its own copy of each read access, taken at the macro pins
+(chip enable without write enable), and asserts in every cycle after reset
+that no capture macro has a chip enable and no select changes in the two
+cycles of the path (path_quiet), that select_data_q loads at the second
+edge after the access (load_cycle), and that it changes at no other edge
+(load_only). A load one edge early is invisible to a simulation or a proof
+without delays, since rd_out already holds the word, so the assertion is
+its guard.
+make capture-early-load-case plants that load in a copy of the RTL and
+passes only when the locked testbench fails on the assertion.
+
+21.2  Area levers
+-----------------
+
+The baseline is release 3.0's RTL (305f324) synthesized with today's
+settings, LVT and RVT only since fcb5686 and the input unit of f2d0f9e. make
+area-report gives 7,398.4 um² in 43,172 cells and 8,929 flops, as does the
+floorplan log of its release build, against 7,342.2 um² at the freeze of
+ca602f8 (Sankuru-DPD design review, DR-34). The 65-step outline needs less
+than 7,176.1 um² at freeze (section 18.1), and the count must lie below
+that by more than the synthesis noise of about 35 um² (section 18.3), so
+below 7,141.1 um².
+
+Release 2.1's folded RTL (4845b4c) gives 7,307 flops with the same
+settings. Release 3.0 added 1,622 flops, of which 514 are the capture
+readback and 1,108 the datapath cuts, which timing needs (Sankuru-DPD
+design review, DR-35). The levers of release 3.1 are listed below with the
+flops that each removes (run R38).
+
+====  ===============================================  ==========  =====
+No.   Lever                                            Unit        Flops
+====  ===============================================  ==========  =====
+1     Capture read as a two-cycle path into one        u_capture   -665
+      read register (section 21.1)
+2     Multiply-add stage 2 keeps the carry of the      u_horner    -95
+      columns below the rounding point (five)
+2     FIR stage 5 keeps the carry of the columns       u_fir       -46
+      below bit 15
+2     Magnitude squared stage 2 keeps the carry of     u_magsq     -17
+      the columns below bit 13
+2     Rotator stage 2 keeps the carry of the           u_rotator   -36
+      columns below bit 15
+3     FIR stage 3 registers no column that the tree    u_fir       -34
+      leaves constant
+====  ===============================================  ==========  =====
+
+Lever 2 moves a cut that registers a wide carry-save pair to the narrower
+point of the same stage. The columns below the point from which the next
+stage keeps its bits reach that stage only through their carry, so they are
+added in the stage that registered them and one carry bit is kept. Synthesis
+bounds the new carry registers at 290 ps like the other adder registers
+(section 5.1), because without the bound it built them as ripple chains
+that missed at placement. Lever 3 leaves out the columns of the FIR's
+stage-3 rows that the tree leaves constant, found at elaboration from the
+rows' set columns. Every lever keeps every output bit of its unit in every
+cycle, and every unit keeps its stages.
+
+The RTL was frozen at commit e0b56b3 with 41,416 cells, 8,036 flops and
+7,000.3 um² at freeze, 175.8 um² below the 65-step threshold and 398.1 um²
+(5.4%) below the baseline. Each lever was judged at placement with make
+judge (section 5.1), and both its freeze count and its placed cell area are
+given in run R38. The placed saving is smaller than the saving at freeze.
+At global route on 65 steps the frozen RTL took 8,006.7 um² of cells
+against 8,178.6 um² for release 3.0 at the same stage, 172 um², because
+timed global placement sizes about 3,500 flops up on the frozen netlist,
+about half of which global route sizes down again (run R38).
+
+21.3  Proofs
+------------
+
+Release 3.1's RTL is proved equal to release 3.0's (305f324) at the block's
+outputs in every cycle after reset, unit by unit where a unit changed, with
+the miter of run R34 and one change in its SRAM model. A macro's read word
+takes a new free value only after an edge with its chip enable high, a read
+or a write, and holds it otherwise. That is the property on which the
+two-cycle read rests, and the proofs state it as their assumption. With the
+free word of run R34, which may change in every cycle, the capture unit
+must differ, since release 3.0 samples rd_out one edge after the access and
+release 3.1 two edges after (Sankuru-DPD design review, DR-33). The capture
+unit is compared at its read answer and the block at its outputs.
+
+The random comparison of the two RTLs compares every output in every cycle,
+the read channel included. Its directed cases place the capture unit's
+reset in each cycle of an accepted capture read. Run R37 gives the proofs,
+the trace of the free model and the results of the comparison.
+
+21.4  Outline and layout
+------------------------
+
+The freeze count gives 65 row steps (section 11.1), a core of
+210.60 x 140.40 um and a die of 217.08 x 144.72 um (31,415.8 um²), at 66.4%
+at freeze. The macro rows, pin channels, middle band and pin sides of
+section 11.2 are kept on the smaller outline, and placed utilization rises
+to about 70%, so global route of the whole die is read before detailed
+routing. The pins are listed in Sankuru-DPD integration notes, section 16.
+Release 3.1 is not a drop-in for a release 3.0 slot.
+
+The project's sign-off configuration of the grade carries two goals for
+release 3.1, set before its first layout: a die of at most 31,415.82 um²
+and at most 162.6 mW at TT on the workload, which is release 3.0's routed
+figure (run R33). The locked ceiling of 32,360.61 um² stays.
+
+The clock trees, scan stitched after the tree in 16 chains, spare cells
+with spare flops, the SLVT plan of section 20.2 and the hold report by
+endpoint class are those of release 3.0. Whether the capture macros' clock
+lead is kept is decided as section 12.5 gives. The input unit's
+registers must take a clock at the mean arrival of clk_core at SS and at
+FF, against which the west port budget is referenced, so that the 300 ps
+input budget at SS and hold at FF both hold.
+
+21.5  Builds
+------------
+
+make builds and signs off release 3.1 from the source as the level
+dpd_top_1966, in both modes, with every check of the project on its layout
+as for release 3.0 (section 20.6). Release 3.0 stays buildable and signs off
+from its release commit, 305f324, because the lock does not change.

@@ -38,13 +38,18 @@ release 3.0 at placement from the commits 7dab140 to 37bbe5e, R31 traced the
 SLVT share and the flow's aim on R28a's study from cc2508d, R32 made the
 first layouts of the grade from fcb5686 (R32a) and eb089f3 (R32b), R33
 recorded the sign-off of R32b's layout from 8727836, R34 proved the grade's
-RTL against release 2.1's without a layout from 3382f7f and ff90fd2, and R35
-is the release run of release 3.0 from a fresh clone of 305f324. R37
-proved release 3.1's RTL against release 3.0's without a layout from the
-files of 2ba94dd. From
+RTL against release 2.1's without a layout from 3382f7f and ff90fd2, R35
+is the release run of release 3.0 from a fresh clone of 305f324, and R36
+measured the power estimate's register activity on release 3.0's
+databases. R37 proved release 3.1's RTL against release 3.0's without a
+layout from the files of @COMMIT@. R38 judged the area levers of release
+3.1 at placement and took three trials to global route on the 65-step
+outline, up to the frozen RTL of e0b56b3. R39 tried the clock tree of
+release 3.1 on the 65-step outline and routed lever 1's RTL from the
+commits named in its record. From
 R8 on, the timing columns are the sign-off
 command's (worst of register and lane paths, SS setup, hold at any corner),
-but for R13 and R19, which the flow alone judged, and the DRC column is its deck. A
+but for R13, R19, R38 and R39, which the flow alone judged, and the DRC column is its deck. A
 record of each run that decided something follows the table.
 
 .. list-table::
@@ -374,6 +379,16 @@ record of each run that decided something follows the table.
      - 0
      - 8,184
      - R35-release-3.0.rst
+   * - R36
+     - power estimate on release 3.0's placed and routed databases, every
+       register matched by the synthesis record; no layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - R36-place-power-activity.rst
    * - R37
      - release 3.1's RTL proved against release 3.0's, unit by unit and at
        the block's outputs, and compared on random traffic; no layout
@@ -384,3 +399,23 @@ record of each run that decided something follows the table.
      - n/a
      - n/a
      - R37-release-3.1-proofs.rst
+   * - R38
+     - area levers of release 3.1 judged placed; three trials to global
+       route on the 65-step outline
+     - +1.9 flow
+     - 0
+     - +3.3 FF flow
+     - 2 edges
+     - n/a
+     - 8,007
+     - R38-grade-area-levers.rst
+   * - R39
+     - clock-tree trials of release 3.1 on 65 steps to the tree stage
+       (R39a to R39f); R39g routed release 3.1's RTL, flow gate passed
+     - +6.9
+     - 0
+     - +5.0 FF
+     - 0
+     - 0
+     - 8,083
+     - R39-grade-clock-trees-65.rst
