@@ -31,7 +31,6 @@ RETIMING_TOP_mac_20_18   = dpd_mac
 RETIMING_TOP_horner      = dpd_horner
 RETIMING_TOP_fir         = dpd_fir
 RETIMING_TOP_capture     = dpd_capture
-RETIMING_TOP_pair        = phase_rotation
 RETIMING_TOP_block       = dpd_top
 
 # The four multiply-adds of the Horner evaluator, by T_WIDTH and RESULT_WIDTH

@@ -4,16 +4,11 @@
 # Only the units whose RTL differs from release 3.0's are proved, and then
 # the block at its outputs: the capture unit, the multiply-add by the four
 # parameter sets of the Horner evaluator and the magnitude squared here,
-# the filter and the sine table with the rotator by the equivalence
-# checker's recipe. The table and the rotator are proved as one pair
-# (proofs/phase_rotation.sv), since a delay moved from the rotator's inputs
-# into the table unit; the pair's induction gave no answer in 1,200 s at
-# depth 20.
+# the filter and the rotator by the equivalence checker's recipe.
 RETIMING_UNITS              = capture mac_18_20 mac_20_21 mac_21_18 mac_20_18 magsq block
-RETIMING_PROVED_SOURCES     = dpd_capture dpd_mac dpd_magsq dpd_sincos dpd_rotator dpd_fir
-RETIMING_EQUIVALENCE_UNITS  = fir pair
-RETIMING_EQUIVALENCE_PROVED = fir pair
-RETIMING_FILES_pair         = proofs/phase_rotation.sv
+RETIMING_PROVED_SOURCES     = dpd_capture dpd_mac dpd_magsq dpd_rotator dpd_fir
+RETIMING_EQUIVALENCE_UNITS  = fir rotator
+RETIMING_EQUIVALENCE_PROVED = fir rotator
 
 # The capture read loads its register two edges after the macro's edge,
 # where release 3.0 registered rd_out one edge after it. Both are equal only
@@ -45,11 +40,9 @@ COMPARE_CAPTURE_READ_LATER =
 # cycles and 16 clk_cfg cycles at least). The datapath units are shared
 # black boxes: their sources equal release 3.0's, which the proof checks
 # file by file, but for the units proved above. A proved unit's outputs
-# equal the reference's from its depth (at most 16 cycles) on, well inside
+# equal the reference's from its depth (at most 12 cycles) on, well inside
 # the first reset, and the datapath registers behind it have flushed by the
-# end of that reset. The sine table's outputs go to the rotator only, so
-# their two boxes stand for the proved pair. No input of the block is
-# constrained.
+# end of that reset. No input of the block is constrained.
 RETIMING_CLOCK_block          = clk_core
 RETIMING_ENABLED_CLOCKS_block = clk_cfg
 RETIMING_RESETS_block         = core_rst_n:64:low cfg_rst_n:32:low
