@@ -8,18 +8,17 @@ R37  Release 3.1's RTL proved against release 3.0's
 
 Release 3.1 reads the capture buffer as a two-cycle path: rd_out passes the
 half select and the 16-to-1 macro select into select_data_q, which loads at
-the second edge after the macro's edge, where release 3.0 registered the
-half word beside each macro one edge after it. The datapath cuts move
-carry registers of the multiply-add, the magnitude squared, the rotator
-and the filter, drop filter registers that the tree leaves constant, and
-move the rotator's delay of cosine and sine into the sine table as a delay
-of the phase. All are proved equal to release 3.0 (305f324) with the
-miter and the equivalence recipe of run R34, unit by unit and then for the
-block at its outputs. Everything below ran from the files of 2ba94dd,
-whose RTL is that of 4074330 (the capture unit of a28da7b and a9aef8e, the
-cuts of 7b03883 and 426b955 to 4074330), but for the free model's search,
-which ran on the same capture RTL from the files of 5d369f0, and the
-planted cases named below.
+the second edge after the macro's edge through a clock gate of its own,
+where release 3.0 registered the half word beside each macro one edge
+after it. The datapath cuts move carry registers of the multiply-add, the
+magnitude squared, the rotator and the filter, and drop filter registers
+that the tree leaves constant. All are proved equal to release 3.0
+(305f324) with the miter and the equivalence recipe of run R34, unit by
+unit and then for the block at its outputs. Everything below ran from the
+files of d564ae5, whose RTL is that of main at 12e3aa5 (the frozen RTL
+of e0b56b3 with the read register's gate of ef07f4c), but for the free
+model's search, which ran on the capture RTL of a9aef8e from the files of
+5d369f0, and the planted cases named below.
 
 SRAM model
 ==========
@@ -48,17 +47,14 @@ Proofs
 The capture unit is compared at its read answer: rdata at the done of a
 read and of a refused request, and done, error and every other output in
 every cycle. Its proof assumes one request at a time, as the control unit
-gives them. The sine table and the rotator are proved as one pair
-(proofs/phase_rotation.sv joins them as the block does), since the delay
-moved across their boundary. The block proof constrains no input: the
-bridge, the control, coefficient and capture units are in full, clk_cfg
-is an enable of every other clk_core edge in either phase, both resets are
-free after their first run of at least their minimum, and the datapath
-units are shared black boxes. Their files are checked equal to release
-3.0's, but for the units proved on their own, whose outputs equal the
-reference's from their depth (at most 16 cycles) on, well inside the first
-reset. The sine table feeds only the rotator, so their two boxes stand
-for the proved pair. The induction proofs are k-induction of SymbiYosys
+gives them. The block proof constrains no input: the bridge, the control,
+coefficient and capture units are in full, clk_cfg is an enable of every
+other clk_core edge in either phase, both resets are free after their first
+run of at least their minimum, and the datapath units are shared black
+boxes. Their files are checked equal to release 3.0's, but for the units
+proved on their own, whose outputs equal the reference's from their depth
+(at most 12 cycles) or their reset on, inside the block's first reset.
+The induction proofs are k-induction of SymbiYosys
 with yices at depth 8 (make retiming-proofs), the free model's run a
 bounded search to depth 80, and the equivalence checker's proofs (make
 retiming-equivalence, "checker" below) add to the claim against the
@@ -68,13 +64,12 @@ follow.
 ==============================  =================================  =============
 Proof                           Outcome                            Time
 ==============================  =================================  =============
-capture unit, holding model     proved                             10.1 s
-multiply-add, 4 parameter sets  proved                             4.4 to 7.1 s
-magnitude squared               proved                             5.1 s
-filter, checker                 proved after a 64-cycle reset      25.5 + 14.9 s
-table and rotator, checker      proved 16 cycles from any state    48.6 + 8.2 s
-table and rotator, induction    no answer, stopped at 1,200 s      1,202 s
-block at its outputs            proved                             343 s
+capture unit, holding model     proved                             12.4 s
+multiply-add, 4 parameter sets  proved                             4.7 to 6.7 s
+magnitude squared               proved                             5.4 s
+filter, checker                 proved after a 64-cycle reset      23.4 + 16.2 s
+rotator, checker                proved 12 cycles from any state    16.3 + 5.9 s
+block at its outputs            proved                             353 s
 capture unit, free model        trace at step 69 of 80             890 s
 ==============================  =================================  =============
 
@@ -122,7 +117,7 @@ k      done of the read       bus answer      mismatches
 A read and a status read follow each case, and 200,000 cycles of random
 traffic the last. Seeds 1 to 4 then ran 2 million clk_core cycles each
 (about 120,000 transfers, 9,000 capture reads and 21 to 37 core resets a
-seed), all passing in 39 to 48 s. The capture read takes the same number
+seed), all passing in 52 to 64 s. The capture read takes the same number
 of clk_cfg cycles in both releases in every transfer. The simulator runs
 the RTL assertion read_multicycle_check in release 3.1's copy, and no run
 raised it.
@@ -136,9 +131,9 @@ the control unit keeping a capture answer through its reset
 (tests/cases/compare_read_reset_fault.patch), one bit of the magnitude
 squared (tests/cases/retiming_fault_magsq.patch), and select_data_q loaded
 one edge early (tests/cases/capture_early_load.patch). Each check failed
-as required. The capture unit's case ran from the files of 5d369f0, the
-block's and the early load on the RTL of 7b03883, the others on that of
-4074330. The results follow.
+as required. The capture unit's case ran from the files of 5d369f0 and the
+block's and the early load on the RTL of 7b03883, all with the capture
+read of a9aef8e; the others ran on the final RTL. The results follow.
 
 =============================  ==============================================
 Check and fault                Result
@@ -154,8 +149,8 @@ through reset                  the others pass
 random comparison, magnitude   dac_data mismatches
 squared
 magnitude squared, one bit     induction miter's bounded search: trace at
-                               step 8 (3.2 s); equivalence checker: not
-                               equivalent (3.9 s)
+                               step 8; equivalence checker: not equivalent
+                               (3.6 s)
 read reset cases, early load   every output equal, as in any simulation
                                without delays, and the run fails on
                                read_multicycle_check (load_cycle)
@@ -164,7 +159,10 @@ read reset cases, early load   every output equal, as in any simulation
 Not run here
 ============
 
-The pair's induction gave no answer in 1,202 s, as the rotator's did in
-run R34, so the pair stands on the equivalence checker's proof. Reset
+On the cut RTL of a branch that also moved the rotator's delay of cosine
+and sine into the sine table as a delay of the phase (left out of release
+3.1), the sine table and the rotator were proved as one pair by the
+equivalence checker (48.6 s and 8.2 s), and the pair's induction at depth
+20 gave no answer in 1,202 s. The wrapper of that pair is not kept. Reset
 simulation, scan simulation and the equivalence recipe on release 3.1's
 netlist, mutants and coverage run with the layout and at sign-off.

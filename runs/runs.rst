@@ -42,7 +42,7 @@ RTL against release 2.1's without a layout from 3382f7f and ff90fd2, R35
 is the release run of release 3.0 from a fresh clone of 305f324, and R36
 measured the power estimate's register activity on release 3.0's
 databases. R37 proved release 3.1's RTL against release 3.0's without a
-layout from the files of @COMMIT@. R38 judged the area levers of release
+layout from the files of d564ae5. R38 judged the area levers of release
 3.1 at placement and took three trials to global route on the 65-step
 outline, up to the frozen RTL of e0b56b3. R39 tried the clock tree of
 release 3.1 on the 65-step outline and routed lever 1's RTL from the
