@@ -41,7 +41,8 @@ recorded the sign-off of R32b's layout from 8727836, R34 proved the grade's
 RTL against release 2.1's without a layout from 3382f7f and ff90fd2, R35
 is the release run of release 3.0 from a fresh clone of 305f324, and R36
 measured the power estimate's register activity on release 3.0's
-databases. R38 judged the area levers of release 3.1 at placement and took
+databases. R37 proved release 3.1's RTL against release 3.0's without a
+layout from the files of d564ae5. R38 judged the area levers of release 3.1 at placement and took
 three trials to global route on the 65-step outline, up to the frozen RTL
 of e0b56b3. R39 tried the clock tree of release 3.1 on the 65-step
 outline and routed lever 1's RTL from the commits named in its record, and
@@ -389,6 +390,16 @@ record of each run that decided something follows the table.
      - n/a
      - n/a
      - R36-place-power-activity.rst
+   * - R37
+     - release 3.1's RTL proved against release 3.0's, unit by unit and at
+       the block's outputs, and compared on random traffic; no layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - R37-release-3.1-proofs.rst
    * - R38
      - area levers of release 3.1 judged placed; three trials to global
        route on the 65-step outline

@@ -6,14 +6,9 @@
 # is the claim, and against its own RTL with the registers paired, which
 # shows that synthesis kept the function. Together they prove the retimed
 # unit equal to the reference from the cycle that the claim names. The
-# reference RTL comes from retiming-reference in proofs/retiming.mk.
-
-# The Horner evaluator as a whole ended with no answer in 1800 s (the search
-# for a relation between the registers used up its share), so it stays out
-# of retiming-equivalence. Its multiply-adds are proved one by one in
-# proofs/retiming.mk, and nothing else of it is retimed.
-RETIMING_EQUIVALENCE_UNITS    = rotator fir horner magsq sincos
-RETIMING_EQUIVALENCE_PROVED   = rotator fir magsq sincos
+# reference RTL comes from retiming-reference in proofs/retiming.mk, and
+# the units from its settings for the reference (RETIMING_EQUIVALENCE_UNITS,
+# and RETIMING_EQUIVALENCE_PROVED for make retiming-equivalence).
 RETIMING_EQUIVALENCE_DIR      = $(RETIMING_DIR)/equivalence
 RETIMING_EQUIVALENCE_JOB      = tools/retiming_equivalence_job.yaml
 RETIMING_EQUIVALENCE_THREADS ?= 1
@@ -62,15 +57,15 @@ define retiming_equivalence
 	@echo "retiming_equivalence: $(1) ($(RETIMING_TOP_$(1))), log $(3)"
 	@$(GATESYN) ref --top $(RETIMING_TOP_$(1)) $(addprefix --lib $(3)/in/,$(EQCHECK_LIBERTY)) \
 	    --blackbox $(EQCHECK_BOXES) --threads $(RETIMING_EQUIVALENCE_THREADS) -o $(3)/in/reference.v \
-	    $(RETIMING_REFERENCE_RTL)/*.sv > $(3)/reference.log 2>&1 \
+	    $(RETIMING_REFERENCE_RTL)/*.sv $(RETIMING_FILES_$(1)) > $(3)/reference.log 2>&1 \
 	    || { tail -20 $(3)/reference.log; exit 1; }
 	@$(GATESYN) ref --top $(RETIMING_TOP_$(1)) $(addprefix --lib $(3)/in/,$(EQCHECK_LIBERTY)) \
 	    --blackbox $(EQCHECK_BOXES) --threads $(RETIMING_EQUIVALENCE_THREADS) -o $(3)/in/retimed.v \
-	    $(2)/*.sv > $(3)/retimed.log 2>&1 \
+	    $(2)/*.sv $(RETIMING_FILES_$(1)) > $(3)/retimed.log 2>&1 \
 	    || { tail -20 $(3)/retimed.log; exit 1; }
 	@$(GATESYN) --top $(RETIMING_TOP_$(1)) $(addprefix --lib $(3)/in/,$(EQCHECK_LIBERTY)) \
 	    --threads $(RETIMING_EQUIVALENCE_THREADS) --same-polarity --stages $(3)/in/stages \
-	    -o $(3)/in/netlist.v $(2)/*.sv > $(3)/synthesis.log 2>&1 \
+	    -o $(3)/in/netlist.v $(2)/*.sv $(RETIMING_FILES_$(1)) > $(3)/synthesis.log 2>&1 \
 	    || { tail -20 $(3)/synthesis.log; exit 1; }
 	$(call retiming_equivalence_job,$(1),reference,$(RETIMING_EQUIVALENCE_CLAIM_$(1)),$(3))
 	$(call retiming_equivalence_job,$(1),retimed,mode: replace,$(3))
