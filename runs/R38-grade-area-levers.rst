@@ -89,6 +89,13 @@ run R30. The worst unit with the margin is the magnitude squared in most
 rows, on a path from u_input.accept_q that no lever touched (-29.8 ps at
 305f324 already).
 
+The placement judge of lever 1 (66-step outline, before the read
+register took its own clock gate) read the worst path into the read
+register, with the 32 ps margin and the multicycle applied, by start point
+class: +160.4 ps from the macros' clock pins, +171.9 ps from the select
+registers and +111.6 ps from the valid chain, all well within 5% of the
+period.
+
 The freeze count is 7,000.3 um² in 41,416 cells (commit e0b56b3), 175.8 um²
 below the 65-step threshold and 398.1 um² below release 3.0's baseline.
 

@@ -85,6 +85,19 @@ abstract check      1,016 figures at SS and FF, largest difference 15.5 ps
 early load case     the testbench fails on the planted early load
 ==================  ============================================================
 
+The worst paths into the read register by start point class, from the
+SRAM paths check and, for the valid chain into the register's clock gate,
+from a session of the same scripts on the routed layout, are given below
+in ps.
+
+====================================  ============  ===========
+Start point class                     Setup SS      Hold FF
+====================================  ============  ===========
+Capture macros (two cycles)           +218.7        +135.9
+Half and macro select registers       +263.3        +88.6
+Valid chain into u_read_gate (one)    +181.2        +115.0
+====================================  ============  ===========
+
 Against release 3.0
 ===================
 
