@@ -872,22 +872,26 @@ The block as built is listed below. Cells are counted in the final layout
 without decap and filler, and the utilization counts cells, taps and macros
 against the core.
 
-==========================  ==========================  ==========================
-Item                        Release 1.1 (run R14)       Release 2.0 (run R20)
-==========================  ==========================  ==========================
-Standard cells              61,253, of which 572 spare  48,157, of which 748 spare
-Standard-cell area          8,868.0 um²                 7,406.0 um²
-Mean area of a cell         0.145 um²                   0.154 um²
-Macros, 18 x 16.72 x 42 um  12,640 um²                  unchanged
-Core                        213.84 x 142.56 um,         207.36 x 138.24 um,
-                            30,485 um²                  28,665 um²
-Utilization                 70.8%                       70.2%
-Die                         220.32 x 146.88 um,         213.84 x 142.56 um,
-                            32,360.6 um²                30,485.0 um²
-==========================  ==========================  ==========================
+==========================  ==========================  ==========================  ==========================
+Item                        Release 1.1 (run R14)       Release 2.0 (run R20)       Release 3.1 (run R40)
+==========================  ==========================  ==========================  ==========================
+Standard cells              61,253, of which 572 spare  48,157, of which 748 spare  48,470, of which 782 spare
+Standard-cell area          8,868.0 um²                 7,406.0 um²                 7,850.7 um²
+Mean area of a cell         0.145 um²                   0.154 um²                   0.162 um²
+Macros, 18 x 16.72 x 42 um  12,640 um²                  unchanged                   unchanged
+Core                        213.84 x 142.56 um,         207.36 x 138.24 um,         210.60 x 140.40 um,
+                            30,485 um²                  28,665 um²                  29,568 um²
+Utilization                 70.8%                       70.2%                       69.8%
+Die                         220.32 x 146.88 um,         213.84 x 142.56 um,         217.08 x 144.72 um,
+                            32,360.6 um²                30,485.0 um²                31,415.8 um²
+==========================  ==========================  ==========================  ==========================
 
 Release 1.0 held 59,502 cells of 8,806.3 um² on the outline of release 1.1,
-at 70.6%, and release 1.2 holds the cells of release 1.1.
+at 70.6%, and release 1.2 holds the cells of release 1.1. Release 3.1 was
+synthesized to 41,416 cells, and its layout adds 27,268 decap cells of
+5,493.3 um² (87.0 pF) to the cells above (run R40). Its 782 spare cells
+stand in 46 clusters, each of 14 gates, two spare flops and a tie cell, as
+counted in the routed DEF.
 
 The first outline was sized from an estimate of 84,000 standard cells at
 about 0.12 um² each (about 10,100 um², the average including about 10,000
@@ -898,8 +902,9 @@ freeze is smaller.
 
 The macros take 41% of the core of releases 1.1 and 3.0, 43% of that of
 release 3.1 and 44% of that of release 2.0. The 17,845 um² left for
-standard cells in release 1.1 are filled to about 50% by its cells, and the
-16,025 um² of release 2.0 to about 46%.
+standard cells in release 1.1 are filled to about 50% by its cells, the
+16,025 um² of release 2.0 to about 46%, and the 16,928 um² of release 3.1
+also to about 46% (run R40).
 
 11.2  Placement
 ---------------
