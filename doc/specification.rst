@@ -889,9 +889,7 @@ Die                         220.32 x 146.88 um,         213.84 x 142.56 um,     
 Release 1.0 held 59,502 cells of 8,806.3 um² on the outline of release 1.1,
 at 70.6%, and release 1.2 holds the cells of release 1.1. Release 3.1 was
 synthesized to 41,416 cells, and its layout adds 27,268 decap cells of
-5,493.3 um² (87.0 pF) to the cells above (run R40). Its 782 spare cells
-stand in 46 clusters, each of 14 gates, two spare flops and a tie cell, as
-counted in the routed DEF.
+5,493.3 um² (87.0 pF) to the cells above (run R40).
 
 The first outline was sized from an estimate of 84,000 standard cells at
 about 0.12 um² each (about 10,100 um², the average including about 10,000
@@ -983,6 +981,9 @@ ordinary sinks of the tree and are stitched into the chains (section 14), so
 a later change that takes one rewires only its D and QN, and the flop is
 already clocked and scanned. Their clock pins add 40.7 fF at SS to clk_core,
 about 1% of its sinks.
+
+The routed layout of release 3.1 holds 46 clusters, 782 cells with 92 spare
+flops, as counted in its DEF (run R40).
 
 Decap cells are placed after the clock tree and timing repair, before
 detailed routing, so that the router sees their M1. They take free sites near
