@@ -1004,9 +1004,9 @@ of their own, which the tree builder would clock far ahead of the flops.
 Their 50 ps hold requirement is met on the data side with delay cells, at one
 to three cells on each of about 1,300 macro inputs (18 macros of 74 inputs
 each), which the cell estimate includes. The four lane leaves are part of
-this tree (section 9). In release 3.0 the capture macros are scheduled ahead
-of their read registers instead of being balanced with them (section 12.5),
-which the two-cycle read of release 3.1 no longer needs.
+this tree (section 9). In releases 3.0 and 3.1 the capture macros are
+scheduled ahead of their read registers instead of being balanced with them,
+and in release 3.1 the coefficient banks as well (section 12.5).
 
 Each SRAM gate (section 12.3) is the hand-placed leaf of its macro. The clock
 tree script takes the clock pin of every SRAM gate off clk_core before the
@@ -1134,7 +1134,8 @@ The macro is clocked through its own gate and its read registers through the
 capture unit's gate, so the lead depends on where each gate's feed joins the
 tree and is never assumed. The clock report gives, for each capture macro,
 the arrival of its clock pin and of its read registers at SS and FF and the
-lead between them, and the lead at SS must be at least 25 ps. An early macro
+lead between them. The least lead at SS must be 25 ps in release 3.0 and
+15 ps in release 3.1. An early macro
 clock also shortens setup and lengthens hold into the macro from the
 registers that write it. Setup into the capture macros had +157.5 ps at
 placement in run R28d.
@@ -1146,13 +1147,29 @@ written reason in the constraints and an assertion in the RTL that the
 testbench runs.
 
 Release 3.1 takes that two-cycle path for area (section 21.1), so its read
-no longer needs the lead. The lead also made hold at the capture macros'
-write pins easier (section 20.4), at the cost of setup into them. It is
-therefore kept or dropped on the hold report by endpoint class and the SRAM
-paths of release 3.1's layout, with the reason given in the run record. The
-clock tree and the clock report find the read register by tracing rd_out,
-which now reaches the one read register through the selects, so both follow
-the new path.
+no longer needs the lead. The lead is kept for the write side, because an
+early macro clock lengthens the hold paths into the macro, whose write pins
+need 50 ps of hold at FF (section 20.4). Without the lead the tree of
+release 3.0's netlist on 65 steps took about 1,000 more hold cells at those
+pins (84 um² and about 1.2 mW at TT), while setup of the writes at SS moved
+by 4 ps at most (run R39). The tree of release 3.1 is built for a lead of
+25 ps at SS, against 35 ps in release 3.0, since 35 ps put the skew at SS
+over 60 ps with release 3.1's netlist. The 10 ps between the build target
+and the clock report's bound are for the step from the estimated tree to
+the routed wires. The coefficient banks are built 25 ps ahead of the
+register mean as well, for the hold of their own write pins.
+
+The four feeds of the capture macros hang on a branch of their own from the
+clk_core pin, a chain of up to three buffers at the core centre, instead of
+tapping the register tree. With the lead this lowered the tree-stage skew
+with the SRAM pins from 62.0 to 51.6 ps at SS on release 3.0's netlist
+(run R39). On the routed layout of release 3.1 the least capture lead is
+25.3 ps at SS and the leads lie between 14.0 and 16.9 ps at FF (clock
+report, run R40).
+
+The clock tree and the clock report find the read register by tracing
+rd_out, which now reaches the one read register through the selects, so both
+follow the new path.
 
 13  Power grid
 ==============
@@ -1339,8 +1356,9 @@ Sign-off timing                  setup at SS, hold at SS and FF, 5% OCV, uncerta
 Lane table                       DAC window at SS and FF, lanes within 120 ps
 Clock script                     clk_core skew 60 ps, insertion 380 ps, SRAM clock pins
                                  included, their transition at most 227 ps, each
-                                 capture macro at least 25 ps ahead of its read
-                                 registers at SS (release 3.0)
+                                 capture macro at least 25 ps (release 3.0) or
+                                 15 ps (release 3.1) ahead of its read registers
+                                 at SS
 Sign-off slew check              transition at the 18 macro clock pins at most 227 ps
                                  at SS and FF
 Cell script                      SLVT at most 32% of cells
@@ -2227,11 +2245,12 @@ figure (run R33). The locked ceiling of 32,360.61 um² stays.
 
 The clock trees, scan stitched after the tree in 16 chains, spare cells
 with spare flops, the SLVT plan of section 20.2 and the hold report by
-endpoint class are those of release 3.0. Whether the capture macros' clock
-lead is kept is decided as section 12.5 gives. The input unit's
-registers must take a clock at the mean arrival of clk_core at SS and at
-FF, against which the west port budget is referenced, so that the 300 ps
-input budget at SS and hold at FF both hold.
+endpoint class are those of release 3.0. The capture macros and the
+coefficient banks are clocked 25 ps ahead of the register mean at SS, and
+the capture feeds take a branch of their own (section 12.5). The input
+unit's registers must take a clock at the mean arrival of clk_core at SS
+and at FF, against which the west port budget is referenced, so that the
+300 ps input budget at SS and hold at FF both hold.
 
 21.5  Builds
 ------------
