@@ -103,8 +103,8 @@ DR-13, from the recorded run R16 of release 1.2 for DR-14 to DR-18, and
 from the runs of release 2.0 named for DR-19 to DR-22, from the
 recorded run R23 of release 2.1 for DR-23 to DR-26, and from the study R28,
 the placement judgements of R30, the frozen netlist and the first layouts
-R32 and R33 of release 3.0 for DR-27 to DR-31, and from the runs R37 and R38
-of release 3.1 for DR-32 to DR-35. A finding whose run is still to come is
+R32 and R33 of release 3.0 for DR-27 to DR-31, and from the runs R37, R38
+and R40 of release 3.1 for DR-32 to DR-35. A finding whose run is still to come is
 open.
 
 .. list-table::
@@ -737,12 +737,18 @@ open.
        specification, section 21.1).
      - make judge with the 32 ps margin on the RTL of lever 1, worst path
        into the read register by start point class (macro clock pin,
-       select register, valid chain); the planted load one cycle early
-     - closed by R38 and the placement judge: the functional constraints
-       carry the two-cycle exception from the 16 macro clock pins and the
-       select registers to select_data_q, read_multicycle_check runs in
-       every testbench run, and the planted early load fails the testbench
-       on it (make capture-early-load-case, run R37)
+       select register, valid chain); the SRAM paths check on the routed
+       layout; the planted load one cycle early
+     - closed by R38 and R40: the functional constraints carry the
+       two-cycle exception from the 16 macro clock pins and the select
+       registers to select_data_q, read_multicycle_check runs in every
+       testbench run, and the planted early load fails the testbench on it
+       (make capture-early-load-case, run R37). The judge read +160.4 ps
+       from the macro clock pins, +171.9 ps from the select registers and
+       +111.6 ps from the valid chain with the 32 ps margin (R38). Routed,
+       setup at SS and hold at FF read +218.7 and +135.9 ps from the macro
+       clock pins, +263.3 and +88.6 ps from the select registers, and
+       +181.2 and +115.0 ps from the valid chain into u_read_gate (R40)
    * - DR-33
      - The retiming proof of run R34 ties both copies' SRAM read data to
        one free word that may change in every cycle. Release 3.0 samples

@@ -2152,6 +2152,25 @@ its guard.
 make capture-early-load-case plants that load in a copy of the RTL and
 passes only when the locked testbench fails on the assertion.
 
+The worst paths into select_data_q are listed below by start point class,
+in ps. The placed figures are the placement judge's setup on the RTL of
+lever 1, with the 32 ps margin and the exception applied, on the 66-step
+outline and before the read register took its own clock gate (run R38).
+The routed figures come from the SRAM paths check of release 3.1's layout
+and, for the valid chain into u_read_gate, from the same scripts run on
+that layout (run R40).
+
+=====================================  ==============  ==============  ==============
+Start point class                      Setup, placed   Setup at SS,    Hold at FF,
+                                       judge (R38)     routed (R40)    routed (R40)
+=====================================  ==============  ==============  ==============
+Capture macro clock pins (two cycles)  +160.4          +218.7          +135.9
+Half and macro select registers (two   +171.9          +263.3          +88.6
+cycles)
+Valid chain into u_read_gate (one      +111.6          +181.2          +115.0
+cycle)
+=====================================  ==============  ==============  ==============
+
 21.2  Area levers
 -----------------
 
