@@ -2225,7 +2225,11 @@ given in run R38. The placed saving is smaller than the saving at freeze.
 At global route on 65 steps the frozen RTL took 8,006.7 um² of cells
 against 8,178.6 um² for release 3.0 at the same stage, 172 um², because
 timed global placement sizes about 3,500 flops up on the frozen netlist,
-about half of which global route sizes down again (run R38).
+about half of which global route sizes down again (run R38). The routed
+layout of release 3.1 holds 7,850.7 um² of cells against 8,184.5 um² for
+release 3.0 (run R33), 333.8 um² less, where the freeze counts differ by
+398.1 um² (7,000.3 against 7,398.4 um²). Its die of 31,415.8 um² is
+944.8 um² (2.9%) below release 3.0's 32,360.6 um² (run R40).
 
 21.3  Proofs
 ------------
