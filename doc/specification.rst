@@ -2275,6 +2275,63 @@ unit's registers must take a clock at the mean arrival of clk_core at SS
 and at FF, against which the west port budget is referenced, so that the
 300 ps input budget at SS and hold at FF both hold.
 
+The routed layout of release 3.1 (run R40) is listed below against the
+targets. Its worst setup and hold slacks lie on the lane outputs, and the
+register paths are given beside them.
+
+==============================  ========================  ==========================================
+Figure                          Target                    Release 3.1 (run R40)
+==============================  ========================  ==========================================
+Setup slack at SS               at least 0                +4.3 ps (lanes), +11.3 ps on register
+                                                          paths
+Hold slack                      at least 0 at SS and FF   +5.4 ps (lanes at SS), on register paths
+                                                          +31.0 ps func SS, +8.4 ps func FF,
+                                                          +9.0 ps shift FF
+clk_core skew with SRAM pins    at most 60 ps             39.9 ps SS, 27.7 ps FF (clock report),
+                                                          23.2 ps (sign-off)
+clk_core insertion              at most 380 ps            217.7 ps SS, 125.5 ps FF
+West input registers            at the mean arrival       +2.0 ps SS, +3.8 ps FF (sign-off's port
+                                                          skew)
+DAC lanes                       ±30 ps at the pins,       every pin inside its window at SS and
+                                lanes within 120 ps       FF, lanes within 4.1 ps SS, 1.4 ps FF
+Power at TT on the workload     at most 162.6 mW          160.9 mW, of which 101.5 mW SRAMs,
+                                                          8.6 mW clock, 2.4 mW leakage
+Static IR drop                  3% a rail                 0.67% (4.70 mV) VSS, 0.59% (4.14 mV)
+                                                          VDD
+SLVT                            at most 32%, plan 20%     3.6% (1,738 cells)
+Die                             at most 31,415.82 um²     31,415.8 um²
+==============================  ========================  ==========================================
+
+SLVT follows the plan of section 20.2 at every stage. The share is 0
+through synthesis and placement, 0.3% after the tree (the 128 lane cells)
+and 3.6% routed, with 216 buffers and 1,394 gates besides the lane cells
+and no flop, clock cell or hold cell (make slvt-share).
+
+The hold cells of the routed layout are listed below by endpoint class
+(make hold-report) beside release 3.0's of section 20.4.
+
+=================  =================  =================
+Endpoint class     Release 3.0        Release 3.1
+                   (run R32b)         (run R40)
+=================  =================  =================
+Flop D pin         767, 48.8 um²      492, 31.8 um²
+Scan SI pin        158, 9.6 um²       184, 10.9 um²
+SRAM pin           722, 43.1 um²      699, 48.6 um²
+Output port        0                  0
+Other or several   46, 3.6 um²        34, 2.8 um²
+Total              1,693, 105.1 um²   1,409, 94.1 um²
+=================  =================  =================
+
+Of the 699 at SRAM pins, 508 stand on the capture write data, against 509
+in release 3.0.
+
+The other checks of the project passed on the same layout (run R40). The
+abstract check compared 1,016 figures at SS and FF with a largest difference
+of 15.5 ps. The testbench covers 99.34% of the lines and 99.14% of the
+branches, and it catches 30 of 30 mutants and 20 of 20 control mutants. The
+equivalence recipe proved the routed netlist equal to the RTL with scan_en
+at 0, and the 16 scan chains have 8,144 links (section 14).
+
 21.5  Builds
 ------------
 
