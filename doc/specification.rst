@@ -1193,6 +1193,10 @@ the macros whether or not their clocks are gated. At 1966.08 MHz these
 figures scale with the clock to 5.34 mW and 2.67 mW, and the analysis of
 release 3.0 takes 5.34 mW for each of the 18, 96.1 mW in all.
 
+On release 3.1's die the M9 straps are 19 of VDD and 20 of VSS. With the
+same 5.34 mW a macro, sign-off read a static drop of 4.70 mV (0.67%) on VSS
+and 4.14 mV (0.59%) on VDD, each rail fed at its M9 pins (run R40).
+
 14  Scan
 ========
 
@@ -1244,6 +1248,13 @@ them spares) form 15 clk_core chains of up to 488 flops and one clk_cfg chain
 of 94, which the scan shift simulation loads in 744 cycles, 7.4 us at
 100 MHz. 274 hold cells stand on links that end at SI, of 3,135 hold cells
 in all.
+
+On the routed layout of release 3.1 (run R40) the 8,128 flops (92 of them
+spares) form 15 clk_core chains of 534 or 536 flops and one clk_cfg chain of
+94, as the chain table gives them. The scan shift simulation loads them in
+792 cycles, 7.9 us at 100 MHz, and the scan link check finds the 8,144
+links of the 16 chains without a fault. 184 hold cells stand on links that
+end at SI, of 1,409 hold cells in all.
 
 15  Sizes and margins
 =====================
@@ -1312,7 +1323,7 @@ Lane spread                 registers within ±25.4 ps of the mean       at leas
 Cross-domain uncertainty    20 ps pin skew added to 20 and 8 ps         40 ps setup, 28 ps hold
 Core reset                  2 + 27 + 5 cycles before the handshake      64 cycles chosen, 32.6 ns
 SRAM hold cells             18 macros x 74 inputs                       about 1,300 inputs
-Scan load                   8,392 flops, 810 shift cycles x 10 ns       8.1 us (R14)
+Scan load                   8,128 flops, 792 shift cycles x 10 ns       7.9 us (R40)
 ==========================  ==========================================  ==================================
 
 16  Targets
