@@ -2351,6 +2351,6 @@ dpd_top_1966, in both modes, with every check of the project on its layout
 as for release 3.0 (section 20.6). Release 3.0 stays buildable and signs off
 from its release commit, 305f324, because the lock does not change.
 
-Release 3.1 is commit 9c8a9a8. Its layout was signed off by run R40
-(SIGNOFF PASS dpd_top_1966, 28 items passed), with its rows recorded in
-runs/signoff.csv, and run R41 rebuilds it from a fresh clone.
+Release 3.1 is commit 9c8a9a8. Its layout was signed off by the recorded
+run R40 (SIGNOFF PASS dpd_top_1966, 28 items passed), and run R41 rebuilds
+it from a fresh clone.
