@@ -811,8 +811,9 @@ pins 1.584 um west and the south pins 1.632 um west, since each pin stands
 on a track of its layer. The positions are the pin centres in um from the
 die's lower left corner, read from the floorplan of the frozen RTL on the
 65-step outline (run R38). The floorplan places them from the die size
-alone, so the routed layout keeps them. The LEF of make views gives every
-pin shape.
+alone, so the routed layout keeps them, and the routed DEF of run R40 holds
+every position of the table, with the layers and pitches above. The LEF of
+make views gives every pin shape.
 
 16.2  What the chip changes against release 3.0
 -----------------------------------------------
@@ -824,18 +825,22 @@ cycle stay those of release 3.0 (Sankuru-DPD interface, section 1), so the
 radio's timing advance and the software stay as they are. The items that
 the chip top sees change are listed below.
 
-=====================================  ======================  ========================
-Item                                   Release 3.0             Release 3.1
-=====================================  ======================  ========================
-Die                                    220.32 x 146.88 um      217.08 x 144.72 um
-Pin positions                          centred on 3.0's die    centred on 3.1's die
-                                                               (section 16.1)
-M9 supply straps                       20 VDD, 20 VSS          19 VDD, 20 VSS
-Scan chains                            stitched on 3.0's       stitched again on 3.1's
-                                       layout                  layout
-Hand-off views                         from commit 305f324     from the release 3.1
-                                                               commit
-=====================================  ======================  ========================
+=====================================  ========================  ========================
+Item                                   Release 3.0               Release 3.1
+=====================================  ========================  ========================
+Die                                    220.32 x 146.88 um        217.08 x 144.72 um
+Pin positions                          centred on 3.0's die      centred on 3.1's die
+                                                                 (section 16.1)
+M9 supply straps                       20 VDD, 20 VSS            19 VDD, 20 VSS
+Scan chains                            16 chains stitched on     15 of 534 or 536 flops
+                                       3.0's layout, 853 shift   and one of 94, 8,128
+                                       cycles (R32b)             flops with 92 spares,
+                                                                 792 shift cycles (R40)
+Spare cells                            48 clusters with 96       782 in 46 clusters,
+                                       spare flops (R36)         with 92 spare flops
+                                                                 (R40)
+Hand-off views                         from commit 305f324       from commit 9c8a9a8
+=====================================  ========================  ========================
 
 The chip reserves release 3.1's own outline, and a chip top built for
 release 3.0 cannot take the block in its slot. Scan test patterns must be
