@@ -849,3 +849,39 @@ view of the block from one release. The sign-off level and the folder of
 the hand-off views keep their names (dpd_top_1966, build/dpd_top_1966/views).
 Release 3.1 carries the project's goals of at most 31,415.82 um² of die and
 at most 162.6 mW at TT on the workload, which is release 3.0's figure.
+
+16.3  Figures of release 3.1
+----------------------------
+
+The figures below come from the routed layout of the recorded sign-off run
+R40. Each is given beside release 3.0's of section 15.4.
+
+=======================================  =======================  =======================
+Figure                                   Release 3.0 (R32b)       Release 3.1 (R40)
+=======================================  =======================  =======================
+Lane window, data minus clock, SS        -16.5 to +5.0 ps         -16.5 to +5.8 ps
+Lane window, data minus clock, FF        -8.6 to +4.4 ps          -8.6 to +4.7 ps
+Lanes against each other, SS / FF        5.7 / 4.0 ps             4.1 / 1.4 ps
+clk_core insertion, SS / FF              245.9 / 149.4 ps         217.7 / 125.5 ps
+clk_core skew with the SRAM pins, SS/FF  55.4 / 42.4 ps           39.9 / 27.7 ps
+Capture macro lead, least, SS / FF       30.0 / 18.2 ps           25.3 / 14.0 ps
+Power at TT on the workload              162.6 mW                 160.9 mW
+Static IR drop, worse rail               0.69% (4.84 mV)          0.67% (4.70 mV)
+Timing model against flat timing         14.8 ps largest          15.5 ps largest
+Setup slack, func SS                     +5.1 ps                  +4.3 ps
+Hold slack, func FF / shift FF           +1.5 / +1.0 ps           +8.4 / +9.0 ps
+=======================================  =======================  =======================
+
+Every lane pin lies inside its window at SS and FF. Of the 160.9 mW,
+101.5 mW are in the SRAMs, 8.6 mW in the clock tree and 2.4 mW leakage,
+against the project's goal of 162.6 mW. The other rail reads 0.59%
+(4.14 mV) on VDD. The timing model was compared with the flat block at
+1,016 figures at SS and FF (section 7.1).
+
+The registers of the in_* ports take their clock 2.0 ps after the mean
+arrival of clk_core at SS and 3.8 ps after it at FF, by sign-off's port
+skew, so the input budgets of section 4 hold at both corners from that
+mean. The skew above includes the clock pins of the capture macros and the
+coefficient banks, which the tree places about 20 ps ahead of the register
+mean at SS on purpose. Sign-off's own skew figure for the layout is
+23.2 ps.
