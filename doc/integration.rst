@@ -38,7 +38,7 @@ sections 12 to 14 what releases 1.2 and 2.1 change. Release 3.0, the
 clocks, so it is not a drop-in for a release 2.x slot. Section 15 gives its
 outline, pins and clocks. Release 3.1 of the same grade takes an outline
 one row step smaller, so it is not a drop-in for a release 3.0 slot either.
-Section 16 gives its outline and pins beside release 3.0's.
+Section 16 gives its outline, pins and figures beside release 3.0's.
 
 2  Clocks
 =========
@@ -882,6 +882,6 @@ The registers of the in_* ports take their clock 2.0 ps after the mean
 arrival of clk_core at SS and 3.8 ps after it at FF, by sign-off's port
 skew, so the input budgets of section 4 hold at both corners from that
 mean. The skew above includes the clock pins of the capture macros and the
-coefficient banks, which the tree places about 20 ps ahead of the register
-mean at SS on purpose. Sign-off's own skew figure for the layout is
+coefficient banks, which the tree places 19.2 to 23.2 ps ahead of the flop
+mean at SS on purpose (clock report). Sign-off's own skew figure for the layout is
 23.2 ps.
