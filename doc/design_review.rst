@@ -104,8 +104,8 @@ from the runs of release 2.0 named for DR-19 to DR-22, from the
 recorded run R23 of release 2.1 for DR-23 to DR-26, and from the study R28,
 the placement judgements of R30, the frozen netlist and the first layouts
 R32 and R33 of release 3.0 for DR-27 to DR-31, and from the runs R37, R38
-and R40 of release 3.1 for DR-32 to DR-35. A finding whose run is still to come is
-open.
+and R40 of release 3.1 for DR-32 to DR-35. A finding whose run is still to
+come is open.
 
 .. list-table::
    :header-rows: 1
