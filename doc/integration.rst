@@ -880,8 +880,7 @@ against the project's goal of 162.6 mW. The other rail reads 0.59%
 
 The registers of the in_* ports take their clock 2.0 ps after the mean
 arrival of clk_core at SS and 3.8 ps after it at FF, by sign-off's port
-skew, so the input budgets of section 4 hold at both corners from that
-mean. The skew above includes the clock pins of the capture macros and the
+skew. The input budgets of section 4 are referenced to that mean. The skew above includes the clock pins of the capture macros and the
 coefficient banks, which the tree places 19.2 to 23.2 ps ahead of the flop
 mean at SS on purpose (clock report). Sign-off's own skew figure for the
 layout is 23.2 ps.
