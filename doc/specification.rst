@@ -2279,11 +2279,11 @@ figure (run R33). The locked ceiling of 32,360.61 um² stays.
 
 The clock trees, scan stitched after the tree in 16 chains, spare cells
 with spare flops, the SLVT plan of section 20.2 and the hold report by
-endpoint class are those of release 3.0. The capture macros and the
-coefficient banks are clocked 25 ps ahead of the register mean at SS, and
-the capture feeds take a branch of their own (section 12.5). The input
-unit's registers must take a clock at the mean arrival of clk_core at SS
-and at FF, against which the west port budget is referenced, so that the
+endpoint class are those of release 3.0. The clock pins of the capture
+macros and the coefficient banks are built 25 ps ahead of the register mean
+at SS, and the capture feeds take a branch of their own (section 12.5). The
+input unit's registers must take a clock at the mean arrival of clk_core at
+SS and at FF, against which the west port budget is referenced, so that the
 300 ps input budget at SS and hold at FF both hold.
 
 The routed layout of release 3.1 (run R40) is listed below against the
@@ -2298,8 +2298,9 @@ Setup slack at SS               at least 0                +4.3 ps (lanes), +11.3
 Hold slack                      at least 0 at SS and FF   +5.4 ps (lanes at SS), on register paths
                                                           +31.0 ps func SS, +8.4 ps func FF,
                                                           +9.0 ps shift FF
-clk_core skew with SRAM pins    at most 60 ps             39.9 ps SS, 27.7 ps FF (clock report),
-                                                          23.2 ps (sign-off)
+clk_core skew                   at most 60 ps with the    39.9 ps SS, 27.7 ps FF with the SRAM
+                                SRAM pins                 pins (clock report), 23.2 ps by
+                                                          sign-off
 clk_core insertion              at most 380 ps            217.7 ps SS, 125.5 ps FF
 West input registers            at the mean arrival       +2.0 ps SS, +3.8 ps FF (sign-off's port
                                                           skew)
