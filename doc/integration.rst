@@ -38,7 +38,7 @@ sections 12 to 14 what releases 1.2 and 2.1 change. Release 3.0, the
 clocks, so it is not a drop-in for a release 2.x slot. Section 15 gives its
 outline, pins and clocks. Release 3.1 of the same grade takes an outline
 one row step smaller, so it is not a drop-in for a release 3.0 slot either.
-Section 16 gives its outline and pins beside release 3.0's.
+Section 16 gives its outline, pins and figures beside release 3.0's.
 
 2  Clocks
 =========
@@ -811,8 +811,9 @@ pins 1.584 um west and the south pins 1.632 um west, since each pin stands
 on a track of its layer. The positions are the pin centres in um from the
 die's lower left corner, read from the floorplan of the frozen RTL on the
 65-step outline (run R38). The floorplan places them from the die size
-alone, so the routed layout keeps them. The LEF of make views gives every
-pin shape.
+alone, so the routed layout keeps them, and the routed DEF of run R40 holds
+every position of the table, with the layers and pitches above. The LEF of
+make views gives every pin shape.
 
 16.2  What the chip changes against release 3.0
 -----------------------------------------------
@@ -824,18 +825,22 @@ cycle stay those of release 3.0 (Sankuru-DPD interface, section 1), so the
 radio's timing advance and the software stay as they are. The items that
 the chip top sees change are listed below.
 
-=====================================  ======================  ========================
-Item                                   Release 3.0             Release 3.1
-=====================================  ======================  ========================
-Die                                    220.32 x 146.88 um      217.08 x 144.72 um
-Pin positions                          centred on 3.0's die    centred on 3.1's die
-                                                               (section 16.1)
-M9 supply straps                       20 VDD, 20 VSS          19 VDD, 20 VSS
-Scan chains                            stitched on 3.0's       stitched again on 3.1's
-                                       layout                  layout
-Hand-off views                         from commit 305f324     from the release 3.1
-                                                               commit
-=====================================  ======================  ========================
+=====================================  ========================  ========================
+Item                                   Release 3.0               Release 3.1
+=====================================  ========================  ========================
+Die                                    220.32 x 146.88 um        217.08 x 144.72 um
+Pin positions                          centred on 3.0's die      centred on 3.1's die
+                                                                 (section 16.1)
+M9 supply straps                       20 VDD, 20 VSS            19 VDD, 20 VSS
+Scan chains                            16 chains stitched on     15 of 534 or 536 flops
+                                       3.0's layout, 853 shift   and one of 94, 8,128
+                                       cycles (R32b)             flops with 92 spares,
+                                                                 792 shift cycles (R40)
+Spare cells                            48 clusters with 96       782 in 46 clusters,
+                                       spare flops (R36)         with 92 spare flops
+                                                                 (R40)
+Hand-off views                         from commit 305f324       from commit 9c8a9a8
+=====================================  ========================  ========================
 
 The chip reserves release 3.1's own outline, and a chip top built for
 release 3.0 cannot take the block in its slot. Scan test patterns must be
@@ -844,3 +849,38 @@ view of the block from one release. The sign-off level and the folder of
 the hand-off views keep their names (dpd_top_1966, build/dpd_top_1966/views).
 Release 3.1 carries the project's goals of at most 31,415.82 um² of die and
 at most 162.6 mW at TT on the workload, which is release 3.0's figure.
+
+16.3  Figures of release 3.1
+----------------------------
+
+The figures below come from the routed layout of the recorded sign-off run
+R40. Each is given beside release 3.0's of section 15.4.
+
+=======================================  =======================  =======================
+Figure                                   Release 3.0 (R32b)       Release 3.1 (R40)
+=======================================  =======================  =======================
+Lane window, data minus clock, SS        -16.5 to +5.0 ps         -16.5 to +5.8 ps
+Lane window, data minus clock, FF        -8.6 to +4.4 ps          -8.6 to +4.7 ps
+Lanes against each other, SS / FF        5.7 / 4.0 ps             4.1 / 1.4 ps
+clk_core insertion, SS / FF              245.9 / 149.4 ps         217.7 / 125.5 ps
+clk_core skew with the SRAM pins, SS/FF  55.4 / 42.4 ps           39.9 / 27.7 ps
+Capture macro lead, least, SS / FF       30.0 / 18.2 ps           25.3 / 14.0 ps
+Power at TT on the workload              162.6 mW                 160.9 mW
+Static IR drop, worse rail               0.69% (4.84 mV)          0.67% (4.70 mV)
+Timing model against flat timing         14.8 ps largest          15.5 ps largest
+Setup slack, func SS                     +5.1 ps                  +4.3 ps
+Hold slack, func FF / shift FF           +1.5 / +1.0 ps           +8.4 / +9.0 ps
+=======================================  =======================  =======================
+
+Every lane pin lies inside its window at SS and FF. Of the 160.9 mW,
+101.5 mW are in the SRAMs, 8.6 mW in the clock tree and 2.4 mW leakage,
+against the project's goal of 162.6 mW. The other rail reads 0.59%
+(4.14 mV) on VDD. The timing model was compared with the flat block at
+1,016 figures at SS and FF (section 7.1).
+
+The registers of the in_* ports take their clock 2.0 ps after the mean
+arrival of clk_core at SS and 3.8 ps after it at FF, by sign-off's port
+skew. The input budgets of section 4 are referenced to that mean. The skew above includes the clock pins of the capture macros and the
+coefficient banks, which the tree places 19.2 to 23.2 ps ahead of the flop
+mean at SS on purpose (clock report). Sign-off's own skew figure for the
+layout is 23.2 ps.

@@ -872,22 +872,24 @@ The block as built is listed below. Cells are counted in the final layout
 without decap and filler, and the utilization counts cells, taps and macros
 against the core.
 
-==========================  ==========================  ==========================
-Item                        Release 1.1 (run R14)       Release 2.0 (run R20)
-==========================  ==========================  ==========================
-Standard cells              61,253, of which 572 spare  48,157, of which 748 spare
-Standard-cell area          8,868.0 um²                 7,406.0 um²
-Mean area of a cell         0.145 um²                   0.154 um²
-Macros, 18 x 16.72 x 42 um  12,640 um²                  unchanged
-Core                        213.84 x 142.56 um,         207.36 x 138.24 um,
-                            30,485 um²                  28,665 um²
-Utilization                 70.8%                       70.2%
-Die                         220.32 x 146.88 um,         213.84 x 142.56 um,
-                            32,360.6 um²                30,485.0 um²
-==========================  ==========================  ==========================
+==========================  ==========================  ==========================  ==========================
+Item                        Release 1.1 (run R14)       Release 2.0 (run R20)       Release 3.1 (run R40)
+==========================  ==========================  ==========================  ==========================
+Standard cells              61,253, of which 572 spare  48,157, of which 748 spare  48,470, of which 782 spare
+Standard-cell area          8,868.0 um²                 7,406.0 um²                 7,850.7 um²
+Mean area of a cell         0.145 um²                   0.154 um²                   0.162 um²
+Macros, 18 x 16.72 x 42 um  12,640 um²                  unchanged                   unchanged
+Core                        213.84 x 142.56 um,         207.36 x 138.24 um,         210.60 x 140.40 um,
+                            30,485 um²                  28,665 um²                  29,568 um²
+Utilization                 70.8%                       70.2%                       69.8%
+Die                         220.32 x 146.88 um,         213.84 x 142.56 um,         217.08 x 144.72 um,
+                            32,360.6 um²                30,485.0 um²                31,415.8 um²
+==========================  ==========================  ==========================  ==========================
 
 Release 1.0 held 59,502 cells of 8,806.3 um² on the outline of release 1.1,
-at 70.6%, and release 1.2 holds the cells of release 1.1.
+at 70.6%, and release 1.2 holds the cells of release 1.1. Release 3.1 was
+synthesized to 41,416 cells, and its layout adds 27,268 decap cells of
+5,493.3 um² (87.0 pF) to the cells above (run R40).
 
 The first outline was sized from an estimate of 84,000 standard cells at
 about 0.12 um² each (about 10,100 um², the average including about 10,000
@@ -898,8 +900,9 @@ freeze is smaller.
 
 The macros take 41% of the core of releases 1.1 and 3.0, 43% of that of
 release 3.1 and 44% of that of release 2.0. The 17,845 um² left for
-standard cells in release 1.1 are filled to about 50% by its cells, and the
-16,025 um² of release 2.0 to about 46%.
+standard cells in release 1.1 are filled to about 50% by its cells, the
+16,025 um² of release 2.0 to about 46%, and the 16,928 um² of release 3.1
+also to about 46% (run R40).
 
 11.2  Placement
 ---------------
@@ -979,6 +982,9 @@ a later change that takes one rewires only its D and QN, and the flop is
 already clocked and scanned. Their clock pins add 40.7 fF at SS to clk_core,
 about 1% of its sinks.
 
+The routed layout of release 3.1 holds 46 clusters, 782 cells with 92 spare
+flops, as counted in its DEF (run R40).
+
 Decap cells are placed after the clock tree and timing repair, before
 detailed routing, so that the router sees their M1. They take free sites near
 the clock buffers, the lane leaves and the SRAM pin edges only, and the rest
@@ -998,9 +1004,9 @@ of their own, which the tree builder would clock far ahead of the flops.
 Their 50 ps hold requirement is met on the data side with delay cells, at one
 to three cells on each of about 1,300 macro inputs (18 macros of 74 inputs
 each), which the cell estimate includes. The four lane leaves are part of
-this tree (section 9). In release 3.0 the capture macros are scheduled ahead
-of their read registers instead of being balanced with them (section 12.5),
-which the two-cycle read of release 3.1 no longer needs.
+this tree (section 9). In releases 3.0 and 3.1 the capture macros are
+scheduled ahead of their read registers instead of being balanced with them,
+and in release 3.1 the coefficient banks as well (section 12.5).
 
 Each SRAM gate (section 12.3) is the hand-placed leaf of its macro. The clock
 tree script takes the clock pin of every SRAM gate off clk_core before the
@@ -1128,7 +1134,8 @@ The macro is clocked through its own gate and its read registers through the
 capture unit's gate, so the lead depends on where each gate's feed joins the
 tree and is never assumed. The clock report gives, for each capture macro,
 the arrival of its clock pin and of its read registers at SS and FF and the
-lead between them, and the lead at SS must be at least 25 ps. An early macro
+lead between them. The least lead at SS must be 25 ps in release 3.0 and
+15 ps in release 3.1. An early macro
 clock also shortens setup and lengthens hold into the macro from the
 registers that write it. Setup into the capture macros had +157.5 ps at
 placement in run R28d.
@@ -1140,13 +1147,29 @@ written reason in the constraints and an assertion in the RTL that the
 testbench runs.
 
 Release 3.1 takes that two-cycle path for area (section 21.1), so its read
-no longer needs the lead. The lead also made hold at the capture macros'
-write pins easier (section 20.4), at the cost of setup into them. It is
-therefore kept or dropped on the hold report by endpoint class and the SRAM
-paths of release 3.1's layout, with the reason given in the run record. The
-clock tree and the clock report find the read register by tracing rd_out,
-which now reaches the one read register through the selects, so both follow
-the new path.
+no longer needs the lead. The lead is kept for the write side, because an
+early macro clock lengthens the hold paths into the macro, whose write pins
+need 50 ps of hold at FF (section 20.4). Without the lead the tree of
+release 3.0's netlist on 65 steps took about 1,000 more hold cells at those
+pins (84 um² and about 1.2 mW at TT), while setup of the writes at SS moved
+by 4 ps at most (run R39). The tree of release 3.1 is built for a lead of
+25 ps at SS, against 35 ps in release 3.0, since 35 ps put the skew at SS
+over 60 ps with release 3.1's netlist. The 10 ps between the build target
+and the clock report's bound are for the step from the estimated tree to
+the routed wires. The coefficient banks are built 25 ps ahead of the
+register mean as well, for the hold of their own write pins.
+
+The four feeds of the capture macros hang on a branch of their own from the
+clk_core pin, a chain of up to three buffers at the core centre, instead of
+tapping the register tree. With the lead this lowered the tree-stage skew
+with the SRAM pins from 62.0 to 51.6 ps at SS on release 3.0's netlist
+(run R39). On the routed layout of release 3.1 the least capture lead is
+25.3 ps at SS and the leads lie between 14.0 and 16.9 ps at FF (clock
+report, run R40).
+
+The clock tree and the clock report find the read register by tracing
+rd_out, which now reaches the one read register through the selects, so both
+follow the new path.
 
 13  Power grid
 ==============
@@ -1169,6 +1192,10 @@ measured from its M9 pins. The analysis takes 4 mW for each of the 18 SRAMs
 the macros whether or not their clocks are gated. At 1966.08 MHz these
 figures scale with the clock to 5.34 mW and 2.67 mW, and the analysis of
 release 3.0 takes 5.34 mW for each of the 18, 96.1 mW in all.
+
+On release 3.1's die the M9 straps are 19 of VDD and 20 of VSS. With the
+same 5.34 mW a macro, sign-off read a static drop of 4.70 mV (0.67%) on VSS
+and 4.14 mV (0.59%) on VDD, each rail fed at its M9 pins (run R40).
 
 14  Scan
 ========
@@ -1221,6 +1248,13 @@ them spares) form 15 clk_core chains of up to 488 flops and one clk_cfg chain
 of 94, which the scan shift simulation loads in 744 cycles, 7.4 us at
 100 MHz. 274 hold cells stand on links that end at SI, of 3,135 hold cells
 in all.
+
+On the routed layout of release 3.1 (run R40) the 8,128 flops (92 of them
+spares) form 15 clk_core chains of 534 or 536 flops and one clk_cfg chain of
+94, as the chain table gives them. The scan shift simulation loads them in
+792 cycles, 7.9 us at 100 MHz, and the scan link check finds the 8,144
+links of the 16 chains without a fault. 184 hold cells stand on links that
+end at SI, of 1,409 hold cells in all.
 
 15  Sizes and margins
 =====================
@@ -1289,7 +1323,7 @@ Lane spread                 registers within ±25.4 ps of the mean       at leas
 Cross-domain uncertainty    20 ps pin skew added to 20 and 8 ps         40 ps setup, 28 ps hold
 Core reset                  2 + 27 + 5 cycles before the handshake      64 cycles chosen, 32.6 ns
 SRAM hold cells             18 macros x 74 inputs                       about 1,300 inputs
-Scan load                   8,392 flops, 810 shift cycles x 10 ns       8.1 us (R14)
+Scan load                   8,128 flops, 792 shift cycles x 10 ns       7.9 us (R40)
 ==========================  ==========================================  ==================================
 
 16  Targets
@@ -1333,8 +1367,9 @@ Sign-off timing                  setup at SS, hold at SS and FF, 5% OCV, uncerta
 Lane table                       DAC window at SS and FF, lanes within 120 ps
 Clock script                     clk_core skew 60 ps, insertion 380 ps, SRAM clock pins
                                  included, their transition at most 227 ps, each
-                                 capture macro at least 25 ps ahead of its read
-                                 registers at SS (release 3.0)
+                                 capture macro at least 25 ps (release 3.0) or
+                                 15 ps (release 3.1) ahead of its read registers
+                                 at SS
 Sign-off slew check              transition at the 18 macro clock pins at most 227 ps
                                  at SS and FF
 Cell script                      SLVT at most 32% of cells
@@ -2128,6 +2163,25 @@ its guard.
 make capture-early-load-case plants that load in a copy of the RTL and
 passes only when the locked testbench fails on the assertion.
 
+The worst paths into select_data_q are listed below by start point class,
+in ps. The placed figures are the placement judge's setup on the RTL of
+lever 1, with the 32 ps margin and the exception applied, on the 66-step
+outline and before the read register took its own clock gate (run R38).
+The routed figures come from the SRAM paths check of release 3.1's layout
+and, for the valid chain into u_read_gate, from the same scripts run on
+that layout (run R40).
+
+=====================================  ==============  ==============  ==============
+Start point class                      Setup, placed   Setup at SS,    Hold at FF,
+                                       judge (R38)     routed (R40)    routed (R40)
+=====================================  ==============  ==============  ==============
+Capture macro clock pins (two cycles)  +160.4          +218.7          +135.9
+Half and macro select registers (two   +171.9          +263.3          +88.6
+cycles)
+Valid chain into u_read_gate (one      +111.6          +181.2          +115.0
+cycle)
+=====================================  ==============  ==============  ==============
+
 21.2  Area levers
 -----------------
 
@@ -2182,7 +2236,11 @@ given in run R38. The placed saving is smaller than the saving at freeze.
 At global route on 65 steps the frozen RTL took 8,006.7 um² of cells
 against 8,178.6 um² for release 3.0 at the same stage, 172 um², because
 timed global placement sizes about 3,500 flops up on the frozen netlist,
-about half of which global route sizes down again (run R38).
+about half of which global route sizes down again (run R38). The routed
+layout of release 3.1 holds 7,850.7 um² of cells against 8,184.5 um² for
+release 3.0 (run R33), 333.8 um² less, where the freeze counts differ by
+398.1 um² (7,000.3 against 7,398.4 um²). Its die of 31,415.8 um² is
+944.8 um² (2.9%) below release 3.0's 32,360.6 um² (run R40).
 
 21.3  Proofs
 ------------
@@ -2221,11 +2279,70 @@ figure (run R33). The locked ceiling of 32,360.61 um² stays.
 
 The clock trees, scan stitched after the tree in 16 chains, spare cells
 with spare flops, the SLVT plan of section 20.2 and the hold report by
-endpoint class are those of release 3.0. Whether the capture macros' clock
-lead is kept is decided as section 12.5 gives. The input unit's
-registers must take a clock at the mean arrival of clk_core at SS and at
-FF, against which the west port budget is referenced, so that the 300 ps
-input budget at SS and hold at FF both hold.
+endpoint class are those of release 3.0. The clock pins of the capture
+macros and the coefficient banks are built 25 ps ahead of the register mean
+at SS, and the capture feeds take a branch of their own (section 12.5). The
+input unit's registers must take a clock at the mean arrival of clk_core at
+SS and at FF, against which the west port budget is referenced, so that the
+300 ps input budget at SS and hold at FF both hold.
+
+The routed layout of release 3.1 (run R40) is listed below against the
+targets. Its worst setup and hold slacks lie on the lane outputs, and the
+register paths are given beside them.
+
+==============================  ========================  ==========================================
+Figure                          Target                    Release 3.1 (run R40)
+==============================  ========================  ==========================================
+Setup slack at SS               at least 0                +4.3 ps (lanes), +11.3 ps on register
+                                                          paths
+Hold slack                      at least 0 at SS and FF   +5.4 ps (lanes at SS), on register paths
+                                                          +31.0 ps func SS, +8.4 ps func FF,
+                                                          +9.0 ps shift FF
+clk_core skew                   at most 60 ps with the    39.9 ps SS, 27.7 ps FF with the SRAM
+                                SRAM pins                 pins (clock report), 23.2 ps by
+                                                          sign-off
+clk_core insertion              at most 380 ps            217.7 ps SS, 125.5 ps FF
+West input registers            at the mean arrival       +2.0 ps SS, +3.8 ps FF (sign-off's port
+                                                          skew)
+DAC lanes                       ±30 ps at the pins,       every pin inside its window at SS and
+                                lanes within 120 ps       FF, lanes within 4.1 ps SS, 1.4 ps FF
+Power at TT on the workload     at most 162.6 mW          160.9 mW, of which 101.5 mW SRAMs,
+                                                          8.6 mW clock, 2.4 mW leakage
+Static IR drop                  3% a rail                 0.67% (4.70 mV) VSS, 0.59% (4.14 mV)
+                                                          VDD
+SLVT                            at most 32%, plan 20%     3.6% (1,738 cells)
+Die                             at most 31,415.82 um²     31,415.8 um²
+==============================  ========================  ==========================================
+
+SLVT follows the plan of section 20.2 at every stage. The share is 0
+through synthesis and placement, 0.3% after the tree (the 128 lane cells)
+and 3.6% routed, with 216 buffers and 1,394 gates besides the lane cells
+and no flop, clock cell or hold cell (make slvt-share).
+
+The hold cells of the routed layout are listed below by endpoint class
+(make hold-report) beside release 3.0's of section 20.4.
+
+=================  =================  =================
+Endpoint class     Release 3.0        Release 3.1
+                   (run R32b)         (run R40)
+=================  =================  =================
+Flop D pin         767, 48.8 um²      492, 31.8 um²
+Scan SI pin        158, 9.6 um²       184, 10.9 um²
+SRAM pin           722, 43.1 um²      699, 48.6 um²
+Output port        0                  0
+Other or several   46, 3.6 um²        34, 2.8 um²
+Total              1,693, 105.1 um²   1,409, 94.1 um²
+=================  =================  =================
+
+Of the 699 at SRAM pins, 508 stand on the capture write data, against 509
+in release 3.0.
+
+The other checks of the project passed on the same layout (run R40). The
+abstract check compared 1,016 figures at SS and FF with a largest difference
+of 15.5 ps. The testbench covers 99.34% of the lines and 99.14% of the
+branches, and it catches 30 of 30 mutants and 20 of 20 control mutants. The
+equivalence recipe proved the routed netlist equal to the RTL with scan_en
+at 0, and the 16 scan chains have 8,144 links (section 14).
 
 21.5  Builds
 ------------
@@ -2234,3 +2351,7 @@ make builds and signs off release 3.1 from the source as the level
 dpd_top_1966, in both modes, with every check of the project on its layout
 as for release 3.0 (section 20.6). Release 3.0 stays buildable and signs off
 from its release commit, 305f324, because the lock does not change.
+
+Release 3.1 is commit 9c8a9a8. Its layout was signed off by the recorded
+run R40 (SIGNOFF PASS dpd_top_1966, 28 items passed), and run R41 rebuilds
+it from a fresh clone.
