@@ -156,6 +156,16 @@ read reset cases, early load   every output equal, as in any simulation
                                read_multicycle_check (load_cycle)
 =============================  ==============================================
 
+On the release RTL
+==================
+
+The free read word's search and the capture unit's planted half select
+ran again on the release RTL, with the read register's own clock gate,
+from the files of 133bad7: make retiming-proof-free-capture found its
+trace at step 69 (725 s), and make retiming-proof-case-capture found the
+fault's trace at step 69 (919 s). The block's planted case was not run
+again.
+
 Not run here
 ============
 
