@@ -47,7 +47,8 @@ three trials to global route on the 65-step outline, up to the frozen RTL
 of e0b56b3. R39 tried the clock tree of release 3.1 on the 65-step
 outline and routed lever 1's RTL from the commits named in its record, and
 R40 recorded the sign-off of release 3.1's layout, built from 14c38d3 and
-judged from d3aeca9. From
+judged from d3aeca9, and R41 is the release run of release 3.1 from a
+fresh clone of 9c8a9a8. From
 R8 on, the timing columns are the sign-off
 command's (worst of register and lane paths, SS setup, hold at any corner),
 but for R13, R19, R38 and R39, which the flow alone judged, and the DRC column is its deck. A
@@ -430,3 +431,13 @@ record of each run that decided something follows the table.
      - 0
      - 7,851
      - R40-release-3.1-signoff.rst
+   * - R41
+     - release run of release 3.1 (9c8a9a8), SIGNOFF PASS dpd_top_1966
+       with the release bars
+     - +4.3
+     - 0
+     - +5.4
+     - 4 edges
+     - 0
+     - 7,851
+     - R41-release-3.1.rst
