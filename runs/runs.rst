@@ -48,7 +48,8 @@ of e0b56b3. R39 tried the clock tree of release 3.1 on the 65-step
 outline and routed lever 1's RTL from the commits named in its record, and
 R40 recorded the sign-off of release 3.1's layout, built from 14c38d3 and
 judged from d3aeca9, and R41 is the release run of release 3.1 from a
-fresh clone of 9c8a9a8. From
+fresh clone of 9c8a9a8, and R42 drew the DRC deck eight more times on
+that layout from 70be2a6. From
 R8 on, the timing columns are the sign-off
 command's (worst of register and lane paths, SS setup, hold at any corner),
 but for R13, R19, R38 and R39, which the flow alone judged, and the DRC column is its deck. A
@@ -441,3 +442,13 @@ record of each run that decided something follows the table.
      - 0
      - 7,851
      - R41-release-3.1.rst
+   * - R42
+     - eight further DRC draws on release 3.1's GDS: 195 of 330 windows
+       judged, no marker, 135 listed with their reason
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - R42-grade-drc-65.rst
