@@ -164,7 +164,9 @@ ran again on the release RTL, with the read register's own clock gate,
 from the files of 133bad7: make retiming-proof-free-capture found its
 trace at step 69 (725 s), and make retiming-proof-case-capture found the
 fault's trace at step 69 (919 s). The block's planted case was not run
-again.
+again. From the files of 37f6920 on main, make -j3 retiming-proofs proved
+the capture unit, the four multiply-add sets, the magnitude squared and
+the block again (the block in 222 s).
 
 Not run here
 ============
