@@ -154,9 +154,10 @@ below apply.
   reads the clk_core reset directly because the clocks are synchronous. They
   are also low while a transfer is open, apart from the missing channel of a
   half-accepted write.
-- When a complete write (AWVALID and WVALID) and a read (ARVALID) are
-  presented in the same clk_cfg cycle, the write is accepted first. When only
-  one channel of a write is presented together with a read, the order is free.
+- When the slave chooses its next transfer, a complete write (AWVALID and
+  WVALID) goes ahead of a read (ARVALID). A read already chosen, shown by
+  ARREADY high, is accepted first. When only one channel of a write is
+  presented together with a read, the order is free.
   The order taken is visible on the ready signals, and the second transfer is
   accepted only after the response of the first has been taken.
 - BVALID and RVALID are held, with BRESP, RRESP and RDATA stable, until BREADY
@@ -215,7 +216,7 @@ effect, except for the core reset case of section 8.3.
    * - Read of COEF_SWAP, COEF_CANCEL, CAP_CTRL or the COEF window
      - rdata 0
    * - Write with s_axi_wstrb other than 4'b1111, at any address
-     - nothing written
+     - nothing written, holding register unchanged
    * - COEF_SWAP while the swap state is ARMED or RELOAD
      - none
    * - COEF_CANCEL while the swap state is IDLE or RELOAD, or in the cycle in
@@ -470,6 +471,8 @@ Request accepted at a   Service
 CAP_STATUS read         returns the fields held after edge a + 1
 CAP_IN or CAP_OUT read  OKAY if the state held after edge a + 2 is STOPPED, else SLVERR
 CAP_CTRL write          judged by the state held after edge a + 2, effect at edge a + 3
+CAP_POST write          value held from edge a + 3
+CAP_POST read           returns the value held after edge a + 1
 ======================  ===============================================================
 
 A capture window read that is answered OKAY takes one clk_core cycle more to
@@ -597,11 +600,13 @@ A reset that falls inside an open transfer ends it as below.
   with its normal response otherwise. The response can come while the core
   reset is still low. A coefficient write answered SLVERR in this way may have
   reached the bank before the reset, and the bank keeps it. No new transfer is
-  accepted until the reset ends.
+  accepted until the reset ends. A write with only one channel accepted takes
+  the other after the reset ends and is then served normally.
 - Cfg reset. The transfer is abandoned and no response is given. A request
   that had reached clk_core is completed there, so a write may or may not have
-  taken effect, and a testbench must read back to find out. The slave starts
-  again only when req and ack are both low.
+  taken effect, and a testbench must read back to find out. Where no register
+  shows the effect (a coefficient word), the write is repeated, low half
+  first. The slave starts again only when req and ack are both low.
 - Both resets. The transfer is abandoned as for a cfg reset, and clk_core
   takes its reset values.
 
@@ -664,8 +669,9 @@ exactly.
    * - Stop and trigger
      - The earlier of the two ends closes the run, at the end of its pair.
    * - Arm and frame sample
-     - A frame sample in the cycle in which the arm is decided does not
-       trigger.
+     - A frame sample in the cycle in which the arm is decided triggers only
+       if armed was already set, and armed is then set again for the next
+       run.
    * - CAP_POST write and trigger
      - The value held in the cycle of the trigger is used.
    * - Status read and state change
@@ -678,8 +684,10 @@ exactly.
        written sample is left in the pipeline. At one edge the clear would
        win.
    * - Read and write together
-     - A complete write goes first. A read presented with one channel of a
-       write may go either way, as the ready signals show.
+     - When the slave chooses its next transfer, a complete write goes ahead
+       of a read. A read already chosen, shown by ARREADY high, is accepted
+       first. A read presented with one channel of a write may go either
+       way, as the ready signals show.
    * - Access after a reset
      - Accepted after the synchronised resets release, as in section 8.2.
    * - Reset in mid-transfer

@@ -596,7 +596,9 @@ core_rst_n  64 cycles of clk_core       The datapath is flushed with zeros. The 
                                         triggered and disarmed. CAP_POST and the coefficient
                                         holding register are 0. An open transfer is answered with
                                         SLVERR, and no new transfer is accepted until the reset
-                                        ends. SRAM contents are kept.
+                                        ends. A write with only one channel accepted takes the
+                                        other after the reset ends and is then served normally.
+                                        SRAM contents are kept.
 cfg_rst_n   16 cycles of clk_cfg        The AXI slave returns to idle. An open transfer is
                                         abandoned without a response, and no transfer is accepted
                                         while the reset lasts. Nothing in clk_core changes, so a
