@@ -16,8 +16,12 @@ module dpd_sram #(
 );
 
   // Every input comes straight from a register of the caller placed beside
-  // the macro. read_data is valid only in the cycle after a read with
-  // chip_enable high, and the caller uses it in no other cycle.
+  // the macro. read_data holds the word of the last access (a write returns
+  // the old word) until the next edge with chip_enable high. The coefficient
+  // reload takes it in the cycle after the read, and the capture read
+  // samples it at the second edge after the access, a two-cycle path of the
+  // functional constraints. A macro that drives its output for one cycle
+  // only does not fit the capture read.
 
   // Macro clock gate
   // The macro is clocked only in its access cycles, which saves the clock
