@@ -477,17 +477,26 @@ module dpd_capture #(
 
   // read_multicycle_check guards the two-cycle read path of the functional
   // constraints. It keeps its own copy of each read access, taken from the
-  // macro pins (chip enable without write enable), and checks in every
+  // macro pins (chip enable without write enable), and checks in every func
   // cycle after reset that no capture macro has a chip enable and no select
   // changes in the two cycles of the path, and that select_data_q loads at
   // the second edge after the access and at no other edge.
-  logic              check_reset_seen_q;
+  // scan_en opens every clock gate, so in shift the read register and the
+  // macros are clocked in every cycle and then hold shifted state. An edge
+  // with scan_en at 1 therefore disarms the check, and only two consecutive
+  // edges of core reset in func mode arm it again, which also clear its
+  // history. It starts disarmed, because a random start state is no reset.
+  logic              check_func_reset_q = 1'b0;
+  logic              check_armed_q = 1'b0;
+  logic              check_func;
   logic              check_access;
   logic [1:0]        check_path_q;
   logic              check_load_q;
   logic              check_half_q;
   logic [MACROS-1:0] check_macro_q;
   logic [31:0]       check_data_q;
+
+  assign check_func = (scan_en === 1'b0);
 
   always_comb begin
     check_access = 1'b0;
@@ -497,9 +506,11 @@ module dpd_capture #(
   end
 
   always_ff @(posedge clk) begin : read_multicycle_check
-    if (rst === 1'b1) begin
-      check_reset_seen_q <= 1'b1;
-      check_path_q       <= '0;
+    check_func_reset_q <= check_func && (rst === 1'b1);
+    check_armed_q      <= check_func && (check_armed_q || ((rst === 1'b1) && check_func_reset_q));
+
+    if ((rst === 1'b1) || !check_func) begin
+      check_path_q <= '0;
     end else begin
       check_path_q <= {check_path_q[0], check_access};
     end
@@ -508,7 +519,7 @@ module dpd_capture #(
     check_macro_q <= read_macro_q;
     check_data_q  <= select_data_q;
 
-    if ((check_reset_seen_q === 1'b1) && (rst === 1'b0)) begin
+    if ((check_armed_q === 1'b1) && check_func && (rst === 1'b0)) begin
       if (check_path_q != '0) begin
         path_quiet: assert ((macro_ce_q == '0) && (read_half_q === check_half_q)
                             && (read_macro_q === check_macro_q))
