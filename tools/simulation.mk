@@ -111,3 +111,75 @@ fir-product-case: $(CELL_MODELS)
 	result=$$?; \
 	grep 'fir_product: FAIL' $(SIM_DIR)/fir_product_case.log || tail -20 $(SIM_DIR)/fir_product_case.log; \
 	$(call case_verdict,fir_product,$(SIM_DIR)/fir_product_case.log,fir_product: FAIL)
+
+# ----------------------------------------------------------------------------
+# Shift mode after a capture read, RTL with assertions
+# ----------------------------------------------------------------------------
+# Runs: a capture read and then shift from the four-state start, shift from a
+# random start state with no capture run, one run for each seed, and the
+# capture run with the read register loaded one edge early after the
+# return to func mode, which must stop on load_cycle to show that the check
+# is armed again. A run stops at its first error.
+SHIFT_ENTRY_DESIGN  = $(RESET_X_DESIGN_rtl)
+SHIFT_ENTRY_BENCH   = tests/compare/compare_axi_master.sv tests/shift_entry/shift_entry_tb.sv
+SHIFT_ENTRY_SEEDS  ?= 1 2 3 4
+SHIFT_ENTRY_OPTIONS = -nospecify --threads $(CHECK_THREADS) --stop-after-errors 1
+SHIFT_ENTRY_ARMED   = read_multicycle_check: select_data_q load 1, expected 0
+
+# Planted case: the check as it was before the func-mode condition, on the
+# capture run
+SHIFT_ENTRY_CASE_DIR    = $(CHECK_DIR)/cases/read_check_in_shift
+SHIFT_ENTRY_CASE_DESIGN = $(patsubst rtl/%,$(SHIFT_ENTRY_CASE_DIR)/rtl/%,$(SHIFT_ENTRY_DESIGN))
+SHIFT_ENTRY_CASE_EXPECT = read_multicycle_check: select_data_q changed off the second edge
+
+# $(1) design files, $(2) log, $(3) more arguments
+shift_entry_sim = $(POPPY) sim $(RESET_X_MODEL) $(1) $(SRAM_MODEL) -v $(CELL_MODELS) $(SHIFT_ENTRY_BENCH) \
+                  --top shift_entry_tb $(SHIFT_ENTRY_OPTIONS) $(3) > $(2) 2>&1
+
+# $(1) log: its first error with the assertion's name and time, else the
+# bench's own FAIL line
+shift_entry_error = { awk '/^ERROR: /{sub(/^ERROR: [^ ]* /, ""); message = $$0; next} \
+                          message && /Time:/{n = split($$4, scope, "."); \
+                          print message " (" scope[n] " at " $$2 " ps)"; exit}' $(1); \
+                      grep -m 1 '^shift_entry: FAIL' $(1); } | head -1
+
+# $(1) run, $(2) log: the bench's PASS line after a clean exit, else the
+# first error
+shift_entry_verdict = if [ $$result -eq 0 ] && grep -q '^shift_entry: PASS' $(2); then \
+                          echo "shift_entry: $(1): $$(grep -m 1 '^shift_entry: PASS' $(2) | cut -d ' ' -f 2-)"; \
+                      else \
+                          echo "shift_entry: FAIL ($(1): $$($(call shift_entry_error,$(2))), see $(2))"; status=1; \
+                      fi
+
+.PHONY: shift-entry shift-entry-case
+
+shift-entry: $(CELL_MODELS)
+	@status=0; \
+	$(call shift_entry_sim,$(SHIFT_ENTRY_DESIGN),$(SIM_DIR)/shift_entry.log,--seed $(SIM_SEED)); result=$$?; \
+	$(call shift_entry_verdict,capture run,$(SIM_DIR)/shift_entry.log); \
+	for seed in $(SHIFT_ENTRY_SEEDS); do \
+	    log=$(SIM_DIR)/shift_entry_idle_$$seed.log; \
+	    $(call shift_entry_sim,$(SHIFT_ENTRY_DESIGN),$$log,--seed $$seed +skip_capture \
+	        --two-state=random:$$seed --two-state-module dpd_top); result=$$?; \
+	    $(call shift_entry_verdict,random start $$seed,$$log); \
+	done; \
+	log=$(SIM_DIR)/shift_entry_armed.log; \
+	$(call shift_entry_sim,$(SHIFT_ENTRY_DESIGN),$$log,--seed $(SIM_SEED) +early_load); result=$$?; \
+	if [ $$result -ne 0 ] && grep -q '$(SHIFT_ENTRY_ARMED)' $$log; then \
+	    echo "shift_entry: early load after the return stops on load_cycle"; \
+	else \
+	    echo "shift_entry: FAIL (early load after the return: $$($(call shift_entry_error,$$log)), see $$log)"; \
+	    status=1; \
+	fi; \
+	if [ $$status -eq 0 ]; then echo "shift_entry: PASS"; fi; \
+	exit $$status
+
+shift-entry-case: $(CELL_MODELS)
+	@rm -rf $(SHIFT_ENTRY_CASE_DIR) && mkdir -p $(SHIFT_ENTRY_CASE_DIR)
+	@cp -r rtl $(SHIFT_ENTRY_CASE_DIR)/rtl
+	@patch -d $(SHIFT_ENTRY_CASE_DIR)/rtl -p2 --quiet --no-backup-if-mismatch < tests/cases/read_check_in_shift.patch \
+	    || { echo "shift_entry_case: FAIL (the old check does not apply)"; exit 1; }
+	@$(call shift_entry_sim,$(SHIFT_ENTRY_CASE_DESIGN),$(SHIFT_ENTRY_CASE_DIR)/shift_entry.log,--seed $(SIM_SEED)); \
+	result=$$?; \
+	grep -m 1 -h '$(SHIFT_ENTRY_CASE_EXPECT)' $(SHIFT_ENTRY_CASE_DIR)/shift_entry.log; \
+	$(call case_verdict,shift_entry,$(SHIFT_ENTRY_CASE_DIR)/shift_entry.log,$(SHIFT_ENTRY_CASE_EXPECT))
