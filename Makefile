@@ -304,7 +304,7 @@ $(VIEW_DIR)/stamp: $(VIEW_LIBERTY_FILES) $(VIEW_SDC_FILES) $(VIEW_LEF) $(FINAL_G
 # project's own checks run on the same layout. A failing check does not stop
 # the others; the target fails at the end.
 OWN_CHECKS = clock-report macro-paths lane-table cell-report slvt-share hold-report reset-x scan-sim \
-             scan-links equivalence abstract-check capture-early-load-case
+             scan-links equivalence abstract-check capture-early-load-case shift-entry
 
 SIGNOFF_BUILD = views image
 
@@ -371,10 +371,11 @@ drc-draws: $(DRC_LOGS) $(DRC_WIRED) drc-windows-case drc-unlisted-case
 # ----------------------------------------------------------------------------
 # The testbench with its mutants and coverage, the capture read's early
 # load that the testbench must fail on, the FIR product test and its
-# planted fault, the flow at full size to the routed layout, sign-off's early
-# check on the placement, the layout items on the routed layout, equivalence
-# of the routed netlist, and the floorplan, scan and flow gates. The chains
-# are stitched after the clock tree, so their checks read the routed layout.
+# planted fault, the shift entry test and its planted check, the flow at
+# full size to the routed layout, sign-off's early check on the placement,
+# the layout items on the routed layout, equivalence of the routed netlist,
+# and the floorplan, scan and flow gates. The chains are stitched after the
+# clock tree, so their checks read the routed layout.
 # Items that signoff/pending lists leave a run open but not failed.
 CI_CHECKS     = lock,design,bench,mutants,coverage
 CI_LAYOUT     = placement,macros,grid,routing
@@ -383,7 +384,7 @@ SIGNOFF_FLAGS ?=
 
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/ci_function
-	$(MAKE) capture-early-load-case fir-product fir-product-case
+	$(MAKE) capture-early-load-case fir-product fir-product-case shift-entry shift-entry-case
 	$(MAKE) final image
 	python3 scripts/flow_gate.py $(REPORT_DIR)/final.rpt signoff/pending
 	bash tests/cases/flow_gate_faults.sh $(REPORT_DIR)/final.rpt

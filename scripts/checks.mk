@@ -198,7 +198,7 @@ drc-unlisted-case: $(DRC_WIRED)
 check-cases: clock-report-case clock-report-sram-case clock-report-lead-case lane-table-case \
              cell-report-case reset-x-case reset-x-version-case slvt-share-case scan-sim-case \
              scan-links-case abstract-check-case fir-product-case drc-windows-case drc-unlisted-case \
-             equivalence-case
+             equivalence-case shift-entry-case
 
 # ----------------------------------------------------------------------------
 # A stage's layout for the checks
