@@ -456,14 +456,16 @@ module dpd_fir #(
     .rows_out (tree_q_pair)
   );
 
-  // The lowest three columns are settled and carry nothing into bit 15. The
-  // columns up to bit 14 only carry into bit 15, so the pair is added there
-  // and its carry alone is registered.
-  logic [15:3] low_i;
-  logic [15:3] low_q;
+  // Below LOW_COLUMN at most one row of the pair can be set, so those columns
+  // carry nothing. The columns from there to bit 14 only carry into bit 15,
+  // so the pair is added there and its carry alone is registered.
+  localparam int LOW_COLUMN = pair_low_column();
 
-  assign low_i = {1'b0, tree_i_pair[0][14:3]} + {1'b0, tree_i_pair[1][14:3]};
-  assign low_q = {1'b0, tree_q_pair[0][14:3]} + {1'b0, tree_q_pair[1][14:3]};
+  logic [15:LOW_COLUMN] low_i;
+  logic [15:LOW_COLUMN] low_q;
+
+  assign low_i = {1'b0, tree_i_pair[0][14:LOW_COLUMN]} + {1'b0, tree_i_pair[1][14:LOW_COLUMN]};
+  assign low_q = {1'b0, tree_q_pair[0][14:LOW_COLUMN]} + {1'b0, tree_q_pair[1][14:LOW_COLUMN]};
 
   logic [1:0][SUM_WIDTH-1:15] pair_i_q;
   logic [1:0][SUM_WIDTH-1:15] pair_q_q;
@@ -508,7 +510,7 @@ module dpd_fir #(
   assign marker_o = marker_q[5];
 
   // ---------------------------------------------------------------------------
-  // Constant columns of the stage-3 rows
+  // Constant columns of the adder tree
   // ---------------------------------------------------------------------------
   function automatic logic [SUM_WIDTH-1:0] columns(input int low, input int high);
     logic [SUM_WIDTH-1:0] mask;
@@ -525,11 +527,11 @@ module dpd_fir #(
     return (a & b) | (a & c) | (b & c);
   endfunction
 
-  // Constant mask, or the constant values, of the rows after three levels.
+  // Constant mask, or the constant values, of the rows after some levels.
   // The set columns of each tap's five rows follow tree_i_rows above. A sum
   // column is constant where its three inputs are, and a carry column where
   // two of its inputs are equal constants.
-  function automatic logic [ROWS_MID-1:0][SUM_WIDTH-1:0] mid_columns(input logic values);
+  function automatic logic [ROWS-1:0][SUM_WIDTH-1:0] tree_columns(input int levels, input logic values);
     logic [ROWS-1:0][SUM_WIDTH-1:0] constant;
     logic [ROWS-1:0][SUM_WIDTH-1:0] value;
     logic [ROWS-1:0][SUM_WIDTH-1:0] constant_next;
@@ -552,7 +554,7 @@ module dpd_fir #(
     end
 
     count = ROWS;
-    for (int level = 0; level < 3; level++) begin
+    for (int level = 0; level < levels; level++) begin
       if (count > 2) begin
         groups = count / 3;
         constant_next = '0;
@@ -577,7 +579,33 @@ module dpd_fir #(
       end
     end
 
-    return values ? value[ROWS_MID-1:0] : constant[ROWS_MID-1:0];
+    return values ? value : constant;
+  endfunction
+
+  function automatic logic [ROWS_MID-1:0][SUM_WIDTH-1:0] mid_columns(input logic values);
+    logic [ROWS-1:0][SUM_WIDTH-1:0] rows;
+    rows = tree_columns(3, values);
+    return rows[ROWS_MID-1:0];
+  endfunction
+
+  // Lowest column at which both rows of the last pair can be set, or bit 14
+  // where there is none below it. Stages 4 and 5 go on with the same
+  // grouping, so the pair is reached within ROWS levels.
+  function automatic int pair_low_column();
+    logic [ROWS-1:0][SUM_WIDTH-1:0] constant;
+    logic [ROWS-1:0][SUM_WIDTH-1:0] value;
+    logic [SUM_WIDTH-1:0]           both;
+    int                             low;
+    constant = tree_columns(ROWS, 1'b0);
+    value = tree_columns(ROWS, 1'b1);
+    both = (~constant[0] | value[0]) & (~constant[1] | value[1]);
+    low = 14;
+    for (int column = 13; column >= 0; column--) begin
+      if (both[column]) begin
+        low = column;
+      end
+    end
+    return low;
   endfunction
 
   function automatic int ones_in(input logic [ROWS_MID-1:0][SUM_WIDTH-1:0] mask);
