@@ -111,3 +111,30 @@ fir-product-case: $(CELL_MODELS)
 	result=$$?; \
 	grep 'fir_product: FAIL' $(SIM_DIR)/fir_product_case.log || tail -20 $(SIM_DIR)/fir_product_case.log; \
 	$(call case_verdict,fir_product,$(SIM_DIR)/fir_product_case.log,fir_product: FAIL)
+
+# ----------------------------------------------------------------------------
+# FIR rounding ties at every tap count
+# ----------------------------------------------------------------------------
+FIR_TIES_BENCH = tests/fir_ties/fir_ties_bench.sv tests/fir_ties/fir_ties_tb.sv
+
+# $(1) FIR source, $(2) log
+fir_ties_sim = $(POPPY) sim $(1) $(FIR_PRODUCT_PARTS) -v $(CELL_MODELS) $(FIR_TIES_BENCH) \
+               --top fir_ties_tb $(SIM_OPTIONS) > $(2) 2>&1
+
+.PHONY: fir-ties fir-ties-case
+
+fir-ties: $(CELL_MODELS)
+	@$(call fir_ties_sim,rtl/dpd_fir.sv,$(SIM_DIR)/fir_ties.log); result=$$?; \
+	grep 'fir_ties: ' $(SIM_DIR)/fir_ties.log || tail -20 $(SIM_DIR)/fir_ties.log; \
+	exit $$result
+
+# The last pair added from bit 3 at every tap count, which loses a carry out
+# of column 2 at 2 and 5 taps
+fir-ties-case: $(CELL_MODELS)
+	@mkdir -p $(CHECK_DIR)/cases
+	@$(PYTHON) tests/cases/fir_low_column_three.py rtl/dpd_fir.sv \
+	    $(CHECK_DIR)/cases/dpd_fir_low_column_three.sv
+	@$(call fir_ties_sim,$(CHECK_DIR)/cases/dpd_fir_low_column_three.sv,$(SIM_DIR)/fir_ties_case.log); \
+	result=$$?; \
+	grep 'fir_ties: ' $(SIM_DIR)/fir_ties_case.log | grep -v ' output ' || tail -20 $(SIM_DIR)/fir_ties_case.log; \
+	$(call case_verdict,fir_ties,$(SIM_DIR)/fir_ties_case.log,fir_ties: FAIL at 2 5 taps)
