@@ -370,8 +370,9 @@ drc-draws: $(DRC_LOGS) $(DRC_WIRED) drc-windows-case drc-unlisted-case
 # Continuous integration
 # ----------------------------------------------------------------------------
 # The testbench with its mutants and coverage, the capture read's early
-# load that the testbench must fail on, the FIR product test and its
-# planted fault, the flow at full size to the routed layout, sign-off's early
+# load that the testbench must fail on, the FIR product test and the FIR's
+# rounding ties at every tap count, each with its planted fault, the flow
+# at full size to the routed layout, sign-off's early
 # check on the placement, the layout items on the routed layout, equivalence
 # of the routed netlist, and the floorplan, scan and flow gates. The chains
 # are stitched after the clock tree, so their checks read the routed layout.
@@ -383,7 +384,7 @@ SIGNOFF_FLAGS ?=
 
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/ci_function
-	$(MAKE) capture-early-load-case fir-product fir-product-case
+	$(MAKE) capture-early-load-case fir-product fir-product-case fir-ties fir-ties-case
 	$(MAKE) final image
 	python3 scripts/flow_gate.py $(REPORT_DIR)/final.rpt signoff/pending
 	bash tests/cases/flow_gate_faults.sh $(REPORT_DIR)/final.rpt
