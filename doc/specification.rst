@@ -1392,7 +1392,8 @@ Scan simulation                  shift through every chain of the routed layout
 Scan link check                  every SI from the flop before it in the chain table,
                                  lane links through their split buffers
 Four-state reset simulation      no control output unknown after reset
-Read path assertion              read_multicycle_check in every testbench run: no
+Read path assertion              read_multicycle_check in every testbench run, in func
+                                 mode from a core reset to the next shift cycle: no
                                  capture macro clocked and no select changed in the
                                  two-cycle read, and the load exactly at its second
                                  edge (release 3.1, section 21.1)
@@ -2154,16 +2155,22 @@ exception, since a shift cycle is 10 ns.
 
 The exception rests on the RTL assertion read_multicycle_check in
 dpd_capture, which runs in every testbench run and which synthesis leaves
-out. It keeps its own copy of each read access, taken at the macro pins
-(chip enable without write enable), and asserts in every cycle after reset
-that no capture macro has a chip enable and no select changes in the two
+out. It checks func mode only (scan_en at 0). scan_en opens every clock
+gate, so in shift the read register and the macros are clocked in every
+cycle and then hold shifted state, and a cycle with scan_en at 1 turns the
+check off until the next core reset. It keeps its own copy of each read
+access, taken at the macro pins (chip enable without write enable), and
+asserts in every func cycle after reset that no capture macro has a chip enable and no select changes in the two
 cycles of the path (path_quiet), that select_data_q loads at the second
 edge after the access (load_cycle), and that it changes at no other edge
 (load_only). A load one edge early is invisible to a simulation or a proof
 without delays, since rd_out already holds the word, so the assertion is
 its guard.
 make capture-early-load-case plants that load in a copy of the RTL and
-passes only when the locked testbench fails on the assertion.
+passes only when the locked testbench fails on the assertion. make
+shift-entry enters shift mode after a capture read and returns through both
+resets: the assertion must stay quiet in shift, and must stop a load one
+edge early after the return.
 
 The worst paths into select_data_q are listed below by start point class,
 in ps. The placed figures are the placement judge's setup on the RTL of
