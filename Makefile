@@ -410,6 +410,7 @@ include tools/equivalence.mk
 include flow/place_judge.mk
 include scripts/power.mk
 include proofs/retiming.mk
+include proofs/low_cuts.mk
 include tools/compare.mk
 include tools/retiming_equivalence.mk
 include tools/history.mk
