@@ -372,11 +372,11 @@ drc-draws: $(DRC_LOGS) $(DRC_WIRED) drc-windows-case drc-unlisted-case
 # The testbench with its mutants and coverage, the capture read's early
 # load that the testbench must fail on, the FIR product test and the FIR's
 # rounding ties at every tap count, the shift entry test of the read check,
-# each with its planted fault, the flow at full size to the routed layout,
-# sign-off's early check on the placement, the layout items on the routed
-# layout, equivalence of the routed netlist, and the floorplan, scan and
-# flow gates. The chains are stitched after the clock tree, so their checks
-# read the routed layout.
+# the bound on the units' low cuts, each with its planted fault, the flow at
+# full size to the routed layout, sign-off's early check on the placement,
+# the layout items on the routed layout, equivalence of the routed netlist,
+# and the floorplan, scan and flow gates. The chains are stitched after the
+# clock tree, so their checks read the routed layout.
 # Items that signoff/pending lists leave a run open but not failed.
 CI_CHECKS     = lock,design,bench,mutants,coverage
 CI_LAYOUT     = placement,macros,grid,routing
@@ -386,7 +386,7 @@ SIGNOFF_FLAGS ?=
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/ci_function
 	$(MAKE) capture-early-load-case fir-product fir-product-case fir-ties fir-ties-case \
-	    shift-entry shift-entry-case
+	    shift-entry shift-entry-case low-cuts low-cuts-case
 	$(MAKE) final image
 	python3 scripts/flow_gate.py $(REPORT_DIR)/final.rpt signoff/pending
 	bash tests/cases/flow_gate_faults.sh $(REPORT_DIR)/final.rpt
