@@ -304,7 +304,7 @@ $(VIEW_DIR)/stamp: $(VIEW_LIBERTY_FILES) $(VIEW_SDC_FILES) $(VIEW_LEF) $(FINAL_G
 # project's own checks run on the same layout. A failing check does not stop
 # the others; the target fails at the end.
 OWN_CHECKS = clock-report macro-paths lane-table cell-report slvt-share hold-report reset-x scan-sim \
-             scan-links equivalence abstract-check capture-early-load-case shift-entry fir-ties
+             scan-links equivalence abstract-check capture-early-load-case shift-entry fir-ties low-cuts
 
 SIGNOFF_BUILD = views image
 
