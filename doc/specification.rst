@@ -1392,6 +1392,14 @@ Scan simulation                  shift through every chain of the routed layout
 Scan link check                  every SI from the flop before it in the chain table,
                                  lane links through their split buffers
 Four-state reset simulation      no control output unknown after reset
+FIR tie test                     the rounding of section 4.10 exact on tie outputs at
+                                 FIR_TAPS 2 to 6 (make fir-ties)
+Low cut bound                    the bits that each unit drops below its rounding
+                                 point carry nothing, at every parameter set that
+                                 dpd_top builds and FIR_TAPS 2 to 6 (make low-cuts)
+Shift entry simulation           read_multicycle_check quiet in shift after a capture
+                                 read, and armed again after both resets (make
+                                 shift-entry)
 Read path assertion              read_multicycle_check in every testbench run, in func
                                  mode from a core reset to the next shift cycle: no
                                  capture macro clocked and no select changed in the
@@ -2229,7 +2237,12 @@ No.   Lever                                            Unit        Flops
 Lever 2 moves a cut that registers a wide carry-save pair to the narrower
 point of the same stage. The columns below the point from which the next
 stage keeps its bits reach that stage only through their carry, so they are
-added in the stage that registered them and one carry bit is kept. Synthesis
+added in the stage that registered them and one carry bit is kept. The FIR
+adds its last pair from the lowest column at which both rows can be set,
+found at elaboration from the tree's constant columns: column 3 at 3, 4 and
+6 taps, column 2 at 2 and 5 taps. Below that column at most one row is set,
+so nothing carries out of it, and the rounding of section 4.10 is exact at
+every value of FIR_TAPS. Synthesis
 bounds the new carry registers at 290 ps like the other adder registers
 (section 5.1), because without the bound it built them as ripple chains
 that missed at placement. Lever 3 leaves out the columns of the FIR's
