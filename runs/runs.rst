@@ -50,7 +50,8 @@ R40 recorded the sign-off of release 3.1's layout, built from 14c38d3 and
 judged from d3aeca9, and R41 is the release run of release 3.1 from a
 fresh clone of 9c8a9a8, and R42 drew the DRC deck eight more times on
 that layout from 70be2a6. R43 rebuilt that layout from fbbcc3e and judged
-it against the mended RTL of release 3.2 from the files of 6710165. From
+it against the mended RTL of release 3.2 from the files of 6710165, and
+R44 is the release run of release 3.2 from a fresh clone of d0a886e. From
 R8 on, the timing columns are the sign-off
 command's (worst of register and lane paths, SS setup, hold at any corner),
 but for R13, R19, R38 and R39, which the flow alone judged, and the DRC column is its deck. A
@@ -463,3 +464,13 @@ record of each run that decided something follows the table.
      - 0
      - 7,851
      - R43-release-3.2-mends.rst
+   * - R44
+     - release run of release 3.2 (d0a886e), SIGNOFF PASS dpd_top_1966
+       with the release bars
+     - +4.3
+     - 0
+     - +5.4
+     - 4 edges
+     - 0
+     - 7,851
+     - R44-release-3.2.rst
