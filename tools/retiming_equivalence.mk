@@ -54,16 +54,19 @@ define retiming_equivalence
 	@for lib in $(LIB_FILES); do \
 	    zcat -f $$lib > $(3)/in/$$(basename $$lib .gz) || exit 1; \
 	done
-	@echo "retiming_equivalence: $(1) ($(RETIMING_TOP_$(1))), log $(3)"
+	@echo "retiming_equivalence: $(1) ($(RETIMING_TOP_$(1)) $(RETIMING_PARAMETERS_$(1))), log $(3)"
 	@$(GATESYN) ref --top $(RETIMING_TOP_$(1)) $(addprefix --lib $(3)/in/,$(EQCHECK_LIBERTY)) \
+	    $(addprefix -G ,$(RETIMING_PARAMETERS_$(1))) \
 	    --blackbox $(EQCHECK_BOXES) --threads $(RETIMING_EQUIVALENCE_THREADS) -o $(3)/in/reference.v \
 	    $(RETIMING_REFERENCE_RTL)/*.sv $(RETIMING_FILES_$(1)) > $(3)/reference.log 2>&1 \
 	    || { tail -20 $(3)/reference.log; exit 1; }
 	@$(GATESYN) ref --top $(RETIMING_TOP_$(1)) $(addprefix --lib $(3)/in/,$(EQCHECK_LIBERTY)) \
+	    $(addprefix -G ,$(RETIMING_PARAMETERS_$(1))) \
 	    --blackbox $(EQCHECK_BOXES) --threads $(RETIMING_EQUIVALENCE_THREADS) -o $(3)/in/retimed.v \
 	    $(2)/*.sv $(RETIMING_FILES_$(1)) > $(3)/retimed.log 2>&1 \
 	    || { tail -20 $(3)/retimed.log; exit 1; }
 	@$(GATESYN) --top $(RETIMING_TOP_$(1)) $(addprefix --lib $(3)/in/,$(EQCHECK_LIBERTY)) \
+	    $(addprefix -G ,$(RETIMING_PARAMETERS_$(1))) \
 	    --threads $(RETIMING_EQUIVALENCE_THREADS) --same-polarity --stages $(3)/in/stages \
 	    -o $(3)/in/netlist.v $(2)/*.sv $(RETIMING_FILES_$(1)) > $(3)/synthesis.log 2>&1 \
 	    || { tail -20 $(3)/synthesis.log; exit 1; }
