@@ -39,6 +39,14 @@ RETIMING_PARAMETERS_mac_20_21 = T_WIDTH=20 RESULT_WIDTH=21 SATURATE=0
 RETIMING_PARAMETERS_mac_21_18 = T_WIDTH=21 RESULT_WIDTH=18 SATURATE=1
 RETIMING_PARAMETERS_mac_20_18 = T_WIDTH=20 RESULT_WIDTH=18 SATURATE=0
 
+# The FIR at the tap count that the block builds, from the synthesis
+# parameters or else dpd_top's default. Unit tops elaborate at their own
+# defaults otherwise, which for dpd_fir is not the built value.
+RETIMING_FIR_TAPS = $(or $(patsubst FIR_TAPS=%,%,$(filter FIR_TAPS=%,$(SYNTH_PARAMETERS))), \
+                      $(shell sed -n 's/^ *parameter int FIR_TAPS *= *\([0-9][0-9]*\).*/\1/p' \
+                          $(RETIMING_RTL_DIR)/dpd_top.sv),unknown)
+RETIMING_PARAMETERS_fir = FIR_TAPS=$(strip $(RETIMING_FIR_TAPS))
+
 RETIMING_RESET_capture = rst
 RETIMING_DEPTH_DEFAULT = 8
 
