@@ -54,7 +54,7 @@ define retiming_equivalence
 	@for lib in $(LIB_FILES); do \
 	    zcat -f $$lib > $(3)/in/$$(basename $$lib .gz) || exit 1; \
 	done
-	@echo "retiming_equivalence: $(1) ($(RETIMING_TOP_$(1)) $(RETIMING_PARAMETERS_$(1))), log $(3)"
+	@echo "retiming_equivalence: $(1) ($(strip $(RETIMING_TOP_$(1)) $(RETIMING_PARAMETERS_$(1)))), log $(3)"
 	@$(GATESYN) ref --top $(RETIMING_TOP_$(1)) $(addprefix --lib $(3)/in/,$(EQCHECK_LIBERTY)) \
 	    $(addprefix -G ,$(RETIMING_PARAMETERS_$(1))) \
 	    --blackbox $(EQCHECK_BOXES) --threads $(RETIMING_EQUIVALENCE_THREADS) -o $(3)/in/reference.v \
