@@ -90,3 +90,12 @@ coef_read_word (PDR, 903 s), and the equivalence checker the rotator row
 Not run here: anything on a layout. The reset simulation needed the ID
 version of the model (version 4) and passed on the RTL and the synthesized
 netlist; the equivalence recipe passed on the synthesized netlist in 29 s.
+
+Correction of 2026-12-26
+========================
+
+The equivalence checker's recipe elaborated each unit at the unit's own
+defaults, so the FIR row above was proved at dpd_fir's default of five
+taps, where releases 2.1 and 3.0 round alike, and not at the six that the
+block builds. Run R45 proved release 3.0's FIR equal to release 2.1's at
+six taps with the recipe that passes the built FIR_TAPS.

@@ -178,3 +178,12 @@ equivalence checker (48.6 s and 8.2 s), and the pair's induction at depth
 20 gave no answer in 1,202 s. The wrapper of that pair is not kept. Reset
 simulation, scan simulation and the equivalence recipe on release 3.1's
 netlist, mutants and coverage run with the layout and at sign-off.
+
+Correction of 2026-12-26
+========================
+
+The filter's row above was proved at dpd_fir's default of five taps, since
+the recipe passed no parameter to a unit, and not at the six that the
+block builds. The block proof covers the filter at six taps inside
+dpd_top. Run R45 proved release 3.2's FIR equal to release 3.0's at six
+taps, with the recipe that passes the built FIR_TAPS.

@@ -51,7 +51,9 @@ judged from d3aeca9, and R41 is the release run of release 3.1 from a
 fresh clone of 9c8a9a8, and R42 drew the DRC deck eight more times on
 that layout from 70be2a6. R43 rebuilt that layout from fbbcc3e and judged
 it against the mended RTL of release 3.2 from the files of 6710165, and
-R44 is the release run of release 3.2 from a fresh clone of d0a886e. From
+R44 is the release run of release 3.2 from a fresh clone of d0a886e. R45
+proved release 3.2's RTL against release 3.0's from 12f3273 to 7d0a733,
+without a layout, and has no row. From
 R8 on, the timing columns are the sign-off
 command's (worst of register and lane paths, SS setup, hold at any corner),
 but for R13, R19, R38 and R39, which the flow alone judged, and the DRC column is its deck. A
